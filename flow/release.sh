@@ -10,21 +10,18 @@ python3 tests/run_all.py
 echo "release: protocol models"
 bash model/run_models.sh
 
-echo "release: synthesis"
-bash flow/synth.sh
-
-# Run the committed seed and three others side by side, one core each
-echo "release: place and route on seeds 1 to 4"
+# The tests include synthesis, the committed seed, packing and its timing check
+echo "release: three more seeds on the tested netlist, one core each"
 status=0
-for seed in 1 2 3 4; do
+for seed in 2 3 4; do
     bash flow/pnr.sh "$seed" > "build/pnr_seed$seed.txt" 2>&1 &
 done
-for seed in 1 2 3 4; do
+for seed in 2 3 4; do
     wait -n || status=1
 done
 for seed in 1 2 3 4; do
     echo "release: seed $seed"
-    cat "build/pnr_seed$seed.txt"
+    python3 scripts/check_timing.py "build/pnr/seed$seed/report.json" || status=1
 done
 
 echo "release: placement picture"
@@ -41,9 +38,6 @@ bash flow/ooc.sh mac mac_engine 166 $common rtl/mac/mac_pkg.sv rtl/mac/mac_rx.sv
 bash flow/ooc.sh sdram_controller sdram_controller 166 $common rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv &
 wait
 
-echo "release: packing"
-bash flow/pack.sh 1 || status=1
-
-# Rate runs, crossing delays, coverage, netlist smoke and four-state runs are not built yet
-echo "release: not built: rate runs, crossing-delay check, coverage, netlist smoke test, four-state run"
+# Rate runs, coverage, netlist smoke and four-state runs are not built yet
+echo "release: not built: rate runs, coverage, netlist smoke test, four-state run"
 exit 1

@@ -6,6 +6,7 @@ export TMPDIR=/tmp
 
 out=build/synth
 mkdir -p "$out"
+rm -f "$out/caragana.json" "$out/utilization.txt"
 files=$(grep -v '^#' rtl/files.f | xargs)
 
 echo "synth: yosys synth_ecp5 on $(echo $files | wc -w) files"

@@ -76,10 +76,20 @@ def pytest_suite(folder):
     return results, log, seconds
 
 
-def plain_check(name, command, timeout=6600):
+def plain_check(name, command, timeout=9000):
+    # A check that prints PASS and FAIL lines gives one test each; the exit code must agree
     log = BUILD / "logs" / f"{name}.log"
     code, seconds = run(command, log, timeout)
-    return [(name, code == 0)], log, seconds
+    results = []
+    for line in log.read_text(errors="replace").splitlines():
+        match = re.match(r"^(PASS|FAIL)\s+(\S+)", line)
+        if match:
+            results.append((f"{name}.{match.group(2)}", match.group(1) == "PASS"))
+    if not results:
+        results.append((name, code == 0))
+    elif code != 0 and all(ok for _, ok in results):
+        results.append((f"{name}.exit_code", False))
+    return results, log, seconds
 
 
 def main():

@@ -10,3 +10,6 @@ build/ and are not kept.
 | pnr-01.md | first full-device place and route, seed 1 | routing congested at 87% of the logic cells |
 | ooc-01.md | each unit placed and routed alone | directory, transport and mover far below their targets |
 | models.md | Murphi models of the translation protocol | every expected outcome |
+| synth-02.md | whole-design synthesis after the size work | 31,890 LUT4 and 2,907 carry cells, 116 EBR |
+| ooc-02.md | units alone after the size and timing work | every unit a third above its clock on seed 1 |
+| pnr-02.md | second full-device run, seed 1 | placed at 57%, routed, clk_core 71.8 MHz against 93.75 |
