@@ -882,9 +882,10 @@ resource. "Free" means that either order can occur and that both are correct.
        Requests not yet issued are discarded, and no response is sent for
        either.
    * - channel reset and outstanding tags
-     - Every outstanding tag of the channel returns as a channel error. The
-       requests concerned get NAK 0x04 and their queue pairs move to ERROR.
-       Some chunks of such a write may have reached the SDRAM. Host
+     - Every outstanding tag of the channel returns as a channel error. This
+       includes a read cut off after its first beat, and none of its data is
+       used. The requests concerned get NAK 0x04 and their queue pairs move to
+       ERROR. Some chunks of such a write may have reached the SDRAM. Host
        accesses set HOST_ERROR bit 1.
    * - two pops of one queue
      - Served in bus order, each read of COMPLETION3 or EVENT1 pops one entry.

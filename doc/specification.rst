@@ -1389,14 +1389,19 @@ Channel reset
 ~~~~~~~~~~~~~
 
 The core side of each channel keeps the table of its outstanding tags. When
-the channel enters reset, it returns every outstanding tag as a channel
-error, refuses new requests, empties both FIFOs and posts a channel error
-event. Each affected transfer releases its count once all its chunks have
-returned. The request then gets NAK 0x04 and its queue pair moves to ERROR,
-a walk answers *error* to its waiting requests, and a host access sets
-HOST_ERROR bit 1. Chunks that the channel had already served stay written.
-The SDRAM keeps its contents, because the reset lasts far less than the
-64 ms refresh period.
+the channel enters reset, it returns every outstanding tag as a channel error,
+refuses new requests, empties both FIFOs and posts a channel error event. A
+read whose first beat has already left is not cut short on the interface. Its
+remaining beats follow with the error flag set, so the requester still takes
+eight beats, and some good ones may already be in its read slot or buffer. A
+requester therefore judges a read after its last beat, and a read with the
+error flag on its header or on any beat is a channel error. None of its data
+is used. Each affected transfer releases its count once all its chunks have
+returned. The request then gets NAK 0x04 and its queue pair moves to ERROR, a
+walk answers *error* to its waiting requests, and a host access sets
+HOST_ERROR bit 1. Chunks that the channel had already served stay written. The
+SDRAM keeps its contents, because the reset lasts far less than the 64 ms
+refresh period.
 
 Transmit reset
 ~~~~~~~~~~~~~~

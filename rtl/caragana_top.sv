@@ -223,6 +223,7 @@ module caragana_top
     chan_response_t [REQUESTERS-1:0][2:0] requester_response;
     logic [REQUESTERS-1:0][2:0]          requester_data_valid, requester_data_ready;
     logic [REQUESTERS-1:0][2:0][63:0]    requester_data;
+    logic [REQUESTERS-1:0][2:0]          requester_data_error;
 
     for (genvar port = 0; port < 4; port++) begin : g_port
         mac_port mac (
@@ -314,7 +315,7 @@ module caragana_top
             .response_valid(requester_response_valid[port]), .response_ready(requester_response_ready[port]),
             .response(requester_response[port]),
             .read_data_valid(requester_data_valid[port]), .read_data_ready(requester_data_ready[port]),
-            .read_data(requester_data[port]),
+            .read_data(requester_data[port]), .read_data_error(requester_data_error[port]),
             .idle(mover_idle[port])
         );
 
@@ -362,6 +363,7 @@ module caragana_top
         .walk_data_valid(requester_data_valid[REQUESTER_WALKER]),
         .walk_data_ready(requester_data_ready[REQUESTER_WALKER]),
         .walk_data(requester_data[REQUESTER_WALKER]),
+        .walk_data_error(requester_data_error[REQUESTER_WALKER]),
         .event_valid(event_valid[7]), .event_ready(event_ready[7]), .event_entry(events[7]),
         .uses_outstanding
     );
@@ -444,6 +446,7 @@ module caragana_top
         .channel_read_data_valid(requester_data_valid[REQUESTER_HOST]),
         .channel_read_data_ready(requester_data_ready[REQUESTER_HOST]),
         .channel_read_data(requester_data[REQUESTER_HOST]),
+        .channel_read_data_error(requester_data_error[REQUESTER_HOST]),
         .qp_write_valid, .qp_write_ready, .qp_index, .qp_write_config,
         .qp_read_valid, .qp_read_ready, .qp_read_done(|qp_read_done),
         .qp_read_config(qp_read_config_any), .qp_read_acknowledged_psn(qp_read_acknowledged_any),
@@ -490,7 +493,8 @@ module caragana_top
                 .header(requester_response[requester][channel]),
                 .data_valid(requester_data_valid[requester][channel]),
                 .data_ready(requester_data_ready[requester][channel]),
-                .data(requester_data[requester][channel])
+                .data(requester_data[requester][channel]),
+                .data_error(requester_data_error[requester][channel])
             );
         end
 

@@ -34,6 +34,7 @@ module dir_top
     input  logic [2:0]            walk_data_valid,
     output logic [2:0]            walk_data_ready,
     input  logic [2:0][63:0]      walk_data,
+    input  logic [2:0]            walk_data_error,
 
     output logic                  event_valid,
     input  logic                  event_ready,
@@ -106,7 +107,8 @@ module dir_top
         .set_event, .set_event_set,
         .request_valid(walk_request_valid), .request_ready(walk_request_ready), .request(walk_request),
         .response_valid(walk_response_valid), .response_ready(walk_response_ready), .response(walk_response),
-        .read_data_valid(walk_data_valid), .read_data_ready(walk_data_ready), .read_data(walk_data)
+        .read_data_valid(walk_data_valid), .read_data_ready(walk_data_ready), .read_data(walk_data),
+        .read_data_error(walk_data_error)
     );
 
 endmodule

@@ -42,7 +42,8 @@ module walker
     input  chan_response_t [2:0]  response,
     input  logic [2:0]            read_data_valid,
     output logic [2:0]            read_data_ready,
-    input  logic [2:0][63:0]      read_data
+    input  logic [2:0][63:0]      read_data,
+    input  logic [2:0]            read_data_error
 );
 
     typedef enum logic [3:0] {
@@ -430,10 +431,13 @@ module walker
 
     logic [63:0]    beat_data;
     logic           beat_valid;
+    logic           beat_error;
+    logic           collect_error;
     chan_response_t taken_response;
     logic [2:0]     taken_entry;
     assign beat_data = read_data[collect_channel];
     assign beat_valid = collect_state == COLLECT_DATA && read_data_valid[collect_channel];
+    assign beat_error = collect_error || read_data_error[collect_channel];
     assign taken_response = response[next_channel];
     assign taken_entry = taken_response.tag[2:0];
     assign collect_slot_beat = collect_beat[2:1] == region_store[collect_entry][1:0];
@@ -491,16 +495,19 @@ module walker
                     end
                 end
 
+                // A channel reset can cut the read after good beats, so it fails at its last beat
                 COLLECT_DATA: begin
                     if (beat_valid) begin
                         if (collect_list) begin
                             frame_write <= 1'b1;
                             mark_valid <= 1'b1;
-                            mark_last <= collect_beat == 3'd7;
+                            mark_last <= collect_beat == 3'd7 && !beat_error;
                         end
                         if (collect_beat == 3'd7) begin
                             collect_state <= COLLECT_IDLE;
-                            if (!collect_list)
+                            if (beat_error)
+                                failed_valid <= 1'b1;
+                            else if (!collect_list)
                                 collect_install <= 1'b1;
                         end
                     end
@@ -516,11 +523,13 @@ module walker
             collect_entry <= taken_entry;
             collect_list <= taken_response.tag[3];
             collect_beat <= '0;
+            collect_error <= 1'b0;
             failed_entry <= taken_entry;
         end
 
         if (beat_valid) begin
             collect_beat <= collect_beat + 3'd1;
+            collect_error <= beat_error;
 
             // Two page-list entries a beat
             frame_write_address <= {collect_entry, collect_beat};

@@ -50,6 +50,7 @@ module host_core
     input  logic [2:0]             channel_read_data_valid,
     output logic [2:0]             channel_read_data_ready,
     input  logic [2:0][63:0]       channel_read_data,
+    input  logic [2:0]             channel_read_data_error,
 
     output logic [3:0]             qp_write_valid,
     input  logic [3:0]             qp_write_ready,
@@ -214,6 +215,7 @@ module host_core
     logic [1:0]    read_channel;
     logic          read_header_seen;
     logic          read_failed;
+    logic          read_cut;
     logic [3:0]    read_beats;
     logic [31:0]   read_value;
     logic          read_issue;
@@ -478,12 +480,14 @@ module host_core
     logic       read_response_now;
     logic       read_error_now;
     logic       read_beat_now;
+    logic       read_beat_error;
     logic [63:0] read_beat;
 
     assign read_response_now = channel_response_valid[read_channel] && channel_response[read_channel].tag[7];
     assign read_error_now    = channel_response[read_channel].error;
     assign read_beat_now     = channel_read_data_valid[read_channel];
     assign read_beat         = channel_read_data[read_channel];
+    assign read_beat_error   = channel_read_data_error[read_channel];
 
     logic [31:0] register_value;
 
@@ -787,6 +791,7 @@ module host_core
                 ENGINE_READ_REQUEST: begin
                     read_header_seen <= 1'b0;
                     read_failed      <= 1'b0;
+                    read_cut         <= 1'b0;
                     read_beats       <= '0;
                     if (!channel_ready[read_channel]) begin
                         read_header_valid <= 1'b0;
@@ -799,6 +804,8 @@ module host_core
                     end
                 end
 
+                // A read cut by a channel reset fails only after its last beat, so that no beat of
+                // it is left to be counted for the next read
                 ENGINE_READ_WAIT: begin
                     if (read_response_now) begin
                         read_header_seen <= 1'b1;
@@ -806,11 +813,13 @@ module host_core
                     end
                     if (read_beat_now) begin
                         read_beats <= read_beats + 4'd1;
+                        if (read_beat_error)
+                            read_cut <= 1'b1;
                         if (read_beats[2:0] == read_word[3:1])
                             read_value <= read_word[0] ? read_beat[63:32] : read_beat[31:0];
                     end
                     if (read_header_seen && (read_failed || read_beats == 4'd8)) begin
-                        response       <= {1'b0, read_failed ? 32'hFFFF_FFFF : read_value};
+                        response       <= {1'b0, (read_failed || read_cut) ? 32'hFFFF_FFFF : read_value};
                         response_valid <= 1'b1;
                         engine_state   <= ENGINE_RESPOND;
                     end
@@ -861,6 +870,7 @@ module host_core
 
     assign error_now = {error_command, error_event, error_sdram || write_failed
                         || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_failed)
+                        || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_cut && read_beats == 4'd8)
                         || (engine_state == ENGINE_READ_REQUEST && !channel_ready[read_channel])
                         || (engine_take && read_issue && !channel_ready[current_channel])};
 

@@ -66,6 +66,7 @@ module host_port
     input  logic [2:0]             channel_read_data_valid,
     output logic [2:0]             channel_read_data_ready,
     input  logic [2:0][63:0]       channel_read_data,
+    input  logic [2:0]             channel_read_data_error,
 
     output logic [3:0]             qp_write_valid,
     input  logic [3:0]             qp_write_ready,
@@ -230,6 +231,7 @@ module host_port
         .channel_read_data_valid(channel_read_data_valid),
         .channel_read_data_ready(channel_read_data_ready),
         .channel_read_data(channel_read_data),
+        .channel_read_data_error(channel_read_data_error),
         .qp_write_valid(qp_write_valid),
         .qp_write_ready(qp_write_ready),
         .qp_index(qp_index),

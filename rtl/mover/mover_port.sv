@@ -37,6 +37,7 @@ module mover_port
     input  logic [2:0]            read_data_valid,
     output logic [2:0]            read_data_ready,
     input  logic [2:0][63:0]      read_data,
+    input  logic [2:0]            read_data_error,
 
     output logic                  idle
 );
@@ -521,6 +522,7 @@ module mover_port
     logic [1:0]       lane_last;
     logic [2:0]       finish_id;
     logic             finish_error;
+    logic             collect_error;
     placement_t       placement;
 
     // Pick the next channel with a response, rotating from the last one served
@@ -559,6 +561,7 @@ module mover_port
             collector_state <= COLLECT_IDLE;
             collect_channel <= 2'd0;
             finish_chunk    <= 1'b0;
+            collect_error   <= 1'b0;
         end else begin
             finish_chunk <= 1'b0;
 
@@ -567,6 +570,7 @@ module mover_port
                     if (response_take) begin
                         collect_channel <= next_channel;
                         collect_tag     <= offered.tag;
+                        collect_error   <= 1'b0;
                         if (offered.write || offered.error) begin
                             finish_chunk <= 1'b1;
                             finish_id    <= offered.tag[7:5];
@@ -593,8 +597,12 @@ module mover_port
                         collector_state <= COLLECT_HIGH;
                     end
 
+                // Beats after a channel reset carry the error flag, and the beats before them are
+                // already in the slot, so the chunk is judged only at its end
                 COLLECT_HIGH:
                     if (read_data_valid[collect_channel]) begin
+                        if (read_data_error[collect_channel])
+                            collect_error <= 1'b1;
                         collect_half    <= collect_half + 1'b1;
                         collect_beat    <= collect_beat + 1'b1;
                         collector_state <= collector_state_t'((collect_beat == 3'(BEATS - 1)) ? COLLECT_FLUSH
@@ -608,7 +616,7 @@ module mover_port
                 COLLECT_DRAIN: begin
                     finish_chunk    <= 1'b1;
                     finish_id       <= collect_tag[7:5];
-                    finish_error    <= 1'b0;
+                    finish_error    <= collect_error;
                     collector_state <= COLLECT_IDLE;
                 end
 

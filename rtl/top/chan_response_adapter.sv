@@ -17,7 +17,8 @@ module chan_response_adapter
     output chan_response_t header,
     output logic           data_valid,
     input  logic           data_ready,
-    output logic [63:0]    data
+    output logic [63:0]    data,
+    output logic           data_error
 );
 
     typedef enum logic [1:0] {
@@ -36,6 +37,9 @@ module chan_response_adapter
     assign header_valid = state == ADAPT_HEADER && in_valid;
     assign data_valid   = state == ADAPT_DATA && in_valid;
     assign data         = in_data;
+
+    // A channel reset can cut a read after its header, so each beat keeps its own error flag
+    assign data_error   = in_header.error;
 
     always_comb begin
         case (state)

@@ -50,6 +50,7 @@ module dir_tb;
     logic [2:0]            walk_data_valid = '0;
     logic [2:0]            walk_data_ready;
     logic [2:0][63:0]      walk_data = '0;
+    logic [2:0]            walk_data_error = '0;
     logic                  event_valid;
     logic                  event_ready = 1'b1;
     event_t                event_entry;
@@ -63,7 +64,7 @@ module dir_tb;
         .invalidate_page_count, .invalidate_done,
         .walk_request_valid, .walk_request_ready, .walk_request,
         .walk_response_valid, .walk_response_ready, .walk_response,
-        .walk_data_valid, .walk_data_ready, .walk_data,
+        .walk_data_valid, .walk_data_ready, .walk_data, .walk_data_error,
         .event_valid, .event_ready, .event_entry,
         .uses_outstanding
     );
@@ -211,9 +212,11 @@ module dir_tb;
     int     respond_state [3] = '{0, 0, 0};
     int     respond_beat [3];
     bit     respond_error [3];
+    int     respond_cut [3];
     bit     hold_chunk [int];
     bit     hold_everything = 1'b0;
     int     error_next [int];
+    int     cut_next [int];
     int     reads_of [int];
     int     reads_total = 0;
     bit     tag_busy [int];
@@ -222,6 +225,8 @@ module dir_tb;
     int     request_ready_percent = 80;
     int     beat_gap_percent = 15;
     int     error_percent = 0;
+    int     cut_percent = 0;
+    int     cuts_sent = 0;
     bit     trace = 1'b0;
 
     // Monitors
@@ -940,12 +945,16 @@ module dir_tb;
         end
     endtask
 
+    // Beats from the cut on carry the error flag and no valid data, as after a channel reset
     task automatic present_beat(int channel);
+        bit cut;
+        cut = respond_beat[channel] >= respond_cut[channel];
         if (bench::chance(beat_gap_percent)) begin
             walk_data_valid[channel] <= 1'b0;
         end else begin
             walk_data_valid[channel] <= 1'b1;
-            walk_data[channel] <= respond_read[channel].data[64 * respond_beat[channel] +: 64];
+            walk_data[channel] <= respond_read[channel].data[64 * respond_beat[channel] +: 64] ^ {64{cut}};
+            walk_data_error[channel] <= cut;
         end
     endtask
 
@@ -993,12 +1002,23 @@ module dir_tb;
                         respond_error[channel] = 1'b1;
                         error_next[chunk]--;
                     end
-                    if (respond_error[channel])
+                    respond_cut[channel] = 8;
+                    if (!respond_error[channel] && ((cut_percent > 0 && bench::chance(cut_percent))
+                                                    || (cut_next.exists(chunk) && cut_next[chunk] > 0))) begin
+                        if (cut_next.exists(chunk) && cut_next[chunk] > 0)
+                            cut_next[chunk]--;
+                        respond_cut[channel] = bench::random_range(1, 7);
+                        cuts_sent++;
+                    end
+                    if (respond_error[channel] || respond_cut[channel] < 8)
                         error_time[chunk] = cycle;
                     if (trace)
                         bench::note($sformatf("channel %0d answers chunk 0x%06h tag 0x%02h%s", channel, chunk,
                                               respond_read[channel].tag,
-                                              respond_error[channel] ? string'(" with an error") : string'("")));
+                                              respond_error[channel] ? string'(" with an error")
+                                              : respond_cut[channel] < 8
+                                              ? $sformatf(" cut at beat %0d", respond_cut[channel])
+                                              : string'("")));
                     walk_response[channel] <= '{requester: 3'(REQUESTER_WALKER), tag: respond_read[channel].tag,
                                                 write: 1'b0, error: respond_error[channel]};
                     walk_response_valid[channel] <= 1'b1;

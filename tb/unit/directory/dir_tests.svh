@@ -974,6 +974,69 @@
                 error("no DIR_ERROR seen under random channel errors");
         endtask
 
+        // Reads cut short by a channel reset become DIR_ERROR, with nothing of them cached
+        static task test_channel_cut();
+            int region;
+            int other;
+            region = 12'h0c9;
+            other = 12'h1c9;
+            power_up();
+            setup_region(region, 32);
+            setup_region(other, 16);
+            publish(region);
+            publish(other);
+
+            note("descriptor read cut after its first beat");
+            cut_next[descriptor_chunk(region)] = 1;
+            expect_status(0, make_access(DIR_LOOKUP, region, 4096, 64), DIR_ERROR);
+            expect_hit(0, make_access(DIR_LOOKUP, region, 4096, 64), frame_of(region, 1));
+            if (reads_seen(descriptor_chunk(region)) != 2)
+                error("descriptor of a cut read was cached");
+
+            note("page-list read cut while two lookups wait on it");
+            hold_chunk[list_chunk(region, 1)] = 1'b1;
+            send(1, make_access(DIR_LOOKUP, region, 17 * 4096, 64));
+            send(2, make_access(DIR_LOOKUP, region, 18 * 4096, 64));
+            wait_reads(list_chunk(region, 1), 1);
+            cycles(200);
+            cut_next[list_chunk(region, 1)] = 1;
+            hold_chunk.delete();
+            for (int port = 1; port < 3; port++) begin
+                receive(port, results_scratch);
+                if (results_scratch.response.status != DIR_ERROR)
+                    error($sformatf("port %0d answered %s, expected DIR_ERROR", port,
+                                    results_scratch.response.status.name()));
+            end
+            expect_hit(3, make_access(DIR_LOOKUP, region, 17 * 4096, 64), frame_of(region, 17));
+
+            note("prefetch of a walk whose page list is cut");
+            cut_next[list_chunk(other, 0)] = 1;
+            expect_status(0, make_access(DIR_PREFETCH, other, 0, 64), DIR_MISS);
+            cycles(300);
+            expect_hit(1, make_access(DIR_LOOKUP, other, 0, 64), frame_of(other, 0));
+
+            // Invalidate whole regions now and then, so that walks keep running
+            note("random cuts and header errors under traffic");
+            cut_percent = 10;
+            error_percent = 2;
+            traffic_regions = '{region, other};
+            for (int port = 0; port < 4; port++)
+                traffic[port] = 1'b1;
+            for (int step = 0; step < 24; step++) begin
+                cycles(random_range(500, 2000));
+                invalidate((step % 2 == 0) ? region : other, 0, 0);
+                wait_commands(40000);
+            end
+            for (int port = 0; port < 4; port++)
+                traffic[port] = 1'b0;
+            cut_percent = 0;
+            error_percent = 0;
+            drain();
+            note($sformatf("%0d reads cut, %0d DIR_ERROR answers", cuts_sent, channel_errors));
+            if (channel_errors == 0)
+                error("no DIR_ERROR seen under random cuts");
+        endtask
+
         // Scrubber visits sets 0 to 3 while they carry traffic
         static task test_scrub_traffic();
             int regions [4];
@@ -1163,6 +1226,7 @@
             else if (name == "kept_fill_pending") test_kept_fill_pending();
             else if (name == "neighbour_nocache") test_neighbour_nocache();
             else if (name == "channel_error") test_channel_error();
+            else if (name == "channel_cut") test_channel_cut();
             else if (name == "scrub_traffic") test_scrub_traffic();
             else if (name == "reset_mid_traffic") test_reset_mid_traffic();
             else if (name == "throughput") test_throughput();

@@ -22,7 +22,8 @@ module host_channel_model
     output chan_response_t response,
     output logic           read_data_valid,
     input  logic           read_data_ready,
-    output logic [63:0]    read_data
+    output logic [63:0]    read_data,
+    output logic           read_data_error
 );
 
     // Controls set by the test
@@ -32,6 +33,10 @@ module host_channel_model
     bit          hold_writes  = 1'b0;
     bit          hold_reads   = 1'b0;
     bit          down         = 1'b0;
+
+    // Cut the next reads as a channel reset does, with the error flag from beat cut_beat on
+    int unsigned cut_reads    = 0;
+    int unsigned cut_beat     = 1;
 
     // Counts and a log of write requests, for the merge and fence checks
     int unsigned writes_accepted;
@@ -56,6 +61,7 @@ module host_channel_model
 
     chan_response_t answer_headers [$];
     logic [63:0]    answer_beats [$];
+    bit             answer_errors [$];
 
     function automatic logic [63:0] stored_beat(input logic [21:0] chunk, input int beat);
         if (memory.exists(chunk))
@@ -75,12 +81,15 @@ module host_channel_model
             beat_queue.delete();
             answer_headers.delete();
             answer_beats.delete();
+            answer_errors.delete();
         end else begin
             // Retire what the port took in the last cycle
             if (response_valid && response_ready)
                 void'(answer_headers.pop_front());
-            if (read_data_valid && read_data_ready)
+            if (read_data_valid && read_data_ready) begin
                 void'(answer_beats.pop_front());
+                void'(answer_errors.pop_front());
+            end
 
             // Take requests and write beats in order
             if (request_valid && request_ready) begin
@@ -152,8 +161,18 @@ module host_channel_model
                         end
                         writes_answered++;
                     end else begin
-                        for (int beat = 0; beat < 8; beat++)
-                            answer_beats.push_back(stored_beat(chunk, beat));
+                        bit cut;
+                        cut = cut_reads != 0;
+                        if (cut) begin
+                            cut_reads--;
+                            errors_returned++;
+                        end
+                        for (int beat = 0; beat < 8; beat++) begin
+                            bit lost;
+                            lost = cut && beat >= int'(cut_beat);
+                            answer_beats.push_back(stored_beat(chunk, beat) ^ {64{lost}});
+                            answer_errors.push_back(lost);
+                        end
                     end
                     answer_headers.push_back(header);
                     pending.delete(index);
@@ -167,6 +186,7 @@ module host_channel_model
         response        <= (answer_headers.size() != 0) ? answer_headers[0] : '0;
         read_data_valid <= !rst && answer_beats.size() != 0;
         read_data       <= (answer_beats.size() != 0) ? answer_beats[0] : '0;
+        read_data_error <= (answer_errors.size() != 0) ? answer_errors[0] : 1'b0;
     end
 
     // Read a word as the SDRAM holds it, for the test's own checks

@@ -138,6 +138,7 @@ module host_port_tb;
     logic [2:0]            channel_read_data_valid;
     logic [2:0]            channel_read_data_ready;
     logic [2:0][63:0]      channel_read_data;
+    logic [2:0]            channel_read_data_error;
 
     logic [3:0]  qp_write_valid;
     logic [3:0]  qp_write_ready;
@@ -205,7 +206,8 @@ module host_port_tb;
             .response(channel_response[channel]),
             .read_data_valid(channel_read_data_valid[channel]),
             .read_data_ready(channel_read_data_ready[channel]),
-            .read_data(channel_read_data[channel])
+            .read_data(channel_read_data[channel]),
+            .read_data_error(channel_read_data_error[channel])
         );
     end
 
@@ -520,6 +522,23 @@ module host_port_tb;
                 g_channel[2].model.ready_percent = ready_percent;
                 g_channel[2].model.hold_reads    = hold_reads;
                 g_channel[2].model.hold_writes   = hold_writes;
+            end
+        endcase
+    endtask
+
+    task automatic set_channel_cut(input int channel, input int reads, input int beat);
+        case (channel)
+            0: begin
+                g_channel[0].model.cut_reads = reads;
+                g_channel[0].model.cut_beat  = beat;
+            end
+            1: begin
+                g_channel[1].model.cut_reads = reads;
+                g_channel[1].model.cut_beat  = beat;
+            end
+            default: begin
+                g_channel[2].model.cut_reads = reads;
+                g_channel[2].model.cut_beat  = beat;
             end
         endcase
     endtask

@@ -1106,6 +1106,48 @@
         end_test("channel_down_write");
     endtask
 
+    // SDRAM reads cut short by a channel reset after some good beats
+    task automatic test_channel_cut_read();
+        logic [27:0] early;
+        logic [27:0] late;
+        logic [31:0] value;
+        int          channel;
+        int          errors_before;
+        begin_test("channel_cut_read");
+        early   = 28'h0B0_5204;
+        late    = 28'h0B0_523C;
+        channel = int'(channel_of(early));
+        prepare_word(early, 32'h0DD5_0008);
+        prepare_word(late, 32'h0DD5_0009);
+
+        // Cut after the beat that holds the word
+        errors_before = channel_errors(channel);
+        set_channel_cut(channel, 1, 3);
+        host.sdram_read(early, value);
+        check(value === 32'hFFFF_FFFF, $sformatf("read cut after the beat of its word returned %h", value));
+        check(channel_errors(channel) == errors_before + 1, "channel did not cut the read");
+        expect_host_error(32'h0000_0002, "HOST_ERROR after a read cut after its word");
+
+        // Cut before the beat that holds the word
+        set_channel_cut(channel, 1, 1);
+        host.sdram_read(late, value);
+        check(value === 32'hFFFF_FFFF, $sformatf("read cut before the beat of its word returned %h", value));
+        check(channel_errors(channel) == errors_before + 2, "channel did not cut the second read");
+        expect_host_error(32'h0000_0002, "HOST_ERROR after a read cut before its word");
+
+        // Cut in the last beat, then read again at once
+        set_channel_cut(channel, 1, 7);
+        host.sdram_read(early, value);
+        check(value === 32'hFFFF_FFFF, $sformatf("read cut in its last beat returned %h", value));
+        host.sdram_read(late, value);
+        check(value === 32'h0DD5_0009, $sformatf("read after a cut read returned %h", value));
+        expect_host_error(32'h0000_0002, "HOST_ERROR after a read cut in its last beat");
+
+        expect_served(early, 32'h0DD5_0008, "first read after the cut reads");
+        expect_served(late, 32'h0DD5_0009, "second read after the cut reads");
+        end_test("channel_cut_read");
+    endtask
+
     task automatic run_tests(input string only);
         if (only == "" || only == "channel_map")   test_channel_map();
         if (only == "" || only == "reset_values")  test_reset_values();
@@ -1131,6 +1173,7 @@
         if (only == "" || only == "channel_down_read_waiting") test_channel_down_read_waiting();
         if (only == "" || only == "channel_down_read_outstanding") test_channel_down_read_outstanding();
         if (only == "" || only == "channel_down_write") test_channel_down_write();
+        if (only == "" || only == "channel_cut_read") test_channel_cut_read();
         if (only == "bus")                         run_bus_tests();
     endtask
 

@@ -41,6 +41,7 @@ module mover_tb;
     logic [2:0]           read_data_valid = '0;
     logic [2:0]           read_data_ready;
     logic [2:0][63:0]     read_data = '0;
+    logic [2:0]           read_data_error = '0;
     logic                 idle;
 
     mover_port #(.PORT(PORT)) dut (.*);
@@ -56,6 +57,7 @@ module mover_tb;
     int    latency_max = 40;
     bit    reorder = 1'b0;
     int    error_percent = 0;
+    int    cut_percent = 0;
     bit    hold_responses = 1'b0;
     bit    staging_garbage = 1'b0;
     int    in_flight_limit = 8;
@@ -129,6 +131,7 @@ module mover_tb;
     typedef struct packed {
         logic [1:0]       channel;
         chan_response_t   header;
+        logic [3:0]       cut;
         logic [63:0]      due;
         logic [7:0][63:0] beats;
     } pending_t;
@@ -145,6 +148,7 @@ module mover_tb;
     int            channel_sequence [3] = '{-1, -1, -1};
     int            channel_chunk [3];
     int            read_responses_sent = 0;
+    int            cuts_sent = 0;
     int            write_beats_taken [3];
     int            write_chunks_taken [3];
 
@@ -152,7 +156,8 @@ module mover_tb;
         return ($urandom_range(99, 0) < percent) ? 1 : 0;
     endfunction
 
-    task automatic schedule(input int channel, input chan_request_t entry, input bit failed);
+    // A cut read has good beats up to its cut and error beats after it, as a channel reset leaves it
+    task automatic schedule(input int channel, input chan_request_t entry, input bit failed, input int cut);
         pending_t item;
         int unsigned base;
         item.channel = 2'(channel);
@@ -160,6 +165,7 @@ module mover_tb;
         item.header.tag = entry.tag;
         item.header.write = entry.write;
         item.header.error = failed;
+        item.cut = 4'(cut);
         item.due = 64'(cycle + longint'($urandom_range(latency_max, latency_min)));
         base = {4'd0, entry.chunk, 6'd0};
         for (int beat = 0; beat < 8; beat++)
@@ -219,8 +225,12 @@ module mover_tb;
             held_request[channel] = entry;
             held_count[channel] = 0;
             request_phase[channel] = 1;
+        end else if (!failed && cut_percent > 0 && chance(cut_percent) == 1) begin
+            chunk_failed[id][chunk] = 1'b1;
+            cuts_sent++;
+            schedule(channel, entry, 1'b0, $urandom_range(7, 1));
         end else begin
-            schedule(channel, entry, failed);
+            schedule(channel, entry, failed, 8);
         end
     endtask
 
@@ -253,7 +263,7 @@ module mover_tb;
                 memory[base + index] = value;
         end
         write_chunks_taken[channel]++;
-        schedule(channel, entry, failed);
+        schedule(channel, entry, failed, 8);
         request_phase[channel] = 0;
     endtask
 
@@ -355,8 +365,12 @@ module mover_tb;
                 end else if (response_phase[channel] == 2) begin
                     if (!read_data_valid[channel] || read_data_ready[channel]) begin
                         if (response_beat[channel] < 8 && chance(data_valid_percent) == 1) begin
+                            bit lost;
+                            lost = response_beat[channel] >= int'(current_response[channel].cut);
                             read_data_valid[channel] <= 1'b1;
-                            read_data[channel] <= current_response[channel].beats[response_beat[channel]];
+                            read_data[channel] <= current_response[channel].beats[response_beat[channel]]
+                                                  ^ {64{lost}};
+                            read_data_error[channel] <= lost && inject != "cut_flag";
                         end
                     end
                 end
@@ -773,6 +787,23 @@ module mover_tb;
             random_transfer(write, $urandom_range(1024, 1), $urandom_range(63, 0));
     endtask
 
+    // Reads cut short by a channel reset, among header errors and good chunks
+    task automatic test_read_cuts();
+        cut_percent = 15;
+        error_percent = 5;
+        reorder = 1'b1;
+        for (int index = 0; index < 200; index++)
+            random_transfer(1'($urandom_range(3, 0) == 0), $urandom_range(1024, 1), $urandom_range(63, 0));
+        drain("read cuts");
+        $display("mover: %0d read chunks cut", cuts_sent);
+        if (cuts_sent == 0)
+            fail("no read was cut");
+        cut_percent = 0;
+        error_percent = 0;
+        for (int index = 0; index < 40; index++)
+            random_transfer(1'b0, $urandom_range(1024, 1), $urandom_range(63, 0));
+    endtask
+
     task automatic test_channel_order();
         channel_stall_percent = '{55, 0, 30};
         latency_max = 80;
@@ -931,6 +962,7 @@ module mover_tb;
             "interleave":       test_interleave();
             "write_errors":     test_errors(1'b1);
             "read_errors":      test_errors(1'b0);
+            "read_cuts":        test_read_cuts();
             "channel_order":    test_channel_order();
             "staging_port":     test_staging_port();
             "read_port":        test_read_port();

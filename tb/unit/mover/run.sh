@@ -48,14 +48,14 @@ run_test() {
 }
 
 for name in corner_writes corner_reads every_length alignment_sweep random_traffic in_flight_eight \
-        interleave write_errors read_errors channel_order staging_port read_port reset line_rate; do
+        interleave write_errors read_errors read_cuts channel_order staging_port read_port reset line_rate; do
     run_test "$name"
 done
 
 # Each injected fault must make its test fail
 echo "mover: checking that the checks fire on injected faults"
 fired=1
-for pair in channel:interleave read_data:corner_reads write_data:corner_writes hidden_error:write_errors slow_channel:line_rate; do
+for pair in channel:interleave read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate; do
     fault=${pair%%:*}
     name=${pair#*:}
     timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" +inject="$fault" >"$build/inject_$fault.log" 2>&1
