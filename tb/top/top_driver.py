@@ -16,11 +16,13 @@ sys.path.insert(0, str(ROOT / "refmodel"))
 
 from rnic_ref import check, parse, parse_observations                    # noqa: E402
 from rnic_ref import registers as reg                                     # noqa: E402
-from rnic_ref.memory import global_address                                # noqa: E402
+from rnic_ref.crc import crc32                                            # noqa: E402
+from rnic_ref.memory import CHUNK_BYTES, channel_of, global_address       # noqa: E402
 from rnic_ref.scenario import Writer, build, number                      # noqa: E402
 from rnic_ref.stimulus import Line, dump                                  # noqa: E402
-from rnic_ref.wire import (FLAG_READ_EXT, OP_NAK, OP_READ_REQUEST,        # noqa: E402
-                           OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, NAK_SEQUENCE, decode)
+from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK,  # noqa: E402
+                           OP_READ_REQUEST, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, NAK_SEQUENCE,
+                           PSN_MODULUS, decode)
 
 BUILD = ROOT / "build" / "top_tb"
 BENCH_SOURCES = ["tb/top/top_tb_pkg.sv", "tb/top/rgmii_phy_model.sv", "tb/top/sdram_pin_monitor.sv",
@@ -138,6 +140,9 @@ def build_simulator(report=None):
 # Scenario preparation
 
 BENCH_OPS = ("hammer",)
+COUNTERS = ("RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_OVERRUNS", "RX_HEADER_DROPS", "RX_CRC_ERRORS",
+            "RX_DUPLICATES", "RX_STATE_DROPS", "RX_NOTIFY_DROPS", "TX_FRAMES", "TX_BYTES", "TX_READ_RESPONSES",
+            "TX_ACKS", "TX_NAKS", "TX_DISCARDS", "PORT_LOSSES")
 
 
 def register_address(name):
@@ -167,9 +172,47 @@ class Prepared:
         self.settings = settings
 
 
+def expand_repeats(events):
+    """Unroll every event that carries a repeat into count copies, the k-th adding k steps to its fields."""
+    result = []
+    for event in events:
+        repeat = event.get("repeat")
+        if repeat is None:
+            result.append(event)
+            continue
+        steps = {key: number(value) for key, value in repeat.items() if key != "count"}
+        for index in range(number(repeat["count"])):
+            copy = {key: value for key, value in event.items() if key != "repeat"}
+            for key, step in steps.items():
+                copy[key] = number(event.get(key, 0)) + index * step
+            if "psn" in copy:
+                copy["psn"] = number(copy["psn"]) % PSN_MODULUS
+            result.append(copy)
+    return result
+
+
+def statistics_offset(port, counter):
+    return reg.STATISTICS + 64 * port + 4 * counter
+
+
+def statistics_events(scenario):
+    """The snapshot write and a read of all 64 counters, when the scenario checks the statistics."""
+    rule = scenario.get("statistics")
+    if not rule:
+        return []
+    at = number(rule["t"])
+    events = [{"t": at, "op": "host_write", "register": hex(reg.SNAPSHOT), "data": 1}]
+    # Read 2 us after the write, because the snapshot is complete only 1 us after it
+    for port in range(4):
+        for counter in range(len(COUNTERS)):
+            events.append({"t": at + 2000, "op": "host_read", "register": hex(statistics_offset(port, counter))})
+    return events
+
+
 def prepare(path):
     """Turn a top-level scenario into stimulus lines and the bench's own plan."""
     scenario = json.loads(Path(path).read_text())
+    scenario["events"] = expand_repeats(scenario.get("events", [])) + statistics_events(scenario)
     name = Path(path).stem
     model = dict(scenario)
     model.setdefault("setup_start_ns", 100000)
@@ -315,7 +358,7 @@ def read_bench_log(path, failures):
     return records
 
 
-def judge(prepared, folder, code, timed_out):
+def judge(prepared, folder, code, timed_out, report=None, scenario_checks=True):
     failures = []
     if timed_out:
         failures.append("the simulation ran past its wall-clock limit")
@@ -339,6 +382,10 @@ def judge(prepared, folder, code, timed_out):
     failures += bench_checks(prepared, bench, observations)
     failures += monitor_checks(prepared, bench, observations)
     failures += requester_checks(prepared, observations)
+    # List the scenario's own checks first, so that a long list never hides them
+    if scenario_checks:
+        failures = (cut_read_checks(prepared, bench, observations, report)
+                    + statistics_checks(prepared, bench, observations, report) + failures)
     return failures
 
 
@@ -527,6 +574,311 @@ def port_loss_checks(prepared, observations):
     return failures
 
 
+# Reads cut by a channel reset, and the statistics window
+
+# A chunk read on the pins this long before a reset request had its first beat out of the SDRAM
+# (CAS latency 3) before the request could reach the channel
+FIRST_BEAT_MARGIN_NS = 100
+# A reset or a port loss concerns the reads that ended at most this long before it
+REACH_NS = 20000
+WIRE_OPCODES = {"TX_READ_RESPONSES": OP_READ_RESPONSE, "TX_ACKS": OP_ACK, "TX_NAKS": OP_NAK}
+
+
+class SentRead:
+    def __init__(self, line, frame, remote_qpn):
+        self.line = line
+        self.port = line.port
+        self.qp = frame.qpn & 0xFF
+        self.psn = frame.psn
+        self.region = frame.key >> 20
+        self.offset = frame.address
+        self.length = frame.length
+        self.remote_qpn = remote_qpn
+
+    def label(self):
+        return f"port {self.port} QP {self.qp} PSN 0x{self.psn:06x} (line {self.line.number})"
+
+
+def good_request(line):
+    frame, errors = decode(line.data)
+    return None if frame is None or any(error.fatal for error in errors) else frame
+
+
+def fcs_good(raw):
+    return crc32(raw[:-4]) == int.from_bytes(raw[-4:], "little")
+
+
+def remote_qpns(lines):
+    """Remote QP number of each queue pair over time, from its QP_WRITE commands."""
+    staged, history = {}, {}
+    for line in lines:
+        if line.kind != "write" or line.address < reg.REGISTER_BASE:
+            continue
+        offset = line.address - reg.REGISTER_BASE
+        staged[offset] = line.value
+        if offset == reg.COMMAND + 12 and staged.get(reg.COMMAND, 0) & 0xFF == reg.COMMAND_QP_WRITE:
+            index = (staged[reg.COMMAND] >> 8) & 0x3FF
+            history.setdefault((index >> 8, index & 0xFF), []).append(
+                (line.time, staged.get(reg.QPC_STAGE + 8, 0) & 0xFFFFFF))
+    return history
+
+
+def sent_reads(prepared):
+    history = remote_qpns(prepared.lines)
+    reads = []
+    for line in prepared.lines:
+        frame = good_request(line) if line.kind == "frame" else None
+        if frame is None or frame.opcode != OP_READ_REQUEST:
+            continue
+        known = [value for time, value in history.get((line.port, frame.qpn & 0xFF), []) if time <= line.time]
+        reads.append(SentRead(line, frame, known[-1] if known else None))
+    return reads
+
+
+def sdram_address(scenario, region, offset):
+    """SDRAM byte address of a region offset, from the region's page list at the start of the run."""
+    for entry in scenario.get("regions", []):
+        if number(entry["index"]) == region:
+            frames = entry.get("frames", [])
+            if offset >> 12 >= len(frames) or frames[offset >> 12] is None:
+                return None
+            return number(frames[offset >> 12]) * 4096 + offset % 4096
+    return None
+
+
+def request_chunks(scenario, read):
+    start = sdram_address(scenario, read.region, read.offset)
+    if start is None:
+        return []
+    return list(range(start - start % CHUNK_BYTES, start + read.length, CHUNK_BYTES))
+
+
+def written_bytes(prepared):
+    """SDRAM contents that the preloads and the good WRITE frames of the stimulus leave."""
+    memory = {}
+    for line in prepared.lines:
+        if line.kind == "load":
+            for index, value in enumerate(line.data):
+                memory[line.address + index] = value
+            continue
+        frame = good_request(line) if line.kind == "frame" else None
+        if frame is None or frame.opcode not in (OP_WRITE, OP_WRITE_NOTIFY):
+            continue
+        start = sdram_address(prepared.scenario, frame.key >> 20, frame.address)
+        if start is not None:
+            for index, value in enumerate(frame.payload):
+                memory[start + index] = value
+    return memory
+
+
+def sent_frames(observations):
+    """Transmitted frames by port, decoded, in time order."""
+    result = {}
+    for item in sorted((item for item in observations if item.kind == "tx_frame"), key=lambda item: item.time):
+        frame, _ = decode(item.raw)
+        result.setdefault(item.port, []).append((item.time, frame, item))
+    return result
+
+
+def answer_of(read, frames):
+    """The READ_RESPONSE or fatal NAK that answers a read, as (time, frame)."""
+    for when, frame, _ in frames.get(read.port, []):
+        if frame is None or when <= read.line.end or frame.qpn != read.remote_qpn or frame.psn != read.psn:
+            continue
+        if frame.opcode == OP_READ_RESPONSE or (frame.opcode == OP_NAK and frame.syndrome != NAK_SEQUENCE):
+            return when, frame
+    return None
+
+
+def read_bursts(bench):
+    """Times at which each 64-byte chunk was read on the SDRAM pins."""
+    served = {}
+    for when, write, address, _ in bursts(bench):
+        if not write:
+            served.setdefault(address - address % CHUNK_BYTES, []).append(when)
+    return served
+
+
+def control_writes(prepared, shift, count):
+    """(time, unit) of every CONTROL write that requests a reset of a port or channel."""
+    found = []
+    for line in prepared.lines:
+        if line.kind == "write" and line.address == reg.REGISTER_BASE + reg.CONTROL and line.enables == 0xF:
+            found += [(line.time, unit) for unit in range(count) if line.value >> (shift + unit) & 1]
+    return found
+
+
+def cut_point(prepared, read, served, resets):
+    """The reset that cut a read after the first beat of one of its chunks left the channel, if one did.
+
+    A chunk of the read on the reset channel must have been read on the pins well before the
+    reset was requested, and another chunk on that channel never, so the read was cut in the middle.
+    """
+    later = [(reset, channel) for reset, channel in resets if read.line.end < reset <= read.line.end + REACH_NS]
+    first = min((reset for reset, _ in later), default=None)
+    for reset, channel in later:
+        if reset != first:
+            continue
+        own = [chunk for chunk in request_chunks(prepared.scenario, read) if channel_of(chunk) == channel]
+        seen = {chunk: [when for when in served.get(chunk, []) if read.line.end < when <= reset + REACH_NS]
+                for chunk in own}
+        early = [chunk for chunk in own if any(when <= reset - FIRST_BEAT_MARGIN_NS for when in seen[chunk])]
+        missing = [chunk for chunk in own if not seen[chunk]]
+        if early and missing:
+            return reset, channel, missing[0]
+    return None
+
+
+def cut_read_checks(prepared, bench, observations, report=None):
+    """Reads across channel resets return exactly the written bytes or fail with NAK 0x04, and one was cut."""
+    failures = []
+    if not prepared.scenario.get("cut_reads"):
+        return failures
+    resets = control_writes(prepared, reg.CONTROL_CHANNEL_RESET_SHIFT, 3)
+    memory = written_bytes(prepared)
+    frames = sent_frames(observations)
+    served = read_bursts(bench)
+
+    # Collect queue-pair errors with code 0x04, each to be claimed by one NAK
+    errors = {}
+    for item in observations:
+        if item.kind == "event" and item.words[0] & 0xFF == reg.EVENT_QP_ERROR \
+                and (item.words[0] >> 8) & 0xFF == NAK_OPERATIONAL:
+            errors.setdefault(item.words[1], []).append(item.time)
+
+    reads = sent_reads(prepared)
+    cut = failed = 0
+    for read in reads:
+        where = f"cut reads: {read.label()}"
+        point = cut_point(prepared, read, served, resets)
+        cut += point is not None
+        answer = answer_of(read, frames)
+        if answer is None:
+            failures.append(f"{where} got neither a READ_RESPONSE nor a NAK")
+            continue
+        when, frame = answer
+        if frame.opcode == OP_NAK:
+            failed += 1
+            if frame.syndrome != NAK_OPERATIONAL:
+                failures.append(f"{where} got NAK 0x{frame.syndrome:02x} at {when} ns, where only 0x04 may end it")
+                continue
+            index = reg.qp_index(read.port, read.qp)
+            claimed = [time for time in errors.get(index, []) if time > read.line.end]
+            if not claimed:
+                failures.append(f"{where} got NAK 0x04 but no queue-pair error event with code 0x04 "
+                                f"for QP index {index}")
+            else:
+                errors[index].remove(claimed[0])
+            continue
+
+        if len(frame.payload) != read.length:
+            failures.append(f"{where} READ_RESPONSE at {when} ns carries {len(frame.payload)} bytes, expected {read.length}")
+            continue
+        start = sdram_address(prepared.scenario, read.region, read.offset) or 0
+        written = bytes(memory.get(start + offset, 0) for offset in range(read.length))
+        wrong = [offset for offset in range(read.length) if frame.payload[offset] != written[offset]]
+        if wrong:
+            text = (f"{where} READ_RESPONSE at {when} ns carries wrong data: byte {wrong[0]} is "
+                    f"0x{frame.payload[wrong[0]]:02x}, written 0x{written[wrong[0]]:02x} "
+                    f"({len(wrong)} of {read.length} bytes differ)")
+            if point is not None:
+                text += (f", and its chunk 0x{point[2]:07x} was never read on channel {point[1]} "
+                         f"after the reset requested at {point[0]} ns")
+            failures.append(text)
+
+    # Check one channel error event for each reset
+    for channel in range(3):
+        count = sum(1 for _, unit in resets if unit == channel)
+        seen = sum(1 for item in observations if item.kind == "event"
+                   and item.words[0] & 0xFF == reg.EVENT_CHANNEL_ERROR and item.words[1] == channel)
+        if seen != count:
+            failures.append(f"cut reads: {seen} channel error events for channel {channel}, after {count} resets")
+
+    say(f"{prepared.name}: {len(reads)} reads, {cut} cut after their first beat, {failed} ended with a NAK", report)
+    if reads and not cut:
+        failures.append("cut reads: no read was cut after the first beat of a chunk left the reset channel, "
+                        "so the scenario tested nothing")
+    return failures
+
+
+def loss_times(prepared):
+    """Times of every port loss the stimulus causes, by port."""
+    losses = {}
+    for time, port in control_writes(prepared, reg.CONTROL_PORT_RESET_SHIFT, 4):
+        losses.setdefault(port, []).append(time)
+    for line in prepared.lines:
+        if line.kind == "link" and not line.up:
+            losses.setdefault(line.port, []).append(line.time)
+    return losses
+
+
+def statistics_checks(prepared, bench, observations, report=None):
+    """Every counter read back from the snapshot equals what the stimulus gives."""
+    failures = []
+    rule = prepared.scenario.get("statistics")
+    if not rule:
+        return failures
+    snapshot = next(line.time for line in prepared.lines
+                    if line.kind == "write" and line.address == reg.REGISTER_BASE + reg.SNAPSHOT)
+    values = {}
+    for item in observations:
+        offset = item.address - reg.REGISTER_BASE if item.kind == "host_read" else -1
+        if item.time > snapshot and reg.STATISTICS <= offset <= reg.SNAPSHOT:
+            values.setdefault(divmod(offset - reg.STATISTICS, 64), item.data)
+    frames = sent_frames(observations)
+    ports = rule.get("ports", [])
+
+    for port in range(4):
+        wanted = ports[port] if port < len(ports) else {}
+        for name in sorted(set(wanted) - set(COUNTERS)):
+            failures.append(f"statistics: port {port} lists {name}, which is not a counter")
+
+        # Count frames and bytes from the stimulus and the wire, unless the scenario gives them
+        received = [line for line in prepared.lines
+                    if line.kind == "frame" and line.port == port and line.time < snapshot and fcs_good(line.data)]
+        sent = [(when, frame, item) for when, frame, item in frames.get(port, []) if when < snapshot]
+        derived = {"RX_FRAMES": len(received), "RX_BYTES": sum(len(line.data) for line in received),
+                   "TX_FRAMES": len(sent), "TX_BYTES": sum(len(item.raw) for _, _, item in sent)}
+        for name, opcode in WIRE_OPCODES.items():
+            derived[f"{name} on the wire"] = sum(1 for _, frame, _ in sent
+                                                 if frame is not None and frame.opcode == opcode)
+
+        for counter, name in enumerate(COUNTERS):
+            expected = wanted.get(name, derived.get(name, 0))
+            if expected == "wire":
+                expected = derived[f"{name} on the wire"]
+            allowed = [number(value) for value in expected] if isinstance(expected, list) else [number(expected)]
+            value = values.get((port, 4 * counter))
+            where = f"statistics: port {port} {name} (counter {counter})"
+            if value is None:
+                failures.append(f"{where} was not read back")
+            elif value not in allowed:
+                failures.append(f"{where} reads {value}, expected {' or '.join(str(option) for option in allowed)}")
+
+    # Confirm that the stimulus left as many reads in flight at the losses as discards are expected
+    served = read_bursts(bench)
+    losses = loss_times(prepared)
+    for read_port, times in sorted(losses.items()):
+        wanted = ports[read_port].get("TX_DISCARDS") if read_port < len(ports) else None
+        if not isinstance(wanted, int):
+            continue
+        in_flight = 0
+        for read in sent_reads(prepared):
+            loss = next((time for time in times if read.line.end < time <= read.line.end + REACH_NS), None)
+            if read.port != read_port or loss is None:
+                continue
+            issued = any(read.line.end < when < loss for chunk in request_chunks(prepared.scenario, read)
+                         for when in served.get(chunk, []))
+            if issued and answer_of(read, frames) is None:
+                in_flight += 1
+        if in_flight != wanted:
+            failures.append(f"statistics: {in_flight} reads of port {read_port} were issued and never answered at its "
+                            f"losses, so the stimulus does not give the {wanted} discards it was written for")
+
+    say(f"{prepared.name}: {len(values)} of 64 counters read back after the snapshot at {snapshot} ns", report)
+    return failures
+
+
 # Requester rules of the specification
 
 class RemoteQp:
@@ -617,7 +969,7 @@ def run_scenario(path, wall_limit=900, report=None):
     binary = build_simulator(report)
     folder = BUILD / "runs" / prepared.name
     code, timed_out, seconds = simulate(binary, prepared, folder, wall_limit, report)
-    failures = judge(prepared, folder, code, timed_out)
+    failures = judge(prepared, folder, code, timed_out, report)
     say(f"{prepared.name}: {len(failures)} failures" if failures else f"{prepared.name}: passed", report)
     return failures
 

@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "refmodel"))
 import top_driver                                   # noqa: E402
 from rnic_ref.scoreboard import Observation          # noqa: E402
 from rnic_ref.stimulus import Line                   # noqa: E402
-from rnic_ref.wire import build_request, OP_READ_REQUEST, OP_WRITE, OP_READ_RESPONSE, OP_NAK, Frame, encode  # noqa: E402
+from rnic_ref.wire import build_request, OP_ACK, OP_READ_REQUEST, OP_WRITE, OP_READ_RESPONSE, OP_NAK, Frame, encode  # noqa: E402
 from rnic_ref import registers as reg                # noqa: E402
 
 MODEL_CHECKS = ["tx_good_frame", "tx_bad_fcs", "tx_short_preamble", "tx_short_gap", "tx_error_asserted",
@@ -231,6 +231,90 @@ def test_port_loss_bound():
     assert len(top_driver.port_loss_checks(Fake({}, lines), [])) == 1
 
 
+def test_repeat_unrolls_events():
+    print("a repeated event becomes count events, each a step further in every listed field")
+    events = top_driver.expand_repeats([
+        {"t": 100, "op": "read", "qp": 1, "psn": "0xfffffe", "offset": 0,
+         "repeat": {"count": 3, "qp": 1, "psn": 1, "offset": 1024}},
+        {"t": 200, "op": "nop"}])
+    fields = [(event["qp"], event["psn"], event["offset"]) for event in events[:3]]
+    assert fields == [(1, 0xFFFFFE, 0), (2, 0xFFFFFF, 1024), (3, 0, 2048)]
+    assert events[3] == {"t": 200, "op": "nop"} and all("repeat" not in event for event in events)
+
+
+# A 256-byte read of region 1 at offset 0 reads frame 600: chunks 0x258000 and 0x2580c0 on channel 0
+CUT_SCENARIO = {"cut_reads": True, "regions": [{"index": 1, "frames": [600]}]}
+WRITTEN = bytes((7 * index + 3) & 0xFF for index in range(256))
+
+
+def cut_run(payload=None, syndrome=None, early=True, events=True):
+    reset = Line(42, 22000, "write", address=reg.REGISTER_BASE + reg.CONTROL, value=1 << reg.CONTROL_CHANNEL_RESET_SHIFT)
+    lines = qp_lines(1) + [request_line(40, 1000, 0, OP_WRITE, 0, 0, 256, WRITTEN),
+                           request_line(41, 20000, 0, OP_READ_REQUEST, 1, 0, 256), reset]
+    bench = [burst(21000 if early else 21950, 0, 0x258000, write=False), burst(21100, 1, 0x258040, write=False)]
+    if syndrome is None:
+        frame = Frame(destination_mac=0x020000000001, opcode=OP_READ_RESPONSE, qpn=0x101, psn=1, length=256,
+                      payload=WRITTEN if payload is None else payload)
+    else:
+        frame = Frame(destination_mac=0x020000000001, opcode=OP_NAK, qpn=0x101, psn=1, syndrome=syndrome)
+    observations = [observation("tx_frame", 30000, port=0, bytes=encode(frame).hex())]
+    if events:
+        observations.append(observation("event", 25000, words=[reg.EVENT_CHANNEL_ERROR | 1 << 8, 0]))
+        observations.append(observation("event", 29000, words=[reg.EVENT_QP_ERROR | 4 << 8, 1]))
+    return top_driver.cut_read_checks(Fake(CUT_SCENARIO, lines), bench, observations)
+
+
+def test_cut_read_with_wrong_data_fails():
+    print("a READ_RESPONSE that differs from the written bytes is named, with the chunk the reset cut off")
+    assert cut_run() == []
+    wrong = bytearray(WRITTEN)
+    wrong[200:] = bytes(56)
+    failures = cut_run(payload=bytes(wrong))
+    assert len(failures) == 1 and "byte 200 is 0x00" in failures[0] and "0x02580c0" in failures[0]
+
+
+def test_cut_read_nak_needs_its_events():
+    print("NAK 0x04 passes with its queue-pair and channel error events, another code or a missing event fails")
+    assert cut_run(syndrome=4) == []
+    assert len(cut_run(syndrome=3)) == 1
+    failures = cut_run(syndrome=4, events=False)
+    assert any("no queue-pair error event" in failure for failure in failures)
+    assert any("0 channel error events for channel 0" in failure for failure in failures)
+
+
+def test_run_without_a_cut_read_fails():
+    print("a run whose reset came before the first chunk had left tested nothing, which fails")
+    failures = cut_run(early=False)
+    assert failures and "tested nothing" in failures[-1]
+
+
+def statistics_run(values, wanted):
+    lines = [Line(2, 5000, "write", address=reg.REGISTER_BASE + reg.SNAPSHOT, value=1)]
+    ack = encode(Frame(destination_mac=0x020000000001, opcode=OP_ACK, qpn=0x101, psn=3))
+    observations = [observation("tx_frame", 4000, port=0, bytes=ack.hex())]
+    for (port, counter), value in values.items():
+        address = reg.REGISTER_BASE + top_driver.statistics_offset(port, counter)
+        observations.append(observation("host_read", 6000 + 10 * len(observations), addr=address, data=value))
+    return top_driver.statistics_checks(Fake({"statistics": {"t": 0, "ports": wanted}}, lines), [], observations), len(ack)
+
+
+def test_statistics_name_the_wrong_counter():
+    print("each counter read back is compared, and a wrong or missing one is named")
+    values = {(port, counter): 0 for port in range(4) for counter in range(16)}
+    values[(0, 6)] = 2
+    values[(0, 12)] = 1
+    values[(0, 9)] = 1
+    failures, length = statistics_run(values, [{"RX_DUPLICATES": [2, 3], "TX_ACKS": "wire"}])
+    assert failures == [f"statistics: port 0 TX_BYTES (counter 10) reads 0, expected {length}"]
+    values[(0, 10)] = length
+    values[(0, 6)] = 1
+    del values[(3, 15)]
+    failures, _ = statistics_run(values, [{"RX_DUPLICATES": [2, 3], "TX_ACKS": "wire", "TX_ACK": 1}])
+    assert failures == ["statistics: port 0 lists TX_ACK, which is not a counter",
+                        "statistics: port 0 RX_DUPLICATES (counter 6) reads 1, expected 2 or 3",
+                        "statistics: port 3 PORT_LOSSES (counter 15) was not read back"]
+
+
 def test_bench_log_must_parse(tmp_path):
     print("an unparsed bench log line is a failure")
     path = tmp_path / "bench.jsonl"
@@ -272,5 +356,6 @@ def test_scenario_is_consistent(path, tmp_path):
         bench.append({"kind": kind, "t": start + 100, "addr": address, "data": top_driver.number(allowed[0]), "ok": 1})
     (tmp_path / "bench.jsonl").write_text("".join(json.dumps(record) + "\n" for record in bench))
     (tmp_path / "simulation.log").write_text("")
-    failures = top_driver.judge(prepared, tmp_path, 0, False)
+    # The counters and the SDRAM pins are not in an ideal log, so their own checks are left out
+    failures = top_driver.judge(prepared, tmp_path, 0, False, scenario_checks=False)
     assert not failures, "\n".join(failures[:20])
