@@ -218,10 +218,10 @@ the cycle by driving HRDY_n low for one period, and the cycle ends at the edge
 that same period and released at *E*. The adapter never drives HD at any other
 time.
 
-Every bus input and output is registered in its I/O cell, so the shortest
-cycle ends at *E* = *S* + 2. The edge *E* itself never starts a cycle. If
-HCS_n is sampled low at *E* + 1, a new cycle starts there, so back-to-back
-accesses take three periods each (22 M accesses/s).
+Every bus input and output is registered in its I/O cell and once more in
+the fabric, so the shortest cycle ends at *E* = *S* + 4. The edge *E* itself
+never starts a cycle. If HCS_n is sampled low at *E* + 1, a new cycle starts
+there, so back-to-back accesses take five periods each (13.2 M accesses/s).
 
 .. list-table::
    :header-rows: 1
@@ -231,16 +231,16 @@ accesses take three periods each (22 M accesses/s).
      - Cycle end
    * - read or write of ID, CONTROL, STATUS, IRQ_ENABLE, HOST_ERROR, MDIO,
        or of an unmapped address
-     - *S* + 2
+     - *S* + 4
    * - write of SDRAM or of any other register
-     - *S* + 2 if the host request FIFO has room, otherwise once it has
+     - *S* + 4 if the host request FIFO has room, otherwise once it has
    * - read of any other register
      - within *S* + 24 when no posted write waits ahead of it in the host
        request FIFO
    * - read of SDRAM
      - within 660 periods (10 µs) at full port load
    * - any access while the core is not ready
-     - *S* + 2, refused as described below
+     - *S* + 4, refused as described below
 
 Writes of SDRAM and of the core registers are posted. The cycle ends once
 the write is queued, and the writes take effect in the order in which they
@@ -269,12 +269,12 @@ issued before the reset has been answered. Those answers are discarded, and
 posted writes issued before the reset still take effect.
 
 A cycle that you hold across the end of a host-domain reset, including one
-begun while HRST_n was low, is taken as a cycle that starts at the fifth HCLK
+begun while HRST_n was low, is taken as a cycle that starts at the fourth HCLK
 edge after HRST_n rises (one edge later if HRST_n rises close to an edge). It
 is then served, held or refused like any other cycle, so it ends with exactly
 one HRDY_n period and a write takes effect once. The same holds after the
-global reset, counted from its release. A write cut off by HRST_n in the two
-HCLK periods after it falls may or may not take effect.
+global reset, counted from its release. A write that HRST_n cuts off before
+its cycle ends may or may not take effect.
 
 Address map
 -----------

@@ -654,6 +654,14 @@ input delay of 59 taps, the delay that nextpnr uses for the SCLK_ZEROHOLD
 mode. Every host output, including the HD tristate control, leaves from a
 register in its I/O cell. The bus runs at 66 MHz (15.15 ns).
 
+The host port is placed inside the die, far from banks 1 and 4, so every hop
+between a pin register and the port is a long route. Each captured input is
+therefore registered once more in the fabric before any decoding, and each
+output register is loaded straight from a fabric register. The hops to and
+from the pins carry routing only, and every path with logic starts and ends
+in the fabric. This adds two HCLK periods to every bus cycle, which the host
+bus protocol absorbs through HRDY_n.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30

@@ -1125,7 +1125,7 @@ chunk. Each waits at most 16 grants (2.56 µs) for the floor share, and the
 read then waits at most 2.56 µs in the channel, so with the crossings a host
 read ends within 10 µs (660 HCLK periods) at full port load.
 
-The host bus can ask for 22 M word writes/s, 14 times the 1.58 M slots left.
+The host bus can ask for 13.2 M word writes/s, 8.4 times the 1.58 M slots left.
 The host port merges posted writes that fall in one chunk, so a sequential
 copy needs one slot per 16 words (1.38 M/s), and the bus stalls through
 HRDY_n when the host request FIFO fills.

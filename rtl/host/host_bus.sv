@@ -4,10 +4,7 @@ module host_bus
     import host_pkg::*;
 #(
     parameter bit IO_REGISTERS = 1'b1,
-    // Read only by the syn_useioff attributes, which the linter ignores
-    /* verilator lint_off UNUSEDPARAM */
     parameter bit IO_CELLS     = 1'b1
-    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic           clk,
     input  logic           rst,
@@ -55,14 +52,33 @@ module host_bus
     input  logic           phy_mdio_in
 );
 
-    // Register the bus inputs, unless the top level does it in its I/O primitives
-    logic [31:0] data_in;
-    logic [27:2] address;
-    logic [3:0]  lanes_n;
-    logic        select_n;
-    logic        write_n;
+    // Capture the bus in the I/O cells, unless the top level does it in its own primitives
+    logic [31:0] pin_data;
+    logic [27:2] pin_address;
+    logic [3:0]  pin_lanes_n;
+    logic        pin_select_n;
+    logic        pin_write_n;
 
     if (IO_REGISTERS) begin : g_input_registers
+        // Delay every input by 59 taps, the value nextpnr uses for SCLK_ZEROHOLD, so that the
+        // capture needs no hold time at the pin. The delay exists only in an I/O cell.
+        localparam int DELAY_TAPS = 59;
+
+        logic [63:0] receive_pins;
+        logic [63:0] delayed_pins;
+
+        assign receive_pins = {host_d_in, host_a, host_be_n, host_cs_n, host_we_n};
+
+        if (IO_CELLS) begin : g_delay
+            for (genvar index = 0; index < 64; index++) begin : capture
+                DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_TAPS)) delay (
+                    .A(receive_pins[index]), .Z(delayed_pins[index])
+                );
+            end
+        end else begin : g_no_delay
+            assign delayed_pins = receive_pins;
+        end
+
         (* syn_useioff = IO_CELLS *) logic [31:0] data_in_q;
         (* syn_useioff = IO_CELLS *) logic [27:2] address_q;
         (* syn_useioff = IO_CELLS *) logic [3:0]  lanes_n_q;
@@ -74,27 +90,39 @@ module host_bus
             if (rst)
                 data_in_q <= '0;
             else
-                data_in_q <= host_d_in;
+                data_in_q <= delayed_pins[63:32];
         end
 
-        always_ff @(posedge clk) begin
-            address_q  <= host_a;
-            lanes_n_q  <= host_be_n;
-            select_n_q <= host_cs_n;
-            write_n_q  <= host_we_n;
-        end
+        always_ff @(posedge clk)
+            {address_q, lanes_n_q, select_n_q, write_n_q} <= delayed_pins[31:0];
 
-        assign data_in  = data_in_q;
-        assign address  = address_q;
-        assign lanes_n  = lanes_n_q;
-        assign select_n = select_n_q;
-        assign write_n  = write_n_q;
+        assign pin_data     = data_in_q;
+        assign pin_address  = address_q;
+        assign pin_lanes_n  = lanes_n_q;
+        assign pin_select_n = select_n_q;
+        assign pin_write_n  = write_n_q;
     end else begin : g_input_pins
-        assign data_in  = host_d_in;
-        assign address  = host_a;
-        assign lanes_n  = host_be_n;
-        assign select_n = host_cs_n;
-        assign write_n  = host_we_n;
+        assign pin_data     = host_d_in;
+        assign pin_address  = host_a;
+        assign pin_lanes_n  = host_be_n;
+        assign pin_select_n = host_cs_n;
+        assign pin_write_n  = host_we_n;
+    end
+
+    // Register the bus again next to the logic. The pins sit at the die edge, so the hop from
+    // their registers must carry no logic, and every decode below starts from these copies.
+    logic [31:0] data_in;
+    logic [27:2] address;
+    logic [3:0]  lanes_n;
+    logic        select_n;
+    logic        write_n;
+
+    always_ff @(posedge clk) begin
+        data_in  <= pin_data;
+        address  <= pin_address;
+        lanes_n  <= pin_lanes_n;
+        select_n <= pin_select_n;
+        write_n  <= pin_write_n;
     end
 
     // Synchronize the status levels
@@ -153,12 +181,11 @@ module host_bus
     assign lanes_missing  = register_space && writing && (lanes_n != 4'b0000);
 
     // Track bus and link state
-    typedef enum logic [2:0] {
+    typedef enum logic [1:0] {
         BUS_IDLE,
         BUS_READ,
         BUS_CONTROL,
-        BUS_ACK,
-        BUS_SKIP
+        BUS_END
     } bus_state_t;
 
     typedef enum logic [1:0] {
@@ -169,6 +196,7 @@ module host_bus
     } link_state_t;
 
     bus_state_t  bus_state;
+    logic [1:0]  end_count;
     link_state_t link_state;
     logic        link_up;
     logic        link_reset;
@@ -264,16 +292,24 @@ module host_bus
 
     assign response_ready = !bus_reset;
 
+    // Ignore the ended cycle until the host has seen HRDY_n and released HCS_n. The end is seen
+    // three edges after the decision, and the release two edges after that.
     always_ff @(posedge clk) begin
         if (bus_reset) begin
             bus_state          <= BUS_IDLE;
+            end_count          <= '0;
             link_state         <= LINK_DOWN;
             writes_unconfirmed <= 1'b0;
         end else begin
+            if (finish)
+                end_count <= 2'd3;
+            else if (end_count != 2'd0)
+                end_count <= end_count - 2'd1;
+
             case (bus_state)
                 BUS_IDLE: begin
                     if (finish)
-                        bus_state <= BUS_ACK;
+                        bus_state <= BUS_END;
                     else if (push)
                         bus_state <= BUS_READ;
                     else if (cycle && host_register && writing && offset == REG_CONTROL && !lanes_missing)
@@ -283,18 +319,20 @@ module host_bus
                 // Retry the held cycle after a link loss
                 BUS_READ: begin
                     if (finish)
-                        bus_state <= BUS_ACK;
+                        bus_state <= BUS_END;
                     else if (!link_up)
                         bus_state <= BUS_IDLE;
                 end
 
                 BUS_CONTROL: begin
                     if (finish)
-                        bus_state <= BUS_ACK;
+                        bus_state <= BUS_END;
                 end
 
-                BUS_ACK:  bus_state <= BUS_SKIP;
-                default:  bus_state <= BUS_IDLE;
+                default: begin
+                    if (end_count == 2'd0)
+                        bus_state <= BUS_IDLE;
+                end
             endcase
 
             if (push && writing)
@@ -418,19 +456,32 @@ module host_bus
         .mdio_in(phy_mdio_in)
     );
 
-    // Register the bus outputs, or hand the next values to the top level's I/O primitives
-    logic interrupt;
-    logic ready_n_next;
-    logic interrupt_n_next;
-    logic tristate_next;
+    // Stage the bus outputs in the fabric
+    logic        interrupt;
+    logic        ready_n_stage;
+    logic        interrupt_n_stage;
+    logic        tristate_stage;
+    logic [31:0] data_stage;
 
     assign interrupt = (irq_enable[0] && completion_pending_sync) || (irq_enable[1] && event_pending_sync)
                        || (irq_enable[2] && host_error != '0);
 
-    assign ready_n_next     = rst || !finish;
-    assign interrupt_n_next = rst || !interrupt;
-    assign tristate_next    = rst || !(finish && finish_read);
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ready_n_stage     <= 1'b1;
+            interrupt_n_stage <= 1'b1;
+            tristate_stage    <= 1'b1;
+            data_stage        <= '0;
+        end else begin
+            ready_n_stage     <= !finish;
+            interrupt_n_stage <= !interrupt;
+            tristate_stage    <= !(finish && finish_read);
+            data_stage        <= finish_value;
+        end
+    end
 
+    // Copy the stage into the I/O cells, or hand it to the top level's I/O primitives. Nothing may
+    // sit between the two registers, because this is the long hop to the pins.
     if (IO_REGISTERS) begin : g_output_registers
         (* syn_useioff = IO_CELLS *) logic        ready_n;
         (* syn_useioff = IO_CELLS *) logic        interrupt_n;
@@ -442,8 +493,8 @@ module host_bus
                 ready_n     <= 1'b1;
                 interrupt_n <= 1'b1;
             end else begin
-                ready_n     <= ready_n_next;
-                interrupt_n <= interrupt_n_next;
+                ready_n     <= ready_n_stage;
+                interrupt_n <= interrupt_n_stage;
             end
         end
 
@@ -453,7 +504,7 @@ module host_bus
             if (rst)
                 data_out <= '0;
             else
-                data_out <= finish_value;
+                data_out <= data_stage;
         end
 
         // Keep one enable flop per pin for the I/O cells
@@ -463,7 +514,7 @@ module host_bus
                 if (rst)
                     data_tristate[lane] <= 1'b1;
                 else
-                    data_tristate[lane] <= tristate_next;
+                    data_tristate[lane] <= tristate_stage;
             end
         end
 
@@ -472,10 +523,10 @@ module host_bus
         assign host_rdy_n      = ready_n;
         assign host_irq_n      = interrupt_n;
     end else begin : g_output_pins
-        assign host_d_out      = finish_value;
-        assign host_d_tristate = {32{tristate_next}};
-        assign host_rdy_n      = ready_n_next;
-        assign host_irq_n      = interrupt_n_next;
+        assign host_d_out      = data_stage;
+        assign host_d_tristate = {32{tristate_stage}};
+        assign host_rdy_n      = ready_n_stage;
+        assign host_irq_n      = interrupt_n_stage;
     end
 
 endmodule

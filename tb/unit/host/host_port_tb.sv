@@ -167,7 +167,7 @@ module host_port_tb;
     logic [7:0]   event_ready;
     event_t [7:0] events;
 
-    host_port #(.IO_REGISTERS(IO_REGISTERS), .IO_CELLS(1'b0)) dut (
+    host_port #(.IO_REGISTERS(IO_REGISTERS)) dut (
         .*,
         .host_d_in(bus_d_in),
         .host_d_out(bus_d_out),

@@ -624,7 +624,7 @@
         host_rst_n = 1'b1;
         @(negedge host_rst);
         host.register_read(REG_ID, value);
-        check(value == 32'hCA7A_0100 && host.last_periods == 2, "ID not served at once after HRST_n");
+        check(value == 32'hCA7A_0100 && host.last_periods == 4, "ID not served at once after HRST_n");
         host.sdram_write(28'h060_0108, 32'hC0FF_EE00);
         host.register_read(REG_UDP_PORT, value);
         check(value == 32'h0000_7777, $sformatf("register read after the second HRST_n returned %h", value));
@@ -675,7 +675,7 @@
         edges = host_edges - released;
     endtask
 
-    // The bus leaves reset on the fifth edge after the release, so the held cycle ends on the seventh
+    // The bus takes a held cycle as one that starts on the fourth edge after the release, so it ends on the eighth
     task automatic test_reset_held_cycle();
         logic [31:0] value;
         int unsigned edges;
@@ -686,7 +686,7 @@
         // Read ID across HRST_n
         cycle_across_reset(1'b0, 1'b0, BASE | 28'(REG_ID), 32'd0, value, edges);
         check(value == 32'hCA7A_0100, $sformatf("ID held across HRST_n returned %h", value));
-        check(edges == 7, $sformatf("ID read held across HRST_n ended %0d edges after the release", edges));
+        check(edges == 8, $sformatf("ID read held across HRST_n ended %0d edges after the release", edges));
 
         // Write CONTROL across HRST_n, which must give one pulse
         pulses = tx_reset_pulses;
@@ -694,12 +694,12 @@
         host.idle(4);
         check(tx_reset_pulses == pulses + 1, $sformatf("CONTROL write held across HRST_n gave %0d pulses",
                                                        tx_reset_pulses - pulses));
-        check(edges == 7, $sformatf("CONTROL write held across HRST_n ended %0d edges after the release", edges));
+        check(edges == 8, $sformatf("CONTROL write held across HRST_n ended %0d edges after the release", edges));
 
         // Post an SDRAM write across HRST_n, held until the link is back
         earlier = channel_writes();
         cycle_across_reset(1'b0, 1'b1, 28'h090_0040, 32'h4E1D_0001, value, edges);
-        check(edges > 7, $sformatf("SDRAM write held across HRST_n ended %0d edges after the release", edges));
+        check(edges > 8, $sformatf("SDRAM write held across HRST_n ended %0d edges after the release", edges));
         host.idle(60);
         check(channel_writes() == earlier + 1, $sformatf("SDRAM write held across HRST_n took %0d chunk writes",
                                                          channel_writes() - earlier));
@@ -710,7 +710,7 @@
         core_ready = 1'b0;
         cycle_across_reset(1'b1, 1'b0, BASE | 28'(REG_UDP_PORT), 32'd0, value, edges);
         check(value == 32'hFFFF_FFFF, $sformatf("core read held across the global reset returned %h", value));
-        check(edges == 7, $sformatf("core read held across the global reset ended %0d edges after the release",
+        check(edges == 8, $sformatf("core read held across the global reset ended %0d edges after the release",
                                     edges));
         repeat (20) @(posedge clk_core);
         core_ready = 1'b1;
@@ -729,10 +729,10 @@
         host.register_write(REG_CONTROL, 32'h0000_0001);
         host.idle(12);
         host.register_read(REG_UDP_PORT, value);
-        check(value == 32'hFFFF_FFFF && host.last_periods == 2, $sformatf("core read during reset %h in %0d periods",
+        check(value == 32'hFFFF_FFFF && host.last_periods == 4, $sformatf("core read during reset %h in %0d periods",
                                                                             value, host.last_periods));
         host.sdram_write(28'h070_0004, 32'h1111_1111);
-        check(host.last_periods == 2, "refused write held the bus");
+        check(host.last_periods == 4, "refused write held the bus");
         host.register_read(REG_HOST_ERROR, value);
         check(value[ERROR_CORE_NOT_READY], "refusal not flagged");
         host.register_read(REG_ID, value);
@@ -766,11 +766,11 @@
         realtime start;
         begin_test("latency");
         host.register_read(REG_ID, value);
-        check(host.last_periods == 2, $sformatf("host register read took %0d periods", host.last_periods));
+        check(host.last_periods == 4, $sformatf("host register read took %0d periods", host.last_periods));
         host.register_write(REG_IRQ_ENABLE, 32'd0);
-        check(host.last_periods == 2, $sformatf("host register write took %0d periods", host.last_periods));
+        check(host.last_periods == 4, $sformatf("host register write took %0d periods", host.last_periods));
         host.register_write(REG_UDP_PORT, 32'd4792);
-        check(host.last_periods == 2, $sformatf("posted write took %0d periods", host.last_periods));
+        check(host.last_periods == 4, $sformatf("posted write took %0d periods", host.last_periods));
         longest = 0;
         for (int index = 0; index < 40; index++) begin
             host.idle($urandom_range(5));
@@ -781,11 +781,11 @@
         check(longest <= 24, $sformatf("core register read took %0d periods", longest));
         $display("%t   longest core register read %0d periods", $realtime, longest);
 
-        // Back-to-back posted writes start every three periods
+        // Back-to-back posted writes start every five periods
         start = $realtime;
         for (int index = 0; index < 8; index++)
             host.register_write(REG_QPC_STAGE + 12'd4, 32'(index));
-        check(($realtime - start) < 3.2 * 8 * 2 * host_half + 4 * host_half,
+        check(($realtime - start) < 5.2 * 8 * 2 * host_half + 4 * host_half,
               $sformatf("eight posted writes took %0.1f ns", $realtime - start));
         end_test("latency");
     endtask
@@ -975,7 +975,7 @@
         host.idle(2);
         taken = channel_taken(channel);
         host.sdram_write(address, 32'h2222_2222);
-        check(host.last_periods == 2, $sformatf("write to a channel in reset took %0d periods", host.last_periods));
+        check(host.last_periods == 4, $sformatf("write to a channel in reset took %0d periods", host.last_periods));
 
         // Wait past the merge timeout, which sends the chunk to its channel
         host.idle(100);

@@ -15,26 +15,28 @@ rtl="rtl/rnic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common
      rtl/common/async_fifo.sv rtl/host/host_pkg.sv rtl/host/host_queue.sv rtl/host/host_arbiter.sv rtl/host/host_events.sv
      rtl/host/host_completions.sv rtl/host/host_commands.sv rtl/host/host_core.sv rtl/host/host_mdio.sv
      rtl/host/host_bus.sv rtl/host/host_port.sv"
+models="tb/models/ecp5_io.sv"
 bench="tb/models/host_bus_model.sv tb/unit/host/host_channel_model.sv tb/unit/host/host_port_tb.sv"
 
 fail_all() {
     echo "host: $1"
-    for name in lint_verilator elaborate_icarus $tests; do
+    for name in lint_verilator elaborate_icarus io_paths $tests; do
         echo "FAIL $name"
     done
     exit 1
 }
 
-for tool in verilator iverilog; do
+for tool in verilator iverilog yosys python3; do
     command -v "$tool" >/dev/null || fail_all "missing tool $tool"
 done
 
 status=0
 
-# Lint the RTL; only the shared package may leave unused constants
+# Lint the RTL; only the shared package and the primitive models may leave unused names
 echo "host: lint with verilator"
-verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module host_port $rtl > "$out/lint.log" 2>&1
-findings=$(grep -E '^%(Warning|Error)' "$out/lint.log" | grep -v 'rtl/rnic_pkg.sv' | grep -v 'Exiting due to')
+verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module host_port $rtl $models > "$out/lint.log" 2>&1
+findings=$(grep -E '^%(Warning|Error)' "$out/lint.log" | grep -v 'rtl/rnic_pkg.sv' | grep -v 'tb/models/ecp5_io.sv' \
+           | grep -v 'Exiting due to')
 if [ -z "$findings" ]; then
     echo "PASS lint_verilator"
 else
@@ -44,11 +46,24 @@ else
 fi
 
 echo "host: elaborate with icarus"
-if iverilog -g2012 -o "$out/icarus.vvp" -s host_port $rtl > "$out/icarus.log" 2>&1; then
+if iverilog -g2012 -o "$out/icarus.vvp" -s host_port $rtl $models > "$out/icarus.log" 2>&1; then
     echo "PASS elaborate_icarus"
 else
     grep -v sorry "$out/icarus.log" | head -20
     echo "FAIL elaborate_icarus"
+    status=1
+fi
+
+# Synthesize the bus alone and trace every pin through its I/O cell register
+echo "host: check the pin register paths of the synthesized bus"
+if yosys -q -l "$out/io_paths.log" -p "read_verilog -lib +/ecp5/cells_sim.v;
+        read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top host_bus $(echo $rtl);
+        synth_ecp5 -nowidelut -top host_bus -json $out/host_bus.json" > /dev/null 2>&1 \
+        && python3 tb/unit/host/check_io_paths.py "$out/host_bus.json"; then
+    echo "PASS io_paths"
+else
+    grep -E "ERROR" "$out/io_paths.log" | head -5
+    echo "FAIL io_paths"
     status=1
 fi
 
@@ -57,7 +72,7 @@ jobs=$(nproc 2>/dev/null || echo 4)
 half=$(( jobs > 1 ? jobs / 2 : 1 ))
 build() {
     timeout 600 verilator --binary --timing -j "$half" -Wno-fatal -Wno-lint -Wno-style -Itb/unit/host \
-        --top-module host_port_tb -Mdir "$out/$1" -o host_port_tb $2 $rtl $bench > "$out/$1.log" 2>&1
+        --top-module host_port_tb -Mdir "$out/$1" -o host_port_tb $2 $rtl $models $bench > "$out/$1.log" 2>&1
 }
 build obj "" &
 inside=$!
