@@ -13,3 +13,4 @@ build/ and are not kept.
 | synth-02.md | whole-design synthesis after the size work | 31,890 LUT4 and 2,907 carry cells, 116 EBR |
 | ooc-02.md | units alone after the size and timing work | every unit a third above its clock on seed 1 |
 | pnr-02.md | second full-device run, seed 1 | placed at 57%, routed, clk_core 71.8 MHz against 93.75 |
+| pnr-03.md | full-device run after the transport rework, seeds 1 and 2 | routed, clk_core 75.5 and 76.5 MHz, limited by the channel response handshake |
