@@ -774,7 +774,8 @@ is complete 1 µs after the write.
      - frames with a bad trailer CRC
    * - 6
      - RX_DUPLICATES
-     - duplicate requests
+     - duplicate requests, each counted once whatever its outcome (an ACK,
+       a READ_RESPONSE, NAK 0x02 or a drop)
    * - 7
      - RX_STATE_DROPS
      - requests dropped in RESET or ERROR, or ahead of the expected PSN
@@ -799,7 +800,13 @@ is complete 1 µs after the write.
      - NAK frames queued
    * - 14
      - TX_DISCARDS
-     - responses discarded by a port-loss sequence or a transmit reset
+     - responses discarded by a port-loss sequence or a transmit reset.
+       A port loss counts every request, duplicate and NAK of the port that
+       it drops unanswered, a write whose acknowledgment would have been
+       coalesced included. A transmit reset counts every queued frame that
+       had not left whole, and a frame cut while it was being queued. The
+       counter is kept in the core domain, so a transmit reset does not
+       clear it.
    * - 15
      - PORT_LOSSES
      - port-loss sequences

@@ -405,6 +405,11 @@ destination period for an asynchronous source.
      - two-flop toggle (RXC divided by 16)
      - 4
      - 8.00 ns
+   * - finished-frame count of port *p*
+     - ``clk_tx`` → ``clk_core``
+     - Gray-coded count, two flops per bit
+     - 4
+     - 8.00 ns
    * - statistics snapshot request and acknowledge
      - ``clk_core`` ↔ ``rx_clk[p]`` and ``clk_tx``
      - two-flop toggle each way, counters held while read
@@ -424,6 +429,11 @@ destination period for an asynchronous source.
      - ``host_clk`` → ``rx_clk[p]``, ``clk_tx``, ``clk_sdram``
      - reset synchronizer
      - 8
+     - 8.00 ns
+   * - core reset into the finished-frame count
+     - ``clk_core`` → ``clk_tx``
+     - reset synchronizer
+     - 4
      - 8.00 ns
    * - core reset request
      - ``host_clk`` → ``clk_core``

@@ -211,6 +211,8 @@ module caragana_top
     logic [3:0][15:0][31:0] statistics;
     logic [3:0]          transport_ready;
     logic [3:0][31:0]    count_executed, count_dropped, count_naks;
+    logic [3:0][31:0]    count_duplicates, count_notify_drops, count_read_responses, count_acks;
+    logic [3:0][31:0]    count_discards, count_port_losses, mac_tx_discards;
     logic [3:0][31:0]    drop_count, crc_error_count;
     mac_pkg::statistics_t [3:0] mac_statistics;
 
@@ -233,6 +235,7 @@ module caragana_top
             .tx_valid(mac_tx_valid[port]), .tx_ready(mac_tx_ready[port]), .tx_beat(mac_tx_beat[port]),
             .link_up(link_up[port]), .clock_lost(clock_lost[port]), .port_down(mac_port_down[port]),
             .statistics_request, .statistics_busy(statistics_busy[port]), .statistics(mac_statistics[port]),
+            .tx_discards(mac_tx_discards[port]),
             .rx_clk(rgmii_rxc[port]), .rx_rst(rst_rx[port]), .rx_link_rst(rst_rx_link[port]),
             .clk_tx, .tx_rst(rst_tx),
             .rgmii_rxd(rgmii_rxd[4*port +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
@@ -296,7 +299,10 @@ module caragana_top
             .port_open(port_open[port]), .rx_reset_request(rx_reset_request[port]),
             .ready(transport_ready[port]),
             .count_executed(count_executed[port]), .count_dropped(count_dropped[port]),
-            .count_naks(count_naks[port])
+            .count_naks(count_naks[port]), .count_duplicates(count_duplicates[port]),
+            .count_notify_drops(count_notify_drops[port]), .count_read_responses(count_read_responses[port]),
+            .count_acks(count_acks[port]), .count_discards(count_discards[port]),
+            .count_port_losses(count_port_losses[port])
         );
 
         mover_port #(.PORT(port)) mover (
@@ -320,18 +326,33 @@ module caragana_top
         );
 
         // Statistics window
+        logic [31:0] discards;
+
+        // Sum both sources of TX_DISCARDS in a register, so that the window's read path has no adder
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core)
+                discards <= '0;
+            else
+                discards <= count_discards[port] + mac_tx_discards[port];
+        end
+
         always_comb begin
-            statistics[port] = '0;
             statistics[port][0]  = mac_statistics[port].rx_frames;
             statistics[port][1]  = mac_statistics[port].rx_bytes;
             statistics[port][2]  = mac_statistics[port].rx_fcs_errors;
             statistics[port][3]  = mac_statistics[port].rx_overruns;
             statistics[port][4]  = drop_count[port];
             statistics[port][5]  = crc_error_count[port];
+            statistics[port][6]  = count_duplicates[port];
             statistics[port][7]  = count_dropped[port];
+            statistics[port][8]  = count_notify_drops[port];
             statistics[port][9]  = mac_statistics[port].tx_frames;
             statistics[port][10] = mac_statistics[port].tx_bytes;
+            statistics[port][11] = count_read_responses[port];
+            statistics[port][12] = count_acks[port];
             statistics[port][13] = count_naks[port];
+            statistics[port][14] = discards;
+            statistics[port][15] = count_port_losses[port];
         end
     end
 

@@ -26,6 +26,7 @@ module mac_engine
     input  logic        statistics_request,
     output logic        statistics_busy,
     output statistics_t statistics,
+    output logic [31:0] tx_discards,
 
     input  logic        rx_clk,
     input  logic        rx_rst,
@@ -142,6 +143,7 @@ module mac_engine
     logic                        tx_discard;
     logic [7:0]                  tx_words;
     logic                        tx_truncate;
+    logic                        tx_frame_ended;
     logic [TX_COUNTERS-1:0][31:0] tx_counters;
 
     // Cut a frame that would not fit the FIFO, so the port cannot stall on it
@@ -223,8 +225,77 @@ module mac_engine
         .frames_gray(tx_frames_gray),
         .tx_rise(tx_rise),
         .tx_fall(tx_fall),
+        .frame_ended(tx_frame_ended),
         .counters(tx_counters)
     );
+
+    // Count frames that end on the line. The count is cleared only with the core, so it
+    // survives the transmit reset whose losses it measures.
+    logic                   tx_count_rst;
+    logic                   frame_ended_held;
+    logic [TX_DEPTH_LOG2:0] frames_ended;
+    logic [TX_DEPTH_LOG2:0] frames_ended_gray;
+
+    reset_sync ended_reset (.clk(clk_tx), .rst_in(core_rst), .rst_out(tx_count_rst));
+
+    // Register the pulse in one flip-flop first, because a transmit reset clears it asynchronously
+    always_ff @(posedge clk_tx or posedge tx_count_rst) begin
+        if (tx_count_rst) begin
+            frame_ended_held  <= 1'b0;
+            frames_ended      <= '0;
+            frames_ended_gray <= '0;
+        end else begin
+            frame_ended_held <= tx_frame_ended;
+            if (frame_ended_held) begin
+                frames_ended      <= frames_ended + 1'b1;
+                frames_ended_gray <= (frames_ended + 1'b1) ^ ((frames_ended + 1'b1) >> 1);
+            end
+        end
+    end
+
+    // Compare with the frames written whole. At the end of a transmit reset every frame
+    // not yet ended, and a frame cut while it was written, has been thrown away.
+    logic [TX_DEPTH_LOG2:0] frames_ended_seen_gray;
+    logic [TX_DEPTH_LOG2:0] frames_ended_seen;
+    logic [TX_DEPTH_LOG2:0] frames_queued;
+    logic [TX_DEPTH_LOG2:0] frames_unsent;
+    logic                   frame_queued;
+    logic                   tx_reset_last;
+    logic                   tx_cut;
+
+    sync_bits #(.WIDTH(TX_DEPTH_LOG2 + 1)) ended_sync (
+        .clk(clk_core), .rst(core_rst), .in(frames_ended_gray), .out(frames_ended_seen_gray)
+    );
+
+    always_comb begin
+        frames_ended_seen[TX_DEPTH_LOG2] = frames_ended_seen_gray[TX_DEPTH_LOG2];
+        for (int bit_index = TX_DEPTH_LOG2 - 1; bit_index >= 0; bit_index--)
+            frames_ended_seen[bit_index] = frames_ended_seen[bit_index+1] ^ frames_ended_seen_gray[bit_index];
+    end
+
+    assign frame_queued  = tx_valid && tx_ready && !tx_discard && (tx_beat.last || tx_truncate);
+    assign frames_unsent = frames_queued - frames_ended_seen;
+
+    always_ff @(posedge clk_core or posedge core_rst) begin
+        if (core_rst) begin
+            frames_queued <= '0;
+            tx_reset_last <= 1'b0;
+            tx_cut        <= 1'b0;
+            tx_discards   <= '0;
+        end else begin
+            tx_reset_last <= tx_fifo_write_reset;
+            if (tx_fifo_write_reset && tx_in_frame)
+                tx_cut <= 1'b1;
+
+            if (tx_reset_last && !tx_fifo_write_reset) begin
+                tx_discards   <= tx_discards + 32'(frames_unsent) + 32'(tx_cut);
+                frames_queued <= frames_ended_seen + {{TX_DEPTH_LOG2{1'b0}}, frame_queued};
+                tx_cut        <= 1'b0;
+            end else if (frame_queued) begin
+                frames_queued <= frames_queued + 1'b1;
+            end
+        end
+    end
 
     // Receive clock monitor and link state
     localparam int SILENT_LIMIT = 240;

@@ -26,6 +26,7 @@ module mac_port
     input  logic        statistics_request,
     output logic        statistics_busy,
     output statistics_t statistics,
+    output logic [31:0] tx_discards,
 
     input  logic        rx_clk,
     input  logic        rx_rst,
@@ -79,6 +80,7 @@ module mac_port
         .statistics_request(statistics_request),
         .statistics_busy(statistics_busy),
         .statistics(statistics),
+        .tx_discards(tx_discards),
         .rx_clk(rx_clk),
         .rx_rst(rx_rst),
         .rx_link_rst(rx_link_rst),

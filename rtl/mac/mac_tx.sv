@@ -16,6 +16,7 @@ module mac_tx
 
     output logic [4:0]             tx_rise,
     output logic [4:0]             tx_fall,
+    output logic                   frame_ended,
 
     output logic [TX_COUNTERS-1:0][31:0] counters
 );
@@ -135,6 +136,7 @@ module mac_tx
     // Count events
     logic        count_frame;
     logic [10:0] counted_length;
+    logic        frame_live;
 
     always_ff @(posedge clk_tx or posedge tx_rst) begin
         if (tx_rst) begin
@@ -146,13 +148,20 @@ module mac_tx
             out_control    <= 1'b0;
             frames_started <= '0;
             count_frame    <= 1'b0;
+            frame_ended    <= 1'b0;
+            frame_live     <= 1'b0;
         end else begin
             count_frame <= 1'b0;
+            frame_ended <= 1'b0;
 
-            if (fifo_reset)
+            // A frame still on the line when the FIFO resets is never reported as ended
+            if (fifo_reset) begin
                 frames_started <= '0;
-            else if (start)
+                frame_live     <= 1'b0;
+            end else if (start) begin
                 frames_started <= frames_started + 1'b1;
+                frame_live     <= 1'b1;
+            end
 
             case (state)
                 IDLE: begin
@@ -188,8 +197,10 @@ module mac_tx
                             state <= PAD;
                         else if (word_last)
                             state <= FCS;
-                        else if (!next_word)
-                            state <= ABORT;
+                        else if (!next_word) begin
+                            state       <= ABORT;
+                            frame_ended <= frame_live;
+                        end
                     end
                 end
 
@@ -210,6 +221,7 @@ module mac_tx
                         state       <= IDLE;
                         gap         <= 4'd0;
                         count_frame <= !word_error;
+                        frame_ended <= frame_live;
                     end
                 end
 

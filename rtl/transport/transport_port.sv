@@ -75,7 +75,13 @@ module transport_port
 
     output logic [31:0]     count_executed,
     output logic [31:0]     count_dropped,
-    output logic [31:0]     count_naks
+    output logic [31:0]     count_naks,
+    output logic [31:0]     count_duplicates,
+    output logic [31:0]     count_notify_drops,
+    output logic [31:0]     count_read_responses,
+    output logic [31:0]     count_acks,
+    output logic [31:0]     count_discards,
+    output logic [31:0]     count_port_losses
 );
 
     // Request kinds in the issue and retire queues
@@ -538,6 +544,16 @@ module transport_port
         end
     end
 
+    // Classes counted for the statistics, whatever the action
+    logic duplicate_now;
+    logic notify_refused_now;
+    logic duplicate_seen;
+    logic notify_refused;
+    assign duplicate_now = port_open && qp_state_receive == QP_READY && psn_behind != 24'd0
+                           && psn_behind <= 24'h800000;
+    assign notify_refused_now = port_open && qp_state_receive == QP_READY && psn_behind == 24'd0 && !frame_bad
+                                && is_notify && !notify_space;
+
     logic need_staging;
     logic need_read_slot;
     logic [1:0] read_slot;
@@ -600,6 +616,8 @@ module transport_port
             host_read_wanted <= 1'b0;
             count_executed <= '0;
             count_dropped <= '0;
+            count_duplicates <= '0;
+            count_notify_drops <= '0;
         end else begin
             rx_context_write <= 1'b0;
             remote_write <= 1'b0;
@@ -646,6 +664,8 @@ module transport_port
                 RX_DECIDE: begin
                     // Follow the decision in every cycle, so that only the takes wait for the slots
                     action <= decided;
+                    duplicate_seen <= duplicate_now;
+                    notify_refused <= notify_refused_now;
                     extension_failed <= extension_fails;
                     staging_owned <= need_staging;
                     staging_slot <= write_free[1:0];
@@ -713,6 +733,10 @@ module transport_port
                     end else if (issue_level <= 5'd14 && !issue_push) begin
                         staging_owned <= 1'b0;
                         read_owned <= 1'b0;
+                        if (duplicate_seen)
+                            count_duplicates <= count_duplicates + 32'd1;
+                        if (notify_refused)
+                            count_notify_drops <= count_notify_drops + 32'd1;
                         case (action)
                             ACTION_EXECUTE: begin
                                 rx_context_write <= 1'b1;
@@ -811,6 +835,7 @@ module transport_port
     issue_state_t   issue_state;
     issue_entry_t   issuing;
     dir_response_t  translation;
+    logic           issue_discard;
 
     always_comb begin
         lookup_data.op      = DIR_LOOKUP;
@@ -864,11 +889,13 @@ module transport_port
             write_slot_free_issue <= '0;
             state_request_issue <= 1'b0;
             event_request_issue <= 1'b0;
+            issue_discard <= 1'b0;
         end else begin
             retire_push <= 1'b0;
             read_slot_free_issue <= '0;
             write_slot_free_issue <= '0;
             state_request_issue <= 1'b0;
+            issue_discard <= 1'b0;
             if (event_grant_issue)
                 event_request_issue <= 1'b0;
 
@@ -890,6 +917,7 @@ module transport_port
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (lookup_sent) begin
                         issue_state <= ISSUE_WAIT;
@@ -921,6 +949,7 @@ module transport_port
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (retire_space && !event_request_issue) begin
                         state_request_issue <= 1'b1;
@@ -949,6 +978,7 @@ module transport_port
 
                     // Responses for a failed QP are dropped, except the NAK that fails it
                     if (qp_state_issue != QP_READY) begin
+                        issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (retire_space && !event_request_issue) begin
                         if (issuing.kind == KIND_NAK && issuing.syndrome != SYN_NAK_SEQUENCE) begin
@@ -1018,6 +1048,8 @@ module transport_port
     logic          pending_late;
     logic          pending_urgent;
     logic          retiring_live;
+    logic          retiring_lost;
+    logic          retire_discard;
     logic          retiring_flush_return;
 
     // Read the QP state
@@ -1182,9 +1214,11 @@ module transport_port
             host_read_served <= 1'b0;
             state_request_retire <= 1'b0;
             event_request_retire <= 1'b0;
+            retire_discard <= 1'b0;
             count_naks <= '0;
         end else begin
             retire_acked_write <= 1'b0;
+            retire_discard <= 1'b0;
             transfer_clear <= '0;
             write_slot_free_retire <= '0;
             read_slot_free_retire <= '0;
@@ -1215,6 +1249,7 @@ module transport_port
                         transfer_clear[retire_id] <= 1'b1;
                         retiring_error <= transfer_error[retire_id];
                         retiring_live <= (qp_state_retire == QP_READY) && port_open;
+                        retiring_lost <= !port_open;
                         retire_state <= RETIRE_RELEASE;
                     end
                 end
@@ -1223,6 +1258,8 @@ module transport_port
                     if (dir_release_ready) begin
                         if (retiring.kind == KIND_WRITE)
                             write_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (!retiring_live)
+                            retire_discard <= retiring_lost;
                         if (retiring_error) begin
                             if (retiring.kind == KIND_READ)
                                 read_slot_free_retire[retiring.slot] <= 1'b1;
@@ -1306,6 +1343,7 @@ module transport_port
                             retire_state <= RETIRE_IDLE;
                         end
                     end else if (qp_state_retire != QP_READY && retiring.kind != KIND_NAK) begin
+                        retire_discard <= !port_open;
                         retire_state <= RETIRE_IDLE;
                     end else begin
                         retire_state <= RETIRE_SEND;
@@ -1371,6 +1409,27 @@ module transport_port
         end
     end
 
+    // Count the responses handed to the frame builder
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            count_read_responses <= '0;
+            count_acks <= '0;
+        end else if (tx_request_valid && tx_request_ready) begin
+            if (send_opcode == OP_READ_RESPONSE)
+                count_read_responses <= count_read_responses + 32'd1;
+            if (send_opcode == OP_ACK)
+                count_acks <= count_acks + 32'd1;
+        end
+    end
+
+    // Count requests dropped unanswered while the port is closed
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            count_discards <= '0;
+        else
+            count_discards <= count_discards + 32'(issue_discard) + 32'(retire_discard);
+    end
+
     // A flush started from RETIRE_READ goes back there for the entry it held
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -1389,6 +1448,7 @@ module transport_port
             state_request_sweep <= 1'b0;
             event_request_sweep <= 1'b0;
             rx_reset_request <= 1'b1;
+            count_port_losses <= '0;
         end else begin
             if (state_grant_sweep)
                 state_request_sweep <= 1'b0;
@@ -1425,6 +1485,7 @@ module transport_port
                         rx_reset_request <= 1'b1;
                         sweep_index <= '0;
                         down_code <= port_down_code;
+                        count_port_losses <= count_port_losses + 32'd1;
                         port_state <= PORT_DOWN_EVENT;
                     end
                 end

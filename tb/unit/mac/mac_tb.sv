@@ -71,6 +71,7 @@ module mac_tb;
     logic        statistics_request = 1'b0;
     logic        statistics_busy;
     statistics_t statistics;
+    logic [31:0] tx_discards;
     logic [3:0]  rgmii_rxd = 4'd0;
     logic        rgmii_rx_ctl = 1'b0;
     logic [3:0]  rgmii_txd;
@@ -93,6 +94,7 @@ module mac_tb;
         .statistics_request(statistics_request),
         .statistics_busy(statistics_busy),
         .statistics(statistics),
+        .tx_discards(tx_discards),
         .rx_clk(rgmii_rxc),
         .rx_rst(rx_rst),
         .rx_link_rst(rx_link_rst),
@@ -625,13 +627,13 @@ module mac_tb;
     endtask
 
     task automatic bring_up();
-        logic [14:0] controls;
+        logic [46:0] controls;
         phy_status = 4'b1101;
         #100;
         global_reset = 1'b0;
         core_cycles(60);
         controls = {rx_valid, rx_beat.last, rx_beat.error, rx_trailer_error, tx_ready, link_up, clock_lost,
-                    port_down, statistics_busy, rgmii_txd, rgmii_tx_ctl, rgmii_txc};
+                    port_down, statistics_busy, rgmii_txd, rgmii_tx_ctl, rgmii_txc, tx_discards};
         if ($isunknown(controls))
             fail("unknown control output after reset");
         if (!link_up || port_down)
@@ -691,6 +693,7 @@ module mac_tb;
         expect_count(statistics.rx_overruns, 0, "rx overruns");
         expect_count(statistics.tx_frames, rate_count, "tx frames");
         expect_count(statistics.tx_bytes, tx_bytes_handed, "tx bytes");
+        expect_count(tx_discards, 0, "tx discards");
     endtask
 
     task automatic test_rx_errors();
@@ -917,6 +920,7 @@ module mac_tb;
         for (int id = tx_last; id < tx_queue_tail; id++)
             if (!tx_got[id])
                 fail($sformatf("transmit frame %0d lost after the resets", id));
+        expect_count(tx_discards, 0, "tx discards after core resets");
     endtask
 
     task automatic test_tx_reset();
@@ -943,6 +947,36 @@ module mac_tb;
                 fail($sformatf("transmit frame %0d lost after the resets", id));
         if (discards == 0)
             fail("no reset cut a frame while it was written");
+
+        // Every frame handed in either left whole or was thrown away by a reset
+        $display("%0t: %0d frames handed in, %0d discards counted", $realtime, tx_handed, tx_discards);
+        expect_count(tx_discards, tx_handed - tx_good, "tx discards");
+    endtask
+
+    // Reset once the frame counts behind the discard count have wrapped
+    task automatic test_tx_reset_wrap();
+        int tx_last;
+        bring_up();
+        $display("%0t: a transmit reset after more than 1,024 frames", $realtime);
+        for (int index = 0; index < 1100; index++)
+            tx_enqueue(60 + ($urandom % 16), 1'b0);
+        wait (tx_handed >= 1040);
+        @(posedge clk_tx);
+        tx_reset_request <= 1'b1;
+        repeat (4) @(posedge clk_tx);
+        tx_reset_request <= 1'b0;
+        tx_last = tx_queue_tail;
+        for (int index = 0; index < 4; index++)
+            tx_enqueue(100, 1'b0);
+        wait_until_quiet(200000);
+        $display("%0t: %0d frames handed in, %0d good, %0d discards counted", $realtime, tx_handed, tx_good,
+                 tx_discards);
+        for (int id = tx_last; id < tx_queue_tail; id++)
+            if (!tx_got[id])
+                fail($sformatf("transmit frame %0d lost after the reset", id));
+        if (tx_handed == tx_good)
+            fail("the reset threw no frame away");
+        expect_count(tx_discards, tx_handed - tx_good, "tx discards");
     endtask
 
     task automatic test_tx_padding();
@@ -978,6 +1012,7 @@ module mac_tb;
         take_snapshot();
         expect_count(statistics.tx_frames, 13, "tx frames");
         expect_count(statistics.tx_bytes, bytes, "tx bytes");
+        expect_count(tx_discards, 0, "tx discards");
     endtask
 
     task automatic test_rx_trailer();
@@ -1077,6 +1112,8 @@ module mac_tb;
             test_core_reset();
         else if (test_name == "tx_reset")
             test_tx_reset();
+        else if (test_name == "tx_reset_wrap")
+            test_tx_reset_wrap();
         else if (test_name == "tx_padding")
             test_tx_padding();
         else if (test_name == "rx_trailer")

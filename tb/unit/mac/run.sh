@@ -12,7 +12,7 @@ rtl="rtl/rnic_pkg.sv rtl/mac/mac_pkg.sv
      rtl/mac/mac_rgmii.sv rtl/mac/mac_port.sv"
 
 tests="line_rate_fast line_rate_slow rx_errors rx_overflow inband_status clock_stop
-       rx_reset rx_reset_release core_reset tx_reset tx_padding rx_trailer tx_trailer"
+       rx_reset rx_reset_release core_reset tx_reset tx_reset_wrap tx_padding rx_trailer tx_trailer"
 
 for tool in verilator iverilog vvp timeout; do
     if ! command -v "$tool" >/dev/null; then

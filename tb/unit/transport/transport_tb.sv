@@ -76,6 +76,12 @@ module transport_tb;
     logic [31:0]     count_executed;
     logic [31:0]     count_dropped;
     logic [31:0]     count_naks;
+    logic [31:0]     count_duplicates;
+    logic [31:0]     count_notify_drops;
+    logic [31:0]     count_read_responses;
+    logic [31:0]     count_acks;
+    logic [31:0]     count_discards;
+    logic [31:0]     count_port_losses;
 
     transport_port #(.PORT(PORT)) dut (.*);
 
@@ -105,6 +111,11 @@ module transport_tb;
         errors++;
         if (errors <= 30)
             $display("ERROR [%0d] %s", cycle, message);
+    endfunction
+
+    // Read a count, or one more than it when that count's fault is injected
+    function automatic int seen_count(input string name, input logic [31:0] value);
+        return int'(value) + ((inject == name) ? 1 : 0);
     endfunction
 
     function automatic int chance(input int percent);
@@ -308,6 +319,8 @@ module transport_tb;
     bit          model_port_open = 1'b1;
     int          read_order [$];
     int          notify_done [int];
+    int          model_duplicates = 0;
+    int          model_notify_drops = 0;
 
     // Staging RAM and read slots
     logic [63:0] staging [4][128];
@@ -933,13 +946,16 @@ module transport_tb;
         if (distance == 0) begin
             if (frame.malformed || crosses)
                 return CLASS_INVALID_NAK;
-            if (frame.opcode == OP_WRITE_NOTIFY && !notify_space)
+            if (frame.opcode == OP_WRITE_NOTIFY && !notify_space) begin
+                model_notify_drops++;
                 return CLASS_DROP;
+            end
             if (is_read && (open_reads[qp] >= int'(qp_setting[qp].read_credit) || open_reads_port >= 4))
                 return CLASS_INVALID_NAK;
             return CLASS_EXECUTE;
         end
         if (distance >= 24'h800000) begin
+            model_duplicates++;
             if (is_read && (frame.malformed || crosses || open_reads[qp] >= int'(qp_setting[qp].read_credit)
                             || open_reads_port >= 4))
                 return CLASS_INVALID_NAK;
@@ -2409,6 +2425,183 @@ module transport_tb;
             expect_response(found[0], OP_READ_RESPONSE, 24'h000021, SYN_ACK, 24'h000021, "read after reset");
     endtask
 
+    // Statistics restart with the engine
+    int statistics_response_mark = 0;
+    int statistics_event_mark = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            statistics_response_mark = responses.size();
+            statistics_event_mark = events.size();
+            model_duplicates = 0;
+            model_notify_drops = 0;
+        end
+    end
+
+    // Compare the counts with the reference classification and with the frames and events seen
+    task automatic check_statistics();
+        int read_responses;
+        int acks;
+        int naks;
+        int losses;
+        read_responses = 0;
+        acks = 0;
+        naks = 0;
+        for (int index = statistics_response_mark; index < responses.size(); index++) begin
+            read_responses += (responses[index].opcode == OP_READ_RESPONSE) ? 1 : 0;
+            acks += (responses[index].opcode == OP_ACK) ? 1 : 0;
+            naks += (responses[index].opcode == OP_NAK) ? 1 : 0;
+        end
+        losses = 0;
+        for (int index = statistics_event_mark; index < events.size(); index++)
+            losses += (events[index].entry.word0[7:0] == EVENT_PORT_DOWN) ? 1 : 0;
+        $display("transport: statistics %0d duplicates, %0d WRITE_NOTIFY drops, %0d read responses, %0d ACKs, %0d NAKs, %0d discards, %0d port losses",
+                 count_duplicates, count_notify_drops, count_read_responses, count_acks, count_naks, count_discards,
+                 count_port_losses);
+        expect_count(seen_count("duplicates", count_duplicates), model_duplicates, "RX_DUPLICATES");
+        expect_count(seen_count("notify_drops", count_notify_drops), model_notify_drops, "RX_NOTIFY_DROPS");
+        expect_count(seen_count("read_responses", count_read_responses), read_responses, "TX_READ_RESPONSES");
+        expect_count(seen_count("acks", count_acks), acks, "TX_ACKS");
+        expect_count(int'(count_naks), naks, "TX_NAKS");
+        expect_count(seen_count("port_losses", count_port_losses), losses, "PORT_LOSSES against port-down events");
+        if (losses == 0)
+            expect_count(seen_count("discards", count_discards), 0, "TX_DISCARDS without a port loss");
+    endtask
+
+    // Duplicates and WRITE_NOTIFY drops
+    task automatic test_statistics_receive();
+        load_qp(100, QP_READY, 2, 24'h000010);
+        post(OP_WRITE, 100, 24'h000010, 64);
+        post(OP_WRITE_NOTIFY, 100, 24'h000011, 64, 1'b1);
+        post(OP_READ_REQUEST, 100, 24'h000012, 64);
+        wait_quiet();
+        expect_count(seen_count("duplicates", count_duplicates), 0, "RX_DUPLICATES before any repeat");
+
+        // Repeat a write and a read
+        resend(100, 24'h000010);
+        resend(100, 24'h000012);
+        wait_quiet();
+
+        // Refuse WRITE_NOTIFY twice, then repeat an old one and send one with a bad CRC
+        notify_space = 1'b0;
+        post(OP_WRITE_NOTIFY, 100, 24'h000013, 64, 1'b1);
+        resend(100, 24'h000013);
+        resend(100, 24'h000011);
+        post(OP_WRITE_NOTIFY, 100, 24'h000013, 64, 1'b1, 0, 5'b00100);
+        post(OP_WRITE, 100, 24'h000010, 64, 1'b0, 0, 5'b00100);
+        wait_quiet();
+        notify_space = 1'b1;
+        expect_count(seen_count("notify_drops", count_notify_drops), 2, "RX_NOTIFY_DROPS after two refusals");
+
+        // Repeat to a pair in ERROR, then a faulty duplicate read
+        load_qp(101, QP_ERROR, 1, 24'h000020);
+        post(OP_WRITE, 101, 24'h00001F, 64);
+        post(OP_READ_REQUEST, 100, 24'h000012, 64, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        wait_quiet();
+        expect_count(seen_count("duplicates", count_duplicates), 4, "RX_DUPLICATES after four repeats");
+        expect_count(seen_count("notify_drops", count_notify_drops), 2, "RX_NOTIFY_DROPS at the end");
+    endtask
+
+    // READ_RESPONSE and ACK frames
+    task automatic test_statistics_transmit();
+        load_qp(102, QP_READY, 4, 24'h000000);
+        for (int index = 0; index < 3; index++)
+            post(OP_READ_REQUEST, 102, 24'(index), 128);
+        wait_quiet();
+        for (int index = 3; index < 7; index++) begin
+            post(OP_WRITE, 102, 24'(index), 64, 1'b1);
+            wait_quiet();
+        end
+
+        // One write acknowledged by the timer, one repeated, one sequence NAK
+        post(OP_WRITE, 102, 24'h000007, 64);
+        wait_quiet(500);
+        resend(102, 24'h000005);
+        wait_quiet();
+        post(OP_WRITE, 102, 24'h00000A, 64);
+        wait_quiet();
+        expect_count(seen_count("read_responses", count_read_responses), 3, "TX_READ_RESPONSES");
+        expect_count(seen_count("acks", count_acks), 6, "TX_ACKS");
+        expect_count(int'(count_naks), 1, "TX_NAKS");
+    endtask
+
+    // Responses discarded by a port loss, and the losses themselves
+    task automatic test_statistics_port_loss();
+        response_t found [$];
+        int mark;
+
+        event_ready_percent = 100;
+
+        // Drop requests behind a denial with the port open
+        load_qp(103, QP_READY, 1, 24'h000000);
+        region_outcome[int'(region_of(103))] = int'(DIR_DENY_KEY);
+        region_delay[int'(region_of(103))] = 300;
+        post(OP_WRITE, 103, 24'h000000, 64);
+        post(OP_WRITE, 103, 24'h000001, 64, 1'b1);
+        post(OP_READ_REQUEST, 103, 24'h000002, 64, 1'b1);
+        wait_quiet();
+        expect_count(seen_count("discards", count_discards), 0, "TX_DISCARDS with the port open");
+        expect_count(seen_count("port_losses", count_port_losses), 0, "PORT_LOSSES before a loss");
+
+        // Queue five requests behind a slow lookup
+        load_qp(104, QP_READY, 1, 24'h000000);
+        load_qp(105, QP_READY, 1, 24'h000000);
+        post(OP_WRITE, 105, 24'h000000, 64, 1'b1);
+        wait_quiet();
+        mark = responses.size();
+        region_delay[int'(region_of(104))] = 700;
+        post(OP_WRITE, 104, 24'h000000, 64, 1'b1);
+        post(OP_WRITE, 104, 24'h000001, 64);
+        post(OP_READ_REQUEST, 104, 24'h000002, 64, 1'b1);
+        resend(105, 24'h000000);
+        post(OP_WRITE, 105, 24'h000005, 64);
+        if (responses_of(104, 0, found) + responses_of(105, mark, found) != 0)
+            fail("setup: a queued request was answered before the loss");
+
+        // Lose the port while they wait
+        @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        repeat (300) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+        expect_count(responses_of(104, 0, found) + responses_of(105, mark, found), 0,
+                     "responses to requests queued at the loss");
+        expect_count(seen_count("discards", count_discards), 5, "TX_DISCARDS after a loss with five queued");
+        expect_count(seen_count("port_losses", count_port_losses), 1, "PORT_LOSSES after one loss");
+
+        // Lose it again with nothing queued
+        @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        repeat (20) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+        expect_count(seen_count("discards", count_discards), 5, "TX_DISCARDS after an idle loss");
+        expect_count(seen_count("port_losses", count_port_losses), 2, "PORT_LOSSES after two losses");
+
+        // Reset the engine, which clears every count
+        @(posedge clk);
+        #1;
+        rst = 1'b1;
+        repeat (4) @(posedge clk);
+        if ({count_duplicates, count_notify_drops, count_read_responses, count_acks, count_discards,
+                count_port_losses} != '0)
+            fail("a statistics count survived the reset");
+        #1;
+        rst = 1'b0;
+        foreach (model_state[qp])
+            model_state[qp] = QP_RESET;
+        while (!ready)
+            @(posedge clk);
+    endtask
+
     // Run one test
     initial begin
         int seed;
@@ -2468,10 +2661,14 @@ module transport_tb;
             "port_events":           test_port_events();
             "count_balance":         test_count_balance();
             "reset":                 test_reset();
+            "statistics_receive":    test_statistics_receive();
+            "statistics_transmit":   test_statistics_transmit();
+            "statistics_port_loss":  test_statistics_port_loss();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_quiet();
         expect_balance("end of test");
+        check_statistics();
 
         $display("transport: %0d lookups, %0d transfers, %0d responses, %0d events, %0d cycles", lookups.size(),
                  commands.size(), responses.size(), events.size(), cycle);
