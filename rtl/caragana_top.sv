@@ -356,9 +356,12 @@ module caragana_top
         end
     end
 
-    // Select the counter that the host port copies
+    // Select the counter that the host port copies, from a flat copy that Icarus can index
+    logic [2047:0] statistics_flat;
+    assign statistics_flat = statistics;
+
     always_ff @(posedge clk_core)
-        statistics_value <= statistics[statistics_index[5:4]][statistics_index[3:0]];
+        statistics_value <= statistics_flat[{statistics_index, 5'd0} +: 32];
 
     // Translation directory and walker
     logic       invalidate_valid, invalidate_ready, invalidate_done;
@@ -393,18 +396,21 @@ module caragana_top
 
     // Post one channel error event when a channel reset starts
     logic [2:0] channel_reset_seen;
+    logic [2:0] channel_event_valid;
+
+    assign event_valid[6:4] = channel_event_valid;
 
     always_ff @(posedge clk_core or posedge rst_global_core) begin
         if (rst_global_core) begin
-            channel_reset_seen <= '0;
-            event_valid[6:4] <= '0;
+            channel_reset_seen  <= '0;
+            channel_event_valid <= '0;
         end else begin
             channel_reset_seen <= channel_reset_request;
             for (int channel = 0; channel < 3; channel++) begin
                 if (channel_reset_request[channel] && !channel_reset_seen[channel])
-                    event_valid[4 + channel] <= 1'b1;
+                    channel_event_valid[channel] <= 1'b1;
                 else if (event_ready[4 + channel])
-                    event_valid[4 + channel] <= 1'b0;
+                    channel_event_valid[channel] <= 1'b0;
             end
         end
     end
