@@ -426,8 +426,10 @@ module chan_core
                         if (!owner.write)
                             respond_state <= respond_state_t'(from_sweep ? RESPOND_ERROR : RESPOND_DATA);
                     end
+                // Take the cut even while a beat waits for its requester, because the reset can
+                // end before that beat is taken and the emptied FIFO brings no more beats
                 RESPOND_DATA:
-                    if (out_free && channel_down) begin
+                    if (channel_down) begin
                         respond_state <= RESPOND_ERROR;
                     end else if (out_free && fifo_response_valid) begin
                         out_valid    <= 1'b1;
@@ -460,7 +462,7 @@ module chan_core
                     response_last <= owner.write;
                 end
             RESPOND_DATA:
-                if (out_free && channel_down) begin
+                if (channel_down) begin
                     respond_head.error <= 1'b1;
                 end else if (out_free && fifo_response_valid) begin
                     response      <= respond_head;
@@ -501,14 +503,14 @@ module chan_core
             tag_owner[pending_tag] <= {grant, pending.tag, pending.write};
     end
 
-    // Mark the tags lost in a channel reset. A grant in its accept cycle was decided while the
-    // flag was set, so the flag holds until that tag has gone too.
+    // Mark the tags lost in a channel reset. A grant in its decide or accept cycle can be doomed
+    // by the flag, so the flag holds until that tag has gone too.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             lost <= 1'b0;
         else if (channel_down)
             lost <= 1'b1;
-        else if (tag_valid == '0 && grant_state != GRANT_ACCEPT)
+        else if (tag_valid == '0 && !accept_next && grant_state != GRANT_ACCEPT)
             lost <= 1'b0;
     end
 

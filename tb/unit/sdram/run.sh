@@ -99,6 +99,8 @@ run_test order order
 run_test backpressure backpressure
 run_test lock lock
 run_test channel_reset reset
+run_test channel_reset_held reset_held
+run_test channel_reset_rounds reset_rounds
 run_test core_drain drain
 run_test efficiency efficiency
 

@@ -88,6 +88,7 @@ module sdram_tb;
     int  beat_gap_percent   = 0;
     int  ready_gap_percent  = 0;
     bit  [REQUESTERS-1:0] active = '0;
+    bit  [REQUESTERS-1:0] ready_hold = '0;
 
     // Address pattern: random chunks, a small hot set, or runs of 1 KB transfers
     typedef enum int { PATTERN_RANDOM, PATTERN_HOT, PATTERN_ALIGNED, PATTERN_UNALIGNED } pattern_t;
@@ -352,7 +353,7 @@ module sdram_tb;
         for (int requester = 0; requester < REQUESTERS; requester++) begin
             if (response_valid[requester] && response_ready[requester])
                 take_beat(requester);
-            response_ready[requester] <= int'($urandom_range(99)) >= ready_gap_percent;
+            response_ready[requester] <= !ready_hold[requester] && int'($urandom_range(99)) >= ready_gap_percent;
         end
     end
 
@@ -601,6 +602,67 @@ module sdram_tb;
         check_memory();
     endtask
 
+    // A read whose first beat waits at its requester through a whole channel reset must still
+    // end, with the error flag on its remaining beats, and must not hold the channel afterwards
+    task automatic test_reset_held();
+        power_up();
+
+        // Queue reads and hold the first beat at requester 0
+        ready_hold[0] = 1'b1;
+        for (int step = 0; step < 3; step++)
+            push_step(0, 4000 + 97 * step, 1'b0, 1'b0, '1, '0);
+        wait (response_valid[0] === 1'b1);
+        wait_core(4);
+
+        // Reset the channel and bring it back while the beat waits
+        $display("sdram: channel reset while requester 0 holds a read's first beat");
+        @(posedge clk_sdram);
+        rst_sdram = 1'b1;
+        wait_sdram(8);
+        rst_sdram = 1'b0;
+        wait_core(200);
+        if (response_valid[0] !== 1'b1)
+            fail("the waiting beat was withdrawn");
+
+        // Take the beats, then use the channel again
+        ready_hold[0] = 1'b0;
+        settle(2000);
+        $display("sdram: %0d of 3 reads answered with an error", errors_seen[0]);
+        if (errors_seen[0] == 0)
+            fail("no read was answered with an error");
+        push_step(1, 5000, 1'b1, 1'b0, '1, random_line());
+        push_step(1, 5000, 1'b0, 1'b0, '1, '0);
+        wait_core(200);
+        settle(2000);
+        if (answered[1] != 2 || errors_seen[1] != 0)
+            fail($sformatf("requests after the reset: %0d answered, %0d with an error",
+                           answered[1], errors_seen[1]));
+        check_memory();
+    endtask
+
+    // Resets that end while a grant is being decided, each followed by a quiet spell in which
+    // every request must be answered, so no lost tag waits for the next reset to come back
+    task automatic test_reset_rounds();
+        int errors_before;
+        power_up();
+        write_percent = 100;
+        errors_before = all_errors();
+        for (int round = 0; round < 200; round++) begin
+            active[0] = 1'b1;
+            wait_core(20 + int'($urandom_range(200)));
+            @(posedge clk_sdram);
+            rst_sdram = 1'b1;
+            wait_sdram(3 + int'($urandom_range(30)));
+            rst_sdram = 1'b0;
+            wait_core(int'($urandom_range(20)));
+            settle(2000);
+            if (round % 50 == 49)
+                $display("sdram: %0d channel resets done", round + 1);
+        end
+        $display("sdram: 200 channel resets, %0d requests answered with an error", all_errors() - errors_before);
+        check_memory();
+    endtask
+
     // A drain may cut a write short, so its bytes are no longer known
     task automatic taint_outstanding_writes();
         for (int requester = 0; requester < REQUESTERS; requester++)
@@ -710,6 +772,8 @@ module sdram_tb;
             "backpressure": test_backpressure();
             "lock":         test_lock();
             "reset":        test_reset();
+            "reset_held":   test_reset_held();
+            "reset_rounds": test_reset_rounds();
             "drain":        test_drain();
             "efficiency":   test_efficiency();
             default:        fail($sformatf("unknown test %s", test_name));
