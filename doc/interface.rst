@@ -775,7 +775,8 @@ is complete 1 µs after the write.
    * - 6
      - RX_DUPLICATES
      - duplicate requests, each counted once whatever its outcome (an ACK,
-       a READ_RESPONSE, NAK 0x02 or a drop)
+       a READ_RESPONSE, NAK 0x02 or a drop). A frame whose write and
+       extension read are both duplicates counts twice.
    * - 7
      - RX_STATE_DROPS
      - requests dropped in RESET or ERROR, or ahead of the expected PSN

@@ -516,7 +516,9 @@ acknowledged PSN covers its PSN, which is at once when it is already covered.
 A duplicate READ takes a read slot, is checked against the read credit,
 performs its own LOOKUP and returns the current memory contents. A duplicate
 WRITE_NOTIFY posts no completion. In a frame with a read extension the write
-and the read are classified one after the other. The duplicate window is half
+and the read are classified one after the other. This holds for a duplicate
+WRITE too, so its read is executed again as a duplicate READ, or in order when
+its PSN is the expected PSN. The duplicate window is half
 the PSN space, so a requester must keep fewer than 2\ :sup:`23` requests
 unacknowledged.
 

@@ -481,6 +481,9 @@ module transport_port
     logic       host_read_wanted;
     logic       host_read_served;
     logic       extension_failed;
+    logic       extension_in_order;
+    logic       extension_duplicate;
+    logic       state_dropped;
     logic [7:0] host_index;
     qp_config_t host_config;
     rx_header_t  current;
@@ -531,11 +534,8 @@ module transport_port
             else
                 decided = ACTION_EXECUTE;
         end else if (psn_behind != 24'd0 && psn_behind <= 24'h800000) begin
-            if (is_read && frame_bad)
-                decided = ACTION_INVALID_NAK;
-            else if (frame_bad)
-                decided = ACTION_DROP;
-            else if (is_read && !read_fits)
+            // Only a duplicate READ is checked, so a faulty duplicate WRITE is acknowledged again
+            if (is_read && (frame_bad || !read_fits))
                 decided = ACTION_INVALID_NAK;
             else
                 decided = ACTION_DUPLICATE;
@@ -547,8 +547,11 @@ module transport_port
     // Classes counted for the statistics, whatever the action
     logic duplicate_now;
     logic notify_refused_now;
+    logic state_drop_now;
     logic duplicate_seen;
     logic notify_refused;
+    assign state_drop_now = port_open && (qp_state_receive != QP_READY
+                                          || (psn_behind > 24'h800000 && context_now.nak_sent));
     assign duplicate_now = port_open && qp_state_receive == QP_READY && psn_behind != 24'd0
                            && psn_behind <= 24'h800000;
     assign notify_refused_now = port_open && qp_state_receive == QP_READY && psn_behind == 24'd0 && !frame_bad
@@ -558,8 +561,8 @@ module transport_port
     logic need_read_slot;
     logic [1:0] read_slot;
     assign need_staging = (decided == ACTION_EXECUTE) && is_write;
-    assign need_read_slot = ((decided == ACTION_EXECUTE || decided == ACTION_DUPLICATE) && is_read)
-                            || (decided == ACTION_EXECUTE && is_write && current.extension && !extension_fails);
+    assign need_read_slot = (decided == ACTION_EXECUTE || decided == ACTION_DUPLICATE)
+                            && (is_read || (is_write && current.extension && !extension_fails));
 
     // Hold a header while the previous commit is still writing its context
     assign header_ready  = (rx_state == RX_IDLE) && !qp_write_valid && !rx_context_write && ready
@@ -580,10 +583,12 @@ module transport_port
                                                                                         : header.qp)
                                  : (rx_state == RX_HOST_READ) ? host_index : current.qp;
 
-    // Prefetch at header time, skipped when the directory port is busy
-    assign prefetch_request = (rx_state == RX_DECIDE) && (decided == ACTION_EXECUTE || decided == ACTION_DUPLICATE)
-                              && !(decided == ACTION_DUPLICATE && is_write) && !current.malformed
-                              && !(need_staging && write_free[2] == 1'b0);
+    // Prefetch at header time, skipped when the directory port is busy. The read credit is left out to
+    // keep it off the path into the directory request, so a read refused for its credit may prefetch,
+    // which takes no use count.
+    assign prefetch_request = (rx_state == RX_DECIDE) && port_open && qp_state_receive == QP_READY && !frame_bad
+                              && (is_read ? psn_behind <= 24'h800000
+                                          : psn_behind == 24'd0 && !(is_notify && !notify_space) && write_free[2]);
     always_comb begin
         prefetch_data.op      = DIR_PREFETCH;
         prefetch_data.region  = current.key[31:20];
@@ -666,7 +671,10 @@ module transport_port
                     action <= decided;
                     duplicate_seen <= duplicate_now;
                     notify_refused <= notify_refused_now;
+                    state_dropped <= state_drop_now;
                     extension_failed <= extension_fails;
+                    extension_in_order <= psn_behind == 24'd1;
+                    extension_duplicate <= decided == ACTION_DUPLICATE && psn_behind != 24'd1;
                     staging_owned <= need_staging;
                     staging_slot <= write_free[1:0];
                     read_owned <= need_read_slot;
@@ -705,6 +713,7 @@ module transport_port
                                 current.flags[FLAG_ACK_REQ], 1'b0, SYN_ACK);
                         end
                         ACTION_DUPLICATE: begin
+                            rx_context_write_data <= make_context(context_now.pd, context_now.credit, context_now.expected + 24'd1, 1'b0);
                             issue_push_data <= make_issue(kind_t'(is_read ? KIND_READ : KIND_DUP_ACK),
                                 current.qp, current.psn, current.key, context_now.pd, current.address,
                                 current.length, read_slot, current.immediate, 1'b0, 1'b1, 1'b1, SYN_ACK);
@@ -728,11 +737,12 @@ module transport_port
                             read_slot_free_rx[read_slot] <= 1'b1;
                         staging_owned <= 1'b0;
                         read_owned <= 1'b0;
-                        count_dropped <= count_dropped + 32'd1;
                         rx_state <= RX_IDLE;
                     end else if (issue_level <= 5'd14 && !issue_push) begin
                         staging_owned <= 1'b0;
                         read_owned <= 1'b0;
+                        if (state_dropped)
+                            count_dropped <= count_dropped + 32'd1;
                         if (duplicate_seen)
                             count_duplicates <= count_duplicates + 32'd1;
                         if (notify_refused)
@@ -745,38 +755,38 @@ module transport_port
                                 rx_state <= rx_state_t'((is_write && current.extension) ? RX_COMMIT_EXTENSION : RX_IDLE);
                             end
                             ACTION_DUPLICATE: begin
+                                // An extension read of the expected PSN advances it
+                                rx_context_write <= is_write && current.extension && extension_in_order
+                                                    && !extension_failed;
                                 issue_push <= 1'b1;
-                                rx_state <= RX_IDLE;
+                                rx_state <= rx_state_t'((is_write && current.extension) ? RX_COMMIT_EXTENSION : RX_IDLE);
                             end
                             ACTION_SEQUENCE_NAK: begin
                                 rx_context_write <= 1'b1;
                                 issue_push <= 1'b1;
-                                count_dropped <= count_dropped + 32'd1;
                                 rx_state <= RX_IDLE;
                             end
                             ACTION_INVALID_NAK: begin
                                 issue_push <= 1'b1;
-                                count_dropped <= count_dropped + 32'd1;
                                 rx_state <= RX_IDLE;
                             end
-                            default: begin
-                                count_dropped <= count_dropped + 32'd1;
-                                rx_state <= RX_IDLE;
-                            end
+                            default: rx_state <= RX_IDLE;
                         endcase
                     end
                 end
 
                 RX_COMMIT_EXTENSION: begin
                     issue_push <= 1'b1;
+                    if (extension_duplicate)
+                        count_duplicates <= count_duplicates + 32'd1;
                     if (extension_failed)
                         issue_push_data <= make_issue(KIND_NAK, current.qp, current.psn + 24'd1, '0, '0, '0, '0, '0,
                             '0, 1'b0, 1'b0, 1'b0, SYN_NAK_INVALID);
                     else
                         issue_push_data <= make_issue(KIND_READ, current.qp, current.psn + 24'd1,
                             current.extension_key, context_now.pd, current.extension_address,
-                            current.extension_length, read_slot, '0, 1'b0, current.flags[FLAG_ACK_REQ], 1'b0,
-                            SYN_ACK);
+                            current.extension_length, read_slot, '0, 1'b0, current.flags[FLAG_ACK_REQ],
+                            extension_duplicate, SYN_ACK);
                     rx_state <= RX_IDLE;
                 end
 
@@ -1330,7 +1340,14 @@ module transport_port
                         end
                     endcase
 
-                    if (retiring.kind == KIND_WRITE) begin
+                    if (!port_open) begin
+                        // Discard every response of a lost port, NAKs too, and return a read's slot here
+                        // because the frame builder will never copy it
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        retire_discard <= 1'b1;
+                        retire_state <= RETIRE_IDLE;
+                    end else if (retiring.kind == KIND_WRITE) begin
                         // Coalesce: hold this acknowledgment, flushing another QP's first
                         if (pending_valid && pending_qp != retiring.qp) begin
                             retire_state <= RETIRE_FLUSH_READ;

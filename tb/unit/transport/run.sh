@@ -49,10 +49,11 @@ run_test() {
 }
 
 for name in qp_load qp_read qp_reload write_in_order read_in_order random_traffic ack_request ack_batch ack_timer \
-        ack_held_by_read duplicate_write duplicate_read duplicate_read_credit invalid_request sequence_nak psn_wrap \
-        read_credit_overflow read_credit_release read_slot_exhausted access_denied lookup_error channel_error \
-        crc_error read_extension notify_no_space port_loss port_loss_short port_events count_balance reset \
-        statistics_receive statistics_transmit statistics_port_loss; do
+        ack_held_by_read duplicate_write duplicate_read duplicate_read_credit duplicate_write_malformed \
+        duplicate_extension invalid_request sequence_nak psn_wrap read_credit_overflow read_credit_release \
+        read_slot_exhausted access_denied lookup_error channel_error crc_error read_extension notify_no_space \
+        port_loss port_loss_short port_events port_loss_naks count_balance reset statistics_receive \
+        statistics_transmit statistics_port_loss statistics_state_drops; do
     run_test "$name"
 done
 
@@ -61,7 +62,7 @@ echo "transport: checking that the checks fire on injected faults"
 fired=1
 for pair in acked:write_in_order release:count_balance staging:write_in_order duplicates:statistics_receive \
         notify_drops:statistics_receive read_responses:statistics_transmit acks:statistics_transmit \
-        discards:statistics_port_loss port_losses:statistics_port_loss; do
+        discards:statistics_port_loss port_losses:statistics_port_loss state_drops:statistics_state_drops; do
     fault=${pair%%:*}
     name=${pair#*:}
     timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" +inject="$fault" >"$build/inject_$fault.log" 2>&1

@@ -321,6 +321,7 @@ module transport_tb;
     int          notify_done [int];
     int          model_duplicates = 0;
     int          model_notify_drops = 0;
+    int          model_state_drops = 0;
 
     // Staging RAM and read slots
     logic [63:0] staging [4][128];
@@ -769,6 +770,7 @@ module transport_tb;
         logic [10:0] extension_length;
         logic        extension_malformed;
         logic        malformed;
+        logic        crossing;
         rx_verdict_t verdict;
     } spec_t;
 
@@ -939,8 +941,12 @@ module transport_tb;
         int distance;
         bit crosses;
         qp = int'(frame.qp);
-        if (!model_port_open || model_state[qp] != QP_READY)
+        if (!model_port_open)
             return CLASS_DROP;
+        if (model_state[qp] != QP_READY) begin
+            model_state_drops++;
+            return CLASS_DROP;
+        end
         distance = psn_distance(model_expected[qp], frame.psn);
         crosses = int'(frame.address[11:0]) + int'(frame.length) > 4096;
         if (distance == 0) begin
@@ -961,7 +967,10 @@ module transport_tb;
                 return CLASS_INVALID_NAK;
             return CLASS_DUPLICATE;
         end
-        return model_nak_sent[qp] ? CLASS_DROP : CLASS_SEQUENCE_NAK;
+        if (!model_nak_sent[qp])
+            return CLASS_SEQUENCE_NAK;
+        model_state_drops++;
+        return CLASS_DROP;
     endfunction
 
     function automatic void commit_one(input frame_t frame, input class_t decision);
@@ -1006,7 +1015,7 @@ module transport_tb;
             return;
         decision = classify_one(frame, frame.opcode == OP_READ_REQUEST);
         commit_one(frame, decision);
-        if (frame.extension && decision == CLASS_EXECUTE) begin
+        if (frame.extension && (decision == CLASS_EXECUTE || decision == CLASS_DUPLICATE)) begin
             frame_t read;
             read = extension_read(frame);
             commit_one(read, classify_one(read, 1'b1));
@@ -1038,6 +1047,8 @@ module transport_tb;
         end
         frame.verdict = spec.verdict;
         frame.malformed = spec.malformed;
+        if (spec.crossing)
+            frame.address[11:0] = 12'(4096 - int'(spec.length) / 2);
         sent_of[key] = frame;
         return frame;
     endfunction
@@ -1046,7 +1057,8 @@ module transport_tb;
 
     task automatic post(input logic [7:0] opcode, input int qp, input logic [23:0] psn, input int length,
                         input bit acknowledge = 1'b0, input int extension = 0, input rx_verdict_t verdict = GOOD,
-                        input bit extension_malformed = 1'b0, input bit malformed = 1'b0);
+                        input bit extension_malformed = 1'b0, input bit malformed = 1'b0,
+                        input bit crossing = 1'b0);
         drive_t job;
         job = '0;
         job.spec.opcode = opcode;
@@ -1057,6 +1069,7 @@ module transport_tb;
         job.spec.extension_length = 11'(extension);
         job.spec.extension_malformed = extension_malformed;
         job.spec.malformed = malformed;
+        job.spec.crossing = crossing;
         job.spec.verdict = verdict;
         driver_queue.push_back(job);
         driver_asked++;
@@ -1681,6 +1694,117 @@ module transport_tb;
         expect_qp_error(8, 0, SYN_NAK_INVALID, "duplicate read beyond credit");
     endtask
 
+    // Duplicate writes that would fail the invalid-request checks in order
+    task automatic test_duplicate_write_malformed();
+        response_t found [$];
+        int mark;
+        int lookup_mark;
+
+        load_qp(6, QP_READY, 1, 24'h000050);
+        post(OP_WRITE, 6, 24'h000050, 64);
+        post(OP_WRITE, 6, 24'h000051, 64, 1'b1);
+        wait_quiet();
+
+        // Repeat one with a length fault and one across a page
+        mark = responses.size();
+        lookup_mark = lookups.size();
+        post(OP_WRITE, 6, 24'h000050, 64, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        wait_quiet();
+        void'(responses_of(6, mark, found));
+        expect_count(found.size(), 1, "ACK frames for a malformed duplicate write");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ACK, 24'h000051, SYN_ACK, 24'h000051, "ACK of a malformed duplicate");
+        mark = responses.size();
+        post(OP_WRITE, 6, 24'h000051, 64, 1'b0, 0, GOOD, 1'b0, 1'b0, 1'b1);
+        wait_quiet();
+        void'(responses_of(6, mark, found));
+        expect_count(found.size(), 1, "ACK frames for a duplicate write across a page");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ACK, 24'h000051, SYN_ACK, 24'h000051, "ACK of a page-crossing duplicate");
+        expect_count(lookups.size() - lookup_mark, 0, "lookups for malformed duplicate writes");
+        expect_count(events_of(6, 0), 0, "error events for malformed duplicate writes");
+
+        // Check that the pair still runs
+        mark = responses.size();
+        post(OP_WRITE, 6, 24'h000052, 64, 1'b1);
+        wait_quiet();
+        void'(responses_of(6, mark, found));
+        expect_count(found.size(), 1, "responses to the next PSN");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ACK, 24'h000052, SYN_ACK, 24'h000052, "ACK of the next PSN");
+    endtask
+
+    // Duplicate writes that carry a read extension
+    task automatic test_duplicate_extension();
+        response_t found [$];
+        int mark;
+        int lookup_mark;
+        int command_mark;
+        int read_responses;
+
+        // Repeat a whole frame, whose write and read are both duplicates
+        load_qp(7, QP_READY, 1, 24'h000060);
+        post(OP_WRITE, 7, 24'h000060, 128, 1'b0, 256);
+        wait_quiet();
+        mark = responses.size();
+        lookup_mark = lookups.size();
+        command_mark = commands.size();
+        resend(7, 24'h000060);
+        wait_quiet();
+        expect_count(lookups.size() - lookup_mark, 1, "lookups for a repeated write and read");
+        expect_count(commands.size() - command_mark, 1, "mover commands for a repeated write and read");
+        if (commands.size() - command_mark == 1)
+            if (commands[command_mark].command.write || commands[command_mark].command.psn != 24'h000061)
+                fail("the repeated frame moved something other than its read");
+        void'(responses_of(7, mark, found));
+        read_responses = 0;
+        foreach (found[index])
+            if (found[index].opcode == OP_READ_RESPONSE) begin
+                read_responses++;
+                expect_response(found[index], OP_READ_RESPONSE, 24'h000061, SYN_ACK, 24'h000061,
+                                "response to the repeated extension read");
+            end else begin
+                expect_response(found[index], OP_ACK, 24'h000061, SYN_ACK, 24'h000061,
+                                "ACK of the repeated write");
+            end
+        expect_count(read_responses, 1, "READ_RESPONSE frames for the repeated extension read");
+
+        // Repeat a write with a read of the expected PSN
+        post(OP_WRITE, 7, 24'h000062, 64, 1'b1);
+        wait_quiet();
+        mark = responses.size();
+        post(OP_WRITE, 7, 24'h000062, 64, 1'b0, 64);
+        wait_quiet();
+        void'(responses_of(7, mark, found));
+        if (found.size() == 0 || found[found.size() - 1].opcode != OP_READ_RESPONSE)
+            fail("no READ_RESPONSE for an in-order read behind a duplicate write");
+        else
+            expect_response(found[found.size() - 1], OP_READ_RESPONSE, 24'h000063, SYN_ACK, 24'h000063,
+                            "in-order read behind a duplicate write");
+        mark = responses.size();
+        post(OP_WRITE, 7, 24'h000064, 64, 1'b1);
+        wait_quiet();
+        void'(responses_of(7, mark, found));
+        expect_count(found.size(), 1, "responses to the PSN after the read");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ACK, 24'h000064, SYN_ACK, 24'h000064, "ACK after the read");
+
+        // Repeat a frame whose read extension is now faulty
+        load_qp(9, QP_READY, 1, 24'h000070);
+        post(OP_WRITE, 9, 24'h000070, 64, 1'b0, 64);
+        wait_quiet();
+        mark = responses.size();
+        post(OP_WRITE, 9, 24'h000070, 64, 1'b0, 64, GOOD, 1'b1);
+        wait_quiet();
+        void'(responses_of(9, mark, found));
+        if (found.size() == 0 || found[found.size() - 1].opcode != OP_NAK)
+            fail("no NAK for a faulty read behind a duplicate write");
+        else
+            expect_response(found[found.size() - 1], OP_NAK, 24'h000071, SYN_NAK_INVALID, 24'h000071,
+                            "NAK of the faulty duplicate read");
+        expect_qp_error(9, 0, SYN_NAK_INVALID, "faulty duplicate extension read");
+    endtask
+
     // Requests that fail the invalid-request checks, in order and as a duplicate read
     task automatic test_invalid_request();
         response_t found [$];
@@ -1788,16 +1912,17 @@ module transport_tb;
             expect_response(found[1], OP_ACK, 24'h000001, SYN_ACK, 24'h000001, "ACK after the wrap");
         end
 
-        // Repeat across the wrap, then skip
+        // Repeat across the wrap, which reads PSN 0 again, then skip
         mark = responses.size();
         resend(11, 24'hFFFFFF);
         post(OP_WRITE, 11, 24'h000003, 100);
         wait_quiet();
         void'(responses_of(11, mark, found));
-        expect_count(found.size(), 2, "responses to a duplicate and a gap");
-        if (found.size() == 2) begin
+        expect_count(found.size(), 3, "responses to a duplicate with its read and a gap");
+        if (found.size() == 3) begin
             expect_response(found[0], OP_ACK, 24'h000001, SYN_ACK, 24'h000001, "duplicate from before the wrap");
-            expect_response(found[1], OP_NAK, 24'h000002, SYN_NAK_SEQUENCE, 24'h000001, "gap after the wrap");
+            expect_response(found[1], OP_READ_RESPONSE, 24'h000000, SYN_ACK, 24'h000001, "read repeated at PSN 0");
+            expect_response(found[2], OP_NAK, 24'h000002, SYN_NAK_SEQUENCE, 24'h000001, "gap after the wrap");
         end
     endtask
 
@@ -2311,6 +2436,50 @@ module transport_tb;
         end
     endtask
 
+    // NAKs waiting in the retire queue when the port is lost
+    task automatic test_port_loss_naks();
+        response_t found [$];
+        int mark;
+        int discards;
+
+        event_ready_percent = 100;
+        load_qp(120, QP_READY, 1, 24'h000000);
+        load_qp(121, QP_READY, 1, 24'h000000);
+        load_qp(122, QP_READY, 1, 24'h000000);
+
+        // Hold the retire head with a slow write, and queue a sequence NAK and an invalid NAK behind it
+        mover_delay_for[key_of(120, 24'h000000)] = 900;
+        post(OP_WRITE, 120, 24'h000000, 64, 1'b1);
+        post(OP_WRITE, 121, 24'h000005, 64);
+        post(OP_WRITE, 122, 24'h000000, 64, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        repeat (100) @(posedge clk);
+        if (commands_of(120, 0) != 1 || jobs.size() != 1)
+            fail("setup: the slow write is not in the mover");
+        if (responses.size() != 0)
+            fail("setup: a response left before the port loss");
+        mark = responses.size();
+        discards = int'(count_discards);
+
+        // Lose the port while they wait
+        @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        repeat (300) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+        for (int qp = 120; qp <= 122; qp++) begin
+            void'(responses_of(qp, mark, found));
+            foreach (found[index])
+                fail($sformatf("QP %0d: response opcode 0x%02x PSN 0x%06x syndrome 0x%02x sent after the port loss",
+                               qp, found[index].opcode, found[index].psn, found[index].syndrome));
+        end
+        expect_count(seen_count("discards", count_discards) - discards, 3,
+                     "TX_DISCARDS for a write and two NAKs queued at the loss");
+    endtask
+
     // Use-count balance
     task automatic test_count_balance();
         load_qp(80, QP_READY, 1, 24'h000000);
@@ -2435,6 +2604,7 @@ module transport_tb;
             statistics_event_mark = events.size();
             model_duplicates = 0;
             model_notify_drops = 0;
+            model_state_drops = 0;
         end
     end
 
@@ -2455,9 +2625,10 @@ module transport_tb;
         losses = 0;
         for (int index = statistics_event_mark; index < events.size(); index++)
             losses += (events[index].entry.word0[7:0] == EVENT_PORT_DOWN) ? 1 : 0;
-        $display("transport: statistics %0d duplicates, %0d WRITE_NOTIFY drops, %0d read responses, %0d ACKs, %0d NAKs, %0d discards, %0d port losses",
-                 count_duplicates, count_notify_drops, count_read_responses, count_acks, count_naks, count_discards,
+        $display("transport: statistics %0d state drops, %0d duplicates, %0d WRITE_NOTIFY drops, %0d read responses, %0d ACKs, %0d NAKs, %0d discards, %0d port losses",
+                 count_dropped, count_duplicates, count_notify_drops, count_read_responses, count_acks, count_naks, count_discards,
                  count_port_losses);
+        expect_count(seen_count("state_drops", count_dropped), model_state_drops, "RX_STATE_DROPS");
         expect_count(seen_count("duplicates", count_duplicates), model_duplicates, "RX_DUPLICATES");
         expect_count(seen_count("notify_drops", count_notify_drops), model_notify_drops, "RX_NOTIFY_DROPS");
         expect_count(seen_count("read_responses", count_read_responses), read_responses, "TX_READ_RESPONSES");
@@ -2591,7 +2762,7 @@ module transport_tb;
         #1;
         rst = 1'b1;
         repeat (4) @(posedge clk);
-        if ({count_duplicates, count_notify_drops, count_read_responses, count_acks, count_discards,
+        if ({count_dropped, count_duplicates, count_notify_drops, count_read_responses, count_acks, count_discards,
                 count_port_losses} != '0)
             fail("a statistics count survived the reset");
         #1;
@@ -2600,6 +2771,65 @@ module transport_tb;
             model_state[qp] = QP_RESET;
         while (!ready)
             @(posedge clk);
+    endtask
+
+    // Requests dropped by their state, and drops that belong to other counters
+    task automatic test_statistics_state_drops();
+        rx_verdict_t bad;
+        int dropped;
+
+        load_qp(110, QP_READY, 1, 24'h000010);
+        load_qp(111, QP_RESET, 1, 24'h000000);
+        load_qp(112, QP_ERROR, 1, 24'h000000);
+        load_qp(113, QP_READY, 1, 24'h000000);
+
+        // Drop in RESET, in ERROR and ahead after a sequence NAK
+        post(OP_WRITE, 111, 24'h000000, 64);
+        post(OP_READ_REQUEST, 112, 24'h000000, 64);
+        post(OP_WRITE, 110, 24'h000012, 64);
+        post(OP_WRITE, 110, 24'h000013, 64);
+        post(OP_READ_REQUEST, 110, 24'h000014, 64);
+        post(OP_WRITE, 110, 24'h000010, 64, 1'b1);
+        wait_quiet();
+        expect_count(seen_count("state_drops", count_dropped), 4, "RX_STATE_DROPS after four state drops");
+
+        // Fail a CRC, refuse a WRITE_NOTIFY and NAK a malformed request
+        bad = '0;
+        bad.crc_error = 1'b1;
+        post(OP_WRITE, 110, 24'h000011, 64, 1'b0, 0, bad);
+        post(OP_WRITE, 111, 24'h000000, 64, 1'b0, 0, bad);
+        notify_space = 1'b0;
+        post(OP_WRITE_NOTIFY, 110, 24'h000011, 64, 1'b1);
+        wait_quiet();
+        notify_space = 1'b1;
+        post(OP_WRITE, 113, 24'h000000, 64, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        post(OP_WRITE, 110, 24'h000016, 64);
+        wait_quiet();
+        expect_count(seen_count("state_drops", count_dropped), 4, "RX_STATE_DROPS after CRC, notify and NAK drops");
+
+        // Drop at the failed pair
+        post(OP_WRITE, 113, 24'h000001, 64);
+        wait_quiet();
+        expect_count(seen_count("state_drops", count_dropped), 5, "RX_STATE_DROPS after a drop in ERROR");
+
+        // Cut a frame by a port loss
+        dropped = int'(count_dropped);
+        event_ready_percent = 100;
+        fork
+            post(OP_WRITE, 110, 24'h000011, 1024, 1'b1);
+        join_none
+        while (!(staging_write_valid && staging_write_word == 7'd8))
+            @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        wait (driver_served == driver_asked);
+        repeat (300) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+        expect_count(int'(count_dropped) - dropped, 0, "RX_STATE_DROPS for a frame cut by a port loss");
     endtask
 
     // Run one test
@@ -2644,6 +2874,8 @@ module transport_tb;
             "duplicate_write":       test_duplicate_write();
             "duplicate_read":        test_duplicate_read();
             "duplicate_read_credit": test_duplicate_read_credit();
+            "duplicate_write_malformed": test_duplicate_write_malformed();
+            "duplicate_extension":   test_duplicate_extension();
             "invalid_request":       test_invalid_request();
             "sequence_nak":          test_sequence_nak();
             "psn_wrap":              test_psn_wrap();
@@ -2659,11 +2891,13 @@ module transport_tb;
             "port_loss":             test_port_loss(3000);
             "port_loss_short":       test_port_loss(20);
             "port_events":           test_port_events();
+            "port_loss_naks":        test_port_loss_naks();
             "count_balance":         test_count_balance();
             "reset":                 test_reset();
             "statistics_receive":    test_statistics_receive();
             "statistics_transmit":   test_statistics_transmit();
             "statistics_port_loss":  test_statistics_port_loss();
+            "statistics_state_drops": test_statistics_state_drops();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_quiet();
