@@ -64,6 +64,9 @@ module sdram_channel
     logic                       response_fifo_ready;
     logic [ENTRY_WIDTH-1:0]     response_fifo_entry;
     logic                       response_fifo_core_reset;
+    logic                       response_head_valid;
+    logic                       response_head_ready;
+    logic [ENTRY_WIDTH-1:0]     response_head_entry;
 
     /* verilator lint_off PINCONNECTEMPTY */
     chan_core #(
@@ -89,9 +92,9 @@ module sdram_channel
         .fifo_request_entry(request_fifo_entry),
         .fifo_request_level(request_fifo_level),
         .fifo_request_reset(request_fifo_core_reset),
-        .fifo_response_valid(response_fifo_valid),
-        .fifo_response_ready(response_fifo_ready),
-        .fifo_response_entry(response_fifo_entry),
+        .fifo_response_valid(response_head_valid),
+        .fifo_response_ready(response_head_ready),
+        .fifo_response_entry(response_head_entry),
         .fifo_response_reset(response_fifo_core_reset)
     );
 
@@ -127,6 +130,54 @@ module sdram_channel
         .read_side_reset(response_fifo_core_reset)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Response stage: two registers filled from the FIFO in turn. The block RAM output then
+    // reaches the core side through a register, because its clock-to-output alone takes more
+    // than 4 ns.
+    logic [1:0]                  response_stage_valid;
+    logic [1:0][ENTRY_WIDTH-1:0] response_stage_entry;
+    logic                        response_stage_write;
+    logic                        response_stage_read;
+    logic [1:0]                  response_stage_next;
+    logic                        response_accept;
+    logic                        response_taken;
+
+    assign response_head_valid = response_stage_valid[response_stage_read] && !response_fifo_core_reset;
+    assign response_head_entry = response_stage_entry[response_stage_read];
+    assign response_accept     = response_fifo_valid && response_fifo_ready;
+    assign response_taken      = response_head_valid && response_head_ready;
+
+    always_comb begin
+        response_stage_next = response_stage_valid;
+        if (response_accept)
+            response_stage_next[response_stage_write] = 1'b1;
+        if (response_taken)
+            response_stage_next[response_stage_read] = 1'b0;
+    end
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            response_stage_valid <= '0;
+            response_stage_write <= 1'b0;
+            response_stage_read  <= 1'b0;
+            response_fifo_ready  <= 1'b0;
+        end else if (response_fifo_core_reset) begin
+            response_stage_valid <= '0;
+            response_stage_write <= 1'b0;
+            response_stage_read  <= 1'b0;
+            response_fifo_ready  <= 1'b0;
+        end else begin
+            response_stage_valid <= response_stage_next;
+            response_stage_write <= response_stage_write ^ response_accept;
+            response_stage_read  <= response_stage_read ^ response_taken;
+            response_fifo_ready  <= !(&response_stage_next);
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (response_accept)
+            response_stage_entry[response_stage_write] <= response_fifo_entry;
+    end
 
     logic        cke;
     logic        ras_n;

@@ -131,6 +131,7 @@ module sdram_controller
     // Winner of the last full pass of the scan
     logic                 winner_valid;
     logic [SLOT_BITS-1:0] winner;
+    logic [SLOTS-1:0]     winner_mask;
     slot_detail_t         winner_detail;
     logic                 winner_hit;
 
@@ -141,10 +142,9 @@ module sdram_controller
     logic [4:0]    since_start;
     logic [1:0]    start_bank;
     logic          start_write;
-    logic          read_ok;
-    logic          write_ok;
+    logic          start_ok;
     logic          close_ok;
-    logic [3:0]    pre_ok;
+    logic          bank_clear;
 
     // Next chunk, whose row is being opened
     logic                 next_write;
@@ -183,42 +183,108 @@ module sdram_controller
     request_beat_t        beat;
     logic [SLOT_BITS-1:0] incoming_slot;
     logic [2:0]           copy_beat;
-    logic [SLOT_BITS-1:0] free_index;
-    logic                 free_any;
+    logic                 room;
+    logic [SLOT_BITS-1:0] free_slot;
+    logic [SLOTS-1:0]     free_mask;
     logic [SLOTS-1:0]     freeing;
-    logic [SLOTS-1:0]     same_bank;
+    logic [SLOTS-1:0]     older;
+    logic [SLOTS-1:0]     older_seen;
+    logic [SLOTS-1:0]     older_live;
+    logic [SLOT_BITS-1:0] older_index;
     logic                 take_head;
+    logic                 buffer_write;
 
+    // Entry stage
+    logic [1:0]                  stage_valid;
+    logic [1:0][ENTRY_WIDTH-1:0] stage_entry;
+    logic                        stage_write;
+    logic                        stage_read;
+    logic [1:0]                  stage_next;
+    logic                        head_valid;
+    logic [ENTRY_WIDTH-1:0]      head_entry;
+    logic                        head_used;
+    logic                        accept;
+
+    // Take the head or copy it as a write beat
+    assign head_valid   = stage_valid[stage_read];
+    assign head_entry   = stage_entry[stage_read];
+    assign head_used    = head_valid && !request_reset
+                       && ((intake_state == INTAKE_IDLE && room) || intake_state == INTAKE_COPY);
+    assign take_head    = head_used && intake_state == INTAKE_IDLE;
+    assign buffer_write = head_used && intake_state == INTAKE_COPY;
+    assign accept       = request_valid && request_ready;
+    assign beat         = request_beat_t'(head_entry);
+
+    // Prefetch the FIFO head into two registers used in turn, so that the FIFO sees a
+    // registered ready. The block RAM output goes straight into a register, because its
+    // clock-to-output alone takes more than 4 ns.
     always_comb begin
-        free_any   = 1'b0;
-        free_index = '0;
-        for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-            if (!occupied[slot]) begin
-                free_any   = 1'b1;
-                free_index = SLOT_BITS'(slot);
-            end
+        stage_next = stage_valid;
+        if (accept)
+            stage_next[stage_write] = 1'b1;
+        if (head_used)
+            stage_next[stage_read] = 1'b0;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            stage_valid   <= '0;
+            stage_write   <= 1'b0;
+            stage_read    <= 1'b0;
+            request_ready <= 1'b0;
+        end else if (request_reset) begin
+            stage_valid   <= '0;
+            stage_write   <= 1'b0;
+            stage_read    <= 1'b0;
+            request_ready <= 1'b0;
+        end else begin
+            stage_valid   <= stage_next;
+            stage_write   <= stage_write ^ accept;
+            stage_read    <= stage_read ^ head_used;
+            request_ready <= !(&stage_next);
         end
     end
 
-    assign beat          = request_beat_t'(request_entry);
-    assign request_ready = !rst && !request_reset
-                        && ((intake_state == INTAKE_IDLE && free_any) || intake_state == INTAKE_COPY);
-    assign take_head     = request_valid && request_ready && (intake_state == INTAKE_IDLE);
+    always_ff @(posedge clk) begin
+        if (accept)
+            stage_entry[stage_write] <= request_entry;
+    end
 
-    // Find older queued chunks in the same bank. Each bank keeps its chunks in arrival order,
-    // which covers every chunk at the same address and costs about 1% of the efficiency.
-    always_comb
-        for (int slot = 0; slot < SLOTS; slot++)
-            same_bank[slot] = occupied[slot] && (SLOT_BITS'(slot) != incoming_slot)
-                && slot_bank[slot] == incoming.chunk[6:5];
+    // Pick the free slot a cycle ahead. A take is always followed by a compare cycle, so the
+    // pick never names the slot taken last.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            room      <= 1'b0;
+            free_slot <= '0;
+            free_mask <= '0;
+        end else begin
+            room      <= !(&occupied);
+            free_mask <= '0;
+            for (int slot = SLOTS - 1; slot >= 0; slot--)
+                if (!occupied[slot]) begin
+                    free_slot <= SLOT_BITS'(slot);
+                    free_mask <= SLOTS'(1) << slot;
+                end
+        end
+    end
+
+    // Find the youngest queued chunk of the same bank. Each bank keeps its chunks in arrival
+    // order, which covers every chunk at the same address and costs about 1% of the efficiency.
+    // A youngest mark is cleared when its slot frees, so at most one mark matches.
+    always_comb begin
+        older_index = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            older[slot] = youngest[slot] && slot_bank[slot] == incoming.chunk[6:5];
+            if (older[slot])
+                older_index = older_index | SLOT_BITS'(slot);
+        end
+    end
 
     // Write data and byte masks, one 64-bit beat per entry
-    logic                 buffer_write;
     logic [SLOT_BITS+2:0] buffer_write_address;
     logic [71:0]          buffer_read_data;
     logic [SLOT_BITS+2:0] buffer_read_address;
 
-    assign buffer_write         = request_valid && request_ready && (intake_state == INTAKE_COPY);
     assign buffer_write_address = {incoming_slot, copy_beat};
 
     // A slot is written only while it waits for its data and read only once it is served,
@@ -241,7 +307,7 @@ module sdram_controller
             case (intake_state)
                 INTAKE_IDLE:
                     if (take_head) begin
-                        incoming_slot <= free_index;
+                        incoming_slot <= free_slot;
                         intake_state  <= INTAKE_COMPARE;
                     end
                 INTAKE_COMPARE:
@@ -269,7 +335,7 @@ module sdram_controller
 
     always_ff @(posedge clk) begin
         if (take_head)
-            incoming <= request_head_t'(request_entry);
+            incoming <= request_head_t'(head_entry);
     end
 
     // ------------------------------------------------------------------
@@ -279,49 +345,47 @@ module sdram_controller
     logic                 commit;
     logic [SLOT_BITS-1:0] current_slot;
     logic                 current_active;
-    logic                 current_done;
     logic [3:0]           current_word;
     logic                 enter;
     logic                 read_compared;
-    logic [SLOTS-1:0]     same_bank_seen;
-    logic [SLOTS-1:0]     before_match;
-    logic [SLOT_BITS-1:0] before_index;
+    logic                 write_copied;
 
-    assign current_done = current_active && current_word == 4'd15;
-
-    always_comb begin
-        freeing = '0;
-        if (current_done)
-            freeing[current_slot] = 1'b1;
-    end
-
-    // A read enters the cycle after its compare and a write once its last beat is in
-    assign enter = read_compared || (buffer_write && copy_beat == 3'd7);
-
+    // Mark the slot of the current chunk a cycle ahead of its last word
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
-            read_compared <= 1'b0;
+            freeing <= '0;
+        else if (current_active && current_word == 4'd14)
+            freeing <= SLOTS'(1) << current_slot;
         else
-            read_compared <= intake_state == INTAKE_COMPARE && !incoming.write && !request_reset;
+            freeing <= '0;
     end
 
+    // A read enters the cycle after its compare and a write the cycle after its last beat
+    assign enter = read_compared || write_copied;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_compared <= 1'b0;
+            write_copied  <= 1'b0;
+        end else begin
+            read_compared <= intake_state == INTAKE_COMPARE && !incoming.write && !request_reset;
+            write_copied  <= buffer_write && copy_beat == 3'd7;
+        end
+    end
+
+    // Track whether the older chunk is still uncommitted until the new one enters
     always_ff @(posedge clk) begin
         if (intake_state == INTAKE_COMPARE)
-            same_bank_seen <= same_bank;
+            older_seen <= older;
+        if (intake_state == INTAKE_COMPARE)
+            older_live <= older & ~taken & ~(commit ? winner_mask : '0);
+        else if (commit)
+            older_live <= older_live & ~winner_mask;
     end
 
-    // The youngest older slot of the same bank, if not yet committed, holds the new one back
-    // until it is. Commits run in order, so that keeps the order of the accesses.
-    always_comb begin
-        before_match = same_bank_seen & occupied & ~taken & youngest;
-        if (commit)
-            before_match[winner] = 1'b0;
-        before_index = '0;
-        for (int slot = 0; slot < SLOTS; slot++)
-            if (before_match[slot])
-                before_index = SLOT_BITS'(slot);
-    end
-
+    // An older chunk of the same bank that is not yet committed holds the new one back until it
+    // is. Commits run in order, so that keeps the order of the accesses. The older slot is
+    // written at the compare, so a commit in the cycle of the entry clears the new hold.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             occupied <= '0;
@@ -331,34 +395,43 @@ module sdram_controller
             youngest <= '0;
             commits  <= '0;
         end else begin
-            // Release the slot after its last word, and on a commit the slot it held back
+            // Release the slot after its last word
             for (int slot = 0; slot < SLOTS; slot++) begin
                 if (freeing[slot]) begin
                     occupied[slot] <= 1'b0;
                     ready[slot]    <= 1'b0;
                     taken[slot]    <= 1'b0;
+                    youngest[slot] <= 1'b0;
                 end
-                if (commit && slot_before[slot] == winner)
-                    blocked[slot] <= 1'b0;
             end
 
-            if (commit) begin
-                taken[winner] <= 1'b1;
-                commits       <= commits + 1'b1;
-            end
+            if (commit)
+                commits <= commits + 1'b1;
 
-            // Claim a slot for a new head entry
-            if (take_head) begin
-                occupied[free_index] <= 1'b1;
-                ready[free_index]    <= 1'b0;
-                taken[free_index]    <= 1'b0;
+            // Take the winner and claim a slot for a new head entry
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                if (commit && winner_mask[slot])
+                    taken[slot] <= 1'b1;
+                if (take_head && free_mask[slot]) begin
+                    occupied[slot] <= 1'b1;
+                    ready[slot]    <= 1'b0;
+                    taken[slot]    <= 1'b0;
+                end
             end
 
             if (enter) begin
-                ready[incoming_slot]    <= 1'b1;
-                blocked[incoming_slot]  <= |before_match;
-                youngest                <= (youngest & ~same_bank_seen) | (SLOTS'(1) << incoming_slot);
+                ready[incoming_slot]   <= 1'b1;
+                blocked[incoming_slot] <= |older_live;
+                for (int slot = 0; slot < SLOTS; slot++)
+                    if (older_seen[slot])
+                        youngest[slot] <= 1'b0;
+                youngest[incoming_slot] <= 1'b1;
             end
+
+            // Release the slots held back by the committed one
+            for (int slot = 0; slot < SLOTS; slot++)
+                if (commit && slot_before[slot] == winner)
+                    blocked[slot] <= 1'b0;
 
             // Drop a head or a write cut off by a core reset
             if ((intake_state == INTAKE_COMPARE || intake_state == INTAKE_COPY) && request_reset)
@@ -370,14 +443,20 @@ module sdram_controller
         if (intake_state == INTAKE_COMPARE) begin
             slot_write[incoming_slot]  <= incoming.write;
             slot_bank[incoming_slot]   <= incoming.chunk[6:5];
+            slot_before[incoming_slot] <= older_index;
             slot_detail[incoming_slot] <= {incoming.write, incoming.chunk[6:5], incoming.chunk[19:7],
                                            incoming.chunk[4:0], owner_t'(incoming.tag), commits};
         end
-        if (enter)
-            slot_before[incoming_slot] <= before_index;
     end
 
-    assign candidate = occupied & ready & ~taken & ~blocked;
+    // Register the candidates to keep the scan and the direction choice shallow. A candidate
+    // that appears a cycle late only waits for the next pass.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            candidate <= '0;
+        else
+            candidate <= occupied & ready & ~taken & ~blocked;
+    end
 
     // ------------------------------------------------------------------
     // Choice of the next chunk
@@ -409,9 +488,10 @@ module sdram_controller
         end
     end
 
-    // Scan one slot a cycle in three steps: fetch its fields, rank it, keep the better
+    // Scan one slot a cycle in four steps: fetch its fields, compare its row and age, rank it,
+    // keep the better
     logic [SLOT_BITS-1:0] scan;
-    logic [1:0]           scan_wait;
+    logic                 scan_wait;
     logic                 restart;
 
     logic                 fetch_valid;
@@ -420,34 +500,54 @@ module sdram_controller
     logic                 fetch_candidate;
     logic [SLOT_BITS-1:0] fetch_slot;
     slot_detail_t         fetch_detail;
+    logic [5:0]           fetch_age;
+
+    logic                 match_valid;
+    logic                 match_first;
+    logic                 match_last;
+    logic                 match_candidate;
+    logic [SLOT_BITS-1:0] match_slot;
+    slot_detail_t         match_detail;
+    logic                 match_open;
+    logic [12:0]          match_row_change;
+    logic                 match_hit;
+    logic                 match_other_bank;
+    logic                 match_urgent;
+    logic [5:0]           match_age;
+
+    // Score: candidate, urgent, no bank conflict, same direction, open row, then the age
+    typedef struct packed {
+        logic       candidate;
+        logic       urgent;
+        logic       bank_free;
+        logic       same_direction;
+        logic       hit;
+        logic [5:0] age;
+    } score_t;
 
     logic                 rank_valid;
     logic                 rank_first;
     logic                 rank_last;
-    logic                 rank_candidate;
     logic [SLOT_BITS-1:0] rank_slot;
     slot_detail_t         rank_detail;
-    logic [3:0]           rank_key;
-    logic [5:0]           rank_age;
+    score_t               rank_score;
     logic                 rank_wins;
+    logic [$bits(score_t):0] score_lead;
 
-    logic                 best_valid;
     logic [SLOT_BITS-1:0] best;
     slot_detail_t         best_detail;
-    logic [3:0]           best_key;
-    logic [5:0]           best_age;
+    score_t               best_score;
     logic                 pass_done;
 
-    logic                 fetch_hit;
-    logic [5:0]           fetch_age;
-
-    // Rank: urgent, no bank conflict, same direction, open row, then the oldest. An age counts
-    // commits since the slot entered, modulo 64, which would wrap only for a slot passed over
-    // long after it turned urgent.
-    assign fetch_hit = planned_open[fetch_detail.bank] && planned_row[fetch_detail.bank] == fetch_detail.row;
+    // An age counts commits since the slot entered, modulo 64, which would wrap only for a slot
+    // passed over long after it turned urgent. A slot that is no candidate scores zero, so the
+    // first slot of a pass is kept until a candidate beats it.
     assign fetch_age = commits - fetch_detail.stamp;
-    assign rank_wins = rank_first || !best_valid
-                    || (rank_candidate && (rank_key > best_key || (rank_key == best_key && rank_age > best_age)));
+    assign match_hit = match_open && match_row_change == '0;
+
+    // Compare by the borrow of a subtraction, which maps onto the carry chain
+    assign score_lead = {1'b0, best_score} - {1'b0, rank_score};
+    assign rank_wins  = rank_first || score_lead[$bits(score_t)];
 
     // A pass restarts whenever the rows or the last chunk change, so a winner is never stale
     assign restart = commit || issue_precharge_all;
@@ -455,37 +555,37 @@ module sdram_controller
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             scan         <= '0;
-            scan_wait    <= 2'd2;
+            scan_wait    <= 1'b1;
             fetch_valid  <= 1'b0;
+            match_valid  <= 1'b0;
             rank_valid   <= 1'b0;
-            best_valid   <= 1'b0;
             pass_done    <= 1'b0;
             winner_valid <= 1'b0;
         end else if (restart) begin
             scan         <= '0;
-            scan_wait    <= 2'd2;
+            scan_wait    <= 1'b1;
             fetch_valid  <= 1'b0;
+            match_valid  <= 1'b0;
             rank_valid   <= 1'b0;
             pass_done    <= 1'b0;
             winner_valid <= 1'b0;
         end else begin
-            fetch_valid <= scan_wait == '0;
-            if (scan_wait != '0)
-                scan_wait <= scan_wait - 1'b1;
-            else
+            fetch_valid <= !scan_wait;
+            scan_wait   <= 1'b0;
+            if (!scan_wait)
                 scan <= scan + 1'b1;
-            rank_valid <= fetch_valid;
-
-            if (rank_valid && rank_wins)
-                best_valid <= rank_candidate;
+            match_valid <= fetch_valid;
+            rank_valid  <= match_valid;
 
             // The best slot of a whole pass is the winner until the next pass ends
             pass_done <= rank_valid && rank_last;
             if (pass_done)
-                winner_valid <= best_valid;
+                winner_valid <= best_score.candidate;
         end
     end
 
+    // The direction preference settles three cycles after a commit, just in time for the rank
+    // step of the first slot
     always_ff @(posedge clk) begin
         fetch_first     <= scan == '0;
         fetch_last      <= scan == SLOT_BITS'(SLOTS - 1);
@@ -493,25 +593,36 @@ module sdram_controller
         fetch_slot      <= scan;
         fetch_detail    <= slot_detail[scan];
 
-        rank_first      <= fetch_first;
-        rank_last       <= fetch_last;
-        rank_candidate  <= fetch_candidate && !taken[fetch_slot];
-        rank_slot       <= fetch_slot;
-        rank_detail     <= fetch_detail;
-        rank_age        <= fetch_age;
-        rank_key        <= {fetch_age >= 6'(AGE_LIMIT), fetch_detail.bank != last_bank || fetch_hit,
-                            fetch_detail.write == prefer_write, fetch_hit};
+        match_first      <= fetch_first;
+        match_last       <= fetch_last;
+        match_candidate  <= fetch_candidate && !taken[fetch_slot];
+        match_slot       <= fetch_slot;
+        match_detail     <= fetch_detail;
+        match_open       <= planned_open[fetch_detail.bank];
+        match_row_change <= planned_row[fetch_detail.bank] ^ fetch_detail.row;
+        match_other_bank <= fetch_detail.bank != last_bank;
+        match_urgent     <= fetch_age >= 6'(AGE_LIMIT);
+        match_age        <= fetch_age;
+
+        rank_first  <= match_first;
+        rank_last   <= match_last;
+        rank_slot   <= match_slot;
+        rank_detail <= match_detail;
+        rank_score  <= '0;
+        if (match_candidate)
+            rank_score <= {1'b1, match_urgent, match_other_bank || match_hit,
+                           match_detail.write == prefer_write, match_hit, match_age};
 
         if (rank_valid && rank_wins) begin
             best        <= rank_slot;
             best_detail <= rank_detail;
-            best_key    <= rank_key;
-            best_age    <= rank_age;
+            best_score  <= rank_score;
         end
         if (pass_done) begin
             winner        <= best;
+            winner_mask   <= SLOTS'(1) << best;
             winner_detail <= best_detail;
-            winner_hit    <= best_key[0];
+            winner_hit    <= best_score.hit;
         end
     end
 
@@ -554,7 +665,7 @@ module sdram_controller
     next_state_t next_state;
 
     assign refresh_wanted = refresh_owed != 2'd0;
-    assign channel_idle   = (next_state == NEXT_IDLE) && !current_active && (&pre_ok);
+    assign channel_idle   = (next_state == NEXT_IDLE) && !current_active && close_ok;
 
     // The power-up wait survives a channel reset, which then only restarts the sequence
     always_ff @(posedge clk or posedge power_rst) begin
@@ -626,9 +737,18 @@ module sdram_controller
     // Next chunk: open its row
     // ------------------------------------------------------------------
 
-    // A winner comes only from a pass that started after the last commit, so it is never stale
-    assign commit = (next_state == NEXT_IDLE) && winner_valid && !refresh_wanted
-                 && (maintain_state == MAINTAIN_RUN);
+    // Arm the commit a cycle ahead, so that it starts from registers. A winner comes only from
+    // a pass that started after the last commit, so it is never stale.
+    logic commit_armed;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            commit_armed <= 1'b0;
+        else
+            commit_armed <= next_state == NEXT_IDLE && !commit && maintain_state == MAINTAIN_RUN;
+    end
+
+    assign commit = commit_armed && winner_valid && !refresh_wanted;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -693,9 +813,8 @@ module sdram_controller
 
     // Maintenance runs only while no chunk is active, so its commands never meet chunk commands
     always_comb begin
-        start_chunk         = (next_state == NEXT_READY) && !second_column && wait_done
-                           && (next_write ? write_ok : read_ok);
-        issue_precharge     = (next_state == NEXT_PRECHARGE) && !second_column && pre_ok[next_bank];
+        start_chunk         = (next_state == NEXT_READY) && !second_column && wait_done && start_ok;
+        issue_precharge     = (next_state == NEXT_PRECHARGE) && !second_column && (close_ok || bank_clear);
         issue_activate      = (next_state == NEXT_ACTIVATE) && !second_column && wait_done;
         issue_precharge_all = maintain_state == MAINTAIN_PRECHARGE;
         issue_refresh       = (maintain_state == MAINTAIN_REFRESH) && wait_done;
@@ -709,71 +828,71 @@ module sdram_controller
     // Every wait that follows a command, tRP, tRCD, tRFC, tMRD and the restart, runs on one
     // counter. An activate follows the precharge of its own chunk, a first column command its
     // activate, and maintenance runs only while no chunk is being opened, so the waits never
-    // overlap. Two activates lie at least tRCD and three cycles apart, which covers tRRD.
-    // Chunk starts lie at least 16 cycles apart, longer than any close time, so only the bank
-    // of the last start can still be waiting to close.
+    // overlap and at most one command loads the counter. Two activates lie at least tRCD and
+    // three cycles apart, which covers tRRD. Chunk starts lie at least 16 cycles apart, longer
+    // than any close time, so only the bank of the last start can still be waiting to close.
+    logic                  wait_load;
+    logic [WAIT_WIDTH-1:0] wait_length;
+
+    always_comb begin
+        wait_load   = issue_activate || issue_precharge || issue_precharge_all || issue_refresh
+                   || issue_mode;
+        wait_length = (issue_activate ? WAIT_WIDTH'(RCD - 1) : '0)
+                    | (issue_precharge || issue_precharge_all ? WAIT_WIDTH'(RP - 1) : '0)
+                    | (issue_refresh ? WAIT_WIDTH'(RFC - 1) : '0)
+                    | (issue_mode ? WAIT_WIDTH'(MRD - 1) : '0);
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            bank_open     <= '0;
-            command_wait  <= WAIT_WIDTH'(RESTART_CYCLES);
-            wait_done     <= 1'b0;
-            since_start   <= '1;
-            start_bank    <= '0;
-            start_write   <= 1'b0;
-            read_ok       <= 1'b1;
-            write_ok      <= 1'b1;
-            close_ok      <= 1'b1;
+            command_wait <= WAIT_WIDTH'(RESTART_CYCLES);
+            wait_done    <= 1'b0;
+        end else if (wait_load) begin
+            command_wait <= wait_length;
+            wait_done    <= wait_length == '0;
+        end else if (command_wait != '0) begin
+            command_wait <= command_wait - 1'b1;
+            wait_done    <= command_wait == WAIT_WIDTH'(1);
+        end
+    end
+
+    // The start check reads next_write a cycle late, which is safe because a commit is never
+    // followed at once by a start. The bank check likewise waits for the commit to settle.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bank_open   <= '0;
+            since_start <= '1;
+            start_bank  <= '0;
+            start_write <= 1'b0;
+            start_ok    <= 1'b1;
+            close_ok    <= 1'b1;
+            bank_clear  <= 1'b0;
         end else begin
-            // Count the wait down to zero and the time since a start up to its limit
-            if (command_wait != '0) begin
-                command_wait <= command_wait - 1'b1;
-                wait_done    <= command_wait == WAIT_WIDTH'(1);
-            end
+            // Count the time since a start up to its limit
             if (since_start != '1) since_start <= since_start + 1'b1;
-            read_ok  <= since_start >= 5'((start_write ? WRITE_TO_ANY : READ_TO_READ) - 2);
-            write_ok <= since_start >= 5'((start_write ? WRITE_TO_ANY : READ_TO_WRITE) - 2);
+            start_ok <= since_start >= 5'((start_write ? WRITE_TO_ANY
+                                         : next_write ? READ_TO_WRITE : READ_TO_READ) - 2);
             close_ok <= since_start >= 5'((start_write ? WRITE_TO_CLOSE : READ_TO_CLOSE) - 2);
 
-            // Load the wait that the chosen command starts
-            if (issue_activate) begin
+            // A bank closes once its last chunk allows, and tRAS always passes during the
+            // chunk that the activate was for
+            bank_clear <= start_bank != next_bank;
+
+            if (issue_activate)
                 bank_open[next_bank] <= 1'b1;
-                command_wait         <= WAIT_WIDTH'(RCD - 1);
-                wait_done            <= RCD == 1;
-            end
-            if (issue_precharge) begin
+            if (issue_precharge)
                 bank_open[next_bank] <= 1'b0;
-                command_wait         <= WAIT_WIDTH'(RP - 1);
-                wait_done            <= RP == 1;
-            end
-            if (issue_precharge_all) begin
-                bank_open     <= '0;
-                command_wait  <= WAIT_WIDTH'(RP - 1);
-                wait_done     <= RP == 1;
-            end
-            if (issue_refresh) begin
-                command_wait <= WAIT_WIDTH'(RFC - 1);
-                wait_done    <= RFC == 1;
-            end
-            if (issue_mode) begin
-                command_wait <= WAIT_WIDTH'(MRD - 1);
-                wait_done    <= MRD == 1;
-            end
+            if (issue_precharge_all)
+                bank_open <= '0;
             if (start_chunk) begin
                 since_start <= '0;
                 start_bank  <= next_bank;
                 start_write <= next_write;
-                read_ok     <= 1'b0;
-                write_ok    <= 1'b0;
+                start_ok    <= 1'b0;
                 close_ok    <= 1'b0;
             end
         end
     end
-
-    // A bank closes once its last chunk allows, and tRAS always passes during the chunk
-    // that the activate was for
-    always_comb
-        for (int bank = 0; bank < 4; bank++)
-            pre_ok[bank] = close_ok || start_bank != 2'(bank);
 
     // Rows that the committed chunks will leave open
     always_ff @(posedge clk or posedge rst) begin
