@@ -105,7 +105,7 @@ Findings
      - high
      - The controller must reach 80% for the 64-byte chunk mix.
      - ``sdram efficiency``, Verilator run ``channel_efficiency_phase``
-     - unit test passes at 95% to 96%, rate run planned
+     - unit test passes at about 94% (random 64-byte chunks, 1 KB same phase, 1 KB unaligned), rate run planned
    * - R9
      - Host word writes could ask for 21 times the chunk slots left after
        the ports and walks.

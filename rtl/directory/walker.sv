@@ -417,17 +417,10 @@ module walker
         endcase
     end
 
+    // Both readies are registered. The header ready is raised for the picked channel in every
+    // cycle before an idle one, and a header is taken when that channel shows one.
     logic response_take;
-    assign response_take = collect_state == COLLECT_IDLE && response_valid[next_channel] && swept;
-
-    always_comb begin
-        response_ready = '0;
-        read_data_ready = '0;
-        if (response_take)
-            response_ready[next_channel] = 1'b1;
-        if (collect_state == COLLECT_DATA)
-            read_data_ready[collect_channel] = 1'b1;
-    end
+    assign response_take = (response_ready & response_valid) != '0;
 
     logic [63:0]    beat_data;
     logic           beat_valid;
@@ -438,7 +431,7 @@ module walker
     assign beat_data = read_data[collect_channel];
     assign beat_valid = collect_state == COLLECT_DATA && read_data_valid[collect_channel];
     assign beat_error = collect_error || read_data_error[collect_channel];
-    assign taken_response = response[next_channel];
+    assign taken_response = response[collect_channel];
     assign taken_entry = taken_response.tag[2:0];
     assign collect_slot_beat = collect_beat[2:1] == region_store[collect_entry][1:0];
 
@@ -478,20 +471,26 @@ module walker
             failed_valid <= 1'b0;
             mark_valid <= 1'b0;
             frame_write <= 1'b0;
+            response_ready <= '0;
+            read_data_ready <= '0;
         end else begin
             failed_valid <= 1'b0;
             mark_valid <= 1'b0;
             frame_write <= 1'b0;
             collect_install <= 1'b0;
+            response_ready <= '0;
 
             case (collect_state)
                 COLLECT_IDLE: begin
-                    if (response_take) begin
-                        collect_channel <= next_channel;
-                        if (taken_response.error)
+                    if (response_take && !taken_response.error) begin
+                        read_data_ready[collect_channel] <= 1'b1;
+                        collect_state <= COLLECT_DATA;
+                    end else begin
+                        if (response_take)
                             failed_valid <= 1'b1;
-                        else
-                            collect_state <= COLLECT_DATA;
+                        // Take nothing before the table sweep after reset has ended
+                        collect_channel <= next_channel;
+                        response_ready[next_channel] <= swept;
                     end
                 end
 
@@ -505,6 +504,9 @@ module walker
                         end
                         if (collect_beat == 3'd7) begin
                             collect_state <= COLLECT_IDLE;
+                            collect_channel <= next_channel;
+                            response_ready[next_channel] <= 1'b1;
+                            read_data_ready <= '0;
                             if (beat_error)
                                 failed_valid <= 1'b1;
                             else if (!collect_list)

@@ -473,8 +473,19 @@ module host_core
         assign channel_write_data[channel] = beat_data;
     end
 
-    assign channel_response_ready  = {3{!rst}};
-    assign channel_read_data_ready = {3{!rst}};
+    // Take every response as it comes. The ready leaves a flip-flop, so no gate sits on the
+    // path back to the channels.
+    logic response_open;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            response_open <= 1'b0;
+        else
+            response_open <= 1'b1;
+    end
+
+    assign channel_response_ready  = {3{response_open}};
+    assign channel_read_data_ready = {3{response_open}};
 
     // Collect the answer to the host read
     logic       read_response_now;

@@ -534,21 +534,12 @@ module mover_port
         endcase
     end
 
-    assign offered = response[next_channel];
-
+    // Both readies are registered, so no path runs from one channel through this pick into
+    // another. The header ready is raised for the picked channel in every cycle before an idle
+    // one, and a header is taken when that channel shows one.
     logic response_take;
-    assign response_take = collector_state == COLLECT_IDLE && response_valid[next_channel] && !rst;
-
-    // The low half of a beat is used while it waits and the high half when it is taken, which
-    // relies on the channel holding a beat until it is taken
-    always_comb begin
-        response_ready  = '0;
-        read_data_ready = '0;
-        if (response_take)
-            response_ready[next_channel] = 1'b1;
-        if (collector_state == COLLECT_HIGH)
-            read_data_ready[collect_channel] = 1'b1;
-    end
+    assign response_take = (response_ready & response_valid) != '0;
+    assign offered       = response[collect_channel];
 
     assign placement = placement_table[collect_tag[6:5]];
 
@@ -556,28 +547,35 @@ module mover_port
     assign take_half = (collector_state == COLLECT_LOW || collector_state == COLLECT_HIGH)
                     && read_data_valid[collect_channel];
 
+    // The low half of a beat is used while it waits and the high half when it is taken, which
+    // relies on the channel holding a beat until it is taken
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             collector_state <= COLLECT_IDLE;
             collect_channel <= 2'd0;
             finish_chunk    <= 1'b0;
             collect_error   <= 1'b0;
+            response_ready  <= '0;
+            read_data_ready <= '0;
         end else begin
-            finish_chunk <= 1'b0;
+            finish_chunk    <= 1'b0;
+            response_ready  <= '0;
+            read_data_ready <= '0;
 
             case (collector_state)
                 COLLECT_IDLE:
-                    if (response_take) begin
-                        collect_channel <= next_channel;
+                    if (response_take && !offered.write && !offered.error) begin
                         collect_tag     <= offered.tag;
                         collect_error   <= 1'b0;
-                        if (offered.write || offered.error) begin
+                        collector_state <= COLLECT_SETUP;
+                    end else begin
+                        if (response_take) begin
                             finish_chunk <= 1'b1;
                             finish_id    <= offered.tag[7:5];
                             finish_error <= offered.error;
-                        end else begin
-                            collector_state <= COLLECT_SETUP;
                         end
+                        collect_channel              <= next_channel;
+                        response_ready[next_channel] <= 1'b1;
                     end
 
                 // Payload half word of the chunk's first one, less one for the straddling lanes
@@ -593,8 +591,9 @@ module mover_port
 
                 COLLECT_LOW:
                     if (read_data_valid[collect_channel]) begin
-                        collect_half    <= collect_half + 1'b1;
-                        collector_state <= COLLECT_HIGH;
+                        collect_half                     <= collect_half + 1'b1;
+                        read_data_ready[collect_channel] <= 1'b1;
+                        collector_state                  <= COLLECT_HIGH;
                     end
 
                 // Beats after a channel reset carry the error flag, and the beats before them are
@@ -607,6 +606,8 @@ module mover_port
                         collect_beat    <= collect_beat + 1'b1;
                         collector_state <= collector_state_t'((collect_beat == 3'(BEATS - 1)) ? COLLECT_FLUSH
                                                                                                : COLLECT_LOW);
+                    end else begin
+                        read_data_ready[collect_channel] <= 1'b1;
                     end
 
                 COLLECT_FLUSH:
@@ -614,10 +615,12 @@ module mover_port
 
                 // The flush is written this cycle
                 COLLECT_DRAIN: begin
-                    finish_chunk    <= 1'b1;
-                    finish_id       <= collect_tag[7:5];
-                    finish_error    <= collect_error;
-                    collector_state <= COLLECT_IDLE;
+                    finish_chunk                 <= 1'b1;
+                    finish_id                    <= collect_tag[7:5];
+                    finish_error                 <= collect_error;
+                    collect_channel              <= next_channel;
+                    response_ready[next_channel] <= 1'b1;
+                    collector_state              <= COLLECT_IDLE;
                 end
 
                 default:

@@ -12,7 +12,7 @@ mkdir -p "$build"
 failed=0
 
 # Check the tools
-for tool in verilator iverilog vvp timeout; do
+for tool in verilator iverilog vvp timeout yosys python3; do
     if ! command -v "$tool" >/dev/null; then
         echo "FAIL tools ($tool missing)"
         exit 1
@@ -103,5 +103,135 @@ run_test channel_reset_held reset_held
 run_test channel_reset_rounds reset_rounds
 run_test core_drain drain
 run_test efficiency efficiency
+
+# Response adapter between the channel and each requester
+echo "sdram: compiling the response adapter with Icarus"
+if iverilog -g2012 -o "$build/adapter.vvp" -s chan_response_adapter "$rtl/rnic_pkg.sv" \
+        "$rtl/top/chan_response_adapter.sv" >"$build/adapter_icarus.log" 2>&1; then
+    echo "PASS adapter_icarus"
+else
+    head -n 20 "$build/adapter_icarus.log"
+    echo "FAIL adapter_icarus"
+    failed=1
+fi
+
+echo "sdram: compiling the response adapter testbench with Verilator"
+if timeout 300 verilator "${verilator_flags[@]}" --top-module adapter_tb -Mdir "$build/adapter" \
+        "$rtl/rnic_pkg.sv" "$rtl/top/chan_response_adapter.sv" "$here/adapter_tb.sv" -o adapter_tb \
+        >"$build/adapter.compile.log" 2>&1; then
+    for name in random rate stall reset; do
+        echo "sdram: running adapter_$name"
+        timeout 120 "$build/adapter/adapter_tb" +test="$name" >"$build/adapter_$name.log" 2>&1
+        grep -E "^adapter: [0-9]" "$build/adapter_$name.log" || true
+        if grep -q "^result: pass" "$build/adapter_$name.log"; then
+            echo "PASS adapter_$name"
+        else
+            grep -E "^(ERROR|result)" "$build/adapter_$name.log" | head -n 12
+            echo "FAIL adapter_$name (log in $build/adapter_$name.log)"
+            failed=1
+        fi
+    done
+
+    # Each planted fault must make its test fail
+    fired=1
+    for pair in order:random cut_flag:random half_rate:rate; do
+        fault=${pair%%:*}
+        name=${pair#*:}
+        timeout 120 "$build/adapter/adapter_tb" +test="$name" +inject="$fault" \
+            >"$build/adapter_inject_$fault.log" 2>&1
+        if grep -q "^result: fail" "$build/adapter_inject_$fault.log"; then
+            echo "sdram: planted adapter fault $fault caught by $name"
+        else
+            echo "sdram: planted adapter fault $fault NOT caught by $name"
+            fired=0
+        fi
+    done
+    if [ "$fired" = 1 ]; then
+        echo "PASS adapter_checks_fire"
+    else
+        echo "FAIL adapter_checks_fire"
+        failed=1
+    fi
+else
+    grep -E "%Error|error:" "$build/adapter.compile.log" | head -20
+    for name in random rate stall reset checks_fire; do
+        echo "FAIL adapter_$name"
+    done
+    failed=1
+fi
+
+# Every signal between a channel and a requester must leave a flip-flop or be decoded from
+# flip-flops of its own side, so that no path crosses the die twice in one cycle
+netlist() {
+    local top=$1 json=$2
+    shift 2
+    yosys -q -l "$build/boundary_$top.log" -p "read_slang $* --top $top; proc; flatten; opt_clean;
+        write_json $json" >/dev/null 2>&1
+}
+
+check_boundary() {
+    local name=$1 top=$2 json=$build/boundary_$2.json
+    shift 2
+    if python3 "$here/check_boundary.py" "$json" "$top" "$@"; then
+        echo "PASS $name"
+    else
+        echo "FAIL $name"
+        failed=1
+    fi
+}
+
+echo "sdram: checking the registers at the channel boundary"
+cat >"$build/boundary_bad.sv" <<'VERILOG'
+module boundary_bad (input logic clk, input logic a, input logic b, output logic q, output logic y);
+    always_ff @(posedge clk) q <= a;
+    assign y = q && b;
+endmodule
+VERILOG
+host_rtl=("$rtl/rnic_pkg.sv" "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.sv" "$rtl/common/sdp_ram.sv"
+          "$rtl/common/async_fifo.sv" "$rtl/host/host_pkg.sv" "$rtl/host/host_queue.sv" "$rtl/host/host_arbiter.sv"
+          "$rtl/host/host_events.sv" "$rtl/host/host_completions.sv" "$rtl/host/host_commands.sv"
+          "$rtl/host/host_core.sv")
+if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad.sv" \
+        && netlist chan_response_adapter "$build/boundary_chan_response_adapter.json" "$rtl/rnic_pkg.sv" \
+            "$rtl/top/chan_response_adapter.sv" \
+        && netlist chan_core "$build/boundary_chan_core.json" "$rtl/rnic_pkg.sv" "$rtl/sdram/sdram_pkg.sv" \
+            "$rtl/sdram/chan_core.sv" \
+        && netlist mover_port "$build/boundary_mover_port.json" "$rtl/rnic_pkg.sv" "$rtl/common/sdp_ram_be.sv" \
+            "$rtl/mover/mover_port.sv" \
+        && netlist walker "$build/boundary_walker.json" "$rtl/rnic_pkg.sv" "$rtl/directory/dir_pkg.sv" \
+            "$rtl/common/sdp_ram.sv" "$rtl/directory/walker.sv" \
+        && netlist host_core "$build/boundary_host_core.json" "${host_rtl[@]}"; then
+
+    # The check itself must flag a gate on an output
+    if python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad --register q \
+            >/dev/null \
+        && ! python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad --register y \
+            >/dev/null \
+        && ! python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad \
+            --registered-cone y >/dev/null; then
+        echo "PASS boundary_check_fires"
+    else
+        echo "FAIL boundary_check_fires"
+        failed=1
+    fi
+
+    check_boundary boundary_adapter chan_response_adapter \
+        --register in_ready,header_valid,header,data_valid,data,data_error
+    check_boundary boundary_channel chan_core --register response,response_data,response_last \
+        --registered-cone request_ready,write_ready,response_valid --allow drain
+    check_boundary boundary_mover mover_port \
+        --register response_ready,read_data_ready,request_valid,request,write_data --registered-cone write_data_valid
+    check_boundary boundary_walker walker --register response_ready,read_data_ready \
+        --registered-cone request_valid,request
+    check_boundary boundary_host host_core \
+        --register channel_response_ready,channel_read_data_ready,channel_request,channel_write_data \
+        --registered-cone channel_request_valid,channel_write_data_valid
+else
+    grep -h -E "ERROR|error" "$build"/boundary_*.log | head -n 20
+    for name in boundary_check_fires boundary_adapter boundary_channel boundary_mover boundary_walker boundary_host; do
+        echo "FAIL $name"
+    done
+    failed=1
+fi
 
 exit $failed
