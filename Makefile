@@ -24,7 +24,7 @@ model:
 	bash model/run_models.sh
 
 ooc:
-	bash flow/ooc.sh
+	bash flow/ooc_units.sh
 
 release:
 	bash flow/release.sh

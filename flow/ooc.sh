@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Out-of-context timing of one unit: ooc.sh NAME TOP MHZ FILE...
+# Out-of-context timing of one unit: [SEED=n] ooc.sh NAME TOP MHZ FILE...
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -21,7 +21,7 @@ yosys -q -l "$out/yosys.log" -p "
 
 echo "ooc $name: place and route at $frequency MHz"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-    --json "$out/$top.json" --freq "$frequency" --report "$out/report.json" \
+    --seed "${SEED:-1}" --json "$out/$top.json" --freq "$frequency" --report "$out/report.json" \
     -l "$out/nextpnr.log" > /dev/null 2>&1 || true
 
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 8

@@ -28,15 +28,7 @@ echo "release: placement picture"
 python3 scripts/placement_png.py build/pnr/seed1/placed.svg build/pnr/seed1/placement.png
 
 echo "release: units out of context"
-common="rtl/rnic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/pulse_sync.sv rtl/common/sdp_ram.sv rtl/common/sdp_ram_be.sv rtl/common/sync_fifo.sv rtl/common/async_fifo.sv"
-bash flow/ooc.sh directory dir_top 125 $common rtl/directory/dir_pkg.sv rtl/directory/dir_sequencer.sv \
-    rtl/directory/walker.sv rtl/directory/dir_top.sv &
-bash flow/ooc.sh transport transport_port 125 $common rtl/transport/transport_port.sv &
-bash flow/ooc.sh mover mover_port 125 $common rtl/mover/mover_port.sv &
-bash flow/ooc.sh mac mac_engine 166 $common rtl/mac/mac_pkg.sv rtl/mac/mac_rx.sv rtl/mac/mac_tx.sv \
-    rtl/mac/mac_snapshot.sv rtl/mac/mac_engine.sv &
-bash flow/ooc.sh sdram_controller sdram_controller 166 $common rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv &
-wait
+bash flow/ooc_units.sh
 
 # Rate runs, coverage, netlist smoke and four-state runs are not built yet
 echo "release: not built: rate runs, coverage, netlist smoke test, four-state run"

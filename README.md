@@ -56,7 +56,7 @@ Debian's and Python's package registries.
 | make pnr | nextpnr-ecp5 on the committed seed into build/pnr/seed1/ |
 | make pack | ecppack of the routed design |
 | make model | the Murphi models, every fix and every fix-removed variant (about 9 minutes, outside CI) |
-| make ooc | one unit placed and routed alone: `bash flow/ooc.sh NAME TOP MHZ FILES...` |
+| make ooc | every unit placed and routed alone, side by side (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
