@@ -804,10 +804,11 @@ is complete 1 µs after the write.
      - responses discarded by a port-loss sequence or a transmit reset.
        A port loss counts every request, duplicate and NAK of the port that
        it drops unanswered, a write whose acknowledgment would have been
-       coalesced included. A transmit reset counts every queued frame that
-       had not left whole, and a frame cut while it was being queued. The
-       counter is kept in the core domain, so a transmit reset does not
-       clear it.
+       coalesced included. An acknowledgment still pending at the loss is
+       dropped, and every write it covers counts once. A transmit reset
+       counts every queued frame that had not left whole, and a frame cut
+       while it was being queued. The counter is kept in the core domain, so
+       a transmit reset does not clear it.
    * - 15
      - PORT_LOSSES
      - port-loss sequences

@@ -1460,7 +1460,9 @@ core domain. The sequence is:
 2. The transport sweeps the port's 256 contexts. Each READY queue pair moves
    to ERROR and posts one error event with code 0x04.
 3. Requests not yet issued are discarded, and responses queued or completing
-   for the port are discarded and counted.
+   for the port are discarded and counted. This includes a pending
+   acknowledgment and every NAK, so a queue pair that the sweep has not
+   reached yet still fails with code 0x04.
 4. The counts of issued transfers are released as their chunks return.
 5. When the sweep, the releases and the event posts have all ended, the
    receive path reopens as soon as the clock runs and the link is up, and a

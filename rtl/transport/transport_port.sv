@@ -952,9 +952,10 @@ module transport_port
 
                 ISSUE_DENY: begin
                     // A denied access fails the QP and answers with an access NAK, unless the QP failed already
+                    // or the port is lost. A lost port leaves the QP to the failure sweep and its code 0x04.
                     retire_push_data <= to_retire(issuing, 2'd0, translation, KIND_NAK,
                         (translation.status == DIR_ERROR) ? SYN_NAK_OPERATE : SYN_NAK_ACCESS);
-                    if (qp_state_issue != QP_READY) begin
+                    if (qp_state_issue != QP_READY || !port_open) begin
                         if (issuing.kind == KIND_WRITE)
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
@@ -986,8 +987,9 @@ module transport_port
                         event_data_issue <= qp_error_event(issuing.qp, issuing.syndrome);
                     end
 
-                    // Responses for a failed QP are dropped, except the NAK that fails it
-                    if (qp_state_issue != QP_READY) begin
+                    // Responses for a failed QP are dropped, except the NAK that fails it. A lost port drops that
+                    // NAK too, so a QP that the sweep has not reached yet still fails with code 0x04.
+                    if (qp_state_issue != QP_READY || !port_open) begin
                         issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (retire_space && !event_request_issue) begin
@@ -1052,14 +1054,16 @@ module transport_port
     logic [7:0]    pending_qp;
     logic [7:0]    pending_qp_next;
     logic [23:0]   pending_psn;
-    logic [4:0]    pending_count;
+    // Writes covered by the pending acknowledgment, all counted as discards at a port loss. The requester
+    // keeps fewer than 2^23 requests unacknowledged, so 23 bits never wrap.
+    logic [22:0]   pending_count;
     logic [8:0]    pending_timer;
     logic [8:0]    pending_timer_next;
     logic          pending_late;
     logic          pending_urgent;
     logic          retiring_live;
     logic          retiring_lost;
-    logic          retire_discard;
+    logic [22:0]   retire_discards;
     logic          retiring_flush_return;
 
     // Read the QP state
@@ -1224,11 +1228,11 @@ module transport_port
             host_read_served <= 1'b0;
             state_request_retire <= 1'b0;
             event_request_retire <= 1'b0;
-            retire_discard <= 1'b0;
+            retire_discards <= '0;
             count_naks <= '0;
         end else begin
             retire_acked_write <= 1'b0;
-            retire_discard <= 1'b0;
+            retire_discards <= '0;
             transfer_clear <= '0;
             write_slot_free_retire <= '0;
             read_slot_free_retire <= '0;
@@ -1251,6 +1255,10 @@ module transport_port
                         retiring <= retire_head;
                         retire_state <= retire_state_t'((retire_head.kind == KIND_WRITE
                                         || retire_head.kind == KIND_READ) ? RETIRE_WAIT : RETIRE_READ);
+                    end else if (pending_valid && !port_open) begin
+                        // Take the acknowledgment of a lost port to the flush, which drops it. This waits for
+                        // the queue to empty to keep the port state off the queue's read enable.
+                        retire_state <= RETIRE_FLUSH_READ;
                     end
                 end
 
@@ -1269,7 +1277,7 @@ module transport_port
                         if (retiring.kind == KIND_WRITE)
                             write_slot_free_retire[retiring.slot] <= 1'b1;
                         if (!retiring_live)
-                            retire_discard <= retiring_lost;
+                            retire_discards <= 23'(retiring_lost);
                         if (retiring_error) begin
                             if (retiring.kind == KIND_READ)
                                 read_slot_free_retire[retiring.slot] <= 1'b1;
@@ -1345,7 +1353,7 @@ module transport_port
                         // because the frame builder will never copy it
                         if (retiring.kind == KIND_READ)
                             read_slot_free_retire[retiring.slot] <= 1'b1;
-                        retire_discard <= 1'b1;
+                        retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end else if (retiring.kind == KIND_WRITE) begin
                         // Coalesce: hold this acknowledgment, flushing another QP's first
@@ -1354,13 +1362,13 @@ module transport_port
                         end else begin
                             pending_valid <= 1'b1;
                             pending_psn <= retiring.psn;
-                            pending_count <= (pending_valid ? pending_count : 5'd0) + 5'd1;
+                            pending_count <= (pending_valid ? pending_count : 23'd0) + 23'd1;
                             pending_urgent <= (pending_valid && pending_urgent) || retiring.acknowledge
-                                              || ((pending_valid ? pending_count : 5'd0) + 5'd1 >= 5'(ACK_BATCH));
+                                              || ((pending_valid ? pending_count : 23'd0) + 23'd1 >= 23'(ACK_BATCH));
                             retire_state <= RETIRE_IDLE;
                         end
                     end else if (qp_state_retire != QP_READY && retiring.kind != KIND_NAK) begin
-                        retire_discard <= !port_open;
+                        retire_discards <= 23'(!port_open);
                         retire_state <= RETIRE_IDLE;
                     end else begin
                         retire_state <= RETIRE_SEND;
@@ -1388,7 +1396,16 @@ module transport_port
                     send_acked <= pending_psn;
                     send_length <= '0;
                     send_from_ram <= 1'b0;
-                    retire_state <= RETIRE_FLUSH_SEND;
+                    if (port_open) begin
+                        retire_state <= RETIRE_FLUSH_SEND;
+                    end else begin
+                        // Drop the acknowledgment of a lost port, counting each write it covers
+                        pending_valid <= 1'b0;
+                        pending_count <= '0;
+                        pending_urgent <= 1'b0;
+                        retire_discards <= pending_count;
+                        retire_state <= retire_state_t'(retiring_flush_return ? RETIRE_READ : RETIRE_IDLE);
+                    end
                 end
 
                 RETIRE_HOST_READ: begin
@@ -1444,7 +1461,7 @@ module transport_port
         if (rst)
             count_discards <= '0;
         else
-            count_discards <= count_discards + 32'(issue_discard) + 32'(retire_discard);
+            count_discards <= count_discards + 32'(issue_discard) + 32'(retire_discards);
     end
 
     // A flush started from RETIRE_READ goes back there for the entry it held
@@ -1529,7 +1546,7 @@ module transport_port
                 PORT_DRAIN: begin
                     // Wait for every held use count to be released
                     if (rx_state == RX_IDLE && !issue_head_valid && issue_state == ISSUE_IDLE
-                            && !retire_head_valid && retire_state == RETIRE_IDLE && mover_idle)
+                            && !retire_head_valid && retire_state == RETIRE_IDLE && !pending_valid && mover_idle)
                         port_state <= PORT_WAIT_UP;
                 end
 

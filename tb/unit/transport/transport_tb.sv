@@ -2480,6 +2480,138 @@ module transport_tb;
                      "TX_DISCARDS for a write and two NAKs queued at the loss");
     endtask
 
+    // Coalesced acknowledgment still pending when the port is lost
+    task automatic test_port_loss_pending_ack();
+        response_t found [$];
+        int done_mark;
+        int response_mark;
+        int discards;
+        int event_mark;
+        longint down_cycle;
+
+        // Speed up the models so that three writes complete well inside the ACK timer
+        payload_gap_percent = 0;
+        dir_ready_percent = 100;
+        release_ready_percent = 100;
+        mover_ready_percent = 100;
+        lookup_delay_min = 1;
+        lookup_delay_max = 2;
+        mover_delay_min = 4;
+        mover_delay_max = 4;
+        event_ready_percent = 100;
+        load_qp(130, QP_READY, 1, 24'h000040);
+        done_mark = dones.size();
+        for (int index = 0; index < 3; index++)
+            post(OP_WRITE, 130, psn_add(24'h000040, index), 8);
+        while (dones.size() < done_mark + 3)
+            @(posedge clk);
+        repeat (20) @(posedge clk);
+        if (longint'(cycle) - longint'(dones[done_mark].cycle) > ACK_CYCLES - 40)
+            fail("setup: the writes did not complete well inside the ACK timer");
+        if (responses_of(130, 0, found) != 0)
+            fail("setup: the writes were acknowledged before the port loss");
+        discards = int'(count_discards);
+        event_mark = events.size();
+
+        // Lose the port while the acknowledgment is pending
+        @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        down_cycle = cycle;
+        repeat (600) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+        void'(responses_of(130, 0, found));
+        foreach (found[index])
+            fail($sformatf("QP 130: response opcode 0x%02x PSN 0x%06x sent %0d cycles after the port loss",
+                           found[index].opcode, found[index].psn, longint'(found[index].cycle) - down_cycle));
+        expect_qp_error(130, event_mark, SYN_NAK_OPERATE, "pending acknowledgment at a port loss");
+        expect_count(seen_count("discards", count_discards) - discards, 3,
+                     "TX_DISCARDS for three writes whose acknowledgment was pending at the loss");
+
+        // Reload and check that nothing pending survived the loss
+        response_mark = responses.size();
+        load_qp(130, QP_READY, 1, 24'h000100);
+        post(OP_WRITE, 130, 24'h000100, 8, 1'b1);
+        wait_quiet();
+        expect_count(responses_of(130, response_mark, found), 1, "responses after the pair was reloaded");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ACK, 24'h000100, SYN_ACK, 24'h000100, "ACK after the reload");
+    endtask
+
+    // NAK and denial reaching the issue head during the failure sweep
+    task automatic test_port_loss_nak_sweep();
+        response_t found [$];
+        int discards;
+        int event_mark;
+        longint down_cycle;
+        longint marker_cycle;
+        longint denial_cycle;
+
+        event_ready_percent = 100;
+        lookup_delay_max = 4;
+        for (int qp = 248; qp <= 251; qp++)
+            load_qp(qp, QP_READY, 1, 24'h000000);
+        load_qp(200, QP_READY, 1, 24'h000000);
+
+        // Hold the issue head with a slow lookup, and queue a denial and an invalid request behind it
+        region_delay[int'(region_of(200))] = 400;
+        region_outcome[int'(region_of(251))] = int'(DIR_DENY_KEY);
+        post(OP_WRITE, 200, 24'h000000, 64, 1'b1);
+        post(OP_WRITE, 251, 24'h000000, 64, 1'b1);
+        post(OP_WRITE, 250, 24'h000000, 64, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        while (!(directory_busy && directory_request.op == DIR_LOOKUP && directory_request.region == region_of(200)))
+            @(posedge clk);
+        if (responses.size() != 0 || lookups_of(251, 0) != 0)
+            fail("setup: a queued request moved before the slow lookup");
+        discards = int'(count_discards);
+        event_mark = events.size();
+
+        // Lose the port so that the slow lookup returns early in the sweep
+        while (cycle < directory_due - 100)
+            @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        down_cycle = cycle;
+        repeat (600) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+
+        // Check that the denial came back before the sweep reached QP 248
+        marker_cycle = -1;
+        for (int index = event_mark; index < events.size(); index++)
+            if (events[index].entry.word0[7:0] == EVENT_QP_ERROR && events[index].entry.word1 == 32'(256 * PORT + 248))
+                marker_cycle = longint'(events[index].cycle);
+        denial_cycle = -1;
+        foreach (lookups[index])
+            if (lookups[index].request.region == region_of(251))
+                denial_cycle = longint'(lookups[index].cycle);
+        if (marker_cycle < 0 || denial_cycle < down_cycle || denial_cycle > marker_cycle)
+            fail($sformatf("setup: denial at cycle %0d, sweep past QP 248 at %0d, loss at %0d", denial_cycle,
+                           marker_cycle, down_cycle));
+
+        // Every pair is failed by the sweep with the port-loss code
+        for (int qp = 248; qp <= 251; qp++)
+            expect_qp_error(qp, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        expect_qp_error(200, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        void'(responses_of(200, 0, found));
+        for (int qp = 250; qp <= 251; qp++)
+            foreach (responses[index])
+                if (int'(responses[index].qp) == qp)
+                    found.push_back(responses[index]);
+        foreach (found[index])
+            fail($sformatf("QP %0d: response opcode 0x%02x PSN 0x%06x syndrome 0x%02x sent after the port loss",
+                           found[index].qp, found[index].opcode, found[index].psn, found[index].syndrome));
+        expect_count(seen_count("discards", count_discards) - discards, 3,
+                     "TX_DISCARDS for a write, a denial and a NAK at the loss");
+    endtask
+
     // Use-count balance
     task automatic test_count_balance();
         load_qp(80, QP_READY, 1, 24'h000000);
@@ -2892,6 +3024,8 @@ module transport_tb;
             "port_loss_short":       test_port_loss(20);
             "port_events":           test_port_events();
             "port_loss_naks":        test_port_loss_naks();
+            "port_loss_pending_ack": test_port_loss_pending_ack();
+            "port_loss_nak_sweep":   test_port_loss_nak_sweep();
             "count_balance":         test_count_balance();
             "reset":                 test_reset();
             "statistics_receive":    test_statistics_receive();
