@@ -12,11 +12,11 @@ rm -f "$out/caragana.config" "$out/caragana.bit" "$out/report.json" "$out/placed
 limit=${PNR_TIMEOUT:-0}
 router=${PNR_ROUTER:-router1}
 
-# Timing is judged from the report by scripts/check_timing.py, so a slow design still routes
+# nextpnr writes its outputs even when a clock fails, and then exits 1
 echo "pnr: nextpnr-ecp5 seed $seed, $router"
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/synth/caragana.json --lpf constraints/caragana.lpf \
-    --placer static --router "$router" --seed "$seed" --timing-allow-fail \
+    --placer static --router "$router" --seed "$seed" \
     --textcfg "$out/caragana.config" --report "$out/report.json" \
     --placed-svg "$out/placed.svg" \
     -l "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 && status=0 || status=$?
