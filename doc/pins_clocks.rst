@@ -329,11 +329,11 @@ both ``phy_reset_n`` outputs low. Each domain is also reset alone.
      - ``host_clk``
      - ``host_rst_n`` (HRST_n)
 
-Each domain has one reset synchronizer of two flops clocked by the domain.
-Its sources (the global reset and the domain's own requests) clear both flops
+Each domain has one reset synchronizer of three flops clocked by the domain.
+Its sources (the global reset and the domain's own requests) clear every flop
 asynchronously, so the reset reaches the domain without a clock edge. The
-release comes two edges of the domain clock after the last source goes
-inactive. A receive domain whose RXC has stopped therefore stays in reset
+release comes three edges of the domain clock after the last source goes
+inactive. The FIFO side resets use two flops. A receive domain whose RXC has stopped therefore stays in reset
 until the clock returns. Drive each source from a flop or a pin, combined by
 an OR at most, to avoid glitches on the asynchronous clear.
 

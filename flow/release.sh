@@ -30,6 +30,6 @@ python3 scripts/placement_png.py build/pnr/seed1/placed.svg build/pnr/seed1/plac
 echo "release: units out of context"
 bash flow/ooc_units.sh
 
-# Rate runs, coverage, netlist smoke and four-state runs are not built yet
-echo "release: not built: rate runs, coverage, netlist smoke test, four-state run"
+# Rate runs, coverage and the netlist smoke test are not built yet; the four-state run is one of the tests
+echo "release: not built: rate runs, coverage, netlist smoke test"
 exit 1
