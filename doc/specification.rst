@@ -1075,17 +1075,15 @@ movers, 4 the walker, 5 the host port) and an 8-bit tag, and a write's data
 follows in 8 beats of 64 bits. The response returns the requester, the tag,
 the write flag, an error flag and, for a read, 8 beats of data.
 
-The channels and the requesters are placed far apart, so every signal between
-them leaves a flip-flop or is decoded from flip-flops of the side that drives
-it, and no path crosses between them twice in one cycle. A response adapter
-for each pair of channel and requester holds two beats. It offers a read's
-header, then its 8 beats, and it drops the remaining beats of a read that a
-channel reset answered with an error header. Its ready to the channel is
-registered, so the beat that the channel sends in the cycle the requester
-stalls needs the second entry, and a requester that is ready still takes one
-beat a cycle. The movers and the walker raise their header ready a cycle
-ahead, for the channel they will serve next, and the host port takes every
-response as it comes. The adapter adds one core cycle to every response.
+The channels and the requesters are placed far apart, so the requesters'
+readies and channel choices come from their own flip-flops, and each
+channel's response leaves registers. A response adapter for each pair of
+channel and requester splits a response into the header and its 8 beats, and
+it drops the remaining beats of a read that a channel reset answered with an
+error header. It holds no beat, so its ready to the channel follows the
+requester's registered ready within the cycle. The movers and the walker raise
+their header ready a cycle ahead, for the channel they will serve next, and the
+host port takes every response as it comes.
 
 The lock flag is reserved for the field image, but the controllers implement
 it in both images. After a locked read of a chunk, the channel serves no

@@ -21,88 +21,57 @@ module chan_response_adapter
     output logic           data_error
 );
 
-    // Every output and in_ready leaves a flip-flop, so no path runs through this unit between a
-    // channel and its requester. The second entry takes the beat that is already on its way when
-    // the head stalls, so a ready requester still gets one beat a cycle.
-    logic           in_first;
-    logic           discard;
-    logic           accept;
-    logic           store;
+    typedef enum logic [1:0] {
+        ADAPT_HEADER,
+        ADAPT_DATA,
+        ADAPT_DRAIN
+    } adapt_state_t;
 
-    logic           skid_valid;
-    logic           skid_first;
-    chan_response_t skid_header;
-    logic [63:0]    skid_data;
+    adapt_state_t state;
 
-    logic           header_only;
-    logic           pop;
-    logic           head_free;
-    logic           skid_next;
+    // The first beat carries the header and the first read word, so it stays until the data phase takes it
+    logic header_only;
+    assign header_only = in_header.write || in_header.error;
 
-    // Take a beat, and drop the rest of a response whose header stands alone
-    assign accept = in_valid && in_ready;
-    assign store  = accept && !discard;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            in_first <= 1'b1;
-            discard  <= 1'b0;
-        end else if (accept) begin
-            in_first <= in_last;
-            if (in_last)
-                discard <= 1'b0;
-            else if (in_first && (in_header.write || in_header.error))
-                discard <= 1'b1;
-        end
-    end
-
-    // Release the head: a header that stands alone, or a data beat
-    assign header_only = header.write || header.error;
-    assign pop         = (data_valid && data_ready) || (header_valid && header_ready && header_only);
-    assign head_free   = !(header_valid || data_valid) || pop;
-    assign skid_next   = skid_valid ? !head_free : (store && !head_free);
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            header_valid <= 1'b0;
-            data_valid   <= 1'b0;
-            skid_valid   <= 1'b0;
-            in_ready     <= 1'b0;
-        end else begin
-            in_ready   <= !skid_next;
-            skid_valid <= skid_next;
-
-            if (head_free && skid_valid) begin
-                header_valid <= skid_first;
-                data_valid   <= !skid_first;
-            end else if (head_free) begin
-                header_valid <= store && in_first;
-                data_valid   <= store && !in_first;
-            end else if (header_valid && header_ready) begin
-                // A read's first beat stays for its data phase
-                header_valid <= 1'b0;
-                data_valid   <= 1'b1;
-            end
-        end
-    end
+    assign header       = in_header;
+    assign header_valid = state == ADAPT_HEADER && in_valid;
+    assign data_valid   = state == ADAPT_DATA && in_valid;
+    assign data         = in_data;
 
     // A channel reset can cut a read after its header, so each beat keeps its own error flag
-    always_ff @(posedge clk) begin
-        if (head_free && skid_valid) begin
-            header <= skid_header;
-            data   <= skid_data;
-        end else if (head_free && store) begin
-            header <= in_header;
-            data   <= in_data;
-        end
+    assign data_error   = in_header.error;
 
-        if (store && !head_free && !skid_valid) begin
-            skid_first  <= in_first;
-            skid_header <= in_header;
-            skid_data   <= in_data;
-        end
+    always_comb begin
+        case (state)
+            ADAPT_HEADER: in_ready = header_ready && header_only;
+            ADAPT_DATA:   in_ready = data_ready;
+            default:      in_ready = 1'b1;
+        endcase
     end
 
-    assign data_error = header.error;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state <= ADAPT_HEADER;
+        end else begin
+            case (state)
+                ADAPT_HEADER: begin
+                    if (in_valid && header_ready) begin
+                        if (!header_only)
+                            state <= ADAPT_DATA;
+                        else if (!in_last)
+                            state <= ADAPT_DRAIN;
+                    end
+                end
+                ADAPT_DATA: begin
+                    if (in_valid && data_ready && in_last)
+                        state <= ADAPT_HEADER;
+                end
+                default: begin
+                    if (in_valid && in_last)
+                        state <= ADAPT_HEADER;
+                end
+            endcase
+        end
+    end
 
 endmodule

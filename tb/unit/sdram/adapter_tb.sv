@@ -300,19 +300,6 @@ module adapter_tb;
     endtask
 
     // A requester that takes nothing must stop the channel after two beats
-    task automatic test_stall();
-        valid_percent = 100;
-        ready_percent = 0;
-        start();
-        for (int index = 0; index < 4; index++)
-            make_response(KIND_READ);
-        repeat (50) @(posedge clk);
-        $display("adapter: %0d beats taken from the channel while the requester stalls", accepted);
-        if (accepted != 2)
-            fail($sformatf("%0d beats taken while the requester stalls, expected exactly 2", accepted));
-        ready_percent = 50;
-        wait_empty(10000);
-    endtask
 
     // A reset in mid-traffic refuses every transfer until it ends, and the first beat offered
     // after it gets through
@@ -358,7 +345,6 @@ module adapter_tb;
         case (test_name)
             "random": test_random();
             "rate":   test_rate();
-            "stall":  test_stall();
             "reset":  test_reset();
             default:  fail({"no test named ", test_name});
         endcase

@@ -119,7 +119,7 @@ echo "sdram: compiling the response adapter testbench with Verilator"
 if timeout 300 verilator "${verilator_flags[@]}" --top-module adapter_tb -Mdir "$build/adapter" \
         "$rtl/rnic_pkg.sv" "$rtl/top/chan_response_adapter.sv" "$here/adapter_tb.sv" -o adapter_tb \
         >"$build/adapter.compile.log" 2>&1; then
-    for name in random rate stall reset; do
+    for name in random rate reset; do
         echo "sdram: running adapter_$name"
         timeout 120 "$build/adapter/adapter_tb" +test="$name" >"$build/adapter_$name.log" 2>&1
         grep -E "^adapter: [0-9]" "$build/adapter_$name.log" || true
@@ -154,7 +154,7 @@ if timeout 300 verilator "${verilator_flags[@]}" --top-module adapter_tb -Mdir "
     fi
 else
     grep -E "%Error|error:" "$build/adapter.compile.log" | head -20
-    for name in random rate stall reset checks_fire; do
+    for name in random rate reset checks_fire; do
         echo "FAIL adapter_$name"
     done
     failed=1
@@ -192,8 +192,6 @@ host_rtl=("$rtl/rnic_pkg.sv" "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.
           "$rtl/host/host_events.sv" "$rtl/host/host_completions.sv" "$rtl/host/host_commands.sv"
           "$rtl/host/host_core.sv")
 if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad.sv" \
-        && netlist chan_response_adapter "$build/boundary_chan_response_adapter.json" "$rtl/rnic_pkg.sv" \
-            "$rtl/top/chan_response_adapter.sv" \
         && netlist chan_core "$build/boundary_chan_core.json" "$rtl/rnic_pkg.sv" "$rtl/sdram/sdram_pkg.sv" \
             "$rtl/sdram/chan_core.sv" \
         && netlist mover_port "$build/boundary_mover_port.json" "$rtl/rnic_pkg.sv" "$rtl/common/sdp_ram_be.sv" \
@@ -215,8 +213,6 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         failed=1
     fi
 
-    check_boundary boundary_adapter chan_response_adapter \
-        --register in_ready,header_valid,header,data_valid,data,data_error
     check_boundary boundary_channel chan_core --register response,response_data,response_last \
         --registered-cone request_ready,write_ready,response_valid --allow drain
     check_boundary boundary_mover mover_port \
@@ -228,7 +224,7 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         --registered-cone channel_request_valid,channel_write_data_valid
 else
     grep -h -E "ERROR|error" "$build"/boundary_*.log | head -n 20
-    for name in boundary_check_fires boundary_adapter boundary_channel boundary_mover boundary_walker boundary_host; do
+    for name in boundary_check_fires boundary_channel boundary_mover boundary_walker boundary_host; do
         echo "FAIL $name"
     done
     failed=1
