@@ -14,3 +14,5 @@ build/ and are not kept.
 | ooc-02.md | units alone after the size and timing work | every unit a third above its clock on seed 1 |
 | pnr-02.md | second full-device run, seed 1 | placed at 57%, routed, clk_core 71.8 MHz against 93.75 |
 | pnr-03.md | full-device run after the transport rework, seeds 1 and 2 | routed, clk_core 75.5 and 76.5 MHz, limited by the channel response handshake |
+| pnr-04.md | host bus rework, statistics, registered response boundary | host_clk 86.6 MHz; skid-buffer adapters hard to route and returned to splitters |
+| ooc-03.md | every unit alone at commit d2bf743 | every unit a third above its clock on seed 1 |
