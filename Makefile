@@ -3,7 +3,7 @@
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: test lint synth pnr pack model ooc release clean
+.PHONY: test lint synth pnr pack model ooc rate coverage release clean
 
 test:
 	$(PYTHON) tests/run_all.py
@@ -25,6 +25,12 @@ model:
 
 ooc:
 	bash flow/ooc_units.sh
+
+rate:
+	bash flow/rate_runs.sh
+
+coverage:
+	bash flow/coverage.sh
 
 release:
 	bash flow/release.sh

@@ -27,9 +27,15 @@ done
 echo "release: placement picture"
 python3 scripts/placement_png.py build/pnr/seed1/placed.svg build/pnr/seed1/placement.png
 
+echo "release: rate runs at 0%, 50% and 100% reads"
+bash flow/rate_runs.sh || status=1
+
+echo "release: line coverage of the RTL"
+bash flow/coverage.sh || status=1
+
 echo "release: units out of context"
 bash flow/ooc_units.sh
 
-# Rate runs, coverage and the netlist smoke test are not built yet; the four-state run is one of the tests
-echo "release: not built: rate runs, coverage, netlist smoke test"
+# The netlist smoke test is not built yet; the four-state run is one of the tests
+echo "release: not built: netlist smoke test"
 exit 1

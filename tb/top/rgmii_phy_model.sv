@@ -188,6 +188,7 @@ module rgmii_phy_model
     bit         unknown_told = 1'b0;
     real        last_byte_at;
     longint     frames_received = 0;
+    longint     read_answers    = 0;
 
     always @(negedge txc) begin
         logic [7:0] value;
@@ -260,6 +261,10 @@ module rgmii_phy_model
             if (crc != sent)
                 bench_error(name, $sformatf("FCS 0x%08x, computed 0x%08x", sent, crc));
         end
+        // Count READ_RESPONSE and NAK frames, which end a requester's read
+        if (length > 42 && (frame[42] == 8'h04 || frame[42] == 8'h06))
+            read_answers++;
+
         text = "";
         foreach (frame[index])
             text = {text, hex_byte(frame[index])};

@@ -26,7 +26,7 @@ from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK,  # no
 
 BUILD = ROOT / "build" / "top_tb"
 BENCH_SOURCES = ["tb/top/top_tb_pkg.sv", "tb/top/rgmii_phy_model.sv", "tb/top/sdram_pin_monitor.sv",
-                 "tb/top/top_tb.sv"]
+                 "tb/top/rgmii_wire_monitor.sv", "tb/top/top_tb.sv"]
 MODEL_SOURCES = ["tb/models/sdram_model.sv", "tb/models/host_bus_model.sv"]
 RTL_LIST = "rtl/files.f"
 SIM_MODEL_LIST = "tb/models/files.f"
@@ -89,6 +89,10 @@ def sources():
 
 METADATA = "dut.directory.sequencer.metadata.memory"
 
+# Line coverage of the design, with its own build and one data file a scenario
+COVERAGE = os.environ.get("COVERAGE", "0") == "1"
+COVERAGE_FOLDER = ROOT / "build" / "coverage" / "top"
+
 
 def defines():
     # The directory's metadata array, read at the end for its use counts, unless set to nothing
@@ -102,6 +106,8 @@ def verilator_command(files, output):
                "--top-module", "top_tb", "-Mdir", str(output), "-o", "top_tb", "-j", "8",
                "-CFLAGS", "-O2", "-Irtl"]
     command += [f"+define+{entry}" for entry in defines()]
+    if COVERAGE:
+        command.append("--coverage-line")
     return command + [str(ROOT / path) for path in files]
 
 
@@ -113,8 +119,9 @@ def build_simulator(report=None):
         digest.update(path.encode())
         digest.update((ROOT / path).read_bytes())
     digest.update(" ".join(defines()).encode())
+    digest.update(str(COVERAGE).encode())
     key = digest.hexdigest()[:16]
-    output = BUILD / "verilator"
+    output = BUILD / ("verilator_coverage" if COVERAGE else "verilator")
     binary = output / "top_tb"
     BUILD.mkdir(parents=True, exist_ok=True)
     with open(BUILD / "build.lock", "w") as lock:
@@ -306,9 +313,14 @@ def plusargs(prepared, folder, stimulus, plan):
                  f"+timeout_ns={end + number(settings.get('timeout_margin_ns', 2000000))}"]
     for port, ppm in enumerate(settings.get("phy_ppm", [0, 0, 0, 0])):
         arguments.append(f"+phy{port}_ppm={int(ppm)}")
-    for key in ("host_ppm", "osc_ppm", "pop_interval_ns", "poll_ns"):
+    for key in ("host_ppm", "osc_ppm", "pop_interval_ns", "poll_ns", "read_credit"):
         if key in settings:
             arguments.append(f"+{key}={int(number(settings[key]))}")
+    if settings.get("wire_log"):
+        arguments.append("+wire_log")
+    if COVERAGE:
+        COVERAGE_FOLDER.mkdir(parents=True, exist_ok=True)
+        arguments.append(f"+verilator+coverage+file+{COVERAGE_FOLDER / prepared.name}.dat")
     return arguments
 
 

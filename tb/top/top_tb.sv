@@ -115,6 +115,20 @@ module top_tb;
         .rxc(rgmii_rxc[3]), .rx_ctl(rgmii_rx_ctl[3]), .rxd(rgmii_rxd[15:12]),
         .txc(rgmii_txc[3]), .tx_ctl(rgmii_tx_ctl[3]), .txd(rgmii_txd[15:12]));
 
+    // Wire logs at the pins, written with +wire_log
+    rgmii_wire_monitor #(.PORT(0)) wire0 (
+        .rxc(rgmii_rxc[0]), .rx_ctl(rgmii_rx_ctl[0]), .rxd(rgmii_rxd[3:0]),
+        .txc(rgmii_txc[0]), .tx_ctl(rgmii_tx_ctl[0]), .txd(rgmii_txd[3:0]));
+    rgmii_wire_monitor #(.PORT(1)) wire1 (
+        .rxc(rgmii_rxc[1]), .rx_ctl(rgmii_rx_ctl[1]), .rxd(rgmii_rxd[7:4]),
+        .txc(rgmii_txc[1]), .tx_ctl(rgmii_tx_ctl[1]), .txd(rgmii_txd[7:4]));
+    rgmii_wire_monitor #(.PORT(2)) wire2 (
+        .rxc(rgmii_rxc[2]), .rx_ctl(rgmii_rx_ctl[2]), .rxd(rgmii_rxd[11:8]),
+        .txc(rgmii_txc[2]), .tx_ctl(rgmii_tx_ctl[2]), .txd(rgmii_txd[11:8]));
+    rgmii_wire_monitor #(.PORT(3)) wire3 (
+        .rxc(rgmii_rxc[3]), .rx_ctl(rgmii_rx_ctl[3]), .rxd(rgmii_rxd[15:12]),
+        .txc(rgmii_txc[3]), .tx_ctl(rgmii_tx_ctl[3]), .txd(rgmii_txd[15:12]));
+
     // SDRAM channels
     for (genvar c = 0; c < 3; c++) begin : channel
         // Icarus cannot pass a conditional string to a parameter, so its channels share one name
@@ -219,6 +233,133 @@ module top_tb;
             default: if (how == "clock") phy3.stop_clock(); else if (how == "status") phy3.report_link_down(); else phy3.restore_link();
         endcase
     endtask
+
+    function automatic real phy_backlog(input int port);
+        case (port)
+            0: return phy0.backlog_ns();
+            1: return phy1.backlog_ns();
+            2: return phy2.backlog_ns();
+            default: return phy3.backlog_ns();
+        endcase
+    endfunction
+
+    function automatic real phy_period(input int port);
+        case (port)
+            0: return phy0.period;
+            1: return phy1.period;
+            2: return phy2.period;
+            default: return phy3.period;
+        endcase
+    endfunction
+
+    function automatic longint phy_answers(input int port);
+        case (port)
+            0: return phy0.read_answers;
+            1: return phy1.read_answers;
+            2: return phy2.read_answers;
+            default: return phy3.read_answers;
+        endcase
+    endfunction
+
+    // Requester of the rate runs, switched on by +read_credit=N. Each port sends its frames back to
+    // back from the first one's stimulus time on, and a frame that carries a read waits until fewer
+    // than N reads of the port are unanswered. The log gets the time at which each frame starts.
+    localparam int GAP_BYTES = 12;
+
+    function automatic bit carries_read(input string text);
+        string field;
+        int    opcode;
+        int    flags;
+        if (text.len() < 88)
+            return 1'b0;
+        field  = text.substr(84, 85);
+        opcode = field.atohex();
+        field  = text.substr(86, 87);
+        flags  = field.atohex();
+        return opcode == 3 || ((opcode == 1 || opcode == 2) && flags[1]);
+    endfunction
+
+    task automatic stage_hex(input int port, input string text);
+        string pair;
+        int    value;
+        for (int index = 0; index + 1 < text.len(); index += 2) begin
+            pair  = text.substr(index, index + 1);
+            value = pair.atohex();
+            phy_stage(port, value[7:0]);
+        end
+    endtask
+
+    for (genvar p = 0; p < 4; p++) begin : requester
+        string  frames[$];
+        int     lines[$];
+        longint dues[$];
+        longint reads_sent = 0;
+
+        task automatic push(input int line, input longint due, input string text);
+            frames.push_back(text);
+            lines.push_back(line);
+            dues.push_back(due);
+        endtask
+
+        initial begin : send
+            int     credit;
+            bit     started;
+            string  text;
+            real    wait_ns;
+            real    backlog;
+            credit  = 0;
+            started = 1'b0;
+            void'($value$plusargs("read_credit=%d", credit));
+            if (credit > 0) begin
+                forever begin
+                    while (frames.size() == 0)
+                        #100.0;
+                    text = frames[0];
+
+                    // Hold the first frame to its stimulus time
+                    if (!started && real'(dues[0]) > $realtime)
+                        #(real'(dues[0]) - $realtime);
+                    started = 1'b1;
+
+                    // Wait for the read credit
+                    if (carries_read(text)) begin
+                        while (reads_sent - phy_answers(p) >= longint'(credit))
+                            #8.0;
+                        reads_sent++;
+                    end
+
+                    // Follow the frame before once only its gap is left
+                    wait_ns = phy_backlog(p) - GAP_BYTES * phy_period(p);
+                    while (wait_ns > 0.0) begin
+                        #(wait_ns);
+                        wait_ns = phy_backlog(p) - GAP_BYTES * phy_period(p);
+                    end
+
+                    stage_hex(p, text);
+                    phy_send(p, backlog);
+                    bench_record($sformatf("{\"kind\": \"sent\", \"port\": %0d, \"line\": %0d, \"t\": %0d}",
+                                           p, lines[0], now_ns() + longint'(backlog)));
+                    void'(frames.pop_front());
+                    void'(lines.pop_front());
+                    void'(dues.pop_front());
+                end
+            end
+        end
+    end
+
+    task automatic queue_frame(input int port, input int line, input longint due, input string text);
+        case (port)
+            0: requester[0].push(line, due, text);
+            1: requester[1].push(line, due, text);
+            2: requester[2].push(line, due, text);
+            default: requester[3].push(line, due, text);
+        endcase
+    endtask
+
+    function automatic int frames_queued();
+        return requester[0].frames.size() + requester[1].frames.size() + requester[2].frames.size()
+               + requester[3].frames.size();
+    endfunction
 
     // Bus cycles through the host model, noting those that HRST_n cuts
     int     host_resets = 0;
@@ -515,8 +656,11 @@ module top_tb;
         logic [3:0]  enables;
         real         backlog;
         int          length;
+        int          credit;
         host_request_t request;
 
+        credit = 0;
+        void'($value$plusargs("read_credit=%d", credit));
         fd = $fopen(stimulus_path, "r");
         if (fd == 0) begin
             bench_error("bench", {"cannot open stimulus ", stimulus_path});
@@ -534,6 +678,16 @@ module top_tb;
                 bench_error("bench", $sformatf("stimulus line %0d does not parse", number));
                 continue;
             end
+
+            // Hand frames to the requester at once, and hold every other line until they are sent
+            if (credit > 0 && kind == "frame") begin
+                void'($sscanf(line, "%d %s %d %s", due, kind, port, text));
+                queue_frame(port, number, due, text);
+                continue;
+            end
+            while (credit > 0 && frames_queued() != 0)
+                #100.0;
+
             if (real'(due) > $realtime)
                 #(real'(due) - $realtime);
 

@@ -27,10 +27,17 @@ echo "directory: compiling the RTL with Icarus"
 iverilog -g2012 -o "$out/dir_top.vvp" -s dir_top $rtl > "$out/icarus.log" 2>&1 &
 icarus=$!
 
+# Count lines when asked to, with one data file a test
+coverage=()
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=(--coverage-line)
+    mkdir -p build/coverage/directory
+fi
+
 echo "directory: building the testbench with Verilator"
 rm -rf "$out/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module dir_tb \
-        -Itb/unit/directory -Mdir "$out/obj" -o dir_tb $rtl tb/unit/directory/dir_tb.sv \
+        "${coverage[@]}" -Itb/unit/directory -Mdir "$out/obj" -o dir_tb $rtl tb/unit/directory/dir_tb.sv \
         > "$out/verilator.log" 2>&1; then
     grep -E '%Error' "$out/verilator.log" | head -n 20
     echo "FAIL compile"
@@ -50,7 +57,9 @@ seed=${SEED:-1}
 echo "directory: running $(echo $tests | wc -w) tests, seed $seed"
 declare -A pids
 for test in $tests; do
-    timeout 100 "$out/obj/dir_tb" +TEST="$test" +SEED="$seed" > "$out/$test.log" 2>&1 &
+    counts=()
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$PWD/build/coverage/directory/$test.dat")
+    timeout 100 "$out/obj/dir_tb" +TEST="$test" +SEED="$seed" "${counts[@]}" > "$out/$test.log" 2>&1 &
     pids[$test]=$!
 done
 

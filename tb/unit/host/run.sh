@@ -70,9 +70,20 @@ fi
 echo "host: build the testbench with verilator, with and without the bus registers in the port"
 jobs=$(nproc 2>/dev/null || echo 4)
 half=$(( jobs > 1 ? jobs / 2 : 1 ))
+
+# Count lines when asked to, with one data file a run
+coverage=""
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=--coverage-line
+    mkdir -p build/coverage/host
+fi
+counts() {
+    [ -n "$coverage" ] && echo "+verilator+coverage+file+$PWD/build/coverage/host/$1.dat"
+}
+
 build() {
     timeout 600 verilator --binary --timing -j "$half" -Wno-fatal -Wno-lint -Wno-style -Itb/unit/host \
-        --top-module host_port_tb -Mdir "$out/$1" -o host_port_tb $2 $rtl $models $bench > "$out/$1.log" 2>&1
+        --top-module host_port_tb -Mdir "$out/$1" -o host_port_tb $coverage $2 $rtl $models $bench > "$out/$1.log" 2>&1
 }
 build obj "" &
 inside=$!
@@ -104,7 +115,7 @@ run() {
 
 echo "host: run with the bus registers in the port"
 if [ $built_inside -eq 0 ]; then
-    run "$out/obj/host_port_tb" "$out/run.log" "$tests" ""
+    run "$out/obj/host_port_tb" "$out/run.log" "$tests" "$(counts port)"
 else
     grep -E '%Error' "$out/obj.log" | head -20
     for name in $tests; do echo "FAIL $name"; done
@@ -114,7 +125,8 @@ fi
 echo "host: run with the bus registers in front of the port"
 primitive_names=$(for name in $bus_tests; do echo "io_primitives.$name"; done)
 if [ $built_outside -eq 0 ]; then
-    run "$out/obj_primitives/host_port_tb" "$out/run_primitives.log" "$primitive_names" "+test=bus"
+    run "$out/obj_primitives/host_port_tb" "$out/run_primitives.log" "$primitive_names" \
+        "+test=bus $(counts io_primitives)"
 else
     grep -E '%Error' "$out/obj_primitives.log" | head -20
     for name in $primitive_names; do echo "FAIL $name"; done

@@ -32,9 +32,17 @@ else
     status=1
 fi
 
+# Build with Verilator for line coverage, because Icarus counts no lines
+if [ "${COVERAGE:-0}" = 1 ]; then
+    mkdir -p build/coverage/mac
+    compile=(verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --coverage-line
+             --top-module mac_tb -Mdir "$out/coverage" -o mac_tb)
+else
+    compile=(iverilog -g2012 -o "$out/mac_tb.vvp" -s mac_tb)
+fi
+
 echo "mac: compiling the testbench"
-if ! iverilog -g2012 -o "$out/mac_tb.vvp" -s mac_tb $rtl tb/models/ecp5_io.sv tb/unit/mac/mac_tb.sv \
-        > "$out/compile.log" 2>&1; then
+if ! "${compile[@]}" $rtl tb/models/ecp5_io.sv tb/unit/mac/mac_tb.sv > "$out/compile.log" 2>&1; then
     cat "$out/compile.log"
     echo "FAIL compile"
     exit 1
@@ -44,7 +52,12 @@ fi
 echo "mac: running $(echo $tests | wc -w) tests"
 declare -A pids
 for test in $tests; do
-    timeout 300 vvp -n "$out/mac_tb.vvp" +TEST="$test" > "$out/$test.log" 2>&1 &
+    if [ "${COVERAGE:-0}" = 1 ]; then
+        simulate=("$out/coverage/mac_tb" "+verilator+coverage+file+$PWD/build/coverage/mac/$test.dat")
+    else
+        simulate=(vvp -n "$out/mac_tb.vvp")
+    fi
+    timeout 300 "${simulate[@]}" +TEST="$test" > "$out/$test.log" 2>&1 &
     pids[$test]=$!
 done
 

@@ -22,10 +22,18 @@ sources=(
     "$root/rtl/mover/mover_port.sv"
     "$root/tb/unit/mover/mover_tb.sv"
 )
+
+# Count lines when asked to, with one data file a test
+coverage=()
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=(--coverage-line)
+    mkdir -p "$root/build/coverage/mover/injected"
+fi
+
 echo "mover: building with $(verilator --version)"
 rm -rf "$build/obj"
 if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 --Mdir "$build/obj" -o mover_tb \
-        --top-module mover_tb "${sources[@]}" >"$build/build.log" 2>&1; then
+        --top-module mover_tb "${coverage[@]}" "${sources[@]}" >"$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
     echo "FAIL build"
     exit 1
@@ -36,8 +44,10 @@ status=0
 # Run one test, which passes only on its own pass line
 run_test() {
     local name=$1
+    local counts=()
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/$name.dat")
     echo "mover: running $name (seed $seed)"
-    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" >"$build/$name.log" 2>&1
+    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" "${counts[@]}" >"$build/$name.log" 2>&1
     if grep -q "^result: pass" "$build/$name.log"; then
         echo "PASS $name"
     else
@@ -58,7 +68,10 @@ fired=1
 for pair in channel:interleave read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate; do
     fault=${pair%%:*}
     name=${pair#*:}
-    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" +inject="$fault" >"$build/inject_$fault.log" 2>&1
+    counts=()
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/injected/$fault.dat")
+    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
+        >"$build/inject_$fault.log" 2>&1
     if grep -q "^result: fail" "$build/inject_$fault.log"; then
         echo "mover: injected $fault caught by $name"
     else

@@ -48,9 +48,42 @@ compile() {
         exit 1
     fi
 }
-compile net_rx_tb net_rx_tb
-compile net_rx_fcs_tb net_rx_tb -Pnet_rx_tb.FCS_BYTES=4
-compile net_tx_tb net_tx_tb
+
+# Build with Verilator for line coverage, because Icarus counts no lines
+verilate() {
+    local name=$1 top=$2
+    shift 2
+    echo "net: compiling $name with line coverage"
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --coverage-line \
+            --top-module "$top" -Mdir "$build/coverage/$name" -o "$name" "$@" "${sources[@]}" \
+            "$root/tb/unit/net/$top.sv" >"$build/$name.compile.log" 2>&1; then
+        grep -E "%Error" "$build/$name.compile.log" | head -20
+        echo "FAIL compile_$name"
+        exit 1
+    fi
+}
+
+if [ "${COVERAGE:-0}" = 1 ]; then
+    mkdir -p "$build/coverage" "$root/build/coverage/net"
+    verilate net_rx_tb net_rx_tb
+    verilate net_rx_fcs_tb net_rx_tb -GFCS_BYTES=4
+    verilate net_tx_tb net_tx_tb
+
+    # The test script calls vvp, so a stand-in for it on the PATH runs the Verilator build of the same
+    # bench, with a data file of its own for each run
+    cat >"$build/coverage/vvp" <<SCRIPT
+#!/usr/bin/env bash
+bench=\$(basename "\$2" .vvp)
+counts=\$(mktemp -p "$root/build/coverage/net" --suffix=.dat "\$bench.XXXXXX")
+exec "$build/coverage/\$bench/\$bench" "\${@:3}" "+verilator+coverage+file+\$counts"
+SCRIPT
+    chmod +x "$build/coverage/vvp"
+    export PATH="$build/coverage:$PATH"
+else
+    compile net_rx_tb net_rx_tb
+    compile net_rx_fcs_tb net_rx_tb -Pnet_rx_tb.FCS_BYTES=4
+    compile net_tx_tb net_tx_tb
+fi
 
 # Run the tests
 timeout 120 python3 "$root/tb/unit/net/net_test.py" --build "$build" "$@"

@@ -34,6 +34,16 @@ rtl_sources=(
 )
 verilator_flags=(--binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps)
 
+# Count lines of the channel and the adapter when asked to, with one data file a run
+coverage=()
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=(--coverage-line)
+    mkdir -p "$root/build/coverage/sdram/injected"
+fi
+counts() {
+    [ ${#coverage[@]} -gt 0 ] && echo "+verilator+coverage+file+$root/build/coverage/sdram/$1.dat"
+}
+
 # Report one result line, and keep the log of a failure
 report() {
     local name=$1 log=$2
@@ -66,7 +76,7 @@ if ! timeout 300 verilator "${verilator_flags[@]}" --top-module sdram_model_tb -
 fi
 
 echo "sdram: compiling the channel testbench with Verilator"
-if ! timeout 600 verilator "${verilator_flags[@]}" --top-module sdram_tb -Mdir "$build/channel" \
+if ! timeout 600 verilator "${verilator_flags[@]}" "${coverage[@]}" --top-module sdram_tb -Mdir "$build/channel" \
         "${rtl_sources[@]}" "$models/sdram_model.sv" "$here/sdram_tb.sv" -o sdram_tb \
         >"$build/channel.compile.log" 2>&1; then
     grep -E "%Error|error:" "$build/channel.compile.log" | head -20
@@ -88,7 +98,7 @@ run_test() {
     local name=$1 test=$2
     shift 2
     echo "sdram: running $name"
-    timeout 300 "$build/channel/sdram_tb" +test="$test" "$@" >"$build/$name.log" 2>&1
+    timeout 300 "$build/channel/sdram_tb" +test="$test" "$@" $(counts "$name") >"$build/$name.log" 2>&1
     report "$name" "$build/$name.log"
 }
 
@@ -116,12 +126,13 @@ else
 fi
 
 echo "sdram: compiling the response adapter testbench with Verilator"
-if timeout 300 verilator "${verilator_flags[@]}" --top-module adapter_tb -Mdir "$build/adapter" \
+if timeout 300 verilator "${verilator_flags[@]}" "${coverage[@]}" --top-module adapter_tb -Mdir "$build/adapter" \
         "$rtl/rnic_pkg.sv" "$rtl/top/chan_response_adapter.sv" "$here/adapter_tb.sv" -o adapter_tb \
         >"$build/adapter.compile.log" 2>&1; then
     for name in random rate reset; do
         echo "sdram: running adapter_$name"
-        timeout 120 "$build/adapter/adapter_tb" +test="$name" >"$build/adapter_$name.log" 2>&1
+        timeout 120 "$build/adapter/adapter_tb" +test="$name" $(counts "adapter_$name") \
+            >"$build/adapter_$name.log" 2>&1
         grep -E "^adapter: [0-9]" "$build/adapter_$name.log" || true
         if grep -q "^result: pass" "$build/adapter_$name.log"; then
             echo "PASS adapter_$name"
@@ -137,7 +148,7 @@ if timeout 300 verilator "${verilator_flags[@]}" --top-module adapter_tb -Mdir "
     for pair in order:random cut_flag:random half_rate:rate; do
         fault=${pair%%:*}
         name=${pair#*:}
-        timeout 120 "$build/adapter/adapter_tb" +test="$name" +inject="$fault" \
+        timeout 120 "$build/adapter/adapter_tb" +test="$name" +inject="$fault" $(counts "injected/adapter_$fault") \
             >"$build/adapter_inject_$fault.log" 2>&1
         if grep -q "^result: fail" "$build/adapter_inject_$fault.log"; then
             echo "sdram: planted adapter fault $fault caught by $name"

@@ -23,10 +23,18 @@ sources=(
     "$root/rtl/transport/transport_port.sv"
     "$root/tb/unit/transport/transport_tb.sv"
 )
+
+# Count lines when asked to, with one data file a test
+coverage=()
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=(--coverage-line)
+    mkdir -p "$root/build/coverage/transport/injected"
+fi
+
 echo "transport: building with $(verilator --version)"
 rm -rf "$build/obj"
 if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 --Mdir "$build/obj" -o transport_tb \
-        --top-module transport_tb "${sources[@]}" >"$build/build.log" 2>&1; then
+        --top-module transport_tb "${coverage[@]}" "${sources[@]}" >"$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
     echo "FAIL build"
     exit 1
@@ -37,8 +45,10 @@ status=0
 # Run one test, which passes only on its own pass line
 run_test() {
     local name=$1
+    local counts=()
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/transport/$name.dat")
     echo "transport: running $name (seed $seed)"
-    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" >"$build/$name.log" 2>&1
+    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" "${counts[@]}" >"$build/$name.log" 2>&1
     if grep -q "^result: pass" "$build/$name.log"; then
         echo "PASS $name"
     else
@@ -65,7 +75,10 @@ for pair in acked:write_in_order release:count_balance staging:write_in_order du
         discards:statistics_port_loss port_losses:statistics_port_loss state_drops:statistics_state_drops; do
     fault=${pair%%:*}
     name=${pair#*:}
-    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" +inject="$fault" >"$build/inject_$fault.log" 2>&1
+    counts=()
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/transport/injected/$fault.dat")
+    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
+        >"$build/inject_$fault.log" 2>&1
     if grep -q "^result: fail" "$build/inject_$fault.log"; then
         echo "transport: injected $fault caught by $name"
     else

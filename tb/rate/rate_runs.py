@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+# Rate runs at 0%, 50% and 100% reads
+
+import argparse
+import concurrent.futures
+import json
+import math
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "tb" / "top"))
+
+import top_driver as top                                                  # noqa: E402
+from rnic_ref import parse_observations                                   # noqa: E402
+from rnic_ref.wire import FLAG_READ_EXT, OP_ACK, OP_NAK, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, decode  # noqa: E402
+
+BUILD = ROOT / "build" / "rate"
+
+# Wire figures in byte times, preamble and gap included
+PAYLOAD = 1024
+FULL_FRAME = 8 + 72 + PAYLOAD + 4 + 4 + 12
+EXTENSION = 24
+FRAME_OVERHEAD = 72 + 4 + 4
+
+# Every transfer starts 3 KB after the one before, so all of them begin on the same chunk phase of the
+# three channels and one channel takes 6 of every 16 chunks
+STRIDE = 3072
+PAGE = 4096
+FIRST_FRAME = 4096
+CREDIT = 4
+PHY_PPM = [100, -100, 50, -50]
+
+# Mixes: read share, byte times of the busier wire for one transfer or pair, and that wire
+MIXES = {
+    "rate_read_0": {"reads": 0, "unit": FULL_FRAME, "busier": "rx"},
+    "rate_read_50": {"reads": 50, "unit": FULL_FRAME + EXTENSION, "busier": "rx"},
+    "rate_read_100": {"reads": 100, "unit": FULL_FRAME, "busier": "tx"},
+}
+
+# Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
+ROUNDING = 1.0e-6
+
+
+def say(text):
+    print(f"rate: {text}", flush=True)
+
+
+# Scenario
+
+def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+    mix = MIXES[name]
+    period = mix["unit"] * 8
+    count = math.ceil((warm_up_ns + window_ns + tail_ns) / period)
+    area = STRIDE * count
+    pages = 2 * math.ceil(area / PAGE)
+    spacing = 3 * math.ceil(pages / 3)
+    if FIRST_FRAME + 4 * spacing > 16384:
+        raise top.BenchError(f"{count} transfers a port need {pages} pages each, more than one 64 MB segment holds")
+    read_base = STRIDE * math.ceil(area / STRIDE)
+
+    regions, qps, events, preload = [], [], [], []
+    for port in range(4):
+        first = FIRST_FRAME + port * spacing
+        regions.append({"index": port + 1, "key_tag": hex(0x2C000 + port), "pd": 3, "rights": "rw",
+                        "length": pages * PAGE, "page_list": hex(0x0F10000 + port * 0x1000),
+                        "frames": list(range(first, first + pages))})
+        qps.append({"port": port, "qp": 1, "pd": 3, "credit": CREDIT, "psn": 0})
+        psn = 0
+        for index in range(count):
+            write_offset = index * STRIDE
+            read_offset = read_base + index * STRIDE
+            if mix["reads"] != 100:
+                event = {"t": index * period, "op": "write", "port": port, "qp": 1, "psn": psn, "region": port + 1,
+                         "offset": write_offset, "length": PAYLOAD}
+                psn += 1
+                if mix["reads"] == 50:
+                    event["read"] = {"region": port + 1, "offset": read_offset, "length": PAYLOAD}
+                    psn += 1
+                events.append(event)
+            else:
+                events.append({"t": index * period, "op": "read", "port": port, "qp": 1, "psn": psn,
+                               "region": port + 1, "offset": read_offset, "length": PAYLOAD})
+                psn += 1
+            if mix["reads"]:
+                address = (first + read_offset // PAGE) * PAGE + read_offset % PAGE
+                preload.append({"addr": hex(address), "length": PAYLOAD, "seed": 1000 * port + index})
+
+    # Leave room after the plan, because the requester holds frames while its credit is used up
+    traffic_ns = count * period
+    slack = 100000 + traffic_ns // 20
+    statistics = {"t": traffic_ns + slack,
+                  "ports": [{"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire"}] * 4}
+    return {
+        "title": f"Rate run, {mix['reads']}% reads of 1,024 bytes on four ports",
+        "setup_start_ns": 100000,
+        "bench": {"phy_ppm": PHY_PPM, "read_credit": credit, "wire_log": True,
+                  "timeout_margin_ns": 2000000 + traffic_ns},
+        "regions": regions,
+        "qps": qps,
+        "preload": preload,
+        "events": events,
+        "statistics": statistics,
+    }
+
+
+# Measurement
+
+def retime(prepared, bench):
+    """Move every frame line to the time at which the requester started it on the wire."""
+    starts = {record["line"]: record["t"] for record in bench if record.get("kind") == "sent"}
+    for line in prepared.lines:
+        if line.kind == "frame" and line.number in starts:
+            line.time = starts[line.number]
+    prepared.lines.sort(key=lambda line: (line.time, line.number))
+    return len(starts)
+
+
+def payload_bytes(record):
+    if record["opcode"] not in (OP_WRITE, OP_WRITE_NOTIFY, OP_READ_RESPONSE):
+        return 0
+    extension = EXTENSION if record["flags"] >= 0 and record["flags"] & FLAG_READ_EXT else 0
+    return max(0, record["length"] - FRAME_OVERHEAD - extension)
+
+
+def wire_rate(frames, start, stop):
+    """Payload rate in Mb/s from the end of the first payload frame in the window to the end of the last."""
+    inside = [frame for frame in frames if start <= frame["end"] <= stop and payload_bytes(frame)]
+    if len(inside) < 2:
+        return 0.0, len(inside)
+    bits = 8 * sum(payload_bytes(frame) for frame in inside[1:])
+    return 1000.0 * bits / (inside[-1]["end"] - inside[0]["end"]), len(inside)
+
+
+def byte_time(frames):
+    """Byte time of a wire in ns, from the length and duration of its frames."""
+    busy = sum(frame["end"] - frame["start"] for frame in frames)
+    count = sum(frame["preamble"] + frame["length"] for frame in frames)
+    return busy / count if count else 8.0
+
+
+def acknowledged_rate(tx_frames, writes, start, stop):
+    """Write payload in Mb/s that the acknowledged PSN covers between the first and last response in the window."""
+    marks = [(time, frame.acknowledged_psn) for time, frame in tx_frames
+             if frame is not None and start <= time <= stop and frame.opcode in (OP_ACK, OP_READ_RESPONSE)]
+    if len(marks) < 2 or marks[-1][0] == marks[0][0]:
+        return None
+    covered = sum(1 for psn in writes if marks[0][1] < psn <= marks[-1][1])
+    return 1000.0 * 8 * PAYLOAD * covered / (marks[-1][0] - marks[0][0])
+
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.failures = []
+        self.seconds = 0.0
+        self.rx = 0.0
+        self.tx = 0.0
+        self.target = 0.0
+
+
+def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_scale, result):
+    mix = MIXES[name]
+    wire = {}
+    for record in bench:
+        if record.get("kind") == "wire":
+            wire.setdefault((record["port"], record["dir"]), []).append(record)
+    sent = top.sent_frames(observations)
+
+    for port in range(4):
+        rx_frames = wire.get((port, "rx"), [])
+        tx_frames = wire.get((port, "tx"), [])
+        if not rx_frames:
+            result.failures.append(f"port {port}: no frame was seen on the receive pins")
+            result.ports.append((port, False, 0.0, 0.0, 0.0, None))
+            continue
+        start = rx_frames[0]["start"] + warm_up_ns
+        stop = start + window_ns
+        rx_rate, rx_count = wire_rate(rx_frames, start, stop)
+        tx_rate, tx_count = wire_rate(tx_frames, start, stop)
+        if rx_frames[-1]["end"] < stop:
+            result.failures.append(f"port {port}: traffic ended at {rx_frames[-1]['end']:.0f} ns, inside the window "
+                                   f"that ends at {stop:.0f} ns")
+
+        # Judge the busier wire against its own line rate. The other direction follows it through the
+        # requester's credit, and over a finite window its figure moves with the response latency.
+        busier = mix["busier"]
+        frames = rx_frames if busier == "rx" else tx_frames
+        target = target_scale * 1000.0 * 8 * PAYLOAD / (mix["unit"] * byte_time(frames))
+        measured = rx_rate if busier == "rx" else tx_rate
+        ok = True
+        if (rx_count if busier == "rx" else tx_count) < 2:
+            ok = False
+            result.failures.append(f"port {port}: fewer than two payload frames on {busier} inside the window")
+        elif measured < target * (1.0 - ROUNDING):
+            ok = False
+            result.failures.append(f"port {port}: {busier} carries {measured:.2f} Mb/s of payload, "
+                                   f"below the target of {target:.2f} Mb/s")
+
+        naks = sum(1 for _, frame, _ in sent.get(port, []) if frame is not None and frame.opcode == OP_NAK)
+        if naks:
+            ok = False
+            result.failures.append(f"port {port}: {naks} NAK frames on the transmit pins")
+
+        # Write requests of the port's queue pair by PSN, for the acknowledged rate
+        writes = set()
+        for line in prepared.lines:
+            if line.kind == "frame" and line.port == port:
+                frame, _ = decode(line.data)
+                if frame is not None and frame.opcode in (OP_WRITE, OP_WRITE_NOTIFY):
+                    writes.add(frame.psn)
+        acknowledged = acknowledged_rate([(when, frame) for when, frame, _ in sent.get(port, [])], writes, start, stop) \
+            if writes else None
+        result.ports.append((port, ok, rx_rate, tx_rate, target, acknowledged))
+        result.rx += rx_rate
+        result.tx += tx_rate
+        result.target += target
+
+
+# One mix end to end
+
+def run_mix(name, options):
+    result = Result(name)
+    start = time.time()
+    try:
+        folder = BUILD / name
+        folder.mkdir(parents=True, exist_ok=True)
+        path = folder / f"{name}.json"
+        path.write_text(json.dumps(scenario(name, options.warm_up, options.window, options.tail, options.credit),
+                                   indent=1))
+        say(f"{name}: preparing the stimulus")
+        prepared = top.prepare(path)
+        binary = top.build_simulator(lambda text: print(text, flush=True))
+        run_folder = top.BUILD / "runs" / name
+        code, timed_out, _ = top.simulate(binary, prepared, run_folder, options.wall_limit,
+                                          lambda text: print(text, flush=True))
+
+        failures = []
+        bench = top.read_bench_log(run_folder / "bench.jsonl", failures)
+        moved = retime(prepared, bench)
+        frames = sum(1 for line in prepared.lines if line.kind == "frame")
+        if moved != frames:
+            failures.append(f"the requester started {moved} of {frames} frames")
+        say(f"{name}: judging {frames} frames against the reference model")
+        failures += top.judge(prepared, run_folder, code, timed_out, lambda text: print(text, flush=True))
+        text = (run_folder / "observations.jsonl").read_text(errors="replace") \
+            if (run_folder / "observations.jsonl").exists() else ""
+        observations, _ = parse_observations(text)
+        measure(name, prepared, bench, observations, options.warm_up, options.window, options.target_scale, result)
+        result.failures = failures + result.failures
+    except (top.BenchError, OSError) as error:
+        result.failures.append(str(error))
+    result.seconds = time.time() - start
+    return result
+
+
+def report(result):
+    passed = not result.failures
+    for port, ok, rx, tx, target, acknowledged in result.ports:
+        extra = f", writes acknowledged at {acknowledged:.2f} Mb/s" if acknowledged is not None else ""
+        print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
+              f"target {target:.2f} Mb/s on {MIXES[result.name]['busier']}{extra}")
+    for failure in result.failures[:40]:
+        print(f"  {failure}")
+    if len(result.failures) > 40:
+        print(f"  ... {len(result.failures) - 40} more")
+    print(f"{'PASS' if passed else 'FAIL'} {result.name} four ports rx {result.rx / 1000:.3f} Gb/s tx "
+          f"{result.tx / 1000:.3f} Gb/s, target {result.target / 1000:.3f} Gb/s, {len(result.failures)} failures, "
+          f"{result.seconds:.0f} s", flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="full-length rate runs of the top-level testbench")
+    parser.add_argument("mixes", nargs="*", default=list(MIXES), help="rate_read_0, rate_read_50, rate_read_100")
+    parser.add_argument("--warm-up", type=int, default=200000, help="ns from the first frame of a port")
+    parser.add_argument("--window", type=int, default=10000000, help="ns measured after the warm-up")
+    parser.add_argument("--tail", type=int, default=50000, help="ns of traffic after the window")
+    parser.add_argument("--credit", type=int, default=CREDIT, help="reads the requester keeps outstanding a port")
+    parser.add_argument("--target-scale", type=float, default=1.0, help="factor on every target")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--wall-limit", type=int, default=7200, help="s a simulation may take")
+    options = parser.parse_args()
+    for name in options.mixes:
+        if name not in MIXES:
+            parser.error(f"unknown mix {name}")
+
+    say(f"{len(options.mixes)} mixes, {options.warm_up / 1000:.0f} us of warm-up and a window of "
+        f"{options.window / 1000:.0f} us on every port")
+    # Build once before the runs start side by side
+    try:
+        top.build_simulator(lambda text: print(text, flush=True))
+    except (top.BenchError, OSError) as error:
+        for name in options.mixes:
+            print(f"FAIL {name} {error}")
+        return 1
+
+    with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        futures = {name: pool.submit(run_mix, name, options) for name in options.mixes}
+        results = []
+        for name in options.mixes:
+            try:
+                results.append(futures[name].result())
+            except Exception as error:
+                result = Result(name)
+                result.failures.append(f"the run crashed: {error!r}")
+                results.append(result)
+
+    passed = [report(result) for result in results]
+    print("rate runs:")
+    print(f"  {'mix':<15}{'rx Gb/s':>10}{'tx Gb/s':>10}{'target':>10}{'wall s':>9}  result")
+    for result, ok in zip(results, passed):
+        print(f"  {result.name:<15}{result.rx / 1000:>10.3f}{result.tx / 1000:>10.3f}{result.target / 1000:>10.3f}"
+              f"{result.seconds:>9.0f}  {'PASS' if ok else 'FAIL'}")
+    print(f"rate runs: {sum(passed)} of {len(passed)} mixes passed")
+    return 0 if all(passed) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
