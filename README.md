@@ -27,12 +27,14 @@ This tree holds the golden image, release 1.0, which is not yet released.
 | constraints/ | the LPF with every pin, I/O standard and clock |
 | tb/unit/ | one self-checking testbench per unit, each run by its run.sh |
 | tb/top/ | the top-level testbench, driving the real top through its pins |
+| tb/rate/ | the rate runs on the top-level testbench |
+| tb/fourstate/ | the four-state reset run of the whole top in Icarus |
 | tb/models/ | simulation models of the ECP5 primitives, SDRAM and host bus |
 | refmodel/ | the Python reference model (package rnic_ref) |
 | model/ | Murphi models of the translation protocol |
 | tests/ | pytest suites, CI checks, test cases and the planted-fault table |
 | flow/ | synthesis, place-and-route, packing and out-of-context scripts |
-| scripts/ | LPF check, planted-fault tool, placement picture |
+| scripts/ | LPF check, routed timing check, planted-fault tool, coverage report, placement picture |
 
 ## Building and testing
 
@@ -41,22 +43,29 @@ The test command is
     make test
 
 It runs every unit testbench (tb/unit/*/run.sh), every pytest suite under tests/
-(the reference model, the LPF check and the top-level scenarios) and the checks in
-tests/checks/ (lint, planted faults, and whole-design synthesis, place and route
-and packing), in parallel, and ends with a line `N passed, N failed`. It exits
-non-zero when a test fails that is not listed in tests/known_issues.txt. CI calls
-it from .ci/run, which first installs what the tests use. Yosys, nextpnr-ecp5,
-ecppack, Verilator and Icarus must be on the PATH; rumur and pytest come from
-Debian's and Python's package registries.
+(the reference model, the LPF check, the routed timing check and the top-level
+scenarios) and the checks in tests/checks/ (lint with Verilator, slang and
+Icarus, the planted faults, the four-state reset run, and the device check:
+whole-design synthesis, place and route on the committed seed, packing, and
+every clock and crossing judged from the routed report), in parallel, and ends
+with a line `N passed, N failed`. It exits non-zero when a test fails that is
+not listed in tests/known_issues.txt. CI calls it from .ci/run, which first
+installs what the tests use. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
+must be on the PATH; rumur and pytest come from Debian's and Python's package
+registries. The device check takes most of the time, about 45 to 80 minutes
+depending on how hard the placement is to route.
 
 | Target | What it does |
 |---|---|
-| make lint | Verilator -Wall and slang elaboration of the whole design |
+| make lint | Verilator -Wall, slang and Icarus elaboration of the whole design |
 | make synth | synth_ecp5 of the whole design into build/synth/ |
-| make pnr | nextpnr-ecp5 on the committed seed into build/pnr/seed1/ |
+| make pnr | nextpnr-ecp5 on the committed seed (1) into build/pnr/seed1/ |
 | make pack | ecppack of the routed design |
-| make model | the Murphi models, every fix and every fix-removed variant (about 9 minutes, outside CI) |
+| make model | the Murphi models, every fix and every fix-removed variant (about 9 minutes) |
 | make ooc | every unit placed and routed alone, side by side (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
+| make rate | the rate runs at 0%, 50% and 100% reads (about 9 minutes on three cores) |
+| make coverage | line coverage of rtl/ over every unit bench and the top scenarios (about 5 minutes) |
+| make release | the tests, the models, seeds 2 to 4, the rate runs, coverage and the units alone, from a clean checkout |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
@@ -69,38 +78,51 @@ results are those of `make test` at the commit named.
 ### Met
 
 - Four ports, three channels, 1,024 directory slots of 16 pages, 256 queue pairs a
-  port and 64-bit core paths are built at full size and integrated in one top.
-- Every unit has a self-checking testbench, and the top-level testbench runs 18
-  scenarios on the real top, judged by the reference model, including the design
-  review's R1, R2, R4, R5, R6 and R11 to R14 (348 tests pass at commit 1990699).
+  port and 64-bit core paths are built at full size and integrated in one top,
+  which Yosys (read_slang), Verilator and Icarus -g2012 all accept.
+- Every unit has a self-checking testbench, and the top-level testbench runs 19
+  scenarios on the real top through its pins, judged by the reference model,
+  including the design review's R1, R2, R4, R5, R6 and R11 to R14, a read cut
+  by a channel reset and the whole statistics window (406 tests pass at commit
+  b354703, the device check aside).
 - The translation protocol passes its Murphi models, and each fix of R1 to R5 and
   of the second review's cases 1, 2 and 5 is shown necessary by a model run that
   fails without it (runs/models.md).
+- Every port carries line rate on its busier wire with 1 KB payloads: 3.644 Gb/s
+  over the four ports for all writes and for all reads, 3.568 Gb/s each way for an
+  even mix, with no drop and no NAK (`make rate` at commit b354703, tb/rate/README.rst).
 - The SDRAM controller reaches about 94% data-bus efficiency for the 64-byte chunk
   mix, against the 80% target (tb/unit/sdram efficiency test).
+- The testbenches cover 98.1% of the RTL's counted lines (`make coverage` at
+  commit b354703; the lines it cannot count are listed in its report).
+- No control output is unknown after reset in a four-state Icarus run of the
+  whole top (tb/fourstate/README.rst).
 - The LPF places and types all 289 pins on their planned banks (scripts/check_lpf.py),
   and every LOCATE is honoured by nextpnr (runs/pnr-01.md).
-- The logic fits: 48,167 logic cells (57%) and 116 EBR after packing at commit
-  97e4942, against about 46,000 LUTs estimated (runs/synth-02.md).
+- The whole design places, routes and packs into a bitstream on every seed
+  tried (runs/pnr-02.md to pnr-05.md). clk_sdram, host_clk, clk_tx and three of
+  the four receive clocks meet their targets on seeds 1 to 3 of commit d2bf743,
+  and every clock crossing stays inside its bound in the routed reports.
 - Out of context, every unit reaches a third above its clock on seed 1
-  (runs/ooc-02.md).
+  (runs/ooc-03.md).
 
 ### Open
 
-See the known issues. The release runs (rate runs in Verilator, four seeds,
-crossing delay check, coverage, netlist smoke test, four-state reset run) have not
-been run.
+Full-device timing: clk_core and port 0's receive clock do not meet their
+targets on any seed yet, see the known issues. The netlist smoke test of the
+release is not built.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Full-device timing | no routed run meets the clocks yet (runs/pnr-02.md) |
-| Transport engine seed spread | 133.5 MHz out of context on seed 1, but 122.7 MHz on seed 3, below the 125 MHz aim, on the path from the receive decision to the directory request (runs/ooc-02.md) |
-| CI place and route | the synth_pack check is listed in tests/known_issues.txt: routing does not finish within its 30-minute limit, so no bitstream is packed |
-| Release runs | rate runs, four-seed place and route, routed crossing-delay check, line coverage, netlist smoke test and four-state Icarus run are not built yet |
+| Full-device timing | clk_core reaches 87.9 MHz on the committed seed against 93.75 MHz (85.8 and 83.4 MHz on seeds 2 and 3), and port 0's receive clock 122.6 MHz against 125 MHz (runs/pnr-05.md, commit d2bf743); the clk_core limits are the transport's ready into the parser, the response pick across the channels and the core reset used as logic, and port 0's is the receive length check. clk_sdram (160.8 MHz) and host_clk (84.8 MHz) meet their targets |
+| Hold | nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run |
+| Reset paths | the routed check covers the clocked crossings only; the paths into asynchronous clears are not reported by nextpnr and are not checked |
+| Routing time | router1 needs 21 to 46 minutes on the current netlist depending on the seed; on two earlier netlists it was stopped after 19 to 33 minutes with over 100,000 arcs still to route on some seeds (runs/pnr-04.md, runs/pnr-05.md). The device check gives place and route 120 minutes |
+| Netlist smoke test | the release's smoke test on the synthesized netlist is not built |
 | Woken lookup can be evicted again (model finding M2) | a LOOKUP woken by its walk can find its group evicted by another fill and walk again without a bound; nothing is corrupted, but the wait has no bound |
-| Read cut off by a channel reset | a read whose first beat left before the channel went down is passed on as good data by the response adapter, because the error shows only on later beats |
-| Host bus inputs | the input delay of the pin plan (DELAYG) is not in front of the host bus input registers |
-| Statistics | counters 6, 8, 11, 12, 14 and 15 of the statistics window read 0 |
+| Requests issued during the port-loss sweep | a request at the issue head whose queue pair the sweep has not yet failed still sends its LOOKUP, and on a hit would reach the mover, although requests not yet issued are to be discarded |
+| Response offered at a port loss | a response already offered to the frame builder when the port goes down is still sent, because the handshake cannot be withdrawn |
+| Same-edge reset race in the net bench | under Verilator (coverage runs only) the net bench's rx_reset test sees payload_valid at the edge that asserts reset; it passes under Icarus, which CI uses |
 | Field image | atomics are reserved in the formats and the lock flag is carried, nothing more |

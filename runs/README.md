@@ -16,3 +16,4 @@ build/ and are not kept.
 | pnr-03.md | full-device run after the transport rework, seeds 1 and 2 | routed, clk_core 75.5 and 76.5 MHz, limited by the channel response handshake |
 | pnr-04.md | host bus rework, statistics, registered response boundary | host_clk 86.6 MHz; skid-buffer adapters hard to route and returned to splitters |
 | ooc-03.md | every unit alone at commit d2bf743 | every unit a third above its clock on seed 1 |
+| pnr-05.md | the netlist of commit d2bf743 on seeds 1 to 3 | routed on all three, clk_core 87.9 MHz on seed 1, clk_sdram and host_clk met |
