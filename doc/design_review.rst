@@ -97,15 +97,18 @@ Findings
      - high
      - Read extension and cumulative acknowledgment in every response. The
        target is line rate on the busier wire for every mix.
-     - Verilator rate runs at 0%, 50% and 100% reads, ``rate_read_mix``
-     - planned
+     - Verilator rate runs at 0%, 50% and 100% reads, ``make rate``
+       (``rate_read_0``, ``rate_read_50``, ``rate_read_100``)
+     - rate runs pass at line rate on every port's busier wire
    * - R8
      - With same-phase transfers one channel takes 6 of 16 chunks and is
        busy 72% of raw cycles, above the 70% budgeted.
      - high
      - The controller must reach 80% for the 64-byte chunk mix.
      - ``sdram efficiency``, Verilator run ``channel_efficiency_phase``
-     - unit test passes at about 94% (random 64-byte chunks, 1 KB same phase, 1 KB unaligned), rate run planned
+     - unit test passes at about 94% (random 64-byte chunks, 1 KB same phase,
+       1 KB unaligned); the rate runs step every transfer by 3 KB, so all start
+       on one chunk phase, and hold line rate
    * - R9
      - Host word writes could ask for 21 times the chunk slots left after
        the ports and walks.
