@@ -3,7 +3,7 @@
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: test lint synth pnr pack model ooc rate coverage release clean
+.PHONY: test lint synth pnr pack model ooc rate coverage smoke release clean
 
 test:
 	$(PYTHON) tests/run_all.py
@@ -31,6 +31,9 @@ rate:
 
 coverage:
 	bash flow/coverage.sh
+
+smoke:
+	bash flow/netlist_smoke.sh
 
 release:
 	bash flow/release.sh

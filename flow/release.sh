@@ -27,6 +27,9 @@ done
 echo "release: placement picture"
 python3 scripts/placement_png.py build/pnr/seed1/placed.svg build/pnr/seed1/placement.png
 
+echo "release: top-level smoke test on the synthesized netlist"
+bash flow/netlist_smoke.sh || status=1
+
 echo "release: rate runs at 0%, 50% and 100% reads"
 bash flow/rate_runs.sh || status=1
 
@@ -36,6 +39,5 @@ bash flow/coverage.sh || status=1
 echo "release: units out of context"
 bash flow/ooc_units.sh
 
-# The netlist smoke test is not built yet; the four-state run is one of the tests
-echo "release: not built: netlist smoke test"
-exit 1
+echo "release: done"
+exit $status

@@ -24,7 +24,8 @@ from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK,  # no
                            OP_READ_REQUEST, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, NAK_SEQUENCE,
                            PSN_MODULUS, decode)
 
-BUILD = ROOT / "build" / "top_tb"
+# A netlist bench builds and runs in its own folder, so the RTL build stays valid
+BUILD = Path(os.environ.get("TOP_TB_BUILD") or ROOT / "build" / "top_tb")
 BENCH_SOURCES = ["tb/top/top_tb_pkg.sv", "tb/top/rgmii_phy_model.sv", "tb/top/sdram_pin_monitor.sv",
                  "tb/top/rgmii_wire_monitor.sv", "tb/top/top_tb.sv"]
 MODEL_SOURCES = ["tb/models/sdram_model.sv", "tb/models/host_bus_model.sv"]
@@ -100,14 +101,20 @@ def defines():
     return [f"TOP_DIRECTORY_METADATA={path}"] if path and not os.environ.get("TOP_TB_RTL") else []
 
 
+def include_folders():
+    # Primitive libraries outside the repository may include their own headers
+    return [folder for folder in os.environ.get("TOP_TB_INCLUDE", "").split(os.pathsep) if folder]
+
+
 def verilator_command(files, output):
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "--top-module", "top_tb", "-Mdir", str(output), "-o", "top_tb", "-j", "8",
-               "-CFLAGS", "-O2", "-Irtl"]
+               "--top-module", "top_tb", "-Mdir", str(output), "-o", "top_tb",
+               "-j", os.environ.get("TOP_TB_BUILD_JOBS", "8"), "-CFLAGS", "-O2", "-Irtl"]
     command += [f"+define+{entry}" for entry in defines()]
     if COVERAGE:
         command.append("--coverage-line")
+    command += [f"-I{folder}" for folder in include_folders()]
     return command + [str(ROOT / path) for path in files]
 
 
@@ -118,7 +125,7 @@ def build_simulator(report=None):
     for path in files:
         digest.update(path.encode())
         digest.update((ROOT / path).read_bytes())
-    digest.update(" ".join(defines()).encode())
+    digest.update(" ".join(defines() + include_folders()).encode())
     digest.update(str(COVERAGE).encode())
     key = digest.hexdigest()[:16]
     output = BUILD / ("verilator_coverage" if COVERAGE else "verilator")
