@@ -29,6 +29,7 @@ This tree holds the golden image, release 1.0, which is not yet released.
 | tb/top/ | the top-level testbench, driving the real top through its pins |
 | tb/rate/ | the rate runs on the top-level testbench |
 | tb/fourstate/ | the four-state reset run of the whole top in Icarus |
+| tb/netlist/ | the block RAM model and settings for the smoke test on the synthesized netlist |
 | tb/models/ | simulation models of the ECP5 primitives, SDRAM and host bus |
 | refmodel/ | the Python reference model (package rnic_ref) |
 | model/ | Murphi models of the translation protocol |
@@ -65,7 +66,8 @@ depending on how hard the placement is to route.
 | make ooc | every unit placed and routed alone, side by side (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
 | make rate | the rate runs at 0%, 50% and 100% reads (about 9 minutes on three cores) |
 | make coverage | line coverage of rtl/ over every unit bench and the top scenarios (about 5 minutes) |
-| make release | the tests, the models, seeds 2 to 4, the rate runs, coverage and the units alone, from a clean checkout |
+| make smoke | the top_basic scenario on the synthesized netlist (about 40 minutes, most of it the Verilator build) |
+| make release | the tests, the models, seeds 2 to 4, the netlist smoke test, the rate runs, coverage and the units alone, from a clean checkout |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
@@ -109,8 +111,8 @@ results are those of `make test` at the commit named.
 ### Open
 
 Full-device timing: clk_core and port 0's receive clock do not meet their
-targets on any seed yet, see the known issues. The netlist smoke test of the
-release is not built.
+targets on any seed yet, and hold is not analysed, see the known issues. The
+release target has not been run from a clean checkout as one piece.
 
 ## Known issues
 
@@ -120,7 +122,7 @@ release is not built.
 | Hold | nextpnr-ecp5 does not analyse hold, so no hold figure exists for any run |
 | Reset paths | the routed check covers the clocked crossings only; the paths into asynchronous clears are not reported by nextpnr and are not checked |
 | Routing time | router1 needs 21 to 46 minutes on the current netlist depending on the seed; on two earlier netlists it was stopped after 19 to 33 minutes with over 100,000 arcs still to route on some seeds (runs/pnr-04.md, runs/pnr-05.md). The device check gives place and route 120 minutes |
-| Netlist smoke test | the release's smoke test on the synthesized netlist is not built |
+| MDIO pin | phy_mdio leaves synthesis as a plain tristate buffer rather than the BB instance the pin plan asks for, so its output enable register is not in the I/O cell |
 | Woken lookup can be evicted again (model finding M2) | a LOOKUP woken by its walk can find its group evicted by another fill and walk again without a bound; nothing is corrupted, but the wait has no bound |
 | Requests issued during the port-loss sweep | a request at the issue head whose queue pair the sweep has not yet failed still sends its LOOKUP, and on a hit would reach the mover, although requests not yet issued are to be discarded |
 | Response offered at a port loss | a response already offered to the frame builder when the port goes down is still sent, because the handshake cannot be withdrawn |
