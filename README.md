@@ -99,6 +99,8 @@ results are those of `make test` at the commit named.
   commit b354703; the lines it cannot count are listed in its report).
 - No control output is unknown after reset in a four-state Icarus run of the
   whole top (tb/fourstate/README.rst).
+- The top_basic scenario passes on the synthesized netlist of commit d2bf743
+  with the same judge (`make smoke`, 2,370 s, most of it the Verilator build).
 - The LPF places and types all 289 pins on their planned banks (scripts/check_lpf.py),
   and every LOCATE is honoured by nextpnr (runs/pnr-01.md).
 - The whole design places, routes and packs into a bitstream on every seed
