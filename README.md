@@ -53,8 +53,8 @@ with a line `N passed, N failed`. It exits non-zero when a test fails that is
 not listed in tests/known_issues.txt. CI calls it from .ci/run, which first
 installs what the tests use. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
 must be on the PATH; rumur and pytest come from Debian's and Python's package
-registries. The device check takes most of the time, about 45 to 80 minutes
-depending on how hard the placement is to route.
+registries. The device check takes most of the time, 54 minutes on a clean
+checkout of commit 3588426, most of it routing.
 
 | Target | What it does |
 |---|---|
@@ -85,8 +85,9 @@ results are those of `make test` at the commit named.
 - Every unit has a self-checking testbench, and the top-level testbench runs 19
   scenarios on the real top through its pins, judged by the reference model,
   including the design review's R1, R2, R4, R5, R6 and R11 to R14, a read cut
-  by a channel reset and the whole statistics window (406 tests pass at commit
-  b354703, the device check aside).
+  by a channel reset and the whole statistics window. `make test` on a clean
+  checkout of commit 3588426 ran 434 tests in 54 minutes: 432 pass, and the two
+  that fail are the listed timing misses of clk_core and rgmii_rxc[0].
 - The translation protocol passes its Murphi models, and each fix of R1 to R5 and
   of the second review's cases 1, 2 and 5 is shown necessary by a model run that
   fails without it (runs/models.md).
