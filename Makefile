@@ -14,10 +14,10 @@ lint:
 synth:
 	bash flow/synth.sh
 
-pnr: synth
-	bash flow/pnr.sh
+pnr:
+	bash flow/pnr_seeds.sh
 
-pack: pnr
+pack:
 	bash flow/pack.sh
 
 model:

@@ -20,9 +20,29 @@ yosys -q -l "$out/yosys.log" -p "
 "
 
 echo "ooc $name: place and route at $frequency MHz"
+rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --seed "${SEED:-1}" --json "$out/$top.json" --freq "$frequency" --report "$out/report.json" \
     -l "$out/nextpnr.log" > /dev/null 2>&1 || true
 
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 8
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4)$" "$out/utilization.txt"
+
+# Judge every clock of the unit against the out-of-context target
+python3 - "$out/report.json" "$name" "$frequency" <<'JUDGE'
+import json, sys
+path, name, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+try:
+    fmax = json.load(open(path))["fmax"]
+except (OSError, ValueError, KeyError) as error:
+    print(f"FAIL ooc.{name} no routed report ({error})")
+    sys.exit(1)
+if not fmax:
+    print(f"FAIL ooc.{name} no clock in the report")
+    sys.exit(1)
+worst = min(entry["achieved"] for entry in fmax.values())
+ok = worst >= target
+print(f"{'PASS' if ok else 'FAIL'} ooc.{name} {worst:.1f} MHz against {target:.0f} MHz")
+sys.exit(0 if ok else 1)
+JUDGE
+

@@ -29,7 +29,10 @@ bash flow/ooc.sh sdram_channel sdram_channel 166 $common $channel > build/ooc_sd
 bash flow/ooc.sh host_port host_port 88 -G IO_CELLS=0 $common $host > build/ooc_host_port.txt 2>&1 &
 wait
 
+status=0
 for unit in directory walker transport mover mac net_rx sdram_controller chan_core sdram_channel host_port; do
     echo "ooc_units: $unit"
     cat "build/ooc_$unit.txt"
+    grep -q "^PASS ooc.$unit " "build/ooc_$unit.txt" || status=1
 done
+exit $status

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-out=build/synth
+out=${SYNTH_DIR:-build/synth}
 mkdir -p "$out"
 rm -f "$out/caragana.json" "$out/utilization.txt"
 files=$(grep -v '^#' rtl/files.f | xargs)

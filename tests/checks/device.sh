@@ -1,49 +1,38 @@
 #!/usr/bin/env bash
-# Whole-design synthesis, place and route, packing and routed timing
+# Whole-design synthesis, packed for the device
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/pnr/seed1
-clocks="clk_core clk_tx clk_sdram host_clk rgmii_rxc[0] rgmii_rxc[1] rgmii_rxc[2] rgmii_rxc[3]"
+out=build/pack
+mkdir -p "$out"
+rm -f "$out/report.json" "$out/nextpnr.log"
 
-# Report every later step as failed once one step fails
-fail_from() {
-    local step
-    for step in "$@"; do
-        case $step in
-            route) echo "FAIL route" ;;
-            pack)  echo "FAIL pack" ;;
-            timing)
-                for clock in $clocks; do echo "FAIL timing.$clock"; done
-                echo "FAIL timing.report no routed report" ;;
-        esac
-    done
-    exit 1
-}
+# Own synthesis folder, so a release run can place the same sources meanwhile
+export SYNTH_DIR=$out/synth
 
 echo "device: synthesis"
 if bash flow/synth.sh; then
     echo "PASS synth"
 else
     echo "FAIL synth"
-    fail_from route pack timing
+    echo "FAIL pack"
+    echo "FAIL fit.report no packed design"
+    exit 1
 fi
 
-echo "device: place and route"
-PNR_TIMEOUT=${PNR_TIMEOUT:-7200} bash flow/pnr.sh 1
-if grep -q "^Info: Routing complete" "$out/nextpnr.log" 2>/dev/null && test -s "$out/caragana.config"; then
-    echo "PASS route"
-else
-    echo "FAIL route"
-    fail_from pack timing
-fi
-
-echo "device: packing"
-if bash flow/pack.sh 1 && test -s "$out/caragana.bit"; then
+# Pack only: placement and routing are release runs (make pnr)
+echo "device: packing with nextpnr-ecp5"
+if timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+        --json "$SYNTH_DIR/caragana.json" --lpf constraints/caragana.lpf \
+        --pack-only --report "$out/report.json" -l "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 \
+    && grep -q "^Info: Device utilisation" "$out/nextpnr.log"; then
     echo "PASS pack"
 else
     echo "FAIL pack"
+    tail -n 20 "$out/nextpnr.stdout"
+    echo "FAIL fit.report no packed design"
+    exit 1
 fi
 
-echo "device: routed clocks and crossings"
-python3 scripts/check_timing.py "$out/report.json"
+echo "device: packed cells against the LFE5U-85F"
+python3 scripts/check_fit.py "$out/report.json"

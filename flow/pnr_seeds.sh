@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Full-device runs: the committed seed and three others, side by side
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+committed=1
+seeds=${PNR_SEEDS:-1 2 3 4}
+status=0
+
+# Synthesize once for every seed, unless the caller has
+if [ "${PNR_SYNTH:-1}" = 1 ]; then
+    echo "pnr_seeds: synthesis"
+    bash flow/synth.sh || { echo "pnr_seeds: synthesis failed"; exit 1; }
+fi
+
+echo "pnr_seeds: place and route on seeds $seeds, one core each"
+for seed in $seeds; do
+    mkdir -p "build/pnr/seed$seed"
+    bash flow/pnr.sh "$seed" > "build/pnr/seed$seed/pnr.txt" 2>&1 &
+done
+wait
+
+for seed in $seeds; do
+    echo "pnr_seeds: seed $seed"
+    grep -E "^Info: Routing complete|ERROR" "build/pnr/seed$seed/nextpnr.log" | head -n 3
+    python3 scripts/check_timing.py "build/pnr/seed$seed/report.json" \
+        --log "build/pnr/seed$seed/nextpnr.log" | tee "build/pnr/seed$seed/check_timing.txt"
+    [ "${PIPESTATUS[0]}" = 0 ] || status=1
+done
+
+# Pack the committed seed and draw its placement
+echo "pnr_seeds: bitstream and placement picture of seed $committed"
+bash flow/pack.sh "$committed" || status=1
+python3 scripts/placement_png.py "build/pnr/seed$committed" "build/pnr/seed$committed/placement.png" || status=1
+
+echo "pnr_seeds: done, status $status"
+exit $status

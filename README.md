@@ -44,30 +44,31 @@ The test command is
     make test
 
 It runs every unit testbench (tb/unit/*/run.sh), every pytest suite under tests/
-(the reference model, the LPF check, the routed timing check and the top-level
-scenarios) and the checks in tests/checks/ (lint with Verilator, slang and
-Icarus, the planted faults, the four-state reset run, and the device check:
-whole-design synthesis, place and route on the committed seed, packing, and
-every clock and crossing judged from the routed report), in parallel, and ends
-with a line `N passed, N failed`. It exits non-zero when a test fails that is
-not listed in tests/known_issues.txt. CI calls it from .ci/run, which first
-installs what the tests use. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
-must be on the PATH; rumur and pytest come from Debian's and Python's package
-registries. The device check takes most of the time, 54 minutes on a clean
-checkout of commit 3588426, most of it routing.
+(the reference model, the LPF check, the fit and routed timing checks on
+synthetic reports, and the top-level scenarios) and the checks in tests/checks/
+(lint with Verilator, slang and Icarus, the planted faults, the four-state
+reset run, and the device check: whole-design synthesis packed for the device by
+nextpnr-ecp5 with `--pack-only`, and every packed cell count checked against
+the LFE5U-85F by scripts/check_fit.py), in parallel, and ends with a line
+`N passed, N failed`. It exits non-zero when a test fails that is not listed in
+tests/known_issues.txt. CI calls it from .ci/run, which first installs what the
+tests use. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus must be on the
+PATH; rumur and pytest come from Debian's and Python's package registries.
+Placement, routing, the routed timing checks and ecppack are release runs
+(`make pnr`, `make release`) and are not part of the test command.
 
 | Target | What it does |
 |---|---|
 | make lint | Verilator -Wall, slang and Icarus elaboration of the whole design |
 | make synth | synth_ecp5 of the whole design into build/synth/ |
-| make pnr | nextpnr-ecp5 on the committed seed (1) into build/pnr/seed1/ |
-| make pack | ecppack of the routed design |
+| make pnr | synthesis, then nextpnr-ecp5 on the committed seed (1) and seeds 2 to 4 side by side into build/pnr/seed*/, the routed clock, hold and crossing checks of each, ecppack of seed 1 and its placement picture |
+| make pack | ecppack of the routed committed seed |
 | make model | the Murphi models, every fix and every fix-removed variant (about 9 minutes) |
-| make ooc | every unit placed and routed alone, side by side (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
+| make ooc | every unit placed and routed alone, side by side, each judged against a third above its clock (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
 | make rate | the rate runs at 0%, 50% and 100% reads (about 9 minutes on three cores) |
 | make coverage | line coverage of rtl/ over every unit bench and the top scenarios (about 5 minutes) |
 | make smoke | the top_basic scenario on the synthesized netlist (about 40 minutes, most of it the Verilator build) |
-| make release | the tests, the models, seeds 2 to 4, the netlist smoke test, the rate runs, coverage and the units alone, from a clean checkout |
+| make release | from a clean checkout: synthesis, then the four seeds and the netlist smoke test in the background while the tests, the models, the rate runs, coverage and the units alone run, and a status for the whole |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
