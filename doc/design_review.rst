@@ -115,8 +115,9 @@ Findings
      - high
      - Ports and walker first, a floor share for the host, posted writes
        merged within a chunk, budget in chunk slots.
-     - ``host merging``, ``top_host_copy_load``
-     - unit test passes, scenario planned
+     - ``host merging``, rate run ``rate_host_copy`` (``make rate``)
+     - unit test passes, rate run fails: the ports hold line rate, but
+       posted copy writes stall the host bus by up to 2.3 µs
    * - R10
      - The slot metadata needs more than 9 EBR.
      - medium
@@ -164,8 +165,9 @@ Findings
      - PREFETCH at header time takes no count. The counting LOOKUP runs at
        the head of the issue order.
      - run ``no_case1``, ``model_case1.txt``, ``dir prefetch_no_count``,
-       ``dir_case1_qp_order_count``
-     - model passes, unit test passes, directed test planned
+       ``top_c1_issue_order``
+     - model passes, tests pass (``top_c1_issue_order`` run alone, not yet
+       in ``make test``)
    * - C2
      - A walk of group A fetches the region descriptor, the host shrinks the
        region and invalidates group B, and the walk of A then caches the old
@@ -215,8 +217,9 @@ Findings
      - high
      - A walk outcome is held until its request has parked. The models
        deliver the miss and the wake-up in order.
-     - ``dir set_thrash`` (wakes lookups during fills), ``dir_wake_before_park``
-     - unit test passes, directed test planned
+     - ``dir set_thrash`` (wakes lookups during fills), ``dir
+       wake_before_park``
+     - tests pass (``wake_before_park`` run alone on seeds 1 to 4)
    * - M2
      - A woken LOOKUP's group is evicted by another fill of the set before
        the LOOKUP runs again. Two ports on one set can repeat this without
@@ -234,9 +237,9 @@ Findings
      - high
      - A kept fill counts as a walk in flight and is marked stale like any
        other.
-     - run ``no_kept_stale``, ``model_kept_stale.txt``,
-       ``dir_kept_fill_marked_stale``
-     - model passes, directed test planned
+     - run ``no_kept_stale``, ``model_kept_stale.txt``, ``dir
+       kept_fill_marked_stale``
+     - model passes, test passes (run alone on seeds 1 to 4)
    * - M4
      - A second invalidation of a slot closes the other parity before the
        first has drained. The first then completes at once and its frame is
@@ -245,16 +248,16 @@ Findings
      - A second invalidation of a slot waits until the first has drained.
        Running commands one at a time meets this.
      - run ``no_second_invalidation``, ``model_second_invalidation.txt``,
-       ``dir_second_invalidation_waits``
-     - model passes, directed test planned
+       ``dir second_invalidation_waits``
+     - model passes, test passes (run alone on seeds 1 to 4)
    * - M5
      - A new operation selected while the previous one has not written its
        set reads old metadata, and one use count is lost.
      - high
      - One operation at a time in the five-cycle loop, as planned.
      - runs ``sequencer``, ``sequencer_overlap``,
-       ``model_sequencer_overlap.txt``, ``dir_back_to_back_same_set``
-     - model passes, directed test planned
+       ``model_sequencer_overlap.txt``, ``dir back_to_back_same_set``
+     - model passes, test passes (run alone on seeds 1 to 4)
 
    * - A1
      - The plan's 64-bit parallel CRC32 engines, one in the parser and one in

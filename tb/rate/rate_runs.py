@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "tb" / "top"))
 
 import top_driver as top                                                  # noqa: E402
 from rnic_ref import parse_observations                                   # noqa: E402
+from rnic_ref.scenario import pattern                                     # noqa: E402
 from rnic_ref.wire import FLAG_READ_EXT, OP_ACK, OP_NAK, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, decode  # noqa: E402
 
 BUILD = ROOT / "build" / "rate"
@@ -37,7 +38,28 @@ MIXES = {
     "rate_read_0": {"reads": 0, "unit": FULL_FRAME, "busier": "rx"},
     "rate_read_50": {"reads": 50, "unit": FULL_FRAME + EXTENSION, "busier": "rx"},
     "rate_read_100": {"reads": 100, "unit": FULL_FRAME, "busier": "tx"},
+    "rate_host_copy": {"reads": 0, "unit": FULL_FRAME, "busier": "rx", "host_copy": True},
 }
+
+# Host copy loop. Each round reads one word of the source and then writes six source chunks to the target
+# word by word in address order, so the host port merges each chunk into one chunk write.
+COPY_SOURCE = 0x0800000
+COPY_TARGET = 0x0A00000
+COPY_SPAN = 0x0200000
+COPY_SEED = 91
+COPY_CHUNKS = 6
+COPY_START = 20000
+COPY_ROUND = 31000
+COPY_READ = 11000
+COPY_WRITE_GAP = 200
+CHUNK = 64
+# The floor share of Specification (Host budget), and the bound on a host SDRAM read of Interface
+FLOOR_SLOTS = 6.25e6 / 16
+HOST_READ_NS = 660 * 1000.0 / 66.0
+# A host line waits until every frame before it in the stimulus has started, and frames after it reach the
+# requester only once it is due. No receive clock may therefore run ahead of the planned frame times, and
+# the slowest may fall at most 0.6 us behind them in 10 ms, well inside the 1 us after which a line is late.
+HOST_COPY_PPM = [0, -20, -40, -60]
 
 # Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
 ROUNDING = 1.0e-6
@@ -72,7 +94,7 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
             write_offset = index * STRIDE
             read_offset = read_base + index * STRIDE
             if mix["reads"] != 100:
-                event = {"t": index * period, "op": "write", "port": port, "qp": 1, "psn": psn, "region": port + 1,
+                event = {"t": round(index * period), "op": "write", "port": port, "qp": 1, "psn": psn, "region": port + 1,
                          "offset": write_offset, "length": PAYLOAD}
                 psn += 1
                 if mix["reads"] == 50:
@@ -80,7 +102,7 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
                     psn += 1
                 events.append(event)
             else:
-                events.append({"t": index * period, "op": "read", "port": port, "qp": 1, "psn": psn,
+                events.append({"t": round(index * period), "op": "read", "port": port, "qp": 1, "psn": psn,
                                "region": port + 1, "offset": read_offset, "length": PAYLOAD})
                 psn += 1
             if mix["reads"]:
@@ -88,14 +110,19 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
                 preload.append({"addr": hex(address), "length": PAYLOAD, "seed": 1000 * port + index})
 
     # Leave room after the plan, because the requester holds frames while its credit is used up
-    traffic_ns = count * period
+    traffic_ns = round(count * period)
+    if mix.get("host_copy"):
+        rounds = (traffic_ns - COPY_START - 100000) // COPY_ROUND
+        source = pattern(COPY_SEED, COPY_CHUNKS * CHUNK * rounds)
+        preload.append({"addr": hex(COPY_SOURCE), "length": len(source), "seed": COPY_SEED})
+        events += copy_events(source, rounds)
     slack = 100000 + traffic_ns // 20
     statistics = {"t": traffic_ns + slack,
                   "ports": [{"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire"}] * 4}
     return {
         "title": f"Rate run, {mix['reads']}% reads of 1,024 bytes on four ports",
         "setup_start_ns": 100000,
-        "bench": {"phy_ppm": PHY_PPM, "read_credit": credit, "wire_log": True,
+        "bench": {"phy_ppm": HOST_COPY_PPM if mix.get("host_copy") else PHY_PPM, "read_credit": credit, "wire_log": True,
                   "timeout_margin_ns": 2000000 + traffic_ns},
         "regions": regions,
         "qps": qps,
@@ -103,6 +130,20 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
         "events": events,
         "statistics": statistics,
     }
+
+
+def copy_events(source, rounds):
+    events = []
+    for index in range(rounds):
+        start = COPY_START + index * COPY_ROUND
+        first = COPY_CHUNKS * CHUNK * index
+        events.append({"t": start, "op": "host_read", "addr": hex(COPY_SOURCE + first + 4 * (index % 16))})
+        for step in range(COPY_CHUNKS * 16):
+            offset = first + 4 * step
+            value = int.from_bytes(source[offset:offset + 4], "little")
+            events.append({"t": start + COPY_READ + step * COPY_WRITE_GAP, "op": "host_write",
+                           "addr": hex(COPY_TARGET + offset), "data": hex(value)})
+    return events
 
 
 # Measurement
@@ -150,10 +191,58 @@ def acknowledged_rate(tx_frames, writes, start, stop):
     return 1000.0 * 8 * PAYLOAD * covered / (marks[-1][0] - marks[0][0])
 
 
+def host_slots(bench, start, stop):
+    """Chunk writes of the copy on each channel inside the window, a new slot whenever the chunk changes."""
+    slots = [0, 0, 0]
+    last = [None, None, None]
+    for record in bench:
+        if record.get("kind") != "burst":
+            continue
+        channel = record["channel"]
+        address = top.global_address(channel, record["local"])
+        chunk = address - address % CHUNK
+        if not record["write"] or not COPY_TARGET <= address < COPY_TARGET + COPY_SPAN:
+            last[channel] = None
+            continue
+        if chunk != last[channel] and start <= record["t"] <= stop:
+            slots[channel] += 1
+        last[channel] = chunk
+    return slots
+
+
+def measure_host(prepared, bench, observations, start, stop, result):
+    # Every SDRAM read of the copy, from its line's time to the end of its bus cycle
+    reads = {line.address: line.time for line in prepared.lines
+             if line.kind == "read" and COPY_SOURCE <= line.address < COPY_TARGET}
+    latencies = []
+    for item in observations:
+        if item.kind == "host_read" and item.address in reads:
+            latencies.append(item.time - reads.pop(item.address))
+    if reads:
+        result.failures.append(f"host: {len(reads)} copy reads never ended")
+    slow = [value for value in latencies if value > HOST_READ_NS]
+    if slow:
+        result.failures.append(f"host: {len(slow)} of {len(latencies)} SDRAM reads took longer than 660 HCLK "
+                               f"periods, the longest {max(slow):.0f} ns")
+
+    # Copy progress inside the window, against the writes planned there
+    planned = sum(1 for line in prepared.lines
+                  if line.kind == "write" and COPY_TARGET <= line.address < COPY_TARGET + COPY_SPAN
+                  and start <= line.time <= stop)
+    slots = host_slots(bench, start, stop)
+    seconds = (stop - start) * 1e-9
+    rates = [count / seconds for count in slots]
+    if sum(slots) < planned // 16 - COPY_CHUNKS:
+        result.failures.append(f"host: {sum(slots)} chunk writes of the copy inside the window, {planned // 16} planned")
+    result.host = (rates, planned / 16 / 3 / seconds, max(latencies) if latencies else 0.0, len(latencies),
+                   sum(slots) * CHUNK / (stop - start) * 1e3)
+
+
 class Result:
     def __init__(self, name):
         self.name = name
         self.ports = []
+        self.host = None
         self.failures = []
         self.seconds = 0.0
         self.rx = 0.0
@@ -218,6 +307,12 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
         result.tx += tx_rate
         result.target += target
 
+    if mix.get("host_copy"):
+        starts = [frames[0]["start"] for (port, side), frames in wire.items() if side == "rx"]
+        if starts:
+            measure_host(prepared, bench, observations, max(starts) + warm_up_ns, min(starts) + warm_up_ns + window_ns,
+                         result)
+
 
 # One mix end to end
 
@@ -262,6 +357,12 @@ def report(result):
         extra = f", writes acknowledged at {acknowledged:.2f} Mb/s" if acknowledged is not None else ""
         print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
               f"target {target:.2f} Mb/s on {MIXES[result.name]['busier']}{extra}")
+    if result.host is not None:
+        rates, demand, longest, reads, copied = result.host
+        print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
+              f"{', '.join(f'{rate / 1e6:.3f}' for rate in rates)} M/s on channels 0 to 2 against "
+              f"{demand / 1e6:.3f} M/s asked and a floor share of {FLOOR_SLOTS / 1e6:.3f} M/s, copy at {copied:.2f} MB/s, "
+              f"{reads} reads, the longest {longest:.0f} ns against {HOST_READ_NS:.0f} ns")
     for failure in result.failures[:40]:
         print(f"  {failure}")
     if len(result.failures) > 40:
@@ -274,7 +375,8 @@ def report(result):
 
 def main():
     parser = argparse.ArgumentParser(description="full-length rate runs of the top-level testbench")
-    parser.add_argument("mixes", nargs="*", default=list(MIXES), help="rate_read_0, rate_read_50, rate_read_100")
+    parser.add_argument("mixes", nargs="*", default=list(MIXES),
+                        help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy")
     parser.add_argument("--warm-up", type=int, default=200000, help="ns from the first frame of a port")
     parser.add_argument("--window", type=int, default=10000000, help="ns measured after the warm-up")
     parser.add_argument("--tail", type=int, default=50000, help="ns of traffic after the window")

@@ -1230,5 +1230,353 @@
             else if (name == "scrub_traffic") test_scrub_traffic();
             else if (name == "reset_mid_traffic") test_reset_mid_traffic();
             else if (name == "throughput") test_throughput();
+            else if (name == "wake_before_park") test_wake_before_park();
+            else if (name == "kept_fill_marked_stale") test_kept_fill_marked_stale();
+            else if (name == "second_invalidation_waits") test_second_invalidation_waits();
+            else if (name == "back_to_back_same_set") test_back_to_back_same_set();
             else error($sformatf("no test named %s", name));
+        endtask
+
+        // M1: a walk that ends around the time its LOOKUP misses still wakes the LOOKUP
+        static task test_wake_before_park();
+            int      region;
+            int      group;
+            int      list;
+            int      extra_walks;
+            longint  start;
+            result_t result;
+            region = 12'h0d3;
+            power_up();
+            setup_region(region, 16 * 64);
+            publish(region);
+
+            // Answer every read in the cycle after it is taken
+            latency_min = 0;
+            latency_max = 0;
+            request_ready_percent = 100;
+            beat_gap_percent = 0;
+            request_limit = 5000;
+
+            note("cache the descriptor, so a walk reads only its page list");
+            expect_hit(0, make_access(DIR_LOOKUP, region, 0, 64), frame_of(region, 0));
+
+            note("lookups that start their own walk on the fastest channel");
+            for (group = 1; group < 9; group++) begin
+                start = cycle;
+                expect_hit(group % 4, make_access(DIR_LOOKUP, region, group * 65536 + (group % 16) * 4096, 64),
+                           frame_of(region, group * 16 + group % 16));
+                if (cycle - start > 400)
+                    error($sformatf("group %0d lookup took %0d cycles with an unloaded channel", group, cycle - start));
+            end
+
+            note("four ports miss on one group in consecutive cycles");
+            for (group = 9; group < 17; group++) begin
+                for (int port = 0; port < 4; port++) begin
+                    send(port, make_access(DIR_LOOKUP, region, group * 65536 + port * 4096 + 8, 64));
+                    cycles(group % 3);
+                end
+                for (int port = 0; port < 4; port++) begin
+                    receive(port, result, 2000);
+                    if (!granted_frame(result, frame_of(region, group * 16 + port)))
+                        error($sformatf("group %0d port %0d lookup answered %s frame 0x%04h, expected frame 0x%04h",
+                                        group, port, result.response.status.name(), result.response.frame,
+                                        frame_of(region, group * 16 + port)));
+                end
+            end
+
+            // Release the held page-list read from 30 cycles before the lookup is taken to 16 after, so
+            // that the walk's outcome sweeps across the cycle in which the lookup parks
+            note("a prefetch's walk ends at every offset around a lookup that joins it");
+            extra_walks = 0;
+            for (int offset = -30; offset <= 16; offset++) begin
+                group = 17 + offset + 30;
+                list = list_chunk(region, group);
+                hold_chunk[list] = 1'b1;
+                expect_status(0, make_access(DIR_PREFETCH, region, group * 65536, 64), DIR_MISS);
+                wait_reads(list, 1);
+                if (offset < 0) begin
+                    hold_chunk.delete(list);
+                    cycles(-offset);
+                    send(1, make_access(DIR_LOOKUP, region, group * 65536 + 5 * 4096, 64));
+                end else begin
+                    send(1, make_access(DIR_LOOKUP, region, group * 65536 + 5 * 4096, 64));
+                    start = cycle;
+                    while (!port_waiting[1] && cycle - start < 200)
+                        cycles(1);
+                    cycles(offset);
+                    hold_chunk.delete(list);
+                end
+                receive(1, result, 2000);
+                if (!granted_frame(result, frame_of(region, group * 16 + 5)))
+                    error($sformatf("offset %0d: lookup answered %s frame 0x%04h, expected frame 0x%04h", offset,
+                                    result.response.status.name(), result.response.frame,
+                                    frame_of(region, group * 16 + 5)));
+                if (reads_seen(list) > 2)
+                    error($sformatf("offset %0d: group read %0d times", offset, reads_seen(list)));
+                else if (reads_seen(list) == 2)
+                    extra_walks++;
+            end
+            note($sformatf("%0d of 47 lookups walked the group a second time", extra_walks));
+            drain();
+        endtask
+
+        // M3: a kept fill is stale once an invalidation covers its group, and its lookup walks again
+        static task test_kept_fill_marked_stale();
+            int groups [5];
+            int list;
+            int done;
+            groups = '{12'h0b3, 12'h1b3, 12'h2b3, 12'h3b3, 12'h4b3};
+            power_up();
+            foreach (groups[index]) begin
+                setup_region(groups[index], 16);
+                publish(groups[index]);
+            end
+            hold_releases[0] = 1'b1;
+
+            note("set 0xb3 full of counted groups, the fifth group's fill kept");
+            for (int index = 0; index < 4; index++)
+                expect_hit(0, make_access(DIR_LOOKUP, groups[index], 0, 64), frame_of(groups[index], 0));
+            list = list_chunk(groups[4], 0);
+            send(1, make_access(DIR_LOOKUP, groups[4], 2 * 4096, 64));
+            wait_reads(list, 1);
+            cycles(1000);
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("remap the wanted page and invalidate it while the fill is kept");
+            remap(groups[4], 2);
+            publish(groups[4]);
+            done = commands_done;
+            invalidate(groups[4], 2, 1);
+            wait_commands(3000);
+            if (commands_done != done + 1)
+                error("invalidation of an uncached group did not complete");
+            cycles(200);
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("a way frees, the stale fill is dropped and the lookup walks again");
+            release_now(0, groups[0]);
+            receive(1, results_scratch, 5000);
+            if (!granted_frame(results_scratch, frame_of(groups[4], 2)))
+                error($sformatf("lookup after the invalidation answered %s frame 0x%04h, expected the new frame 0x%04h",
+                                results_scratch.response.status.name(), results_scratch.response.frame,
+                                frame_of(groups[4], 2)));
+            if (reads_seen(list) != 2)
+                error($sformatf("page list read %0d times, expected a second walk after the stale fill",
+                                reads_seen(list)));
+            expect_uses(3);
+
+            note("again with the invalidation on another page of the kept group");
+            expect_hit(0, make_access(DIR_LOOKUP, groups[4], 0, 64), frame_of(groups[4], 0));
+            list = list_chunk(groups[0], 0);
+            send(2, make_access(DIR_LOOKUP, groups[0], 5 * 4096, 64));
+            wait_reads(list, 2);
+            cycles(1000);
+            expect_unanswered(2, "lookup whose fill had no way");
+            remap(groups[0], 9);
+            publish(groups[0]);
+            done = commands_done;
+            invalidate(groups[0], 9, 1);
+            wait_commands(3000);
+            release_now(0, groups[1]);
+            receive(2, results_scratch, 5000);
+            if (!granted_frame(results_scratch, frame_of(groups[0], 5)))
+                error($sformatf("lookup of page 5 answered %s", results_scratch.response.status.name()));
+            if (reads_seen(list) != 3)
+                error($sformatf("page list read %0d times, expected a new walk after the stale fill", reads_seen(list)));
+            expect_hit(3, make_access(DIR_LOOKUP, groups[0], 9 * 4096, 64), frame_of(groups[0], 9));
+            drain();
+        endtask
+
+        // M4: a second invalidation of a slot starts only once the first has drained
+        static task test_second_invalidation_waits();
+            int      region;
+            int      done;
+            result_t first;
+            result_t second;
+            result_t third;
+            region = 12'h0e7;
+            power_up();
+            setup_region(region, 32);
+            publish(region);
+            for (int port = 0; port < 3; port++)
+                hold_releases[port] = 1'b1;
+
+            note("count A on page 1, then invalidate page 1");
+            access_once(0, make_access(DIR_LOOKUP, region, 1 * 4096, 64), first);
+            if (!granted_frame(first, frame_of(region, 1)))
+                error($sformatf("count A lookup answered %s", first.response.status.name()));
+            remap(region, 1);
+            publish(region);
+            done = commands_done;
+            invalidate(region, 1, 1);
+            cycles(1000);
+            expect_pending(done, "count A of the closed generation was held");
+
+            note("count B on page 3 of the same slot, in the new generation");
+            access_once(1, make_access(DIR_LOOKUP, region, 3 * 4096, 64), second);
+            if (!granted_frame(second, frame_of(region, 3)))
+                error($sformatf("count B lookup answered %s", second.response.status.name()));
+            if (second.response.slot != first.response.slot)
+                error($sformatf("pages 1 and 3 of one group granted slots %0d and %0d", first.response.slot,
+                                second.response.slot));
+            if (second.response.parity == first.response.parity)
+                error("count B was taken in the generation parity that the invalidation closed");
+
+            note("second invalidation of the slot waits behind the first");
+            remap(region, 3);
+            publish(region);
+            invalidate(region, 3, 1);
+            cycles(1500);
+            expect_pending(done, "count A was held and the second command had not started");
+            release_now(1, region);
+            cycles(1500);
+            expect_pending(done, "count A was held after count B was released");
+
+            note("count C in the current generation, then count A drains");
+            access_once(2, make_access(DIR_LOOKUP, region, 5 * 4096, 64), third);
+            if (!granted_frame(third, frame_of(region, 5)))
+                error($sformatf("count C lookup answered %s", third.response.status.name()));
+            if (third.response.parity != second.response.parity)
+                error("count C was taken in another generation than count B with no command run between");
+            release_now(0, region);
+            wait_count(done + 1, 3000);
+            expect_hit(3, make_access(DIR_LOOKUP, region, 1 * 4096, 64), frame_of(region, 1));
+            cycles(1500);
+            expect_pending(done + 1, "count C of the generation the second command closed was held");
+
+            note("count C drains and the second command completes");
+            release_now(2, region);
+            wait_commands(3000);
+            expect_hit(3, make_access(DIR_LOOKUP, region, 3 * 4096, 64), frame_of(region, 3));
+            expect_uses(0);
+            drain();
+        endtask
+
+        // M5: operations on one set in consecutive sequencer slots keep every count
+        static task test_back_to_back_same_set();
+            int      regions [4];
+            int      slots [4];
+            int      order [4];
+            int      done;
+            result_t result;
+            regions = '{12'h03c, 12'h13c, 12'h23c, 12'h33c};
+            power_up();
+            foreach (regions[index]) begin
+                setup_region(regions[index], 16);
+                publish(regions[index]);
+            end
+            for (int port = 0; port < 4; port++)
+                hold_releases[port] = 1'b1;
+
+            note("four ports miss on four groups of set 0x3c at once");
+            for (int port = 0; port < 4; port++)
+                send(port, make_access(DIR_LOOKUP, regions[port], port * 4096, 64));
+            for (int port = 0; port < 4; port++) begin
+                receive(port, result);
+                slots[port] = int'(result.response.slot);
+                if (!granted_frame(result, frame_of(regions[port], port)))
+                    error($sformatf("port %0d lookup answered %s", port, result.response.status.name()));
+                for (int other = 0; other < port; other++)
+                    if (slots[other] == slots[port])
+                        error($sformatf("groups of ports %0d and %0d filled into one slot %0d", other, port,
+                                        slots[port]));
+            end
+            expect_uses(4);
+            note($sformatf("groups filled into slots %0d, %0d, %0d and %0d", slots[0], slots[1], slots[2], slots[3]));
+            for (int port = 0; port < 4; port++)
+                release_now(port);
+            expect_uses(0);
+
+            for (int round = 0; round < 4; round++) begin
+                note($sformatf("round %0d: four lookups of one page in consecutive cycles", round));
+                for (int port = 0; port < 4; port++)
+                    send(port, make_access(DIR_LOOKUP, regions[round], round * 4096, 64));
+                for (int port = 0; port < 4; port++) begin
+                    receive(port, result);
+                    if (!granted_frame(result, frame_of(regions[round], round)) || int'(result.response.slot) != slots[round])
+                        error($sformatf("port %0d lookup answered %s slot %0d, expected slot %0d", port,
+                                        result.response.status.name(), result.response.slot, slots[round]));
+                end
+                expect_uses(4);
+
+                // Each count must hold the invalidation, so none of the four increments was lost
+                remap(regions[round], round);
+                publish(regions[round]);
+                done = commands_done;
+                invalidate(regions[round], round, 1);
+                order = '{0, 1, 2, 3};
+                for (int index = 3; index > 0; index--) begin
+                    int other;
+                    int swap;
+                    other = random_range(0, index);
+                    swap = order[index];
+                    order[index] = order[other];
+                    order[other] = swap;
+                end
+                for (int index = 0; index < 3; index++) begin
+                    cycles(800);
+                    expect_pending(done, $sformatf("%0d of the four counts were held", 4 - index));
+                    release_now(order[index], regions[round]);
+                end
+                cycles(800);
+                expect_pending(done, "one of the four counts was held");
+                release_now(order[3], regions[round]);
+                wait_commands(2000);
+
+                note("four releases in consecutive cycles, then an invalidation of the slot");
+                for (int port = 0; port < 4; port++)
+                    send(port, make_access(DIR_LOOKUP, regions[round], round * 4096 + 512, 64));
+                for (int port = 0; port < 4; port++) begin
+                    receive(port, result);
+                    if (!granted_frame(result, frame_of(regions[round], round)) || int'(result.response.slot) != slots[round])
+                        error($sformatf("port %0d lookup after the walk answered %s slot %0d, expected slot %0d", port,
+                                        result.response.status.name(), result.response.slot, slots[round]));
+                end
+                expect_uses(4);
+                for (int port = 0; port < 4; port++)
+                    release_now(port);
+                expect_uses(0);
+                remap(regions[round], (round + 8) % 16);
+                publish(regions[round]);
+                invalidate(regions[round], (round + 8) % 16, 1);
+                wait_count(done + 2, 2000);
+            end
+
+            note("random lookups and releases on the four groups of the set");
+            for (int port = 0; port < 4; port++) begin
+                hold_releases[port] = 1'b0;
+                release_delay_min[port] = 0;
+                release_delay_max[port] = 3;
+            end
+            traffic_regions = '{regions[0], regions[1], regions[2], regions[3]};
+            traffic_prefetch_percent = 10;
+            traffic_bad_percent = 0;
+            traffic_beyond_percent = 0;
+            traffic_gap = 0;
+            run_traffic(40000);
+            drain();
+
+            note("every group of the set invalidates at once, so no count was left behind");
+            done = commands_done;
+            foreach (regions[index]) begin
+                remap(regions[index], 15);
+                publish(regions[index]);
+                invalidate(regions[index], 0, 16);
+            end
+            wait_commands(4000);
+            if (commands_done != done + 4)
+                error($sformatf("%0d of 4 invalidations completed", commands_done - done));
+            expect_uses(0);
+            drain();
+        endtask
+
+        // Wait until the host driver has seen the given number of invalidations complete
+        static task wait_count(int count, int limit);
+            longint start;
+            start = cycle;
+            while (commands_done < count && cycle - start < limit)
+                cycles(1);
+            if (commands_done < count)
+                error($sformatf("%0d invalidations complete after %0d cycles, expected %0d", commands_done, limit,
+                                count));
         endtask
