@@ -496,7 +496,10 @@ STATUS
      - command queue not full
 
 STATUS bits are synchronized into the host domain and lag the event by up to
-four HCLK periods.
+four HCLK periods. They never lead it, so an access that you start in the
+first HCLK cycle in which bit 0 or bit 16 + *c* reads set is served. After a
+transmit reset you need not wait for bit 20, because the frame builders hold
+their responses until the transmit FIFOs take them.
 
 HOST_ERROR
 ~~~~~~~~~~

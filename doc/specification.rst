@@ -1332,7 +1332,8 @@ asynchronously and released synchronously to the domain's clock.
    * - transmit
      - ``clk_tx``
      - CONTROL bit 20
-     - 16 cycles after release
+     - the transmit FIFOs' write sides have left reset, about five core
+       cycles after release
    * - SDRAM channel *c*
      - ``clk_sdram``
      - CONTROL bit 16 + *c*
@@ -1346,10 +1347,11 @@ asynchronously and released synchronously to the domain's clock.
      - CONTROL bit 0
      - the 512-cycle block RAM sweep has ended
 
-While a domain is in reset every interface into it refuses transfers, and
-the peer sees it as not ready. The same answers hold from the end of the
-reset until the domain is ready again, so an access in the first cycle after
-a reset is refused or held, never half served.
+A reset requested through CONTROL is stretched to 16 core cycles before it
+reaches the domain's synchronizer. While a domain is in reset every interface
+into it refuses transfers, and the peer sees it as not ready. The same answers
+hold from the end of the reset until the domain is ready again, so an access
+made before then is refused or held, never half served.
 
 .. list-table:: Interfaces during a reset
    :header-rows: 1
@@ -1393,9 +1395,51 @@ Block RAM keeps its contents through a reset, so the core clears its tables
 by a sweep after the reset ends. The directory metadata (256 rows), the
 queue-pair contexts (256 rows a port) and the descriptor cache (512 rows) are
 swept in parallel in 512 cycles (5.5 µs). Until the sweep ends STATUS bit 0
-stays clear, so an access in the first cycle after a core reset is refused.
-The frame store is not swept, because no frame is read while its way is not
-valid. The queues are cleared by resetting their pointers.
+stays clear, and a core access is refused. The frame store is not swept,
+because no frame is read while its way is not valid. The queues are cleared
+by resetting their pointers.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first cycle after a reset is the first edge of the domain's clock at
+which its reset is released, or, where the interface stays not ready for a
+sweep or an initialization, the first cycle in which it reports ready. An
+access in that cycle is served whole. The top-level testbench starts one
+access in that cycle for every domain and checks that it started there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Domain
+     - First cycle
+     - Access in that cycle
+   * - receive of port *p*
+     - the first RXC edge after the MAC's receive reset is released. The
+       receive path is already open, because the core side opens it one
+       core cycle after it drops the request, and the release takes three
+       RXC edges.
+     - a frame whose first preamble byte is sampled at that edge is
+       received whole and executed like any other
+   * - transmit
+     - the first core cycle after the write side of the port's transmit
+       FIFO leaves reset
+     - a frame that the builder held through the reset is written in that
+       cycle. The rest of a frame cut while it was queued is taken and
+       dropped first.
+   * - SDRAM channel *c*
+     - the first HCLK cycle in which STATUS bit 16 + *c* reads set. The core
+       side accepts requests a few core cycles earlier.
+     - a host SDRAM access of the channel started in that cycle is served
+       and returns the SDRAM contents
+   * - host
+     - the first HCLK edge after the host-domain reset is released
+     - a bus cycle started there is held by HRDY_n until every earlier
+       request has been answered, and then served
+   * - core
+     - the first HCLK cycle in which STATUS bit 0 reads set
+     - a core register read is served and returns its reset value
 
 Channel reset
 ~~~~~~~~~~~~~
@@ -1418,11 +1462,25 @@ refresh period.
 Transmit reset
 ~~~~~~~~~~~~~~
 
-A transmit reset empties the four transmit FIFOs and cuts the frame on the
-wire of each port, which the far end drops for its FCS. The frame builders
-hold until the domain is ready. The requester recovers a lost response by its
-retry, because a duplicate READ is executed again and a duplicate WRITE is
-acknowledged again. No queue pair changes state.
+A transmit reset (CONTROL bit 20) resets the transmit MACs of all four ports
+at once. Each port's transmit FIFO is emptied and the frame on its wire is
+cut, so TX_CTL falls in the middle of the frame and the far end drops it for
+its FCS. TXC keeps running. The frames that were queued in the FIFO are lost
+and counted in TX_DISCARDS, together with a frame cut while it was being
+queued.
+
+The frame builders see the FIFO as full while its write side is in reset
+and hold the frame they offer. A builder that was in the middle of a frame
+keeps offering its remaining beats, which are taken and dropped once the
+write side leaves reset, and its next frame is written whole. Responses
+still to be built are not affected, so every request that arrives after the
+reset is answered normally.
+
+A lost READ_RESPONSE, ACK or NAK is recovered by the requester's retry,
+because a duplicate READ is executed again and a duplicate WRITE is
+acknowledged again. A later response carries the cumulative acknowledgment,
+so a lost ACK needs no retry when traffic follows. No queue pair changes
+state, and the receive domains, the core and the channels are not held.
 
 Core reset
 ~~~~~~~~~~

@@ -16,6 +16,7 @@ PARAMETERS = {
     "channel_reset_ns": 20000,
     "port_recover_ns": 100000,
     "host_reset_window_ns": 2000,
+    "tx_reset_ns": 2000,
 }
 
 LONGEST_FRAME = 1128
@@ -163,7 +164,10 @@ class Adapter:
         self.core_resets = []
         self.channel_resets = []
         self.host_resets = []
+        self.tx_resets = []
         self.closed = {port: [] for port in range(PORTS)}
+        # First ready cycles that the testbench found, as (time, domain, unit)
+        self.first_cycles = [(line.time, line.name, line.value) for line in self.lines if line.kind == "first"]
         down_since = {}
         for line in self.lines:
             if line.kind == "write" and line.address >= reg.REGISTER_BASE:
@@ -172,9 +176,11 @@ class Adapter:
                 if offset == reg.CONTROL and line.enables == 0xF:
                     if value & reg.CONTROL_CORE_RESET:
                         self.core_resets.append(line.time)
+                    if value & reg.CONTROL_TX_RESET:
+                        self.tx_resets.append(line.time)
                     for port in range(PORTS):
                         if value >> (reg.CONTROL_PORT_RESET_SHIFT + port) & 1:
-                            self.closed[port].append((line.time, line.time + self.parameters["port_recover_ns"]))
+                            self.closed[port].append((line.time, self._reopened(port, line.time, line.time)))
                     for channel in range(3):
                         if value >> (reg.CONTROL_CHANNEL_RESET_SHIFT + channel) & 1:
                             self.channel_resets.append((line.time, channel))
@@ -183,7 +189,7 @@ class Adapter:
                     down_since[line.port] = line.time
                 elif line.up and line.port in down_since:
                     start = down_since.pop(line.port)
-                    self.closed[line.port].append((start, max(line.time, start + self.parameters["port_recover_ns"])))
+                    self.closed[line.port].append((start, self._reopened(line.port, start, line.time)))
             elif line.kind == "host_reset":
                 self.host_resets.append((line.time, line.value))
         for port, start in down_since.items():
@@ -206,6 +212,18 @@ class Adapter:
             self.invalidations.append(Invalidation(time, time))
         self.command_count = 0
 
+    def _first_ready(self, domain, unit, after):
+        """Time of the first ready cycle that the testbench found after a reset, or None."""
+        found = [time for time, name, number in self.first_cycles if name == domain and number == unit and time > after]
+        return min(found, default=None)
+
+    def _reopened(self, port, start, restored):
+        # A port found open by the testbench takes frames that start after its first ready cycle
+        ready = self._first_ready("port", port, max(start, restored))
+        if ready is not None:
+            return ready - 1
+        return max(restored, start + self.parameters["port_recover_ns"])
+
     def _next_fence(self, line):
         for time, number in self.fences:
             if (time, number) > (line.time, line.number):
@@ -213,8 +231,14 @@ class Adapter:
         return float("inf")
 
     def _in_channel_window(self, time):
-        return any(reset - self.settle <= time <= reset + self.parameters["channel_reset_ns"]
-                   for reset, _ in self.channel_resets)
+        for reset, channel in self.channel_resets:
+            ready = self._first_ready("channel", channel, reset)
+            if ready is None:
+                if reset - self.settle <= time <= reset + self.parameters["channel_reset_ns"]:
+                    return True
+            elif reset - self.settle <= time < ready:
+                return True
+        return False
 
     def _in_host_reset(self, time, before):
         return any(reset - before <= time <= reset + length for reset, length in self.host_resets)
@@ -265,7 +289,17 @@ class Adapter:
             self.registers.pop(offset, None)
 
     def _in_core_reset(self, time):
-        return any(reset <= time <= reset + self.parameters["core_reset_ns"] for reset in self.core_resets)
+        for reset in self.core_resets:
+            ready = self._first_ready("core", 0, reset)
+            if ready is None:
+                if reset <= time <= reset + self.parameters["core_reset_ns"]:
+                    return True
+            elif reset <= time < ready:
+                return True
+        return False
+
+    def _first(self, line):
+        pass
 
     def _read(self, line):
         read = HostRead(line, line.address)
@@ -327,8 +361,6 @@ class Adapter:
 
     def _control(self, line, value):
         self.registers[reg.CONTROL] = value & reg.CONTROL_PHY_RESET
-        if value & reg.CONTROL_TX_RESET:
-            raise ModelError(f"line {line.number}: the model does not cover a transmit reset")
         if value & reg.CONTROL_CORE_RESET:
             self._core_reset(line.time)
         for port in range(PORTS):
@@ -679,6 +711,20 @@ class Adapter:
                 outcomes.add(translate(descriptor, entry, key_tag, context.pd, right, part.address, part.length))
         return outcomes
 
+    def _lose_transmitted(self):
+        """A transmit reset may lose every response queued or in reception around it."""
+        for reset in self.tx_resets:
+            start, stop = reset - self.settle, reset + self.parameters["tx_reset_ns"]
+            for epoch in self.epochs:
+                for item in itertools.chain(epoch.reads, epoch.fatal_naks, epoch.sequence_naks, epoch.duplicates):
+                    if start <= item.time <= stop:
+                        item.weaken()
+                        item.response_lost = True
+                # A write still takes effect, and only the frame that acknowledged it may be lost
+                for record in epoch.records:
+                    if start <= record.time <= stop:
+                        record.response_lost = True
+
     # Results that need the whole run
 
     def _finish(self):
@@ -687,6 +733,7 @@ class Adapter:
         for context in self.contexts.values():
             if context.epoch is not None and context.epoch.final_state is None:
                 self._close_epoch(context, float("inf"))
+        self._lose_transmitted()
         for access in self.memory.accesses:
             if access.stream[0] == "qp" and not self.table_bytes.isdisjoint(range(access.address, access.address + access.length)):
                 raise ModelError(f"a port write at 0x{access.address:07x} reaches a region table or page list word")

@@ -4,6 +4,7 @@ import json
 
 from .adapter import Adapter, command_list
 from .memory import MUST
+from .scoreboard import access_line
 from .wire import NAK_SEQUENCE, OP_ACK, OP_NAK, OP_READ_RESPONSE, PSN_MODULUS, Frame, encode
 
 
@@ -59,9 +60,10 @@ def _epoch_frames(model, epoch, delay):
             answered.add(id(item))
         while position + 1 < len(records):
             record = records[position + 1]
-            if not _done(record) or record.end + delay > time:
+            lost = record.response_lost and record.nak is None
+            if not (_done(record) or lost) or record.end + delay > time:
                 break
-            if record.kind == "read" and id(record) not in answered:
+            if record.kind == "read" and id(record) not in answered and not lost:
                 break
             position += 1
         acknowledged = (epoch.first_psn + position) % PSN_MODULUS
@@ -77,6 +79,24 @@ def _epoch_frames(model, epoch, delay):
         entries.append({"t": time, "kind": "tx_frame", "port": epoch.port, "bytes": raw.hex()})
         if kind == "fatal":
             break
+    return entries
+
+
+def _first_cycles(lines):
+    """Records of a testbench that finds each first ready cycle at its line and starts the access there."""
+    entries = []
+    for first in lines:
+        if first.kind != "first":
+            continue
+        if first.name == "tx":
+            for port in range(4):
+                entries.append({"t": first.time, "kind": "first_cycle", "domain": "tx", "unit": port, "line": 0,
+                                "start": first.time, "offset": 0, "waiting": 1})
+            continue
+        access = access_line(lines, first)
+        start = next((line.time for line in lines if line.number == access), first.time)
+        entries.append({"t": first.time, "kind": "first_cycle", "domain": first.name, "unit": first.value,
+                        "line": access, "start": start, "offset": 0, "waiting": 1})
     return entries
 
 
@@ -111,6 +131,7 @@ def ideal_log(lines, choices=None, delay=1000, command_delay=2000):
         else:
             value = read.value
         entries.append({"t": read.time + 100, "kind": "host_read", "addr": read.address, "data": value})
+    entries += _first_cycles(lines)
     entries.sort(key=lambda entry: entry["t"])
 
     # Dump every word the SDRAM models hold

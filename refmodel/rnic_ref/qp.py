@@ -51,6 +51,8 @@ class Item(Owner):
     def __init__(self, time, status=MUST):
         super().__init__(status)
         self.time = time
+        # Set where a transmit reset may have discarded the frame that carried it
+        self.response_lost = False
 
     def weaken(self):
         if self.status == MUST:

@@ -254,6 +254,10 @@ class Writer:
             self.register(time, reg.CONTROL, 1 << (reg.CONTROL_CHANNEL_RESET_SHIFT + number(event["channel"])))
         elif kind == "port_reset":
             self.register(time, reg.CONTROL, 1 << (reg.CONTROL_PORT_RESET_SHIFT + number(event["port"])))
+        elif kind == "tx_reset":
+            self.register(time, reg.CONTROL, reg.CONTROL_TX_RESET)
+        elif kind == "first_cycle":
+            self.first_cycle(time, event)
         elif kind == "host_reset":
             # Requests from before the reset may hold the bus, and IRQ_ENABLE is cleared
             start = max(time, self.host_free)
@@ -263,6 +267,38 @@ class Writer:
             self.register(self.host_free, reg.IRQ_ENABLE, 0x3)
         else:
             raise ScenarioError(f"unknown event {kind!r}")
+
+    def first_cycle(self, time, event):
+        # The testbench holds the access until the domain's first ready cycle and logs when it ran
+        domain = event["domain"]
+        unit = number(event.get("unit", 0))
+        # Follow the host line that starts the reset, so the access cannot run ahead of it
+        starts = [line.time for line in self.lines if line.kind == "host_reset"
+                  or (line.kind == "write" and line.address == reg.REGISTER_BASE + reg.CONTROL)]
+        time = max([time] + starts)
+        self.add(Line(0, time, "first", name=domain, value=unit))
+        access = event.get("access")
+        if access is None:
+            if domain != "tx":
+                raise ScenarioError(f"first_cycle of {domain} needs an access")
+            return
+        kind = access["op"]
+        if domain == "port":
+            if kind not in OPCODES or number(access["port"]) != unit:
+                raise ScenarioError("first_cycle of a port needs a request frame of that port")
+            self.request(time, access)
+        elif kind in ("host_read", "host_write"):
+            address = self.address(access)
+            if kind == "host_read":
+                self.add(Line(0, time, "read", address=address))
+                hold = SDRAM_READ_NS if address < reg.REGISTER_BASE else REGISTER_READ_NS
+            else:
+                self.add(Line(0, time, "write", address=address, value=number(access["data"]),
+                              enables=number(access.get("be", 0xF))))
+                hold = self.host_gap
+            self.host_free = max(self.host_free, time + hold)
+        else:
+            raise ScenarioError(f"first_cycle of {domain} needs a host access")
 
     def address(self, event):
         if "register" in event:

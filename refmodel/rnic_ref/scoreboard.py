@@ -1,5 +1,6 @@
 # Judge a testbench's observations against the model
 
+import dataclasses
 import json
 
 from .adapter import Adapter, command_list
@@ -8,7 +9,7 @@ from .qp import linear
 from . import registers as reg
 from .wire import NAK_SEQUENCE, OP_NAK, OP_READ_RESPONSE, OPCODE_NAMES, parse_response
 
-KINDS = ("tx_frame", "completion", "event", "host_read", "sdram", "late", "end")
+KINDS = ("tx_frame", "completion", "event", "host_read", "sdram", "late", "first_cycle", "end")
 REPORT_LIMIT = 8
 
 
@@ -23,6 +24,11 @@ class Observation:
         self.data = record.get("data")
         self.raw = record.get("bytes")
         self.line = record.get("line")
+        self.domain = record.get("domain")
+        self.unit = record.get("unit")
+        self.start = record.get("start")
+        self.offset = record.get("offset")
+        self.waiting = record.get("waiting")
 
 
 def _number(value, name):
@@ -60,10 +66,74 @@ def parse_observations(text):
             elif item.kind == "host_read":
                 item.address = _number(record["addr"], "addr")
                 item.data = _number(record["data"], "data")
+            elif item.kind == "first_cycle":
+                if not isinstance(record["domain"], str):
+                    raise ValueError("domain is not a name")
+                item.unit = _number(record["unit"], "unit")
+                item.line = _number(record["line"], "line")
+                item.start = _number(record["start"], "start")
+                item.offset = _number(record["offset"], "offset")
+                item.waiting = _number(record["waiting"], "waiting")
             observations.append(item)
         except (ValueError, KeyError, TypeError) as error:
             errors.append(f"log line {number}: cannot parse ({error})")
     return observations, errors
+
+
+def access_line(lines, first):
+    """Number of the stimulus line that the testbench holds for a first ready cycle, or 0."""
+    for line in lines:
+        if (line.time, line.number) <= (first.time, first.number):
+            continue
+        if first.name == "port" and line.kind == "frame" and line.port == first.value:
+            return line.number
+        if first.name in ("core", "channel", "host") and line.kind in ("read", "write"):
+            return line.number
+    return 0
+
+
+def place_first_cycles(lines, observations):
+    """Move each first-cycle line, and the access held for it, to the times the testbench logged.
+
+    Returns the moved lines, in time order, and every problem with the records: a missing one,
+    an access other than the one held, or one that did not start in the first ready cycle.
+    """
+    records = [item for item in observations if item.kind == "first_cycle"]
+    moved = {}
+    problems = []
+    used = set()
+    for first in sorted((line for line in lines if line.kind == "first"), key=lambda line: (line.time, line.number)):
+        where = f"first cycle after the {first.name} reset (line {first.number})"
+        if first.name == "tx":
+            found = [item for item in records if item.domain == "tx" and id(item) not in used][:4]
+        else:
+            found = [item for item in records if item.domain == first.name and item.unit == first.value
+                     and id(item) not in used][:1]
+        if not found:
+            problems.append(f"{where} was not logged")
+            continue
+        used.update(id(item) for item in found)
+        moved[first.number] = min(item.time for item in found)
+        if first.name == "tx":
+            waiting = [item for item in found if item.waiting]
+            if not waiting:
+                problems.append(f"{where}: no transmit FIFO had a frame waiting, so the first cycle was not tested")
+            for item in waiting:
+                if item.offset != 0:
+                    problems.append(f"{where}: port {item.unit} took its waiting frame {item.offset} cycles "
+                                    f"after the first ready cycle at {item.time} ns")
+            continue
+        item = found[0]
+        expected = access_line(lines, first)
+        if item.line != expected:
+            problems.append(f"{where}: the testbench held line {item.line}, expected line {expected}")
+        elif item.offset != 0:
+            problems.append(f"{where}: the access of line {item.line} started {item.offset} cycles after "
+                            f"the first ready cycle at {item.time} ns")
+        moved[item.line] = item.start
+    placed = [dataclasses.replace(line, time=moved[line.number]) if line.number in moved else line for line in lines]
+    placed.sort(key=lambda line: (line.time, line.number))
+    return placed, problems
 
 
 def _find(items, start, predicate):
@@ -80,9 +150,9 @@ def _required(item):
 
 class Checker:
     def __init__(self, lines, observations, parse_errors=()):
-        self.lines = lines
         self.observations = sorted(observations, key=lambda item: (item.time, item.number))
-        self.mismatches = list(parse_errors)
+        self.lines, problems = place_first_cycles(lines, self.observations)
+        self.mismatches = list(parse_errors) + problems
         self.model = self._resolve()
 
     def report(self, text):
@@ -187,6 +257,12 @@ class Checker:
         def match(kind, time, predicate, where, what):
             items = lists[kind]
             found = _find(items, positions[kind], lambda item: item.status != NEVER and predicate(item))
+            # A response that a transmit reset may have lost is taken to be lost once its retry has arrived
+            while found is not None and items[found].response_lost:
+                retry = _find(items, found + 1, lambda item: item.status != NEVER and predicate(item))
+                if retry is None or items[retry].time >= time:
+                    break
+                found = retry
             if found is None:
                 self.report(f"{where}: unexpected {what} for {name}")
                 return None
@@ -232,7 +308,7 @@ class Checker:
                         problem = "did not complete"
                     elif record.end >= time:
                         problem = "had not arrived"
-                    elif record.kind == "read" and id(record) not in answered:
+                    elif record.kind == "read" and id(record) not in answered and not record.response_lost:
                         problem = "was a read not yet answered"
                 if problem:
                     psn = (epoch.first_psn + index) % (1 << 24)
@@ -254,7 +330,7 @@ class Checker:
             last = records[-1].psn
             self.report(f"{name}: acknowledgments never reach PSN 0x{last:06x}, the last completed request")
         for index, record in enumerate(records):
-            if index in covered_at and covered_at[index] - record.end > settle:
+            if index in covered_at and covered_at[index] - record.end > settle and not record.response_lost:
                 self.report(f"{name}: {record.label()} acknowledged {covered_at[index] - record.end} ns after it arrived, beyond settle_ns")
         for duplicate in epoch.duplicates:
             if duplicate.status != MUST:

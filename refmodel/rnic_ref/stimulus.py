@@ -5,6 +5,8 @@ from dataclasses import dataclass
 from .wire import BYTE_NS, GAP_BYTES, wire_ns
 
 PORTS = 4
+# Domains whose first ready cycle the testbench can find
+FIRST_DOMAINS = ("core", "channel", "tx", "port", "host")
 
 
 class StimulusError(Exception):
@@ -65,7 +67,8 @@ def parse_line(number, text):
     if time < 0:
         raise StimulusError(f"line {number}: negative time")
     kind, rest = fields[1], fields[2:]
-    counts = {"param": 2, "load": 2, "frame": 2, "write": 3, "read": 1, "link": 2, "host_reset": 1, "end": 0}
+    counts = {"param": 2, "load": 2, "frame": 2, "write": 3, "read": 1, "link": 2, "host_reset": 1, "first": 2,
+              "end": 0}
     if kind not in counts:
         raise StimulusError(f"line {number}: unknown kind {kind!r}")
     if len(rest) != counts[kind]:
@@ -101,6 +104,11 @@ def parse_line(number, text):
             line.value = int(rest[0])
         except ValueError:
             raise StimulusError(f"line {number}: bad reset length {rest[0]!r}") from None
+    elif kind == "first":
+        if rest[0] not in FIRST_DOMAINS or rest[1] not in ("0", "1", "2", "3"):
+            raise StimulusError(f"line {number}: first needs a domain ({', '.join(FIRST_DOMAINS)}) and a unit")
+        line.name = rest[0]
+        line.value = int(rest[1])
     if line.address is not None and (line.address % 4 and kind in ("write", "read")):
         raise StimulusError(f"line {number}: host address 0x{line.address:07x} is not word aligned")
     return line
@@ -152,6 +160,8 @@ def format_line(line):
         fields = [str(line.port), line.name]
     elif line.kind == "host_reset":
         fields = [str(line.value)]
+    elif line.kind == "first":
+        fields = [line.name, str(line.value)]
     else:
         fields = []
     return " ".join([str(line.time), line.kind] + fields)

@@ -181,6 +181,14 @@ module rgmii_phy_model
         rise_time = $realtime - 2.0;
     end
 
+    // A transmit reset cuts the frame on the wire, which is then dropped here as the far end would
+    real        cut_from     = -1.0;
+    real        cut_until    = -1.0;
+
+    function automatic bit cut_allowed();
+        return $realtime >= cut_from && $realtime <= cut_until;
+    endfunction
+
     logic [7:0] received[$];
     bit         in_frame     = 1'b0;
     int         gap_count    = GAP_BYTES;
@@ -200,7 +208,7 @@ module rgmii_phy_model
                 unknown_told = 1'b1;
             end
         end else begin
-            if (rise_ctl != tx_ctl)
+            if (rise_ctl != tx_ctl && !cut_allowed())
                 bench_error(name, "TX_ER asserted");
             if (rise_ctl) begin
                 if (!in_frame) begin
@@ -233,6 +241,7 @@ module rgmii_phy_model
         int          length;
         int          start;
         string       text;
+        string       fault;
 
         frames_received++;
         // Count the preamble up to the SFD
@@ -240,18 +249,24 @@ module rgmii_phy_model
         while (start < received.size() && received[start] == 8'h55)
             start++;
         if (start == received.size() || received[start] != 8'hD5) begin
-            bench_error(name, $sformatf("frame of %0d bytes has no SFD", received.size()));
+            fault = $sformatf("frame of %0d bytes has no SFD", received.size());
+            if (cut_allowed())
+                bench_record($sformatf("{\"kind\": \"phy\", \"t\": %0d, \"port\": %0d, \"note\": \"cut frame dropped: %s\"}",
+                                       now_ns(), PORT, fault));
+            else
+                bench_error(name, fault);
             return;
         end
-        if (start != PREAMBLE)
-            bench_error(name, $sformatf("preamble of %0d bytes", start));
 
         frame.delete();
         for (int index = start + 1; index < received.size(); index++)
             frame.push_back(received[index]);
         length = frame.size();
+        fault = "";
+        if (start != PREAMBLE)
+            fault = $sformatf("preamble of %0d bytes", start);
         if (length < 64) begin
-            bench_error(name, $sformatf("frame of %0d bytes is below 64", length));
+            fault = $sformatf("frame of %0d bytes is below 64", length);
         end else begin
             crc = 32'hFFFFFFFF;
             for (int index = 0; index < length - 4; index++)
@@ -259,8 +274,15 @@ module rgmii_phy_model
             crc  = ~crc;
             sent = {frame[length - 1], frame[length - 2], frame[length - 3], frame[length - 4]};
             if (crc != sent)
-                bench_error(name, $sformatf("FCS 0x%08x, computed 0x%08x", sent, crc));
+                fault = $sformatf("FCS 0x%08x, computed 0x%08x", sent, crc);
         end
+        if (fault != "" && cut_allowed()) begin
+            bench_record($sformatf("{\"kind\": \"phy\", \"t\": %0d, \"port\": %0d, \"note\": \"cut frame dropped: %s\"}",
+                                   now_ns(), PORT, fault));
+            return;
+        end
+        if (fault != "")
+            bench_error(name, fault);
         // Count READ_RESPONSE and NAK frames, which end a requester's read
         if (length > 42 && (frame[42] == 8'h04 || frame[42] == 8'h06))
             read_answers++;

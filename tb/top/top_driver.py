@@ -19,6 +19,7 @@ from rnic_ref import registers as reg                                     # noqa
 from rnic_ref.crc import crc32                                            # noqa: E402
 from rnic_ref.memory import CHUNK_BYTES, channel_of, global_address       # noqa: E402
 from rnic_ref.scenario import Writer, build, number                      # noqa: E402
+from rnic_ref.scoreboard import place_first_cycles                        # noqa: E402
 from rnic_ref.stimulus import Line, dump                                  # noqa: E402
 from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK,  # noqa: E402
                            OP_READ_REQUEST, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, NAK_SEQUENCE,
@@ -395,6 +396,8 @@ def judge(prepared, folder, code, timed_out, report=None, scenario_checks=True):
         failures.append("no observations were logged")
     observations, parse_errors = parse_observations(text)
     failures += [f"log: {error}" for error in parse_errors]
+    # Judge the accesses held for a first ready cycle at the times they ran
+    prepared.lines, _ = place_first_cycles(prepared.lines, observations)
     failures += [f"model: {mismatch}" for mismatch in check(prepared.lines, observations)]
 
     bench = read_bench_log(folder / "bench.jsonl", failures)

@@ -12,6 +12,7 @@ module top_tb;
     localparam real         LATE_NS          = 1000.0;
     localparam real         CORE_RESET_QUIET = 12000.0;
     localparam real         DRAIN_LIMIT      = 200000.0;
+    localparam real         GATE_LIMIT       = 200000.0;
 
     // Pins
     logic        clk_osc_25 = 1'b0;
@@ -347,6 +348,105 @@ module top_tb;
         end
     end
 
+    function automatic void log_first_cycle(input string domain, input int unit, input real ready_at, input int line,
+                                            input longint start, input int offset, input bit waiting);
+        observe($sformatf("{\"t\": %0d, \"kind\": \"first_cycle\", \"domain\": \"%s\", \"unit\": %0d, \"line\": %0d, \"start\": %0d, \"offset\": %0d, \"waiting\": %0d}",
+                          longint'(ready_at * ns_per_unit), domain, unit, line, start, offset, waiting));
+        progress($sformatf("first %s %0d cycle at %0d ns, access %0d edges after it", domain, unit,
+                           longint'(ready_at * ns_per_unit), offset));
+    endfunction
+
+    // Receive domains: the next frame of the port is held and sent to start on the first edge after
+    // the MAC's receive reset is released
+    function automatic bit rx_reset(input int port);
+        case (port)
+            0: return dut.g_port[0].mac.rx_rst === 1'b1;
+            1: return dut.g_port[1].mac.rx_rst === 1'b1;
+            2: return dut.g_port[2].mac.rx_rst === 1'b1;
+            default: return dut.g_port[3].mac.rx_rst === 1'b1;
+        endcase
+    endfunction
+
+    for (genvar p = 0; p < 4; p++) begin : port_gate
+        bit    armed = 1'b0;
+        bit    held  = 1'b0;
+        string frame;
+        int    line;
+
+        initial forever begin : watch
+            real limit;
+            real ready_at;
+            real backlog;
+            bit  seen;
+            int  offset;
+            int  edges;
+            longint start;
+            wait (armed);
+            limit = $realtime + GATE_LIMIT;
+
+            seen = 1'b0;
+            while (!seen && $realtime < limit) begin
+                @(posedge rgmii_rxc[p]);
+                #0.5;
+                seen = rx_reset(p);
+            end
+            while (rx_reset(p) && $realtime < limit) begin
+                @(posedge rgmii_rxc[p]);
+                #0.5;
+            end
+            if ($realtime >= limit)
+                bench_error("bench", $sformatf("port %0d receive reset never seen or never released", p));
+            ready_at = $realtime - 0.5;
+            while (!held && $realtime < limit)
+                @(posedge rgmii_rxc[p]);
+
+            // The PHY puts the next symbol out a quarter period ahead of the coming edge
+            stage_hex(p, frame);
+            phy_send(p, backlog);
+            start = now_ns() + longint'(backlog);
+
+            offset = -1;
+            edges  = 0;
+            while (offset < 0 && edges < 100000) begin
+                @(posedge rgmii_rxc[p]);
+                #0.5;
+                if (rgmii_rx_ctl[p] === 1'b1)
+                    offset = edges;
+                edges++;
+            end
+            log_first_cycle("port", p, ready_at, line, start, offset, 1'b1);
+            held  = 1'b0;
+            armed = 1'b0;
+        end
+    end
+
+    function automatic bit hold_frame(input int port, input int number, input string text);
+        case (port)
+            0: if (port_gate[0].armed && !port_gate[0].held) begin
+                   port_gate[0].frame = text; port_gate[0].line = number; port_gate[0].held = 1'b1; return 1'b1;
+               end
+            1: if (port_gate[1].armed && !port_gate[1].held) begin
+                   port_gate[1].frame = text; port_gate[1].line = number; port_gate[1].held = 1'b1; return 1'b1;
+               end
+            2: if (port_gate[2].armed && !port_gate[2].held) begin
+                   port_gate[2].frame = text; port_gate[2].line = number; port_gate[2].held = 1'b1; return 1'b1;
+               end
+            default: if (port_gate[3].armed && !port_gate[3].held) begin
+                   port_gate[3].frame = text; port_gate[3].line = number; port_gate[3].held = 1'b1; return 1'b1;
+               end
+        endcase
+        return 1'b0;
+    endfunction
+
+    task automatic arm_port_gate(input int port);
+        case (port)
+            0: port_gate[0].armed = 1'b1;
+            1: port_gate[1].armed = 1'b1;
+            2: port_gate[2].armed = 1'b1;
+            default: port_gate[3].armed = 1'b1;
+        endcase
+    endtask
+
     task automatic queue_frame(input int port, input int line, input longint due, input string text);
         case (port)
             0: requester[0].push(line, due, text);
@@ -392,6 +492,7 @@ module top_tb;
 
     // Host requests from the stimulus, run in order by the host process
     typedef struct packed {
+        bit          gated;
         bit          write;
         logic [27:0] address;
         logic [31:0] value;
@@ -409,6 +510,161 @@ module top_tb;
         return real'(request.due);
     endfunction
 
+    function automatic bit next_gated();
+        host_request_t request;
+        request = host_requests[0];
+        return request.gated;
+    endfunction
+
+    // First ready cycle after a reset. A stimulus line "first DOMAIN UNIT" makes the testbench find
+    // the first clock edge after which the domain reports ready and start the next access of the
+    // domain in the cycle that follows, so the design samples it at the first edge out of reset.
+    // Each search is logged as a first_cycle record with the edges between the two.
+    string  host_gate_domain = "";
+    int     host_gate_unit   = 0;
+    bit     host_gate_wanted = 1'b0;
+    bit     host_gate_armed  = 1'b0;
+    bit     host_gate_open   = 1'b0;
+    int     host_gate_line   = 0;
+    longint host_gate_start  = 0;
+
+    function automatic bit host_gate_ready();
+        if (host_gate_domain == "core")
+            return dut.host.bus.core_ready_sync === 1'b1;
+        if (host_gate_domain == "channel")
+            return dut.host.bus.channel_ready_sync[host_gate_unit] === 1'b1;
+        return dut.host.host_rst === 1'b0;
+    endfunction
+
+    initial forever begin : host_gate
+        real limit;
+        real ready_at;
+        bit  seen;
+        int  offset;
+        int  edges;
+        wait (host_gate_armed);
+        limit = $realtime + GATE_LIMIT;
+
+        // Wait for the reset to take the domain out of ready, then for its first ready edge
+        seen = 1'b0;
+        while (!seen && $realtime < limit) begin
+            @(posedge host_clk);
+            #0.5;
+            seen = !host_gate_ready();
+        end
+        while (!host_gate_ready() && $realtime < limit) begin
+            @(posedge host_clk);
+            #0.5;
+        end
+        if ($realtime >= limit)
+            bench_error("bench", $sformatf("%s %0d never left or regained ready", host_gate_domain, host_gate_unit));
+        ready_at = $realtime - 0.5;
+
+        // Open the gate where the bus model would drive its outputs after that edge
+        #1.5;
+        host_gate_open = 1'b1;
+
+        // Count the edges up to the one that samples HCS_n low
+        offset = -1;
+        edges  = 0;
+        while (offset < 0 && edges < 100000) begin
+            @(posedge host_clk);
+            #0.5;
+            if (host_cs_n === 1'b0)
+                offset = edges;
+            edges++;
+        end
+        log_first_cycle(host_gate_domain, host_gate_unit, ready_at, host_gate_line, host_gate_start, offset, 1'b1);
+        host_gate_armed = 1'b0;
+    end
+
+    // Transmit FIFOs: the builders offer their frames by themselves, so each port's first handshake
+    // after the FIFO's write side leaves reset is timed, and whether a frame was waiting for it.
+    bit tx_gate_armed = 1'b0;
+
+    function automatic bit tx_write_reset(input int port);
+        case (port)
+            0: return dut.g_port[0].mac.engine.tx_fifo_write_reset === 1'b1;
+            1: return dut.g_port[1].mac.engine.tx_fifo_write_reset === 1'b1;
+            2: return dut.g_port[2].mac.engine.tx_fifo_write_reset === 1'b1;
+            default: return dut.g_port[3].mac.engine.tx_fifo_write_reset === 1'b1;
+        endcase
+    endfunction
+
+    task automatic phy_cut_window(input real first, input real last);
+        phy0.cut_from = first; phy0.cut_until = last;
+        phy1.cut_from = first; phy1.cut_until = last;
+        phy2.cut_from = first; phy2.cut_until = last;
+        phy3.cut_from = first; phy3.cut_until = last;
+    endtask
+
+    real core_rise = 0.0;
+
+    always @(posedge dut.clk_core)
+        core_rise = $realtime;
+
+    initial forever begin : tx_gate
+        real limit;
+        bit  was_reset [4];
+        bit  found [4];
+        bit  done [4];
+        bit  waiting [4];
+        bit  offered [4];
+        int  cycles [4];
+        real ready_at [4];
+        int  found_count;
+        int  done_count;
+        wait (tx_gate_armed);
+        limit = $realtime + GATE_LIMIT;
+        phy_cut_window($realtime, 1.0e18);
+        for (int port = 0; port < 4; port++) begin
+            was_reset[port] = 1'b0;
+            found[port]     = 1'b0;
+            done[port]      = 1'b0;
+            offered[port]   = 1'b0;
+            waiting[port]   = 1'b0;
+            cycles[port]    = -1;
+            ready_at[port]  = 0.0;
+        end
+        found_count = 0;
+        done_count  = 0;
+
+        // Sample mid-cycle, where the values are those that the next edge takes
+        while (done_count < 4 && $realtime < limit) begin
+            @(negedge dut.clk_core);
+            for (int port = 0; port < 4; port++) begin
+                if (!found[port]) begin
+                    if (tx_write_reset(port)) begin
+                        was_reset[port] = 1'b1;
+                        offered[port]   = dut.mac_tx_valid[port];
+                    end else if (was_reset[port]) begin
+                        found[port]    = 1'b1;
+                        waiting[port]  = offered[port];
+                        ready_at[port] = core_rise;
+                        cycles[port]   = 0;
+                        found_count++;
+                        if (found_count == 4)
+                            phy_cut_window(phy0.cut_from, $realtime + 200.0);
+                    end
+                end
+                if (found[port] && !done[port]) begin
+                    if (dut.mac_tx_valid[port] && dut.mac_tx_ready[port]) begin
+                        done[port] = 1'b1;
+                        done_count++;
+                    end else begin
+                        cycles[port]++;
+                    end
+                end
+            end
+        end
+        if (found_count < 4)
+            bench_error("bench", "a transmit FIFO never left or regained ready");
+        for (int port = 0; port < 4; port++)
+            log_first_cycle("tx", port, ready_at[port], 0, longint'(ready_at[port] * ns_per_unit),
+                            done[port] ? cycles[port] : -1, waiting[port]);
+        tx_gate_armed = 1'b0;
+    end
+
     longint        requests_run   = 0;
     real           core_reset_at  = -1.0e9;
     bit            draining       = 1'b0;
@@ -424,7 +680,7 @@ module top_tb;
         longint      started;
 
         started = now_ns();
-        if (real'(started - request.due) > LATE_NS)
+        if (!request.gated && real'(started - request.due) > LATE_NS)
             log_late(request.line, started);
         if (request.write && request.address == CONTROL && request.value[0] && request.enables == 4'hF)
             core_reset_at = $realtime;
@@ -597,6 +853,15 @@ module top_tb;
                 wait (host_rst_n === 1'b1);
                 released_at = $realtime;
                 drain_word  = 0;
+            end else if (host_requests.size() != 0 && next_gated()) begin
+                // Drive the held access onto the pins in the first ready cycle
+                wait (host_gate_open);
+                host_gate_open = 1'b0;
+                request = host_requests.pop_front();
+                host_gate_line  = request.line;
+                host_gate_start = now_ns();
+                host.last_end   = $realtime;
+                run_request(request);
             end else if (host_requests.size() != 0 && next_due() <= $realtime) begin
                 request = host_requests.pop_front();
                 run_request(request);
@@ -699,6 +964,8 @@ module top_tb;
                 load_bytes(address);
             end else if (kind == "frame") begin
                 void'($sscanf(line, "%d %s %d %s", due, kind, port, text));
+                if (hold_frame(port, number, text))
+                    continue;
                 hex_to_bytes(text);
                 foreach (data[index])
                     phy_stage(port, data[index]);
@@ -719,6 +986,8 @@ module top_tb;
                 request.enables = enables;
                 request.due     = due;
                 request.line    = number;
+                request.gated   = host_gate_wanted;
+                host_gate_wanted = 1'b0;
                 host_requests.push_back(request);
             end else if (kind == "link") begin
                 void'($sscanf(line, "%d %s %d %s", due, kind, port, how));
@@ -736,6 +1005,19 @@ module top_tb;
                     end
                     host.bus_reset();
                 join_none
+            end else if (kind == "first") begin
+                void'($sscanf(line, "%d %s %s %d", due, kind, how, port));
+                progress($sformatf("waiting for the first ready cycle of %s %0d", how, port));
+                if (how == "tx") begin
+                    tx_gate_armed = 1'b1;
+                end else if (how == "port") begin
+                    arm_port_gate(port);
+                end else begin
+                    host_gate_domain = how;
+                    host_gate_unit   = port;
+                    host_gate_wanted = 1'b1;
+                    host_gate_armed  = 1'b1;
+                end
             end else if (kind == "end") begin
                 end_time = due;
                 break;

@@ -27,15 +27,17 @@ def run_one(path):
 
 
 @pytest.fixture(scope="module")
-def runs():
-    # Build once, then start every scenario so that they run side by side
+def runs(request):
+    # Build once, then start the selected scenarios so that they run side by side
+    selected = {item.callspec.params["scenario"] for item in request.session.items
+                if hasattr(item, "callspec") and "scenario" in item.callspec.params}
     try:
         top_driver.build_simulator(print)
     except top_driver.BenchError as error:
         yield {"error": str(error)}
         return
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=JOBS)
-    futures = {path.stem: pool.submit(run_one, path) for path in SCENARIOS}
+    futures = {path.stem: pool.submit(run_one, path) for path in SCENARIOS if path.stem in selected}
     yield futures
     pool.shutdown(wait=False, cancel_futures=True)
 
@@ -52,3 +54,37 @@ def test_scenario(runs, scenario):
     for note in notes:
         print(note)
     assert not failures, f"{len(failures)} failures:\n" + "\n".join(failures[:50])
+
+
+# The first-cycle judgement must catch a late, missing or misplaced access
+
+def first_cycle_case(record):
+    from rnic_ref.scoreboard import Observation, place_first_cycles
+    from rnic_ref.stimulus import Line
+    lines = [Line(2, 1000, "write", address=0xC000004, value=1), Line(3, 1000, "first", name="core", value=0),
+             Line(4, 1000, "read", address=0xC000014), Line(5, 90000, "end")]
+    observations = []
+    if record is not None:
+        item = Observation(1, dict(record, kind="first_cycle"))
+        item.time = record["t"]
+        observations.append(item)
+    return place_first_cycles(lines, observations)
+
+
+@pytest.mark.parametrize("record, problem", [
+    (None, "was not logged"),
+    ({"t": 9000, "domain": "core", "unit": 0, "line": 4, "start": 9015, "offset": 1, "waiting": 1}, "1 cycles after"),
+    ({"t": 9000, "domain": "core", "unit": 0, "line": 5, "start": 9002, "offset": 0, "waiting": 1}, "expected line 4"),
+])
+def test_first_cycle_judgement(record, problem):
+    print(f"a first-cycle record {record} must be reported with '{problem}'")
+    placed, problems = first_cycle_case(record)
+    assert len(problems) == 1 and problem in problems[0], problems
+
+
+def test_first_cycle_moves_the_access():
+    print("a good first-cycle record moves the held read to the time it ran")
+    placed, problems = first_cycle_case({"t": 9000, "domain": "core", "unit": 0, "line": 4, "start": 9002,
+                                         "offset": 0, "waiting": 1})
+    assert not problems
+    assert [(line.number, line.time) for line in placed if line.number in (3, 4)] == [(3, 9000), (4, 9002)]
