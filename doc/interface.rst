@@ -245,7 +245,10 @@ there, so back-to-back accesses take five periods each (13.2 M accesses/s).
 Writes of SDRAM and of the core registers are posted. The cycle ends once
 the write is queued, and the writes take effect in the order in which they
 were issued. A read of a core register or of SDRAM waits until every earlier
-posted write has left the host request FIFO. A write of CONTROL ends only
+posted write has left the host request FIFO. A posted write to another chunk
+leaves it only after the merge buffer has been written to its channel, which
+takes up to 16 grants (2.56 µs) at full port load, and a register read behind
+it waits as long. A write of CONTROL ends only
 after every earlier posted write has been issued to its channel or register.
 
 Register accesses must enable all four byte lanes. A register write with any
@@ -260,8 +263,11 @@ error, is refused in the same way and sets HOST_ERROR bit 1.
 
 Consecutive posted writes that fall in one 64-byte chunk are merged into one
 chunk write. The merge buffer is written to its channel when a write to
-another chunk arrives, before any read or command is issued, and after 32
-core cycles without a further write. Every SDRAM read costs one chunk read.
+another chunk arrives, before any SDRAM read or command is issued, and after
+32 core cycles without a further write. An access that holds the bus for
+longer than that between two writes of one chunk, such as a register read,
+therefore splits the chunk into two chunk writes. Every SDRAM read costs one
+chunk read.
 
 While HRST_n is low, HRDY_n and HIRQ_n are high and HD is released. After
 HRST_n rises, a cycle that starts is held by HRDY_n until every request

@@ -111,19 +111,25 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
 
     # Leave room after the plan, because the requester holds frames while its credit is used up
     traffic_ns = round(count * period)
+    bench = {"phy_ppm": PHY_PPM, "read_credit": credit, "wire_log": True, "timeout_margin_ns": 2000000 + traffic_ns}
     if mix.get("host_copy"):
         rounds = (traffic_ns - COPY_START - 100000) // COPY_ROUND
         source = pattern(COPY_SEED, COPY_CHUNKS * CHUNK * rounds)
         preload.append({"addr": hex(COPY_SOURCE), "length": len(source), "seed": COPY_SEED})
         events += copy_events(source, rounds)
+        # Move the testbench's queue poll past the end of the traffic. Under the requester its look-ahead
+        # never sees a host line coming, so the poll read lands inside the copy, waits behind the posted
+        # words of the next chunk while the merge buffer waits for its floor-share grant, and holds the
+        # bus for up to 2.5 us. Nothing in this mix posts a completion or an event, and HIRQ_n would
+        # still start a drain at once.
+        bench.update(phy_ppm=HOST_COPY_PPM, poll_ns=traffic_ns + 1000000)
     slack = 100000 + traffic_ns // 20
     statistics = {"t": traffic_ns + slack,
                   "ports": [{"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire"}] * 4}
     return {
         "title": f"Rate run, {mix['reads']}% reads of 1,024 bytes on four ports",
         "setup_start_ns": 100000,
-        "bench": {"phy_ppm": HOST_COPY_PPM if mix.get("host_copy") else PHY_PPM, "read_credit": credit, "wire_log": True,
-                  "timeout_margin_ns": 2000000 + traffic_ns},
+        "bench": bench,
         "regions": regions,
         "qps": qps,
         "preload": preload,

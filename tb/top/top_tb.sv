@@ -295,11 +295,13 @@ module top_tb;
         int     lines[$];
         longint dues[$];
         longint reads_sent = 0;
+        event   pushed;
 
         task automatic push(input int line, input longint due, input string text);
             frames.push_back(text);
             lines.push_back(line);
             dues.push_back(due);
+            -> pushed;
         endtask
 
         initial begin : send
@@ -314,7 +316,7 @@ module top_tb;
             if (credit > 0) begin
                 forever begin
                     while (frames.size() == 0)
-                        #100.0;
+                        @(pushed);
                     text = frames[0];
 
                     // Hold the first frame to its stimulus time
