@@ -898,7 +898,13 @@ resource. "Free" means that either order can occur and that both are correct.
    * - port loss and chunks in flight
      - Chunks already issued complete in memory and release their use counts.
        Requests not yet issued are discarded, and no response is sent for
-       either.
+       either. This holds for a queue pair that the failure sweep has not
+       reached yet, and for a LOOKUP that hits after the loss, whose use
+       count is released without a transfer.
+   * - port loss and a response offered to the frame builder
+     - A response that the builder took before the loss leaves whole. One
+       that it has not taken is withdrawn and counted in TX_DISCARDS, and a
+       read response's slot is freed.
    * - channel reset and outstanding tags
      - Every outstanding tag of the channel returns as a channel error. This
        includes a read cut off after its first beat, and none of its data is

@@ -709,7 +709,9 @@ bus protocol absorbs through HRDY_n.
 
 The output budget still closes with an FPGA clock-to-output of up to 9.15 ns.
 The management interface runs at 2.36 MHz from registers on ``host_clk`` and
-needs no budget here.
+needs no budget here. ``phy_mdio`` and its enable pass through the I/O cell's
+flops, so they change one host cycle after MDC falls, which still leaves 13
+cycles (197 ns) of setup before MDC rises.
 
 I/O primitives in the top level
 -------------------------------
@@ -751,6 +753,10 @@ primitives.
    * - ``host_rdy_n``, ``host_irq_n``
      - OFS1P3DX
      - ``host_clk``
+   * - ``phy_mdio``
+     - BB with OFS1P3BX for the data and for T, both set by the host reset
+     - ``host_clk``, no clock enable, because the two flops of one I/O cell
+       share it
    * - ``host_rst_n``
      - input buffer into the host reset synchronizer
      - asynchronous

@@ -1524,6 +1524,16 @@ core domain. The sequence is:
    receive path reopens as soon as the clock runs and the link is up, and a
    port-up event is posted.
 
+A request is issued when the mover takes its transfer. The issue stage
+checks the port state as well as the queue pair's state, so a request that
+reaches it after the loss sends no LOOKUP, even when the sweep has not yet
+failed its queue pair. A LOOKUP sent before the loss that hits afterwards
+gets no transfer, and its use count is released in order behind the
+transfers already issued. A response leaves only if the frame builder took
+it before the loss, and then it leaves whole. A response that the builder
+has not yet taken is withdrawn and counted in TX_DISCARDS, because the queue
+pair it answers is failed by the same sequence.
+
 The receive path stays closed until step 5 even if the clock returns sooner.
 A port that opens for the first time after power-up or a core reset posts no
 port-up event.

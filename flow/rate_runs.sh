@@ -4,19 +4,19 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 
-mixes="rate_read_0 rate_read_50 rate_read_100 rate_host_copy"
+runs="rate_read_0 rate_read_50 rate_read_100 rate_host_copy rate_loss_clock rate_loss_status"
 
-# Fail every mix when a tool is missing
+# Fail every run when a tool is missing
 for tool in verilator python3; do
     if ! command -v "$tool" > /dev/null; then
-        for mix in $mixes; do
-            echo "FAIL $mix ($tool missing)"
+        for run in $runs; do
+            echo "FAIL $run ($tool missing)"
         done
         exit 1
     fi
 done
 
 mkdir -p build/rate
-echo "rate: four mixes side by side, one core each, log in build/rate/rate_runs.log"
-python3 tb/rate/rate_runs.py --jobs 4 "$@" 2>&1 | tee build/rate/rate_runs.log
+echo "rate: four mixes and two port losses, three at a time, log in build/rate/rate_runs.log"
+python3 tb/rate/rate_runs.py --jobs 3 "$@" 2>&1 | tee build/rate/rate_runs.log
 exit "${PIPESTATUS[0]}"

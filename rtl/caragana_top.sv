@@ -426,6 +426,7 @@ module caragana_top
     logic [31:0] host_d_tristate;
     logic        mdio_out;
     logic        mdio_tristate;
+    logic        mdio_in;
     logic [2:0]  channel_initialized;
     // One QP read runs at a time, so the port that answers is the one to pass on
     always_comb begin
@@ -456,7 +457,7 @@ module caragana_top
         .channel_reset_request(host_channel_reset), .tx_reset_request(host_tx_reset), .phy_reset(host_phy_reset),
         .core_ready(!rst_core && !core_closing && directory_ready && &transport_ready),
         .port_link_up(link_up), .port_open, .tx_ready(!rst_tx),
-        .phy_mdc, .phy_mdio_out(mdio_out), .phy_mdio_tristate(mdio_tristate), .phy_mdio_in(phy_mdio),
+        .phy_mdc, .phy_mdio_out(mdio_out), .phy_mdio_tristate(mdio_tristate), .phy_mdio_in(mdio_in),
         .clk_core, .rst_core,
         .region_table_base, .udp_port, .port_mac, .port_ipv4,
         .statistics_request, .statistics_busy(|statistics_busy), .statistics_index, .statistics_value,
@@ -490,7 +491,21 @@ module caragana_top
         BB pad (.B(host_d[bit_index]), .I(host_d_out[bit_index]), .T(host_d_tristate[bit_index]),
                 .O(host_d_in[bit_index]));
     end
-    assign phy_mdio = mdio_tristate ? 1'bz : mdio_out;
+
+    // Register the management data and its enable in the I/O cell. The two flops of one cell share
+    // their clock enable, so neither has one, and the host cycle they add leaves 13 cycles of setup
+    // before MDC rises.
+    logic mdio_out_pin;
+    logic mdio_tristate_pin;
+
+    OFS1P3BX mdio_out_flop (
+        .D(mdio_out), .SP(1'b1), .SCLK(host_clk), .PD(rst_host), .Q(mdio_out_pin)
+    );
+    OFS1P3BX mdio_tristate_flop (
+        .D(mdio_tristate), .SP(1'b1), .SCLK(host_clk), .PD(rst_host), .Q(mdio_tristate_pin)
+    );
+    BB mdio_pad (.B(phy_mdio), .I(mdio_out_pin), .T(mdio_tristate_pin), .O(mdio_in));
+
     assign phy_reset_n = {2{pll_locked && !host_phy_reset}};
 
     // SDRAM channels

@@ -89,7 +89,8 @@ module transport_port
         KIND_WRITE   = 3'd0,
         KIND_READ    = 3'd1,
         KIND_DUP_ACK = 3'd2,
-        KIND_NAK     = 3'd3
+        KIND_NAK     = 3'd3,
+        KIND_RELEASE = 3'd4
     } kind_t;
 
     typedef struct packed {
@@ -856,7 +857,7 @@ module transport_port
         lookup_data.offset  = issuing.address;
         lookup_data.length  = issuing.length;
     end
-    assign lookup_request = (issue_state == ISSUE_LOOKUP) && qp_state_issue == QP_READY;
+    assign lookup_request = (issue_state == ISSUE_LOOKUP) && qp_state_issue == QP_READY && port_open;
 
     assign issue_pop = (issue_state == ISSUE_IDLE) && issue_head_valid && !rst;
 
@@ -870,7 +871,7 @@ module transport_port
         mover_command.qp          = issuing.qp;
         mover_command.psn         = issuing.psn;
     end
-    assign mover_command_valid = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push;
+    assign mover_command_valid = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push && port_open;
 
     function automatic retire_entry_t to_retire(input issue_entry_t entry, input logic [1:0] slot,
                                                 input dir_response_t response, input kind_t kind,
@@ -921,8 +922,9 @@ module transport_port
                 end
 
                 ISSUE_LOOKUP: begin
-                    // Drop requests of a failed QP, freeing the staging slot
-                    if (qp_state_issue != QP_READY) begin
+                    // Drop requests of a failed QP or a lost port, freeing the staging slot. The port
+                    // state is checked too, because the failure sweep reaches the QP only later.
+                    if (qp_state_issue != QP_READY || !port_open) begin
                         if (issuing.kind == KIND_WRITE)
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
@@ -945,6 +947,17 @@ module transport_port
                     // Load the retire entry in every cycle, so that only the push waits for the handshake
                     retire_push_data <= to_retire(issuing, issuing.slot, translation, issuing.kind, SYN_ACK);
                     if (mover_command_valid && mover_command_ready) begin
+                        retire_push <= 1'b1;
+                        issue_state <= ISSUE_IDLE;
+                    end else if (!port_open && retire_space && !retire_push) begin
+                        // Discard a request that hit after the loss, and return its use count through
+                        // the retire queue, behind the transfers issued before it
+                        retire_push_data <= to_retire(issuing, issuing.slot, translation, KIND_RELEASE, SYN_ACK);
+                        if (issuing.kind == KIND_WRITE)
+                            write_slot_free_issue[issuing.slot] <= 1'b1;
+                        else
+                            read_slot_free_issue[issuing.slot] <= 1'b1;
+                        issue_discard <= 1'b1;
                         retire_push <= 1'b1;
                         issue_state <= ISSUE_IDLE;
                     end
@@ -1204,7 +1217,9 @@ module transport_port
         tx_request.length               = send_length;
         tx_request.read_slot            = retiring.slot;
     end
-    assign tx_request_valid = (retire_state == RETIRE_SEND || retire_state == RETIRE_FLUSH_SEND);
+    // Withdraw a response not yet taken by the frame builder when the port is lost. The builder
+    // latches a request only at the handshake, so the withdrawal leaves it idle.
+    assign tx_request_valid = (retire_state == RETIRE_SEND || retire_state == RETIRE_FLUSH_SEND) && port_open;
 
     always_comb begin
         completion.word0 = {8'd0, 6'd0, 2'(PORT), 8'd0, COMPLETION_WRITE_NOTIFY};
@@ -1253,8 +1268,15 @@ module transport_port
                         retire_state <= RETIRE_FLUSH_READ;
                     end else if (retire_pop) begin
                         retiring <= retire_head;
-                        retire_state <= retire_state_t'((retire_head.kind == KIND_WRITE
-                                        || retire_head.kind == KIND_READ) ? RETIRE_WAIT : RETIRE_READ);
+                        // A release entry goes straight to the directory and counts nothing
+                        retiring_error <= 1'b0;
+                        retiring_live <= 1'b0;
+                        retiring_lost <= 1'b0;
+                        if (retire_head.kind == KIND_RELEASE)
+                            retire_state <= RETIRE_RELEASE;
+                        else
+                            retire_state <= retire_state_t'((retire_head.kind == KIND_WRITE
+                                            || retire_head.kind == KIND_READ) ? RETIRE_WAIT : RETIRE_READ);
                     end else if (pending_valid && !port_open) begin
                         // Take the acknowledgment of a lost port to the flush, which drops it. This waits for
                         // the queue to empty to keep the port state off the queue's read enable.
@@ -1376,7 +1398,7 @@ module transport_port
                 end
 
                 RETIRE_SEND: begin
-                    if (tx_request_ready) begin
+                    if (tx_request_valid && tx_request_ready) begin
                         if (pending_valid && pending_qp == retiring.qp) begin
                             pending_valid <= 1'b0;
                             pending_count <= '0;
@@ -1384,6 +1406,12 @@ module transport_port
                         end
                         if (retiring.kind == KIND_NAK)
                             count_naks <= count_naks + 32'd1;
+                        retire_state <= RETIRE_IDLE;
+                    end else if (!port_open) begin
+                        // Discard a response that the builder has not taken, as in RETIRE_READ
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end
                 end
@@ -1429,11 +1457,18 @@ module transport_port
                 end
 
                 RETIRE_FLUSH_SEND: begin
-                    if (tx_request_ready) begin
+                    if (tx_request_valid && tx_request_ready) begin
                         pending_valid <= 1'b0;
                         pending_count <= '0;
                         pending_urgent <= 1'b0;
                         // Return to the entry that forced the flush, if any
+                        retire_state <= retire_state_t'(retiring_flush_return ? RETIRE_READ : RETIRE_IDLE);
+                    end else if (!port_open) begin
+                        // Drop the acknowledgment that the builder has not taken, counting each write
+                        pending_valid <= 1'b0;
+                        pending_count <= '0;
+                        pending_urgent <= 1'b0;
+                        retire_discards <= pending_count;
                         retire_state <= retire_state_t'(retiring_flush_return ? RETIRE_READ : RETIRE_IDLE);
                     end
                 end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Rate runs at 0%, 50% and 100% reads
+# Rate runs at 0%, 50% and 100% reads, and port losses at line rate
 
 import argparse
 import concurrent.futures
@@ -14,8 +14,10 @@ sys.path.insert(0, str(ROOT / "tb" / "top"))
 
 import top_driver as top                                                  # noqa: E402
 from rnic_ref import parse_observations                                   # noqa: E402
+from rnic_ref import registers as reg                                     # noqa: E402
 from rnic_ref.scenario import pattern                                     # noqa: E402
-from rnic_ref.wire import FLAG_READ_EXT, OP_ACK, OP_NAK, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, decode  # noqa: E402
+from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK, OP_READ_RESPONSE, OP_WRITE,  # noqa: E402
+                           OP_WRITE_NOTIFY, decode)
 
 BUILD = ROOT / "build" / "rate"
 
@@ -60,6 +62,15 @@ HOST_READ_NS = 660 * 1000.0 / 66.0
 # requester only once it is due. No receive clock may therefore run ahead of the planned frame times, and
 # the slowest may fall at most 0.6 us behind them in 10 ms, well inside the 1 us after which a line is late.
 HOST_COPY_PPM = [0, -20, -40, -60]
+# Port losses on the even mix: the port, how it is lost, and how long its link stays down. The link
+# returns during the failure sweep, so the port reopens as soon as the whole sequence has ended.
+LOSSES = {
+    "rate_loss_clock": {"port": 2, "how": "clock", "mix": "rate_read_50", "down_ns": 4000},
+    "rate_loss_status": {"port": 1, "how": "status", "mix": "rate_read_50", "down_ns": 4000},
+}
+LOSS_BOUND_NS = 100000
+# The other ports are also judged over this stretch from the loss on
+LOSS_STRETCH_NS = 150000
 
 # Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
 ROUNDING = 1.0e-6
@@ -72,6 +83,8 @@ def say(text):
 # Scenario
 
 def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+    if name in LOSSES:
+        return loss_scenario(name, warm_up_ns, window_ns, tail_ns, credit)
     mix = MIXES[name]
     period = mix["unit"] * 8
     count = math.ceil((warm_up_ns + window_ns + tail_ns) / period)
@@ -152,14 +165,49 @@ def copy_events(source, rounds):
     return events
 
 
+def loss_time(name, warm_up_ns, window_ns):
+    """Loss a third into the window, half a frame after a frame of the lost port starts, so it cuts that frame."""
+    period = MIXES[LOSSES[name]["mix"]]["unit"] * 8
+    return (warm_up_ns + window_ns // 3) // period * period + period // 2
+
+
+def loss_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+    loss = LOSSES[name]
+    result = scenario(loss["mix"], warm_up_ns, window_ns, tail_ns, credit)
+    port = loss["port"]
+    at = loss_time(name, warm_up_ns, window_ns)
+
+    # The lost port sends nothing after the loss, because its queue pair is failed
+    result["events"] = [event for event in result["events"] if event["port"] != port or event["t"] < at]
+    result["events"] += [{"t": at, "op": "link_down", "port": port, "how": loss["how"]},
+                         {"t": at + loss["down_ns"], "op": "link_up", "port": port}]
+    result["events"].sort(key=lambda event: event["t"])
+    result["title"] = (f"Port {port} loses its {'receive clock' if loss['how'] == 'clock' else 'link status'} "
+                       f"at line rate, 50% reads of 1,024 bytes on four ports")
+    result["bench"]["loss_probe"] = True
+
+    # The lost port's receive counters restart with its domain, and what was in flight is discarded. The
+    # frame cut at the loss ends with an error inside the parser when its start had reached the core,
+    # which then counts it as a bad trailer CRC.
+    lost = {"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire", "PORT_LOSSES": 1,
+            "TX_DISCARDS": list(range(0, 64)), "RX_FRAMES": [0], "RX_BYTES": [0], "RX_CRC_ERRORS": [0, 1]}
+    result["statistics"]["ports"] = [lost if index == port else dict(entry)
+                                     for index, entry in enumerate(result["statistics"]["ports"])]
+    return result
+
+
 # Measurement
 
 def retime(prepared, bench):
     """Move every frame line to the time at which the requester started it on the wire."""
     starts = {record["line"]: record["t"] for record in bench if record.get("kind") == "sent"}
+    # A link change waits for every frame before it, so it is moved to when the testbench made it
+    changes = {record["line"]: record["t"] for record in bench if record.get("kind") == "link"}
     for line in prepared.lines:
         if line.kind == "frame" and line.number in starts:
             line.time = starts[line.number]
+        elif line.kind == "link" and line.number in changes:
+            line.time = changes[line.number]
     prepared.lines.sort(key=lambda line: (line.time, line.number))
     return len(starts)
 
@@ -254,10 +302,13 @@ class Result:
         self.rx = 0.0
         self.tx = 0.0
         self.target = 0.0
+        self.loss = None
 
 
 def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_scale, result):
-    mix = MIXES[name]
+    mix = MIXES[LOSSES[name]["mix"] if name in LOSSES else name]
+    lost_port = LOSSES[name]["port"] if name in LOSSES else None
+    lost_at = next((record["t"] for record in bench if record.get("kind") == "link" and record["how"] != "up"), None)
     wire = {}
     for record in bench:
         if record.get("kind") == "wire":
@@ -275,6 +326,14 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
         stop = start + window_ns
         rx_rate, rx_count = wire_rate(rx_frames, start, stop)
         tx_rate, tx_count = wire_rate(tx_frames, start, stop)
+
+        # The lost port is judged by its loss sequence alone
+        if port == lost_port:
+            naks = sum(1 for _, frame, _ in sent.get(port, []) if frame is not None and frame.opcode == OP_NAK)
+            if naks:
+                result.failures.append(f"port {port}: {naks} NAK frames on the transmit pins")
+            result.ports.append((port, not naks, rx_rate, tx_rate, None, None))
+            continue
         if rx_frames[-1]["end"] < stop:
             result.failures.append(f"port {port}: traffic ended at {rx_frames[-1]['end']:.0f} ns, inside the window "
                                    f"that ends at {stop:.0f} ns")
@@ -293,6 +352,19 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
             ok = False
             result.failures.append(f"port {port}: {busier} carries {measured:.2f} Mb/s of payload, "
                                    f"below the target of {target:.2f} Mb/s")
+
+        # Hold the other ports to the same target from the loss on
+        if lost_port is not None:
+            if lost_at is None or not start <= lost_at <= stop - LOSS_STRETCH_NS:
+                ok = False
+                result.failures.append(f"port {port}: the loss at {lost_at} ns is not inside the window")
+            else:
+                stretch, stretch_count = wire_rate(frames, lost_at, lost_at + LOSS_STRETCH_NS)
+                if stretch_count < 2 or stretch < target * (1.0 - ROUNDING):
+                    ok = False
+                    result.failures.append(f"port {port}: {busier} carries {stretch:.2f} Mb/s in the "
+                                           f"{LOSS_STRETCH_NS / 1000:.0f} us after the loss, below the target of "
+                                           f"{target:.2f} Mb/s")
 
         naks = sum(1 for _, frame, _ in sent.get(port, []) if frame is not None and frame.opcode == OP_NAK)
         if naks:
@@ -318,6 +390,59 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
         if starts:
             measure_host(prepared, bench, observations, max(starts) + warm_up_ns, min(starts) + warm_up_ns + window_ns,
                          result)
+
+
+def measure_loss(name, bench, bound_ns, result):
+    """Time the loss sequence of the lost port from the loss at the pins, with the probe's records."""
+    port = LOSSES[name]["port"]
+    down = [record["t"] for record in bench if record.get("kind") == "link" and record["port"] == port
+            and record["how"] != "up"]
+    up = [record["t"] for record in bench if record.get("kind") == "link" and record["port"] == port
+          and record["how"] == "up"]
+    if len(down) != 1 or len(up) != 1:
+        result.failures.append(f"loss: {len(down)} losses and {len(up)} restores of port {port} were made, expected one each")
+        return
+    at = down[0]
+    posted = [record for record in bench if record.get("kind") == "posted" and record["port"] == port
+              and record["t"] >= at]
+    errors = [record for record in posted if record["word0"] & 0xFF == reg.EVENT_QP_ERROR]
+    downs = [record for record in posted if record["word0"] & 0xFF == reg.EVENT_PORT_DOWN]
+    releases = [record["t"] for record in bench if record.get("kind") == "release" and record["port"] == port
+                and record["t"] >= at]
+    opened = [record["t"] for record in bench if record.get("kind") == "port_open" and record["port"] == port
+              and record["t"] >= at and record["open"]]
+    closed = [record["t"] for record in bench if record.get("kind") == "port_open" and record["port"] == port
+              and record["t"] >= at and not record["open"]]
+    if not any(record.get("kind") == "release" for record in bench):
+        result.failures.append("loss: the probe logged no release at all, so the run was not probed")
+        return
+
+    # One error event with code 0x04 for the port's queue pair, and the port-down event
+    if len(errors) != 1 or (errors[0]["word0"] >> 8) & 0xFF != NAK_OPERATIONAL \
+            or errors[0]["word1"] != reg.qp_index(port, 1):
+        result.failures.append(f"loss: {len(errors)} queue-pair error events posted for port {port}, expected one "
+                               f"with code 0x04 for QP 1")
+    if len(downs) != 1:
+        result.failures.append(f"loss: {len(downs)} port-down events posted for port {port}, expected one")
+    if not releases:
+        result.failures.append(f"loss: port {port} released no use count after the loss, so nothing was in flight")
+    if not closed or not opened:
+        result.failures.append(f"loss: port {port} was {'never closed' if not closed else 'never opened again'}")
+        return
+
+    last_error = max((record["t"] for record in errors), default=at)
+    last_release = max(releases, default=at)
+    ended = max(last_error, last_release, max(record["t"] for record in downs) if downs else at)
+    result.loss = {"port": port, "closed": closed[0] - at, "error": last_error - at, "release": last_release - at,
+                   "releases": len(releases), "opened": opened[0] - at, "restored": up[0] - at}
+    if ended - at > bound_ns:
+        result.failures.append(f"loss: the last error event or release of port {port} came {ended - at} ns after "
+                               f"the loss, beyond {bound_ns} ns")
+    if last_release > opened[0]:
+        result.failures.append(f"loss: port {port} reopened at {opened[0] - at} ns, before its last release at "
+                               f"{last_release - at} ns")
+    if opened[0] - at > max(bound_ns, up[0] - at + bound_ns // 10):
+        result.failures.append(f"loss: port {port} reopened {opened[0] - at} ns after the loss")
 
 
 # One mix end to end
@@ -350,6 +475,8 @@ def run_mix(name, options):
             if (run_folder / "observations.jsonl").exists() else ""
         observations, _ = parse_observations(text)
         measure(name, prepared, bench, observations, options.warm_up, options.window, options.target_scale, result)
+        if name in LOSSES:
+            measure_loss(name, bench, options.loss_bound, result)
         result.failures = failures + result.failures
     except (top.BenchError, OSError) as error:
         result.failures.append(str(error))
@@ -359,16 +486,27 @@ def run_mix(name, options):
 
 def report(result):
     passed = not result.failures
+    mix = LOSSES[result.name]["mix"] if result.name in LOSSES else result.name
     for port, ok, rx, tx, target, acknowledged in result.ports:
         extra = f", writes acknowledged at {acknowledged:.2f} Mb/s" if acknowledged is not None else ""
+        if target is None:
+            print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
+                  f"lost, judged by its loss sequence")
+            continue
         print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
-              f"target {target:.2f} Mb/s on {MIXES[result.name]['busier']}{extra}")
+              f"target {target:.2f} Mb/s on {MIXES[mix]['busier']}{extra}")
     if result.host is not None:
         rates, demand, longest, reads, copied = result.host
         print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
               f"{', '.join(f'{rate / 1e6:.3f}' for rate in rates)} M/s on channels 0 to 2 against "
               f"{demand / 1e6:.3f} M/s asked and a floor share of {FLOOR_SLOTS / 1e6:.3f} M/s, copy at {copied:.2f} MB/s, "
               f"{reads} reads, the longest {longest:.0f} ns against {HOST_READ_NS:.0f} ns")
+    if result.loss:
+        loss = result.loss
+        print(f"{'PASS' if passed else 'FAIL'} {result.name} loss of port {loss['port']}: closed at "
+              f"{loss['closed'] / 1000:.2f} us, last error event at {loss['error'] / 1000:.2f} us, last of "
+              f"{loss['releases']} releases at {loss['release'] / 1000:.2f} us, reopened at "
+              f"{loss['opened'] / 1000:.2f} us after the link returned at {loss['restored'] / 1000:.2f} us")
     for failure in result.failures[:40]:
         print(f"  {failure}")
     if len(result.failures) > 40:
@@ -381,10 +519,13 @@ def report(result):
 
 def main():
     parser = argparse.ArgumentParser(description="full-length rate runs of the top-level testbench")
-    parser.add_argument("mixes", nargs="*", default=list(MIXES),
-                        help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy")
+    parser.add_argument("mixes", nargs="*", default=list(MIXES) + list(LOSSES),
+                        help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy, rate_loss_clock, "
+                             "rate_loss_status")
     parser.add_argument("--warm-up", type=int, default=200000, help="ns from the first frame of a port")
     parser.add_argument("--window", type=int, default=10000000, help="ns measured after the warm-up")
+    parser.add_argument("--loss-bound", type=int, default=LOSS_BOUND_NS,
+                        help="ns from a loss at the pins to its last error event and release")
     parser.add_argument("--tail", type=int, default=50000, help="ns of traffic after the window")
     parser.add_argument("--credit", type=int, default=CREDIT, help="reads the requester keeps outstanding a port")
     parser.add_argument("--target-scale", type=float, default=1.0, help="factor on every target")
@@ -392,8 +533,8 @@ def main():
     parser.add_argument("--wall-limit", type=int, default=7200, help="s a simulation may take")
     options = parser.parse_args()
     for name in options.mixes:
-        if name not in MIXES:
-            parser.error(f"unknown mix {name}")
+        if name not in MIXES and name not in LOSSES:
+            parser.error(f"unknown run {name}")
 
     say(f"{len(options.mixes)} mixes, {options.warm_up / 1000:.0f} us of warm-up and a window of "
         f"{options.window / 1000:.0f} us on every port")
@@ -418,9 +559,9 @@ def main():
 
     passed = [report(result) for result in results]
     print("rate runs:")
-    print(f"  {'mix':<15}{'rx Gb/s':>10}{'tx Gb/s':>10}{'target':>10}{'wall s':>9}  result")
+    print(f"  {'run':<18}{'rx Gb/s':>10}{'tx Gb/s':>10}{'target':>10}{'wall s':>9}  result")
     for result, ok in zip(results, passed):
-        print(f"  {result.name:<15}{result.rx / 1000:>10.3f}{result.tx / 1000:>10.3f}{result.target / 1000:>10.3f}"
+        print(f"  {result.name:<18}{result.rx / 1000:>10.3f}{result.tx / 1000:>10.3f}{result.target / 1000:>10.3f}"
               f"{result.seconds:>9.0f}  {'PASS' if ok else 'FAIL'}")
     print(f"rate runs: {sum(passed)} of {len(passed)} mixes passed")
     return 0 if all(passed) else 1

@@ -326,6 +326,8 @@ def plusargs(prepared, folder, stimulus, plan):
             arguments.append(f"+{key}={int(number(settings[key]))}")
     if settings.get("wire_log"):
         arguments.append("+wire_log")
+    if settings.get("loss_probe"):
+        arguments.append("+loss_probe")
     if COVERAGE:
         COVERAGE_FOLDER.mkdir(parents=True, exist_ok=True)
         arguments.append(f"+verilator+coverage+file+{COVERAGE_FOLDER / prepared.name}.dat")

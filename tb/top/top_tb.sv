@@ -130,6 +130,31 @@ module top_tb;
         .rxc(rgmii_rxc[3]), .rx_ctl(rgmii_rx_ctl[3]), .rxd(rgmii_rxd[15:12]),
         .txc(rgmii_txc[3]), .tx_ctl(rgmii_tx_ctl[3]), .txd(rgmii_txd[15:12]));
 
+`ifdef TOP_DIRECTORY_METADATA
+    // Port-loss probe, written with +loss_probe: each use count a transport releases, each event it
+    // posts and each change of a port's open state. It reads the RTL hierarchy, so it is left out
+    // wherever the metadata read is.
+    bit loss_probe = 1'b0;
+    initial loss_probe = $test$plusargs("loss_probe");
+
+    logic [3:0] probe_open = '0;
+    always @(posedge dut.clk_core) begin
+        if (loss_probe) begin
+            for (int port = 0; port < 4; port++) begin
+                if (dut.dir_release_valid[port] && dut.dir_release_ready[port])
+                    bench_record($sformatf("{\"kind\": \"release\", \"port\": %0d, \"t\": %0d}", port, now_ns()));
+                if (dut.event_valid[port] && dut.event_ready[port])
+                    bench_record($sformatf("{\"kind\": \"posted\", \"port\": %0d, \"t\": %0d, \"word0\": %0d, \"word1\": %0d}",
+                                           port, now_ns(), dut.events[port].word0, dut.events[port].word1));
+                if (dut.port_open[port] !== probe_open[port])
+                    bench_record($sformatf("{\"kind\": \"port_open\", \"port\": %0d, \"t\": %0d, \"open\": %0d}",
+                                           port, now_ns(), dut.port_open[port] === 1'b1));
+            end
+            probe_open <= dut.port_open;
+        end
+    end
+`endif
+
     // SDRAM channels
     for (genvar c = 0; c < 3; c++) begin : channel
         // Icarus cannot pass a conditional string to a parameter, so its channels share one name
@@ -995,6 +1020,8 @@ module top_tb;
                 void'($sscanf(line, "%d %s %d %s", due, kind, port, how));
                 progress($sformatf("port %0d link %s", port, how));
                 phy_link(port, how);
+                bench_record($sformatf("{\"kind\": \"link\", \"port\": %0d, \"how\": \"%s\", \"line\": %0d, \"t\": %0d}",
+                                       port, how, number, now_ns()));
             end else if (kind == "host_reset") begin
                 void'($sscanf(line, "%d %s %d", due, kind, length));
                 progress($sformatf("HRST_n low for %0d ns", length));

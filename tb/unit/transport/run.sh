@@ -63,6 +63,7 @@ for name in qp_load qp_read qp_reload write_in_order read_in_order random_traffi
         duplicate_extension invalid_request sequence_nak psn_wrap read_credit_overflow read_credit_release \
         read_slot_exhausted access_denied lookup_error channel_error crc_error read_extension notify_no_space \
         port_loss port_loss_short port_events port_loss_naks port_loss_pending_ack port_loss_nak_sweep \
+        port_loss_issue_hit port_loss_offered_read port_loss_offered_ack \
         count_balance reset statistics_receive statistics_transmit statistics_port_loss statistics_state_drops; do
     run_test "$name"
 done

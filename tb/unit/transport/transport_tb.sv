@@ -189,6 +189,7 @@ module transport_tb;
     dir_request_t   hit_request;
     dir_response_t  hit_response;
     bit             release_skipped = 1'b0;
+    int             unissued_releases = 0;
 
     typedef struct packed {
         logic [63:0]  cycle;
@@ -291,6 +292,11 @@ module transport_tb;
                 end else begin
                     use_count[key]--;
                     counts_released++;
+                    // A lookup that hit after a port loss returns its count without a transfer
+                    if (answered_hit && !port_open && key == int'({hit_response.slot, hit_response.parity})) begin
+                        answered_hit = 1'b0;
+                        unissued_releases++;
+                    end
                 end
             end
             dir_release_ready <= chance(release_ready_percent) == 1;
@@ -619,6 +625,8 @@ module transport_tb;
 
     tx_request_t held_request;
     bit          request_held = 1'b0;
+    int          withdrawn = 0;
+    tx_request_t withdrawn_last;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -628,11 +636,17 @@ module transport_tb;
             for (int slot = 0; slot < 4; slot++)
                 slot_done_pending[slot] = 1'b0;
         end else begin
-            // Check a held response
-            if (request_held && (!tx_request_valid || tx_request != held_request))
+            // Check a held response, which only a lost port may withdraw
+            if (request_held && !tx_request_valid && !port_open) begin
+                withdrawn++;
+                withdrawn_last = held_request;
+            end else if (request_held && (!tx_request_valid || tx_request != held_request))
                 fail($sformatf("response changed while held: opcode 0x%02x QP 0x%06x PSN 0x%06x became valid %0d opcode 0x%02x QP 0x%06x PSN 0x%06x",
                                held_request.opcode, held_request.destination_qpn, held_request.psn, tx_request_valid,
                                tx_request.opcode, tx_request.destination_qpn, tx_request.psn));
+            if (tx_request_valid && !port_open)
+                fail($sformatf("response opcode 0x%02x PSN 0x%06x offered while the port is lost", tx_request.opcode,
+                               tx_request.psn));
             request_held = tx_request_valid && !tx_request_ready;
             held_request = tx_request;
             if (tx_request_valid && tx_request_ready)
@@ -2557,8 +2571,10 @@ module transport_tb;
             load_qp(qp, QP_READY, 1, 24'h000000);
         load_qp(200, QP_READY, 1, 24'h000000);
 
-        // Hold the issue head with a slow lookup, and queue a denial and an invalid request behind it
+        // Hold the issue head with a slow lookup that is denied, and queue a request that would be denied too
+        // and an invalid request behind it. Only a lookup sent before the loss can be answered during it.
         region_delay[int'(region_of(200))] = 400;
+        region_outcome[int'(region_of(200))] = int'(DIR_DENY_KEY);
         region_outcome[int'(region_of(251))] = int'(DIR_DENY_KEY);
         post(OP_WRITE, 200, 24'h000000, 64, 1'b1);
         post(OP_WRITE, 251, 24'h000000, 64, 1'b1);
@@ -2583,17 +2599,18 @@ module transport_tb;
         wait_quiet(600);
         model_port_open = 1'b1;
 
-        // Check that the denial came back before the sweep reached QP 248
+        // Check that the denial came back before the sweep reached its pair
         marker_cycle = -1;
         for (int index = event_mark; index < events.size(); index++)
-            if (events[index].entry.word0[7:0] == EVENT_QP_ERROR && events[index].entry.word1 == 32'(256 * PORT + 248))
+            if (events[index].entry.word0[7:0] == EVENT_QP_ERROR && events[index].entry.word1 == 32'(256 * PORT + 200))
                 marker_cycle = longint'(events[index].cycle);
         denial_cycle = -1;
         foreach (lookups[index])
-            if (lookups[index].request.region == region_of(251))
+            if (lookups[index].request.region == region_of(200))
                 denial_cycle = longint'(lookups[index].cycle);
+        expect_count(lookups_of(251, 0), 0, "lookups sent after the port loss");
         if (marker_cycle < 0 || denial_cycle < down_cycle || denial_cycle > marker_cycle)
-            fail($sformatf("setup: denial at cycle %0d, sweep past QP 248 at %0d, loss at %0d", denial_cycle,
+            fail($sformatf("setup: denial at cycle %0d, sweep past QP 200 at %0d, loss at %0d", denial_cycle,
                            marker_cycle, down_cycle));
 
         // Every pair is failed by the sweep with the port-loss code
@@ -2610,6 +2627,165 @@ module transport_tb;
                            found[index].qp, found[index].opcode, found[index].psn, found[index].syndrome));
         expect_count(seen_count("discards", count_discards) - discards, 3,
                      "TX_DISCARDS for a write, a denial and a NAK at the loss");
+    endtask
+
+    // Requests at the issue head during the failure sweep, one of them hit by a lookup sent before the loss
+    task automatic test_port_loss_issue_hit();
+        response_t found [$];
+        int discards;
+        int event_mark;
+        int command_mark;
+        int lookup_mark;
+        int response_mark;
+        int taken;
+        longint down_cycle;
+        longint answer_cycle;
+        longint sweep_cycle;
+
+        event_ready_percent = 100;
+        lookup_delay_max = 4;
+        load_qp(200, QP_READY, 1, 24'h000000);
+        load_qp(250, QP_READY, 1, 24'h000000);
+        load_qp(252, QP_READY, 1, 24'h000000);
+
+        // Hold the issue head with a slow lookup that hits, and queue a write and a read behind it
+        region_delay[int'(region_of(200))] = 400;
+        post(OP_WRITE, 200, 24'h000000, 64, 1'b1);
+        post(OP_WRITE, 250, 24'h000000, 64, 1'b1);
+        post(OP_READ_REQUEST, 252, 24'h000000, 64, 1'b1);
+        while (!(directory_busy && directory_request.op == DIR_LOOKUP && directory_request.region == region_of(200)))
+            @(posedge clk);
+        if (responses.size() != 0 || commands.size() != 0)
+            fail("setup: a queued request moved before the slow lookup");
+        discards = int'(count_discards);
+        event_mark = events.size();
+        command_mark = commands.size();
+        lookup_mark = lookups.size();
+        taken = counts_taken;
+
+        // Lose the port so that the hit returns early in the sweep
+        while (cycle < directory_due - 100)
+            @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        down_cycle = cycle;
+        repeat (1500) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+
+        // Check that the hit and the two requests behind it met pairs the sweep had not failed yet
+        answer_cycle = -1;
+        for (int index = lookup_mark; index < lookups.size(); index++)
+            if (lookups[index].request.region == region_of(200))
+                answer_cycle = longint'(lookups[index].cycle);
+        sweep_cycle = -1;
+        for (int index = event_mark; index < events.size(); index++)
+            if (events[index].entry.word0[7:0] == EVENT_QP_ERROR && events[index].entry.word1 == 32'(256 * PORT + 200))
+                sweep_cycle = longint'(events[index].cycle);
+        if (answer_cycle < down_cycle || sweep_cycle < 0 || answer_cycle + 20 > sweep_cycle)
+            fail($sformatf("setup: hit at cycle %0d, QP 200 failed at %0d, loss at %0d", answer_cycle, sweep_cycle,
+                           down_cycle));
+
+        // Nothing reaches the mover, no lookup leaves after the loss, and the hit's count comes back
+        expect_count(commands.size() - command_mark, 0, "transfers issued after the port loss");
+        expect_count(lookups_of(250, lookup_mark) + lookups_of(252, lookup_mark), 0,
+                     "lookups sent after the port loss");
+        expect_count(counts_taken - taken, 1, "counts taken by the hit");
+        expect_count(unissued_releases, 1, "counts returned without a transfer");
+        expect_balance("after the port loss");
+        expect_qp_error(200, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        expect_qp_error(250, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        expect_qp_error(252, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        expect_count(responses.size(), 0, "responses after the port loss");
+        expect_count(seen_count("discards", count_discards) - discards, 3,
+                     "TX_DISCARDS for three requests at the issue stage");
+        if (dut.write_slot_busy != '0 || dut.read_slot_busy != '0)
+            fail($sformatf("slots still held after the loss: staging %b, read %b", dut.write_slot_busy,
+                           dut.read_slot_busy));
+
+        // Reload and send through every staging and read slot
+        response_mark = responses.size();
+        load_qp(250, QP_READY, 4, 24'h000100);
+        for (int index = 0; index < 4; index++)
+            post(OP_WRITE, 250, psn_add(24'h000100, index), 64, 1'b1);
+        for (int index = 4; index < 8; index++)
+            post(OP_READ_REQUEST, 250, psn_add(24'h000100, index), 64, 1'b1);
+        wait_quiet();
+        void'(responses_of(250, response_mark, found));
+        foreach (found[index])
+            if (found[index].opcode == OP_NAK)
+                fail($sformatf("request PSN 0x%06x after the reload got NAK 0x%02x", found[index].psn,
+                               found[index].syndrome));
+        if (acked_floor[250] != 24'h000107)
+            fail($sformatf("after the reload QP 250 is acknowledged to 0x%06x, expected 0x000107", acked_floor[250]));
+    endtask
+
+    // Response offered to the frame builder when the port is lost
+    task automatic test_port_loss_offered(input bit read);
+        response_t found [$];
+        int discards;
+        int event_mark;
+        int response_mark;
+        longint limit;
+
+        event_ready_percent = 100;
+        load_qp(150, QP_READY, 1, 24'h000000);
+        builder_hold = 1'b1;
+        if (read)
+            post(OP_READ_REQUEST, 150, 24'h000000, 256, 1'b1);
+        else
+            post(OP_WRITE, 150, 24'h000000, 256, 1'b1);
+
+        // Wait until the builder holds the response
+        limit = cycle + 5000;
+        while (!(tx_request_valid && !tx_request_ready) && cycle < limit)
+            @(posedge clk);
+        repeat (20) @(posedge clk);
+        if (!tx_request_valid || responses.size() != 0)
+            fail("setup: no response is held by the builder");
+        else if (tx_request.opcode != (read ? OP_READ_RESPONSE : OP_ACK))
+            fail($sformatf("setup: the builder holds opcode 0x%02x", tx_request.opcode));
+        discards = int'(count_discards);
+        event_mark = events.size();
+
+        // Lose the port, and let the builder take requests again while it is down
+        @(posedge clk);
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        repeat (50) @(posedge clk);
+        builder_hold = 1'b0;
+        repeat (1000) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600);
+        model_port_open = 1'b1;
+
+        expect_count(responses_of(150, 0, found), 0, "responses of QP 150 after the loss");
+        expect_count(withdrawn, 1, "responses withdrawn from the builder");
+        if (withdrawn == 1 && withdrawn_last.opcode != (read ? OP_READ_RESPONSE : OP_ACK))
+            fail($sformatf("withdrawn response has opcode 0x%02x", withdrawn_last.opcode));
+        expect_count(seen_count("discards", count_discards) - discards, 1, "TX_DISCARDS for the withdrawn response");
+        expect_qp_error(150, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        if (dut.write_slot_busy != '0 || dut.read_slot_busy != '0)
+            fail($sformatf("slots still held after the loss: staging %b, read %b", dut.write_slot_busy,
+                           dut.read_slot_busy));
+
+        // Reload and read through all four read slots
+        response_mark = responses.size();
+        load_qp(150, QP_READY, 4, 24'h000100);
+        for (int index = 0; index < 4; index++)
+            post(OP_READ_REQUEST, 150, psn_add(24'h000100, index), 64, 1'b1);
+        wait_quiet();
+        void'(responses_of(150, response_mark, found));
+        expect_count(found.size(), 4, "responses to four reads after the reload");
+        foreach (found[index])
+            if (found[index].opcode != OP_READ_RESPONSE)
+                fail($sformatf("read PSN 0x%06x after the reload got opcode 0x%02x syndrome 0x%02x", found[index].psn,
+                               found[index].opcode, found[index].syndrome));
     endtask
 
     // Use-count balance
@@ -3026,6 +3202,9 @@ module transport_tb;
             "port_loss_naks":        test_port_loss_naks();
             "port_loss_pending_ack": test_port_loss_pending_ack();
             "port_loss_nak_sweep":   test_port_loss_nak_sweep();
+            "port_loss_issue_hit":   test_port_loss_issue_hit();
+            "port_loss_offered_read": test_port_loss_offered(1'b1);
+            "port_loss_offered_ack": test_port_loss_offered(1'b0);
             "count_balance":         test_count_balance();
             "reset":                 test_reset();
             "statistics_receive":    test_statistics_receive();
