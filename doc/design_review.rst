@@ -116,8 +116,8 @@ Findings
      - Ports and walker first, a floor share for the host, posted writes
        merged within a chunk, budget in chunk slots.
      - ``host merging``, rate run ``rate_host_copy`` (``make rate``)
-     - unit test passes, rate run fails: the ports hold line rate, but
-       posted copy writes stall the host bus by up to 2.3 µs
+     - unit test passes, rate run passes at commit f14fa67 with the ports
+       at line rate and the host progressing at a sixth of its floor share
    * - R10
      - The slot metadata needs more than 9 EBR.
      - medium
