@@ -1075,15 +1075,41 @@ movers, 4 the walker, 5 the host port) and an 8-bit tag, and a write's data
 follows in 8 beats of 64 bits. The response returns the requester, the tag,
 the write flag, an error flag and, for a read, 8 beats of data.
 
-The channels and the requesters are placed far apart, so the requesters'
-readies and channel choices come from their own flip-flops, and each
-channel's response leaves registers. A response adapter for each pair of
-channel and requester splits a response into the header and its 8 beats, and
-it drops the remaining beats of a read that a channel reset answered with an
-error header. It holds no beat, so its ready to the channel follows the
-requester's registered ready within the cycle. The movers and the walker raise
-their header ready a cycle ahead, for the channel they will serve next, and the
-host port takes every response as it comes.
+The channels and the requesters are placed far apart, so every control
+signal between them runs from a flip-flop at one end to a flip-flop at the
+other, and the routed hop carries no logic. The channel core registers the
+request valids, the write valids and beats, and the response takes as they
+arrive, and the request and write readies are registered again at the
+requester's end. A requester therefore sees its request ready a cycle after
+the channel raised it, and its valid reaches the channel a cycle late, so the
+channel leaves a requester out of the two arbitrations after it accepts one of
+its requests. A write beat moves when the requester's valid meets the ready
+that it has registered, and the channel counts it two cycles later from its
+own delayed copy of that ready. A requester never offers more than the 8 beats
+of an accepted write, so a ready that stays up for two cycles after the last
+beat moves nothing.
+
+A response adapter for each pair of channel and requester sits at the
+requester's end. The channel pulses its response valid once for each beat. A
+header waits in the adapter, in flip-flops, until the requester takes it, and
+the take goes back to the channel as a pulse with a register at each end. A
+read's first beat carries its first word, and once the header is taken the
+channel sends that beat again as the first data beat. Data beats are not
+acknowledged. The channel holds each one for two cycles and the adapter shows
+it for one, so every requester must take a data beat in the cycle that it is
+shown: a mover keeps the upper half of the beat for its second cycle, the
+walker registers the whole beat, and the host port takes every beat as it
+comes. The movers and the walker pick the channel to serve next from the
+adapters' flip-flops and raise their header ready a cycle ahead. A read that
+a channel reset answers with an error is sent as its header alone.
+
+With a requester that is ready, the output of a channel is busy for 4 cycles
+with a write response and for 20 cycles with a read (the take's four hops and
+8 beats of 2 cycles). An even mix at 3.57 Gb/s each way makes 435,500
+transfers/s in each direction, and when they all start at the same chunk
+phase the busiest channel answers 2.61 M write and 2.61 M read chunks/s. That
+is 62.7 M of the 93.75 M core cycles (67%), and 53.4 M (57%) when every
+transfer is a read at 3.64 Gb/s.
 
 The lock flag is reserved for the field image, but the controllers implement
 it in both images. After a locked read of a chunk, the channel serves no

@@ -521,20 +521,28 @@ module caragana_top
         for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_requester
             assign request_valid[requester] = requester_request_valid[requester][channel];
             assign request[requester] = requester_request[requester][channel];
-            assign requester_request_ready[requester][channel] = request_ready[requester];
             assign write_valid[requester] = requester_write_valid[requester][channel];
             assign write_data[requester] = requester_write_data[requester][channel];
-            assign requester_write_ready[requester][channel] = write_ready[requester];
+
+            // Register the readies at the requester's end of the hop, as the channel expects
+            always_ff @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) begin
+                    requester_request_ready[requester][channel] <= 1'b0;
+                    requester_write_ready[requester][channel]   <= 1'b0;
+                end else begin
+                    requester_request_ready[requester][channel] <= request_ready[requester];
+                    requester_write_ready[requester][channel]   <= write_ready[requester];
+                end
+            end
 
             chan_response_adapter adapter (
-                .clk(clk_core), .rst(rst_core),
-                .in_valid(response_valid[requester]), .in_ready(response_ready[requester]),
+                .clk(clk_core), .rst(rst_core), .drain(core_closing),
+                .in_valid(response_valid[requester]), .in_take(response_ready[requester]),
                 .in_header(response), .in_data(response_data), .in_last(response_last),
                 .header_valid(requester_response_valid[requester][channel]),
                 .header_ready(requester_response_ready[requester][channel]),
                 .header(requester_response[requester][channel]),
                 .data_valid(requester_data_valid[requester][channel]),
-                .data_ready(requester_data_ready[requester][channel]),
                 .data(requester_data[requester][channel]),
                 .data_error(requester_data_error[requester][channel])
             );

@@ -424,13 +424,26 @@ module walker
 
     logic [63:0]    beat_data;
     logic           beat_valid;
+    logic           beat_cut;
     logic           beat_error;
     logic           collect_error;
     chan_response_t taken_response;
     logic [2:0]     taken_entry;
-    assign beat_data = read_data[collect_channel];
-    assign beat_valid = collect_state == COLLECT_DATA && read_data_valid[collect_channel];
-    assign beat_error = collect_error || read_data_error[collect_channel];
+
+    // Register each beat as it arrives, so the hop from the channel ends on flip-flops
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= collect_state == COLLECT_DATA && read_data_valid[collect_channel];
+    end
+
+    always_ff @(posedge clk) begin
+        beat_data <= read_data[collect_channel];
+        beat_cut  <= read_data_error[collect_channel];
+    end
+
+    assign beat_error = collect_error || beat_cut;
     assign taken_response = response[collect_channel];
     assign taken_entry = taken_response.tag[2:0];
     assign collect_slot_beat = collect_beat[2:1] == region_store[collect_entry][1:0];

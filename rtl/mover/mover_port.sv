@@ -544,11 +544,12 @@ module mover_port
     assign placement = placement_table[collect_tag[6:5]];
 
     logic take_half;
-    assign take_half = (collector_state == COLLECT_LOW || collector_state == COLLECT_HIGH)
-                    && read_data_valid[collect_channel];
+    assign take_half = (collector_state == COLLECT_LOW && read_data_valid[collect_channel])
+                    || collector_state == COLLECT_HIGH;
 
-    // The low half of a beat is used while it waits and the high half when it is taken, which
-    // relies on the channel holding a beat until it is taken
+    // The channel holds a beat for only the cycle in which it is seen here, so its high half is
+    // kept for the next cycle. The data ready still rises after each beat, for a channel that
+    // holds a beat until it is taken.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             collector_state <= COLLECT_IDLE;
@@ -589,26 +590,23 @@ module mover_port
                     collector_state <= COLLECT_LOW;
                 end
 
+                // Beats after a channel reset carry the error flag, and the beats before them are
+                // already in the slot, so the chunk is judged only at its end
                 COLLECT_LOW:
                     if (read_data_valid[collect_channel]) begin
+                        if (read_data_error[collect_channel])
+                            collect_error <= 1'b1;
                         collect_half                     <= collect_half + 1'b1;
                         read_data_ready[collect_channel] <= 1'b1;
                         collector_state                  <= COLLECT_HIGH;
                     end
 
-                // Beats after a channel reset carry the error flag, and the beats before them are
-                // already in the slot, so the chunk is judged only at its end
-                COLLECT_HIGH:
-                    if (read_data_valid[collect_channel]) begin
-                        if (read_data_error[collect_channel])
-                            collect_error <= 1'b1;
-                        collect_half    <= collect_half + 1'b1;
-                        collect_beat    <= collect_beat + 1'b1;
-                        collector_state <= collector_state_t'((collect_beat == 3'(BEATS - 1)) ? COLLECT_FLUSH
-                                                                                               : COLLECT_LOW);
-                    end else begin
-                        read_data_ready[collect_channel] <= 1'b1;
-                    end
+                COLLECT_HIGH: begin
+                    collect_half    <= collect_half + 1'b1;
+                    collect_beat    <= collect_beat + 1'b1;
+                    collector_state <= collector_state_t'((collect_beat == 3'(BEATS - 1)) ? COLLECT_FLUSH
+                                                                                           : COLLECT_LOW);
+                end
 
                 COLLECT_FLUSH:
                     collector_state <= COLLECT_DRAIN;
@@ -642,12 +640,13 @@ module mover_port
     logic [31:0] read_merged;
     logic [3:0]  source_lanes;
     logic [3:0]  half_enable;
-    logic [5:0]  select;
+    logic [2:0]  select;
+    logic [31:0] held_high;
 
-    // One-hot choice of a half beat from the three channels
+    // One-hot choice of a channel's beat
     always_comb begin
         select = '0;
-        select[{collect_channel, collector_state == COLLECT_HIGH}] = 1'b1;
+        select[collect_channel] = 1'b1;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -658,10 +657,14 @@ module mover_port
     end
 
     always_ff @(posedge clk) begin
-        if (take_half)
-            read_source <= (read_data[0][31:0] & {32{select[0]}}) | (read_data[0][63:32] & {32{select[1]}})
-                         | (read_data[1][31:0] & {32{select[2]}}) | (read_data[1][63:32] & {32{select[3]}})
-                         | (read_data[2][31:0] & {32{select[4]}}) | (read_data[2][63:32] & {32{select[5]}});
+        if (collector_state == COLLECT_LOW) begin
+            read_source <= (read_data[0][31:0] & {32{select[0]}}) | (read_data[1][31:0] & {32{select[1]}})
+                         | (read_data[2][31:0] & {32{select[2]}});
+            held_high   <= (read_data[0][63:32] & {32{select[0]}}) | (read_data[1][63:32] & {32{select[1]}})
+                         | (read_data[2][63:32] & {32{select[2]}});
+        end else begin
+            read_source <= held_high;
+        end
         read_first <= collector_state == COLLECT_LOW && collect_beat == 3'd0;
         read_flush <= collector_state == COLLECT_FLUSH;
         read_half  <= collect_half[7:0];

@@ -130,10 +130,30 @@ module chan_core
 
     logic [2:0]            winner;
     logic                  winner_valid;
+    logic                  accept_next;
 
     logic [1:0]            mover;
 
-    assign eligible = request_valid & ~blocked;
+    // Register the requester handshakes at this end, so every hop to a requester runs from a
+    // flip-flop to a flip-flop. A requester sees its ready a cycle late and its valid reaches
+    // here a cycle late, so it is left out of the two arbitrations after each accept.
+    logic [REQUESTERS-1:0] request_seen;
+    logic [REQUESTERS-1:0] settling_first;
+    logic [REQUESTERS-1:0] settling_second;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            request_seen    <= '0;
+            settling_first  <= '0;
+            settling_second <= '0;
+        end else begin
+            request_seen    <= request_valid;
+            settling_first  <= request_ready;
+            settling_second <= settling_first;
+        end
+    end
+
+    assign eligible = request_seen & ~blocked & ~settling_first & ~settling_second;
 
     always_comb begin
         winner       = 3'(REQUESTER_HOST);
@@ -184,9 +204,36 @@ module chan_core
         end
     end
 
-    assign request_ready = (grant_state == GRANT_ACCEPT) ? grant_onehot : '0;
-    assign write_ready   = (data_active && !data_fill && !drain) ? (REQUESTERS'(1) << data_requester) : '0;
-    assign data_fire     = data_active && (data_fill || (write_valid[data_requester] && !drain));
+    // A write beat moves at the requester when its valid meets the ready that it registered a
+    // cycle before. Both arrive here a cycle after that, so the ready is delayed twice to match,
+    // and the beat itself is registered as it enters.
+    logic [REQUESTERS-1:0] write_seen;
+    logic [REQUESTERS-1:0] write_ready_late;
+    logic [REQUESTERS-1:0] write_ready_later;
+    logic [63:0]           write_beat;
+    logic                  beat_arrived;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            request_ready     <= '0;
+            write_ready       <= '0;
+            write_seen        <= '0;
+            write_ready_late  <= '0;
+            write_ready_later <= '0;
+        end else begin
+            request_ready     <= accept_next ? grant_onehot : '0;
+            write_ready       <= (data_active && !data_fill && !drain) ? data_onehot : '0;
+            write_seen        <= write_valid;
+            write_ready_late  <= write_ready;
+            write_ready_later <= write_ready_late;
+        end
+    end
+
+    always_ff @(posedge clk)
+        write_beat <= selected_data;
+
+    assign beat_arrived = write_seen[data_requester] && write_ready_later[data_requester];
+    assign data_fire    = data_active && (data_fill || (beat_arrived && !drain));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -213,7 +260,7 @@ module chan_core
                         grant_state <= GRANT_LOAD;
                         if (winner == 3'(REQUESTER_HOST))
                             host_passed <= '0;
-                        else if (request_valid[REQUESTER_HOST] && host_passed != 4'hf)
+                        else if (request_seen[REQUESTER_HOST] && host_passed != 4'hf)
                             host_passed <= host_passed + 1'b1;
                         if (winner < 3'(MOVERS))
                             mover_turn <= winner[1:0] + 1'b1;
@@ -262,7 +309,6 @@ module chan_core
     end
 
     // The request is accepted in the cycle after this
-    logic accept_next;
     assign accept_next = grant_state == GRANT_DECIDE && !drain && unchecked == '0 && !conflict && !data_active;
 
     always_ff @(posedge clk) begin
@@ -292,7 +338,7 @@ module chan_core
 
     always_comb begin
         beat_entry.byte_mask = (data_active && !data_fill) ? data_mask[7:0] : 8'h00;
-        beat_entry.data      = selected_data;
+        beat_entry.data      = write_beat;
     end
 
     // During a drain the missing beats go out with no byte enabled, so the chunk still completes
@@ -343,39 +389,53 @@ module chan_core
     // Responses: from the FIFO, or errors for tags the channel lost
     // ------------------------------------------------------------------
 
+    // The output register holds one beat for one requester, and response_valid pulses once for
+    // it. A header stays until the requester's take comes back, registered at both ends, so the
+    // pop below never waits on logic across the die. A read's first beat carries its first word
+    // and goes out again as a data beat once the header is taken. Data beats are not taken: each
+    // is held for two cycles, which every requester reads at.
+
     typedef enum logic [1:0] {
         RESPOND_IDLE,
         RESPOND_DATA,
         RESPOND_ERROR
     } respond_state_t;
 
-    respond_state_t       respond_state;
-    logic [TAGS_LOG2-1:0] respond_tag;
-    chan_response_t       respond_head;
-    logic [2:0]           respond_beat;
+    respond_state_t        respond_state;
+    logic [TAGS_LOG2-1:0]  respond_tag;
+    chan_response_t        respond_head;
+    logic [2:0]            respond_beat;
 
-    logic                 out_valid;
-    logic [2:0]           out_requester;
-    logic                 out_free;
-    response_beat_t       arriving;
-    logic [TAGS_LOG2-1:0] arriving_tag;
-    logic [TAGS_LOG2-1:0] sweep;
-    logic                 sweep_hit;
-    logic [TAGS_LOG2-1:0] owner_tag;
-    owner_t               owner;
-    logic                 from_fifo;
-    logic                 from_sweep;
+    logic                  out_valid;
+    logic                  out_offer;
+    logic                  out_hold;
+    logic [2:0]            out_requester;
+    logic [REQUESTERS-1:0] out_onehot;
+    logic [REQUESTERS-1:0] take_seen;
+    logic                  taken;
+    logic                  follows;
+    logic                  out_free;
+    response_beat_t        arriving;
+    logic [TAGS_LOG2-1:0]  arriving_tag;
+    logic [TAGS_LOG2-1:0]  sweep;
+    logic                  sweep_hit;
+    logic [TAGS_LOG2-1:0]  owner_tag;
+    owner_t                owner;
+    logic                  from_fifo;
+    logic                  from_sweep;
 
     // A sweep over the tags finds the lost ones, one tag a cycle
-    assign sweep_hit     = lost && tag_valid[sweep];
-    assign arriving       = response_beat_t'(fifo_response_entry);
-    assign arriving_tag   = arriving.tag[TAGS_LOG2-1:0];
-    assign owner_tag      = sweep_hit ? sweep : arriving_tag;
-    assign owner          = tag_owner[owner_tag];
-    assign out_free       = !out_valid || drain || response_ready[out_requester];
-    assign response_valid = (out_valid && !drain) ? (REQUESTERS'(1) << out_requester) : '0;
-    assign from_sweep     = respond_state == RESPOND_IDLE && out_free && sweep_hit;
-    assign from_fifo      = respond_state == RESPOND_IDLE && out_free && !sweep_hit && fifo_response_valid;
+    assign sweep_hit    = lost && tag_valid[sweep];
+    assign arriving     = response_beat_t'(fifo_response_entry);
+    assign arriving_tag = arriving.tag[TAGS_LOG2-1:0];
+    assign owner_tag    = sweep_hit ? sweep : arriving_tag;
+    assign owner        = tag_owner[owner_tag];
+    assign out_onehot   = REQUESTERS'(1) << out_requester;
+    assign taken        = out_offer && take_seen[out_requester];
+    assign follows      = !response.write && !response.error;
+    assign out_free     = !out_valid || drain || (out_offer ? taken && !follows : !out_hold);
+    assign from_sweep   = respond_state == RESPOND_IDLE && out_free && sweep_hit;
+    assign from_fifo    = respond_state == RESPOND_IDLE && out_free && !sweep_hit && fifo_response_valid;
 
     always_comb begin
         fifo_response_ready = 1'b0;
@@ -384,7 +444,7 @@ module chan_core
         case (respond_state)
             RESPOND_IDLE:
                 if (from_sweep) begin
-                    release_tag  = owner.write;
+                    release_tag  = 1'b1;
                     released_tag = sweep;
                 end else if (from_fifo) begin
                     fifo_response_ready = 1'b1;
@@ -404,43 +464,66 @@ module chan_core
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            respond_state <= RESPOND_IDLE;
-            respond_tag   <= '0;
-            respond_beat  <= '0;
-            out_valid     <= 1'b0;
-            out_requester <= '0;
-            sweep         <= '0;
+            respond_state  <= RESPOND_IDLE;
+            respond_tag    <= '0;
+            respond_beat   <= '0;
+            out_valid      <= 1'b0;
+            out_offer      <= 1'b0;
+            out_hold       <= 1'b0;
+            out_requester  <= '0;
+            take_seen      <= '0;
+            response_valid <= '0;
+            sweep          <= '0;
         end else begin
+            take_seen      <= response_ready;
+            response_valid <= '0;
+            out_hold       <= 1'b0;
             if (out_valid && out_free)
                 out_valid <= 1'b0;
             if (!sweep_hit || from_sweep)
                 sweep <= sweep + 1'b1;
 
+            // Send a taken read header on as its first data beat
+            if (taken && follows && !drain) begin
+                out_offer      <= 1'b0;
+                out_hold       <= 1'b1;
+                response_valid <= out_onehot;
+            end
+
+            // A lost read is answered by its header alone, with the error flag
             case (respond_state)
                 RESPOND_IDLE:
                     if (from_sweep || from_fifo) begin
-                        out_valid     <= 1'b1;
-                        out_requester <= owner.requester;
-                        respond_tag   <= owner_tag;
-                        respond_beat  <= 3'd1;
-                        if (!owner.write)
-                            respond_state <= respond_state_t'(from_sweep ? RESPOND_ERROR : RESPOND_DATA);
+                        out_valid      <= 1'b1;
+                        out_offer      <= 1'b1;
+                        out_requester  <= owner.requester;
+                        respond_tag    <= owner_tag;
+                        respond_beat   <= 3'd1;
+                        response_valid <= drain ? '0 : REQUESTERS'(1) << owner.requester;
+                        if (from_fifo && !owner.write)
+                            respond_state <= RESPOND_DATA;
                     end
-                // Take the cut even while a beat waits for its requester, because the reset can
-                // end before that beat is taken and the emptied FIFO brings no more beats
+                // Take the cut even while a header waits for its requester, because the reset can
+                // end before that header is taken and the emptied FIFO brings no more beats
                 RESPOND_DATA:
                     if (channel_down) begin
                         respond_state <= RESPOND_ERROR;
                     end else if (out_free && fifo_response_valid) begin
-                        out_valid    <= 1'b1;
-                        respond_beat <= respond_beat + 1'b1;
+                        out_valid      <= 1'b1;
+                        out_offer      <= 1'b0;
+                        out_hold       <= 1'b1;
+                        response_valid <= drain ? '0 : out_onehot;
+                        respond_beat   <= respond_beat + 1'b1;
                         if (respond_beat == 3'(BEATS - 1))
                             respond_state <= RESPOND_IDLE;
                     end
                 RESPOND_ERROR:
                     if (out_free) begin
-                        out_valid    <= 1'b1;
-                        respond_beat <= respond_beat + 1'b1;
+                        out_valid      <= 1'b1;
+                        out_offer      <= 1'b0;
+                        out_hold       <= 1'b1;
+                        response_valid <= drain ? '0 : out_onehot;
+                        respond_beat   <= respond_beat + 1'b1;
                         if (respond_beat == 3'(BEATS - 1))
                             respond_state <= RESPOND_IDLE;
                     end
@@ -450,7 +533,7 @@ module chan_core
         end
     end
 
-    // Send the response beats, a read's first beat already with data. Write and error beats
+    // Load the response beats, a read's first beat already with data. Write and error beats
     // carry no data, so their data lines are left as they come.
     always_ff @(posedge clk) begin
         case (respond_state)
@@ -459,7 +542,7 @@ module chan_core
                     respond_head  <= {owner.requester, owner.tag, owner.write, from_sweep};
                     response      <= {owner.requester, owner.tag, owner.write, from_sweep};
                     response_data <= arriving.data;
-                    response_last <= owner.write;
+                    response_last <= owner.write || from_sweep;
                 end
             RESPOND_DATA:
                 if (channel_down) begin

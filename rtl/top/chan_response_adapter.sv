@@ -5,9 +5,10 @@ module chan_response_adapter
 (
     input  logic           clk,
     input  logic           rst,
+    input  logic           drain,
 
     input  logic           in_valid,
-    output logic           in_ready,
+    output logic           in_take,
     input  chan_response_t in_header,
     input  logic [63:0]    in_data,
     input  logic           in_last,
@@ -16,62 +17,47 @@ module chan_response_adapter
     input  logic           header_ready,
     output chan_response_t header,
     output logic           data_valid,
-    input  logic           data_ready,
     output logic [63:0]    data,
     output logic           data_error
 );
 
-    typedef enum logic [1:0] {
-        ADAPT_HEADER,
-        ADAPT_DATA,
-        ADAPT_DRAIN
-    } adapt_state_t;
+    // The channel pulses in_valid once a beat and holds the beat for a cycle after it, so the
+    // data lines are read straight from its output register while the pulse is seen here
+    logic in_data_phase;
+    logic header_take;
 
-    adapt_state_t state;
-
-    // The first beat carries the header and the first read word, so it stays until the data phase takes it
-    logic header_only;
-    assign header_only = in_header.write || in_header.error;
-
-    assign header       = in_header;
-    assign header_valid = state == ADAPT_HEADER && in_valid;
-    assign data_valid   = state == ADAPT_DATA && in_valid;
-    assign data         = in_data;
-
-    // A channel reset can cut a read after its header, so each beat keeps its own error flag
-    assign data_error   = in_header.error;
-
-    always_comb begin
-        case (state)
-            ADAPT_HEADER: in_ready = header_ready && header_only;
-            ADAPT_DATA:   in_ready = data_ready;
-            default:      in_ready = 1'b1;
-        endcase
-    end
+    assign header_take = header_valid && header_ready;
+    assign data        = in_data;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= ADAPT_HEADER;
+            in_data_phase <= 1'b0;
+            header_valid  <= 1'b0;
+            data_valid    <= 1'b0;
+            in_take       <= 1'b0;
         end else begin
-            case (state)
-                ADAPT_HEADER: begin
-                    if (in_valid && header_ready) begin
-                        if (!header_only)
-                            state <= ADAPT_DATA;
-                        else if (!in_last)
-                            state <= ADAPT_DRAIN;
-                    end
-                end
-                ADAPT_DATA: begin
-                    if (in_valid && data_ready && in_last)
-                        state <= ADAPT_HEADER;
-                end
-                default: begin
-                    if (in_valid && in_last)
-                        state <= ADAPT_HEADER;
-                end
-            endcase
+            in_take    <= header_take;
+            data_valid <= in_valid && in_data_phase && !drain;
+
+            // Hold a header until it is taken
+            if (in_valid && !in_data_phase && !drain)
+                header_valid <= 1'b1;
+            else if (header_take || drain)
+                header_valid <= 1'b0;
+
+            // Count off the data beats of a taken read
+            if (header_take && !header.write && !header.error)
+                in_data_phase <= 1'b1;
+            else if (in_valid && in_data_phase && in_last)
+                in_data_phase <= 1'b0;
         end
+    end
+
+    // A channel reset can cut a read after its header, so each beat keeps its own error flag
+    always_ff @(posedge clk) begin
+        if (in_valid && !in_data_phase)
+            header <= in_header;
+        data_error <= in_header.error;
     end
 
 endmodule

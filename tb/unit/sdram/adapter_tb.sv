@@ -11,8 +11,9 @@ module adapter_tb;
 
     always #5 clk = !clk;
 
+    logic           drain = 1'b0;
     logic           in_valid = 1'b0;
-    logic           in_ready;
+    logic           in_take;
     chan_response_t in_header = '0;
     logic [63:0]    in_data = '0;
     logic           in_last = 1'b0;
@@ -20,15 +21,14 @@ module adapter_tb;
     logic           header_ready = 1'b0;
     chan_response_t header;
     logic           data_valid;
-    logic           data_ready = 1'b0;
     logic [63:0]    data;
     logic           data_error;
 
     chan_response_adapter dut (
-        .clk, .rst,
-        .in_valid, .in_ready, .in_header, .in_data, .in_last,
+        .clk, .rst, .drain,
+        .in_valid, .in_take, .in_header, .in_data, .in_last,
         .header_valid, .header_ready, .header,
-        .data_valid, .data_ready, .data, .data_error
+        .data_valid, .data, .data_error
     );
 
     // ------------------------------------------------------------------
@@ -101,22 +101,26 @@ module adapter_tb;
             return;
         end
 
-        // A lost tag comes as eight error beats, of which the requester sees the header only
+        // A lost tag comes as its header alone
+        if (kind == KIND_READ_LOST) begin
+            to_send.push_back('{header: head, data: 64'($urandom), last: 1'b1});
+            return;
+        end
+
         cut = kind == KIND_READ_CUT ? $urandom_range(7, 1) : 8;
         for (int beat = 0; beat < 8; beat++) begin
             beat_t          sent;
             chan_response_t beat_header;
             beat_header       = head;
-            beat_header.error = head.error || beat >= cut;
+            beat_header.error = beat >= cut;
             sent.header       = beat_header;
             sent.data         = {32'($urandom), 32'($urandom)};
             sent.last         = beat == 7;
             if (inject == "cut_flag" && beat >= cut)
                 sent.header.error = 1'b0;
             to_send.push_back(sent);
-            if (kind != KIND_READ_LOST)
-                expected.push_back('{is_data: 1'b1, header: beat_header, data: {sent.data},
-                                     error: beat_header.error});
+            expected.push_back('{is_data: 1'b1, header: beat_header, data: {sent.data},
+                                 error: beat_header.error});
         end
 
         // Swap two beats on the way in but not in the expectation
@@ -144,45 +148,74 @@ module adapter_tb;
     endfunction
 
     // ------------------------------------------------------------------
-    // Channel side: a beat stays offered until it is taken
+    // Channel side, as the channel core drives it: a header waits for the take, registered
+    // here, and each data beat is pulsed once and held for one more cycle
     // ------------------------------------------------------------------
 
-    logic half_rate_gap = 1'b0;
-    int   accepted = 0;
+    logic take_seen = 1'b0;
+    bit   out_valid = 1'b0;
+    bit   out_offer = 1'b0;
+    bit   follows = 1'b0;
+    bit   in_read = 1'b0;
+    int   hold = 0;
+    int   loads = 0;
+    logic sent_data = 1'b0;
 
     always @(posedge clk) begin
-        if (rst) begin
-            in_valid <= 1'b0;
-        end else begin
-            if (in_valid && in_ready) begin
-                to_send.delete(0);
-                accepted++;
-            end
-            if (!in_valid || in_ready) begin
-                bit offer;
-                offer = to_send.size() != 0 && chance(valid_percent);
-                if (inject == "half_rate") begin
-                    half_rate_gap <= !half_rate_gap;
-                    offer = offer && !half_rate_gap;
-                end
-                in_valid <= offer;
-                if (offer) begin
-                    in_header <= to_send[0].header;
-                    in_data   <= to_send[0].data;
-                    in_last   <= to_send[0].last;
-                end
+        bit    taken;
+        bit    free;
+        beat_t beat;
+        take_seen <= in_take;
+        in_valid  <= 1'b0;
+        sent_data <= 1'b0;
+
+        taken = out_offer && take_seen;
+        free  = !out_valid || drain || (out_offer ? taken && !follows : hold == 0);
+        if (hold != 0)
+            hold--;
+        if (out_valid && free)
+            out_valid = 1'b0;
+
+        // Send a taken read header on as its first data beat
+        if (taken && follows && !drain) begin
+            out_offer = 1'b0;
+            hold      = inject == "half_rate" ? 2 : 1;
+            in_valid  <= 1'b1;
+            sent_data <= 1'b1;
+        end
+
+        if (free && to_send.size() != 0 && chance(valid_percent)) begin
+            beat = to_send.pop_front();
+            loads++;
+            in_header <= beat.header;
+            in_data   <= beat.data;
+            in_last   <= beat.last;
+            in_valid  <= !drain;
+            out_valid = 1'b1;
+            if (!in_read) begin
+                out_offer = 1'b1;
+                follows   = !beat.header.write && !beat.header.error;
+                in_read   = follows;
+            end else begin
+                out_offer = 1'b0;
+                hold      = inject == "half_rate" ? 2 : 1;
+                sent_data <= 1'b1;
+                if (beat.last)
+                    in_read = 1'b0;
             end
         end
     end
 
     // ------------------------------------------------------------------
-    // Requester side: registered readies, checks of order and contents
+    // Requester side: registered header ready, every data beat taken, checks of order,
+    // contents and timing
     // ------------------------------------------------------------------
 
     logic           held_header_valid = 1'b0;
-    logic           held_data_valid = 1'b0;
     chan_response_t held_header;
-    logic [63:0]    held_data;
+    logic           header_due = 1'b0;
+    logic           data_due = 1'b0;
+    logic           take_due = 1'b0;
     logic           output_now;
 
     always @(posedge clk) begin
@@ -192,16 +225,20 @@ module adapter_tb;
             // Check the handshake rules
             if (header_valid && data_valid)
                 fail("header and data offered together");
+            if ((header_valid || data_valid) && drain && header_due == 1'b0 && data_due == 1'b0)
+                fail("output during a drain");
 
-            // An offer stays until it is taken
-            if (held_header_valid && !header_valid)
+            // A header stays until it is taken, and each hop adds exactly one cycle
+            if (held_header_valid && !header_valid && !drain)
                 fail("header withdrawn before it was taken");
             if (held_header_valid && header_valid && header != held_header)
                 fail("header changed before it was taken");
-            if (held_data_valid && !data_valid)
-                fail("data beat withdrawn before it was taken");
-            if (held_data_valid && data_valid && data != held_data)
-                fail("data beat changed before it was taken");
+            if (header_due && !header_valid)
+                fail("header not shown in the cycle after the channel offered it");
+            if (data_due && !data_valid)
+                fail("data beat not shown in the cycle after the channel sent it");
+            if (take_due != in_take)
+                fail("take not sent in the cycle after the header was taken");
 
             // Check each output against the expected order
             if (header_valid && header_ready) begin
@@ -214,7 +251,7 @@ module adapter_tb;
                     expected.delete(0);
             end
 
-            if (data_valid && data_ready) begin
+            if (data_valid) begin
                 output_now = 1'b1;
                 if (expected.size() == 0 || !expected[0].is_data)
                     fail($sformatf("unexpected data beat 0x%016x", data));
@@ -230,11 +267,11 @@ module adapter_tb;
         end
 
         held_header_valid <= !rst && header_valid && !header_ready;
-        held_data_valid   <= !rst && data_valid && !data_ready;
         held_header       <= header;
-        held_data         <= data;
+        header_due        <= !rst && !drain && in_valid && !sent_data;
+        data_due          <= !rst && !drain && in_valid && sent_data;
+        take_due          <= !rst && header_valid && header_ready;
         header_ready      <= chance(ready_percent);
-        data_ready        <= chance(ready_percent);
     end
 
     // ------------------------------------------------------------------
@@ -268,41 +305,41 @@ module adapter_tb;
         $display("adapter: %0d responses, %0d outputs taken", responses_made, outputs_seen);
     endtask
 
-    // Back-to-back responses to a ready requester must leave no gap, one beat a cycle
+    // With a ready requester a write must take four cycles of the channel and a read twenty:
+    // the take's two registered hops and the eight beats at two cycles each
     task automatic test_rate();
-        longint first_output;
-        longint last_output;
-        int     gaps;
+        int     writes;
+        int     reads;
+        longint first_load;
+        longint cycles;
+        longint bound;
         valid_percent = 100;
         ready_percent = 100;
+        writes        = 0;
+        reads         = 0;
         start();
-        for (int index = 0; index < 400; index++)
+        for (int index = 0; index < 400; index++) begin
             make_response(index % 3 == 0 ? KIND_WRITE : KIND_READ);
-        first_output = -1;
-        last_output  = -1;
-        gaps         = 0;
-        while (expected.size() != 0 && cycle < 100000) begin
-            @(posedge clk);
-            #1;
-            if (header_valid || data_valid) begin
-                if (first_output < 0)
-                    first_output = cycle;
-                else if (last_output + 1 != cycle)
-                    gaps += int'(cycle - last_output - 1);
-                last_output = cycle;
-            end
+            if (index % 3 == 0)
+                writes++;
+            else
+                reads++;
         end
+        wait (loads != 0);
+        first_load = cycle;
+        while (to_send.size() != 0 && cycle < 100000)
+            @(posedge clk);
         wait_empty(1000);
-        $display("adapter: %0d outputs in %0d cycles, %0d idle cycles between them", outputs_seen,
-                 last_output - first_output + 1, gaps);
-        if (gaps != 0)
-            fail($sformatf("%0d idle cycles while the channel had beats and the requester was ready", gaps));
+        cycles = cycle - first_load;
+        bound  = 4 * writes + 20 * reads + 4;
+        $display("adapter: %0d writes and %0d reads through the channel output in %0d cycles, bound %0d",
+                 writes, reads, cycles, bound);
+        if (cycles > bound)
+            fail($sformatf("%0d cycles for the responses, more than %0d", cycles, bound));
     endtask
 
-    // A requester that takes nothing must stop the channel after two beats
-
-    // A reset in mid-traffic refuses every transfer until it ends, and the first beat offered
-    // after it gets through
+    // A drain discards every response and shows the requester none, and after the core reset
+    // that follows the first response offered gets through
     task automatic test_reset();
         valid_percent = 80;
         ready_percent = 70;
@@ -310,20 +347,27 @@ module adapter_tb;
         for (int index = 0; index < 40; index++)
             make_response(random_kind());
         repeat (60) @(posedge clk);
-        #1 rst = 1'b1;
+        #1 drain = 1'b1;
+        @(posedge clk);
+        #1;
+        while (to_send.size() != 0 || out_valid) begin
+            if (header_valid || data_valid)
+                fail("output during a drain");
+            @(posedge clk);
+            #1;
+        end
+        expected.delete();
+        rst = 1'b1;
         repeat (3) begin
             @(posedge clk);
             #1;
-            if (in_ready || header_valid || data_valid)
+            if (in_take || header_valid || data_valid)
                 fail("transfer offered during reset");
         end
-        to_send.delete();
-        expected.delete();
         make_response(KIND_READ);
         make_response(KIND_WRITE);
-        rst = 1'b0;
-        if (in_ready)
-            fail("channel side ready in the cycle that reset ends");
+        drain = 1'b0;
+        rst   = 1'b0;
         wait_empty(1000);
         for (int index = 0; index < 200; index++)
             make_response(random_kind());

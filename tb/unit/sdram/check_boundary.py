@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--registered-cone", default="",
                         help="outputs whose logic may read only flip-flops and the allowed inputs")
     parser.add_argument("--allow", default="", help="inputs allowed in a registered cone")
+    parser.add_argument("--input-register", default="", help="inputs that must enter flip-flops only")
     arguments = parser.parse_args()
 
     module, drivers = load(arguments.netlist, arguments.top)
@@ -125,6 +126,29 @@ def main():
         else:
             extra = f" and {', '.join(sorted(inputs))}" if inputs else ""
             print(f"boundary: {arguments.top}.{name} is decoded from flip-flops{extra}")
+
+    # Check inputs whose every load is a flip-flop
+    for name in filter(None, arguments.input_register.split(",")):
+        port = module["ports"].get(name)
+        if port is None or port["direction"] != "input":
+            raise SystemExit(f"boundary: {arguments.top} has no input {name}")
+        bits = set(bit for bit in port["bits"] if not isinstance(bit, str))
+        gates = set()
+        for cell in module["cells"].values():
+            if is_register(cell, module):
+                continue
+            for cell_port, cell_bits in cell["connections"].items():
+                if cell["port_directions"].get(cell_port) == "input" and bits.intersection(cell_bits):
+                    gates.add(cell["type"])
+        outputs = [other for other, other_port in module["ports"].items()
+                   if other_port["direction"] == "output" and bits.intersection(other_port["bits"])]
+        if outputs:
+            gates.add("a wire to " + ", ".join(outputs))
+        if gates:
+            print(f"boundary: {arguments.top}.{name} enters {', '.join(sorted(gates))}")
+            failures += 1
+        else:
+            print(f"boundary: {arguments.top}.{name} enters flip-flops only")
 
     return 1 if failures else 0
 

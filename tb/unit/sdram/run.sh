@@ -30,6 +30,7 @@ rtl_sources=(
     "$rtl/sdram/sdram_controller.sv"
     "$rtl/sdram/sdram_io.sv"
     "$rtl/sdram/sdram_channel.sv"
+    "$rtl/top/chan_response_adapter.sv"
     "$models/ecp5_sdram_io.sv"
 )
 verilator_flags=(--binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps)
@@ -172,7 +173,8 @@ else
 fi
 
 # Every signal between a channel and a requester must leave a flip-flop or be decoded from
-# flip-flops of its own side, so that no path crosses the die twice in one cycle
+# flip-flops of its own side, and the channel core takes the handshakes straight into
+# flip-flops, so that no path crosses the die twice in one cycle and none leaves a gate there
 netlist() {
     local top=$1 json=$2
     shift 2
@@ -209,11 +211,17 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
             "$rtl/mover/mover_port.sv" \
         && netlist walker "$build/boundary_walker.json" "$rtl/rnic_pkg.sv" "$rtl/directory/dir_pkg.sv" \
             "$rtl/common/sdp_ram.sv" "$rtl/directory/walker.sv" \
-        && netlist host_core "$build/boundary_host_core.json" "${host_rtl[@]}"; then
+        && netlist host_core "$build/boundary_host_core.json" "${host_rtl[@]}" \
+        && netlist chan_response_adapter "$build/boundary_chan_response_adapter.json" "$rtl/rnic_pkg.sv" \
+            "$rtl/top/chan_response_adapter.sv"; then
 
-    # The check itself must flag a gate on an output
+    # The check itself must flag a gate on an output and on an input
     if python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad --register q \
             >/dev/null \
+        && python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad \
+            --input-register a >/dev/null \
+        && ! python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad \
+            --input-register b >/dev/null \
         && ! python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad --register y \
             >/dev/null \
         && ! python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad \
@@ -224,8 +232,11 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         failed=1
     fi
 
-    check_boundary boundary_channel chan_core --register response,response_data,response_last \
-        --registered-cone request_ready,write_ready,response_valid --allow drain
+    check_boundary boundary_channel chan_core \
+        --register response,response_data,response_last,response_valid,request_ready,write_ready \
+        --input-register request_valid,write_valid,response_ready
+    check_boundary boundary_adapter chan_response_adapter \
+        --register in_take,header_valid,header,data_valid,data_error
     check_boundary boundary_mover mover_port \
         --register response_ready,read_data_ready,request_valid,request,write_data --registered-cone write_data_valid
     check_boundary boundary_walker walker --register response_ready,read_data_ready \
@@ -235,7 +246,7 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         --registered-cone channel_request_valid,channel_write_data_valid
 else
     grep -h -E "ERROR|error" "$build"/boundary_*.log | head -n 20
-    for name in boundary_check_fires boundary_channel boundary_mover boundary_walker boundary_host; do
+    for name in boundary_check_fires boundary_channel boundary_adapter boundary_mover boundary_walker boundary_host; do
         echo "FAIL $name"
     done
     failed=1

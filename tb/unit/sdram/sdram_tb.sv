@@ -62,6 +62,37 @@ module sdram_tb;
         .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
     );
 
+    // Requester ends of the hops: registered readies and one response adapter each
+    logic [REQUESTERS-1:0]          request_ready_seen;
+    logic [REQUESTERS-1:0]          write_ready_seen;
+    logic [REQUESTERS-1:0]          header_valid;
+    logic [REQUESTERS-1:0]          header_ready;
+    chan_response_t [REQUESTERS-1:0] header;
+    logic [REQUESTERS-1:0]          data_valid;
+    logic [REQUESTERS-1:0][63:0]    data;
+    logic [REQUESTERS-1:0]          data_error;
+
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            request_ready_seen <= '0;
+            write_ready_seen   <= '0;
+        end else begin
+            request_ready_seen <= request_ready;
+            write_ready_seen   <= write_ready;
+        end
+    end
+
+    for (genvar requester = 0; requester < REQUESTERS; requester++) begin : adapters
+        chan_response_adapter adapter (
+            .clk(clk_core), .rst(rst_core), .drain,
+            .in_valid(response_valid[requester]), .in_take(response_ready[requester]),
+            .in_header(response), .in_data(response_data), .in_last(response_last),
+            .header_valid(header_valid[requester]), .header_ready(header_ready[requester]),
+            .header(header[requester]), .data_valid(data_valid[requester]), .data(data[requester]),
+            .data_error(data_error[requester])
+        );
+    end
+
     sdram_model #(.NAME("sdram0")) memory (
         .clk(sdram_clk), .cke(sdram_cke), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
         .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
@@ -275,7 +306,7 @@ module sdram_tb;
     for (genvar requester = 0; requester < REQUESTERS; requester++) begin : requesters
         always @(posedge clk_core) begin
             // Finish the head transfer
-            if (request_valid[requester] && request_ready[requester]) begin
+            if (request_valid[requester] && request_ready_seen[requester]) begin
                 accept_request(requester);
                 request_valid[requester] <= 1'b0;
                 if (request[requester].write) begin
@@ -285,7 +316,7 @@ module sdram_tb;
             end
 
             // Write beats
-            if (write_valid[requester] && write_ready[requester]) begin
+            if (write_valid[requester] && write_ready_seen[requester]) begin
                 beat_out[requester]++;
                 if (beat_out[requester] == 8)
                     sending[requester] = 1'b0;
@@ -298,7 +329,7 @@ module sdram_tb;
             end
 
             // Start the next request once the previous one is done
-            if ((!request_valid[requester] || request_ready[requester]) && !sending[requester])
+            if ((!request_valid[requester] || request_ready_seen[requester]) && !sending[requester])
                 start_request(requester);
         end
     end
@@ -346,49 +377,77 @@ module sdram_tb;
     // Response checking
     // ------------------------------------------------------------------
 
-    logic [511:0] line_in [REQUESTERS];
-    int           beat_in [REQUESTERS];
+    logic [511:0] line_in   [REQUESTERS];
+    int           beat_in   [REQUESTERS];
+    int           read_tag  [REQUESTERS];
+    bit           read_open [REQUESTERS];
+    bit           read_cut  [REQUESTERS];
 
+    // Headers wait for a random ready, data beats are taken as they come
     always @(posedge clk_core) begin
         for (int requester = 0; requester < REQUESTERS; requester++) begin
-            if (response_valid[requester] && response_ready[requester])
-                take_beat(requester);
-            response_ready[requester] <= !ready_hold[requester] && int'($urandom_range(99)) >= ready_gap_percent;
+            if (header_valid[requester] && header_ready[requester])
+                take_header(requester);
+            if (data_valid[requester])
+                take_data(requester);
+            header_ready[requester] <= !ready_hold[requester] && int'($urandom_range(99)) >= ready_gap_percent;
         end
     end
 
-    task automatic take_beat(input int requester);
-        int tag;
-        tag = int'(response.tag);
-        if (int'(response.requester) != requester)
-            fail($sformatf("response for requester %0d went to %0d", response.requester, requester));
+    task automatic take_header(input int requester);
+        chan_response_t head;
+        int             tag;
+        head = header[requester];
+        tag  = int'(head.tag);
+        if (int'(head.requester) != requester)
+            fail($sformatf("response for requester %0d went to %0d", head.requester, requester));
+        if (read_open[requester])
+            fail($sformatf("header to requester %0d in the middle of a read", requester));
         if (!tag_busy[requester][tag]) begin
             fail($sformatf("response to requester %0d tag %0d that is not outstanding", requester, tag));
             return;
         end
-        if (response.write != tag_write[requester][tag])
+        if (head.write != tag_write[requester][tag])
             fail($sformatf("response write flag wrong for requester %0d tag %0d", requester, tag));
-        line_in[requester][64*beat_in[requester] +: 64] = response_data;
-        beat_in[requester]++;
-        if (response_last != (response.write || beat_in[requester] == 8))
-            fail($sformatf("response last flag wrong for requester %0d tag %0d", requester, tag));
-        if (!response_last)
+        if (head.write || head.error) begin
+            finish_response(requester, tag, head.error);
             return;
+        end
+        read_open[requester] = 1'b1;
+        read_cut[requester]  = 1'b0;
+        read_tag[requester]  = tag;
+        beat_in[requester]   = 0;
+    endtask
 
-        // A whole response has arrived
-        beat_in[requester] = 0;
+    task automatic take_data(input int requester);
+        if (!read_open[requester]) begin
+            fail($sformatf("data beat to requester %0d outside a read", requester));
+            return;
+        end
+        line_in[requester][64*beat_in[requester] +: 64] = data[requester];
+        if (data_error[requester])
+            read_cut[requester] = 1'b1;
+        beat_in[requester]++;
+        if (beat_in[requester] == 8) begin
+            read_open[requester] = 1'b0;
+            finish_response(requester, read_tag[requester], read_cut[requester]);
+        end
+    endtask
+
+    // A whole response has arrived
+    task automatic finish_response(input int requester, input int tag, input bit error);
         tag_busy[requester][tag] = 1'b0;
         outstanding[requester]--;
         answered[requester]++;
         total_answered++;
-        if (response.error) begin
+        if (error) begin
             errors_seen[requester]++;
-            if (response.write) begin
+            if (tag_write[requester][tag]) begin
                 int local_chunk = tag_chunk[requester][tag];
                 tainted[local_chunk] = (tainted.exists(local_chunk) ? tainted[local_chunk] : '0)
                                      | tag_mask[requester][tag];
             end
-        end else if (!response.write) begin
+        end else if (!tag_write[requester][tag]) begin
             int           local_chunk = tag_chunk[requester][tag];
             logic [63:0]  unsure = tainted.exists(local_chunk) ? tainted[local_chunk] : '0;
             for (int byte_index = 0; byte_index < 64; byte_index++)
@@ -425,6 +484,7 @@ module sdram_tb;
             answered[requester]    = 0;
             errors_seen[requester] = 0;
             beat_in[requester]     = 0;
+            read_open[requester]   = 1'b0;
             sending[requester]     = 1'b0;
             transfer_left[requester] = 0;
             script_head[requester]   = 0;
@@ -602,27 +662,27 @@ module sdram_tb;
         check_memory();
     endtask
 
-    // A read whose first beat waits at its requester through a whole channel reset must still
-    // end, with the error flag on its remaining beats, and must not hold the channel afterwards
+    // A read whose header waits at its requester through a whole channel reset must still end,
+    // with the error flag on its remaining beats, and must not hold the channel afterwards
     task automatic test_reset_held();
         power_up();
 
-        // Queue reads and hold the first beat at requester 0
+        // Queue reads and hold the first header at requester 0
         ready_hold[0] = 1'b1;
         for (int step = 0; step < 3; step++)
             push_step(0, 4000 + 97 * step, 1'b0, 1'b0, '1, '0);
-        wait (response_valid[0] === 1'b1);
+        wait (header_valid[0] === 1'b1);
         wait_core(4);
 
         // Reset the channel and bring it back while the beat waits
-        $display("sdram: channel reset while requester 0 holds a read's first beat");
+        $display("sdram: channel reset while requester 0 holds a read's header");
         @(posedge clk_sdram);
         rst_sdram = 1'b1;
         wait_sdram(8);
         rst_sdram = 1'b0;
         wait_core(200);
-        if (response_valid[0] !== 1'b1)
-            fail("the waiting beat was withdrawn");
+        if (header_valid[0] !== 1'b1)
+            fail("the waiting header was withdrawn");
 
         // Take the beats, then use the channel again
         ready_hold[0] = 1'b0;
@@ -695,6 +755,7 @@ module sdram_tb;
             write_valid[requester] = 1'b0;
             sending[requester] = 1'b0;
             beat_in[requester] = 0;
+            read_open[requester] = 1'b0;
             for (int tag = 0; tag < TAGS_PER_REQUESTER; tag++)
                 tag_busy[requester][tag] = 1'b0;
         end
@@ -757,7 +818,7 @@ module sdram_tb;
     initial begin
         request_valid  = '0;
         write_valid    = '0;
-        response_ready = '0;
+        header_ready   = '0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "init";
 
