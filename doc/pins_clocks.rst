@@ -329,17 +329,125 @@ both ``phy_reset_n`` outputs low. Each domain is also reset alone.
      - ``host_clk``
      - ``host_rst_n`` (HRST_n)
 
-Each domain has one reset synchronizer of three flops clocked by the domain.
-Its sources (the global reset and the domain's own requests) clear every flop
-asynchronously, so the reset reaches the domain without a clock edge. The
-release comes three edges of the domain clock after the last source goes
-inactive. The FIFO side resets use two flops. A receive domain whose RXC has stopped therefore stays in reset
-until the clock returns. Drive each source from a flop or a pin, combined by
-an OR at most, to avoid glitches on the asynchronous clear.
+Assertion and release
+~~~~~~~~~~~~~~~~~~~~~
 
-The CONTROL requests live in the host domain (CONTROL is a host register), so
-each request crosses into its target domain as a reset source. This also
-keeps the core reset request out of the core, where it would clear its own
+Each domain reset is asserted asynchronously and released on the domain clock.
+Its synchronizer (``reset_sync``, three flops) is set asynchronously by its
+sources, so the reset reaches the domain without a clock edge, and it lets go
+three edges after the last source goes inactive. A receive domain whose RXC
+has stopped therefore stays in reset until the clock returns. Drive each
+source from a flop or a pin, combined by an OR at most, to avoid glitches on
+the asynchronous set.
+
+Behind the synchronizer, each unit of the domain has its own release flop
+(``reset_copies`` in the top level). It is set by the synchronizer output and
+cleared on the next edge, so every unit of a domain leaves reset on the same
+edge, the fourth after the last source. nextpnr places each copy among its
+sinks, so the path from a copy to the clears of its unit stays short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Synchronizer
+     - Copies
+     - Units released by a copy each
+   * - ``core_sync``
+     - 44
+     - per port the MAC core side, parser, frame builder, transport, mover
+       and statistics sum, then the directory, the host port core side and
+       the 18 channel response adapters
+   * - ``global_core_sync``
+     - 16
+     - the nine host request crossings, the request stretchers, the core
+       reset sequence, the channel error events, the channel initialized
+       synchronizer and the core side of each channel
+   * - ``tx_sync``
+     - 5
+     - the four transmit MACs and the ``tx_ready`` status bit
+   * - ``sdram_power_sync``
+     - 3
+     - the power-up sequence of each channel
+   * - ``host_sync``
+     - 10
+     - the host port and the host side of the nine request crossings
+   * - ``rx_sync``, ``rx_link_sync``, ``sdram_sync``
+     - none
+     - one unit each (the receive MAC of the port, the channel), which
+       takes the synchronizer output directly
+
+nextpnr-ecp5 times a path into an LSR pin as a setup path of the clock that
+launches it, with the LSR setup time of 0.287 ns, whether the flop clears
+asynchronously (SRMODE ASYNC) or synchronously, and the path counts in the
+clock's Fmax. The probe in ``tests/flow`` shows this on a small design whose
+critical path ends at the asynchronous clear of a flop. Every release path is
+therefore a timed path of its domain, and the copies keep each one short.
+Yosys merges identical flops, so each copy is a separate flop with the
+``keep`` attribute. After a change, count them in the synthesized netlist.
+It must hold 78 copy flops, 77 named
+``<synchronizer>_copies.g_copy[N].held_TRELLIS_FF_Q`` and the ``tx_ready``
+copy, which takes its name from the host status net it drives.
+
+The routed check (``scripts/check_timing.py``) reads the per-net arc delays
+of the report. For each clock it takes the latest arrival at any sink of a
+net driven by a synchronizer flop or a copy, which includes the clock to Q
+time, and adds 0.449 ns, the largest register setup of the speed grade (block
+RAM RST). It fails when the sum exceeds the clock period or when a clock has
+no such net. nextpnr must run with ``--detailed-timing-report`` for these
+delays to be written. The figures below and in the hold bound come from one
+run of seed 1 with the options of ``flow/pnr.sh`` and that option added. It
+placed and routed in 2,273 s and printed no hold violation.
+
+.. list-table:: Latest reset release arc per domain, seed 1
+   :header-rows: 1
+   :widths: 16 16 44 12 12
+
+   * - Clock
+     - Arrival
+     - Net and sink
+     - With setup
+     - Period
+   * - ``clk_core``
+     - 5.53 ns
+     - ``rst_core`` to a copy flop (the host port's copy, with 928 sinks,
+       reaches 5.40 ns)
+     - 5.98 ns
+     - 10.67 ns
+   * - ``clk_tx``
+     - 3.07 ns
+     - ``rst_tx`` to a copy flop
+     - 3.52 ns
+     - 8.00 ns
+   * - ``clk_sdram``
+     - 4.26 ns
+     - ``rst_sdram[0]`` into the controller of channel 0
+     - 4.71 ns
+     - 8.00 ns
+   * - ``host_clk``
+     - 3.11 ns
+     - ``rst_host_port`` to the ``host_irq_n`` I/O register
+     - 3.56 ns
+     - 15.15 ns
+   * - ``rx_clk[0]`` to ``rx_clk[3]``
+     - 3.09 to 4.13 ns
+     - ``rst_rx[p]`` and ``rst_rx_link[p]`` into the receive MAC
+     - 4.58 ns at most
+     - 8.00 ns
+
+In the runs of the netlist without the copies (commit d2bf743, recorded in
+runs/pnr-05.md), the output of ``core_sync`` fed every core unit directly, and
+on seed 3 the core's critical path began at it (11.99 ns through 4.41 ns of
+reset routing and the frame builder's logic). With the copies and no other change
+to the RTL, seed 1 reaches 91.23 MHz on ``clk_core`` against 87.94 MHz
+before, and its critical path (10.96 ns) lies inside a transport and holds no
+reset net. ``clk_core`` still misses its 93.75 MHz.
+
+The CONTROL requests live in the host domain (CONTROL is a host register).
+Each request crosses into the core as a toggle, is stretched there to 16 core
+cycles, and then sets the synchronizer of its target domain. The core request
+sets ``core_sync`` only after the channels have drained. This also keeps
+the core reset request out of the core, where it would clear its own
 register.
 
 The input, output and tristate registers of one I/O cell share one clock,
@@ -425,38 +533,87 @@ destination period for an asynchronous source.
      - Gray-coded count, two flops per bit
      - 2
      - 10.67 ns
-   * - port, transmit and channel reset requests
-     - ``host_clk`` → ``rx_clk[p]``, ``clk_tx``, ``clk_sdram``
-     - reset synchronizer
-     - 8
-     - 8.00 ns
-   * - core reset into the finished-frame count
-     - ``clk_core`` → ``clk_tx``
-     - reset synchronizer
-     - 4
-     - 8.00 ns
-   * - core reset request
-     - ``host_clk`` → ``clk_core``
-     - reset synchronizer
-     - 1
-     - 10.67 ns
-   * - global reset (power-on, PLL lock)
-     - none → every domain
-     - reset synchronizer
-     - 10
-     - 8.00 ns, 10.67 ns into ``clk_core``, 15.15 ns into ``host_clk``
-   * - HRST_n
-     - pin → ``host_clk``
-     - reset synchronizer
-     - 1
-     - 15.15 ns
 
 The snapshot counters are multi-bit values that are held still from the
 acknowledge until the core has read them, so they need no synchronizer of
 their own but must meet the same 8.00 ns bound. nextpnr prints the longest
 routed path between each pair of clock domains as a ``Max delay`` line, and
 for the clocked crossings those lines are the figures to hold against this
-table. The reset paths end at asynchronous clears and need their own report.
+table. A reset source on another clock ends at the set of a synchronizer,
+which nextpnr times as a setup path, so its delay is in the same lines.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset source that comes from another domain, or from no clock at all, is a
+crossing. Its assertion is asynchronous and needs no bound. Its release can
+come at any time relative to the target clock, so the first flop of the
+synchronizer may go metastable, and the following stages give it a full
+period to resolve. Where the source is a flop on another clock, its routed
+delay to the synchronizer must meet the same bound as a clock crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 8 12
+
+   * - Reset
+     - From, to
+     - Synchronizer
+     - Count
+     - Bound
+   * - global reset (PLL lock low)
+     - PLL → every domain
+     - ``reset_sync`` of each domain
+     - 16
+     - none, PLL output
+   * - HRST_n
+     - pin → ``host_clk``
+     - ``host_sync``
+     - 1
+     - none, pin
+   * - host reset requests (CONTROL)
+     - ``host_clk`` → ``clk_core``
+     - toggle through two flops (``pulse_sync``)
+     - 9
+     - 10.67 ns
+   * - receive reset of port *p* (port loss or host request, held by the
+       transport until its sweep ends)
+     - ``clk_core`` → ``rx_clk[p]``
+     - ``rx_sync``
+     - 4
+     - 8.00 ns
+   * - transmit reset request
+     - ``clk_core`` → ``clk_tx``
+     - ``tx_sync``
+     - 1
+     - 8.00 ns
+   * - channel reset request
+     - ``clk_core`` → ``clk_sdram``
+     - ``sdram_sync``
+     - 3
+     - 8.00 ns
+   * - core reset, held until every channel reports its queue empty
+     - ``clk_core`` → ``clk_core``
+     - ``core_sync``
+     - 1
+     - 10.67 ns
+   * - core reset into the finished-frame count
+     - ``clk_core`` → ``clk_tx``
+     - ``reset_sync`` in each MAC
+     - 4
+     - 8.00 ns
+   * - FIFO side resets, each side held while the other is in reset
+     - both clocks of each dual-clock FIFO
+     - two flops each way, then a two-flop ``reset_sync`` per side
+     - 16
+     - as the FIFO's clock crossing
+
+The core reset hold comes from a flop of the core domain itself, so its path
+into ``core_sync`` is an ordinary timed path. It still goes through the
+synchronizer, because the same set also carries the asynchronous global reset.
+After HRST_n the host port stays not ready until every request it issued
+before the reset has been answered. That rule lives in the host port and adds
+no crossing.
 
 Interface timing
 ----------------
@@ -712,6 +869,63 @@ The management interface runs at 2.36 MHz from registers on ``host_clk`` and
 needs no budget here. ``phy_mdio`` and its enable pass through the I/O cell's
 flops, so they change one host cycle after MDC falls, which still leaves 13
 cycles (197 ns) of setup before MDC rises.
+
+Hold inside the device
+~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 checks hold after routing on every register input that it times,
+with the least delays of the speed grade (a clock to Q time of 0.33 ns rather
+than 0.40 ns, and the least routing delays). When a path fails, the log holds
+a line ``N Hold/min time violations (showing 10 worst paths)`` and one
+``ERROR: Hold/min time violation`` line per path, and when none fails the log
+holds neither. ``scripts/check_timing.py`` reads the log of the run (by
+default ``nextpnr.log`` beside the report) and fails on any such line, on a
+count that does not match the listed paths, on a log without completed
+routing and on a log without the timing analysis that follows it.
+
+.. list-table:: What the hold analysis covers
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Endpoint or effect
+     - Treatment in nextpnr-ecp5
+   * - slice flip-flop inputs, LUT RAM writes
+     - hold times of the database (0.232 ns on DI and M, 0.116 ns on CE,
+       0 on LSR, up to 0.278 ns on the LUT RAM write address)
+   * - block RAM inputs
+     - hold times of the database, up to 0.323 ns (WEB)
+   * - I/O registers, fabric side
+     - fixed setup 0.1 ns and hold 0, where the database has hold 0 on
+       TXDATA and TSDATA and 0.062 ns on CE
+   * - I/O registers, pad side
+     - not timed, the pads are asynchronous start and end points
+   * - primary clock networks
+     - zero delay at every sink, so no skew within a clock
+   * - clocks on fabric routing or through logic
+     - routing delay of the clock net and LUT delays in its path, applied
+       with the wrong sign (see below)
+   * - paths between the PLL outputs and the input clocks
+     - not related, so no hold check between clocks
+
+The hold probes in ``tests/flow`` delay a clock through six LUTs and fabric
+routing. When the delayed clock captures a path launched on the undelayed
+clock, the capture edge trails by about 3.6 ns against a data path of 0.9 ns,
+which is a real hold failure, and nextpnr reports nothing. When the delayed
+clock launches instead, which is safe, nextpnr reports a hold violation. The
+design therefore keeps every clock on a primary clock with no logic in its
+path, and ``scripts/check_timing.py`` fails on any clock name that is not a
+primary clock net.
+
+The skew within one primary clock is not analysed, so it is bounded here. The
+least hold margin of any register-to-register path of a clock, which is its
+least arrival minus the hold time of its sink, must exceed the skew of the
+clock network. The skew is assumed to be at most 0.3 ns, the figure used for
+the primary clock between banks 1 and 4 above. The routed check computes the
+margin for each clock from the per-net arc delays and the hold times of the
+database, and fails when it is 0.3 ns or less. On seed 1 the least margin is
+0.41 ns on every clock, a direct Q to M hop (0.639 ns least arrival against a
+0.231 ns hold). The pad side of every I/O register is covered by the hold
+rows of the interface budgets above.
 
 I/O primitives in the top level
 -------------------------------

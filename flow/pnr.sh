@@ -16,7 +16,7 @@ router=${PNR_ROUTER:-router1}
 echo "pnr: nextpnr-ecp5 seed $seed, $router"
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json build/synth/caragana.json --lpf constraints/caragana.lpf \
-    --placer static --router "$router" --seed "$seed" \
+    --placer static --router "$router" --seed "$seed" --detailed-timing-report \
     --textcfg "$out/caragana.config" --report "$out/report.json" \
     --placed-svg "$out/placed.svg" \
     -l "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 && status=0 || status=$?

@@ -62,6 +62,44 @@ module caragana_top
         .rst_global_core, .rst_core, .rst_tx, .rst_rx, .rst_sdram, .rst_sdram_power, .rst_host, .rst_rx_link
     );
 
+    // Per-unit reset copies
+    logic [3:0]                  rst_core_mac, rst_core_parser, rst_core_builder;
+    logic [3:0]                  rst_core_transport, rst_core_mover, rst_core_statistics;
+    logic                        rst_core_directory, rst_core_host;
+    logic [REQUESTERS-1:0][2:0]  rst_core_adapter;
+    logic [8:0]                  rst_global_core_crossing;
+    logic                        rst_global_core_timers, rst_global_core_control;
+    logic                        rst_global_core_events, rst_global_core_initialized;
+    logic [2:0]                  rst_global_core_channel;
+    logic [3:0]                  rst_tx_mac;
+    logic                        rst_tx_status;
+    logic [2:0]                  rst_sdram_power_channel;
+    logic                        rst_host_port;
+    logic [8:0]                  rst_host_crossing;
+
+    // Release every unit of a domain from its own flop, one edge after the synchronizer.
+    // A single synchronizer output would fan out to every flip-flop of the domain and
+    // form its longest release path.
+    reset_copies #(.COPIES(26 + 3 * REQUESTERS)) core_copies (
+        .clk(clk_core), .rst_in(rst_core),
+        .rst_out({rst_core_adapter, rst_core_host, rst_core_directory, rst_core_statistics, rst_core_mover,
+                  rst_core_transport, rst_core_builder, rst_core_parser, rst_core_mac})
+    );
+    reset_copies #(.COPIES(16)) global_core_copies (
+        .clk(clk_core), .rst_in(rst_global_core),
+        .rst_out({rst_global_core_channel, rst_global_core_initialized, rst_global_core_events,
+                  rst_global_core_control, rst_global_core_timers, rst_global_core_crossing})
+    );
+    reset_copies #(.COPIES(5)) tx_copies (
+        .clk(clk_tx), .rst_in(rst_tx), .rst_out({rst_tx_status, rst_tx_mac})
+    );
+    reset_copies #(.COPIES(3)) sdram_power_copies (
+        .clk(clk_sdram), .rst_in(rst_sdram_power), .rst_out(rst_sdram_power_channel)
+    );
+    reset_copies #(.COPIES(10)) host_copies (
+        .clk(host_clk), .rst_in(rst_host), .rst_out({rst_host_crossing, rst_host_port})
+    );
+
     // Host requests, carried into the core domain
     logic       host_core_reset;
     logic [3:0] host_port_reset;
@@ -74,23 +112,26 @@ module caragana_top
     logic       tx_reset_pulse;
 
     pulse_sync core_reset_crossing (
-        .source_clk(host_clk), .source_rst(rst_host), .source_pulse(host_core_reset),
-        .target_clk(clk_core), .target_rst(rst_global_core), .target_pulse(core_reset_pulse)
+        .source_clk(host_clk), .source_rst(rst_host_crossing[0]), .source_pulse(host_core_reset),
+        .target_clk(clk_core), .target_rst(rst_global_core_crossing[0]), .target_pulse(core_reset_pulse)
     );
     pulse_sync tx_reset_crossing (
-        .source_clk(host_clk), .source_rst(rst_host), .source_pulse(host_tx_reset),
-        .target_clk(clk_core), .target_rst(rst_global_core), .target_pulse(tx_reset_pulse)
+        .source_clk(host_clk), .source_rst(rst_host_crossing[1]), .source_pulse(host_tx_reset),
+        .target_clk(clk_core), .target_rst(rst_global_core_crossing[1]), .target_pulse(tx_reset_pulse)
     );
     for (genvar port = 0; port < 4; port++) begin : g_port_reset
         pulse_sync crossing (
-            .source_clk(host_clk), .source_rst(rst_host), .source_pulse(host_port_reset[port]),
-            .target_clk(clk_core), .target_rst(rst_global_core), .target_pulse(port_reset_pulse[port])
+            .source_clk(host_clk), .source_rst(rst_host_crossing[2 + port]), .source_pulse(host_port_reset[port]),
+            .target_clk(clk_core), .target_rst(rst_global_core_crossing[2 + port]),
+            .target_pulse(port_reset_pulse[port])
         );
     end
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel_reset
         pulse_sync crossing (
-            .source_clk(host_clk), .source_rst(rst_host), .source_pulse(host_channel_reset[channel]),
-            .target_clk(clk_core), .target_rst(rst_global_core), .target_pulse(channel_reset_pulse[channel])
+            .source_clk(host_clk), .source_rst(rst_host_crossing[6 + channel]),
+            .source_pulse(host_channel_reset[channel]),
+            .target_clk(clk_core), .target_rst(rst_global_core_crossing[6 + channel]),
+            .target_pulse(channel_reset_pulse[channel])
         );
     end
 
@@ -100,8 +141,8 @@ module caragana_top
     logic [3:0] tx_reset_timer;
     logic [3:0] host_port_down;
 
-    always_ff @(posedge clk_core or posedge rst_global_core) begin
-        if (rst_global_core) begin
+    always_ff @(posedge clk_core or posedge rst_global_core_timers) begin
+        if (rst_global_core_timers) begin
             for (int port = 0; port < 4; port++)
                 port_reset_timer[port] <= '0;
             for (int channel = 0; channel < 3; channel++)
@@ -138,7 +179,7 @@ module caragana_top
     logic       core_closing;
 
     core_reset_control core_reset (
-        .clk(clk_core), .rst(rst_global_core), .request(core_reset_pulse), .channel_empty,
+        .clk(clk_core), .rst(rst_global_core_control), .request(core_reset_pulse), .channel_empty,
         .closing(core_closing), .hold(core_reset_hold)
     );
 
@@ -229,7 +270,7 @@ module caragana_top
 
     for (genvar port = 0; port < 4; port++) begin : g_port
         mac_port mac (
-            .clk_core, .core_rst(rst_core),
+            .clk_core, .core_rst(rst_core_mac[port]),
             .rx_valid(mac_rx_valid[port]), .rx_ready(mac_rx_ready[port]), .rx_beat(mac_rx_beat[port]),
             .rx_trailer_error(mac_rx_trailer_error[port]),
             .tx_valid(mac_tx_valid[port]), .tx_ready(mac_tx_ready[port]), .tx_beat(mac_tx_beat[port]),
@@ -237,13 +278,13 @@ module caragana_top
             .statistics_request, .statistics_busy(statistics_busy[port]), .statistics(mac_statistics[port]),
             .tx_discards(mac_tx_discards[port]),
             .rx_clk(rgmii_rxc[port]), .rx_rst(rst_rx[port]), .rx_link_rst(rst_rx_link[port]),
-            .clk_tx, .tx_rst(rst_tx),
+            .clk_tx, .tx_rst(rst_tx_mac[port]),
             .rgmii_rxd(rgmii_rxd[4*port +: 4]), .rgmii_rx_ctl(rgmii_rx_ctl[port]),
             .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[port]), .rgmii_txc(rgmii_txc[port])
         );
 
         net_rx #(.PORT(2'(port))) parser (
-            .clk(clk_core), .rst(rst_core),
+            .clk(clk_core), .rst(rst_core_parser[port]),
             .port_mac(port_mac[port]), .port_ip(port_ipv4[port]), .udp_port,
             .in_valid(mac_rx_valid[port]), .in_ready(mac_rx_ready[port]), .in_beat(mac_rx_beat[port]),
             .in_trailer_error(mac_rx_trailer_error[port]),
@@ -255,7 +296,7 @@ module caragana_top
         );
 
         net_tx builder (
-            .clk(clk_core), .rst(rst_core),
+            .clk(clk_core), .rst(rst_core_builder[port]),
             .port_mac(port_mac[port]), .port_ip(port_ipv4[port]), .udp_port,
             .request_valid(tx_request_valid[port]), .request_ready(tx_request_ready[port]),
             .request(tx_request[port]),
@@ -266,7 +307,7 @@ module caragana_top
         );
 
         transport_port #(.PORT(port)) transport (
-            .clk(clk_core), .rst(rst_core),
+            .clk(clk_core), .rst(rst_core_transport[port]),
             .header_valid(header_valid[port]), .header_ready(header_ready[port]), .header(header[port]),
             .payload_valid(payload_valid[port]), .payload_ready(payload_ready[port]),
             .payload_data(payload_data[port]), .payload_keep(payload_keep[port]), .payload_last(payload_last[port]),
@@ -306,7 +347,7 @@ module caragana_top
         );
 
         mover_port #(.PORT(port)) mover (
-            .clk(clk_core), .rst(rst_core),
+            .clk(clk_core), .rst(rst_core_mover[port]),
             .staging_write_valid(staging_write_valid[port]), .staging_write_slot(staging_write_slot[port]),
             .staging_write_word(staging_write_word[port]), .staging_write_data(staging_write_data[port]),
             .read_buffer_enable(read_buffer_enable[port]), .read_buffer_slot(read_buffer_slot[port]),
@@ -329,8 +370,8 @@ module caragana_top
         logic [31:0] discards;
 
         // Sum both sources of TX_DISCARDS in a register, so that the window's read path has no adder
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core)
+        always_ff @(posedge clk_core or posedge rst_core_statistics[port]) begin
+            if (rst_core_statistics[port])
                 discards <= '0;
             else
                 discards <= count_discards[port] + mac_tx_discards[port];
@@ -372,7 +413,7 @@ module caragana_top
     logic        directory_ready;
 
     dir_top directory (
-        .clk(clk_core), .rst(rst_core), .ready(directory_ready), .region_table_base,
+        .clk(clk_core), .rst(rst_core_directory), .ready(directory_ready), .region_table_base,
         .request_valid(dir_request_valid), .request_ready(dir_request_ready), .request(dir_request),
         .response_valid(dir_response_valid), .response(dir_response),
         .release_valid(dir_release_valid), .release_ready(dir_release_ready), .release_entry(dir_release),
@@ -400,8 +441,8 @@ module caragana_top
 
     assign event_valid[6:4] = channel_event_valid;
 
-    always_ff @(posedge clk_core or posedge rst_global_core) begin
-        if (rst_global_core) begin
+    always_ff @(posedge clk_core or posedge rst_global_core_events) begin
+        if (rst_global_core_events) begin
             channel_reset_seen  <= '0;
             channel_event_valid <= '0;
         end else begin
@@ -445,20 +486,20 @@ module caragana_top
 
     // The controllers report initialization in their own domain
     sync_bits #(.WIDTH(3)) initialized_sync (
-        .clk(clk_core), .rst(rst_global_core), .in(channel_initialized), .out(channel_initialized_core)
+        .clk(clk_core), .rst(rst_global_core_initialized), .in(channel_initialized), .out(channel_initialized_core)
     );
     assign channel_ready = channel_initialized_core & ~channel_reset_request;
 
     host_port host (
-        .host_clk, .host_rst(rst_host),
+        .host_clk, .host_rst(rst_host_port),
         .host_d_in, .host_d_out, .host_d_tristate, .host_a, .host_be_n, .host_cs_n, .host_we_n,
         .host_rdy_n, .host_irq_n,
         .core_reset_request(host_core_reset), .port_reset_request(host_port_reset),
         .channel_reset_request(host_channel_reset), .tx_reset_request(host_tx_reset), .phy_reset(host_phy_reset),
-        .core_ready(!rst_core && !core_closing && directory_ready && &transport_ready),
-        .port_link_up(link_up), .port_open, .tx_ready(!rst_tx),
+        .core_ready(!rst_core_host && !core_closing && directory_ready && &transport_ready),
+        .port_link_up(link_up), .port_open, .tx_ready(!rst_tx_status),
         .phy_mdc, .phy_mdio_out(mdio_out), .phy_mdio_tristate(mdio_tristate), .phy_mdio_in(mdio_in),
-        .clk_core, .rst_core,
+        .clk_core, .rst_core(rst_core_host),
         .region_table_base, .udp_port, .port_mac, .port_ipv4,
         .statistics_request, .statistics_busy(|statistics_busy), .statistics_index, .statistics_value,
         .channel_ready(channel_ready),
@@ -499,10 +540,10 @@ module caragana_top
     logic mdio_tristate_pin;
 
     OFS1P3BX mdio_out_flop (
-        .D(mdio_out), .SP(1'b1), .SCLK(host_clk), .PD(rst_host), .Q(mdio_out_pin)
+        .D(mdio_out), .SP(1'b1), .SCLK(host_clk), .PD(rst_host_port), .Q(mdio_out_pin)
     );
     OFS1P3BX mdio_tristate_flop (
-        .D(mdio_tristate), .SP(1'b1), .SCLK(host_clk), .PD(rst_host), .Q(mdio_tristate_pin)
+        .D(mdio_tristate), .SP(1'b1), .SCLK(host_clk), .PD(rst_host_port), .Q(mdio_tristate_pin)
     );
     BB mdio_pad (.B(phy_mdio), .I(mdio_out_pin), .T(mdio_tristate_pin), .O(mdio_in));
 
@@ -525,18 +566,23 @@ module caragana_top
             assign write_data[requester] = requester_write_data[requester][channel];
 
             // Register the readies at the requester's end of the hop, as the channel expects
-            always_ff @(posedge clk_core or posedge rst_core) begin
-                if (rst_core) begin
-                    requester_request_ready[requester][channel] <= 1'b0;
-                    requester_write_ready[requester][channel]   <= 1'b0;
+            logic request_ready_held, write_ready_held;
+
+            always_ff @(posedge clk_core or posedge rst_core_adapter[requester][channel]) begin
+                if (rst_core_adapter[requester][channel]) begin
+                    request_ready_held <= 1'b0;
+                    write_ready_held   <= 1'b0;
                 end else begin
-                    requester_request_ready[requester][channel] <= request_ready[requester];
-                    requester_write_ready[requester][channel]   <= write_ready[requester];
+                    request_ready_held <= request_ready[requester];
+                    write_ready_held   <= write_ready[requester];
                 end
             end
 
+            assign requester_request_ready[requester][channel] = request_ready_held;
+            assign requester_write_ready[requester][channel]   = write_ready_held;
+
             chan_response_adapter adapter (
-                .clk(clk_core), .rst(rst_core), .drain(core_closing),
+                .clk(clk_core), .rst(rst_core_adapter[requester][channel]), .drain(core_closing),
                 .in_valid(response_valid[requester]), .in_take(response_ready[requester]),
                 .in_header(response), .in_data(response_data), .in_last(response_last),
                 .header_valid(requester_response_valid[requester][channel]),
@@ -549,8 +595,8 @@ module caragana_top
         end
 
         sdram_channel channel_unit (
-            .clk_core, .rst_core(rst_global_core), .clk_sdram, .rst_sdram(rst_sdram[channel]),
-            .rst_power(rst_sdram_power),
+            .clk_core, .rst_core(rst_global_core_channel[channel]), .clk_sdram, .rst_sdram(rst_sdram[channel]),
+            .rst_power(rst_sdram_power_channel[channel]),
             .request_valid, .request_ready, .request, .write_valid, .write_ready, .write_data,
             .response_valid, .response_ready, .response, .response_data, .response_last,
             .drain(core_closing), .queue_empty(channel_empty[channel]),

@@ -113,3 +113,31 @@ module clock_reset (
     end
 
 endmodule
+
+// Per-unit reset copies
+
+module reset_copies #(
+    parameter int COPIES = 1
+) (
+    input  logic              clk,
+    input  logic              rst_in,
+    output logic [COPIES-1:0] rst_out
+);
+
+    // Keep one flop per copy, so that each unit's reset net stays short and timed.
+    // Without keep, opt_merge folds the identical flops back into one.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+        logic held;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst_in) begin
+            if (rst_in)
+                held <= 1'b1;
+            else
+                held <= 1'b0;
+        end
+
+        assign rst_out[copy] = held;
+    end
+
+endmodule
