@@ -225,12 +225,16 @@ Findings
        the LOOKUP runs again. Two ports on one set can repeat this without
        end, so a waiting lookup has no bound.
      - medium
-     - Open. Proposed: the fill takes the count for each lookup waiting on
-       it and returns the frame, which removes the window.
-     - runs ``woken_lookup`` (fails as expected) and
+     - The FILL takes a count for each LOOKUP waiting on its walk and
+       answers it with the frame, the slot and the generation parity, so the
+       way holds the counts before any later fill can choose a victim. A
+       waiting LOOKUP is answered within its walk plus 39 cycles when the set
+       has a replaceable way.
+     - runs ``woken_lookup``, ``sequencer_no_wake`` and
        ``woken_lookup_fill_takes_count``, ``model_woken_lookup.txt``, ``dir
-       set_thrash``
-     - open, model shows the fix
+       woken_lookup_keeps_way``
+     - model passes, unit test passes in its own run (not yet in ``make
+       test``) and fails without the fix
    * - M3
      - A kept fill is not marked by an invalidation of its group and, on its
        retry, installs the frame that the invalidation cleared.

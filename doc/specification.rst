@@ -819,7 +819,8 @@ WRITE carrying a read, a port receives 664,894 pairs/s, and four ports need
      - On a hit with the page's bit set and every check passing, increments
        the count of the current generation and returns the corrected frame,
        the slot and the generation parity. A failing check returns a denial. A miss
-       or a clear bit starts a walk, or joins one, and takes no count.
+       or a clear bit starts a walk, or joins one, and takes no count. The
+       request then waits for the walk's answer.
    * - RELEASE
      - mover, transport
      - Decrements the count of the given slot and generation parity. When a
@@ -828,7 +829,10 @@ WRITE carrying a read, a port receives 664,894 pairs/s, and four ports need
    * - FILL
      - walker
      - Writes tag, key tag, rights, domain, bitmap, end and frames into the
-       victim way. A stale walk's fill is dropped whole.
+       victim way, increments the count of the way's current generation once
+       for each LOOKUP waiting on the walk, and answers each of them with its
+       frame, the slot and the generation parity. A stale walk's fill is
+       dropped whole and takes no count.
    * - INVALIDATE
      - host port
      - The first operation marks walks stale and drops the region's cached
@@ -854,13 +858,26 @@ refetch that cannot start is dropped, and the next LOOKUP of the page walks.
 A walk takes the region's descriptor from the descriptor cache or reads it
 from SDRAM, then reads the group's 64-byte page-list block at page-list base
 + 64\ *g* unless the group lies beyond the region length, and then offers
-the FILL. It answers every waiting request with *done*, *denied* (descriptor
-not valid, a failed access check, or the page not mapped) or *error* (an
-SDRAM channel error, NAK 0x04). A request answered *done* runs its LOOKUP
-again and walks again if it misses. A LOOKUP answered *denied* ends with
-NAK 0x03, and a PREFETCH ignores the answer. A stale walk answers *done*
-whatever it found, so a waiting LOOKUP misses and walks again. A walk that
-finds no page of the group mapped offers no fill.
+the FILL. When the page list has been read, the walker checks every waiting
+LOOKUP against the descriptor and the list as a LOOKUP checks a slot (key
+tag, domain, rights, region end and the page's bit). A LOOKUP that fails is
+answered *denied* (NAK 0x03) at once and leaves the walk. A walk that ends
+with an SDRAM channel error answers its waiters *error* (NAK 0x04). A walk
+that finds no page of the group mapped offers no fill, so every waiter of it
+has been denied.
+
+The LOOKUPs that pass are answered by the FILL itself. In the same sequencer
+operation that places the group, the FILL takes one count of the way's
+current generation for each of them and returns the frame of its page, the
+slot and the generation parity, exactly as a hit would. The transport cannot
+tell such an answer from a hit, and from then on it owns the count. Because
+the way holds these counts from the cycle the group is written, no later fill
+can evict it before the woken requests have released them.
+
+A stale walk's fill is dropped whole and takes no count, and the walk answers
+its waiters *done*. A request answered *done* runs its LOOKUP again and walks
+again if it misses. A PREFETCH never waits, so it gets no answer from the
+walk.
 
 The descriptor cache has 512 entries, indexed by region bits 8:0 and tagged
 with bits 11:9. A walk writes its descriptor into the cache at its end unless
@@ -875,9 +892,30 @@ The victim of a fill is chosen in this order:
 
 When no way qualifies, the walker keeps the fill in its entry and offers it
 again after every RELEASE in that set and whenever an invalidation stops
-being pending on a way of that set. The waiting LOOKUP holds meanwhile. Every
-count in the set belongs to a transfer that needs no further translation, so
-a kept fill waits at most for one transfer to complete.
+being pending on a way of that set. The waiting LOOKUP holds meanwhile and
+takes its count only when the fill is placed. Every count in the set belongs
+to a transfer that needs no further translation, so the set's ways free up
+as those transfers complete.
+
+Wait of a LOOKUP
+~~~~~~~~~~~~~~~~
+
+A LOOKUP that misses is answered by the FILL of the walk that it waits on,
+unless that walk is stale. Let *T*\ :sub:`walk` be the time from the miss
+to the walk's first offer of its fill. When the set has a replaceable way at
+that offer, the fill is placed by the next FILL operation, which waits at
+most 33 cycles for the sequencer like every operation and takes 5, and the
+answer leaves one cycle later. The LOOKUP is then answered within
+
+   *T*\ :sub:`walk` + 39 core cycles
+
+of its miss, however many other fills the set receives meanwhile. Without the
+FILL's answer the woken LOOKUP would have to be chosen again, up to 38 cycles
+in which another fill could evict the group, and two ports on one set could
+repeat this without a bound. When no way is replaceable, the fill is kept
+and the wait grows by the time until a way of the set is freed. The fills
+kept in one set are offered again in walk-table order, so a kept fill can
+lose a freed way to another kept fill, and this case has no fixed bound.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -909,10 +947,11 @@ sequencer is otherwise idle and up to 96 µs at full contention.
 Use-count rules
 ~~~~~~~~~~~~~~~
 
-1. Only LOOKUP takes a use count, and only at the head of the port's issue
-   order. PREFETCH at header time takes none. Nothing that holds a count
-   therefore waits behind an untranslated request, so a full set cannot
-   deadlock the ports.
+1. A use count is taken only for a request at the head of its port's issue
+   order, by its LOOKUP on a hit or, after a miss, by the FILL that answers
+   it. PREFETCH at header time takes none. A request waiting on a walk holds
+   no count until the FILL answers it, and nothing that holds a count waits
+   on a fill, so a full set cannot deadlock the ports.
 2. INVALIDATE bars every walk in flight of a covered region from caching its
    descriptor, whatever group it walks.
 3. A requester does not write over an unanswered read of its own queue pair.
@@ -924,14 +963,19 @@ Use-count rules
    their read credits. The write staging and the receive FIFO are sized for
    the writes that arrive behind those reads (see Buffers and queues).
 
-Every count is released by its owner. The mover releases a write's count
-when its last chunk has been written or has failed, and a read's count when
-its last chunk has arrived or failed. A port loss releases the counts of
-issued transfers as their chunks return. A core reset sweeps the directory
-only after every channel has emptied. A request that fails its CRC has taken
-no count, because the count is taken only after commit. An acknowledgment,
-including one for a duplicate, never covers a request that has not
-completed in memory.
+Every count taken is released by its owner, and the transport owns a count
+from the answer that grants it, whether a LOOKUP or a FILL gave it. The mover
+releases a write's count when its last chunk has been written or has failed,
+and a read's count when its last chunk has arrived or failed. A port loss
+releases the counts of issued transfers as their chunks return, and a request
+answered by a FILL after its port was lost is issued and released in the
+same way. A core reset sweeps the directory only after every channel has
+emptied. A request that fails its CRC has taken no count, because a count is
+taken only after commit and a request waits on a walk only at the head of
+the issue order. A waiter that fails its key, domain, rights, bounds or page
+check is denied by the walk and never counted, so no denial follows a FILL's
+count. An acknowledgment, including one for a duplicate, never covers a
+request that has not completed in memory.
 
 Protocol rules settled by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -954,12 +998,10 @@ rules, and the RTL follows them:
   waiters.
 - A LOOKUP that misses when no walk entry is free asks again. With 4 of the 8
   entries kept for the heads of the issue orders this does not occur.
-
-One finding is open. A LOOKUP woken by its walk can find its group evicted by
-another fill in the set before it runs again, and two ports on one set can
-repeat this without a bound. Nothing is corrupted. Letting the fill take the
-count of each waiting LOOKUP would remove the window, at the cost of the rule
-that only LOOKUP takes a count.
+- A FILL takes the count of every LOOKUP waiting on its walk and answers it.
+  Without this a woken LOOKUP can find its group evicted by another fill of
+  the set before it runs again, and two ports on one set can repeat this
+  without a bound.
 
 Memory system
 -------------

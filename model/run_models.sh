@@ -44,11 +44,12 @@ runs=(
   "no_case5|translation|$collide FIX_CASE5=false|deadlock"
   "no_kept_stale|translation|$collide FIX_KEPT_STALE=false|fill sets a bit that an invalidation cleared"
   "no_second_invalidation|translation|$generations FIX_SECOND_INVALIDATION=false|access to a frame after its invalidation completed"
-  "woken_lookup|translation|$collide CHECK_LIVENESS=false CHECK_PROGRESS=true|a woken lookup finds its group evicted"
-  "woken_lookup_fill_takes_count|translation|$collide CHECK_LIVENESS=false CHECK_PROGRESS=true FIX_WAKE=true|pass"
+  "woken_lookup|translation|$collide CHECK_LIVENESS=false CHECK_PROGRESS=true FIX_WAKE=false|a woken lookup finds its group evicted"
+  "woken_lookup_fill_takes_count|translation|$collide CHECK_LIVENESS=false CHECK_PROGRESS=true|pass"
   "sequencer|sequencer||pass"
   "sequencer_overlap|sequencer|SERIAL=false|read-modify-write missed an earlier write"
   "sequencer_no_r1|sequencer|FIX_R1=false|invariant \"use counts match their holders\" failed"
+  "sequencer_no_wake|sequencer|FIX_WAKE=false|a woken lookup finds its group evicted"
 )
 
 # Copy a model and set its constants, failing on any name that does not match once

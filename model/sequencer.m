@@ -4,6 +4,7 @@
 const
   SERIAL: true;
   FIX_R1: true;
+  FIX_WAKE: true;
 
 -- Configuration
 const
@@ -102,6 +103,7 @@ var
   -- requester queues
   request: array[transport] of 0..GROUPS;
   waiting: array[transport] of 0..GROUPS;
+  woken: array[transport] of boolean;
   mover: array[transport] of grant_t;
   release: array[transport] of release_t;
 
@@ -285,6 +287,10 @@ begin
   t := o.requester;
   g := o.group;
   w := find_way(s, g);
+  if woken[t] & w = WAYS then
+    error "a woken lookup finds its group evicted";
+  end;
+  woken[t] := false;
   if w != WAYS & s[w].bit then
     assert s[w].count[s[w].generation] < MAXCOUNT "use count overflow";
     s[w].count[s[w].generation] := s[w].count[s[w].generation] + 1;
@@ -383,10 +389,23 @@ begin
       s[w].tag := g;
       s[w].bit := true;
       s[w].frame := walk[k].frame;
+      -- The fill takes the count of each waiter and grants it, as a hit would
       for t: transport do
         if waiting[t] = g then
           waiting[t] := GROUPS;
-          request[t] := g;
+          if FIX_WAKE then
+            assert s[w].count[s[w].generation] < MAXCOUNT "use count overflow";
+            s[w].count[s[w].generation] := s[w].count[s[w].generation] + 1;
+            mover[t].busy := true;
+            mover[t].accessed := false;
+            mover[t].group := g;
+            mover[t].way := w;
+            mover[t].parity := s[w].generation;
+            mover[t].frame := s[w].frame;
+          else
+            request[t] := g;
+            woken[t] := true;
+          end;
         end;
       end;
       clear_walk(walk[k]);
@@ -497,6 +516,7 @@ begin
   for t: transport do
     request[t] := GROUPS;
     waiting[t] := GROUPS;
+    woken[t] := false;
     clear_grant(mover[t]);
     clear_release(release[t]);
   end;

@@ -12,10 +12,7 @@ const
   FIX_CASE5: true;
   FIX_SECOND_INVALIDATION: true;
   FIX_KEPT_STALE: true;
-
--- Proposed change, off in the agreed design
-const
-  FIX_WAKE: false;
+  FIX_WAKE: true;
 
 -- Configuration, set per run by model/run_models.sh
 const
@@ -409,6 +406,9 @@ begin
       if filled & entry[t][i].key = k & FIX_WAKE then
         -- The fill takes the count for its waiter, so the group cannot be evicted first
         translate(entry[t][i].page, k, r);
+        if r.kind != R_HIT then
+          error "a woken lookup finds its group evicted";
+        end;
         deliver(t, i, r);
       elsif filled & entry[t][i].key = k then
         entry[t][i].stage := E_QUEUED;

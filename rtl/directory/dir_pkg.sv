@@ -30,6 +30,8 @@ package dir_pkg;
         logic [15:0]       end_mark;
         logic [15:0][21:0] frames;
         logic [2:0]        walk;
+        logic [3:0]        waiters;
+        logic [3:0][15:0]  waiter_frames;
     } fill_t;
 
     // Region descriptor, checks first and page-list base last

@@ -44,6 +44,7 @@ module dir_sequencer
     input  logic [7:0]           walk_stale,
     output logic                 fill_placed,
     output logic                 fill_kept,
+    output logic [3:0]           fill_granted,
     output logic                 stale_mark,
     output logic [11:0]          stale_region,
     output logic [11:0]          stale_first_group,
@@ -529,11 +530,21 @@ module dir_sequencer
     logic [3:0][15:0] covered_mask;
     logic             scrub_bit_set;
     logic             fill_stale;
+    logic [3:0]       fill_waiting;
+    logic [2:0]       fill_waiting_count;
+    logic [3:0]       waiting_lookup;
+
+    always_comb
+        for (int port = 0; port < 4; port++)
+            waiting_lookup[port] = held_state[port] == HELD_WAITING && held_request[port].op == DIR_LOOKUP;
 
     // A fill's walk cannot turn stale during the operation, since only an INVALIDATE_START marks walks
     always_ff @(posedge clk) begin
         if (stage == STAGE_COMPARE) begin
             fill_stale <= walk_stale[fill.walk];
+            fill_waiting <= fill.waiters & waiting_lookup;
+            fill_waiting_count <= 3'(fill.waiters[0] && waiting_lookup[0]) + 3'(fill.waiters[1] && waiting_lookup[1])
+                                  + 3'(fill.waiters[2] && waiting_lookup[2]) + 3'(fill.waiters[3] && waiting_lookup[3]);
             meta_hit <= hit;
             meta_way <= op_is[SEQ_SCRUB] ? op_way : hit_way;
             page_mapped <= hit && way_mapped[hit_way];
@@ -661,8 +672,7 @@ module dir_sequencer
             way_t       next;
             logic       closed_used;
             logic       fresh;
-            logic       up0;
-            logic       up1;
+            logic [2:0] taken;
             logic       down0;
             logic       down1;
             entry = meta[way];
@@ -685,12 +695,14 @@ module dir_sequencer
             // Generation, and the counts of the current and the closed one
             if (op_is[SEQ_INVALIDATE_SET])
                 next.generation = entry.generation + 4'd1;
-            up0 = op_is[SEQ_LOOKUP] && !entry.generation[0];
-            up1 = op_is[SEQ_LOOKUP] && entry.generation[0];
+            // A fill takes one count for each LOOKUP waiting on its walk
+            taken = op_is[SEQ_LOOKUP] ? 3'd1 : op_is[SEQ_FILL] ? fill_waiting_count : 3'd0;
             down0 = releasing && !release_parity;
             down1 = releasing && release_parity;
-            next.count0 = fresh ? 7'd0 : entry.count0 + {{6{down0}}, up0 || down0};
-            next.count1 = fresh ? 7'd0 : entry.count1 + {{6{down1}}, up1 || down1};
+            next.count0 = (fresh ? 7'd0 : entry.count0)
+                          + (down0 ? 7'h7F : entry.generation[0] ? 7'd0 : 7'(taken));
+            next.count1 = (fresh ? 7'd0 : entry.count1)
+                          + (down1 ? 7'h7F : entry.generation[0] ? 7'(taken) : 7'd0);
 
             // Invalidation pending
             closed_used = (entry.generation[0] ? entry.count1 : entry.count0) != 7'd0;
@@ -844,6 +856,20 @@ module dir_sequencer
 
     assign granting = frame_check && frame_from_lookup && !frame_uncorrectable;
 
+    // Answer every LOOKUP that a placed fill has counted, with the frame that the walker picked for it
+    dir_response_t [3:0] fill_answer;
+    logic [3:0][15:0]    waiter_frames;
+    logic                victim_parity;
+
+    assign waiter_frames = fill.waiter_frames;
+    assign victim_parity = meta[meta_victim].generation[0];
+
+    always_ff @(posedge clk) begin
+        if (stage == STAGE_MODIFY)
+            for (int port = 0; port < 4; port++)
+                fill_answer[port] <= granted(waiter_frames[port], {op_set, meta_victim}, victim_parity);
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             answering <= 1'b0;
@@ -863,6 +889,8 @@ module dir_sequencer
             port_answer_valid[port] = 1'b1;
             if (granting && frame_port[1:0] == 2'(port))
                 port_answer[port] = granted(frame_result.data, {frame_set, frame_way}, frame_parity);
+            else if (fill_granted[port])
+                port_answer[port] = fill_answer[port];
             else if (outcome_seen[port] && held_state[port] == HELD_WAITING && outcome_kept[port] != WALK_DONE)
                 port_answer[port] = denial(walk_outcome_t'(outcome_kept[port]));
             else begin
@@ -892,6 +920,7 @@ module dir_sequencer
             held_requeue <= '0;
             fill_placed <= 1'b0;
             fill_kept <= 1'b0;
+            fill_granted <= '0;
             stale_mark <= 1'b0;
             set_event <= 1'b0;
             frame_check <= 1'b0;
@@ -908,6 +937,7 @@ module dir_sequencer
             held_requeue <= '0;
             fill_placed <= 1'b0;
             fill_kept <= 1'b0;
+            fill_granted <= '0;
             stale_mark <= 1'b0;
             set_event <= 1'b0;
             frame_check <= 1'b0;
@@ -955,10 +985,14 @@ module dir_sequencer
                         uses_outstanding <= uses_outstanding + 7'd1;
                     if (op_is[SEQ_RELEASE] || (op_is[SEQ_FIXUP] && fixup_counted))
                         uses_outstanding <= uses_outstanding - 7'd1;
+                    if (frame_store_write)
+                        uses_outstanding <= uses_outstanding + 7'(fill_waiting_count);
 
                     if (op_is[SEQ_FILL]) begin
                         if (fill_stale || meta_victim_found) begin
                             fill_placed <= 1'b1;
+                            if (frame_store_write)
+                                fill_granted <= fill_waiting;
                             if (!fill_stale && meta_victim_replaced)
                                 victim_pointer <= meta_victim + 2'd1;
                         end else

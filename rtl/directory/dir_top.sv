@@ -62,6 +62,7 @@ module dir_top
     logic [7:0]           walk_stale;
     logic                 fill_placed;
     logic                 fill_kept;
+    logic [3:0]           fill_granted;
     logic                 stale_mark;
     logic [11:0]          stale_region;
     logic [11:0]          stale_first_group;
@@ -91,7 +92,7 @@ module dir_top
         .invalidate_first_page, .invalidate_page_count, .invalidate_done,
         .walk_offer, .walk_region, .walk_group, .walk_waiter, .walk_reserved, .walk_answer_valid, .walk_accepted, .walk_answer_waiter,
         .held_request, .outcome_valid, .outcome,
-        .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept,
+        .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept, .fill_granted,
         .stale_mark, .stale_region, .stale_first_group, .stale_last_group, .stale_whole,
         .set_event, .set_event_set,
         .event_valid, .event_ready, .event_entry,
@@ -102,7 +103,7 @@ module dir_top
         .clk, .rst, .ready(walker_ready), .region_table_base,
         .walk_offer, .walk_region, .walk_group, .walk_waiter, .walk_reserved, .walk_answer_valid, .walk_accepted, .walk_answer_waiter,
         .held_request, .outcome_valid, .outcome,
-        .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept,
+        .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept, .fill_granted,
         .stale_mark, .stale_region, .stale_first_group, .stale_last_group, .stale_whole,
         .set_event, .set_event_set,
         .request_valid(walk_request_valid), .request_ready(walk_request_ready), .request(walk_request),

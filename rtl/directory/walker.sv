@@ -26,6 +26,7 @@ module walker
     output logic [7:0]            walk_stale,
     input  logic                  fill_placed,
     input  logic                  fill_kept,
+    input  logic [3:0]            fill_granted,
     input  logic                  stale_mark,
     input  logic [11:0]           stale_region,
     input  logic [11:0]           stale_first_group,
@@ -753,6 +754,7 @@ module walker
     logic [15:0]       offer_bitmap;
     logic [15:0]       offer_end_mark;
     logic [15:0][21:0] offer_frames;
+    logic [3:0][15:0]  offer_waiter_frames;
 
     assign offer_vector = (offer_state == OFFER_IDLE) ? offer_pick : 8'd0;
     assign frame_read = offer_state == OFFER_LOAD;
@@ -768,6 +770,8 @@ module walker
         fill.end_mark = offer_end_mark;
         fill.frames = offer_frames;
         fill.walk = offer_entry;
+        fill.waiters = entry_waiters[offer_entry];
+        fill.waiter_frames = offer_waiter_frames;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -812,6 +816,14 @@ module walker
             if (offer_step != 4'd0) begin
                 offer_frames[{offer_step[2:0] - 3'd1, 1'b0}] <= secded_encode(frame_read_even);
                 offer_frames[{offer_step[2:0] - 3'd1, 1'b1}] <= secded_encode(frame_read_odd);
+            end
+
+            // Pick each port's frame as its page pair goes by, for the fill to answer a waiting LOOKUP
+            for (int port = 0; port < 4; port++) begin
+                dir_request_t waiting;
+                waiting = held_request[port];
+                if (offer_step != 4'd0 && offer_step[2:0] - 3'd1 == waiting.offset[15:13])
+                    offer_waiter_frames[port] <= waiting.offset[12] ? frame_read_odd : frame_read_even;
             end
             case (offer_step)
                 4'd0: begin
@@ -1050,6 +1062,8 @@ module walker
                 entry_waiters[index] <= entry_waiters[index] | offer_bit;
             end else if (evaluated[index] && !entry_stale[index]) begin
                 entry_waiters[index] <= entry_waiters[index] & evaluate_pass;
+            end else if (placed[index]) begin
+                entry_waiters[index] <= entry_waiters[index] & ~fill_granted;
             end
 
         end

@@ -1209,6 +1209,128 @@
             drain();
         endtask
 
+        // Model finding M2: two ports thrash a set with fills while a third port's LOOKUP waits on its walk. The
+        // fill that places the group must answer the LOOKUP, within 39 cycles of its first offer, and the group
+        // must be walked once.
+        static task test_woken_lookup_keeps_way();
+            int          held [3];
+            int          thrash [6];
+            int          wanted;
+            logic [15:0] wanted_tag;
+            int          measured;
+            int          hits;
+            longint      longest_wait;
+            longint      longest_walk;
+            longint      longest_answer;
+            held = '{12'h066, 12'h166, 12'h266};
+            thrash = '{12'h466, 12'h566, 12'h666, 12'h766, 12'h866, 12'h966};
+            wanted = 12'h366;
+            wanted_tag = tag_of(12'(wanted), 12'd0);
+            power_up();
+            foreach (held[index]) begin
+                setup_region(held[index], 16);
+                publish(held[index]);
+            end
+            foreach (thrash[index]) begin
+                setup_region(thrash[index], 16);
+                publish(thrash[index]);
+            end
+            setup_region(wanted, 16);
+            publish(wanted);
+            latency_min = 2;
+            latency_max = 30;
+
+            note("port 3 holds counts on three groups of set 0x66, so one way is left to replace");
+            hold_releases[3] = 1'b1;
+            foreach (held[index])
+                expect_hit(3, make_access(DIR_LOOKUP, held[index], 0, 64), frame_of(held[index], 0));
+
+            // Port 3's steady hits move the round-robin choice past port 0, so that a fill can be chosen ahead of
+            // a woken LOOKUP on the design without the fix
+            note("port 3 keeps looking its first group up, ports 1 and 2 prefetch six other groups of the set");
+            hold_releases[3] = 1'b0;
+            release_delay_min[3] = 0;
+            release_delay_max[3] = 20;
+            traffic_repeat[3] = 1'b1;
+            traffic_fixed[3] = make_access(DIR_LOOKUP, held[0], 4096, 64);
+            traffic[3] = 1'b1;
+            traffic_regions = '{thrash[0], thrash[1], thrash[2], thrash[3], thrash[4], thrash[5]};
+            traffic_prefetch_percent = 100;
+            traffic_bad_percent = 0;
+            traffic_beyond_percent = 0;
+            traffic_gap = 2;
+            traffic[1] = 1'b1;
+            traffic[2] = 1'b1;
+            hold_releases[0] = 1'b1;
+            cycles(500);
+
+            note("port 0 looks a seventh group up and holds each count for a while");
+            measured = 0;
+            hits = 0;
+            longest_wait = 0;
+            longest_walk = 0;
+            longest_answer = 0;
+            for (int trial = 0; trial < 48 && measured < 16; trial++) begin
+                result_t result;
+                longint  offered;
+                longint  start;
+                int      reads_before;
+                int      page;
+                page = random_range(0, 15);
+                reads_before = reads_seen(list_chunk(wanted, 0));
+                send(0, make_access(DIR_LOOKUP, wanted, page * 4096 + 64, 64));
+
+                // Watch for the first offer of the group's fill
+                offered = -1;
+                start = cycle;
+                while (results[0].size() == 0 && cycle - start < 8000) begin
+                    if (offered < 0 && dut.walker.fill_valid && dut.walker.fill.tag == wanted_tag)
+                        offered = cycle;
+                    cycles(1);
+                end
+                if (results[0].size() == 0) begin
+                    error($sformatf("trial %0d: port 0 lookup unanswered after 8000 cycles, %0d page-list reads",
+                                    trial, reads_seen(list_chunk(wanted, 0)) - reads_before));
+                    break;
+                end
+                result = results[0].pop_front();
+                if (!granted_frame(result, frame_of(wanted, page)))
+                    error($sformatf("trial %0d: port 0 answered %s frame 0x%04h, expected frame 0x%04h", trial,
+                                    result.response.status.name(), result.response.frame, frame_of(wanted, page)));
+
+                // Judge only the lookups that missed
+                if (offered < 0) begin
+                    hits++;
+                end else begin
+                    measured++;
+                    if (result.answered - offered > 39)
+                        error($sformatf("trial %0d: answered %0d cycles after the fill's first offer, bound 39",
+                                        trial, result.answered - offered));
+                    if (reads_seen(list_chunk(wanted, 0)) - reads_before != 1)
+                        error($sformatf("trial %0d: group walked %0d times for one lookup", trial,
+                                        reads_seen(list_chunk(wanted, 0)) - reads_before));
+                    if (result.answered - result.issued > longest_wait)
+                        longest_wait = result.answered - result.issued;
+                    if (offered - result.issued > longest_walk)
+                        longest_walk = offered - result.issued;
+                    if (result.answered - offered > longest_answer)
+                        longest_answer = result.answered - offered;
+                end
+
+                // Hold the count for a transfer, then give it back
+                cycles(random_range(50, 300));
+                release_now(0);
+                cycles(random_range(20, 200));
+            end
+
+            note($sformatf("%0d missed lookups measured, %0d hits, longest wait %0d cycles, longest walk %0d cycles, %s",
+                           measured, hits, longest_wait, longest_walk,
+                           $sformatf("longest answer after the offer %0d cycles", longest_answer)));
+            if (measured < 16)
+                error($sformatf("only %0d of the lookups missed, 16 needed", measured));
+            drain();
+        endtask
+
         static task run_test(string name);
             if (name == "hit_miss") test_hit_miss();
             else if (name == "denials") test_denials();
@@ -1234,6 +1356,7 @@
             else if (name == "kept_fill_marked_stale") test_kept_fill_marked_stale();
             else if (name == "second_invalidation_waits") test_second_invalidation_waits();
             else if (name == "back_to_back_same_set") test_back_to_back_same_set();
+            else if (name == "woken_lookup_keeps_way") test_woken_lookup_keeps_way();
             else error($sformatf("no test named %s", name));
         endtask
 

@@ -12,7 +12,8 @@ rtl="rtl/rnic_pkg.sv rtl/directory/dir_pkg.sv rtl/common/sdp_ram.sv rtl/common/s
 tests="hit_miss denials prefetch_no_count prefetch_walk_limit release_balance invalidate_drain
        invalidate_random stale_walk refetch_cleared_bit revoke_reuse set_conflict set_thrash full_set_four_ports
        kept_fill_pending neighbour_nocache channel_error channel_cut scrub_traffic reset_mid_traffic throughput
-       wake_before_park kept_fill_marked_stale second_invalidation_waits back_to_back_same_set"
+       wake_before_park kept_fill_marked_stale second_invalidation_waits back_to_back_same_set
+       woken_lookup_keeps_way"
 
 for tool in verilator iverilog timeout make; do
     if ! command -v "$tool" >/dev/null; then

@@ -34,3 +34,52 @@ takes a count.
 
 The check script was seen to fail with rumur missing, with FIX_R5 switched off
 in a copy of the tree, and with a 5 s time limit on the sequencer run.
+
+## Fill takes the waiters' counts
+
+The woken-lookup finding was fixed by letting the FILL take a count for each
+LOOKUP waiting on its walk and answer it (specification, Translation
+directory, Wait of a LOOKUP). FIX_WAKE is now on in the model with every fix,
+in translation.m and in sequencer.m, and the runs `woken_lookup` and
+`sequencer_no_wake` switch it off. The cycle model gained the same check, a
+woken LOOKUP that finds its group evicted, and fails it without the fix.
+
+The 21 runs were made on the working tree of this change over commit 7a31c8f
+with one verifier thread each (`MODEL_THREADS=1`) on a machine that other
+jobs loaded, so the time limit was raised to 1,500 s (`MODEL_TIME_LIMIT`).
+collide and generations ran with two threads. The runs were split over three
+invocations of model/run_models.sh and not made as one `make model`. Every
+run gave its expected outcome.
+
+| Run | Outcome | States | States at d48c55b | Time |
+|---|---|---|---|---|
+| collide | pass | 1,826,798 | 1,826,798 | 127 s |
+| refetch | pass | 14,106,510 | 14,106,510 | 804 s |
+| generations | pass | 1,427,962 | 1,427,962 | 29 s |
+| order | pass | 5,451,614 | 5,451,614 | 191 s |
+| region | pass | 16,274,756 | 16,274,756 | 832 s |
+| sequencer | pass | 16,927,384 | 16,927,384 | 1,015 s |
+| woken_lookup_fill_takes_count | pass | 1,826,798 | | 87 s |
+| woken_lookup | a woken lookup finds its group evicted | 262,328 | | 9 s |
+| sequencer_no_wake | a woken lookup finds its group evicted | 2,127,918 | | 96 s |
+| no_r1 to no_second_invalidation, sequencer_overlap, sequencer_no_r1 | the check named above | 5,536 to 6,324,506 | | 0 to 157 s |
+
+The state counts of the passing runs did not change. Their checks hold with
+the fix and without it, and only the progress check of `woken_lookup` tells
+the two apart.
+
+These figures come from runs split over three invocations with one or two
+verifier threads each on a loaded machine, where refetch, region and
+sequencer took 804, 832 and 1,015 s, past the 300 s limit of `make model`.
+The earlier record ran them in 84, 65 and 86 s with the verifier's default
+thread count, which `make model` uses. Whether they stay inside 300 s with
+the fix is shown only by the next whole `make model` run.
+
+The directed test `dir woken_lookup_keeps_way` covers the same case in the
+RTL. It was run on the directory without the fix and failed on every seed
+tried:
+
+| Design | Seeds | Outcome | Longest wait after the first offer | Most walks for one lookup |
+|---|---|---|---|---|
+| without the fix | 1 to 9 | fails, 13 to 24 errors | 691 to 1,362 cycles | 10 (seed 1) |
+| with the fix | 1 to 9 | passes | 16 to 23 cycles (bound 39) | 1 |
