@@ -87,6 +87,10 @@ module mac_rx
     logic [31:0] crc;
     logic [31:0] trailer_crc;
     logic [10:0] length;
+    logic        length_short;
+    logic        length_full;
+    logic        length_past_fcs;
+    logic        length_in_trailer;
     logic [3:0][7:0] delay;
     logic [63:0] word;
     logic [3:0]  word_bytes;
@@ -109,7 +113,7 @@ module mac_rx
     logic frame_bad;
     logic trailer_bad;
 
-    assign frame_short   = (length < 11'(FRAME_MIN));
+    assign frame_short   = length_short;
     assign frame_crc_bad = (crc != CRC_RESIDUE);
     assign frame_bad     = frame_short || symbol_error || frame_crc_bad;
     assign trailer_bad   = (trailer_crc != CRC_RESIDUE);
@@ -154,12 +158,12 @@ module mac_rx
                     if (fifo_reset) begin
                         state         <= DISCARD;
                         count_overrun <= 1'b1;
-                    end else if (data_valid && length == 11'(FRAME_MAX)) begin
+                    end else if (data_valid && length_full) begin
                         // Close the frame at the limit and ignore the rest of it
                         state       <= DISCARD;
                         fifo_valid  <= 1'b1;
                         count_error <= 1'b1;
-                    end else if (data_valid && length >= 11'(FCS_BYTES) && word_bytes == 4'd8) begin
+                    end else if (data_valid && length_past_fcs && word_bytes == 4'd8) begin
                         fifo_valid <= 1'b1;
                     end else if (!data_valid) begin
                         state       <= IDLE;
@@ -182,7 +186,7 @@ module mac_rx
     // Write word contents, registered with fifo_valid
     always_ff @(posedge rx_clk) begin
         if (state == FRAME) begin
-            if (data_valid && length == 11'(FRAME_MAX)) begin
+            if (data_valid && length_full) begin
                 fifo_data <= {trailer_bad, 1'b1, 1'b1, word_bytes[2:0], word};
             end else if (data_valid) begin
                 fifo_data <= {1'b0, 1'b0, 1'b0, 3'd0, word};
@@ -194,23 +198,41 @@ module mac_rx
 
     // Strip the FCS through a four-byte delay and pack the rest. The trailer CRC
     // runs on the bytes leaving the delay, so it ends with the trailer itself.
+    // The length limits are kept as flags that are set as the count reaches them,
+    // because a compare on the count at the frame end misses timing at 125 MHz.
     always_ff @(posedge rx_clk) begin
         if (state != FRAME) begin
-            crc          <= 32'hFFFFFFFF;
-            trailer_crc  <= 32'hFFFFFFFF;
-            length       <= 11'd0;
-            word_bytes   <= 4'd0;
-            symbol_error <= 1'b0;
+            crc               <= 32'hFFFFFFFF;
+            trailer_crc       <= 32'hFFFFFFFF;
+            length            <= 11'd0;
+            length_short      <= 1'b1;
+            length_full       <= 1'b0;
+            length_past_fcs   <= 1'b0;
+            length_in_trailer <= 1'b0;
+            word_bytes        <= 4'd0;
+            symbol_error      <= 1'b0;
         end else if (data_valid) begin
             crc   <= crc32_byte(crc, rx_byte);
             delay <= {delay[2:0], rx_byte};
-            if (length >= 11'(TRAILER_START + FCS_BYTES))
+            if (length_in_trailer)
                 trailer_crc <= crc32_byte(trailer_crc, delay[3]);
-            if (length != 11'(FRAME_MAX))
+
+            // Count the byte and update the limits
+            if (!length_full) begin
                 length <= length + 1'b1;
+                if (length == 11'(FRAME_MIN - 1))
+                    length_short <= 1'b0;
+                if (length == 11'(FRAME_MAX - 1))
+                    length_full <= 1'b1;
+                if (length == 11'(FCS_BYTES - 1))
+                    length_past_fcs <= 1'b1;
+                if (length == 11'(TRAILER_START + FCS_BYTES - 1))
+                    length_in_trailer <= 1'b1;
+            end
+
             if (receive_error)
                 symbol_error <= 1'b1;
-            if (length >= 11'(FCS_BYTES)) begin
+            if (length_past_fcs) begin
                 if (word_bytes == 4'd8) begin
                     word       <= {56'd0, delay[3]};
                     word_bytes <= 4'd1;

@@ -100,6 +100,20 @@ module net_rx
         return is_write(opcode) || opcode == OP_READ_REQUEST;
     endfunction
 
+    // Copy the reset into one flip-flop for the handshakes, so that the long reset net
+    // drives only clears here. The copy releases a cycle after the reset, and it starts set because
+    // the flip-flop powers up at its set value.
+    /* verilator lint_off PROCASSINIT */
+    logic rst_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            rst_copy <= 1'b1;
+        else
+            rst_copy <= 1'b0;
+    end
+
     // Register the input beat
     logic       beat_valid;
     beat_t      beat;
@@ -109,7 +123,7 @@ module net_rx
     logic       advance;
     logic       can_process;
 
-    assign in_ready = !rst && (!beat_valid || can_process);
+    assign in_ready = !rst_copy && (!beat_valid || can_process);
     assign advance  = beat_valid && can_process;
 
     always_ff @(posedge clk or posedge rst) begin

@@ -51,10 +51,24 @@ module net_tx
     state_t     state;
     logic [7:0] issue_index;
 
+    // Copy the reset into one flip-flop for the handshakes and the output queue, so that the
+    // long reset net drives only clears here. The copy releases a cycle after the reset, and it
+    // starts set because the flip-flop powers up at its set value.
+    /* verilator lint_off PROCASSINIT */
+    logic rst_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            rst_copy <= 1'b1;
+        else
+            rst_copy <= 1'b0;
+    end
+
     // Accept a request
     tx_request_t request_held;
 
-    assign request_ready = !rst && state == IDLE;
+    assign request_ready = !rst_copy && state == IDLE;
 
     always_ff @(posedge clk) begin
         if (request_valid && request_ready)
@@ -184,7 +198,7 @@ module net_tx
             issue_index <= '0;
         end else begin
             case (state)
-                IDLE: if (request_valid) begin
+                IDLE: if (request_valid && request_ready) begin
                     state       <= PREPARE;
                     issue_index <= '0;
                 end
@@ -216,7 +230,7 @@ module net_tx
 
     sync_fifo #(.WIDTH(73), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) output_fifo (
         .clk(clk),
-        .rst(rst),
+        .rst(rst_copy),
         .write_valid(formed_valid),
         /* verilator lint_off PINCONNECTEMPTY */
         .write_ready(),

@@ -184,6 +184,20 @@ module transport_port
         return entry;
     endfunction
 
+    // Copy the reset into one flip-flop for the handshakes and queues, so that the long reset net
+    // drives only clears here. The copy releases a cycle after the reset, and it starts set because
+    // the flip-flop powers up at its set value.
+    /* verilator lint_off PROCASSINIT */
+    logic rst_copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            rst_copy <= 1'b1;
+        else
+            rst_copy <= 1'b0;
+    end
+
     // Port state
     typedef enum logic [2:0] {
         PORT_SWEEP_RESET,
@@ -322,7 +336,7 @@ module transport_port
     end
 
     sync_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) event_queue (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_copy),
         .write_valid(event_push), .write_ready(event_space), .write_data(event_push_data),
         .read_valid(event_valid), .read_ready(event_ready), .read_data(event_entry), .level(event_level)
     );
@@ -402,7 +416,7 @@ module transport_port
     logic          lookup_sent;
     logic          lookup_owner;
 
-    assign dir_request_valid = !dir_busy && (lookup_request || prefetch_request) && !rst;
+    assign dir_request_valid = !dir_busy && (lookup_request || prefetch_request) && !rst_copy;
     assign dir_request = lookup_request ? lookup_data : prefetch_data;
     assign lookup_sent = dir_request_valid && dir_request_ready && lookup_request;
 
@@ -432,7 +446,7 @@ module transport_port
     logic [ISSUE_BITS-1:0] issue_head_bits;
 
     sync_fifo #(.WIDTH(ISSUE_BITS), .DEPTH_LOG2(4)) issue_queue (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_copy),
         .write_valid(issue_push), .write_ready(issue_space), .write_data(issue_push_data),
         .read_valid(issue_head_valid), .read_ready(issue_pop), .read_data(issue_head_bits), .level(issue_level)
     );
@@ -448,19 +462,20 @@ module transport_port
     logic [RETIRE_BITS-1:0] retire_head_bits;
 
     sync_fifo #(.WIDTH(RETIRE_BITS), .DEPTH_LOG2(4)) retire_queue (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst_copy),
         .write_valid(retire_push), .write_ready(retire_space), .write_data(retire_push_data),
         .read_valid(retire_head_valid), .read_ready(retire_pop), .read_data(retire_head_bits), .level(retire_level)
     );
     assign retire_head = retire_entry_t'(retire_head_bits);
 
     assign port_open = (port_state == PORT_OPEN);
-    assign ready = !rst && (port_state != PORT_SWEEP_RESET);
+    assign ready = !rst_copy && (port_state != PORT_SWEEP_RESET);
 
     // Receive stage
     typedef enum logic [3:0] {
         RX_IDLE,
         RX_CONTEXT,
+        RX_ORDER,
         RX_DECIDE,
         RX_BODY,
         RX_COMMIT,
@@ -500,6 +515,10 @@ module transport_port
     logic        frame_bad;
     logic [2:0]  reads_now;
     logic [23:0] psn_behind;
+    logic        psn_current;
+    logic        psn_duplicate;
+    logic        psn_ahead;
+    logic        psn_next;
     logic        extension_page_crossed;
     logic [2:0]  write_free;
     logic [2:0]  read_free;
@@ -524,7 +543,7 @@ module transport_port
         decided = ACTION_DROP;
         if (!port_open || qp_state_receive != QP_READY)
             decided = ACTION_DROP;
-        else if (psn_behind == 24'd0) begin
+        else if (psn_current) begin
             if (frame_bad)
                 decided = ACTION_INVALID_NAK;
             else if (is_read && !read_fits)
@@ -534,7 +553,7 @@ module transport_port
                 decided = ACTION_DROP;
             else
                 decided = ACTION_EXECUTE;
-        end else if (psn_behind != 24'd0 && psn_behind <= 24'h800000) begin
+        end else if (psn_duplicate) begin
             // Only a duplicate READ is checked, so a faulty duplicate WRITE is acknowledged again
             if (is_read && (frame_bad || !read_fits))
                 decided = ACTION_INVALID_NAK;
@@ -551,11 +570,9 @@ module transport_port
     logic state_drop_now;
     logic duplicate_seen;
     logic notify_refused;
-    assign state_drop_now = port_open && (qp_state_receive != QP_READY
-                                          || (psn_behind > 24'h800000 && context_now.nak_sent));
-    assign duplicate_now = port_open && qp_state_receive == QP_READY && psn_behind != 24'd0
-                           && psn_behind <= 24'h800000;
-    assign notify_refused_now = port_open && qp_state_receive == QP_READY && psn_behind == 24'd0 && !frame_bad
+    assign state_drop_now = port_open && (qp_state_receive != QP_READY || (psn_ahead && context_now.nak_sent));
+    assign duplicate_now = port_open && qp_state_receive == QP_READY && psn_duplicate;
+    assign notify_refused_now = port_open && qp_state_receive == QP_READY && psn_current && !frame_bad
                                 && is_notify && !notify_space;
 
     logic need_staging;
@@ -588,8 +605,8 @@ module transport_port
     // keep it off the path into the directory request, so a read refused for its credit may prefetch,
     // which takes no use count.
     assign prefetch_request = (rx_state == RX_DECIDE) && port_open && qp_state_receive == QP_READY && !frame_bad
-                              && (is_read ? psn_behind <= 24'h800000
-                                          : psn_behind == 24'd0 && !(is_notify && !notify_space) && write_free[2]);
+                              && (is_read ? psn_current || psn_duplicate
+                                          : psn_current && !(is_notify && !notify_space) && write_free[2]);
     always_comb begin
         prefetch_data.op      = DIR_PREFETCH;
         prefetch_data.region  = current.key[31:20];
@@ -664,6 +681,16 @@ module transport_port
                     frame_bad <= current.malformed || crosses_page;
                     extension_page_crossed <= extension_crosses_page;
                     staging_word <= '0;
+                    rx_state <= RX_ORDER;
+                end
+
+                // Classify the PSN a cycle ahead of the decision, which keeps the 24-bit compares
+                // off the path into the slot takes
+                RX_ORDER: begin
+                    psn_current <= psn_behind == 24'd0;
+                    psn_duplicate <= psn_behind != 24'd0 && psn_behind <= 24'h800000;
+                    psn_ahead <= psn_behind > 24'h800000;
+                    psn_next <= psn_behind == 24'd1;
                     rx_state <= RX_DECIDE;
                 end
 
@@ -674,8 +701,8 @@ module transport_port
                     notify_refused <= notify_refused_now;
                     state_dropped <= state_drop_now;
                     extension_failed <= extension_fails;
-                    extension_in_order <= psn_behind == 24'd1;
-                    extension_duplicate <= decided == ACTION_DUPLICATE && psn_behind != 24'd1;
+                    extension_in_order <= psn_next;
+                    extension_duplicate <= decided == ACTION_DUPLICATE && !psn_next;
                     staging_owned <= need_staging;
                     staging_slot <= write_free[1:0];
                     read_owned <= need_read_slot;
@@ -859,7 +886,7 @@ module transport_port
     end
     assign lookup_request = (issue_state == ISSUE_LOOKUP) && qp_state_issue == QP_READY && port_open;
 
-    assign issue_pop = (issue_state == ISSUE_IDLE) && issue_head_valid && !rst;
+    assign issue_pop = (issue_state == ISSUE_IDLE) && issue_head_valid && !rst_copy;
 
     always_comb begin
         mover_command.write       = (issuing.kind == KIND_WRITE);
@@ -1184,7 +1211,7 @@ module transport_port
     assign retire_id = {retiring.kind == KIND_WRITE, retiring.slot};
     logic pending_flush_due;
     assign retire_pop = (retire_state == RETIRE_IDLE) && retire_head_valid && !pending_flush_due
-                        && port_state != PORT_SWEEP_RESET && !rst;
+                        && port_state != PORT_SWEEP_RESET && !rst_copy;
     // A pending acknowledgment waits while a read of its QP is outstanding, whose response will carry it
     assign pending_flush_due = pending_valid && (pending_urgent || pending_late) && !pending_reads;
 

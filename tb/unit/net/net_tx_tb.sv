@@ -132,22 +132,24 @@ module net_tx_tb;
         end
     end
 
-    // Reset in mid-traffic, and offer a request in the first cycle after it
+    // Reset in mid-traffic, and offer a request in the first cycle after it. The reset changes
+    // 1 ns after the clock edge, because a change on the edge itself races with the checks below,
+    // which Verilator and Icarus resolve in opposite ways.
     initial begin
         repeat (3) @(posedge clk);
         feed_hold <= 1'b0;
         @(posedge clk);
-        rst <= 1'b0;
+        #1 rst <= 1'b0;
         if (reset_at > 0) begin
             repeat (reset_at) @(posedge clk);
-            rst <= 1'b1;
+            #1 rst <= 1'b1;
             feed_hold <= 1'b1;
             resetting <= 1'b1;
             repeat (5) @(posedge clk);
             $fdisplay(log_file, "R %0d", next_request);
             feed_hold <= 1'b0;
             @(posedge clk);
-            rst <= 1'b0;
+            #1 rst <= 1'b0;
             resetting <= 1'b0;
         end
     end
