@@ -234,7 +234,8 @@ Findings
        ``woken_lookup_fill_takes_count``, ``model_woken_lookup.txt``, ``dir
        woken_lookup_keeps_way``
      - model passes, unit test passes in its own run (not yet in ``make
-       test``) and fails without the fix
+       test``) and fails without the fix. The bound holds only while a way
+       is replaceable at the FILL, see V1 and V6
    * - M3
      - A kept fill is not marked by an invalidation of its group and, on its
        retry, installs the frame that the invalidation cleared.
@@ -277,6 +278,102 @@ Findings
      - ``mac rx_trailer``, ``mac tx_trailer``, the MAC line-rate tests,
        ``net`` tests, ``top_errors``
      - tests pass
+   * - V1
+     - A fill is kept in a busy set. Three ports read pages of the four
+       cached groups of the set with overlapping transfers, so every LOOKUP
+       hit adds a count before the last one is released and no way ever
+       drains. The fourth port's head waits on the kept fill for as long as
+       this traffic lasts, and its port stalls. When a way does drain, kept
+       fills of the set are offered in walk-table order, so one of them can
+       lose every freed way to fills in lower entries.
+     - high
+     - None yet. Reserving a victim way for the oldest kept fill of the set,
+       so that hits on it stop and its counts only fall, would bound the
+       wait by the longest time a transfer holds a count. It changes what a
+       LOOKUP hit may match, which R1 and R5 rely on, and was not made. The
+       specification states the case as an open limit.
+     - none
+     - open
+   * - V2
+     - A LOOKUP with a wrong key misses on group G while G's fill is kept,
+       joins that walk after its page-list check and is granted a count by
+       the FILL. A LOOKUP that joins a walk which installs nothing is never
+       answered.
+     - high
+     - No fault in the RTL, which the text left open. A LOOKUP joins a walk
+       only while it reads its descriptor or page list and is not stale. A
+       later LOOKUP starts its own walk of the group, which checks it, or
+       hits the placed group. The specification now states the rule.
+     - ``dir late_lookups`` (a wrong key, missing rights and an unmapped
+       page while the fill is kept, a second LOOKUP at 32 offsets around
+       the FILL, LOOKUPs beyond the region end at 23 offsets around a walk
+       without a fill)
+     - test passes run alone on seeds 1 to 4, and also on the design
+       before this change
+   * - V3
+     - A walk's descriptor read ends with a channel error, the walk answers
+       *error* and still writes the descriptor it received into the cache.
+       The next miss of the region walks with a wrong page-list base.
+     - high
+     - No fault in the RTL. A walk caches its descriptor only when it read
+       it from SDRAM and met no channel error in any read, so a walk whose
+       page-list read fails caches nothing either. The specification now
+       states the rule.
+     - ``dir channel_error``, ``dir channel_cut`` (the descriptor is read
+       again after a failed or cut walk)
+     - tests pass run alone
+   * - V4
+     - A full, busy set receives four PREFETCH walks while 5 entries are
+       free and four LOOKUPs of unmapped pages of partly mapped groups. The
+       LOOKUPs are denied, but every one of the 8 fills is kept without a
+       waiter. Every LOOKUP that misses on any port then asks again until
+       the set drains.
+     - medium
+     - A fill that finds no way and has no waiter is dropped and frees its
+       walk entry. Every kept fill then has a waiter, so at most 4 are
+       kept.
+     - ``dir kept_fill_no_waiter``, which fails without the fix (no entry
+       free, a LOOKUP of another set unanswered after 3,000 cycles)
+     - test passes run alone on seeds 1 to 4, not yet at a commit
+   * - V5
+     - A port is lost while its head waits on a kept fill. The FILL
+       answers much later.
+     - medium
+     - The RTL issues no transfer after the loss and returns the count
+       through the retire queue, so no write lands late. The port's drain
+       waits for the answer, so the 100 µs bound holds only while the kept
+       fill is placed in time (V1). Removing a lost port's waiters needs a
+       port-loss input to the directory, which was not added. The
+       specification states the case.
+     - none
+     - open
+   * - V6
+     - The bound of a LOOKUP's wait assumed its fill is the walker's only
+       one and the way stays replaceable until the FILL. Besides, a kept
+       fill was offered again after every RELEASE in its set, each costing
+       a FILL operation, and two kept fills of a busy set could take turns
+       in the walker's single offer engine ahead of the fill of another set.
+     - low
+     - The bound now holds when a way is replaceable in the FILL operation,
+       and each walker offer ahead adds at most 48 cycles. A kept fill is
+       offered again only when a RELEASE takes the last count of a way in
+       its set, so releases that free nothing no longer cost FILL
+       operations or offers. The offers are still served in walk-table
+       order.
+     - ``dir kept_fill_reoffer``, which fails without the fix (135 FILL
+       operations in 4,000 cycles of releases that free no way)
+     - test passes run alone on seeds 1 to 4, not yet at a commit
+   * - V7
+     - An invalidation marks a kept fill stale. The fill keeps its entry and
+       its waiter until the next RELEASE in its set, although the waiter
+       could walk again at once, and a set whose counts are held long holds
+       the waiter as long.
+     - low
+     - An invalidation that marks a kept fill stale ends its walk at once,
+       and its waiters are answered *done* and walk again.
+     - ``dir stale_kept_fill_dropped``, which fails without the fix (the
+       page list is not read again within 1,000 cycles)
+     - test passes run alone on seeds 1 to 4, not yet at a commit
 
 Model runs
 ----------

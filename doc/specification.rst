@@ -727,7 +727,9 @@ The metadata of a set is one 396-bit word, 99 bits a way, held in 11 EBR of
 
 The 99 bits are 1 + 16 + 20 + 3 + 8 + 16 + 4 + 7 + 7 + 1 + 16. At most 32
 transfers hold use counts at once (8 a port), so a 7-bit count never
-overflows.
+overflows. This holds also when a FILL adds the counts of several waiting
+LOOKUPs in one operation, because each of them is a request that already has
+its staging or read slot and is one of the 8 of its port.
 
 A LOOKUP grants an access of *n* bytes at offset *o* only when bits 15:0 of
 *o* + *n* − 1 are at most the end field. A request never crosses a page, so
@@ -825,7 +827,8 @@ WRITE carrying a read, a port receives 664,894 pairs/s, and four ports need
      - mover, transport
      - Decrements the count of the given slot and generation parity. When a
        closed generation's count reaches zero, clears invalidation pending
-       and reports the set to the walker and the invalidation engine.
+       and reports the way to the invalidation engine. When both counts of
+       the way are then zero, reports the set to the walker.
    * - FILL
      - walker
      - Writes tag, key tag, rights, domain, bitmap, end and frames into the
@@ -850,8 +853,11 @@ Walks
 ~~~~~
 
 The walker keeps a table of 8 walks, each holding its page group, a stale
-flag, a no-caching flag and room for one fill. Requests for one page group
-share one walk. A PREFETCH or a refetch starts a walk only while at least 5
+flag, a no-caching flag and room for one fill. A request that misses joins the
+walk of its page group while that walk is still reading the descriptor or the
+page list and is not stale. Otherwise, once the walk has checked its waiters,
+has offered its fill or is stale, the request starts a walk of its own for the
+same group. A PREFETCH or a refetch starts a walk only while at least 5
 entries are free, so 4 stay free for the heads of the four issue orders. A
 refetch that cannot start is dropped, and the next LOOKUP of the page walks.
 
@@ -861,10 +867,12 @@ from SDRAM, then reads the group's 64-byte page-list block at page-list base
 the FILL. When the page list has been read, the walker checks every waiting
 LOOKUP against the descriptor and the list as a LOOKUP checks a slot (key
 tag, domain, rights, region end and the page's bit). A LOOKUP that fails is
-answered *denied* (NAK 0x03) at once and leaves the walk. A walk that ends
-with an SDRAM channel error answers its waiters *error* (NAK 0x04). A walk
-that finds no page of the group mapped offers no fill, so every waiter of it
-has been denied.
+answered *denied* (NAK 0x03) at once and leaves the walk. Because no request
+joins a walk after this check, every LOOKUP that the FILL answers has passed
+it, and a LOOKUP that arrives later is checked by its own walk or by the slot
+it hits. A walk that ends with an SDRAM channel error answers its waiters
+*error* (NAK 0x04). A walk that finds no page of the group mapped offers no
+fill, so every waiter of it has been denied.
 
 The LOOKUPs that pass are answered by the FILL itself. In the same sequencer
 operation that places the group, the FILL takes one count of the way's
@@ -872,7 +880,12 @@ current generation for each of them and returns the frame of its page, the
 slot and the generation parity, exactly as a hit would. The transport cannot
 tell such an answer from a hit, and from then on it owns the count. Because
 the way holds these counts from the cycle the group is written, no later fill
-can evict it before the woken requests have released them.
+can evict it before the woken requests have released them. The answers to all
+waiters leave in the same cycle, one on each port's response. A waiter that
+has not yet parked when the FILL runs takes no count and is answered *done*
+when the walk ends. This cannot occur with the present timing, because a
+LOOKUP joins only while the page list is being read and parks within 5
+cycles of its miss.
 
 A stale walk's fill is dropped whole and takes no count, and the walk answers
 its waiters *done*. A request answered *done* runs its LOOKUP again and walks
@@ -880,42 +893,86 @@ again if it misses. A PREFETCH never waits, so it gets no answer from the
 walk.
 
 The descriptor cache has 512 entries, indexed by region bits 8:0 and tagged
-with bits 11:9. A walk writes its descriptor into the cache at its end unless
-it is stale or its no-caching flag is set.
+with bits 11:9. A walk writes its descriptor into the cache at its end only
+when it read the descriptor from SDRAM, is not stale, has no no-caching flag
+and met no channel error in any of its reads. A walk whose page-list read
+fails therefore caches nothing, even though its descriptor arrived intact.
 
 The victim of a fill is chosen in this order:
 
 1. the way that already holds the tag, whose counts and generation are kept,
 2. the lowest-numbered way that is not valid,
-3. a way with both counts zero and no invalidation pending, chosen by a
-   2-bit pointer shared by all sets that advances on each such fill.
+3. a way with both counts zero and no invalidation pending, the first such
+   way at or after a 2-bit pointer shared by all sets. The pointer moves past
+   the chosen way on each such fill.
 
-When no way qualifies, the walker keeps the fill in its entry and offers it
-again after every RELEASE in that set and whenever an invalidation stops
-being pending on a way of that set. The waiting LOOKUP holds meanwhile and
-takes its count only when the fill is placed. Every count in the set belongs
-to a transfer that needs no further translation, so the set's ways free up
-as those transfers complete.
+A way that is not valid always has both counts zero and no invalidation
+pending, so rule 2 needs no count check. Only the sweep after a reset
+clears the valid bit, and it clears the whole way. An invalidation clears
+bits and advances the generation but leaves the way valid.
+
+The stale flag is sampled in the FILL operation itself, not when the walker
+offers the fill. An invalidation whose first operation runs between the offer
+and the FILL therefore drops the fill.
+
+When no way qualifies, the walker keeps the fill in its entry if a LOOKUP
+still waits on it. A fill without a waiter (from a PREFETCH, a refetch, or a
+walk whose waiters were all denied) is dropped instead, and its entry is
+freed. A kept fill is offered again each time a RELEASE takes the last count
+of a way in its set, which includes the RELEASE that drains a pending
+invalidation. Other RELEASEs cannot make a way replaceable, so they cost no
+FILL operation. An invalidation that marks a kept fill stale ends its walk at
+once, and the waiters are answered *done* and walk again. The waiting LOOKUP
+holds meanwhile and takes its count only when the fill is placed. Every kept
+fill has a waiter, and a port waits on one walk at most, so at most 4 fills
+are kept at any time.
 
 Wait of a LOOKUP
 ~~~~~~~~~~~~~~~~
 
 A LOOKUP that misses is answered by the FILL of the walk that it waits on,
 unless that walk is stale. Let *T*\ :sub:`walk` be the time from the miss
-to the walk's first offer of its fill. When the set has a replaceable way at
-that offer, the fill is placed by the next FILL operation, which waits at
-most 33 cycles for the sequencer like every operation and takes 5, and the
-answer leaves one cycle later. The LOOKUP is then answered within
+to the walk's first offer of its fill. The fill is placed by that offer's
+FILL operation when a way of the set is replaceable in that operation. The
+FILL waits at most 33 cycles for the sequencer like every operation and takes
+5, and the answer leaves one cycle later. The LOOKUP is then answered within
 
    *T*\ :sub:`walk` + 39 core cycles
 
 of its miss, however many other fills the set receives meanwhile. Without the
 FILL's answer the woken LOOKUP would have to be chosen again, up to 38 cycles
 in which another fill could evict the group, and two ports on one set could
-repeat this without a bound. When no way is replaceable, the fill is kept
-and the wait grows by the time until a way of the set is freed. The fills
-kept in one set are offered again in walk-table order, so a kept fill can
-lose a freed way to another kept fill, and this case has no fixed bound.
+repeat this without a bound.
+
+The walker offers one fill at a time, in walk-table order, so
+*T*\ :sub:`walk` contains the offers made ahead of this one. Each of them
+delays the offer by at most 48 cycles (9 to load its frames, 33 to be chosen,
+5 for the FILL and 1 to pick the next fill). With *q* offers ahead this adds
+up to 48\ *q* cycles to the walk's own reads. *q* is at most 7 when no kept
+fill is offered again meanwhile, and each new offer of a kept fill in a lower
+entry adds one.
+
+The way that was replaceable when the walk offered its fill can be taken
+before the FILL runs, by a LOOKUP hit on it, by another FILL of the set or by
+an invalidation that leaves it pending. The fill is then kept, and the LOOKUP
+waits until a way of the set is freed.
+
+Open limit. The wait of a kept fill has no bound. LOOKUP hits keep taking
+counts on the ways of a busy set, and when overlapping transfers use every
+way of the set, no way ever drains. The head of the issue order that waits
+on the fill then waits as long as that traffic lasts, and its port stalls
+behind it. When a way does drain, the kept fills of the set are offered again
+in walk-table order, so a kept fill can lose the way to another kept fill of
+the same set. A fix would reserve a victim way for the oldest kept fill of
+the set, so that hits on the reserved way stop and its counts only fall.
+That changes what a LOOKUP hit may match and has not been made.
+
+A port loss does not reach the directory. A LOOKUP that waits on a kept
+fill when its port is lost stays until the FILL answers it. The transport
+then issues no transfer and returns the count at once through its retire
+queue, so no write lands after the loss. The port's drain waits for this
+answer, so the 100 µs bound of the port-loss sequence holds only while the
+kept fill is placed in time, which the open limit above does not ensure.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -957,19 +1014,24 @@ Use-count rules
 3. A requester does not write over an unanswered read of its own queue pair.
 4. The region end within the last page is kept in the slot and checked by
    every LOOKUP, so a cached group cannot grant bytes past the region end.
-5. A kept fill is offered again after a RELEASE in its set and when an
-   invalidation stops being pending on a way of its set.
+5. A kept fill is offered again when a RELEASE takes the last count of a way
+   in its set, including the RELEASE that drains a pending invalidation. A
+   fill that finds no way and has no waiter is dropped, and a kept fill that
+   turns stale is dropped at once.
 6. A port holds at most 4 outstanding reads, shared among its queue pairs by
    their read credits. The write staging and the receive FIFO are sized for
    the writes that arrive behind those reads (see Buffers and queues).
 
 Every count taken is released by its owner, and the transport owns a count
-from the answer that grants it, whether a LOOKUP or a FILL gave it. The mover
-releases a write's count when its last chunk has been written or has failed,
-and a read's count when its last chunk has arrived or failed. A port loss
-releases the counts of issued transfers as their chunks return, and a request
-answered by a FILL after its port was lost is issued and released in the
-same way. A core reset sweeps the directory only after every channel has
+from the answer that grants it, whether a LOOKUP or a FILL gave it. The
+transport handles a FILL's answer exactly as a hit. The mover releases a
+write's count when its last chunk has been written or has failed, and a
+read's count when its last chunk has arrived or failed. A request whose queue
+pair failed while it waited is issued and released like one that hit, and a
+duplicate is found at reception, before its LOOKUP. A port loss releases the
+counts of issued transfers as their chunks return, and a request answered
+after its port was lost gets no transfer and returns its count through the
+retire queue. A core reset sweeps the directory only after every channel has
 emptied. A request that fails its CRC has taken no count, because a count is
 taken only after commit and a request waits on a walk only at the head of
 the issue order. A waiter that fails its key, domain, rights, bounds or page
@@ -997,7 +1059,8 @@ rules, and the RTL follows them:
 - A walk of a group outside the region installs nothing and denies its
   waiters.
 - A LOOKUP that misses when no walk entry is free asks again. With 4 of the 8
-  entries kept for the heads of the issue orders this does not occur.
+  entries kept for the heads of the issue orders, and no fill kept without a
+  waiter, an entry frees within a walk's own time.
 - A FILL takes the count of every LOOKUP waiting on its walk and answers it.
   Without this a woken LOOKUP can find its group evicted by another fill of
   the set before it runs again, and two ports on one set can repeat this

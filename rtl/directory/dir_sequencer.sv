@@ -92,8 +92,10 @@ module dir_sequencer
 
     stage_t     stage;
     logic [8:0] sweep_set;
+    logic       swept;
 
-    assign ready = !rst && stage != STAGE_SWEEP;
+    // Take readiness from a flip-flop that the reset clears, to keep the handshakes short
+    assign ready = swept;
 
     // Metadata, written in lanes of 9 bits, eleven a way. Lanes 0 to 4 and 10 of a way hold only fields that
     // a fill writes (valid, tag, key tag, rights, domain bits 4:0 and end bits 15:7).
@@ -717,6 +719,15 @@ module dir_sequencer
         end
     end
 
+    // A release leaves its way replaceable when it takes the last count. Pending needs no check, because it is
+    // set only while the closed generation has a count and clears as that count drains.
+    logic freeing;
+    way_t released_entry;
+
+    assign released_entry = meta[release_way];
+    assign freeing = (release_parity ? released_entry.count1 : released_entry.count0) == 7'd1
+                     && (release_parity ? released_entry.count0 : released_entry.count1) == 7'd0;
+
     // A corrected word goes back into the quarter row that the LOOKUP or SCRUB read. The fixup runs next,
     // so the quarter is still in frame_quad.
     logic [3:0][21:0] fixup_quarter;
@@ -911,6 +922,7 @@ module dir_sequencer
         if (rst) begin
             stage <= STAGE_SWEEP;
             sweep_set <= '0;
+            swept <= 1'b0;
             victim_pointer <= '0;
             meta_write_enable <= '0;
             frame_write_enable <= '0;
@@ -962,8 +974,10 @@ module dir_sequencer
                     meta_write_set <= sweep_set[7:0];
                     meta_write_data <= '0;
                     sweep_set <= sweep_set + 9'd1;
-                    if (sweep_set == 9'd255)
+                    if (sweep_set == 9'd255) begin
                         stage <= STAGE_SELECT;
+                        swept <= 1'b1;
+                    end
                 end
 
                 STAGE_SELECT:
@@ -1012,7 +1026,7 @@ module dir_sequencer
                     pending_change <= newly_pending;
                     drain_change <= drained;
 
-                    set_event <= op_is[SEQ_RELEASE] || |drained;
+                    set_event <= releasing && freeing;
                     set_event_set <= op_set;
 
                     stage <= STAGE_WRITE;

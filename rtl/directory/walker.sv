@@ -180,7 +180,7 @@ module walker
     logic       swept;
 
     assign swept = sweep[9];
-    assign ready = !rst && swept;
+    assign ready = swept;
 
     // Match an offer against the table while it is registered. The sequencer offers at most one walk per
     // operation, so no allocation falls between the match and its use.
@@ -991,15 +991,19 @@ module walker
                         if (offer_vector[index])
                             entry_state[index] <= WALK_OFFERED;
 
+                    // Drop a fill that finds no way and has no waiter, so that it frees its entry
                     WALK_OFFERED:
-                        if (placed[index])
+                        if (placed[index] || (kept[index] && entry_waiters[index] == '0))
                             entry_state[index] <= WALK_ANSWER;
                         else if (kept[index])
                             entry_state[index] <= WALK_KEPT;
 
-                    // Offer a kept fill again after a release or a drained invalidation in its set
+                    // Offer a kept fill again once a way of its set can be replaced. An invalidation that makes it
+                    // stale ends it at once, and its waiters walk again.
                     WALK_KEPT:
-                        if (reoffered[index])
+                        if (entry_stale[index])
+                            entry_state[index] <= WALK_ANSWER;
+                        else if (reoffered[index])
                             entry_state[index] <= WALK_OFFER;
 
                     WALK_ANSWER:

@@ -1331,6 +1331,332 @@
             drain();
         endtask
 
+        // V2: LOOKUPs that reach a group after its walk has checked its waiters
+        static task test_late_lookups();
+            int      resident [4];
+            int      outside;
+            int      short_region;
+            int      list;
+            int      reads_before;
+            int      victim;
+            access_t access;
+            result_t first;
+            result_t second;
+            int      walked;
+            int      hits_after;
+            walked = 0;
+            hits_after = 0;
+            resident = '{12'h047, 12'h147, 12'h247, 12'h347};
+            outside = 12'h447;
+            short_region = 12'h058;
+            power_up();
+            foreach (resident[index]) begin
+                setup_region(resident[index], 16);
+                publish(resident[index]);
+            end
+            setup_region(outside, 16);
+            write_page(outside, 6, 1'b0, 0);
+            publish(outside);
+            setup_region(short_region, 3);
+            publish(short_region);
+            hold_releases[0] = 1'b1;
+
+            note("set 0x47 full of counted groups, a fifth group's fill kept with port 1 waiting");
+            foreach (resident[index])
+                expect_hit(0, make_access(DIR_LOOKUP, resident[index], 0, 64), frame_of(resident[index], 0));
+            list = list_chunk(outside, 0);
+            send(1, make_access(DIR_LOOKUP, outside, 2 * 4096, 64));
+            wait_reads(list, 1);
+            cycles(500);
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("a wrong key, missing rights and an unmapped page are denied while the fill is kept");
+            access = make_access(DIR_LOOKUP, outside, 3 * 4096, 64, 1'b1);
+            access.key_tag ^= 20'h00010;
+            expect_denial(2, access);
+            access = make_access(DIR_LOOKUP, outside, 4 * 4096, 64);
+            access.rights = 3'b100;
+            expect_denial(3, access);
+            expect_denial(2, make_access(DIR_LOOKUP, outside, 6 * 4096, 64));
+            cycles(300);
+            expect_unanswered(1, "lookup whose fill had no way");
+            if (uses_outstanding != 7'd4)
+                error($sformatf("uses_outstanding %0d after the denials, expected the 4 held", uses_outstanding));
+
+            note("a way frees, and the kept fill answers port 1 alone");
+            release_now(0, resident[0]);
+            receive(1, first, 3000);
+            if (!granted_frame(first, frame_of(outside, 2)))
+                error($sformatf("kept lookup answered %s frame 0x%04h", first.response.status.name(),
+                                first.response.frame));
+            expect_hit(0, make_access(DIR_LOOKUP, outside, 0, 64), frame_of(outside, 0));
+            resident[0] = outside;
+            outside = 12'h047;
+            expect_uses(4);
+
+            // Each round frees one way and looks the kept group up from a second port at a later cycle, so that
+            // the second LOOKUP misses just before the FILL, runs in the cycles around it, or hits after it
+            note("a second lookup of the kept group at every offset around the fill");
+            for (int offset = 0; offset < 64; offset += 2) begin
+                victim = offset % 8 / 2;
+                list = list_chunk(outside, 0);
+                reads_before = reads_seen(list);
+                send(1, make_access(DIR_LOOKUP, outside, 9 * 4096, 64));
+                wait_reads(list, reads_before + 1);
+                cycles(300);
+                expect_unanswered(1, "lookup whose fill had no way");
+                release_now(0, resident[victim]);
+                cycles(offset);
+                send(2, make_access(DIR_LOOKUP, outside, 10 * 4096 + 128, 64));
+                receive(1, first, 3000);
+                receive(2, second, 3000);
+                if (reads_seen(list) > reads_before + 1)
+                    walked++;
+                else
+                    hits_after++;
+                if (!granted_frame(first, frame_of(outside, 9)))
+                    error($sformatf("offset %0d: kept lookup answered %s frame 0x%04h", offset,
+                                    first.response.status.name(), first.response.frame));
+                if (!granted_frame(second, frame_of(outside, 10)))
+                    error($sformatf("offset %0d: second lookup answered %s frame 0x%04h", offset,
+                                    second.response.status.name(), second.response.frame));
+                if (first.response.slot != second.response.slot)
+                    error($sformatf("offset %0d: the two lookups of one group got slots %0d and %0d", offset,
+                                    first.response.slot, second.response.slot));
+                expect_hit(0, make_access(DIR_LOOKUP, outside, 0, 64), frame_of(outside, 0));
+                begin
+                    int swap;
+                    swap = resident[victim];
+                    resident[victim] = outside;
+                    outside = swap;
+                end
+                expect_uses(4);
+            end
+            note($sformatf("%0d second lookups walked again, %0d hit the placed group", walked, hits_after));
+            if (walked == 0 || hits_after == 0)
+                error("the second lookups did not fall on both sides of the fill");
+
+            // The region ends in group 0, so a walk of group 1 installs nothing and denies its waiters
+            note("lookups beyond the region end join a walk without a fill at every offset");
+            for (int offset = -6; offset < 40; offset += 2) begin
+                invalidate(short_region, 0, 0);
+                wait_commands(3000);
+                hold_chunk[descriptor_chunk(short_region)] = 1'b1;
+                reads_before = reads_seen(descriptor_chunk(short_region));
+                send(0, make_access(DIR_LOOKUP, short_region, 65536 + 4096, 64));
+                wait_reads(descriptor_chunk(short_region), reads_before + 1);
+                if (offset < 0) begin
+                    send(1, make_access(DIR_LOOKUP, short_region, 65536 + 2 * 4096, 64));
+                    cycles(-offset);
+                    hold_chunk.delete();
+                end else begin
+                    hold_chunk.delete();
+                    cycles(offset);
+                    send(1, make_access(DIR_LOOKUP, short_region, 65536 + 2 * 4096, 64));
+                end
+                receive(0, first, 3000);
+                receive(1, second, 3000);
+                if (!is_denial(first.response.status) || !is_denial(second.response.status))
+                    error($sformatf("offset %0d: lookups beyond the region end answered %s and %s", offset,
+                                    first.response.status.name(), second.response.status.name()));
+            end
+            drain();
+        endtask
+
+        // V4: a fill that finds no way and has no waiter left is dropped and frees its walk entry
+        static task test_kept_fill_no_waiter();
+            int      held [4];
+            int      prefetched [4];
+            int      partial [4];
+            int      other;
+            result_t result;
+            held = '{12'h069, 12'h169, 12'h269, 12'h369};
+            prefetched = '{12'h469, 12'h569, 12'h669, 12'h769};
+            partial = '{12'h869, 12'h969, 12'ha69, 12'hb69};
+            other = 12'h07a;
+            power_up();
+            for (int index = 0; index < 4; index++) begin
+                setup_region(held[index], 16);
+                setup_region(prefetched[index], 16);
+                setup_region(partial[index], 16);
+                write_page(partial[index], 5, 1'b0, 0);
+                publish(held[index]);
+                publish(prefetched[index]);
+                publish(partial[index]);
+            end
+            setup_region(other, 16);
+            publish(other);
+            hold_releases[0] = 1'b1;
+
+            note("set 0x69 full of counted groups");
+            foreach (held[index])
+                expect_hit(0, make_access(DIR_LOOKUP, held[index], 0, 64), frame_of(held[index], 0));
+
+            note("four prefetches of the set walk, and their fills find no way");
+            foreach (prefetched[index])
+                expect_status(1, make_access(DIR_PREFETCH, prefetched[index], 0, 64), DIR_MISS);
+            foreach (prefetched[index])
+                wait_reads(list_chunk(prefetched[index], 0), 1);
+            cycles(300);
+
+            note("four lookups of an unmapped page are denied, and their walks' fills find no way");
+            foreach (partial[index])
+                expect_denial(2, make_access(DIR_LOOKUP, partial[index], 5 * 4096, 64));
+            cycles(300);
+            if (dut.walker.free_count != 4'd8)
+                error($sformatf("%0d walk entries free with no request waiting, expected 8", dut.walker.free_count));
+
+            note("a lookup in another set still gets a walk entry");
+            send(3, make_access(DIR_LOOKUP, other, 4096, 64));
+            receive(3, result, 3000);
+            if (!granted_frame(result, frame_of(other, 1)))
+                error($sformatf("lookup in another set answered %s", result.response.status.name()));
+            expect_uses(4);
+            drain();
+        endtask
+
+        // V7: an invalidation drops a kept fill that it makes stale, and the waiting LOOKUP walks again without
+        // waiting for a release in the set
+        static task test_stale_kept_fill_dropped();
+            int      groups [5];
+            int      list;
+            result_t result;
+            groups = '{12'h07b, 12'h17b, 12'h27b, 12'h37b, 12'h47b};
+            power_up();
+            foreach (groups[index]) begin
+                setup_region(groups[index], 16);
+                publish(groups[index]);
+            end
+            hold_releases[0] = 1'b1;
+
+            note("set 0x7b full of counted groups, the fifth group's fill kept");
+            for (int index = 0; index < 4; index++)
+                expect_hit(0, make_access(DIR_LOOKUP, groups[index], 0, 64), frame_of(groups[index], 0));
+            list = list_chunk(groups[4], 0);
+            send(1, make_access(DIR_LOOKUP, groups[4], 2 * 4096, 64));
+            wait_reads(list, 1);
+            cycles(500);
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("remap the wanted page and invalidate it, the lookup walks again at once");
+            remap(groups[4], 2);
+            publish(groups[4]);
+            invalidate(groups[4], 2, 1);
+            wait_commands(3000);
+            wait_reads(list, 2, 1000);
+            cycles(300);
+            expect_unanswered(1, "lookup whose new fill had no way");
+            if (dut.walker.free_count != 4'd7)
+                error($sformatf("%0d walk entries free with one kept fill, expected 7", dut.walker.free_count));
+
+            note("a way frees and the new fill answers with the new frame");
+            release_now(0, groups[0]);
+            receive(1, result, 3000);
+            if (!granted_frame(result, frame_of(groups[4], 2)))
+                error($sformatf("lookup answered %s frame 0x%04h, expected the new frame 0x%04h",
+                                result.response.status.name(), result.response.frame, frame_of(groups[4], 2)));
+            drain();
+        endtask
+
+        // An invalidation whose first operation falls between a fill's offer and its FILL drops the fill
+        static task test_fill_stale_at_fill();
+            int      region;
+            int      page;
+            int      list;
+            int      placed;
+            int      dropped;
+            result_t result;
+            region = 12'h08c;
+            placed = 0;
+            dropped = 0;
+            power_up();
+            setup_region(region, 16 * 40);
+            publish(region);
+            latency_min = 2;
+            latency_max = 2;
+
+            note("cache the descriptor");
+            expect_hit(0, make_access(DIR_LOOKUP, region, 0, 64), frame_of(region, 0));
+
+            // The page-list data is let go and the invalidation pushed some cycles later, so that its first
+            // operation sweeps from before the walk's offer to after its FILL
+            note("invalidate the page that a waiting lookup walks for, at every offset around its fill");
+            for (int group = 1; group < 40; group++) begin
+                page = group * 16 + group % 16;
+                list = list_chunk(region, group);
+                hold_chunk[list] = 1'b1;
+                send(1, make_access(DIR_LOOKUP, region, page * 4096, 64));
+                wait_reads(list, 1);
+                cycles(20);
+                hold_chunk.delete();
+                cycles(group);
+                remap(region, page);
+                publish(region);
+                invalidate(region, page, 1);
+                receive(1, result, 3000);
+                if (granted_frame(result, frame_of(region, page)))
+                    dropped++;
+                else
+                    placed++;
+                wait_commands(3000);
+                expect_hit(2, make_access(DIR_LOOKUP, region, page * 4096, 64), frame_of(region, page));
+            end
+            note($sformatf("%0d fills placed ahead of the invalidation, %0d dropped as stale", placed, dropped));
+            if (placed == 0 || dropped == 0)
+                error("the invalidation did not fall on both sides of the fill");
+            drain();
+        endtask
+
+        // V6: a kept fill is offered again only when a way of its set can take it, so releases that leave every
+        // way counted cost no FILL operation
+        static task test_kept_fill_reoffer();
+            int      groups [5];
+            int      offers;
+            result_t result;
+            groups = '{12'h09d, 12'h19d, 12'h29d, 12'h39d, 12'h49d};
+            power_up();
+            foreach (groups[index]) begin
+                setup_region(groups[index], 16);
+                publish(groups[index]);
+            end
+            hold_releases[0] = 1'b1;
+
+            note("set 0x9d full of counted groups, the fifth group's fill kept");
+            for (int index = 0; index < 4; index++)
+                expect_hit(0, make_access(DIR_LOOKUP, groups[index], 0, 64), frame_of(groups[index], 0));
+            send(1, make_access(DIR_LOOKUP, groups[4], 2 * 4096, 64));
+            wait_reads(list_chunk(groups[4], 0), 1);
+            cycles(500);
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("port 3 looks the first group up and releases it again and again");
+            release_delay_min[3] = 0;
+            release_delay_max[3] = 10;
+            traffic_repeat[3] = 1'b1;
+            traffic_fixed[3] = make_access(DIR_LOOKUP, groups[0], 4096, 64);
+            traffic_gap = 4;
+            traffic[3] = 1'b1;
+            offers = 0;
+            for (int step = 0; step < 4000; step++) begin
+                if (dut.sequencer.fill_taken)
+                    offers++;
+                cycles(1);
+            end
+            traffic[3] = 1'b0;
+            note($sformatf("%0d releases in the set, %0d FILL operations", releases_total, offers));
+            if (offers != 0)
+                error($sformatf("kept fill offered %0d times while every way held a count", offers));
+            expect_unanswered(1, "lookup whose fill had no way");
+
+            note("a way frees and the fill goes in");
+            cycles(100);
+            release_now(0, groups[1]);
+            receive(1, result, 3000);
+            if (!granted_frame(result, frame_of(groups[4], 2)))
+                error($sformatf("kept lookup answered %s", result.response.status.name()));
+            drain();
+        endtask
+
         static task run_test(string name);
             if (name == "hit_miss") test_hit_miss();
             else if (name == "denials") test_denials();
@@ -1357,6 +1683,11 @@
             else if (name == "second_invalidation_waits") test_second_invalidation_waits();
             else if (name == "back_to_back_same_set") test_back_to_back_same_set();
             else if (name == "woken_lookup_keeps_way") test_woken_lookup_keeps_way();
+            else if (name == "late_lookups") test_late_lookups();
+            else if (name == "kept_fill_no_waiter") test_kept_fill_no_waiter();
+            else if (name == "stale_kept_fill_dropped") test_stale_kept_fill_dropped();
+            else if (name == "fill_stale_at_fill") test_fill_stale_at_fill();
+            else if (name == "kept_fill_reoffer") test_kept_fill_reoffer();
             else error($sformatf("no test named %s", name));
         endtask
 

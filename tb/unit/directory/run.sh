@@ -13,7 +13,8 @@ tests="hit_miss denials prefetch_no_count prefetch_walk_limit release_balance in
        invalidate_random stale_walk refetch_cleared_bit revoke_reuse set_conflict set_thrash full_set_four_ports
        kept_fill_pending neighbour_nocache channel_error channel_cut scrub_traffic reset_mid_traffic throughput
        wake_before_park kept_fill_marked_stale second_invalidation_waits back_to_back_same_set
-       woken_lookup_keeps_way"
+       woken_lookup_keeps_way late_lookups kept_fill_no_waiter stale_kept_fill_dropped fill_stale_at_fill
+       kept_fill_reoffer"
 
 for tool in verilator iverilog timeout make; do
     if ! command -v "$tool" >/dev/null; then
@@ -36,9 +37,12 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     mkdir -p build/coverage/directory
 fi
 
+# JOBS limits the compile threads and the tests run at once, 0 for no limit
+jobs=${JOBS:-0}
+
 echo "directory: building the testbench with Verilator"
 rm -rf "$out/obj"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style --top-module dir_tb \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module dir_tb \
         "${coverage[@]}" -Itb/unit/directory -Mdir "$out/obj" -o dir_tb $rtl tb/unit/directory/dir_tb.sv \
         > "$out/verilator.log" 2>&1; then
     grep -E '%Error' "$out/verilator.log" | head -n 20
@@ -61,6 +65,11 @@ declare -A pids
 for test in $tests; do
     counts=()
     [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$PWD/build/coverage/directory/$test.dat")
+    if [ "$jobs" -gt 0 ]; then
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            sleep 0.5
+        done
+    fi
     timeout 100 "$out/obj/dir_tb" +TEST="$test" +SEED="$seed" "${counts[@]}" > "$out/$test.log" 2>&1 &
     pids[$test]=$!
 done
