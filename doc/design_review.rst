@@ -5,8 +5,9 @@ This table keeps every fault found in the plan, with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Rows R1 to R14 come from the review of the architecture, rows C1 to C6 from
 the second review of the translation directory, rows M1 to M5 from the
-Murphi models of the translation protocol, and rows A1 onwards from changes
-to the architecture made during the work. A row stays open until its
+Murphi models of the translation protocol, rows A1 onwards from changes
+to the architecture made during the work, and rows V1 to V7 from the review
+of the change that lets a FILL take the counts of its waiting lookups (M2). A row stays open until its
 covering test exists and has passed. When you change the architecture, the
 change is reviewed the same way and its findings are added here as new rows.
 Rows are never removed.
@@ -147,8 +148,9 @@ Findings
      - medium
      - The receive path stays closed until the sweep, releases and events
        end.
-     - ``top_link_loss``
-     - test passes
+     - ``top_link_loss``, ``top_port_reset_each``, rate runs ``rate_loss_clock``
+       and ``rate_loss_status`` (``make rate``, short form in ``make test``)
+     - tests pass
    * - R14
      - A host read outstanding at HRST_n returns its data as the value of
        the first register read after the reset.
@@ -166,8 +168,7 @@ Findings
        the head of the issue order.
      - run ``no_case1``, ``model_case1.txt``, ``dir prefetch_no_count``,
        ``top_c1_issue_order``
-     - model passes, tests pass (``top_c1_issue_order`` run alone, not yet
-       in ``make test``)
+     - model passes, tests pass
    * - C2
      - A walk of group A fetches the region descriptor, the host shrinks the
        region and invalidates group B, and the walk of A then caches the old
@@ -219,7 +220,7 @@ Findings
        deliver the miss and the wake-up in order.
      - ``dir set_thrash`` (wakes lookups during fills), ``dir
        wake_before_park``
-     - tests pass (``wake_before_park`` run alone on seeds 1 to 4)
+     - tests pass
    * - M2
      - A woken LOOKUP's group is evicted by another fill of the set before
        the LOOKUP runs again. Two ports on one set can repeat this without
@@ -233,9 +234,8 @@ Findings
      - runs ``woken_lookup``, ``sequencer_no_wake`` and
        ``woken_lookup_fill_takes_count``, ``model_woken_lookup.txt``, ``dir
        woken_lookup_keeps_way``
-     - model passes, unit test passes in its own run (not yet in ``make
-       test``) and fails without the fix. The bound holds only while a way
-       is replaceable at the FILL, see V1 and V6
+     - model passes, test passes and fails without the fix. The bound holds
+       only while a way is replaceable at the FILL, see V1 and V6
    * - M3
      - A kept fill is not marked by an invalidation of its group and, on its
        retry, installs the frame that the invalidation cleared.
@@ -244,7 +244,7 @@ Findings
        other.
      - run ``no_kept_stale``, ``model_kept_stale.txt``, ``dir
        kept_fill_marked_stale``
-     - model passes, test passes (run alone on seeds 1 to 4)
+     - model passes, test passes
    * - M4
      - A second invalidation of a slot closes the other parity before the
        first has drained. The first then completes at once and its frame is
@@ -254,7 +254,7 @@ Findings
        Running commands one at a time meets this.
      - run ``no_second_invalidation``, ``model_second_invalidation.txt``,
        ``dir second_invalidation_waits``
-     - model passes, test passes (run alone on seeds 1 to 4)
+     - model passes, test passes
    * - M5
      - A new operation selected while the previous one has not written its
        set reads old metadata, and one use count is lost.
@@ -262,7 +262,7 @@ Findings
      - One operation at a time in the five-cycle loop, as planned.
      - runs ``sequencer``, ``sequencer_overlap``,
        ``model_sequencer_overlap.txt``, ``dir back_to_back_same_set``
-     - model passes, test passes (run alone on seeds 1 to 4)
+     - model passes, test passes
 
    * - A1
      - The plan's 64-bit parallel CRC32 engines, one in the parser and one in
@@ -308,8 +308,7 @@ Findings
        page while the fill is kept, a second LOOKUP at 32 offsets around
        the FILL, LOOKUPs beyond the region end at 23 offsets around a walk
        without a fill)
-     - test passes run alone on seeds 1 to 4, and also on the design
-       before this change
+     - test passes, and also on the design before this change
    * - V3
      - A walk's descriptor read ends with a channel error, the walk answers
        *error* and still writes the descriptor it received into the cache.
@@ -321,7 +320,7 @@ Findings
        states the rule.
      - ``dir channel_error``, ``dir channel_cut`` (the descriptor is read
        again after a failed or cut walk)
-     - tests pass run alone
+     - tests pass
    * - V4
      - A full, busy set receives four PREFETCH walks while 5 entries are
        free and four LOOKUPs of unmapped pages of partly mapped groups. The
@@ -334,7 +333,7 @@ Findings
        kept.
      - ``dir kept_fill_no_waiter``, which fails without the fix (no entry
        free, a LOOKUP of another set unanswered after 3,000 cycles)
-     - test passes run alone on seeds 1 to 4, not yet at a commit
+     - test passes, and fails on the design before
    * - V5
      - A port is lost while its head waits on a kept fill. The FILL
        answers much later.
@@ -362,7 +361,7 @@ Findings
        order.
      - ``dir kept_fill_reoffer``, which fails without the fix (135 FILL
        operations in 4,000 cycles of releases that free no way)
-     - test passes run alone on seeds 1 to 4, not yet at a commit
+     - test passes, and fails on the design before
    * - V7
      - An invalidation marks a kept fill stale. The fill keeps its entry and
        its waiter until the next RELEASE in its set, although the waiter
@@ -373,7 +372,7 @@ Findings
        and its waiters are answered *done* and walk again.
      - ``dir stale_kept_fill_dropped``, which fails without the fix (the
        page list is not read again within 1,000 cycles)
-     - test passes run alone on seeds 1 to 4, not yet at a commit
+     - test passes, and fails on the design before
 
 Model runs
 ----------
