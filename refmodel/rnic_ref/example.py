@@ -88,13 +88,13 @@ def _first_cycles(lines):
     for first in lines:
         if first.kind != "first":
             continue
-        if first.name == "tx":
-            for port in range(4):
-                entries.append({"t": first.time, "kind": "first_cycle", "domain": "tx", "unit": port, "line": 0,
-                                "start": first.time, "offset": 0, "waiting": 1})
-            continue
         access = access_line(lines, first)
         start = next((line.time for line in lines if line.number == access), first.time)
+        if first.name == "tx":
+            for port in range(4):
+                entries.append({"t": first.time, "kind": "first_cycle", "domain": "tx", "unit": port, "line": access,
+                                "start": start, "offset": 0, "waiting": 1})
+            continue
         entries.append({"t": first.time, "kind": "first_cycle", "domain": first.name, "unit": first.value,
                         "line": access, "start": start, "offset": 0, "waiting": 1})
     return entries

@@ -276,12 +276,19 @@ class Writer:
         starts = [line.time for line in self.lines if line.kind == "host_reset"
                   or (line.kind == "write" and line.address == reg.REGISTER_BASE + reg.CONTROL)]
         time = max([time] + starts)
+        if domain == "tx":
+            # The testbench holds the reset request itself until the chosen builders offer long frames
+            ports = event.get("ports", [0, 1, 2, 3])
+            if "access" in event or "unit" in event or not ports or not set(ports) <= {0, 1, 2, 3}:
+                raise ScenarioError("first_cycle of tx takes a list of ports and no unit or access")
+            time = max(time, self.host_free)
+            self.add(Line(0, time, "first", name=domain, value=sum(1 << port for port in set(ports))))
+            self.register(time, reg.CONTROL, reg.CONTROL_TX_RESET)
+            return
         self.add(Line(0, time, "first", name=domain, value=unit))
         access = event.get("access")
         if access is None:
-            if domain != "tx":
-                raise ScenarioError(f"first_cycle of {domain} needs an access")
-            return
+            raise ScenarioError(f"first_cycle of {domain} needs an access")
         kind = access["op"]
         if domain == "port":
             if kind not in OPCODES or number(access["port"]) != unit:

@@ -82,6 +82,10 @@ def parse_observations(text):
 
 def access_line(lines, first):
     """Number of the stimulus line that the testbench holds for a first ready cycle, or 0."""
+    # The transmit reset request runs before its first ready cycle, so it is found by stimulus order
+    if first.name == "tx":
+        held = [line.number for line in lines if line.number > first.number and line.kind in ("read", "write")]
+        return min(held, default=0)
     for line in lines:
         if (line.time, line.number) <= (first.time, first.number):
             continue
@@ -96,7 +100,9 @@ def place_first_cycles(lines, observations):
     """Move each first-cycle line, and the access held for it, to the times the testbench logged.
 
     Returns the moved lines, in time order, and every problem with the records: a missing one,
-    an access other than the one held, or one that did not start in the first ready cycle.
+    an access other than the one held, or one that did not start in the first ready cycle. For the
+    transmit domain the held access is the reset request, each port has its own record, and every
+    port in the line's mask must have had a frame waiting.
     """
     records = [item for item in observations if item.kind == "first_cycle"]
     moved = {}
@@ -104,8 +110,9 @@ def place_first_cycles(lines, observations):
     used = set()
     for first in sorted((line for line in lines if line.kind == "first"), key=lambda line: (line.time, line.number)):
         where = f"first cycle after the {first.name} reset (line {first.number})"
+        expected = access_line(lines, first)
         if first.name == "tx":
-            found = [item for item in records if item.domain == "tx" and id(item) not in used][:4]
+            found = [item for item in records if item.domain == "tx" and item.line == expected and id(item) not in used]
         else:
             found = [item for item in records if item.domain == first.name and item.unit == first.value
                      and id(item) not in used][:1]
@@ -115,16 +122,19 @@ def place_first_cycles(lines, observations):
         used.update(id(item) for item in found)
         moved[first.number] = min(item.time for item in found)
         if first.name == "tx":
-            waiting = [item for item in found if item.waiting]
-            if not waiting:
-                problems.append(f"{where}: no transmit FIFO had a frame waiting, so the first cycle was not tested")
-            for item in waiting:
-                if item.offset != 0:
+            units = sorted(item.unit for item in found)
+            if units != [0, 1, 2, 3]:
+                problems.append(f"{where}: records for ports {units}, expected one for each of ports 0 to 3")
+            for port in range(4):
+                if first.value >> port & 1 and not any(item.unit == port and item.waiting for item in found):
+                    problems.append(f"{where}: port {port} had no frame waiting, so its first cycle was not tested")
+            for item in found:
+                if item.waiting and item.offset != 0:
                     problems.append(f"{where}: port {item.unit} took its waiting frame {item.offset} cycles "
                                     f"after the first ready cycle at {item.time} ns")
+            moved[expected] = found[0].start
             continue
         item = found[0]
-        expected = access_line(lines, first)
         if item.line != expected:
             problems.append(f"{where}: the testbench held line {item.line}, expected line {expected}")
         elif item.offset != 0:

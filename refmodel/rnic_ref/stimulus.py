@@ -105,7 +105,9 @@ def parse_line(number, text):
         except ValueError:
             raise StimulusError(f"line {number}: bad reset length {rest[0]!r}") from None
     elif kind == "first":
-        if rest[0] not in FIRST_DOMAINS or rest[1] not in ("0", "1", "2", "3"):
+        # The transmit domain takes a mask of the ports whose builders must offer a frame
+        units = [str(unit) for unit in range(1, 16)] if rest[0] == "tx" else ["0", "1", "2", "3"]
+        if rest[0] not in FIRST_DOMAINS or rest[1] not in units:
             raise StimulusError(f"line {number}: first needs a domain ({', '.join(FIRST_DOMAINS)}) and a unit")
         line.name = rest[0]
         line.value = int(rest[1])

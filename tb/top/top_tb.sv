@@ -13,6 +13,8 @@ module top_tb;
     localparam real         CORE_RESET_QUIET = 12000.0;
     localparam real         DRAIN_LIMIT      = 200000.0;
     localparam real         GATE_LIMIT       = 200000.0;
+    // About 1 us of a builder's frame, against 0.1 to 0.3 us from the reset request to the FIFOs
+    localparam int          TX_GATE_BEATS    = 100;
 
     // Pins
     logic        clk_osc_25 = 1'b0;
@@ -605,9 +607,12 @@ module top_tb;
         host_gate_armed = 1'b0;
     end
 
-    // Transmit FIFOs: the builders offer their frames by themselves, so each port's first handshake
-    // after the FIFO's write side leaves reset is timed, and whether a frame was waiting for it.
+    // Transmit FIFOs: the builders offer their frames by themselves, so the reset request is held
+    // until every chosen builder is early in a long frame and will still be offering it when the reset
+    // arrives. Each port's first handshake after the FIFO's write side leaves reset is then timed, and
+    // whether a frame was waiting for it.
     bit tx_gate_armed = 1'b0;
+    bit [3:0] tx_gate_ports = 4'b0000;
 
     function automatic bit tx_write_reset(input int port);
         case (port)
@@ -630,8 +635,46 @@ module top_tb;
     always @(posedge dut.clk_core)
         core_rise = $realtime;
 
+    // Beats of the frame that each builder is offering, and the beats still to come. The IPv4 total
+    // length sits in bytes 16 and 17, the low half of the third beat.
+    int tx_beats_taken [4];
+    int tx_beats_left  [4];
+
+    initial
+        for (int port = 0; port < 4; port++) begin
+            tx_beats_taken[port] = 0;
+            tx_beats_left[port]  = 0;
+        end
+
+    always @(negedge dut.clk_core)
+        for (int port = 0; port < 4; port++) begin
+            rnic_pkg::beat_t beat;
+            int total_length;
+            beat = dut.mac_tx_beat[port];
+            if (dut.mac_tx_valid[port] === 1'b1 && tx_beats_taken[port] == 2) begin
+                total_length = {beat.data[7:0], beat.data[15:8]};
+                tx_beats_left[port] = (14 + total_length + 7) / 8 - 2;
+            end
+            if (dut.mac_tx_valid[port] === 1'b1 && dut.mac_tx_ready[port] === 1'b1) begin
+                tx_beats_taken[port]++;
+                tx_beats_left[port] = (tx_beats_left[port] > 0) ? tx_beats_left[port] - 1 : 0;
+                if (beat.last === 1'b1) begin
+                    tx_beats_taken[port] = 0;
+                    tx_beats_left[port]  = 0;
+                end
+            end
+        end
+
+    function automatic bit tx_gate_met();
+        for (int port = 0; port < 4; port++)
+            if (tx_gate_ports[port] && tx_beats_left[port] < TX_GATE_BEATS)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
     initial forever begin : tx_gate
         real limit;
+        real requested;
         bit  was_reset [4];
         bit  found [4];
         bit  done [4];
@@ -643,7 +686,6 @@ module top_tb;
         int  done_count;
         wait (tx_gate_armed);
         limit = $realtime + GATE_LIMIT;
-        phy_cut_window($realtime, 1.0e18);
         for (int port = 0; port < 4; port++) begin
             was_reset[port] = 1'b0;
             found[port]     = 1'b0;
@@ -656,12 +698,27 @@ module top_tb;
         found_count = 0;
         done_count  = 0;
 
+        // Release the reset request once every chosen builder has a long frame under way
+        while (!tx_gate_met() && $realtime < limit)
+            @(negedge dut.clk_core);
+        if ($realtime >= limit)
+            bench_error("bench", $sformatf("the builders of ports %b never offered frames of %0d beats at once",
+                                           tx_gate_ports, TX_GATE_BEATS));
+        progress($sformatf("builders have %0d %0d %0d %0d beats to go, requesting the transmit reset",
+                           tx_beats_left[0], tx_beats_left[1], tx_beats_left[2], tx_beats_left[3]));
+        requested = $realtime;
+        phy_cut_window($realtime, 1.0e18);
+        host_gate_open = 1'b1;
+
         // Sample mid-cycle, where the values are those that the next edge takes
         while (done_count < 4 && $realtime < limit) begin
             @(negedge dut.clk_core);
             for (int port = 0; port < 4; port++) begin
                 if (!found[port]) begin
                     if (tx_write_reset(port)) begin
+                        if (!was_reset[0] && !was_reset[1] && !was_reset[2] && !was_reset[3])
+                            progress($sformatf("transmit FIFOs in reset %0.0f ns after the request, builders 3 to 0 valid %b",
+                                               $realtime - requested, dut.mac_tx_valid));
                         was_reset[port] = 1'b1;
                         offered[port]   = dut.mac_tx_valid[port];
                     end else if (was_reset[port]) begin
@@ -687,7 +744,7 @@ module top_tb;
         if (found_count < 4)
             bench_error("bench", "a transmit FIFO never left or regained ready");
         for (int port = 0; port < 4; port++)
-            log_first_cycle("tx", port, ready_at[port], 0, longint'(ready_at[port] * ns_per_unit),
+            log_first_cycle("tx", port, ready_at[port], host_gate_line, host_gate_start,
                             done[port] ? cycles[port] : -1, waiting[port]);
         tx_gate_armed = 1'b0;
     end
@@ -1038,7 +1095,9 @@ module top_tb;
                 void'($sscanf(line, "%d %s %s %d", due, kind, how, port));
                 progress($sformatf("waiting for the first ready cycle of %s %0d", how, port));
                 if (how == "tx") begin
-                    tx_gate_armed = 1'b1;
+                    tx_gate_ports    = 4'(port);
+                    host_gate_wanted = 1'b1;
+                    tx_gate_armed    = 1'b1;
                 end else if (how == "port") begin
                     arm_port_gate(port);
                 end else begin
