@@ -68,7 +68,7 @@ def pytest_suite(folder):
                          f"--junitxml={report}", str(folder)], log, 900)
     results = []
     for line in log.read_text(errors="replace").splitlines():
-        match = re.match(r"^(\S+::\S+)\s+(PASSED|FAILED|ERROR)", line)
+        match = re.match(r"^(\S+::.+?)\s+(PASSED|FAILED|ERROR)(?:\s|$)", line)
         if match:
             results.append((f"pytest.{name}.{match.group(1).split('::', 1)[1]}", match.group(2) == "PASSED"))
     if not results or (code != 0 and all(ok for _, ok in results)):
