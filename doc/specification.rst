@@ -1291,6 +1291,60 @@ Together they keep the accesses of one queue pair in PSN order at every
 address. Chunks of different ports, or of a port and the host, are ordered
 only per chunk by rule 4 (see *Interface*, Requests that meet).
 
+Transport and mover
+~~~~~~~~~~~~~~~~~~~
+
+The transport hands each issued transfer to its port's mover as one
+command, and the mover answers with one completion when every chunk of the
+transfer has returned. Every signal of these handshakes starts at a
+flip-flop in one unit and meets at most two LUT levels in the other, and no
+decision of one cycle needs logic of both units. The two can therefore be
+placed apart without a path that crosses between them twice.
+
+A command travels on a credit. The transport holds one credit, spends it on
+a command that it sends for exactly one cycle, and gets it back as a
+one-cycle pulse when the mover's chunk generator takes the command out of
+its command register. The register thus holds at most one command, the next
+in commit order, and the generator still issues the port's chunks in commit
+order. A request is issued in the cycle in which the issue stage spends the
+credit on it, and it enters the retire order in the next cycle. Two commands can be issued
+four cycles apart, while the next request's LOOKUP alone takes a
+five-cycle directory operation, so the credit does not hold back the issue
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Direction
+     - Source and use
+   * - ``mover_command_valid``
+     - to the mover
+     - A flip-flop, set for one cycle a cycle after the credit is spent. It
+       enables the mover's command register.
+   * - ``mover_command``
+     - to the mover
+     - The issue stage's registers, which hold through the cycle of the
+       valid, loaded into the command register.
+   * - ``mover_command_credit``
+     - to the transport
+     - A flip-flop, set for one cycle when the generator takes a command.
+   * - ``mover_done_valid``, ``mover_done``
+     - to the transport
+     - Flip-flops of the mover's transfer table. The transport marks the
+       transfer done for its retire stage.
+   * - ``mover_idle``
+     - to the transport
+     - A flip-flop, set a cycle after the generator, the response collector
+       and the transfer table are all idle with the command register empty,
+       and cleared by the edge at which a command arrives. The drain step of
+       a port loss waits for it.
+
+Both units are released from the same core reset. The reset empties the
+command register and returns the credit to the transport, and a command
+sent while the mover is in reset is not taken.
+
 Buffers and queues
 ------------------
 
@@ -1655,10 +1709,10 @@ core domain. The sequence is:
    receive path reopens as soon as the clock runs and the link is up, and a
    port-up event is posted.
 
-A request is issued when the mover takes its transfer. The issue stage
-checks the port state as well as the queue pair's state, so a request that
-reaches it after the loss sends no LOOKUP, even when the sweep has not yet
-failed its queue pair. A LOOKUP sent before the loss that hits afterwards
+A request is issued when the issue stage spends the mover's credit on it.
+The issue stage checks the port state as well as the queue pair's state, so
+a request that reaches it after the loss sends no LOOKUP, even when the
+sweep has not yet failed its queue pair. A LOOKUP sent before the loss that hits afterwards
 gets no transfer, and its use count is released in order behind the
 transfers already issued. A response leaves only if the frame builder took
 it before the loss, and then it leaves whole. A response that the builder

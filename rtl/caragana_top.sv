@@ -218,7 +218,7 @@ module caragana_top
     logic [3:0][1:0]     staging_write_slot;
     logic [3:0][6:0]     staging_write_word;
     logic [3:0][63:0]    staging_write_data;
-    logic [3:0]          mover_command_valid, mover_command_ready, mover_done_valid, mover_idle;
+    logic [3:0]          mover_command_valid, mover_command_credit, mover_done_valid, mover_idle;
     mover_command_t [3:0] mover_command;
     mover_done_t [3:0]   mover_done;
     logic [3:0]          read_buffer_enable;
@@ -325,7 +325,7 @@ module caragana_top
             .dir_release(dir_release[port]),
             .staging_write_valid(staging_write_valid[port]), .staging_write_slot(staging_write_slot[port]),
             .staging_write_word(staging_write_word[port]), .staging_write_data(staging_write_data[port]),
-            .mover_command_valid(mover_command_valid[port]), .mover_command_ready(mover_command_ready[port]),
+            .mover_command_valid(mover_command_valid[port]), .mover_command_credit(mover_command_credit[port]),
             .mover_command(mover_command[port]),
             .mover_done_valid(mover_done_valid[port]), .mover_done(mover_done[port]), .mover_idle(mover_idle[port]),
             .tx_request_valid(tx_request_valid[port]), .tx_request_ready(tx_request_ready[port]),
@@ -352,7 +352,7 @@ module caragana_top
             .staging_write_word(staging_write_word[port]), .staging_write_data(staging_write_data[port]),
             .read_buffer_enable(read_buffer_enable[port]), .read_buffer_slot(read_buffer_slot[port]),
             .read_buffer_word(read_buffer_word[port]), .read_buffer_data(read_buffer_data[port]),
-            .command_valid(mover_command_valid[port]), .command_ready(mover_command_ready[port]),
+            .command_valid(mover_command_valid[port]), .command_credit(mover_command_credit[port]),
             .command(mover_command[port]),
             .done_valid(mover_done_valid[port]), .done(mover_done[port]),
             .request_valid(requester_request_valid[port]), .request_ready(requester_request_ready[port]),

@@ -21,9 +21,10 @@ module sync_fifo #(
     logic                  write_fire;
     logic                  read_fire;
 
+    // Full and empty from pointer compares, so neither waits on the level's carry chain
     assign level       = write_pointer - read_pointer;
-    assign write_ready = !rst && (level != (DEPTH_LOG2+1)'(2**DEPTH_LOG2));
-    assign read_valid  = !rst && (level != '0);
+    assign write_ready = !rst && (write_pointer != {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]});
+    assign read_valid  = !rst && (write_pointer != read_pointer);
     assign write_fire  = write_valid && write_ready;
     assign read_fire   = read_valid && read_ready;
     assign read_data   = memory[read_pointer[DEPTH_LOG2-1:0]];

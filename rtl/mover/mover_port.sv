@@ -19,7 +19,7 @@ module mover_port
     output logic [63:0]           read_buffer_data,
 
     input  logic                  command_valid,
-    output logic                  command_ready,
+    output logic                  command_credit,
     input  mover_command_t        command,
     output logic                  done_valid,
     output mover_done_t           done,
@@ -259,12 +259,34 @@ module mover_port
     logic [1:0]       segment;
     logic [1:0]       residues [3];
 
+    // Command register. The transport sends a command only while it holds the one credit, so
+    // the register is always free when a command arrives, and no logic here answers the command
+    // in its own cycle. The credit goes back once the generator has taken the command.
+    mover_command_t held;
+    logic           held_valid;
+    logic           take;
+
+    assign take = held_valid && generator_state == GEN_IDLE;
+
+    always_ff @(posedge clk) begin
+        if (command_valid)
+            held <= command;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            held_valid     <= 1'b0;
+            command_credit <= 1'b0;
+        end else begin
+            held_valid     <= command_valid || (held_valid && !take);
+            command_credit <= take;
+        end
+    end
+
     logic [10:0] command_end;
     logic [9:0]  command_last_offset;
-    assign command_last_offset = 10'(command.length - 11'd1);
-    assign command_end         = {5'd0, command.address[5:0]} + {1'b0, command_last_offset};
-
-    assign command_ready = (generator_state == GEN_IDLE) && !rst;
+    assign command_last_offset = 10'(held.length - 11'd1);
+    assign command_end         = {5'd0, held.address[5:0]} + {1'b0, command_last_offset};
 
     // Byte mask of the current chunk, built a byte a cycle whenever its kind changes
     logic [63:0] chunk_mask;
@@ -359,11 +381,10 @@ module mover_port
     assign start_transfer = generator_state == GEN_SETUP && !finish_chunk;
 
     always_ff @(posedge clk) begin
-        if (generator_state == GEN_IDLE && command_valid) begin
-            echo_table[{command.write, command.buffer_slot}] <= {command.dir_slot, command.parity,
-                                                                 command.qp, command.psn};
-            if (!command.write)
-                placement_table[command.buffer_slot] <= {command.address[5:0], command_last_offset};
+        if (take) begin
+            echo_table[{held.write, held.buffer_slot}] <= {held.dir_slot, held.parity, held.qp, held.psn};
+            if (!held.write)
+                placement_table[held.buffer_slot] <= {held.address[5:0], command_last_offset};
         end
     end
 
@@ -373,23 +394,23 @@ module mover_port
         end else begin
             case (generator_state)
                 GEN_IDLE:
-                    if (command_valid) begin
-                        active_write    <= command.write;
-                        active_slot     <= command.buffer_slot;
-                        chunk_address   <= command.address[27:6];
-                        first_byte      <= command.address[5:0];
+                    if (held_valid) begin
+                        active_write    <= held.write;
+                        active_slot     <= held.buffer_slot;
+                        chunk_address   <= held.address[27:6];
+                        first_byte      <= held.address[5:0];
                         last_byte       <= command_end[5:0];
                         chunk_index     <= '0;
                         chunk_last      <= command_end[10:6];
                         // The first staging word read lies one before the chunk's first one
-                        staging_word    <= 7'd127 - {4'd0, command.address[5:3]};
-                        segment         <= command.address[27:26];
-                        residues[0]     <= add_mod3(add_mod3(command.address[7:6], command.address[9:8]),
-                                                    add_mod3(command.address[11:10], command.address[13:12]));
-                        residues[1]     <= add_mod3(add_mod3(command.address[15:14], command.address[17:16]),
-                                                    add_mod3(command.address[19:18], command.address[21:20]));
-                        residues[2]     <= add_mod3(command.address[23:22], command.address[25:24]);
-                        start_id        <= {command.write, command.buffer_slot};
+                        staging_word    <= 7'd127 - {4'd0, held.address[5:3]};
+                        segment         <= held.address[27:26];
+                        residues[0]     <= add_mod3(add_mod3(held.address[7:6], held.address[9:8]),
+                                                    add_mod3(held.address[11:10], held.address[13:12]));
+                        residues[1]     <= add_mod3(add_mod3(held.address[15:14], held.address[17:16]),
+                                                    add_mod3(held.address[19:18], held.address[21:20]));
+                        residues[2]     <= add_mod3(held.address[23:22], held.address[25:24]);
+                        start_id        <= {held.write, held.buffer_slot};
                         start_count     <= command_end[10:6] + 5'd1;
                         generator_state <= GEN_SETUP;
                     end
@@ -753,6 +774,13 @@ module mover_port
         end
     end
 
-    assign idle = generator_state == GEN_IDLE && collector_state == COLLECT_IDLE && busy == '0;
+    // Register idle, counting a command that arrives in this cycle as work
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            idle <= 1'b1;
+        else
+            idle <= generator_state == GEN_IDLE && collector_state == COLLECT_IDLE && busy == '0
+                    && !held_valid && !command_valid;
+    end
 
 endmodule

@@ -47,7 +47,7 @@ module transport_port
     output logic [6:0]      staging_write_word,
     output logic [63:0]     staging_write_data,
     output logic            mover_command_valid,
-    input  logic            mover_command_ready,
+    input  logic            mover_command_credit,
     output mover_command_t  mover_command,
     input  logic            mover_done_valid,
     input  mover_done_t     mover_done,
@@ -874,6 +874,8 @@ module transport_port
     issue_entry_t   issuing;
     dir_response_t  translation;
     logic           issue_discard;
+    logic           mover_credit;
+    logic           command_send;
 
     always_comb begin
         lookup_data.op      = DIR_LOOKUP;
@@ -898,7 +900,10 @@ module transport_port
         mover_command.qp          = issuing.qp;
         mover_command.psn         = issuing.psn;
     end
-    assign mover_command_valid = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push && port_open;
+    // Send a command only with the credit in hand. The valid is registered and the command words
+    // hold through its cycle, because the issue registers load again only at its end.
+    assign command_send = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push && port_open
+                          && mover_credit;
 
     function automatic retire_entry_t to_retire(input issue_entry_t entry, input logic [1:0] slot,
                                                 input dir_response_t response, input kind_t kind,
@@ -928,6 +933,8 @@ module transport_port
             state_request_issue <= 1'b0;
             event_request_issue <= 1'b0;
             issue_discard <= 1'b0;
+            mover_credit <= 1'b1;
+            mover_command_valid <= 1'b0;
         end else begin
             retire_push <= 1'b0;
             read_slot_free_issue <= '0;
@@ -936,6 +943,13 @@ module transport_port
             issue_discard <= 1'b0;
             if (event_grant_issue)
                 event_request_issue <= 1'b0;
+
+            // Spend the credit on a command and get it back when the mover takes the command in
+            mover_command_valid <= command_send;
+            if (command_send)
+                mover_credit <= 1'b0;
+            else if (mover_command_credit)
+                mover_credit <= 1'b1;
 
             case (issue_state)
                 ISSUE_IDLE: begin
@@ -973,7 +987,7 @@ module transport_port
                 ISSUE_COMMAND: begin
                     // Load the retire entry in every cycle, so that only the push waits for the handshake
                     retire_push_data <= to_retire(issuing, issuing.slot, translation, issuing.kind, SYN_ACK);
-                    if (mover_command_valid && mover_command_ready) begin
+                    if (command_send) begin
                         retire_push <= 1'b1;
                         issue_state <= ISSUE_IDLE;
                     end else if (!port_open && retire_space && !retire_push) begin

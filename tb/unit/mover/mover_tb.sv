@@ -25,7 +25,7 @@ module mover_tb;
     logic [6:0]           read_buffer_word = '0;
     logic [63:0]          read_buffer_data;
     logic                 command_valid = 1'b0;
-    logic                 command_ready;
+    logic                 command_credit;
     mover_command_t       command = '0;
     logic                 done_valid;
     mover_done_t          done;
@@ -529,6 +529,21 @@ module mover_tb;
     endtask
 
     bit release_reset = 1'b0;
+    int credits = 1;
+    bit credit_doubled = 1'b0;
+
+    // Count the returned credits. The injected fault counts the first one twice.
+    always @(posedge clk) begin
+        if (!rst && command_credit) begin
+            credits++;
+            if (inject == "credit" && !credit_doubled) begin
+                credits++;
+                credit_doubled = 1'b1;
+            end
+            if (credits > 1)
+                fail("command credit returned with none owed");
+        end
+    end
 
     task automatic transfer(input bit write, input logic [27:0] address, input int length);
         int id;
@@ -576,15 +591,21 @@ module mover_tb;
             write_staging(slot, length, payload);
         end
 
+        // Wait for the credit, then send the command for one cycle
         @(posedge clk);
         #1;
+        while (credits == 0) begin
+            @(posedge clk);
+            #1;
+        end
+        credits--;
         command_valid = 1'b1;
         command = entry;
         if (release_reset) begin
             rst = 1'b0;
             release_reset = 1'b0;
         end
-        do @(posedge clk); while (!command_ready);
+        @(posedge clk);
         in_mover[id] = 1'b1;
         accepted_cycle[id] = cycle;
         if (live_count == 0)
@@ -919,9 +940,18 @@ module mover_tb;
             expected_memory = memory;
             for (int slot = 0; slot < 4; slot++)
                 slot_image_length[slot] = 0;
+            credits = 1;
+
+            // Offer a command that the reset must refuse
+            #1;
+            command_valid = 1'b1;
+            command = '{write: 1'b1, buffer_slot: 2'($urandom), address: place(512, 0), length: 11'd512,
+                        default: '0};
             repeat (3) begin
                 @(posedge clk);
-                if (command_ready || request_valid != 0 || write_data_valid != 0 || done_valid
+                #1;
+                command_valid = 1'b0;
+                if (command_credit || request_valid != 0 || write_data_valid != 0 || done_valid
                         || response_ready != 0 || read_data_ready != 0)
                     fail("an interface accepts or offers a transfer during reset");
             end

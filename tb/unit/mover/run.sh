@@ -65,7 +65,7 @@ done
 # Each injected fault must make its test fail
 echo "mover: checking that the checks fire on injected faults"
 fired=1
-for pair in channel:interleave read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate; do
+for pair in channel:interleave credit:corner_writes read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate; do
     fault=${pair%%:*}
     name=${pair#*:}
     counts=()

@@ -71,7 +71,7 @@ done
 # Each injected fault must make its test fail
 echo "transport: checking that the checks fire on injected faults"
 fired=1
-for pair in acked:write_in_order release:count_balance staging:write_in_order duplicates:statistics_receive \
+for pair in acked:write_in_order credit:write_in_order release:count_balance staging:write_in_order duplicates:statistics_receive \
         notify_drops:statistics_receive read_responses:statistics_transmit acks:statistics_transmit \
         discards:statistics_port_loss port_losses:statistics_port_loss state_drops:statistics_state_drops; do
     fault=${pair%%:*}

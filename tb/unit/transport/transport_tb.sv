@@ -51,7 +51,7 @@ module transport_tb;
     logic [6:0]      staging_write_word;
     logic [63:0]     staging_write_data;
     logic            mover_command_valid;
-    logic            mover_command_ready = 1'b0;
+    logic            mover_command_credit = 1'b0;
     mover_command_t  mover_command;
     logic            mover_done_valid = 1'b0;
     mover_done_t     mover_done = '0;
@@ -95,7 +95,7 @@ module transport_tb;
     int    lookup_delay_min = 1;
     int    lookup_delay_max = 12;
     int    miss_percent = 0;
-    int    mover_ready_percent = 80;
+    int    mover_credit_percent = 80;
     int    mover_delay_min = 4;
     int    mover_delay_max = 60;
     int    mover_error_percent = 0;
@@ -350,6 +350,7 @@ module transport_tb;
     } job_t;
 
     job_t           jobs [$];
+    bit             credit_spent = 1'b0;
     bit             error_for [int];
     int             mover_delay_for [int];
     int             write_in_flight [4] = '{-1, -1, -1, -1};
@@ -442,7 +443,8 @@ module transport_tb;
         if (rst) begin
             jobs.delete();
             mover_done_valid <= 1'b0;
-            mover_command_ready <= 1'b0;
+            mover_command_credit <= 1'b0;
+            credit_spent = 1'b0;
             mover_idle <= 1'b1;
             for (int slot = 0; slot < 4; slot++) begin
                 write_in_flight[slot] = -1;
@@ -450,7 +452,8 @@ module transport_tb;
             end
         end else begin
             mover_done_valid <= 1'b0;
-            if (mover_command_valid && mover_command_ready) begin
+            mover_command_credit <= 1'b0;
+            if (mover_command_valid) begin
                 job_t job;
                 command_record_t record;
                 int key;
@@ -466,8 +469,17 @@ module transport_tb;
                 record.command = mover_command;
                 commands.push_back(record);
                 check_command(mover_command);
+                if (credit_spent)
+                    fail($sformatf("command for QP %0d PSN 0x%06x sent without a credit", mover_command.qp,
+                                   mover_command.psn));
+                credit_spent = 1'b1;
+            end else if (credit_spent && inject == "credit") begin
+                // Return a credit without counting it, so the next command comes early
+                mover_command_credit <= 1'b1;
+            end else if (credit_spent && chance(mover_credit_percent) == 1) begin
+                mover_command_credit <= 1'b1;
+                credit_spent = 1'b0;
             end
-            mover_command_ready <= chance(mover_ready_percent) == 1;
 
             // Complete one due transfer
             begin
@@ -744,7 +756,7 @@ module transport_tb;
                 $display("[%0d] directory answer %0d", cycle, dir_response.status);
             if (dir_release_valid && dir_release_ready)
                 $display("[%0d] release slot %0d/%0d", cycle, dir_release.slot, dir_release.parity);
-            if (mover_command_valid && mover_command_ready)
+            if (mover_command_valid)
                 $display("[%0d] command write %0d slot %0d QP %0d PSN 0x%06x", cycle, mover_command.write,
                          mover_command.buffer_slot, mover_command.qp, mover_command.psn);
             if (mover_done_valid)
@@ -1443,7 +1455,7 @@ module transport_tb;
         miss_percent = 15;
         dir_ready_percent = 60;
         release_ready_percent = 60;
-        mover_ready_percent = 60;
+        mover_credit_percent = 60;
         builder_ready_percent = 60;
         foreach (qps[index]) begin
             next_psn[index] = 24'($urandom);
@@ -1556,7 +1568,7 @@ module transport_tb;
         payload_gap_percent = 0;
         dir_ready_percent = 100;
         release_ready_percent = 100;
-        mover_ready_percent = 100;
+        mover_credit_percent = 100;
         builder_ready_percent = 100;
         lookup_delay_min = 1;
         lookup_delay_max = 1;
@@ -2507,7 +2519,7 @@ module transport_tb;
         payload_gap_percent = 0;
         dir_ready_percent = 100;
         release_ready_percent = 100;
-        mover_ready_percent = 100;
+        mover_credit_percent = 100;
         lookup_delay_min = 1;
         lookup_delay_max = 2;
         mover_delay_min = 4;
