@@ -6,8 +6,8 @@ package. The PHY banks on the upper left and upper right run at 2.5 V, and the
 five banks that carry the SDRAM channels and the host bus run at 3.3 V, so no
 bank mixes the two. One PLL in the upper-left corner makes the three internal
 clocks from a 25 MHz oscillator, and the four PHYs and the host supply the
-other five clocks. The golden and field images share this pinout, bank plan
-and clock plan.
+other five clocks. The golden and field images share this pinout, bank plan,
+clock plan and floorplan.
 
 ``constraints/caragana.lpf`` is the pin table. ``scripts/check_lpf.py`` checks
 it against the port list of ``caragana_top`` and the package data of Project
@@ -992,6 +992,217 @@ trial run under *What was run* read them with
 ``/usr/local/share/yosys/ecp5/cells_bb.v`` (for EHXPLLL, DELAYG, IDDRX1F and
 ODDRX1F). Parameters of a primitive loaded by ``read_verilog -lib`` cannot be
 set from SystemVerilog, which is why BB is used rather than TRELLIS_IO.
+
+Floorplan
+---------
+
+Each port is placed between its PHY bank and the centre of the die, each SDRAM
+controller beside its bank, and the directory, the walker and the core sides
+of the three channels in the centre, where the four transports and the three
+channels meet. The host bus interface sits under bank 1, and the rest of the
+host port sits in the lower right next to bank 4. The golden and field images
+use the same floorplan.
+
+``flow/floorplan.py`` applies it. ``flow/pnr.sh`` passes it to nextpnr-ecp5
+with ``--pre-place``, and it creates the regions below through the Python
+interface (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion``).
+Set ``PNR_FLOORPLAN`` to an empty value to place without it for a comparison
+run. nextpnr-ecp5 reads no region from the LPF. It passes over ``UGROUP`` and
+``REGION`` without a word and stops on ``LOCATE UGROUP``.
+
+Note that the floorplan is not yet closed. On its first run it lengthened the
+wiring by a third and lowered the placed estimates of clk_core, clk_tx and
+host_clk, while the receive clocks and clk_sdram gained (runs/pnr-06.md).
+
+The static placer (``--placer static``, as in ``flow/pnr.sh``) honours the
+regions when it spreads and legalizes the design. Its annealing pass can then
+swap a constrained cell out of its region, because a swap checks the region of
+the moving cell only, and it searches for the next site of such a cell around
+the nearest point of the region's bounding box and never gives up. Two rules
+follow. A region must be one rectangle of logic tiles, so that the search
+always finds a site. Block RAM is counted against its region but not
+constrained, because a DP16KD swapped out of a region whose edge lies more
+than three rows from a DP16KD row stops the placer for good. The first trial,
+which broke both rules, stopped in the annealing pass on seeds 1 and 2
+(runs/pnr-06.md).
+
+The grid runs from x 0 at the left edge to x 126 and from y 0 at the top to
+y 95. Logic tiles fill x 2 to 124 and y 2 to 93, and each holds 8 LUTs and
+8 FFs. Block RAM sits in rows, not columns, at y 22, 46, 70 and 82, with 52
+DP16KD sites in each row, and the multipliers take rows 10, 34 and 58. The
+pads of bank 7 lie at x 0 from y 11 to 44 (port 1 at y 23 to 32, port 0 at
+y 38 to 44), bank 6 at x 0 from y 47 to 92, bank 0 at y 0 from x 4 to 65,
+bank 1 at y 0 from x 69 to 121, bank 2 and bank 3 at x 126 like banks 7 and
+6, and bank 4 at y 95 from x 96 to 121.
+
+Regions
+~~~~~~~
+
+Corners are given as (x0, y0) to (x1, y1), both ends included. LUT and FF
+sites are the logic tiles of the region times 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 24 25 11 9 20
+
+   * - Region
+     - Corners
+     - Units
+     - LUT and FF sites
+     - DP16KD sites
+     - Reason
+   * - port1
+     - (2, 11) to (47, 41)
+     - mac, parser, builder, transport and mover of port 1
+     - 10,672
+     - 20
+     - next to bank 7 and its pins at y 23 to 32
+   * - port0
+     - (2, 42) to (47, 75)
+     - the same units of port 0
+     - 11,408
+     - 40
+     - next to bank 7 and its pins at y 38 to 44
+   * - port3
+     - (79, 11) to (124, 41)
+     - the same units of port 3
+     - 10,672
+     - 19
+     - next to bank 2
+   * - port2
+     - (79, 42) to (124, 75)
+     - the same units of port 2
+     - 11,408
+     - 38
+     - next to bank 2
+   * - centre
+     - (48, 23) to (78, 93)
+     - directory sequencer, walker, core side of channels 0 to 2
+     - 16,368
+     - 39
+     - equal distance to the four ports and the three controllers, and 34
+       DP16KD for the directory and the walker
+   * - channel0
+     - (2, 76) to (47, 93)
+     - SDRAM controller of channel 0
+     - 6,256
+     - 20
+     - below bank 6
+   * - channel1
+     - (101, 76) to (124, 93)
+     - SDRAM controller of channel 1
+     - 3,264
+     - 9
+     - below bank 3
+   * - channel2
+     - (48, 2) to (78, 22)
+     - SDRAM controller of channel 2
+     - 4,712
+     - 13
+     - at the right end of bank 0 and above the first DP16KD row, because the
+       band under bank 0 holds no block RAM
+   * - host_bus
+     - (79, 2) to (124, 9)
+     - host bus interface
+     - 2,944
+     - 0
+     - under bank 1
+   * - host
+     - (79, 76) to (100, 93)
+     - host core and its two clock-crossing FIFOs
+     - 2,992
+     - 10
+     - above bank 4
+
+Cells that no region claims are placed freely. They are the clock and reset
+logic, the top-level glue, the SDRAM and host I/O registers, the channel FIFOs
+and response adapters, and every cell whose name cannot be trusted (see
+below).
+
+Loads and margins
+~~~~~~~~~~~~~~~~~
+
+The script prints the load of each region as it runs. On the netlist of
+commit d2bf743 it constrains 62,960 of the 90,777 LUT, FF and block RAM
+cells. The block RAM column counts the DP16KD of the units in each region,
+which are placed freely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Region
+     - LUTs
+     - FFs
+     - DP16KD
+   * - port1
+     - 4,111 (38%)
+     - 6,778 (63%)
+     - 14 of 20
+   * - port0
+     - 4,119 (36%)
+     - 6,791 (59%)
+     - 14 of 40
+   * - port3
+     - 4,220 (39%)
+     - 6,867 (64%)
+     - 14 of 19
+   * - port2
+     - 4,208 (36%)
+     - 6,804 (59%)
+     - 14 of 38
+   * - centre
+     - 5,751 (35%)
+     - 4,833 (29%)
+     - 34 of 39
+   * - channel0 to channel2
+     - 363 to 389 (6 to 11%)
+     - 924 to 930 (14 to 28%)
+     - 2
+   * - host_bus
+     - 133 (4%)
+     - 245 (8%)
+     - 0
+   * - host
+     - 1,827 (61%)
+     - 1,448 (48%)
+     - 9 of 10
+
+The ports are bound by their flip-flops. The field image grows each transport
+and mover by a tenth, about 490 FFs and 360 LUTs a port, which brings port1
+and port3 to 68% of their FF sites and port0 and port2 to 64%. Every region
+therefore stays under the 70% aim with the field image. These figures count
+the constrained cells only, and the free cells add to them wherever the placer
+puts them. The host region is
+the fullest in LUTs and block RAM. It can grow to the left into the centre if
+the host port grows.
+
+Cell names
+~~~~~~~~~~
+
+A cell is assigned by the hierarchy prefix of its name (for example
+``g_port[2].transport.``). Synthesis names a cell after a nearby net, and
+when that net has no name of its own, the name is taken from a net several
+cells away, possibly in another unit. The script therefore trusts a name only
+when at most two cells lie between the cell and the named net, and, for a cell
+that carries the RTL file in its ``src`` attribute, only when the file belongs
+to the unit of the prefix. Cells that nextpnr places together (a carry chain,
+a LUT and the FF it feeds, a LUT RAM) all go to the region that most of their
+trusted members have.
+
+The script stops the run with an error when a prefix in its table matches no
+cell, and when a region is given more DP16KD, LUTs or FFs than it has sites.
+Because the regions are keyed to prefixes and not to cell counts, a netlist
+change needs no edit here unless a unit is renamed or moved in the hierarchy.
+``tests/flow/test_floorplan.py`` runs the script on a stand-in context and
+on a small counter that holds no unit, where nextpnr must stop.
+
+``scripts/placement_png.py`` draws a placement by unit from the
+``placement.txt`` that ``flow/pnr.sh`` writes before routing, with the region
+outlines on top, and counts the constrained cells that the annealing pass left
+outside their regions. Give it the place-and-route folder (for example
+``build/pnr/seed1``) and the PNG to write. Cells whose names are not trusted
+are drawn as *other*.
 
 Checking the pin plan
 ---------------------

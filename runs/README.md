@@ -17,3 +17,6 @@ build/ and are not kept.
 | pnr-04.md | host bus rework, statistics, registered response boundary | host_clk 86.6 MHz; skid-buffer adapters hard to route and returned to splitters |
 | ooc-03.md | every unit alone at commit d2bf743 | every unit a third above its clock on seed 1 |
 | pnr-05.md | the netlist of commit d2bf743 on seeds 1 to 3 | routed on all three, clk_core 87.9 MHz on seed 1, clk_sdram and host_clk met |
+| pnr-06.md | first floorplan on the netlist of commit d2bf743, seeds 1 and 2 | placer hang fixed; 37% more wire, receive MACs faster, clk_core, clk_tx and host_clk estimates lower |
+| pnr-07.md | per-unit reset copies on the netlist of commit 7a31c8f, seed 1 | clk_core 91.2 MHz, no hold violation, every reset release inside its period |
+| pnr-08.md | the integrated netlist of commit eac4399 on seeds 1 to 4 | every clock met but clk_core (84.4 to 88.2 MHz), two unit-to-unit loops named |
