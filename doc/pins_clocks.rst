@@ -1004,10 +1004,10 @@ host port sits in the lower right next to bank 4. The golden and field images
 use the same floorplan.
 
 ``flow/floorplan.py`` applies it. ``flow/pnr.sh`` passes it to nextpnr-ecp5
-with ``--pre-place``, and it creates the regions below through the Python
-interface (``ctx.createRectangularRegion`` and ``ctx.constrainCellToRegion``).
-Set ``PNR_FLOORPLAN`` to an empty value to place without it for a comparison
-run. nextpnr-ecp5 reads no region from the LPF. It passes over ``UGROUP`` and
+with ``--pre-place`` when ``PNR_FLOORPLAN`` names the script, and it creates
+the regions below through the Python interface (``ctx.createRectangularRegion``
+and ``ctx.constrainCellToRegion``). Without it, as ``make pnr`` runs today, the
+placer is free and only the pins fix where each unit starts. nextpnr-ecp5 reads no region from the LPF. It passes over ``UGROUP`` and
 ``REGION`` without a word and stops on ``LOCATE UGROUP``.
 
 Note that the floorplan is not yet closed. On its first run it lengthened the
