@@ -1291,6 +1291,67 @@ Together they keep the accesses of one queue pair in PSN order at every
 address. Chunks of different ports, or of a port and the host, are ordered
 only per chunk by rule 4 (see *Interface*, Requests that meet).
 
+Parser and transport
+~~~~~~~~~~~~~~~~~~~~
+
+The parser hands every frame that passes its header checks to its port's
+transport as a header, the payload words of a write and a verdict, in that
+order. Every signal of the three handshakes starts at a flip-flop in one
+unit and meets at most three LUT levels in the other, so no path crosses
+between the two units twice. A word moves in a cycle in which both its valid
+and its ready are asserted, and each ready is a flip-flop that promises room
+in that cycle. The unit testbenches check after elaboration that every one
+of these signals is driven straight from a flip-flop.
+
+The parser offers the next header only after the previous verdict has been
+taken, and the transport takes a header only while no frame uses its header
+register, so the transport never holds parts of two frames. The header is
+loaded into that register and started from RX_IDLE in a later cycle, with a
+host load or read still served first. The payload words pass through a
+two-word buffer in the transport, which keeps one word a cycle at line rate
+under its registered ready and also drives the staging write. The verdict is
+taken in RX_BODY only when that buffer has been empty for a cycle, and it is
+registered before RX_BODY ends. The registered handshakes add up to five
+cycles to each frame, against the 75 core cycles that the shortest frame (a
+READ_REQUEST of 100 byte times) takes on the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Direction
+     - Source and use
+   * - ``header_valid``, ``header``
+     - to the transport
+     - Flip-flops of the parser, the header fields captured word by word.
+       They load the transport's header register.
+   * - ``header_ready``
+     - to the parser
+     - A flip-flop, set a cycle after the header register has become free
+       while the transport is idle or serving the host. It is cleared by a
+       transfer, while a host load is offered and until the sweep after a
+       core reset has ended.
+   * - ``payload_valid``, ``payload_data``, ``payload_keep``,
+       ``payload_last``
+     - to the transport
+     - The head entry of the parser's two-word queue, refilled from the
+       second entry. No word is offered while the header still waits.
+   * - ``payload_ready``
+     - to the parser
+     - A flip-flop, set while the transport's payload buffer will hold fewer
+       than two words, and cleared until the sweep after a core reset has
+       ended.
+   * - ``verdict_valid``, ``verdict``
+     - to the transport
+     - Flip-flops of the parser, set a cycle after the frame's last word and
+       its header have been taken.
+   * - ``verdict_ready``
+     - to the parser
+     - A flip-flop, set in RX_BODY a cycle after the payload buffer was empty
+       with no word arriving, and cleared by a transfer. The transport then
+       commits or drops the frame.
+
 Transport and mover
 ~~~~~~~~~~~~~~~~~~~
 

@@ -359,8 +359,9 @@ module net_rx
     // Hold the header word until the previous verdict has been taken, so that the
     // transport never holds parts of two frames. The header is read straight from
     // the captured fields, so the next frame also waits until it has been taken.
-    logic [1:0] payload_count;
-    assign can_process = payload_count != 2'd2
+    logic head_full;
+    logic second_full;
+    assign can_process = !second_full
                       && !(beat_index == header_index && frame_owed)
                       && !(beat_index == 9'd0 && header_valid);
 
@@ -383,6 +384,9 @@ module net_rx
     end
 
     // Hand the header on
+    logic header_held_next;
+    assign header_held_next = header_valid && !header_ready;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             header_valid <= 1'b0;
@@ -394,18 +398,17 @@ module net_rx
 
     assign header = fields;
 
-    // Queue payload words two deep, so that in_ready depends on registers only.
-    // The entries are kept in flip-flops, since LUT RAM would take a whole slice
-    // for every four bits of so short a queue.
+    // Queue payload words two deep, so that in_ready depends on registers only. The
+    // head entry drives the outputs and the second entry refills it, so every signal
+    // to the transport leaves a flip-flop.
     logic        push;
     logic        pop;
+    logic        head_next;
     logic [7:0]  push_keep;
     logic        push_last;
-    (* ram_style = "registers" *) logic [63:0] entry_data [2];
-    (* ram_style = "registers" *) logic [7:0]  entry_keep [2];
-    (* ram_style = "registers" *) logic        entry_last [2];
-    logic        write_pointer;
-    logic        read_pointer;
+    logic [63:0] second_data;
+    logic [7:0]  second_keep;
+    logic        second_last;
 
     assign push = advance && frame_live && !fields.malformed && write_op
                && beat_index >= payload_start && beat_index <= covered_end;
@@ -413,48 +416,56 @@ module net_rx
     assign push_keep = (beat_index == covered_end ? lane_mask(lengths.last_covered[2:0]) : 8'hFF)
                      & (beat.last ? beat.keep : 8'hFF);
 
-    assign payload_valid = payload_count != 2'd0 && !header_valid;
-    assign pop           = payload_valid && payload_ready;
-    assign payload_data  = entry_data[read_pointer];
-    assign payload_keep  = entry_keep[read_pointer];
-    assign payload_last  = entry_last[read_pointer];
+    assign pop       = payload_valid && payload_ready;
+    assign head_next = second_full || push || (head_full && !pop);
 
+    // Offer no word while the header is still waiting, so that it reaches the transport first
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            payload_count <= '0;
-            write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
+            head_full     <= 1'b0;
+            second_full   <= 1'b0;
+            payload_valid <= 1'b0;
         end else begin
-            if (push)
-                write_pointer <= !write_pointer;
-            if (pop)
-                read_pointer <= !read_pointer;
-            payload_count <= payload_count + {1'b0, push} - {1'b0, pop};
+            head_full     <= head_next;
+            second_full   <= head_full && !pop && (second_full || push);
+            payload_valid <= head_next && !header_held_next;
         end
     end
 
+    // Refill the head from the second entry, or from the beat when the queue runs dry
     always_ff @(posedge clk) begin
+        if (!head_full || pop) begin
+            payload_data <= second_full ? second_data : beat.data;
+            payload_keep <= second_full ? second_keep : push_keep;
+            payload_last <= second_full ? second_last : push_last;
+        end
         if (push) begin
-            entry_data[write_pointer] <= beat.data;
-            entry_keep[write_pointer] <= push_keep;
-            entry_last[write_pointer] <= push_last;
+            second_data <= beat.data;
+            second_keep <= push_keep;
+            second_last <= push_last;
         end
     end
 
     // Give the verdict at the frame end, with the trailer check made by the MAC
     logic verdict_full;
+    logic verdict_taken;
     logic end_length_error;
 
     assign end_length_error = beat_index != end_word || beat.keep != lane_mask(lengths.frame_end[2:0]);
-    assign verdict_valid    = verdict_full && payload_count == 2'd0 && !header_valid;
+    assign verdict_taken    = verdict_valid && verdict_ready;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             frame_live      <= 1'b0;
             frame_owed      <= 1'b0;
             verdict_full    <= 1'b0;
+            verdict_valid   <= 1'b0;
             crc_error_count <= '0;
         end else begin
+            // Offer the verdict a cycle after the last word and the header have gone, which
+            // keeps the transport's ready out of the valid
+            verdict_valid <= verdict_full && !head_full && !header_valid && !verdict_taken;
+
             if (accept_header) begin
                 frame_live <= 1'b1;
                 frame_owed <= 1'b1;
@@ -465,7 +476,7 @@ module net_rx
                     crc_error_count <= crc_error_count + 1'b1;
             end
 
-            if (verdict_valid && verdict_ready) begin
+            if (verdict_taken) begin
                 verdict_full <= 1'b0;
                 frame_owed   <= 1'b0;
             end

@@ -503,6 +503,10 @@ module transport_port
     logic [7:0] host_index;
     qp_config_t host_config;
     rx_header_t  current;
+    logic        header_held;
+    logic        body_valid;
+    logic        body_pop;
+    logic [63:0] body_data;
     action_t     action;
     logic        staging_owned;
     logic [1:0]  staging_slot;
@@ -582,24 +586,101 @@ module transport_port
     assign need_read_slot = (decided == ACTION_EXECUTE || decided == ACTION_DUPLICATE)
                             && (is_read || (is_write && current.extension && !extension_fails));
 
-    // Hold a header while the previous commit is still writing its context
-    assign header_ready  = (rx_state == RX_IDLE) && !qp_write_valid && !rx_context_write && ready
-                           && port_state != PORT_FAIL_SWEEP;
-    assign payload_ready = (rx_state == RX_BODY);
-    assign verdict_ready = (rx_state == RX_BODY) && !payload_valid;
+    // Start a held header once no host access waits and the previous commit has written its context
+    logic header_start;
+    assign header_start = header_held && !qp_write_valid && !rx_context_write && ready
+                          && port_state != PORT_FAIL_SWEEP;
     assign qp_write_ready = (rx_state == RX_HOST);
     assign qp_read_ready = (rx_state == RX_IDLE) && qp_read_valid && !qp_write_valid && !rx_context_write
                            && port_state != PORT_SWEEP_RESET;
 
-    assign staging_write_valid = (rx_state == RX_BODY) && payload_valid && staging_owned
-                                 && action == ACTION_EXECUTE;
+    assign staging_write_valid = body_pop && staging_owned && action == ACTION_EXECUTE;
     assign staging_write_slot = staging_slot;
     assign staging_write_word = staging_word;
-    assign staging_write_data = payload_data;
+    assign staging_write_data = body_data;
 
     assign rx_context_read_index = (rx_state == RX_IDLE) ? ((qp_write_valid || qp_read_valid) ? qp_write_index
-                                                                                        : header.qp)
+                                                                                        : current.qp)
                                  : (rx_state == RX_HOST_READ) ? host_index : current.qp;
+
+    // Parser handshakes. Every ready below is a flip-flop, set a cycle ahead from what the transport
+    // will hold, and every valid and field from the parser is a flip-flop too, so no path crosses
+    // between the two units twice.
+
+    // Load the header into current while no frame uses it, and start it from RX_IDLE.
+    // The ready drops for the sweep after a reset and for a host load, which keeps the
+    // host's priority over a header offered in the same cycle.
+    logic header_taken;
+    logic swept;
+    assign header_taken = header_valid && header_ready;
+
+    // Keep a copy of the end of the reset sweep, so that the readies need no decode of the port state
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            swept        <= 1'b0;
+            header_ready <= 1'b0;
+        end else begin
+            swept        <= port_state != PORT_SWEEP_RESET;
+            header_ready <= !header_held && !header_taken && !qp_write_valid && swept
+                            && (rx_state == RX_IDLE || rx_state == RX_HOST || rx_state == RX_HOST_READ);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_taken)
+            current <= header;
+    end
+
+    // Buffer payload words two deep, so that the stream keeps one word a cycle under a
+    // registered ready. The body word drives the staging write, and the spare word refills it.
+    logic        spare_valid;
+    logic        spare_valid_next;
+    logic [63:0] spare_data;
+    logic        body_push;
+
+    assign body_push        = payload_valid && payload_ready;
+    assign body_pop         = (rx_state == RX_BODY) && body_valid;
+    assign spare_valid_next = body_valid && !body_pop && (spare_valid || body_push);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            body_valid    <= 1'b0;
+            spare_valid   <= 1'b0;
+            payload_ready <= 1'b0;
+        end else begin
+            body_valid    <= spare_valid || body_push || (body_valid && !body_pop);
+            spare_valid   <= spare_valid_next;
+            payload_ready <= !spare_valid_next && swept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!body_valid || body_pop)
+            body_data <= spare_valid ? spare_data : payload_data;
+        if (body_push)
+            spare_data <= payload_data;
+    end
+
+    // Take the verdict only in RX_BODY once every word of the frame has been written. The parser
+    // offers no word beside its verdict, so an empty buffer with no word arriving a cycle earlier
+    // means that the frame's payload is complete. The verdict is registered before RX_BODY ends,
+    // which keeps the parser's valid out of the state decode.
+    logic verdict_taken;
+    logic verdict_seen;
+    assign verdict_taken = verdict_valid && verdict_ready;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            verdict_ready <= 1'b0;
+        else
+            verdict_ready <= rx_state == RX_BODY && !verdict_seen && !body_valid && !body_push
+                             && !verdict_taken;
+    end
+
+    always_ff @(posedge clk) begin
+        if (verdict_taken)
+            verdict_good <= verdict.good && port_open;
+    end
 
     // Prefetch at header time, skipped when the directory port is busy. The read credit is left out to
     // keep it off the path into the directory request, so a read refused for its credit may prefetch,
@@ -625,6 +706,8 @@ module transport_port
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rx_state <= RX_IDLE;
+            header_held <= 1'b0;
+            verdict_seen <= 1'b0;
             staging_owned <= 1'b0;
             rx_context_write <= 1'b0;
             remote_write <= 1'b0;
@@ -653,6 +736,10 @@ module transport_port
                 state_request_rx <= 1'b0;
             if (event_grant_rx)
                 event_request_rx <= 1'b0;
+            if (header_taken)
+                header_held <= 1'b1;
+            if (verdict_taken)
+                verdict_seen <= 1'b1;
 
             case (rx_state)
                 RX_IDLE: begin
@@ -666,8 +753,8 @@ module transport_port
                         host_index <= qp_write_index;
                         host_read_wanted <= 1'b1;
                         rx_state <= RX_HOST_READ;
-                    end else if (header_valid && header_ready) begin
-                        current <= header;
+                    end else if (header_start) begin
+                        header_held <= 1'b0;
                         rx_state <= RX_CONTEXT;
                     end
                 end
@@ -719,10 +806,10 @@ module transport_port
                 end
 
                 RX_BODY: begin
-                    if (payload_valid) begin
+                    if (body_valid) begin
                         staging_word <= staging_word + 7'd1;
-                    end else if (verdict_valid) begin
-                        verdict_good <= verdict.good && port_open;
+                    end else if (verdict_seen) begin
+                        verdict_seen <= 1'b0;
                         rx_state <= RX_COMMIT;
                     end
                 end

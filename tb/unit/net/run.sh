@@ -8,7 +8,7 @@ rtl=${NET_RTL:-$root/rtl}
 mkdir -p "$build"
 
 # Check the tools
-for tool in iverilog vvp verilator python3 timeout; do
+for tool in iverilog vvp verilator python3 timeout yosys; do
     if ! command -v "$tool" >/dev/null; then
         echo "FAIL tools ($tool missing)"
         exit 1
@@ -35,6 +35,12 @@ for top in net_rx net_tx; do
         exit 1
     fi
 done
+
+# Check that every signal to the transport starts at a flip-flop
+echo "net: checking the transport handshakes of net_rx"
+python3 "$root/tb/unit/net/registered_ports.py" --top net_rx \
+    --ports header_valid,header,payload_valid,payload_data,payload_keep,payload_last,verdict_valid,verdict \
+    "$rtl/rnic_pkg.sv" "$rtl/net/net_rx.sv" || exit 1
 
 # Compile the testbenches
 compile() {

@@ -8,7 +8,7 @@ seed=${TRANSPORT_SEED:-1}
 mkdir -p "$build"
 
 # Check the tools
-for tool in verilator make g++ timeout; do
+for tool in verilator make g++ timeout yosys python3; do
     if ! command -v "$tool" >/dev/null; then
         echo "FAIL tools ($tool missing)"
         exit 1
@@ -41,6 +41,13 @@ if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 --Mdir "$b
 fi
 
 status=0
+
+# Check that every ready to the parser starts at a flip-flop
+echo "transport: checking the parser handshakes of transport_port"
+python3 "$root/tb/unit/net/registered_ports.py" --top transport_port \
+    --ports header_ready,payload_ready,verdict_ready \
+    "$root/rtl/rnic_pkg.sv" "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/sync_fifo.sv" \
+    "$root/rtl/transport/transport_port.sv" || status=1
 
 # Run one test, which passes only on its own pass line
 run_test() {

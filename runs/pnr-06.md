@@ -63,9 +63,9 @@ the placement carries 37% more wire, and clk_core, clk_tx and host_clk drop.
 
 ## Routing
 
-router1 on seed 1 was still running when this record was written, at
-4,481 s with 57,582 arcs left to route (pnr-05 seed 1 routed in
-2,774 s in all). Its progress, from the router's table:
+router1 on seed 1 was stopped at 4,481 s with 57,582 arcs left to route
+(pnr-05 seed 1 routed in 2,774 s in all), so no routed figure exists for this
+floorplan. Its progress, from the router's table:
 
 | Router time | Arcs left, seed 1 |
 |---|---|
@@ -77,8 +77,8 @@ router1 on seed 1 was still running when this record was written, at
 Seed 2 was stopped at 2,013 s with 88,668 arcs left and placed again, with
 the same result, for the picture (pnr-06-placement.png). In that placement the
 annealing pass left 356 of 62,960 constrained cells outside their regions, 199
-of them from the host region and 103 from the centre. check_timing.py has no
-routed report to judge yet.
+of them from the host region and 103 from the centre. check_timing.py had no
+routed report to judge.
 
 ## Cause and what follows
 
