@@ -82,6 +82,30 @@ module host_core
 
     localparam logic [7:0] READ_TAG = 8'h80;
 
+    // Hold one request in a spare register beside the decode. The FIFO read enable comes from
+    // the spare's flip-flop alone, to keep the decode cone off the long route to the FIFO.
+    host_request_t spare;
+    logic          spare_valid;
+    host_request_t incoming;
+    logic          incoming_valid;
+    logic          advance;
+
+    assign request_ready  = !spare_valid;
+    assign incoming       = spare_valid ? spare : request;
+    assign incoming_valid = spare_valid || request_valid;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            spare_valid <= 1'b0;
+        else
+            spare_valid <= incoming_valid && !advance;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!spare_valid)
+            spare <= request;
+    end
+
     // Decode the next request
     host_request_t current;
     logic          current_valid;
@@ -90,13 +114,13 @@ module host_core
     logic          merge;
     logic          open_new;
 
-    assign request_ready = !current_valid || engine_take;
+    assign advance = !current_valid || engine_take;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             current_valid <= 1'b0;
-        else if (request_ready)
-            current_valid <= request_valid;
+        else if (advance)
+            current_valid <= incoming_valid;
     end
 
     // Compare with the open chunk as it will be once the request ahead has been taken, which
@@ -105,10 +129,10 @@ module host_core
     logic [21:0] chunk_address;
 
     always_ff @(posedge clk) begin
-        if (request_ready && request_valid) begin
-            current            <= request;
-            current_channel    <= channel_tree(request.address);
-            current_same_chunk <= (request.address[27:6] == (open_new ? current.address[27:6] : chunk_address));
+        if (advance && incoming_valid) begin
+            current            <= incoming;
+            current_channel    <= channel_tree(incoming.address);
+            current_same_chunk <= (incoming.address[27:6] == (open_new ? current.address[27:6] : chunk_address));
         end
     end
 
