@@ -82,6 +82,71 @@ module host_core
 
     localparam logic [7:0] READ_TAG = 8'h80;
 
+    // Request properties, decoded when the request is loaded so that the decisions start at flip-flops
+    typedef struct packed {
+        logic after_flush;
+        logic posted;
+        logic empty_write;
+        logic immediate;
+        logic marker;
+        logic trigger;
+        logic sdram_read;
+        logic register_write;
+        logic register_read;
+        logic completion_pop;
+        logic event_pop;
+    } request_flags_t;
+
+    function automatic request_flags_t decode_request(input logic [1:0] kind, input logic [1:0] space,
+                                                      input logic [11:2] word, input logic [3:0] lanes);
+        logic           sdram;
+        logic [11:0]    offset;
+        logic           write;
+        logic           other;
+        logic           ordered;
+        request_flags_t flags;
+
+        sdram  = (space != 2'b11);
+        offset = {word, 2'b00};
+        write  = (kind == KIND_WRITE);
+        other  = (kind != KIND_WRITE) && (kind != KIND_MARKER);
+
+        flags.marker         = (kind == KIND_MARKER);
+        flags.trigger        = write && !sdram && offset == REG_COMMAND + 12'h00C;
+        flags.sdram_read     = other && sdram;
+        flags.posted         = write && sdram && lanes != 4'd0;
+        flags.empty_write    = write && sdram && lanes == 4'd0;
+        flags.immediate      = !sdram && !flags.trigger && (write || other);
+        ordered              = flags.marker || flags.trigger || flags.sdram_read;
+        flags.after_flush    = ordered || (write && sdram);
+        flags.register_write = write && !sdram;
+        flags.register_read  = (kind == KIND_READ) && !sdram;
+        flags.completion_pop = flags.register_read && offset == REG_COMPLETION + 12'h00C;
+        flags.event_pop      = flags.register_read && offset == REG_EVENT + 12'h004;
+        return flags;
+    endfunction
+
+    // One-hot select of the readable core registers, in the order of register_source
+    function automatic logic [30:0] select_register(input logic [11:0] offset);
+        logic [30:0] select;
+
+        select[0]  = (offset == REG_REGION_TABLE_BASE);
+        select[1]  = (offset == REG_UDP_PORT);
+        select[2]  = (offset == REG_COMMAND_FREE);
+        for (int word = 0; word < 4; word++)
+            select[3 + word] = (offset == REG_COMPLETION + 12'(4 * word));
+        select[7]  = (offset == REG_COMPLETION_COUNT);
+        select[8]  = (offset == REG_EVENT);
+        select[9]  = (offset == REG_EVENT + 12'h004);
+        select[10] = (offset == REG_EVENT_COUNT);
+        for (int port = 0; port < 4; port++)
+            for (int word = 0; word < 3; word++)
+                select[11 + 3*port + word] = (offset == REG_PORT + 12'(16 * port + 4 * word));
+        for (int word = 0; word < 8; word++)
+            select[23 + word] = (offset == REG_QPC_STAGE + 12'(4 * word));
+        return select;
+    endfunction
+
     // Hold one request in a spare register beside the decode. The FIFO read enable comes from
     // the spare's flip-flop alone, to keep the decode cone off the long route to the FIFO.
     host_request_t spare;
@@ -107,14 +172,22 @@ module host_core
     end
 
     // Decode the next request
-    host_request_t current;
+    logic [27:2]   current_address;
+    logic [3:0]    current_lanes;
+    logic [31:0]   current_data;
     logic          current_valid;
     logic [1:0]    current_channel;
+    request_flags_t current_flags;
+    logic [15:0]   current_word_select;
     logic          engine_take;
     logic          merge;
     logic          open_new;
 
-    assign advance = !current_valid || engine_take;
+    request_flags_t incoming_flags;
+
+    assign advance        = !current_valid || engine_take;
+    assign incoming_flags = decode_request(incoming.kind, incoming.address[27:26], incoming.address[11:2],
+                                           incoming.lanes);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -123,28 +196,38 @@ module host_core
             current_valid <= incoming_valid;
     end
 
-    // Compare with the open chunk as it will be once the request ahead has been taken, which
-    // is the only time the chunk address changes while this request waits
-    logic        current_same_chunk;
+    // Compare with the open chunk as it will be once the request ahead has been taken. A posted
+    // write ahead either opened that chunk or merged into it, and nothing else moves the chunk
+    // address while this request waits, so the select needs no decision term.
+    logic        same_chunk;
+    logic        current_mergeable;
+    logic        current_closes;
     logic [21:0] chunk_address;
+
+    assign same_chunk = (current_valid && current_flags.posted) ? incoming.address[27:6] == current_address[27:6]
+                                                                : incoming.address[27:6] == chunk_address;
 
     always_ff @(posedge clk) begin
         if (advance && incoming_valid) begin
-            current            <= incoming;
-            current_channel    <= channel_tree(incoming.address);
-            current_same_chunk <= (incoming.address[27:6] == (open_new ? current.address[27:6] : chunk_address));
+            current_address     <= incoming.address;
+            current_lanes       <= incoming.lanes;
+            current_data        <= incoming.data;
+            current_channel     <= channel_tree(incoming.address);
+            current_flags       <= incoming_flags;
+            current_word_select <= 16'd1 << incoming.address[5:2];
+            current_mergeable   <= incoming_flags.posted && same_chunk;
+            current_closes      <= incoming_flags.after_flush && !incoming_flags.empty_write
+                                   && !(incoming_flags.posted && same_chunk);
         end
     end
 
-    logic        sdram_space;
     logic [11:0] offset;
     logic [21:0] current_chunk;
     logic [3:0]  current_word;
 
-    assign sdram_space   = (current.address[27:26] != 2'b11);
-    assign offset        = {current.address[11:2], 2'b00};
-    assign current_chunk = current.address[27:6];
-    assign current_word  = current.address[5:2];
+    assign offset        = {current_address[11:2], 2'b00};
+    assign current_chunk = current_address[27:6];
+    assign current_word  = current_address[5:2];
 
     // Merge posted writes into one chunk
     logic        chunk_open;
@@ -152,6 +235,7 @@ module host_core
     logic [63:0] chunk_mask;
     logic [63:0] chunk_data [8];
     logic [5:0]  chunk_idle;
+    logic        chunk_expired;
 
     // Write the buffer a cycle after the merge, which is still ahead of any flush reading it
     logic [7:0]  merge_lanes;
@@ -162,14 +246,14 @@ module host_core
         if (rst)
             merge_lanes <= '0;
         else if (merge || open_new)
-            merge_lanes <= current_word[0] ? {current.lanes, 4'b0000} : {4'b0000, current.lanes};
+            merge_lanes <= current_word[0] ? {current_lanes, 4'b0000} : {4'b0000, current_lanes};
         else
             merge_lanes <= '0;
     end
 
     always_ff @(posedge clk) begin
         merge_beat  <= current_word[3:1];
-        merge_value <= {current.data, current.data};
+        merge_value <= {current_data, current_data};
     end
 
     always_ff @(posedge clk) begin
@@ -188,8 +272,6 @@ module host_core
     logic        tag_free;
     logic        fence_open;
     logic        command_started;
-
-    assign tag_free = (issued - retired) != 5'd16;
 
     // A command waits while the oldest unretired write was issued before its push.
     // Commands start in order, so that write's epoch never lies behind the head.
@@ -234,7 +316,7 @@ module host_core
     engine_state_t engine_state;
     logic          flush_needed;
     logic          timer_flush;
-    logic [11:0]   read_offset;
+    logic [11:2]   read_offset;
     logic [3:0]    read_word;
     logic [1:0]    read_channel;
     logic          read_header_seen;
@@ -254,81 +336,55 @@ module host_core
     logic          error_event;
     logic          error_command;
 
-    // Decide what the decoded request needs
-    always_comb begin
-        engine_take  = 1'b0;
-        flush_needed = 1'b0;
-        merge        = 1'b0;
-        open_new     = 1'b0;
-        command_accept = 1'b0;
-        read_issue   = 1'b0;
+    // Decide what the decoded request needs. A request that closes the open chunk first (marker,
+    // command trigger, SDRAM read) or that writes SDRAM waits for the flush. Every term here
+    // comes from a flip-flop, with the chunk and flush state last.
+    logic engine_ready;
+    logic chunk_free;
 
-        if (engine_state == ENGINE_IDLE && current_valid) begin
-            case (current.kind)
-                KIND_MARKER: begin
-                    if (chunk_open)
-                        flush_needed = 1'b1;
-                    else if (!flush_busy)
-                        engine_take = 1'b1;
-                end
+    assign engine_ready = (engine_state == ENGINE_IDLE) && current_valid;
+    assign chunk_free   = !chunk_open && !flush_busy;
 
-                KIND_WRITE: begin
-                    if (sdram_space) begin
-                        if (flush_busy) begin
-                        end else if (current.lanes == 4'd0) begin
-                            engine_take = 1'b1;
-                        end else if (chunk_open && current_same_chunk) begin
-                            merge       = 1'b1;
-                            engine_take = 1'b1;
-                        end else if (chunk_open) begin
-                            flush_needed = 1'b1;
-                        end else begin
-                            open_new    = 1'b1;
-                            engine_take = 1'b1;
-                        end
-                    end else if (offset == REG_COMMAND + 12'h00C) begin
-                        if (chunk_open)
-                            flush_needed = 1'b1;
-                        else if (!flush_busy) begin
-                            command_accept = command_room;
-                            engine_take    = 1'b1;
-                        end
-                    end else begin
-                        engine_take = 1'b1;
-                    end
-                end
+    assign engine_take    = engine_ready && (current_flags.immediate
+                                             || (current_flags.after_flush && !flush_busy
+                                                 && (!chunk_open || current_flags.empty_write || current_mergeable)));
+    assign merge          = engine_ready && current_mergeable && !flush_busy && chunk_open;
+    assign open_new       = engine_ready && current_flags.posted && chunk_free;
+    assign flush_needed   = engine_ready && chunk_open && current_closes;
+    assign command_accept = engine_ready && current_flags.trigger && chunk_free && command_room;
+    assign read_issue     = engine_ready && current_flags.sdram_read && chunk_free;
 
-                default: begin
-                    if (!sdram_space)
-                        engine_take = 1'b1;
-                    else if (chunk_open)
-                        flush_needed = 1'b1;
-                    else if (!flush_busy) begin
-                        read_issue  = 1'b1;
-                        engine_take = 1'b1;
-                    end
-                end
-            endcase
-        end
-    end
-
-    assign timer_flush = chunk_open && (chunk_idle >= 6'(MERGE_TIMEOUT - 1)) && !merge && !open_new;
+    assign timer_flush = chunk_open && chunk_expired && !merge;
     assign flush_go    = (flush_state == FLUSH_IDLE) && chunk_open && (flush_needed || timer_flush);
+
+    // Spread the word over the chunk masks
+    logic [63:0] current_mask;
+    logic [63:0] read_mask;
+
+    for (genvar word = 0; word < 16; word++) begin : g_mask
+        assign current_mask[4*word +: 4] = current_word_select[word] ? current_lanes : 4'd0;
+        assign read_mask[4*word +: 4]    = {4{current_word_select[word]}};
+    end
 
     // Track the open chunk
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            chunk_open <= 1'b0;
-            chunk_idle <= '0;
+            chunk_open    <= 1'b0;
+            chunk_idle    <= '0;
+            chunk_expired <= 1'b0;
         end else begin
+            // Flag the timeout a cycle ahead. A closed chunk can only reopen through open_new,
+            // which clears the flag, so the flag need not follow a closed chunk.
+            chunk_expired <= !merge && !open_new && chunk_idle >= 6'(MERGE_TIMEOUT - 2);
+
             if (open_new) begin
                 chunk_open    <= 1'b1;
                 chunk_address <= current_chunk;
                 chunk_channel <= current_channel;
-                chunk_mask    <= 64'(current.lanes) << {current_word, 2'b00};
+                chunk_mask    <= current_mask;
                 chunk_idle    <= '0;
             end else if (merge) begin
-                chunk_mask <= chunk_mask | (64'(current.lanes) << {current_word, 2'b00});
+                chunk_mask <= chunk_mask | current_mask;
                 chunk_idle <= '0;
             end else if (chunk_open && chunk_idle != 6'h3F) begin
                 chunk_idle <= chunk_idle + 6'd1;
@@ -431,22 +487,34 @@ module host_core
 
     assign header_is_write = header.write;
 
+    // Count the tags in flight beside the two pointers, so that the free-tag flag is one flip-flop
+    logic       issue_now;
+    logic       retire_now;
+    logic [4:0] in_flight;
+
+    assign issue_now  = header_accepted && header_is_write;
+    assign retire_now = (retired != issued) && acknowledged[retired[3:0]];
+    assign tag_free   = !in_flight[4];
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             issued           <= '0;
             retired          <= '0;
+            in_flight        <= '0;
             acknowledged     <= '0;
             commands_pushed  <= '0;
             commands_started <= '0;
         end else begin
-            if (header_accepted && header_is_write)
+            if (issue_now)
                 issued <= issued + 5'd1;
+            if (retire_now)
+                retired <= retired + 5'd1;
+            if (issue_now != retire_now)
+                in_flight <= issue_now ? in_flight + 5'd1 : in_flight - 5'd1;
 
             acknowledged <= acknowledged | acknowledge_now;
-            if (retired != issued && acknowledged[retired[3:0]]) begin
+            if (retire_now)
                 acknowledged[retired[3:0]] <= 1'b0;
-                retired <= retired + 5'd1;
-            end
 
             if (command_push)
                 commands_pushed <= commands_pushed + 8'd1;
@@ -473,7 +541,7 @@ module host_core
             header.chunk     <= current_chunk;
             header.write     <= 1'b0;
             header.lock      <= 1'b0;
-            header.byte_mask <= 64'(4'hF) << {current_word, 2'b00};
+            header.byte_mask <= read_mask;
             header.requester <= 3'(REQUESTER_HOST);
             header.tag       <= READ_TAG;
         end
@@ -652,12 +720,12 @@ module host_core
         if (rst)
             register_write <= 1'b0;
         else
-            register_write <= engine_take && current.kind == KIND_WRITE && !sdram_space;
+            register_write <= engine_take && current_flags.register_write;
     end
 
     always_ff @(posedge clk) begin
         write_offset <= offset;
-        write_data   <= current.data;
+        write_data   <= current_data;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -695,7 +763,7 @@ module host_core
     end
 
     // Store the port addresses
-    logic [31:0] port_word [16];
+    logic [31:0] port_word [12];
 
     for (genvar port = 0; port < 4; port++) begin : g_port
         always_ff @(posedge clk or posedge rst) begin
@@ -712,10 +780,9 @@ module host_core
             end
         end
 
-        assign port_word[4*port]     = port_mac[port][31:0];
-        assign port_word[4*port + 1] = {16'd0, port_mac[port][47:32]};
-        assign port_word[4*port + 2] = port_ipv4[port];
-        assign port_word[4*port + 3] = 32'd0;
+        assign port_word[3*port]     = port_mac[port][31:0];
+        assign port_word[3*port + 1] = {16'd0, port_mac[port][47:32]};
+        assign port_word[3*port + 2] = port_ipv4[port];
     end
 
     always_ff @(posedge clk) begin
@@ -750,42 +817,46 @@ module host_core
         event_count_held      <= event_count;
     end
 
-    // Select the read value
+    // Select the read value with a one-hot word select, decoded from the offset at the take,
+    // so that the read is an AND-OR of flip-flops instead of a chain of compares
+    logic [31:0]      register_source [31];
+    logic [30:0]      read_select;
+
+    assign register_source[0]  = {4'd0, region_table_base, 6'd0};
+    assign register_source[1]  = {16'd0, udp_port};
+    assign register_source[2]  = 32'(command_free);
+    assign register_source[3]  = completion_held[0];
+    assign register_source[4]  = completion_held[1];
+    assign register_source[5]  = completion_held[2];
+    assign register_source[6]  = completion_held[3];
+    assign register_source[7]  = 32'(completion_count_held);
+    assign register_source[8]  = event_held[0];
+    assign register_source[9]  = event_held[1];
+    assign register_source[10] = 32'(event_count_held);
+
+    for (genvar word = 0; word < 12; word++) begin : g_port_source
+        assign register_source[11 + word] = port_word[word];
+    end
+
+    for (genvar word = 0; word < 8; word++) begin : g_stage_source
+        assign register_source[23 + word] = stage[word];
+    end
+
     always_comb begin
         register_value = 32'd0;
-        case (read_offset)
-            REG_REGION_TABLE_BASE: register_value = {4'd0, region_table_base, 6'd0};
-            REG_UDP_PORT:          register_value = {16'd0, udp_port};
-            REG_COMMAND_FREE:      register_value = 32'(command_free);
-            REG_COMPLETION:        register_value = completion_held[0];
-            REG_COMPLETION + 4:    register_value = completion_held[1];
-            REG_COMPLETION + 8:    register_value = completion_held[2];
-            REG_COMPLETION + 12:   register_value = completion_held[3];
-            REG_COMPLETION_COUNT:  register_value = 32'(completion_count_held);
-            REG_EVENT:             register_value = event_held[0];
-            REG_EVENT + 4:         register_value = event_held[1];
-            REG_EVENT_COUNT:       register_value = 32'(event_count_held);
-            default: begin
-                if (read_offset >= REG_PORT && read_offset < REG_QPC_STAGE)
-                    register_value = port_word[4'(read_offset[5:2] - 4'd8)];
-                if (read_offset[11:5] == REG_QPC_STAGE[11:5])
-                    register_value = stage[read_offset[4:2]];
-            end
-        endcase
+        for (int source = 0; source < 31; source++)
+            if (read_select[source])
+                register_value = register_value | register_source[source];
     end
 
     // Register the pops at the take
-    logic register_read;
-
-    assign register_read = engine_take && current.kind == KIND_READ && !sdram_space;
-
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             completion_pop <= 1'b0;
             event_pop      <= 1'b0;
         end else begin
-            completion_pop <= register_read && offset == REG_COMPLETION + 12'h00C;
-            event_pop      <= register_read && offset == REG_EVENT + 12'h004;
+            completion_pop <= engine_take && current_flags.completion_pop;
+            event_pop      <= engine_take && current_flags.event_pop;
         end
     end
 
@@ -799,26 +870,23 @@ module host_core
             read_header_valid <= 1'b0;
         end else begin
             case (engine_state)
+                // A read whose channel is not ready is answered from ENGINE_READ_REQUEST, a cycle
+                // later, to keep the take and the channel select off the response clear
                 ENGINE_IDLE: begin
                     if (engine_take) begin
-                        if (current.kind == KIND_MARKER) begin
-                            response       <= {1'b1, current.data};
+                        if (current_flags.marker) begin
+                            response       <= {1'b1, current_data};
                             response_valid <= 1'b1;
                             engine_state   <= ENGINE_RESPOND;
-                        end else if (current.kind == KIND_READ && !sdram_space) begin
-                            read_offset  <= offset;
+                        end else if (current_flags.register_read) begin
+                            read_offset  <= offset[11:2];
+                            read_select  <= select_register(offset);
                             engine_state <= ENGINE_REGISTER;
-                        end else if (read_issue) begin
-                            read_word    <= current_word;
-                            read_channel <= current_channel;
-                            if (channel_ready[current_channel]) begin
-                                read_header_valid <= 1'b1;
-                                engine_state      <= ENGINE_READ_REQUEST;
-                            end else begin
-                                response       <= {1'b0, 32'hFFFF_FFFF};
-                                response_valid <= 1'b1;
-                                engine_state   <= ENGINE_RESPOND;
-                            end
+                        end else if (current_flags.sdram_read) begin
+                            read_word         <= current_word;
+                            read_channel      <= current_channel;
+                            read_header_valid <= channel_ready[current_channel];
+                            engine_state      <= ENGINE_READ_REQUEST;
                         end
                     end
                 end
@@ -828,7 +896,7 @@ module host_core
                     read_failed      <= 1'b0;
                     read_cut         <= 1'b0;
                     read_beats       <= '0;
-                    if (!channel_ready[read_channel]) begin
+                    if (!read_header_valid || !channel_ready[read_channel]) begin
                         read_header_valid <= 1'b0;
                         response          <= {1'b0, 32'hFFFF_FFFF};
                         response_valid    <= 1'b1;
@@ -906,11 +974,10 @@ module host_core
     assign error_now = {error_command, error_event, error_sdram || write_failed
                         || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_failed)
                         || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_cut && read_beats == 4'd8)
-                        || (engine_state == ENGINE_READ_REQUEST && !channel_ready[read_channel])
-                        || (engine_take && read_issue && !channel_ready[current_channel])};
+                        || (engine_state == ENGINE_READ_REQUEST
+                            && (!read_header_valid || !channel_ready[read_channel]))};
 
-    assign error_command = engine_take && offset == REG_COMMAND + 12'h00C && current.kind == KIND_WRITE
-                           && !sdram_space && !command_accept;
+    assign error_command = engine_take && current_flags.trigger && !command_room;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
