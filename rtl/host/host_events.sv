@@ -53,8 +53,13 @@ module host_events
         assign fatal[source] = (events[source][7:0] == EVENT_QP_ERROR);
     end
 
-    assign incoming_fatal = ((grant & fatal) != '0);
-    assign push           = (transfer != '0) && (incoming_fatal || count < COUNT_BITS'(DEPTH - RESERVE));
+    // Judge a granted event by its kind and the room registered in the cycle before. A grant
+    // goes only to a source that was valid and not served then, so its event is unchanged.
+    logic [SOURCES-1:0] fatal_held;
+    logic               below_reserve;
+
+    assign incoming_fatal = ((grant & fatal_held) != '0);
+    assign push           = (transfer != '0) && (incoming_fatal || below_reserve);
 
     // Register the room flag from the next count and grant
     logic [COUNT_BITS-1:0] count_next;
@@ -73,12 +78,16 @@ module host_events
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            grant      <= '0;
-            dropped    <= 1'b0;
-            fatal_room <= 1'b1;
+            grant         <= '0;
+            dropped       <= 1'b0;
+            fatal_room    <= 1'b1;
+            fatal_held    <= '0;
+            below_reserve <= 1'b1;
         end else begin
-            grant      <= grant_next;
-            dropped    <= (transfer != '0) && !push;
+            grant         <= grant_next;
+            dropped       <= (transfer != '0) && !push;
+            fatal_held    <= fatal;
+            below_reserve <= count_next < COUNT_BITS'(DEPTH - RESERVE);
             fatal_room <= (count_next < COUNT_BITS'(DEPTH - 1))
                           || (count_next == COUNT_BITS'(DEPTH - 1) && grant_next == '0);
         end
