@@ -28,10 +28,12 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 8
 grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4)$" "$out/utilization.txt"
 
-# Judge every clock of the unit against the out-of-context target
+# Judge every clock of the unit: clk_core against a third above 93.75 MHz, any
+# other clock of a unit with several against the unit's own target
 python3 - "$out/report.json" "$name" "$frequency" <<'JUDGE'
 import json, sys
 path, name, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+CORE = 125.0
 try:
     fmax = json.load(open(path))["fmax"]
 except (OSError, ValueError, KeyError) as error:
@@ -40,9 +42,11 @@ except (OSError, ValueError, KeyError) as error:
 if not fmax:
     print(f"FAIL ooc.{name} no clock in the report")
     sys.exit(1)
-worst = min(entry["achieved"] for entry in fmax.values())
-ok = worst >= target
-print(f"{'PASS' if ok else 'FAIL'} ooc.{name} {worst:.1f} MHz against {target:.0f} MHz")
+results = []
+for clock, entry in sorted(fmax.items()):
+    goal = CORE if clock == "clk_core" else target
+    results.append((entry["achieved"] >= goal, f"{clock} {entry['achieved']:.1f} MHz against {goal:.0f} MHz"))
+ok = all(passed for passed, _ in results)
+print(f"{'PASS' if ok else 'FAIL'} ooc.{name} " + ", ".join(text for _, text in results))
 sys.exit(0 if ok else 1)
 JUDGE
-

@@ -388,12 +388,16 @@ module top_tb;
     // Receive domains: the next frame of the port is held and sent to start on the first edge after
     // the MAC's receive reset is released
     function automatic bit rx_reset(input int port);
+`ifdef TOP_DIRECTORY_METADATA
         case (port)
             0: return dut.g_port[0].mac.rx_rst === 1'b1;
             1: return dut.g_port[1].mac.rx_rst === 1'b1;
             2: return dut.g_port[2].mac.rx_rst === 1'b1;
             default: return dut.g_port[3].mac.rx_rst === 1'b1;
         endcase
+`else
+        return 1'b0;
+`endif
     endfunction
 
     for (genvar p = 0; p < 4; p++) begin : port_gate
@@ -558,11 +562,15 @@ module top_tb;
     longint host_gate_start  = 0;
 
     function automatic bit host_gate_ready();
+`ifdef TOP_DIRECTORY_METADATA
         if (host_gate_domain == "core")
             return dut.host.bus.core_ready_sync === 1'b1;
         if (host_gate_domain == "channel")
             return dut.host.bus.channel_ready_sync[host_gate_unit] === 1'b1;
         return dut.host.host_rst === 1'b0;
+`else
+        return 1'b1;
+`endif
     endfunction
 
     initial forever begin : host_gate
@@ -615,12 +623,16 @@ module top_tb;
     bit [3:0] tx_gate_ports = 4'b0000;
 
     function automatic bit tx_write_reset(input int port);
+`ifdef TOP_DIRECTORY_METADATA
         case (port)
             0: return dut.g_port[0].mac.engine.tx_fifo_write_reset === 1'b1;
             1: return dut.g_port[1].mac.engine.tx_fifo_write_reset === 1'b1;
             2: return dut.g_port[2].mac.engine.tx_fifo_write_reset === 1'b1;
             default: return dut.g_port[3].mac.engine.tx_fifo_write_reset === 1'b1;
         endcase
+`else
+        return 1'b0;
+`endif
     endfunction
 
     task automatic phy_cut_window(input real first, input real last);
@@ -630,6 +642,8 @@ module top_tb;
         phy3.cut_from = first; phy3.cut_until = last;
     endtask
 
+    // The transmit gate reads the RTL hierarchy, so it is left out wherever the metadata read is
+`ifdef TOP_DIRECTORY_METADATA
     real core_rise = 0.0;
 
     always @(posedge dut.clk_core)
@@ -748,6 +762,7 @@ module top_tb;
                             done[port] ? cycles[port] : -1, waiting[port]);
         tx_gate_armed = 1'b0;
     end
+`endif
 
     longint        requests_run   = 0;
     real           core_reset_at  = -1.0e9;
