@@ -115,8 +115,9 @@ def main():
         fill = mix(COLOURS[unit], 0.35 + 0.65 * min(1.0, sum(counter.values()) / 16))
         parts.append(f'<rect x="{x * SCALE}" y="{y * SCALE}" width="{SCALE}" height="{SCALE}" fill="{fill}"/>')
 
-    # Outline the regions with thin filled bars, because ImageMagick draws no unfilled stroke
-    for region, (x0, y0, x1, y1) in REGIONS.items():
+    # Outline the regions of a run that used the floorplan, with thin filled bars, because
+    # ImageMagick draws no unfilled stroke
+    for region, (x0, y0, x1, y1) in (REGIONS.items() if regions else ()):
         left, top = x0 * SCALE, y0 * SCALE
         width, height = (x1 - x0 + 1) * SCALE, (y1 - y0 + 1) * SCALE
         for bar in ((left, top, width, 1), (left, top + height - 1, width, 1),
