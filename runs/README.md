@@ -21,3 +21,4 @@ build/ and are not kept.
 | pnr-07.md | per-unit reset copies on the netlist of commit 7a31c8f, seed 1 | clk_core 91.2 MHz, no hold violation, every reset release inside its period |
 | pnr-08.md | the integrated netlist of commit eac4399 on seeds 1 to 4 | every clock met but clk_core (84.4 to 88.2 MHz), two unit-to-unit loops named |
 | pnr-09.md | the transport-to-mover credit (commit 4e2868e), seeds 3 and 4 | loop gone; clk_core 90.6 and 78.0 MHz, limited by the parser's advance and the host core's decode |
+| pnr-10.md | release candidate 5dda606 from a clean checkout, seeds 1 to 4 | seed 2 meets every clock (clk_core 95.4 MHz); seeds 1, 3, 4 at 90.7 to 92.1 MHz, limited by the host core's decode and the event push |
