@@ -15,8 +15,10 @@ Rows are never removed.
 The status column gives what exists and what passed. *Model passes* means
 that ``make model`` gives the expected outcome for the row: the model with
 every fix passes, and the run with that fix removed fails with the named
-check. *Passes* means that the named tests passed in ``make test`` at commit
-48e34f0. Directory unit tests are named ``dir``
+check. *Passes* means that the named tests passed in ``make test``. Every
+status below holds for the release run of commit 1cd07c4 (runs/pnr-11.md), in
+which ``make test``, ``make model``, ``make rate`` and the routed checks ran
+from a clean checkout. Directory unit tests are named ``dir``
 with the task name, and top-level scenarios by their file in ``tests/cases``.
 Each model counterexample is written out step by step in
 ``tests/cases/model_*.txt`` for the testbench.
@@ -125,7 +127,7 @@ Findings
      - Tag keeps only bits the set does not imply. The metadata takes 11 EBR
        with the region end.
      - synthesis utilization report (``make synth``)
-     - exists
+     - synthesis of the release run: 117 DP16KD in all, of 208
    * - R11
      - A core reset leaves chunks in a channel, which later write an old
        frame after the cleared directory lets an invalidation complete.
@@ -185,7 +187,7 @@ Findings
      - Requester rule: no write over an unanswered read of the same queue
        pair. The testbench requester obeys and checks it.
      - requester overlap check in every top-level scenario
-     - exists
+     - the check ran in every top-level scenario and found no overlap
    * - C4
      - A region ends inside the last page of a cached group, and a LOOKUP hit
        grants bytes past the end.

@@ -395,9 +395,10 @@ net driven by a synchronizer flop or a copy, which includes the clock to Q
 time, and adds 0.449 ns, the largest register setup of the speed grade (block
 RAM RST). It fails when the sum exceeds the clock period or when a clock has
 no such net. nextpnr must run with ``--detailed-timing-report`` for these
-delays to be written. The figures below and in the hold bound come from one
-run of seed 1 with the options of ``flow/pnr.sh`` and that option added. It
-placed and routed in 2,273 s and printed no hold violation.
+delays to be written. The figures below and in the hold bound come from the
+run of seed 1 recorded in runs/pnr-07.md, which placed and routed in 2,273 s
+and printed no hold violation. The release run of runs/pnr-11.md gives the
+latest release on each clock in the table of routed crossing delays below.
 
 .. list-table:: Latest reset release arc per domain, seed 1
    :header-rows: 1
@@ -541,6 +542,126 @@ routed path between each pair of clock domains as a ``Max delay`` line, and
 for the clocked crossings those lines are the figures to hold against this
 table. A reset source on another clock ends at the set of a synchronizer,
 which nextpnr times as a setup path, so its delay is in the same lines.
+
+Routed crossing delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The longest routed path between each pair of clocks, from its launching flop
+or pad to its first capturing flop, on the committed seed of the release run
+(runs/pnr-11.md, seed 1 of commit 1cd07c4). Every pair stays well inside its
+bound, and the other three seeds of that run give figures of the same size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - From
+     - To
+     - Routed delay
+     - Bound
+   * - no clock (pad or asynchronous start)
+     - ``host_clk``
+     - 4.94 ns
+     - 15.15 ns
+   * - ``clk_core``
+     - ``clk_sdram``
+     - 2.96 ns
+     - 8.00 ns
+   * - ``clk_core``
+     - ``clk_tx``
+     - 2.62 ns
+     - 8.00 ns
+   * - ``clk_core``
+     - ``host_clk``
+     - 5.52 ns
+     - 10.67 ns
+   * - ``clk_core``
+     - ``rgmii_rxc[0]``
+     - 3.88 ns
+     - 8.00 ns
+   * - ``clk_core``
+     - ``rgmii_rxc[1]``
+     - 2.12 ns
+     - 8.00 ns
+   * - ``clk_core``
+     - ``rgmii_rxc[2]``
+     - 1.99 ns
+     - 8.00 ns
+   * - ``clk_core``
+     - ``rgmii_rxc[3]``
+     - 1.69 ns
+     - 8.00 ns
+   * - ``clk_sdram``
+     - ``clk_core``
+     - 3.26 ns
+     - 8.00 ns
+   * - ``clk_tx``
+     - ``clk_core``
+     - 2.52 ns
+     - 8.00 ns
+   * - ``clk_tx``
+     - ``host_clk``
+     - 1.32 ns
+     - 8.00 ns
+   * - ``host_clk``
+     - no clock (pad or asynchronous start)
+     - 6.86 ns
+     - 15.15 ns
+   * - ``host_clk``
+     - ``clk_core``
+     - 1.66 ns
+     - 10.67 ns
+   * - ``rgmii_rxc[0]``
+     - ``clk_core``
+     - 1.91 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[1]``
+     - ``clk_core``
+     - 1.46 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[2]``
+     - ``clk_core``
+     - 1.39 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[3]``
+     - ``clk_core``
+     - 1.78 ns
+     - 8.00 ns
+
+The latest reset release arc of each domain on the same run, with the
+0.449 ns setup added, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25
+
+   * - Clock
+     - Arrival and setup
+     - Period
+   * - ``clk_core``
+     - 6.37 ns
+     - 10.67 ns
+   * - ``clk_tx``
+     - 3.60 ns
+     - 8.00 ns
+   * - ``clk_sdram``
+     - 5.20 ns
+     - 8.00 ns
+   * - ``host_clk``
+     - 5.59 ns
+     - 15.15 ns
+   * - ``rgmii_rxc[0]``
+     - 5.32 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[1]``
+     - 3.82 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[2]``
+     - 4.26 ns
+     - 8.00 ns
+   * - ``rgmii_rxc[3]``
+     - 3.91 ns
+     - 8.00 ns
 
 Reset crossings
 ~~~~~~~~~~~~~~~

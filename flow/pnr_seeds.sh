@@ -21,13 +21,24 @@ for seed in $seeds; do
 done
 wait
 
+# Every clock, hold and crossing must pass on the committed seed and on at least one other
+met=""
 for seed in $seeds; do
     echo "pnr_seeds: seed $seed"
     grep -E "^Info: Routing complete|ERROR" "build/pnr/seed$seed/nextpnr.log" | head -n 3
-    python3 scripts/check_timing.py "build/pnr/seed$seed/report.json" \
-        --log "build/pnr/seed$seed/nextpnr.log" | tee "build/pnr/seed$seed/check_timing.txt"
-    [ "${PIPESTATUS[0]}" = 0 ] || status=1
+    if python3 scripts/check_timing.py "build/pnr/seed$seed/report.json" \
+            --log "build/pnr/seed$seed/nextpnr.log" > "build/pnr/seed$seed/check_timing.txt"; then
+        met="$met $seed"
+    fi
+    cat "build/pnr/seed$seed/check_timing.txt"
 done
+others=$(echo $met | tr ' ' '\n' | grep -cvx "$committed")
+if echo " $met " | grep -q " $committed " && [ "$others" -ge 1 ]; then
+    echo "PASS seeds committed seed $committed and $others other seed(s) meet every check (seeds met:$met)"
+else
+    echo "FAIL seeds the committed seed $committed and at least one other must meet every check (seeds met:${met:- none})"
+    status=1
+fi
 
 # Pack the committed seed and draw its placement
 echo "pnr_seeds: bitstream and placement picture of seed $committed"

@@ -22,3 +22,4 @@ build/ and are not kept.
 | pnr-08.md | the integrated netlist of commit eac4399 on seeds 1 to 4 | every clock met but clk_core (84.4 to 88.2 MHz), two unit-to-unit loops named |
 | pnr-09.md | the transport-to-mover credit (commit 4e2868e), seeds 3 and 4 | loop gone; clk_core 90.6 and 78.0 MHz, limited by the parser's advance and the host core's decode |
 | pnr-10.md | release candidate 5dda606 from a clean checkout, seeds 1 to 4 | seed 2 meets every clock (clk_core 95.4 MHz); seeds 1, 3, 4 at 90.7 to 92.1 MHz, limited by the host core's decode and the event push |
+| pnr-11.md | release 1.0, `make release` from a clean checkout of commit 1cd07c4 | seeds 1 and 2 meet every clock (clk_core 93.76 and 95.04 MHz), hold and crossings clean; every other release step passes |

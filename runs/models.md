@@ -68,12 +68,11 @@ The state counts of the passing runs did not change. Their checks hold with
 the fix and without it, and only the progress check of `woken_lookup` tells
 the two apart.
 
-These figures come from runs split over three invocations with one or two
-verifier threads each on a loaded machine, where refetch, region and
-sequencer took 804, 832 and 1,015 s, past the 300 s limit of `make model`.
-The earlier record ran them in 84, 65 and 86 s with the verifier's default
-thread count, which `make model` uses. Whether they stay inside 300 s with
-the fix is shown only by the next whole `make model` run.
+The whole `make model` of the release run at commit 1cd07c4, with the
+verifier's default thread count and the 300 s limit, gave every one of the
+21 expected outcomes. The longest runs took 81 s (sequencer), 73 s
+(collide), 71 s (refetch) and 68 s (region), and every fault variant failed
+within 13 s.
 
 The directed test `dir woken_lookup_keeps_way` covers the same case in the
 RTL. It was run on the directory without the fix and failed on every seed
