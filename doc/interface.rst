@@ -501,8 +501,9 @@ STATUS
    * - 24
      - command queue not full
 
-STATUS bits are synchronized into the host domain and lag the event by up to
-four HCLK periods. They never lead it, so an access that you start in the
+STATUS bits are launched from a flip-flop of their own clock, synchronized
+into the host domain, and lag the event by up to four HCLK periods and one
+period of their own clock. They never lead it, so an access that you start in the
 first HCLK cycle in which bit 0 or bit 16 + *c* reads set is served. After a
 transmit reset you need not wait for bit 20, because the frame builders hold
 their responses until the transmit FIFOs take them.

@@ -526,7 +526,7 @@ destination period for an asynchronous source.
      - 8.00 ns
    * - STATUS bits
      - ``clk_tx``, ``clk_sdram``, ``clk_core`` → ``host_clk``
-     - two-flop level
+     - two-flop level, each level launched from a flip-flop of its own clock
      - 14
      - 8.00 ns, 10.67 ns from ``clk_core``
    * - completion and event queue counts
@@ -542,6 +542,14 @@ routed path between each pair of clock domains as a ``Max delay`` line, and
 for the clocked crossings those lines are the figures to hold against this
 table. A reset source on another clock ends at the set of a synchronizer,
 which nextpnr times as a setup path, so its delay is in the same lines.
+
+Every level synchronizer (``sync_bits``) takes its input straight from a
+flip-flop, a pin or a constant, so no decode or gate can glitch into the other
+domain and no gate sits on the crossing for the placer to pull between the two
+units. ``scripts/check_sync_sources.py`` elaborates the top without
+optimization and checks the source of every first-stage bit; the test command
+runs it (tests/checks/sync_sources.sh), first on a case with one synchronizer
+behind a decode, which it must report.
 
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -16,10 +16,10 @@ router=${PNR_ROUTER:-router1}
 # Threads for the placer, nextpnr's own default unless set
 threads=${PNR_THREADS:+--threads $PNR_THREADS}
 
-# The floorplan is off unless PNR_FLOORPLAN names its script, because its first
-# form lengthened the wiring by a third and slowed routing (runs/pnr-06.md). The
-# script fails the run when a unit it places matches no cell.
-floorplan=${PNR_FLOORPLAN:-}
+# The floorplan script (flow/floorplan.py) runs before placement unless
+# PNR_FLOORPLAN names another script or is set empty, which places without one.
+# The script fails the run when a unit it holds matches no cell.
+floorplan=${PNR_FLOORPLAN-flow/floorplan.py}
 regions=${floorplan:+--pre-place $floorplan}
 export FLOORPLAN_OUT=$out
 

@@ -490,6 +490,16 @@ module caragana_top
     );
     assign channel_ready = channel_initialized_core & ~channel_reset_request;
 
+    // The transmit domain's ready level for STATUS, launched from a flip-flop of clk_tx
+    logic tx_ready_status;
+
+    always_ff @(posedge clk_tx or posedge rst_tx_status) begin
+        if (rst_tx_status)
+            tx_ready_status <= 1'b0;
+        else
+            tx_ready_status <= 1'b1;
+    end
+
     host_port host (
         .host_clk, .host_rst(rst_host_port),
         .host_d_in, .host_d_out, .host_d_tristate, .host_a, .host_be_n, .host_cs_n, .host_we_n,
@@ -497,7 +507,7 @@ module caragana_top
         .core_reset_request(host_core_reset), .port_reset_request(host_port_reset),
         .channel_reset_request(host_channel_reset), .tx_reset_request(host_tx_reset), .phy_reset(host_phy_reset),
         .core_ready(!rst_core_host && !core_closing && directory_ready && &transport_ready),
-        .port_link_up(link_up), .port_open, .tx_ready(!rst_tx_status),
+        .port_link_up(link_up), .port_open, .tx_ready(tx_ready_status),
         .phy_mdc, .phy_mdio_out(mdio_out), .phy_mdio_tristate(mdio_tristate), .phy_mdio_in(mdio_in),
         .clk_core, .rst_core(rst_core_host),
         .region_table_base, .udp_port, .port_mac, .port_ipv4,

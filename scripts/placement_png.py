@@ -115,17 +115,6 @@ def main():
         fill = mix(COLOURS[unit], 0.35 + 0.65 * min(1.0, sum(counter.values()) / 16))
         parts.append(f'<rect x="{x * SCALE}" y="{y * SCALE}" width="{SCALE}" height="{SCALE}" fill="{fill}"/>')
 
-    # Outline the regions of a run that used the floorplan, with thin filled bars, because
-    # ImageMagick draws no unfilled stroke
-    for region, (x0, y0, x1, y1) in (REGIONS.items() if regions else ()):
-        left, top = x0 * SCALE, y0 * SCALE
-        width, height = (x1 - x0 + 1) * SCALE, (y1 - y0 + 1) * SCALE
-        for bar in ((left, top, width, 1), (left, top + height - 1, width, 1),
-                    (left, top, 1, height), (left + width - 1, top, 1, height)):
-            parts.append('<rect x="{}" y="{}" width="{}" height="{}" fill="#000000"/>'.format(*bar))
-        parts.append(f'<text x="{left + 3}" y="{top + 11}" font-family="sans-serif" '
-                     f'font-size="10">{region}</text>')
-
     # Draw the legend
     left = WIDTH * SCALE + 10
     row = 18
@@ -156,8 +145,8 @@ def main():
     for unit, count in sorted(totals.items()):
         print(f"placement_png: {unit:18s} {count:6d}")
     if regions:
-        for region in REGIONS:
-            print(f"placement_png: region {region:10s} {outside[region]:5d} of {given[region]:6d} cells outside")
+        for region in sorted(given):
+            print(f"placement_png: region {region:20s} {outside[region]:5d} of {given[region]:6d} cells outside")
     return 0
 
 

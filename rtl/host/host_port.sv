@@ -120,6 +120,25 @@ module host_port
     logic           event_dropped;
     logic           command_dropped;
 
+    // Launch the clk_core status levels from flip-flops. A level that leaves a decode or a
+    // gate can glitch into the host_clk synchronizer, and a gate on the crossing is pulled by
+    // the placer between the core units and the bus interface. One cycle of clk_core is added.
+    logic       core_ready_launch;
+    logic [3:0] port_open_launch;
+    logic [2:0] channel_ready_launch;
+    logic       sdram_error_launch;
+    logic       event_dropped_launch;
+    logic       command_dropped_launch;
+
+    always_ff @(posedge clk_core) begin
+        core_ready_launch      <= core_ready;
+        port_open_launch       <= port_open;
+        channel_ready_launch   <= channel_ready;
+        sdram_error_launch     <= sdram_error;
+        event_dropped_launch   <= event_dropped;
+        command_dropped_launch <= command_dropped;
+    end
+
     host_bus #(.IO_REGISTERS(IO_REGISTERS), .IO_CELLS(IO_CELLS)) bus (
         .clk(host_clk),
         .rst(host_rst),
@@ -140,17 +159,17 @@ module host_port
         .response_ready(bus_response_ready),
         .response(bus_response),
         .response_link_reset(response_link_reset),
-        .core_ready(core_ready),
+        .core_ready(core_ready_launch),
         .port_link_up(port_link_up),
-        .port_open(port_open),
-        .channel_ready(channel_ready),
+        .port_open(port_open_launch),
+        .channel_ready(channel_ready_launch),
         .tx_ready(tx_ready),
         .command_not_full(command_not_full),
         .completion_pending(completion_pending),
         .event_pending(event_pending),
-        .sdram_error(sdram_error),
-        .event_dropped(event_dropped),
-        .command_dropped(command_dropped),
+        .sdram_error(sdram_error_launch),
+        .event_dropped(event_dropped_launch),
+        .command_dropped(command_dropped_launch),
         .core_reset_request(core_reset_request),
         .port_reset_request(port_reset_request),
         .channel_reset_request(channel_reset_request),

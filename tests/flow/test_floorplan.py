@@ -90,8 +90,8 @@ def test_every_unit_gets_its_region():
 
 def test_missing_unit_fails():
     print("floorplan test: a unit without cells")
-    with pytest.raises(RuntimeError, match=r"no cell matches directory\.walker\."):
-        floorplan.apply(Context(design(skip="directory.walker.")))
+    with pytest.raises(RuntimeError, match=r"no cell matches host\.bus\."):
+        floorplan.apply(Context(design(skip="host.bus.")))
 
 
 def test_cluster_follows_its_members():
@@ -100,18 +100,23 @@ def test_cluster_follows_its_members():
     lut = cell("TRELLIS_COMB")
     lut.name = "unnamed_lut"
     cells["unnamed_lut"] = lut
-    cells["g_port[1].mover.pair_TRELLIS_FF_Q"] = cell(
+    cells["g_port[1].mac.pair_TRELLIS_FF_Q"] = cell(
         "TRELLIS_FF", ports=[("DI", SimpleNamespace(driver=SimpleNamespace(cell=lut)))])
     context = Context(cells)
     floorplan.apply(context)
-    assert context.constraints["unnamed_lut"] == "port1"
+    assert context.constraints["unnamed_lut"] == "port1_mac"
 
 
 def test_block_ram_overflow_fails():
     print("floorplan test: more block RAM than sites")
     cells = design()
-    for index in range(3):
-        cells[f"directory.sequencer.frames_{index}_DP16KD_DOA0"] = cell("DP16KD")
+    # Regions overlap, so count the stand-in's block RAM sites inside the controller's region
+    sites = Context({}, ram_sites=2)
+    region = floorplan.REGIONS["channel0_controller"]
+    inside = sum(1 for bel in sites.getBels() if sites.getBelType(bel) == "DP16KD"
+                 and floorplan.inside(region, sites.getBelLocation(bel).x, sites.getBelLocation(bel).y))
+    for index in range(inside + 1):
+        cells[f"g_channel[0].channel_unit.controller.rows_{index}_DP16KD_DOA0"] = cell("DP16KD")
     with pytest.raises(RuntimeError, match="more cells than it has sites"):
         floorplan.apply(Context(cells, ram_sites=2))
 
