@@ -16,9 +16,9 @@ The status column gives what exists and what passed. *Model passes* means
 that ``make model`` gives the expected outcome for the row: the model with
 every fix passes, and the run with that fix removed fails with the named
 check. *Passes* means that the named tests passed in ``make test``. Every
-status below holds for the release run of commit 1cd07c4 (runs/pnr-11.md), in
+status below holds for the release run of commit 10e8e0e (runs/pnr-14.md), in
 which ``make test``, ``make model``, ``make rate`` and the routed checks ran
-from a clean checkout. Directory unit tests are named ``dir``
+from a clean checkout and passed. Directory unit tests are named ``dir``
 with the task name, and top-level scenarios by their file in ``tests/cases``.
 Each model counterexample is written out step by step in
 ``tests/cases/model_*.txt`` for the testbench.
@@ -375,6 +375,24 @@ Findings
      - ``dir stale_kept_fill_dropped``, which fails without the fix (the
        page list is not read again within 1,000 cycles)
      - test passes, and fails on the design before
+   * - S1
+     - Twelve STATUS levels reached the host_clk synchronizer through a gate:
+       core ready (an AND of five levels), the four port open decodes, the
+       three channel ready ANDs, the three stretched error flags and the
+       transmit ready. A decode or a gate of levels that change on one edge
+       can glitch, and the synchronizer can capture the glitch, so the host
+       can read a status that the core never had. The gate also sat on the
+       crossing, where under both floorplans of runs/pnr-12.md the placer
+       pulled the port open decode to the host bus, and that path limited
+       clk_core to 81.7 to 89.5 MHz on every routed seed.
+     - medium
+     - Each level leaves a flip-flop of its own clock before the
+       synchronizer: the host port registers the clk_core levels, and the
+       top registers the transmit ready on clk_tx. STATUS lags by one more
+       period of the level's clock.
+     - check ``sync_sources`` (``scripts/check_sync_sources.py``), which
+       reports the twelve levels on the design before
+     - check passes, and fails on the design before
 
 Model runs
 ----------

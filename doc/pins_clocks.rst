@@ -385,9 +385,9 @@ critical path ends at the asynchronous clear of a flop. Every release path is
 therefore a timed path of its domain, and the copies keep each one short.
 Yosys merges identical flops, so each copy is a separate flop with the
 ``keep`` attribute. After a change, count them in the synthesized netlist.
-It must hold 78 copy flops, 77 named
-``<synchronizer>_copies.g_copy[N].held_TRELLIS_FF_Q`` and the ``tx_ready``
-copy, which takes its name from the host status net it drives.
+It must hold 78 copy flops, each named
+``<synchronizer>_copies.g_copy[N].held_TRELLIS_FF_Q`` (78 in the netlist of
+commit 10e8e0e).
 
 The routed check (``scripts/check_timing.py``) reads the per-net arc delays
 of the report. For each clock it takes the latest arrival at any sink of a
@@ -397,7 +397,7 @@ RAM RST). It fails when the sum exceeds the clock period or when a clock has
 no such net. nextpnr must run with ``--detailed-timing-report`` for these
 delays to be written. The figures below and in the hold bound come from the
 run of seed 1 recorded in runs/pnr-07.md, which placed and routed in 2,273 s
-and printed no hold violation. The release run of runs/pnr-11.md gives the
+and printed no hold violation. The release run of runs/pnr-14.md gives the
 latest release on each clock in the table of routed crossing delays below.
 
 .. list-table:: Latest reset release arc per domain, seed 1
@@ -556,7 +556,7 @@ Routed crossing delays
 
 The longest routed path between each pair of clocks, from its launching flop
 or pad to its first capturing flop, on the committed seed of the release run
-(runs/pnr-11.md, seed 1 of commit 1cd07c4). Every pair stays well inside its
+(runs/pnr-14.md, seed 1 of commit 10e8e0e). Every pair stays well inside its
 bound, and the other three seeds of that run give figures of the same size.
 
 .. list-table::
@@ -569,71 +569,71 @@ bound, and the other three seeds of that run give figures of the same size.
      - Bound
    * - no clock (pad or asynchronous start)
      - ``host_clk``
-     - 4.94 ns
+     - 4.80 ns
      - 15.15 ns
    * - ``clk_core``
      - ``clk_sdram``
-     - 2.96 ns
+     - 3.63 ns
      - 8.00 ns
    * - ``clk_core``
      - ``clk_tx``
-     - 2.62 ns
+     - 2.70 ns
      - 8.00 ns
    * - ``clk_core``
      - ``host_clk``
-     - 5.52 ns
+     - 3.20 ns
      - 10.67 ns
    * - ``clk_core``
      - ``rgmii_rxc[0]``
-     - 3.88 ns
+     - 3.56 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[1]``
-     - 2.12 ns
+     - 3.00 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[2]``
-     - 1.99 ns
+     - 1.92 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[3]``
-     - 1.69 ns
+     - 1.93 ns
      - 8.00 ns
    * - ``clk_sdram``
      - ``clk_core``
-     - 3.26 ns
+     - 3.97 ns
      - 8.00 ns
    * - ``clk_tx``
      - ``clk_core``
-     - 2.52 ns
+     - 2.74 ns
      - 8.00 ns
    * - ``clk_tx``
      - ``host_clk``
-     - 1.32 ns
+     - 1.38 ns
      - 8.00 ns
    * - ``host_clk``
      - no clock (pad or asynchronous start)
-     - 6.86 ns
+     - 6.59 ns
      - 15.15 ns
    * - ``host_clk``
      - ``clk_core``
-     - 1.66 ns
+     - 1.13 ns
      - 10.67 ns
    * - ``rgmii_rxc[0]``
      - ``clk_core``
-     - 1.91 ns
+     - 2.02 ns
      - 8.00 ns
    * - ``rgmii_rxc[1]``
      - ``clk_core``
-     - 1.46 ns
+     - 1.66 ns
      - 8.00 ns
    * - ``rgmii_rxc[2]``
      - ``clk_core``
-     - 1.39 ns
+     - 1.36 ns
      - 8.00 ns
    * - ``rgmii_rxc[3]``
      - ``clk_core``
-     - 1.78 ns
+     - 2.39 ns
      - 8.00 ns
 
 The latest reset release arc of each domain on the same run, with the
@@ -647,28 +647,28 @@ The latest reset release arc of each domain on the same run, with the
      - Arrival and setup
      - Period
    * - ``clk_core``
-     - 6.37 ns
+     - 7.19 ns
      - 10.67 ns
    * - ``clk_tx``
-     - 3.60 ns
+     - 3.87 ns
      - 8.00 ns
    * - ``clk_sdram``
-     - 5.20 ns
+     - 5.70 ns
      - 8.00 ns
    * - ``host_clk``
-     - 5.59 ns
+     - 5.27 ns
      - 15.15 ns
    * - ``rgmii_rxc[0]``
-     - 5.32 ns
+     - 4.18 ns
      - 8.00 ns
    * - ``rgmii_rxc[1]``
-     - 3.82 ns
+     - 3.70 ns
      - 8.00 ns
    * - ``rgmii_rxc[2]``
-     - 4.26 ns
+     - 4.12 ns
      - 8.00 ns
    * - ``rgmii_rxc[3]``
-     - 3.91 ns
+     - 3.66 ns
      - 8.00 ns
 
 Reset crossings
@@ -1125,35 +1125,44 @@ set from SystemVerilog, which is why BB is used rather than TRELLIS_IO.
 Floorplan
 ---------
 
-Each port is placed between its PHY bank and the centre of the die, each SDRAM
-controller beside its bank, and the directory, the walker and the core sides
-of the three channels in the centre, where the four transports and the three
-channels meet. The host bus interface sits under bank 1, and the rest of the
-host port sits in the lower right next to bank 4. The golden and field images
-use the same floorplan.
+The receive MACs, the SDRAM controllers and the host bus interface are held
+by their banks; every other unit takes the place the placer finds for it. The
+golden and the field image use the same floorplan.
 
-``flow/floorplan.py`` applies it. ``flow/pnr.sh`` passes it to nextpnr-ecp5
-with ``--pre-place`` when ``PNR_FLOORPLAN`` names the script, and it creates
-the regions below through the Python interface (``ctx.createRectangularRegion``
-and ``ctx.constrainCellToRegion``). Without it, as ``make pnr`` runs today, the
-placer is free and only the pins fix where each unit starts. nextpnr-ecp5 reads no region from the LPF. It passes over ``UGROUP`` and
-``REGION`` without a word and stops on ``LOCATE UGROUP``.
+``flow/floorplan.py`` applies it, and ``flow/pnr.sh`` passes it to
+nextpnr-ecp5 with ``--pre-place`` on every run unless ``PNR_FLOORPLAN`` names
+another script or is set empty. It creates the regions through nextpnr's
+Python interface (``ctx.createRectangularRegion`` and
+``ctx.constrainCellToRegion``). nextpnr-ecp5 reads no region from the LPF: it
+passes over ``UGROUP`` and ``REGION`` without a word and stops on ``LOCATE
+UGROUP`` (runs/pnr-06.md).
 
-Note that the floorplan is not yet closed. On its first run it lengthened the
-wiring by a third and lowered the placed estimates of clk_core, clk_tx and
-host_clk, while the receive clocks and clk_sdram gained (runs/pnr-06.md).
+How the regions were drawn
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The static placer (``--placer static``, as in ``flow/pnr.sh``) honours the
-regions when it spreads and legalizes the design. Its annealing pass can then
-swap a constrained cell out of its region, because a swap checks the region of
-the moving cell only, and it searches for the next site of such a cell around
-the nearest point of the region's bounding box and never gives up. Two rules
-follow. A region must be one rectangle of logic tiles, so that the search
-always finds a site. Block RAM is counted against its region but not
-constrained, because a DP16KD swapped out of a region whose edge lies more
-than three rows from a DP16KD row stops the placer for good. The first trial,
-which broke both rules, stopped in the annealing pass on seeds 1 and 2
-(runs/pnr-06.md).
+nextpnr's static placer (``--placer static``, as in ``flow/pnr.sh``) solves
+for cell positions by wirelength and density alone and applies the regions
+only when it legalizes the solution: a constrained cell that the solve put
+outside its region is moved to the nearest free site inside it, and the
+annealing pass after that only swaps cells. A region that disagrees with the
+solve therefore costs wire, however large it is. Regions drawn from the plan,
+each port by its PHY bank and the directory in the centre, cost 37% to 40%
+more wire and lowered clk_core and clk_tx (runs/pnr-06.md and runs/pnr-12.md):
+the solve puts all four movers left of the centre with the channel core
+sides, not by their PHY banks.
+
+The regions are therefore drawn where the solve puts each unit. The script
+``flow/floorplan_regions.py`` reads the placements of seeds 1 to 4 without a
+floorplan and gives each unit the box of the 5% to 95% quantiles of its cells
+on each axis, two tiles wider. ``flow/floorplan.py`` holds its table for all
+32 units (each MAC, parser, builder, transport and mover, the sequencer, the
+walker, each controller and channel core side, and the host bus, core and
+FIFOs) and holds the units named in ``HELD``. Holding all 32 met every clock
+on seeds 3 and 4 but not on the committed seed; holding the pin-facing units
+only met every clock on seeds 1, 2 and 4 (runs/pnr-13.md). Those three kinds
+of unit are the ones whose place the pins fix, and holding them keeps their
+I/O paths and their clock domains (the receive clocks, clk_sdram, host_clk)
+short whatever the core units do.
 
 The grid runs from x 0 at the left edge to x 126 and from y 0 at the top to
 y 95. Logic tiles fill x 2 to 124 and y 2 to 93, and each holds 8 LUTs and
@@ -1164,153 +1173,94 @@ y 38 to 44), bank 6 at x 0 from y 47 to 92, bank 0 at y 0 from x 4 to 65,
 bank 1 at y 0 from x 69 to 121, bank 2 and bank 3 at x 126 like banks 7 and
 6, and bank 4 at y 95 from x 96 to 121.
 
-Regions
-~~~~~~~
+Held regions
+~~~~~~~~~~~~
 
-Corners are given as (x0, y0) to (x1, y1), both ends included. LUT and FF
-sites are the logic tiles of the region times 8.
+Corners are given as (x0, y0) to (x1, y1), both ends included. The loads are
+those of the netlist of commit 10e8e0e, from the script's report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 24 25 11 9 20
+   :widths: 18 20 16 16 10 20
 
    * - Region
      - Corners
-     - Units
-     - LUT and FF sites
-     - DP16KD sites
-     - Reason
-   * - port1
-     - (2, 11) to (47, 41)
-     - mac, parser, builder, transport and mover of port 1
-     - 10,672
-     - 20
-     - next to bank 7 and its pins at y 23 to 32
-   * - port0
-     - (2, 42) to (47, 75)
-     - the same units of port 0
-     - 11,408
-     - 40
-     - next to bank 7 and its pins at y 38 to 44
-   * - port3
-     - (79, 11) to (124, 41)
-     - the same units of port 3
-     - 10,672
-     - 19
-     - next to bank 2
-   * - port2
-     - (79, 42) to (124, 75)
-     - the same units of port 2
-     - 11,408
-     - 38
-     - next to bank 2
-   * - centre
-     - (48, 23) to (78, 93)
-     - directory sequencer, walker, core side of channels 0 to 2
-     - 16,368
-     - 39
-     - equal distance to the four ports and the three controllers, and 34
-       DP16KD for the directory and the walker
-   * - channel0
-     - (2, 76) to (47, 93)
-     - SDRAM controller of channel 0
-     - 6,256
-     - 20
-     - below bank 6
-   * - channel1
-     - (101, 76) to (124, 93)
-     - SDRAM controller of channel 1
-     - 3,264
-     - 9
-     - below bank 3
-   * - channel2
-     - (48, 2) to (78, 22)
-     - SDRAM controller of channel 2
-     - 4,712
-     - 13
-     - at the right end of bank 0 and above the first DP16KD row, because the
-       band under bank 0 holds no block RAM
-   * - host_bus
-     - (79, 2) to (124, 9)
-     - host bus interface
-     - 2,944
-     - 0
-     - under bank 1
-   * - host
-     - (79, 76) to (100, 93)
-     - host core and its two clock-crossing FIFOs
-     - 2,992
-     - 10
-     - above bank 4
-
-Cells that no region claims are placed freely. They are the clock and reset
-logic, the top-level glue, the SDRAM and host I/O registers, the channel FIFOs
-and response adapters, and every cell whose name cannot be trusted (see
-below).
-
-Loads and margins
-~~~~~~~~~~~~~~~~~
-
-The script prints the load of each region as it runs. On the netlist of
-commit d2bf743 it constrains 62,960 of the 90,777 LUT, FF and block RAM
-cells. The block RAM column counts the DP16KD of the units in each region,
-which are placed freely.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Region
      - LUTs
      - FFs
      - DP16KD
-   * - port1
-     - 4,111 (38%)
-     - 6,778 (63%)
-     - 14 of 20
-   * - port0
-     - 4,119 (36%)
-     - 6,791 (59%)
-     - 14 of 40
-   * - port3
-     - 4,220 (39%)
-     - 6,867 (64%)
-     - 14 of 19
-   * - port2
-     - 4,208 (36%)
-     - 6,804 (59%)
-     - 14 of 38
-   * - centre
-     - 5,751 (35%)
-     - 4,833 (29%)
-     - 34 of 39
-   * - channel0 to channel2
-     - 363 to 389 (6 to 11%)
-     - 924 to 930 (14 to 28%)
-     - 2
+     - Reason
+   * - port0_mac
+     - (2, 4) to (63, 49)
+     - 893 of 20,832
+     - 1,269 of 20,832
+     - 4 of 54
+     - RGMII pins of port 0 in bank 7
+   * - port1_mac
+     - (2, 2) to (54, 29)
+     - 869 of 11,024
+     - 1,270 of 11,024
+     - 4 of 23
+     - RGMII pins of port 1 in bank 7
+   * - port2_mac
+     - (83, 2) to (124, 49)
+     - 881 of 14,784
+     - 1,266 of 14,784
+     - 4 of 34
+     - RGMII pins of port 2 in bank 2
+   * - port3_mac
+     - (65, 2) to (122, 26)
+     - 895 of 10,672
+     - 1,265 of 10,672
+     - 4 of 24
+     - RGMII pins of port 3 in bank 2
+   * - channel0_controller
+     - (2, 65) to (61, 90)
+     - 394 of 11,520
+     - 926 of 11,520
+     - 2 of 52
+     - SDRAM pins of channel 0 in bank 6
+   * - channel1_controller
+     - (88, 59) to (124, 78)
+     - 375 of 5,624
+     - 928 of 5,624
+     - 2 of 15
+     - SDRAM pins of channel 1 in bank 3
+   * - channel2_controller
+     - (10, 2) to (52, 40)
+     - 378 of 12,384
+     - 930 of 12,384
+     - 2 of 19
+     - SDRAM pins of channel 2 in bank 0
    * - host_bus
-     - 133 (4%)
-     - 245 (8%)
-     - 0
-   * - host
-     - 1,827 (61%)
-     - 1,448 (48%)
-     - 9 of 10
+     - (81, 11) to (109, 62)
+     - 131 of 11,136
+     - 246 of 11,136
+     - 0 of 26
+     - host bus pins in bank 1, below them
 
-The ports are bound by their flip-flops. The field image grows each transport
-and mover by a tenth, about 490 FFs and 360 LUTs a port, which brings port1
-and port3 to 68% of their FF sites and port0 and port2 to 64%. Every region
-therefore stays under the 70% aim with the field image. These figures count
-the constrained cells only, and the free cells add to them wherever the placer
-puts them. The host region is
-the fullest in LUTs and block RAM. It can grow to the left into the centre if
-the host port grows.
+The held units take 12,952 of the 93,389 LUT, FF and block RAM cells, and no
+region is above 16% of its sites. The field image adds its atomics to the
+transports and movers, which are not held, so the same regions serve it.
+Block RAM is counted against its region but placed freely (see below).
+
+Two rules of nextpnr
+~~~~~~~~~~~~~~~~~~~~
+
+The annealing pass can swap a constrained cell out of its region, because a
+swap checks the region of the moving cell only, and it searches for the next
+site of such a cell around the nearest point of the region's bounding box and
+never gives up. A region must therefore be one rectangle of logic tiles, so
+that the search always finds a site, and block RAM is counted against its
+region but not constrained, because a DP16KD swapped out of a region whose
+edge lies more than three rows from a DP16KD row stops the placer for good.
+The first trial, which broke both rules, stopped in the annealing pass on
+seeds 1 and 2 (runs/pnr-06.md).
 
 Cell names
 ~~~~~~~~~~
 
 A cell is assigned by the hierarchy prefix of its name (for example
-``g_port[2].transport.``). Synthesis names a cell after a nearby net, and
+``g_port[2].mac.``). Synthesis names a cell after a nearby net, and
 when that net has no name of its own, the name is taken from a net several
 cells away, possibly in another unit. The script therefore trusts a name only
 when at most two cells lie between the cell and the named net, and, for a cell
@@ -1319,17 +1269,19 @@ to the unit of the prefix. Cells that nextpnr places together (a carry chain,
 a LUT and the FF it feeds, a LUT RAM) all go to the region that most of their
 trusted members have.
 
-The script stops the run with an error when a prefix in its table matches no
-cell, and when a region is given more DP16KD, LUTs or FFs than it has sites.
-Because the regions are keyed to prefixes and not to cell counts, a netlist
-change needs no edit here unless a unit is renamed or moved in the hierarchy.
+The script stops the run with an error when a held unit matches no cell, and
+when a region is given more DP16KD, LUTs or FFs than it has sites. Because
+the regions are keyed to prefixes and not to cell counts, a netlist change
+needs no edit here unless a unit is renamed or moved in the hierarchy; when
+units change in size or place, run ``flow/floorplan_regions.py`` on new
+placements without the floorplan and replace the table.
 ``tests/flow/test_floorplan.py`` runs the script on a stand-in context and
 on a small counter that holds no unit, where nextpnr must stop.
 
 ``scripts/placement_png.py`` draws a placement by unit from the
-``placement.txt`` that ``flow/pnr.sh`` writes before routing, with the region
-outlines on top, and counts the constrained cells that the annealing pass left
-outside their regions. Give it the place-and-route folder (for example
+``placement.txt`` that ``flow/pnr.sh`` writes before routing, and counts the
+held cells that the annealing pass left outside their regions (one of 12,952
+on seed 1 of runs/pnr-13.md). Give it the place-and-route folder (for example
 ``build/pnr/seed1``) and the PNG to write. Cells whose names are not trusted
 are drawn as *other*.
 

@@ -22,4 +22,7 @@ build/ and are not kept.
 | pnr-08.md | the integrated netlist of commit eac4399 on seeds 1 to 4 | every clock met but clk_core (84.4 to 88.2 MHz), two unit-to-unit loops named |
 | pnr-09.md | the transport-to-mover credit (commit 4e2868e), seeds 3 and 4 | loop gone; clk_core 90.6 and 78.0 MHz, limited by the parser's advance and the host core's decode |
 | pnr-10.md | release candidate 5dda606 from a clean checkout, seeds 1 to 4 | seed 2 meets every clock (clk_core 95.4 MHz); seeds 1, 3, 4 at 90.7 to 92.1 MHz, limited by the host core's decode and the event push |
-| pnr-11.md | release 1.0, `make release` from a clean checkout of commit 1cd07c4 | seeds 1 and 2 meet every clock (clk_core 93.76 and 95.04 MHz), hold and crossings clean; every other release step passes |
+| pnr-11.md | release candidate, `make release` from a clean checkout of commit 1cd07c4 | seeds 1 and 2 meet every clock (clk_core 93.76 and 95.04 MHz), hold and crossings clean; every other release step passes |
+| pnr-12.md | three floorplans on the netlist of commit 5acff75, four seeds each | static placer applies regions only when legalizing; the STATUS decode feeding the host synchronizer limits clk_core under every floorplan; STATUS levels launched from flops |
+| pnr-13.md | the fixed netlist without a floorplan, with all units held, and with the pin-facing units held | holding the MACs, controllers and host bus meets every clock on seeds 1, 2 and 4; adopted |
+| pnr-14.md | release 1.0, `make release` from a clean checkout of commit 10e8e0e | seeds 1, 2 and 4 meet every check (clk_core 94.37, 93.81, 94.14 MHz); every other step passes except host_port alone (120.9 MHz against 125) |

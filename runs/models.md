@@ -72,7 +72,9 @@ The whole `make model` of the release run at commit 1cd07c4, with the
 verifier's default thread count and the 300 s limit, gave every one of the
 21 expected outcomes. The longest runs took 81 s (sequencer), 73 s
 (collide), 71 s (refetch) and 68 s (region), and every fault variant failed
-within 13 s.
+within 13 s. The release run at commit 10e8e0e (runs/pnr-14.md), which
+shared the machine with the four place-and-route seeds, again gave all 21
+expected outcomes, the longest in 92 s.
 
 The directed test `dir woken_lookup_keeps_way` covers the same case in the
 RTL. It was run on the directory without the fix and failed on every seed

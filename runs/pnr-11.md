@@ -1,4 +1,4 @@
-# pnr-11: release 1.0, `make release` from a clean checkout of commit 1cd07c4
+# pnr-11: release candidate, `make release` from a clean checkout of commit 1cd07c4
 
 `make release` on a clean checkout of commit 1cd07c4 took 30 minutes on 15
 cores. It adds the host request decode in flip-flops and the registered
