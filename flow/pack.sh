@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-seed=${1:-1}
+source flow/seed.sh
+seed=${1:-$COMMITTED_SEED}
 out=build/pnr/seed$seed
 
 echo "pack: ecppack seed $seed"

@@ -4,7 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-committed=1
+source flow/seed.sh
+committed=$COMMITTED_SEED
 seeds=${PNR_SEEDS:-1 2 3 4}
 status=0
 

@@ -61,12 +61,39 @@ module host_events
     assign incoming_fatal = ((grant & fatal_held) != '0);
     assign push           = (transfer != '0) && (incoming_fatal || below_reserve);
 
-    // Register the room flag from the next count and grant
-    logic [COUNT_BITS-1:0] count_next;
-    logic                  taken;
+    // Register the room flags from the next count and grant. The next count is the count
+    // plus one, the count, or the count minus one (a pop needs a head, so the count is at
+    // least one then). Each compare is made on the registered count for all three and the
+    // push and the pop only choose among them, which keeps the push out of a carry chain.
+    localparam int BELOW = DEPTH - RESERVE;
+    localparam int LAST  = DEPTH - 1;
 
-    assign taken      = pop && head_valid;
-    assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(taken);
+    logic taken;
+    logic up;
+    logic down;
+    logic below_next;
+    logic last_below_next;
+    logic last_equal_next;
+
+    assign taken = pop && head_valid;
+    assign up    = push && !taken;
+    assign down  = !push && taken;
+
+    always_comb begin
+        if (up) begin
+            below_next      = count < COUNT_BITS'(BELOW - 1);
+            last_below_next = count < COUNT_BITS'(LAST - 1);
+            last_equal_next = count == COUNT_BITS'(LAST - 1);
+        end else if (down) begin
+            below_next      = count < COUNT_BITS'(BELOW + 1);
+            last_below_next = count < COUNT_BITS'(LAST + 1);
+            last_equal_next = count == COUNT_BITS'(LAST + 1);
+        end else begin
+            below_next      = count < COUNT_BITS'(BELOW);
+            last_below_next = count < COUNT_BITS'(LAST);
+            last_equal_next = count == COUNT_BITS'(LAST);
+        end
+    end
 
     // Pick the next source round robin, skipping the one served now
     logic [SOURCES-1:0] eligible;
@@ -87,9 +114,8 @@ module host_events
             grant         <= grant_next;
             dropped       <= (transfer != '0) && !push;
             fatal_held    <= fatal;
-            below_reserve <= count_next < COUNT_BITS'(DEPTH - RESERVE);
-            fatal_room <= (count_next < COUNT_BITS'(DEPTH - 1))
-                          || (count_next == COUNT_BITS'(DEPTH - 1) && grant_next == '0);
+            below_reserve <= below_next;
+            fatal_room    <= last_below_next || (last_equal_next && grant_next == '0);
         end
     end
 
