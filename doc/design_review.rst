@@ -16,7 +16,7 @@ The status column gives what exists and what passed. *Model passes* means
 that ``make model`` gives the expected outcome for the row: the model with
 every fix passes, and the run with that fix removed fails with the named
 check. *Passes* means that the named tests passed in ``make test``. Every
-status below holds for the release run of commit 10e8e0e (runs/pnr-14.md), in
+status below holds for the release run of commit 55bc567 (runs/pnr-15.md), in
 which ``make test``, ``make model``, ``make rate`` and the routed checks ran
 from a clean checkout and passed. Directory unit tests are named ``dir``
 with the task name, and top-level scenarios by their file in ``tests/cases``.

@@ -387,7 +387,7 @@ Yosys merges identical flops, so each copy is a separate flop with the
 ``keep`` attribute. After a change, count them in the synthesized netlist.
 It must hold 78 copy flops, each named
 ``<synchronizer>_copies.g_copy[N].held_TRELLIS_FF_Q`` (78 in the netlist of
-commit 10e8e0e).
+commit 55bc567).
 
 The routed check (``scripts/check_timing.py``) reads the per-net arc delays
 of the report. For each clock it takes the latest arrival at any sink of a
@@ -397,7 +397,7 @@ RAM RST). It fails when the sum exceeds the clock period or when a clock has
 no such net. nextpnr must run with ``--detailed-timing-report`` for these
 delays to be written. The figures below and in the hold bound come from the
 run of seed 1 recorded in runs/pnr-07.md, which placed and routed in 2,273 s
-and printed no hold violation. The release run of runs/pnr-14.md gives the
+and printed no hold violation. The release run of runs/pnr-15.md gives the
 latest release on each clock in the table of routed crossing delays below.
 
 .. list-table:: Latest reset release arc per domain, seed 1
@@ -556,7 +556,7 @@ Routed crossing delays
 
 The longest routed path between each pair of clocks, from its launching flop
 or pad to its first capturing flop, on the committed seed of the release run
-(runs/pnr-14.md, seed 1 of commit 10e8e0e). Every pair stays well inside its
+(runs/pnr-15.md, seed 4 of commit 55bc567). Every pair stays well inside its
 bound, and the other three seeds of that run give figures of the same size.
 
 .. list-table::
@@ -569,71 +569,71 @@ bound, and the other three seeds of that run give figures of the same size.
      - Bound
    * - no clock (pad or asynchronous start)
      - ``host_clk``
-     - 4.80 ns
+     - 4.22 ns
      - 15.15 ns
    * - ``clk_core``
      - ``clk_sdram``
-     - 3.63 ns
+     - 3.86 ns
      - 8.00 ns
    * - ``clk_core``
      - ``clk_tx``
-     - 2.70 ns
+     - 3.23 ns
      - 8.00 ns
    * - ``clk_core``
      - ``host_clk``
-     - 3.20 ns
+     - 2.96 ns
      - 10.67 ns
    * - ``clk_core``
      - ``rgmii_rxc[0]``
-     - 3.56 ns
+     - 3.34 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[1]``
-     - 3.00 ns
+     - 3.36 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[2]``
-     - 1.92 ns
+     - 2.33 ns
      - 8.00 ns
    * - ``clk_core``
      - ``rgmii_rxc[3]``
-     - 1.93 ns
+     - 1.87 ns
      - 8.00 ns
    * - ``clk_sdram``
      - ``clk_core``
-     - 3.97 ns
+     - 5.40 ns
      - 8.00 ns
    * - ``clk_tx``
      - ``clk_core``
-     - 2.74 ns
+     - 2.59 ns
      - 8.00 ns
    * - ``clk_tx``
      - ``host_clk``
-     - 1.38 ns
+     - 1.70 ns
      - 8.00 ns
    * - ``host_clk``
      - no clock (pad or asynchronous start)
-     - 6.59 ns
+     - 6.60 ns
      - 15.15 ns
    * - ``host_clk``
      - ``clk_core``
-     - 1.13 ns
+     - 1.48 ns
      - 10.67 ns
    * - ``rgmii_rxc[0]``
      - ``clk_core``
-     - 2.02 ns
+     - 1.89 ns
      - 8.00 ns
    * - ``rgmii_rxc[1]``
      - ``clk_core``
-     - 1.66 ns
+     - 1.82 ns
      - 8.00 ns
    * - ``rgmii_rxc[2]``
      - ``clk_core``
-     - 1.36 ns
+     - 1.65 ns
      - 8.00 ns
    * - ``rgmii_rxc[3]``
      - ``clk_core``
-     - 2.39 ns
+     - 2.17 ns
      - 8.00 ns
 
 The latest reset release arc of each domain on the same run, with the
@@ -647,28 +647,28 @@ The latest reset release arc of each domain on the same run, with the
      - Arrival and setup
      - Period
    * - ``clk_core``
-     - 7.19 ns
+     - 6.77 ns
      - 10.67 ns
    * - ``clk_tx``
-     - 3.87 ns
+     - 4.17 ns
      - 8.00 ns
    * - ``clk_sdram``
-     - 5.70 ns
+     - 6.57 ns
      - 8.00 ns
    * - ``host_clk``
-     - 5.27 ns
+     - 5.59 ns
      - 15.15 ns
    * - ``rgmii_rxc[0]``
-     - 4.18 ns
+     - 3.72 ns
      - 8.00 ns
    * - ``rgmii_rxc[1]``
-     - 3.70 ns
+     - 3.22 ns
      - 8.00 ns
    * - ``rgmii_rxc[2]``
-     - 4.12 ns
+     - 3.70 ns
      - 8.00 ns
    * - ``rgmii_rxc[3]``
-     - 3.66 ns
+     - 3.51 ns
      - 8.00 ns
 
 Reset crossings
@@ -1051,7 +1051,8 @@ least arrival minus the hold time of its sink, must exceed the skew of the
 clock network. The skew is assumed to be at most 0.3 ns, the figure used for
 the primary clock between banks 1 and 4 above. The routed check computes the
 margin for each clock from the per-net arc delays and the hold times of the
-database, and fails when it is 0.3 ns or less. On seed 1 the least margin is
+database, and fails when it is 0.3 ns or less. On the committed seed of the
+release run (runs/pnr-15.md, seed 4 of commit 55bc567) the least margin is
 0.41 ns on every clock, a direct Q to M hop (0.639 ns least arrival against a
 0.231 ns hold). The pad side of every I/O register is covered by the hold
 rows of the interface budgets above.
@@ -1157,9 +1158,11 @@ floorplan and gives each unit the box of the 5% to 95% quantiles of its cells
 on each axis, two tiles wider. ``flow/floorplan.py`` holds its table for all
 32 units (each MAC, parser, builder, transport and mover, the sequencer, the
 walker, each controller and channel core side, and the host bus, core and
-FIFOs) and holds the units named in ``HELD``. Holding all 32 met every clock
-on seeds 3 and 4 but not on the committed seed; holding the pin-facing units
-only met every clock on seeds 1, 2 and 4 (runs/pnr-13.md). Those three kinds
+FIFOs) and holds the units named in ``HELD``. On the netlist of commit
+10e8e0e, holding all 32 met every clock on seeds 3 and 4 but not on seed 1,
+and holding the pin-facing units only met every clock on seeds 1, 2 and 4
+(runs/pnr-13.md); on the release netlist of commit 55bc567 it meets every
+clock on seeds 2, 3 and 4 (runs/pnr-15.md). Those three kinds
 of unit are the ones whose place the pins fix, and holding them keeps their
 I/O paths and their clock domains (the receive clocks, clk_sdram, host_clk)
 short whatever the core units do.

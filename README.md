@@ -5,8 +5,8 @@ network memory node. Remote nodes write and read host-pinned regions of 192 MB o
 SDRAM on three 32-bit SDR channels through a translation directory. The device is
 an LFE5U-85F, speed grade 8, in CABGA756. The design is built with Yosys
 (read_slang), nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
-This tree holds the golden image, release 1.0, built from commit 10e8e0e
-(runs/pnr-14.md).
+This tree holds the golden image, release 1.0, built from commit 55bc567
+(runs/pnr-15.md).
 
 ## Documents
 
@@ -62,14 +62,14 @@ Placement, routing, the routed timing checks and ecppack are release runs
 |---|---|
 | make lint | Verilator -Wall, slang and Icarus elaboration of the whole design |
 | make synth | synth_ecp5 of the whole design into build/synth/ |
-| make pnr | synthesis, then nextpnr-ecp5 with the floorplan (flow/floorplan.py) on the committed seed (1) and seeds 2 to 4 side by side into build/pnr/seed*/, the routed clock, hold and crossing checks of each, ecppack of seed 1 and its placement picture; it passes when the committed seed and at least one other meet every check |
-| make pack | ecppack of the routed committed seed |
+| make pnr | synthesis, then nextpnr-ecp5 with the floorplan (flow/floorplan.py) on seeds 1 to 4 side by side into build/pnr/seed*/, the routed clock, hold and crossing checks of each, ecppack of the committed seed (4, named in flow/seed.sh) and its placement picture; it passes when the committed seed and at least one other meet every check |
+| make pack | ecppack of the routed committed seed (flow/seed.sh) |
 | make model | the Murphi models, every fix and every fix-removed variant (21 runs, about 6 minutes) |
 | make ooc | every unit placed and routed alone, side by side, each judged against a third above its clock (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
 | make rate | the rate runs at 0%, 50% and 100% reads, with the host copying, and with a port losing its clock or its link (about 12 minutes on three cores) |
 | make coverage | line coverage of rtl/ over every unit bench and the top scenarios (about 5 minutes) |
 | make smoke | the top_basic scenario on the synthesized netlist (about 27 minutes, most of it the Verilator build) |
-| make release | from a clean checkout: synthesis, then the four seeds and the netlist smoke test in the background while the tests, the models, the rate runs, coverage and the units alone run; it passes when every step passes and the committed seed and at least one other meet every routed check (about 35 minutes on 15 cores) |
+| make release | from a clean checkout: synthesis, then the four seeds and the netlist smoke test in the background while the tests, the models, the rate runs, coverage and the units alone run; it passes when every step passes and the committed seed and at least one other meet every routed check (about 45 minutes on 15 cores) |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
@@ -78,9 +78,8 @@ elsewhere.
 
 Figures name the run that made them; the runs are recorded in runs/. The
 release figures come from `make release` on a clean checkout of commit
-10e8e0e (runs/pnr-14.md), which exited 1 only because one unit alone
-(host_port) missed its mark, and CI figures from `.ci/run` on a clean
-checkout of the commit named.
+55bc567 (runs/pnr-15.md), which exited 0, and CI figures from `.ci/run` on
+a clean checkout of the commit named.
 
 ### Met
 
@@ -91,7 +90,7 @@ checkout of the commit named.
   scenarios judged by the reference model, the planted faults, the four-state
   reset run, the port-loss runs in short form, the synchronizer source check,
   and synthesis packed for the device and checked against its cell counts.
-  In the release run of commit 10e8e0e it ran 500 tests, all passing.
+  In the release run of commit 55bc567 it ran 500 tests, all passing.
   `.ci/run` on a clean checkout of commit c924010 (499 tests) took 249 s on
   this machine's 15 cores; the device check (synthesis and packing, 239 s) is
   its longest step.
@@ -102,34 +101,34 @@ checkout of the commit named.
   a channel reset and the whole statistics window.
 - The translation protocol passes its Murphi models, and each fix of R1 to R5,
   of cases 1, 2 and 5 and of the model findings M1 to M5 is shown necessary by a
-  model run that fails without it (runs/models.md; all 21 runs in the release run of commit 10e8e0e, the longest 92 s).
+  model run that fails without it (runs/models.md; all 21 runs in the release run of commit 55bc567, the longest 96 s).
 - Every port carries line rate on its busier wire with 1 KB payloads: 3.644 Gb/s
   over the four ports for all writes and for all reads and 3.568 Gb/s each way
   for an even mix, with no drop and no NAK; the ports hold it while the host
   copies through SDRAM, and the three other ports hold it while one port loses
   its receive clock or its link, whose queue pairs are failed, counts released
-  and errors posted within 5.3 µs of the loss against 100 µs (`make rate`, commit 10e8e0e, tb/rate/README.rst).
+  and errors posted within 5.3 µs of the loss against 100 µs (`make rate`, commit 55bc567, tb/rate/README.rst).
 - The SDRAM controller reaches about 94% data-bus efficiency for the 64-byte chunk
   mix, against the 80% target (tb/unit/sdram efficiency test).
-- The testbenches cover 98.3% of the RTL's counted lines (`make coverage`, commit 10e8e0e; the lines it cannot count are listed in its report).
+- The testbenches cover 98.3% of the RTL's counted lines (`make coverage`, commit 55bc567; the lines it cannot count are listed in its report).
 - No control output is unknown after reset in a four-state Icarus run of the
   whole top (tb/fourstate/README.rst).
 - The top_basic scenario passes on the synthesized netlist with the same judge
-  (`make smoke`, commit 10e8e0e, 1,762 s, most of it the Verilator build).
+  (`make smoke`, commit 55bc567, 2,131 s, most of it the Verilator build).
 - The LPF places and types all 289 pins on their planned banks (scripts/check_lpf.py),
   every LOCATE is honoured by nextpnr (runs/pnr-01.md), and MDIO is a BB with
   its output and enable registers in its I/O cell.
-- Place and route with the floorplan: on the committed seed (1) and on seeds 2
-  and 4 of commit 10e8e0e every clock meets its target after routing with no
-  allow-fail or allow-unconstrained option: clk_core 94.37, 93.81 and 94.14 MHz
-  against 93.75 MHz, clk_tx 153.5 MHz or more, clk_sdram 162.7 or more,
-  host_clk 89.5 or more and the four receive clocks 162.8 MHz or more, against
-  125 MHz (66 MHz for host_clk) (runs/pnr-14.md). The design uses 57% of the
+- Place and route with the floorplan: on the committed seed (4) and on seeds 2
+  and 3 of commit 55bc567 every clock meets its target after routing with no
+  allow-fail or allow-unconstrained option: clk_core 98.13, 94.96 and 98.02 MHz
+  against 93.75 MHz, clk_tx 156.8 MHz or more, clk_sdram 150.9 or more,
+  host_clk 100.9 or more and the four receive clocks 159.2 MHz or more, against
+  125 MHz (66 MHz for host_clk) (runs/pnr-15.md). The design uses 57% of the
   logic cells and 117 of the 208 block RAMs, and the bitstream packs.
 - Floorplan: flow/floorplan.py holds the four MACs, the three SDRAM
   controllers and the host bus interface in regions by their banks, drawn
   where the placer's own solve puts them, and `make pnr` applies it
-  (doc/pins_clocks.rst, Floorplan; runs/pnr-12.md and pnr-13.md).
+  (doc/pins_clocks.rst, Floorplan; runs/pnr-12.md, pnr-13.md and pnr-15.md).
 - Hold: no seed has a hold violation in nextpnr's analysis, which covers every
   register input of the fabric, block RAM and the fabric side of the I/O
   registers. What it does not cover (skew within a global clock, the pad side
@@ -142,21 +141,19 @@ checkout of the commit named.
   and bound in doc/pins_clocks.rst, each stays inside its bound on every seed,
   and every level synchronizer takes its input straight from a flip-flop, a
   pin or a constant (scripts/check_sync_sources.py, in the test command).
-- Out of context, nine of the ten units reach a third above their clock (`make ooc` at commit 10e8e0e; the least margin among them is the transport's 127.2 MHz against 125 MHz). host_port misses (see Open).
+- Out of context, every unit reaches a third above its clock (`make ooc` at commit 55bc567; the least margins are the transport's 127.2 MHz and host_port's 137.9 MHz on clk_core against 125 MHz).
 
 ### Open
 
-clk_core misses on seed 3 of commit 10e8e0e by 0.35 MHz (93.40 MHz), limited
-by a parser's advance. Placed and routed alone, host_port reaches 120.9 MHz on
-clk_core against the 125 MHz it is judged by, so `make release` exits 1 at
-that commit. The field image's atomics are not built. See the known issues.
+clk_core misses on seed 1 of commit 55bc567 by 0.55 MHz (93.20 MHz), limited
+by a parser's advance; the committed seed and the two others meet it. The
+field image's atomics are not built. See the known issues.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| clk_core on seed 3 | the committed seed and seeds 2 and 4 of commit 10e8e0e meet 93.75 MHz, but seed 3 reaches 93.40 MHz (runs/pnr-14.md). Its limit is port 1's parser advance, which leaves the parser for a cell about 20 columns away and returns (10.71 ns). Earlier attempts and their causes are in runs/pnr-05.md to pnr-13.md |
-| host_port alone below a third above clk_core | `make ooc` at commit 10e8e0e gives host_port 120.9 MHz on clk_core against 125 MHz (125.7 MHz at commit 1cd07c4, before the STATUS launch flops moved its placement). The limit is the event queue: a push decision feeds the 11-bit next count and the room compare in one cycle (8.27 ns, runs/pnr-14.md). In the whole device clk_core meets 93.75 MHz on three seeds, and any change of the RTL places the device anew, so the release keeps this netlist |
+| clk_core on seed 1 | the committed seed (4) and seeds 2 and 3 of commit 55bc567 meet 93.75 MHz, but seed 1 reaches 93.20 MHz (runs/pnr-15.md). Its limit is port 3's parser advance, which leaves the parser for a cell about 20 columns away and returns through the drop count (10.73 ns); the same path limits the seed that misses in runs/pnr-11.md, pnr-13.md and pnr-14.md. Earlier attempts and their causes are in runs/pnr-05.md to pnr-14.md |
 | Only the pin-facing units are held | the floorplan holds the MACs, the SDRAM controllers and the host bus interface. Regions for the ports, the directory and the host core as the plan draws them cost 37% to 40% more wire, because nextpnr's static placer applies regions only when it legalizes (runs/pnr-06.md, pnr-12.md); regions for all 32 units drawn from the placer's own solve met every clock on seeds 3 and 4 but not on the committed seed (runs/pnr-13.md). The transports, movers and directory therefore go where the placer puts them, which the field image's larger transports and movers may change |
 | Synchronizer source check covers level synchronizers only | scripts/check_sync_sources.py checks the input of every sync_bits first stage (84 of them, which include the Gray-pointer and toggle crossings); the sources of the asynchronous sets of the reset synchronizers follow the rule in doc/pins_clocks.rst (a flop or a pin, combined by an OR at most) but no script checks them |
 | Hold analysis limits | nextpnr-ecp5 checks hold on every fabric register input, block RAM and the fabric side of the I/O registers, but gives every sink of a global clock zero delay, so skew within a clock is not analysed; the check holds the least hold margin against an assumed 0.30 ns of global clock skew, a figure not taken from a data sheet. It also applies the delay of a fabric-routed clock with the wrong sign, which the design avoids by having no fabric clock (doc/pins_clocks.rst, Hold inside the device) |

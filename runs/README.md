@@ -25,4 +25,5 @@ build/ and are not kept.
 | pnr-11.md | release candidate, `make release` from a clean checkout of commit 1cd07c4 | seeds 1 and 2 meet every clock (clk_core 93.76 and 95.04 MHz), hold and crossings clean; every other release step passes |
 | pnr-12.md | three floorplans on the netlist of commit 5acff75, four seeds each | static placer applies regions only when legalizing; the STATUS decode feeding the host synchronizer limits clk_core under every floorplan; STATUS levels launched from flops |
 | pnr-13.md | the fixed netlist without a floorplan, with all units held, and with the pin-facing units held | holding the MACs, controllers and host bus meets every clock on seeds 1, 2 and 4; adopted |
-| pnr-14.md | release 1.0, `make release` from a clean checkout of commit 10e8e0e | seeds 1, 2 and 4 meet every check (clk_core 94.37, 93.81, 94.14 MHz); every other step passes except host_port alone (120.9 MHz against 125) |
+| pnr-14.md | release candidate, `make release` from a clean checkout of commit 10e8e0e | seeds 1, 2 and 4 meet every check (clk_core 94.37, 93.81, 94.14 MHz); every other step passes except host_port alone (120.9 MHz against 125) |
+| pnr-15.md | release 1.0, `make release` from a clean checkout of commit 55bc567 | exit 0; seeds 2, 3 and 4 meet every check (clk_core 94.96, 98.02, 98.13 MHz), committed seed 4; every other release step passes |

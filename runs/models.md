@@ -74,7 +74,8 @@ verifier's default thread count and the 300 s limit, gave every one of the
 (collide), 71 s (refetch) and 68 s (region), and every fault variant failed
 within 13 s. The release run at commit 10e8e0e (runs/pnr-14.md), which
 shared the machine with the four place-and-route seeds, again gave all 21
-expected outcomes, the longest in 92 s.
+expected outcomes, the longest in 92 s, and the release run at commit 55bc567
+(runs/pnr-15.md) gave them all again, the longest in 96 s.
 
 The directed test `dir woken_lookup_keeps_way` covers the same case in the
 RTL. It was run on the directory without the fix and failed on every seed
