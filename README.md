@@ -90,10 +90,10 @@ a clean checkout of the commit named.
   scenarios judged by the reference model, the planted faults, the four-state
   reset run, the port-loss runs in short form, the synchronizer source check,
   and synthesis packed for the device and checked against its cell counts.
-  In the release run of commit 55bc567 it ran 500 tests, all passing.
-  `.ci/run` on a clean checkout of commit c924010 (499 tests) took 249 s on
-  this machine's 15 cores; the device check (synthesis and packing, 239 s) is
-  its longest step.
+  `.ci/run` on a clean checkout of commit 61f2c67 with an empty HOME ran 500
+  tests, all passing, in 309 s on this machine's 15 cores; the device check
+  (synthesis and packing, 305 s) is its longest step. The release run of
+  commit 55bc567 ran the same 500 tests, all passing.
 - Every unit has a self-checking testbench, and the top-level testbench runs 23
   scenarios on the real top through its pins, including the design review's
   R1, R2, R4, R5, R6, R11 to R14 and C1, a reset of every domain alone in
