@@ -163,4 +163,6 @@ field image's atomics are not built. See the known issues.
 | Request at the issue head during the port-loss sweep | fixed and covered by the transport bench (port_loss_issue_hit); no top-level scenario hits the window, because the header-time prefetch finishes the walk before the frame ends |
 | Transmit reset with every port waiting | one transmit reset cannot reliably find all four builders holding a frame, because the transmit FIFO absorbs a port's read credit; top_tx_reset resets the domain once for each port instead, with 1 to 3 ports waiting each time |
 | Host floor share not reached | rate_host_copy asks for a sixth of the host's floor share of 0.39 M chunk slots/s a channel, so it shows that the host progresses at full port load, not that it reaches its floor share |
+| Event queue rewrite checked by simulation only | the room flags of the event queue are now chosen from compares on the registered count (commit 55bc567). The host bench's event_full test walks both the reserve and the full boundary and passes with all 500 tests, but no formal equivalence with the former form was completed: a bounded check of 30 cycles on a 4-source, 8-deep miter did not finish within 20 minutes |
+| Committed seed chosen after routing | seed 1 misses clk_core on the release netlist, so flow/seed.sh commits seed 4, the seed with the most clk_core margin, with seeds 2 and 3 also meeting every check; any change of the RTL places the device anew, and the committed seed must be chosen again from the four seeds |
 | Field image | atomics are reserved in the formats and the lock flag is carried, nothing more |
