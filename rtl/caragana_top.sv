@@ -2,7 +2,9 @@
 
 module caragana_top
     import rnic_pkg::*;
-(
+#(
+    parameter bit ATOMICS = 1'b0
+) (
     input  logic        clk_osc_25,
 
     input  logic [3:0]  rgmii_rxc,
@@ -283,7 +285,7 @@ module caragana_top
             .rgmii_txd(rgmii_txd[4*port +: 4]), .rgmii_tx_ctl(rgmii_tx_ctl[port]), .rgmii_txc(rgmii_txc[port])
         );
 
-        net_rx #(.PORT(2'(port))) parser (
+        net_rx #(.PORT(2'(port)), .ATOMICS(ATOMICS)) parser (
             .clk(clk_core), .rst(rst_core_parser[port]),
             .port_mac(port_mac[port]), .port_ip(port_ipv4[port]), .udp_port,
             .in_valid(mac_rx_valid[port]), .in_ready(mac_rx_ready[port]), .in_beat(mac_rx_beat[port]),
@@ -295,7 +297,7 @@ module caragana_top
             .drop(), .drop_reason(), .drop_count(drop_count[port]), .crc_error_count(crc_error_count[port])
         );
 
-        net_tx builder (
+        net_tx #(.ATOMICS(ATOMICS)) builder (
             .clk(clk_core), .rst(rst_core_builder[port]),
             .port_mac(port_mac[port]), .port_ip(port_ipv4[port]), .udp_port,
             .request_valid(tx_request_valid[port]), .request_ready(tx_request_ready[port]),
@@ -306,7 +308,7 @@ module caragana_top
             .out_valid(mac_tx_valid[port]), .out_ready(mac_tx_ready[port]), .out_beat(mac_tx_beat[port])
         );
 
-        transport_port #(.PORT(port)) transport (
+        transport_port #(.PORT(port), .ATOMICS(ATOMICS)) transport (
             .clk(clk_core), .rst(rst_core_transport[port]),
             .header_valid(header_valid[port]), .header_ready(header_ready[port]), .header(header[port]),
             .payload_valid(payload_valid[port]), .payload_ready(payload_ready[port]),
@@ -346,7 +348,7 @@ module caragana_top
             .count_port_losses(count_port_losses[port])
         );
 
-        mover_port #(.PORT(port)) mover (
+        mover_port #(.PORT(port), .ATOMICS(ATOMICS)) mover (
             .clk(clk_core), .rst(rst_core_mover[port]),
             .staging_write_valid(staging_write_valid[port]), .staging_write_slot(staging_write_slot[port]),
             .staging_write_word(staging_write_word[port]), .staging_write_data(staging_write_data[port]),

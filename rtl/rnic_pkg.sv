@@ -154,6 +154,14 @@ package rnic_pkg;
     logic       parity;
   } dir_release_t;
 
+  // Atomic kind of a mover command
+  typedef enum logic [1:0] {
+    ATOMIC_NONE      = 2'd0,
+    ATOMIC_CMP_SWAP  = 2'd1,
+    ATOMIC_FETCH_ADD = 2'd2,
+    ATOMIC_REPLAY    = 2'd3
+  } atomic_t;
+
   // Transfer handed to the mover once translated and counted
   typedef struct packed {
     logic        write;
@@ -164,6 +172,9 @@ package rnic_pkg;
     logic        parity;
     logic [7:0]  qp;
     logic [23:0] psn;
+    atomic_t     atomic;
+    logic [1:0]  read_slot;
+    logic [63:0] word;
   } mover_command_t;
 
   typedef struct packed {
@@ -174,6 +185,8 @@ package rnic_pkg;
     logic [7:0]  qp;
     logic [23:0] psn;
     logic        error;
+    logic        atomic;
+    logic [63:0] word;
   } mover_done_t;
 
   // Channel request, write data follows as eight 64-bit beats

@@ -3,7 +3,8 @@
 module mover_port
     import rnic_pkg::*;
 #(
-    parameter int PORT = 0
+    parameter int PORT = 0,
+    parameter bit ATOMICS = 1'b0
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -769,6 +770,8 @@ module mover_port
                     done.qp          <= finishing.qp;
                     done.psn         <= finishing.psn;
                     done.error       <= failed[finish_id] | finish_error;
+                    done.atomic      <= 1'b0;
+                    done.word        <= '0;
                 end
             end
         end

@@ -4,7 +4,8 @@ module net_rx
   import rnic_pkg::*;
 #(
     parameter logic [1:0] PORT      = 2'd0,
-    parameter int         FCS_BYTES = 0
+    parameter int         FCS_BYTES = 0,
+    parameter bit         ATOMICS   = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst,

@@ -2,7 +2,9 @@
 
 module net_tx
   import rnic_pkg::*;
-(
+#(
+    parameter bit ATOMICS = 1'b0
+) (
     input  logic        clk,
     input  logic        rst,
 

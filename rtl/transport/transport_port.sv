@@ -4,6 +4,7 @@ module transport_port
     import rnic_pkg::*;
 #(
     parameter int PORT = 0,
+    parameter bit ATOMICS = 1'b0,
     parameter int ACK_TIMEOUT_CYCLES = 187,
     parameter int ACK_BATCH = 16
 ) (
@@ -986,6 +987,9 @@ module transport_port
         mover_command.parity      = translation.parity;
         mover_command.qp          = issuing.qp;
         mover_command.psn         = issuing.psn;
+        mover_command.atomic      = ATOMIC_NONE;
+        mover_command.read_slot   = '0;
+        mover_command.word        = '0;
     end
     // Send a command only with the credit in hand. The valid is registered and the command words
     // hold through its cycle, because the issue registers load again only at its end.

@@ -946,7 +946,7 @@ module mover_tb;
             #1;
             command_valid = 1'b1;
             command = '{write: 1'b1, buffer_slot: 2'($urandom), address: place(512, 0), length: 11'd512,
-                        default: '0};
+                        atomic: ATOMIC_NONE, default: '0};
             repeat (3) begin
                 @(posedge clk);
                 #1;
