@@ -3,7 +3,7 @@
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: test lint synth pnr pack model ooc rate coverage smoke release clean
+.PHONY: test lint synth pnr pack flash model ooc rate coverage smoke release clean
 
 test:
 	$(PYTHON) tests/run_all.py
@@ -12,13 +12,18 @@ lint:
 	bash flow/lint.sh
 
 synth:
-	bash flow/synth.sh
+	IMAGE=golden bash flow/synth.sh
+	IMAGE=field bash flow/synth.sh
 
 pnr:
-	bash flow/pnr_seeds.sh
+	bash flow/pnr_images.sh
 
 pack:
-	bash flow/pack.sh
+	IMAGE=golden bash flow/pack.sh
+	IMAGE=field bash flow/pack.sh
+
+flash:
+	bash flow/flash.sh
 
 model:
 	bash model/run_models.sh

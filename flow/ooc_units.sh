@@ -16,11 +16,13 @@ host="rtl/host/host_pkg.sv rtl/host/host_queue.sv rtl/host/host_arbiter.sv rtl/h
 channel="rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv rtl/sdram/chan_core.sv
          tb/unit/sdram/sdram_io_fabric.sv rtl/sdram/sdram_channel.sv"
 
-echo "ooc_units: ten units, seed ${SEED:-1}"
+echo "ooc_units: ten units and the field image's transport and mover, seed ${SEED:-1}"
 bash flow/ooc.sh directory dir_top 125 $common $directory > build/ooc_directory.txt 2>&1 &
 bash flow/ooc.sh walker walker 125 $common rtl/directory/dir_pkg.sv rtl/directory/walker.sv > build/ooc_walker.txt 2>&1 &
 bash flow/ooc.sh transport transport_port 125 $common rtl/transport/transport_port.sv > build/ooc_transport.txt 2>&1 &
 bash flow/ooc.sh mover mover_port 125 $common rtl/mover/mover_port.sv > build/ooc_mover.txt 2>&1 &
+bash flow/ooc.sh transport_field transport_port 125 -G ATOMICS=1 $common rtl/transport/transport_port.sv > build/ooc_transport_field.txt 2>&1 &
+bash flow/ooc.sh mover_field mover_port 125 -G ATOMICS=1 $common rtl/mover/mover_port.sv > build/ooc_mover_field.txt 2>&1 &
 bash flow/ooc.sh mac mac_engine 166 $common $mac > build/ooc_mac.txt 2>&1 &
 bash flow/ooc.sh net_rx net_rx 125 $common rtl/net/net_rx.sv > build/ooc_net_rx.txt 2>&1 &
 bash flow/ooc.sh sdram_controller sdram_controller 166 $common rtl/sdram/sdram_pkg.sv rtl/sdram/sdram_controller.sv > build/ooc_sdram_controller.txt 2>&1 &
@@ -30,9 +32,12 @@ bash flow/ooc.sh host_port host_port 88 -G IO_CELLS=0 $common $host > build/ooc_
 wait
 
 status=0
-for unit in directory walker transport mover mac net_rx sdram_controller chan_core sdram_channel host_port; do
+for unit in directory walker transport transport_field mover mover_field mac net_rx sdram_controller chan_core sdram_channel host_port; do
     echo "ooc_units: $unit"
     cat "build/ooc_$unit.txt"
     grep -q "^PASS ooc.$unit " "build/ooc_$unit.txt" || status=1
 done
+# Field image growth against release 1.0
+python3 scripts/check_budget.py transport build/ooc/transport_field || status=1
+python3 scripts/check_budget.py mover build/ooc/mover_field || status=1
 exit $status

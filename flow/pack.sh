@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Bitstream packing: pack.sh [SEED]
+# Bitstream packing of one image: [IMAGE=golden|field] pack.sh [SEED]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source flow/seed.sh
 seed=${1:-$COMMITTED_SEED}
-out=build/pnr/seed$seed
+out=build/pnr/$IMAGE/seed$seed
 
-echo "pack: ecppack seed $seed"
+echo "pack: ecppack of the $IMAGE image, seed $seed"
 ecppack --compress "$out/caragana.config" "$out/caragana.bit"
 ls -l "$out/caragana.bit"

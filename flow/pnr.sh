@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Full-device place and route: pnr.sh [SEED]
+# Full-device place and route of one image: [IMAGE=golden|field] pnr.sh [SEED]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source flow/seed.sh
 seed=${1:-$COMMITTED_SEED}
-out=build/pnr/seed$seed
+out=build/pnr/$IMAGE/seed$seed
 mkdir -p "$out"
 rm -f "$out/caragana.config" "$out/caragana.bit" "$out/report.json" "$out/placed.svg" "$out/nextpnr.log" \
     "$out/floorplan.txt" "$out/placement.txt"
@@ -25,9 +25,9 @@ regions=${floorplan:+--pre-place $floorplan}
 export FLOORPLAN_OUT=$out
 
 # nextpnr writes its outputs even when a clock fails, and then exits 1
-echo "pnr: nextpnr-ecp5 seed $seed, $router, floorplan ${floorplan:-none}"
+echo "pnr: nextpnr-ecp5 $IMAGE image, seed $seed, $router, floorplan ${floorplan:-none}"
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
-    --json build/synth/caragana.json --lpf constraints/caragana.lpf \
+    --json build/synth/$IMAGE/caragana.json --lpf constraints/caragana.lpf \
     --placer static --router "$router" --seed "$seed" --detailed-timing-report $threads \
     $regions --pre-route flow/placement_dump.py \
     --textcfg "$out/caragana.config" --report "$out/report.json" \

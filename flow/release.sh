@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full-size runs from a clean checkout
+# Full-size runs of both images from a clean checkout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -8,15 +8,25 @@ status=0
 mkdir -p build/release
 echo "release: commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ', with local changes')"
 
-# Synthesize once for the seeds and the netlist smoke test
-echo "release: synthesis"
-bash flow/synth.sh || { echo "release: synthesis failed"; exit 1; }
+# Synthesize each image once for its seeds and its netlist smoke test
+echo "release: synthesis of the golden and field images"
+IMAGE=golden bash flow/synth.sh > build/release/synth_golden.txt 2>&1 &
+golden=$!
+IMAGE=field bash flow/synth.sh > build/release/synth_field.txt 2>&1 &
+field=$!
+wait $golden || { cat build/release/synth_golden.txt; echo "release: golden synthesis failed"; exit 1; }
+wait $field || { cat build/release/synth_field.txt; echo "release: field synthesis failed"; exit 1; }
+tail -n 6 build/release/synth_golden.txt build/release/synth_field.txt
 
-echo "release: seeds 1 to 4 and the netlist smoke test in the background"
-PNR_SYNTH=0 bash flow/pnr_seeds.sh > build/release/pnr_seeds.txt 2>&1 &
-seeds=$!
-bash flow/netlist_smoke.sh > build/release/netlist_smoke.txt 2>&1 &
-smoke=$!
+echo "release: four seeds and the netlist smoke test of each image in the background"
+background=()
+for image in golden field; do
+    IMAGE=$image PNR_SYNTH=0 bash flow/pnr_seeds.sh > "build/release/pnr_seeds_$image.txt" 2>&1 &
+    background+=($!)
+    NETLIST_SMOKE_BUILD=build/netlist/$image bash flow/netlist_smoke.sh "build/synth/$image/caragana.json" \
+        > "build/release/netlist_smoke_$image.txt" 2>&1 &
+    background+=($!)
+done
 
 echo "release: tests"
 python3 tests/run_all.py --jobs 6 || status=1
@@ -24,8 +34,10 @@ python3 tests/run_all.py --jobs 6 || status=1
 echo "release: protocol models"
 bash model/run_models.sh || status=1
 
-echo "release: rate runs"
-bash flow/rate_runs.sh || status=1
+for image in golden field; do
+    echo "release: rate runs of the $image image"
+    IMAGE=$image bash flow/rate_runs.sh || status=1
+done
 
 echo "release: line coverage of the RTL"
 bash flow/coverage.sh || status=1
@@ -34,13 +46,17 @@ echo "release: units out of context"
 bash flow/ooc_units.sh > build/release/ooc_units.txt 2>&1 || status=1
 grep -E "^(PASS|FAIL) ooc" build/release/ooc_units.txt
 
-echo "release: waiting for the netlist smoke test"
-wait $smoke || status=1
-grep -E "^(PASS|FAIL)" build/release/netlist_smoke.txt
+echo "release: waiting for the seeds and the netlist smoke tests"
+for job in "${background[@]}"; do
+    wait "$job" || status=1
+done
+for image in golden field; do
+    grep -E "^(PASS|FAIL)" "build/release/netlist_smoke_$image.txt"
+    grep -E "^pnr_seeds|^(PASS|FAIL)" "build/release/pnr_seeds_$image.txt"
+done
 
-echo "release: waiting for the seeds"
-wait $seeds || status=1
-grep -E "^pnr_seeds|^(PASS|FAIL)" build/release/pnr_seeds.txt
+echo "release: flash image"
+bash flow/flash.sh || status=1
 
 echo "release: done, status $status"
 exit $status

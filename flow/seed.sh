@@ -1,5 +1,8 @@
-# The committed seed: the place-and-route seed whose bitstream is packed and released.
-# Seed 1 misses clk_core by 0.55 MHz on the netlist of this commit while seeds 2, 3
-# and 4 meet every check, and seed 4 has the most clk_core margin (runs/pnr-15.md).
-# A change of the RTL places the device anew: choose again from the four seeds.
-COMMITTED_SEED=4
+# The committed seed of each image: the place-and-route seed whose bitstream is packed and
+# released. A change of the RTL places the device anew, so choose again from the four seeds
+# of that image's run.
+source flow/image.sh
+case "$IMAGE" in
+    golden) COMMITTED_SEED=4 ;;
+    field)  COMMITTED_SEED=4 ;;
+esac
