@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flash image: the field image boots from address 0, the golden image is the fallback
+# Flash image: the golden image at address 0, the field image after it
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,9 +15,9 @@ for bitstream in "$field" "$golden"; do
     [ -s "$bitstream" ] || { echo "FAIL flash $bitstream is missing, so run make pnr first"; exit 1; }
 done
 
-# 128 Mb flash, golden image in the upper half
-echo "flash: field $field at 0x000000, golden $golden at 0x800000"
-ecpmulti --flashsize 128 --input "$field" --golden "$golden" --goldenaddr 0x800000 \
+# The image at address 0 loads at power-up and carries the address of the next one,
+# which a PROGRAMN pulse loads. ecpmulti aborts with a single input.
+echo "flash: golden $golden at 0x000000, field $field at 0x800000, 128 Mb"
+ecpmulti --flashsize 128 --input "$golden" --input "$field" --address 0x800000 \
     --output "$out/caragana_flash.bin"
-ls -l "$out/caragana_flash.bin"
-echo "PASS flash"
+python3 scripts/check_flash.py "$out/caragana_flash.bin" 0x000000 0x800000
