@@ -129,6 +129,12 @@ def ports_from_rtl(path, top):
                 number += 1
             if number < len(lines) and lines[number].strip() == "(":
                 start = number
+            elif number < len(lines) and lines[number].strip() == "#(":
+                # Skip a parameter list, which ends where the port list opens
+                while number < len(lines) and lines[number].strip() != ") (":
+                    number += 1
+                if number < len(lines):
+                    start = number
     if start is None:
         raise CannotRun(f"{path}: no line 'module {top} (' found")
     ports = {}
