@@ -4,11 +4,12 @@ import itertools
 
 from .memory import MAY, MUST, NEVER, SDRAM_BYTES, Access, Memory, Owner
 from .qp import Context, Duplicate, Epoch, Expected, Fork, Nak, Record, classify, psn_add
-from .regions import (PAGE_BYTES, RIGHT_READ, RIGHT_WRITE, Descriptor, check_request,
+from .regions import (PAGE_BYTES, RIGHT_ATOMIC, RIGHT_READ, RIGHT_WRITE, Descriptor, check_request,
                       descriptor_address, page_entry_address, split_key, translate)
 from . import registers as reg
-from .wire import (FLAG_ACK_REQ, FLAG_READ_EXT, NAK_INVALID, NAK_OPERATIONAL, NAK_SEQUENCE,
-                   OP_READ_REQUEST, OP_WRITE, OP_WRITE_NOTIFY, DEFAULT_UDP_PORT, decode)
+from .wire import (ATOMIC_BYTES, ATOMIC_OPCODES, ATOMIC_PAYLOAD, FLAG_ACK_REQ, FLAG_READ_EXT, NAK_INVALID,
+                   NAK_OPERATIONAL, NAK_SEQUENCE, OP_READ_REQUEST, OP_WRITE, OP_WRITE_NOTIFY, DEFAULT_UDP_PORT,
+                   decode)
 
 PARAMETERS = {
     "settle_ns": 50000,
@@ -17,6 +18,7 @@ PARAMETERS = {
     "port_recover_ns": 100000,
     "host_reset_window_ns": 2000,
     "tx_reset_ns": 2000,
+    "atomics": 0,
 }
 
 LONGEST_FRAME = 1128
@@ -126,6 +128,7 @@ class Adapter:
     """
 
     def __init__(self, lines, choices=None, command_done=None, read_answers=None, evaluate=True):
+        # The atomics parameter selects the image: 0 golden, 1 field
         self.lines = sorted(lines, key=lambda line: (line.time, line.number))
         self.parameters = dict(PARAMETERS)
         for line in self.lines:
@@ -134,6 +137,7 @@ class Adapter:
                     raise ModelError(f"line {line.number}: unknown parameter {line.name}")
                 self.parameters[line.name] = line.value
         self.settle = self.parameters["settle_ns"]
+        self.atomics = bool(self.parameters["atomics"])
         self.choices = choices
         self.command_done = command_done
         self.read_answers = read_answers or {}
@@ -150,6 +154,8 @@ class Adapter:
         self.end_time = None
         self.dropped = []
         self.unknown_registers = set()
+        # Atomic records by the SDRAM address of their word
+        self.atomic_words = {}
 
         self._survey()
         for line in self.lines:
@@ -545,6 +551,12 @@ class Adapter:
         elif frame.opcode == OP_READ_REQUEST:
             header.kind = "read"
             header.error = None if not frame.payload and extension is None else NAK_INVALID
+        elif frame.opcode in ATOMIC_OPCODES and self.atomics:
+            header.kind = "atomic"
+            well_formed = (frame.length == ATOMIC_BYTES and extension is None
+                           and len(frame.payload) == ATOMIC_PAYLOAD[frame.opcode])
+            header.error = None if well_formed and frame.address % ATOMIC_BYTES == 0 else NAK_INVALID
+            return [header]
         parts = [header]
         if extension is not None and header.kind == "write":
             good = extension.opcode == OP_READ_REQUEST
@@ -553,6 +565,9 @@ class Adapter:
         return parts
 
     def _execute(self, context, epoch, part, duplicate, line):
+        if duplicate and part.kind == "atomic":
+            self._duplicate_atomic(epoch, part, line)
+            return True
         if duplicate and part.kind != "read":
             epoch.duplicates.append(Duplicate(part.psn, line.end, epoch.status(), line.number))
             return True
@@ -563,8 +578,11 @@ class Adapter:
         if not duplicate:
             record.index = len(epoch.records)
             epoch.records.append(record)
-        if part.kind == "read":
+        if part.kind in ("read", "atomic"):
             epoch.reads.append(record)
+        if part.kind == "atomic":
+            record.opcode = part.opcode
+            record.operands = part.payload
 
         # Run the static checks, read credit, translation and channel risk
         codes, addresses, channel = set(), set(), False
@@ -573,13 +591,13 @@ class Adapter:
             codes.add(code)
         else:
             credit_exceeded = False
-            if part.kind == "read":
+            if part.kind in ("read", "atomic"):
                 sure, possible = self._outstanding(epoch, line, record)
                 credit_exceeded = sure >= context.credit
                 if possible >= context.credit:
                     codes.add(NAK_INVALID)
             if not credit_exceeded:
-                right = RIGHT_WRITE if part.kind == "write" else RIGHT_READ
+                right = {"write": RIGHT_WRITE, "read": RIGHT_READ, "atomic": RIGHT_ATOMIC}[part.kind]
                 for address, failure in self._outcomes(context, part, line, right):
                     if failure:
                         codes.add(failure)
@@ -620,6 +638,29 @@ class Adapter:
         self._perform(context, epoch, record, part, addresses, line)
         return True
 
+    def _duplicate_atomic(self, epoch, part, line):
+        """A repeated atomic is dropped, or answered from the saved word once its original has completed."""
+        originals = [record for record in epoch.records if record.psn == part.psn and record.kind == "atomic"]
+        original = originals[-1] if originals else None
+        if original is None or original.status == NEVER or original.end >= line.time:
+            epoch.dropped_atomics.append((part.psn, line.number))
+            return
+        # The entry holds the newest atomic that completed, so a younger committed one may have replaced it
+        younger = [record for record in epoch.records if record.kind == "atomic" and record.index > original.index
+                   and record.status != NEVER and record.end < line.time]
+        answers = self.read_answers.get(epoch.key, {}).get(part.psn, [])
+        saved = bool(answers) and min(answers) < line.time and original.nak is None and original.status == MUST
+        may_save = original.nak is None or original.nak.status != MUST
+        if not may_save:
+            epoch.dropped_atomics.append((part.psn, line.number))
+            return
+        record = Record(epoch, part.psn, "atomic", line, ATOMIC_BYTES, True)
+        record.opcode = part.opcode
+        record.operands = part.payload
+        record.replay_of = original
+        record.status = MUST if saved and not younger and epoch.status() == MUST else MAY
+        epoch.reads.append(record)
+
     def _choice(self, epoch, number):
         if self.choices is None:
             return None
@@ -640,6 +681,12 @@ class Adapter:
         record.order = epoch.next_order()
         certain = len(addresses) == 1
         start, end = line.end, line.end + self.settle
+        if part.kind == "atomic":
+            if not certain:
+                raise ModelError(f"line {line.number}: an atomic whose table versions disagree about its frame")
+            record.address = min(addresses)
+            self.atomic_words.setdefault(record.address, []).append(record)
+            return
         for address in sorted(addresses):
             if part.kind == "write":
                 access = Access(epoch.stream, record.order, start, end, address, data=part.payload, owner=record, certain=certain)
@@ -737,6 +784,9 @@ class Adapter:
         for access in self.memory.accesses:
             if access.stream[0] == "qp" and not self.table_bytes.isdisjoint(range(access.address, access.address + access.length)):
                 raise ModelError(f"a port write at 0x{access.address:07x} reaches a region table or page list word")
+            if access.stream[0] == "qp" and any(access.address < word + ATOMIC_BYTES and word < access.address + access.length
+                                                for word in self.atomic_words):
+                raise ModelError(f"a port write at 0x{access.address:07x} reaches a word that atomics use")
         if not self.evaluate:
             return
         for epoch in self.epochs:

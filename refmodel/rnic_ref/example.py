@@ -3,9 +3,10 @@
 import json
 
 from .adapter import Adapter, command_list
-from .memory import MUST
+from .atomics import initial_word, time_order, word_events
+from .memory import MUST, NEVER
 from .scoreboard import access_line
-from .wire import NAK_SEQUENCE, OP_ACK, OP_NAK, OP_READ_RESPONSE, PSN_MODULUS, Frame, encode
+from .wire import NAK_SEQUENCE, OP_ACK, OP_ATOMIC_ACK, OP_NAK, OP_READ_RESPONSE, PSN_MODULUS, Frame, encode
 
 
 def _done(record):
@@ -40,7 +41,12 @@ def _epoch_frames(model, epoch, delay):
         elif _done(record) and record.kind == "write":
             answers.append((record.end + delay, "ack", record))
     for record in epoch.reads:
-        if _done(record):
+        original = record.replay_of
+        if original is not None:
+            # The ideal adapter saves the word as it answers, so a repeat after that is replayed
+            if record.status != NEVER and _done(original) and original.end + delay < record.end:
+                answers.append((record.end + delay, "read", record))
+        elif _done(record):
             answers.append((record.end + delay, "read", record))
     for nak in epoch.sequence_naks:
         if nak.status == MUST:
@@ -63,11 +69,14 @@ def _epoch_frames(model, epoch, delay):
             lost = record.response_lost and record.nak is None
             if not (_done(record) or lost) or record.end + delay > time:
                 break
-            if record.kind == "read" and id(record) not in answered and not lost:
+            if record.kind in ("read", "atomic") and id(record) not in answered and not lost:
                 break
             position += 1
         acknowledged = (epoch.first_psn + position) % PSN_MODULUS
-        if kind == "read":
+        if kind == "read" and item.kind == "atomic":
+            found = (item.replay_of or item).observed
+            raw = _frame(model, epoch, OP_ATOMIC_ACK, item.psn, acknowledged, payload=found.to_bytes(8, "little"))
+        elif kind == "read":
             payload = bytes(min(values) for values in item.payload)
             raw = _frame(model, epoch, OP_READ_RESPONSE, item.psn, acknowledged, payload=payload)
         elif kind == "ack":
@@ -80,6 +89,35 @@ def _epoch_frames(model, epoch, delay):
         if kind == "fatal":
             break
     return entries
+
+
+def _atomic_words(model):
+    """Run the accesses to each atomic word in the order of their arrival, and note every word an atomic finds."""
+    words = {}
+    for address in model.atomic_words:
+        events = word_events(model, address, MUST, NEVER)
+        done = [event for event in events if event.kind != "atomic" or not event.optional]
+        before, final = time_order(initial_word(model, address), done)
+        reads = {}
+        for event, value in before:
+            if event.kind == "atomic":
+                event.record.observed = value
+            elif event.kind == "read":
+                reads[event.read.line] = value
+        words[address] = (reads, final, before)
+    return words
+
+
+def _atomic_lanes(words, read, value):
+    for address, (reads, _, _) in words.items():
+        if read.line not in reads:
+            continue
+        for lane in range(4):
+            offset = read.address + lane - address
+            if 0 <= offset < 8:
+                byte = (reads[read.line] >> 8 * offset) & 0xFF
+                value = (value & ~(0xFF << 8 * lane)) | (byte << 8 * lane)
+    return value
 
 
 def _first_cycles(lines):
@@ -107,6 +145,7 @@ def ideal_log(lines, choices=None, delay=1000, command_delay=2000):
     """
     command_done = {command.sequence: command.time + command_delay for command in command_list(lines)}
     model = Adapter(lines, choices if choices is not None else {}, command_done)
+    atomic_words = _atomic_words(model)
     entries = []
     for epoch in model.epochs:
         entries += _epoch_frames(model, epoch, delay)
@@ -128,6 +167,7 @@ def ideal_log(lines, choices=None, delay=1000, command_delay=2000):
             continue
         if read.byte_sets is not None:
             value = sum(min(values) << 8 * lane for lane, values in enumerate(read.byte_sets))
+            value = _atomic_lanes(atomic_words, read, value)
         else:
             value = read.value
         entries.append({"t": read.time + 100, "kind": "host_read", "addr": read.address, "data": value})
@@ -136,6 +176,9 @@ def ideal_log(lines, choices=None, delay=1000, command_delay=2000):
 
     # Dump every word the SDRAM models hold
     final = model.memory.final_map()
+    for address, (_, value, _) in atomic_words.items():
+        for lane in range(8):
+            final[address + lane] = {(value >> 8 * lane) & 0xFF}
     for word in sorted({address & ~3 for address in final}):
         data = bytes(min(final.get(word + lane, {0})) for lane in range(4))
         entries.append({"kind": "sdram", "addr": word, "data": data.hex()})

@@ -79,6 +79,12 @@ class Record(Item):
         self.payload = None
         self.nak = None
         self.completion = None
+        # Atomics: opcode, operands, word address, the original of a replay, and the word an ATOMIC_ACK carried
+        self.opcode = None
+        self.operands = b""
+        self.address = None
+        self.replay_of = None
+        self.observed = None
 
     def label(self):
         return f"{self.kind} PSN 0x{self.psn:06x} (line {self.line})"
@@ -151,6 +157,8 @@ class Epoch:
         self.sequence_naks = []
         self.duplicates = []
         self.forks = []
+        # Repeated atomics that must be dropped, as (PSN, line)
+        self.dropped_atomics = []
         self.degraded = False
         self.failed = False
         self.zombie_until = None

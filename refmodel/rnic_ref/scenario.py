@@ -5,8 +5,9 @@ import json
 from . import registers as reg
 from .regions import RIGHT_ATOMIC, RIGHT_READ, RIGHT_WRITE, Descriptor, descriptor_address, make_key, page_list_bytes
 from .stimulus import Line, dump, validate
-from .wire import (BYTE_NS, DEFAULT_UDP_PORT, GAP_BYTES, OP_READ_REQUEST, OP_WRITE, OP_WRITE_NOTIFY,
-                   ReadExtension, build_request, corrupt, ip_to_int, mac_to_int, wire_ns)
+from .wire import (ATOMIC_BYTES, BYTE_NS, DEFAULT_UDP_PORT, GAP_BYTES, OP_CMP_SWAP, OP_FETCH_ADD, OP_READ_REQUEST,
+                   OP_WRITE, OP_WRITE_NOTIFY, ReadExtension, atomic_payload, build_request, corrupt, ip_to_int,
+                   mac_to_int, wire_ns)
 
 SETUP_START_NS = 30000
 HOST_GAP_NS = 200
@@ -15,7 +16,8 @@ CORE_RESET_NS = 10000
 # An SDRAM read may hold the bus for up to 10 us at full port load
 SDRAM_READ_NS = 11000
 REGISTER_READ_NS = 500
-OPCODES = {"write": OP_WRITE, "write_notify": OP_WRITE_NOTIFY, "read": OP_READ_REQUEST}
+OPCODES = {"write": OP_WRITE, "write_notify": OP_WRITE_NOTIFY, "read": OP_READ_REQUEST,
+           "cmp_swap": OP_CMP_SWAP, "fetch_add": OP_FETCH_ADD}
 REGISTER_NAMES = {
     "CONTROL": reg.CONTROL,
     "IRQ_ENABLE": reg.IRQ_ENABLE,
@@ -176,6 +178,14 @@ class Writer:
         if event["op"] == "read":
             payload = b""
             length = number(event.get("length", 64))
+        elif event["op"] in ("cmp_swap", "fetch_add"):
+            if "data" in event:
+                payload = bytes.fromhex(event["data"])
+            elif event["op"] == "fetch_add":
+                payload = atomic_payload(OP_FETCH_ADD, number(event.get("add", 1)))
+            else:
+                payload = atomic_payload(OP_CMP_SWAP, number(event.get("swap", 0)), number(event.get("compare", 0)))
+            length = number(event.get("length_field", ATOMIC_BYTES))
         else:
             if "data" in event:
                 payload = bytes.fromhex(event["data"])

@@ -4,10 +4,12 @@ import dataclasses
 import json
 
 from .adapter import Adapter, command_list
+from .atomics import Undecided, fetch_add_repeats, initial_word, serial_order, word_events
 from .memory import MUST, NEVER
 from .qp import linear
 from . import registers as reg
-from .wire import NAK_SEQUENCE, OP_NAK, OP_READ_RESPONSE, OPCODE_NAMES, parse_response
+from .wire import (NAK_SEQUENCE, OP_ATOMIC_ACK, OP_NAK, OP_READ_RESPONSE, OPCODE_NAMES, parse_response,
+                   word_value)
 
 KINDS = ("tx_frame", "completion", "event", "host_read", "sdram", "late", "first_cycle", "end")
 REPORT_LIMIT = 8
@@ -24,6 +26,7 @@ class Observation:
         self.data = record.get("data")
         self.raw = record.get("bytes")
         self.line = record.get("line")
+        self.read_start = record.get("start") if self.kind == "host_read" else None
         self.domain = record.get("domain")
         self.unit = record.get("unit")
         self.start = record.get("start")
@@ -187,7 +190,7 @@ class Checker:
         read_answers = {}
         for key, items in frames.items():
             for time, frame, _ in items:
-                if frame.opcode == OP_READ_RESPONSE:
+                if frame.opcode in (OP_READ_RESPONSE, OP_ATOMIC_ACK):
                     read_answers.setdefault(key, {}).setdefault(frame.psn, []).append(time)
         open_model = Adapter(self.lines, None, command_done, read_answers, evaluate=False)
         choices = {}
@@ -213,7 +216,7 @@ class Checker:
             if item.kind != "tx_frame":
                 continue
             where = f"port {item.port} frame at {item.time} ns (log line {item.number})"
-            frame, errors = parse_response(item.raw)
+            frame, errors = parse_response(item.raw, model.atomics)
             if errors:
                 if not quiet:
                     for error in errors:
@@ -241,12 +244,14 @@ class Checker:
 
     def run(self):
         frames = self._frames(self.model)
+        self.deferred = []
         for epoch in self.model.epochs:
             self._check_epoch(epoch, frames.get(epoch.key, []))
         self._check_queue("completion", self.model.completions, self._completion_key)
         self._check_queue("event", self.model.events, self._event_key)
         self._check_sdram()
         self._check_host_reads()
+        self._check_atomics()
         for item in self.observations:
             if item.kind == "late":
                 self.report(f"stimulus line {item.line} ran late, at {item.time} ns")
@@ -290,11 +295,17 @@ class Checker:
                 self.report(f"{where}: {OPCODE_NAMES[frame.opcode]} PSN 0x{frame.psn:06x} after the fatal NAK of {name}")
                 continue
             if frame.opcode == OP_READ_RESPONSE:
-                record = match("read", time, lambda item: item.nak is None and item.psn == frame.psn, where,
-                               f"READ_RESPONSE PSN 0x{frame.psn:06x}")
+                record = match("read", time, lambda item: item.kind == "read" and item.nak is None and item.psn == frame.psn,
+                               where, f"READ_RESPONSE PSN 0x{frame.psn:06x}")
                 if record is not None:
                     answered.add(id(record))
                     self._compare_payload(record, frame.payload, where)
+            elif frame.opcode == OP_ATOMIC_ACK:
+                record = match("read", time, lambda item: item.kind == "atomic" and item.nak is None and item.psn == frame.psn,
+                               where, f"ATOMIC_ACK PSN 0x{frame.psn:06x}")
+                if record is not None:
+                    answered.add(id(record))
+                    self._atomic_answer(record, word_value(frame.payload), time, where)
             elif frame.opcode == OP_NAK and frame.syndrome == NAK_SEQUENCE:
                 match("sequence", time, lambda item: item.psn == frame.psn, where, f"sequence NAK PSN 0x{frame.psn:06x}")
             elif frame.opcode == OP_NAK:
@@ -318,8 +329,8 @@ class Checker:
                         problem = "did not complete"
                     elif record.end >= time:
                         problem = "had not arrived"
-                    elif record.kind == "read" and id(record) not in answered and not record.response_lost:
-                        problem = "was a read not yet answered"
+                    elif record.kind in ("read", "atomic") and id(record) not in answered and not record.response_lost:
+                        problem = f"was {'a read' if record.kind == 'read' else 'an atomic'} not yet answered"
                 if problem:
                     psn = (epoch.first_psn + index) % (1 << 24)
                     self.report(f"{where}: acknowledged PSN 0x{frame.acknowledged_psn:06x} covers PSN 0x{psn:06x}, which {problem} ({name})")
@@ -351,6 +362,8 @@ class Checker:
                 self.report(f"{name}: duplicate write PSN 0x{duplicate.psn:06x} (line {duplicate.line}) was not acknowledged again")
 
     def _describe(self, kind, item):
+        if kind == "read" and item.kind == "atomic":
+            return f"ATOMIC_ACK for {item.label()}"
         if kind == "read":
             return f"READ_RESPONSE for {item.label()}"
         codes = "/".join(f"0x{code:02x}" for code in sorted(item.codes))
@@ -360,7 +373,11 @@ class Checker:
         if len(payload) != record.length:
             self.report(f"{where}: READ_RESPONSE PSN 0x{record.psn:06x} carries {len(payload)} bytes, expected {record.length}")
             return
-        wrong = [offset for offset, value in enumerate(payload) if value not in record.payload[offset]]
+        # Bytes of a word that atomics use are judged against the word's serial order
+        shared = self._atomic_bytes(record)
+        for offset, places in shared.items():
+            self.deferred.append((places, payload[offset], f"{where}: READ_RESPONSE PSN 0x{record.psn:06x} byte {offset}"))
+        wrong = [offset for offset, value in enumerate(payload) if offset not in shared and value not in record.payload[offset]]
         for offset in wrong[:REPORT_LIMIT]:
             allowed = ", ".join(f"0x{value:02x}" for value in sorted(record.payload[offset]))
             self.report(f"{where}: READ_RESPONSE PSN 0x{record.psn:06x} byte {offset} is 0x{payload[offset]:02x}, expected {allowed}")
@@ -412,6 +429,72 @@ class Checker:
                 if entry.effective == MUST:
                     self.report(f"missing {kind} {entry.label} [{' '.join(f'{word:08x}' for word in entry.words)}]")
 
+    def _atomic_answer(self, record, value, time, where):
+        original = record.replay_of
+        if original is None:
+            record.observed, record.observed_time = value, time
+            return
+        # A replay must carry the word that its original found
+        if original.observed is None:
+            original.observed, original.observed_time = value, time
+        elif original.observed != value:
+            self.report(f"{where}: ATOMIC_ACK PSN 0x{record.psn:06x} replays 0x{value:016x}, "
+                        f"but the original ATOMIC_ACK carried 0x{original.observed:016x}")
+
+    def _atomic_bytes(self, record):
+        """Offsets of a read's payload that fall in atomic words, each with its (word, lane) places."""
+        places = {}
+        for access in record.reads:
+            for word in self.model.atomic_words:
+                for lane in range(8):
+                    offset = word + lane - access.address
+                    if 0 <= offset < record.length:
+                        places.setdefault(offset, []).append((word, lane))
+        return places
+
+    def _in_atomic_word(self, address):
+        return (address & ~7) in self.model.atomic_words
+
+    def _check_atomics(self):
+        """Each atomic word must follow one serial order of its atomics and host accesses."""
+        observed = {}
+        for item in self.observations:
+            if item.kind == "sdram":
+                for offset, value in enumerate(item.data):
+                    observed[item.address + offset] = value
+        held = {}
+        for address in sorted(self.model.atomic_words):
+            events = [event for event in word_events(self.model, address, MUST, NEVER)
+                      if event.kind != "read" or None not in event.lanes.values()]
+            initial = initial_word(self.model, address)
+            final = int.from_bytes(bytes(observed.get(address + lane, 0) for lane in range(8)), "little")
+            where = f"atomic word 0x{address:07x}"
+            for first, second in fetch_add_repeats(events):
+                self.report(f"{where}: {first.label} and {second.label} both returned 0x{first.value:016x}")
+            try:
+                order = serial_order(initial, events, final)
+            except Undecided as error:
+                self.report(f"{where}: the serial order check could not decide ({error}), so the word is not judged")
+                continue
+            if order is None:
+                acks = ", ".join(f"{event.label} 0x{event.value:016x}" for event in events
+                                 if event.kind == "atomic" and event.value is not None)
+                self.report(f"{where}: no serial order of its {len(events)} accesses turns 0x{initial:016x} into the "
+                            f"final 0x{final:016x} and gives the ATOMIC_ACK words and host reads seen ({acks})")
+                held[address] = None
+                continue
+            held[address] = {value for _, value in order} | {final}
+        for places, value, text in self.deferred:
+            allowed = set()
+            for word, lane in places:
+                values = held.get(word)
+                if values is None:
+                    allowed = None
+                    break
+                allowed |= {(word_ >> 8 * lane) & 0xFF for word_ in values}
+            if allowed is not None and value not in allowed:
+                self.report(f"{text} is 0x{value:02x}, a value the atomic word never held")
+
     def _check_sdram(self):
         observed = {}
         for item in self.observations:
@@ -421,6 +504,8 @@ class Checker:
         final = self.model.memory.final_map()
         wrong = []
         for address in sorted(set(observed) | set(final)):
+            if self._in_atomic_word(address):
+                continue
             value = observed.get(address, 0)
             allowed = final.get(address, {0})
             if value not in allowed:
@@ -444,9 +529,13 @@ class Checker:
             if not read.checked:
                 continue
             value = seen[found].data
+            read.observed, read.observed_time = value, seen[found].time
+            if seen[found].read_start is not None:
+                read.observed_start = _number(seen[found].read_start, "start")
             if read.byte_sets is not None:
                 lanes = [(value >> 8 * lane) & 0xFF for lane in range(4)]
-                if any(lanes[lane] not in read.byte_sets[lane] for lane in range(4)):
+                if any(lanes[lane] not in read.byte_sets[lane] for lane in range(4)
+                       if not self._in_atomic_word(read.address + lane)):
                     self.report(f"host read of 0x{read.address:07x} (line {read.line}) returned 0x{value:08x}, not an allowed value")
             elif value != read.value:
                 self.report(f"host read of 0x{read.address:07x} (line {read.line}) returned 0x{value:08x}, expected 0x{read.value:08x}")

@@ -26,6 +26,10 @@ def describe(model):
                    + (", outcome open" if epoch.degraded else ""))
         for record in epoch.records + [read for read in epoch.reads if read.duplicate]:
             where = ", ".join(f"0x{access.address:07x}" for access in record.writes + record.reads)
+            if record.kind == "atomic" and record.address is not None:
+                where = f"0x{record.address:07x}"
+            elif record.replay_of is not None:
+                where = "the saved word"
             out.append(f"  {record.label()} {_status(record)}" + (f" at {where}" if where else ""))
             if record.nak is not None:
                 codes = "/".join(f"0x{code:02x}" for code in sorted(record.nak.codes))

@@ -57,6 +57,31 @@ BYTE_NS = 8
 
 SMALLEST_FRAME = TRANSPORT_OFFSET + HEADER_BYTES + TRAILER_BYTES + FCS_BYTES
 
+# Atomics of the field image work on aligned 64-bit words
+ATOMIC_OPCODES = (OP_CMP_SWAP, OP_FETCH_ADD)
+ATOMIC_BYTES = 8
+ATOMIC_PAYLOAD = {OP_CMP_SWAP: 16, OP_FETCH_ADD: 8}
+WORD_MASK = (1 << 64) - 1
+
+
+def atomic_payload(opcode, operand, compare=0):
+    """Operands in memory byte order: the addend, or the compare value then the swap value."""
+    if opcode == OP_FETCH_ADD:
+        return (operand & WORD_MASK).to_bytes(8, "little")
+    return (compare & WORD_MASK).to_bytes(8, "little") + (operand & WORD_MASK).to_bytes(8, "little")
+
+
+def word_value(data):
+    return int.from_bytes(bytes(data[:8]), "little")
+
+
+def atomic_result(opcode, payload, old):
+    """New word that an atomic leaves, given the word it found."""
+    if opcode == OP_FETCH_ADD:
+        return (old + word_value(payload)) & WORD_MASK
+    compare, swap = word_value(payload[:8]), word_value(payload[8:16])
+    return swap if old == compare else old
+
 
 def mac_to_int(text):
     if isinstance(text, int):
@@ -297,11 +322,20 @@ def decode(raw):
     return frame, errors
 
 
-def request_errors(frame):
-    """Deviations of a request from what a conforming requester sends."""
+def request_errors(frame, atomics=False):
+    """Deviations of a request from what a conforming requester sends, atomics allowed in the field image."""
     errors = []
     opcode = frame.opcode
-    _check(errors, opcode in (OP_WRITE, OP_WRITE_NOTIFY, OP_READ_REQUEST), "transport.opcode", f"0x{opcode:02x} is not a request")
+    requests = (OP_WRITE, OP_WRITE_NOTIFY, OP_READ_REQUEST) + (ATOMIC_OPCODES if atomics else ())
+    _check(errors, opcode in requests, "transport.opcode", f"0x{opcode:02x} is not a request")
+    if atomics and opcode in ATOMIC_OPCODES:
+        _check(errors, frame.length == ATOMIC_BYTES, "transport.length", f"{frame.length} in an atomic, expected 8")
+        _check(errors, len(frame.payload) == ATOMIC_PAYLOAD[opcode], "transport.payload",
+               f"{len(frame.payload)} bytes, expected {ATOMIC_PAYLOAD[opcode]}")
+        _check(errors, frame.address % ATOMIC_BYTES == 0, "transport.address", f"0x{frame.address:x} is not 8-byte aligned")
+        _check(errors, frame.extension is None, "transport.flags", "READ_EXT on an atomic")
+        _check(errors, frame.immediate == 0, "transport.immediate", "nonzero in an atomic")
+        return errors
     _check(errors, frame.flags & ~(FLAG_ACK_REQ | FLAG_READ_EXT) == 0, "transport.flags", f"reserved bits set in 0x{frame.flags:02x}")
     if frame.flags & FLAG_READ_EXT:
         _check(errors, opcode in (OP_WRITE, OP_WRITE_NOTIFY), "transport.flags", "READ_EXT on a request that is not a write")
@@ -324,17 +358,22 @@ def request_errors(frame):
     return errors
 
 
-def response_errors(frame):
-    """Deviations of a response from the fields the responder must send."""
+def response_errors(frame, atomics=False):
+    """Deviations of a response from the fields the responder must send, ATOMIC_ACK allowed in the field image."""
     errors = []
     opcode = frame.opcode
-    _check(errors, opcode in (OP_READ_RESPONSE, OP_ACK, OP_NAK), "transport.opcode", f"0x{opcode:02x} is not a response")
+    responses = (OP_READ_RESPONSE, OP_ACK, OP_NAK) + ((OP_ATOMIC_ACK,) if atomics else ())
+    _check(errors, opcode in responses, "transport.opcode", f"0x{opcode:02x} is not a response")
     _check(errors, frame.flags == 0, "transport.flags", f"got 0x{frame.flags:02x}, expected 0")
     _check(errors, frame.extension is None, "transport.extension", "present in a response")
     _check(errors, frame.key == 0, "transport.key", f"got 0x{frame.key:08x}, expected 0")
     _check(errors, frame.address == 0, "transport.address", f"got 0x{frame.address:x}, expected 0")
     _check(errors, frame.immediate == 0, "transport.immediate", f"got 0x{frame.immediate:08x}, expected 0")
-    if opcode == OP_READ_RESPONSE:
+    if opcode == OP_ATOMIC_ACK and atomics:
+        _check(errors, frame.syndrome == SYNDROME_ACK, "transport.syndrome", f"got 0x{frame.syndrome:02x} in an ATOMIC_ACK")
+        _check(errors, frame.length == ATOMIC_BYTES, "transport.length", f"got {frame.length}, expected 8")
+        _check(errors, len(frame.payload) == ATOMIC_BYTES, "transport.payload", f"{len(frame.payload)} bytes, expected 8")
+    elif opcode == OP_READ_RESPONSE:
         _check(errors, frame.syndrome == SYNDROME_ACK, "transport.syndrome", f"got 0x{frame.syndrome:02x} in a read response")
         _check(errors, 1 <= frame.length <= MAX_PAYLOAD, "transport.length", f"{frame.length} outside 1 to {MAX_PAYLOAD}")
         _check(errors, len(frame.payload) == frame.length, "transport.payload", f"{len(frame.payload)} bytes, length field {frame.length}")
@@ -349,11 +388,11 @@ def response_errors(frame):
     return errors
 
 
-def parse_response(raw):
+def parse_response(raw, atomics=False):
     """Decode a response strictly: every deviation is reported, fatal or not."""
     frame, errors = decode(raw)
     if frame is not None and not any(error.fatal for error in errors):
-        errors += response_errors(frame)
+        errors += response_errors(frame, atomics)
     return frame, errors
 
 
