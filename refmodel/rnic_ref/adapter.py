@@ -220,7 +220,8 @@ class Adapter:
 
     def _first_ready(self, domain, unit, after):
         """Time of the first ready cycle that the testbench found after a reset, or None."""
-        found = [time for time, name, number in self.first_cycles if name == domain and number == unit and time > after]
+        # A record at the reset's own time belongs to it, as in a log that places it there
+        found = [time for time, name, number in self.first_cycles if name == domain and number == unit and time >= after]
         return min(found, default=None)
 
     def _reopened(self, port, start, restored):

@@ -21,9 +21,9 @@ from rnic_ref.memory import CHUNK_BYTES, channel_of, global_address       # noqa
 from rnic_ref.scenario import Writer, build, number                      # noqa: E402
 from rnic_ref.scoreboard import place_first_cycles                        # noqa: E402
 from rnic_ref.stimulus import Line, dump                                  # noqa: E402
-from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK,  # noqa: E402
-                           OP_READ_REQUEST, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, NAK_SEQUENCE,
-                           PSN_MODULUS, decode)
+from rnic_ref.wire import (ATOMIC_OPCODES, FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK,  # noqa: E402
+                           OP_ATOMIC_ACK, OP_NAK, OP_READ_REQUEST, OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY,
+                           NAK_SEQUENCE, PSN_MODULUS, decode)
 
 # A netlist bench builds and runs in its own folder, so the RTL build stays valid
 BUILD = Path(os.environ.get("TOP_TB_BUILD") or ROOT / "build" / "top_tb")
@@ -98,8 +98,22 @@ COVERAGE_FOLDER = ROOT / "build" / "coverage" / "top"
 
 def defines():
     # The directory's metadata array, read at the end for its use counts, unless set to nothing
+    if os.environ.get("TOP_TB_RTL"):
+        return ["TOP_NETLIST"]
     path = os.environ.get("TOP_TB_METADATA", METADATA)
-    return [f"TOP_DIRECTORY_METADATA={path}"] if path and not os.environ.get("TOP_TB_RTL") else []
+    return [f"TOP_DIRECTORY_METADATA={path}"] if path else []
+
+
+IMAGES = {"golden": 0, "field": 1}
+
+
+def image_setting(image):
+    if image not in IMAGES:
+        raise BenchError(f"unknown image {image!r}, expected golden or field")
+    # A netlist is synthesized for one image, so its parameter cannot be set here
+    if os.environ.get("TOP_TB_RTL") and image != "golden":
+        raise BenchError("a netlist bench runs the image it was synthesized from, so only golden is accepted")
+    return IMAGES[image]
 
 
 def include_folders():
@@ -107,20 +121,23 @@ def include_folders():
     return [folder for folder in os.environ.get("TOP_TB_INCLUDE", "").split(os.pathsep) if folder]
 
 
-def verilator_command(files, output):
+def verilator_command(files, output, image="golden"):
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--top-module", "top_tb", "-Mdir", str(output), "-o", "top_tb",
                "-j", os.environ.get("TOP_TB_BUILD_JOBS", "8"), "-CFLAGS", "-O2", "-Irtl"]
     command += [f"+define+{entry}" for entry in defines()]
+    if not os.environ.get("TOP_TB_RTL"):
+        command.append(f"-GATOMICS={image_setting(image)}")
     if COVERAGE:
         command.append("--coverage-line")
     command += [f"-I{folder}" for folder in include_folders()]
     return command + [str(ROOT / path) for path in files]
 
 
-def build_simulator(report=None):
-    """Compile the testbench once for all scenarios, under a lock."""
+def build_simulator(report=None, image="golden"):
+    """Compile the testbench of one image once for all scenarios, under a lock."""
+    image_setting(image)
     files = sources()
     digest = hashlib.sha256()
     for path in files:
@@ -128,21 +145,24 @@ def build_simulator(report=None):
         digest.update((ROOT / path).read_bytes())
     digest.update(" ".join(defines() + include_folders()).encode())
     digest.update(str(COVERAGE).encode())
+    digest.update(image.encode())
     key = digest.hexdigest()[:16]
-    output = BUILD / ("verilator_coverage" if COVERAGE else "verilator")
+    # The golden image keeps its old folder, so other users of the bench find it unchanged
+    suffix = "" if image == "golden" else f"_{image}"
+    output = BUILD / (("verilator_coverage" if COVERAGE else "verilator") + suffix)
     binary = output / "top_tb"
     BUILD.mkdir(parents=True, exist_ok=True)
-    with open(BUILD / "build.lock", "w") as lock:
+    with open(BUILD / f"build{suffix}.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
         stamp = output / "sources.key"
         if binary.exists() and stamp.exists() and stamp.read_text() == key:
             return binary
-        say(f"building the testbench from {len(files)} files", report)
+        say(f"building the {image} image testbench from {len(files)} files", report)
         start = time.time()
         output.mkdir(parents=True, exist_ok=True)
-        log = BUILD / "build.log"
+        log = BUILD / f"build{suffix}.log"
         with open(log, "w") as handle:
-            result = subprocess.run(verilator_command(files, output), cwd=ROOT, stdout=handle,
+            result = subprocess.run(verilator_command(files, output, image), cwd=ROOT, stdout=handle,
                                     stderr=subprocess.STDOUT)
         if result.returncode != 0 or not binary.exists():
             tail = log.read_text(errors="replace").splitlines()[-30:]
@@ -178,7 +198,8 @@ def region_pages(scenario):
 
 
 class Prepared:
-    def __init__(self, name, scenario, lines, base, plan, settings):
+    def __init__(self, name, scenario, lines, base, plan, settings, image="golden"):
+        self.image = image
         self.name = name
         self.scenario = scenario
         self.lines = lines
@@ -224,13 +245,23 @@ def statistics_events(scenario):
     return events
 
 
-def prepare(path):
-    """Turn a top-level scenario into stimulus lines and the bench's own plan."""
+def scenario_images(path):
+    """Images a scenario runs on, both unless it names them."""
+    images = json.loads(Path(path).read_text()).get("images", list(IMAGES))
+    for image in images:
+        image_setting(image)
+    return images
+
+
+def prepare(path, image="golden"):
+    """Turn a top-level scenario into stimulus lines and the bench's own plan for one image."""
     scenario = json.loads(Path(path).read_text())
     scenario["events"] = expand_repeats(scenario.get("events", [])) + statistics_events(scenario)
     name = Path(path).stem
     model = dict(scenario)
     model.setdefault("setup_start_ns", 100000)
+    # Tell the model which image answers
+    model["parameters"] = dict(scenario.get("parameters", {}), atomics=image_setting(image))
     events = [dict(event) for event in scenario.get("events", []) if event.get("op") not in BENCH_OPS]
     bench_events = [event for event in scenario.get("events", []) if event.get("op") in BENCH_OPS]
 
@@ -261,7 +292,7 @@ def prepare(path):
 
     settings = dict(scenario.get("bench", {}))
     settings["quiesce_tags"] = quiesce_tags
-    return Prepared(name, scenario, lines, base, plan, settings)
+    return Prepared(name, scenario, lines, base, plan, settings, image)
 
 
 def split_loads(lines):
@@ -330,7 +361,10 @@ def plusargs(prepared, folder, stimulus, plan):
         arguments.append("+loss_probe")
     if COVERAGE:
         COVERAGE_FOLDER.mkdir(parents=True, exist_ok=True)
-        arguments.append(f"+verilator+coverage+file+{COVERAGE_FOLDER / prepared.name}.dat")
+        # The scenario's first image keeps the plain name that the coverage flow looks for
+        first = prepared.scenario.get("images", list(IMAGES))[0]
+        suffix = "" if prepared.image == first else f".{prepared.image}"
+        arguments.append(f"+verilator+coverage+file+{COVERAGE_FOLDER / prepared.name}{suffix}.dat")
     return arguments
 
 
@@ -409,7 +443,8 @@ def judge(prepared, folder, code, timed_out, report=None, scenario_checks=True):
     # List the scenario's own checks first, so that a long list never hides them
     if scenario_checks:
         failures = (cut_read_checks(prepared, bench, observations, report)
-                    + statistics_checks(prepared, bench, observations, report) + failures)
+                    + statistics_checks(prepared, bench, observations, report)
+                    + atomic_checks(prepared, bench, observations, report) + failures)
     return failures
 
 
@@ -903,6 +938,89 @@ def statistics_checks(prepared, bench, observations, report=None):
     return failures
 
 
+# Atomic scenarios: answers, replays without memory access, single writes and the host read bound
+
+# The host SDRAM read bound of 660 periods of the 66 MHz HCLK
+HOST_READ_BOUND_NS = 660 * 1000 / 66
+
+
+def atomic_checks(prepared, bench, observations, report=None):
+    failures = []
+    scenario = prepared.scenario
+    frames = sent_frames(observations)
+    history = remote_qpns(prepared.lines)
+
+    def answers_of(port, qp, psn, after=0):
+        known = history.get((port, qp), [])
+        remote = known[-1][1] if known else 0x100 + qp
+        return [(when, frame) for when, frame, _ in frames.get(port, [])
+                if frame is not None and when > after and frame.qpn == remote and frame.psn == psn]
+
+    # Count the answers of given requests
+    names = {"ATOMIC_ACK": OP_ATOMIC_ACK, "NAK": OP_NAK, "READ_RESPONSE": OP_READ_RESPONSE, "ACK": OP_ACK}
+    for rule in scenario.get("answers", []):
+        port, qp, psn = number(rule["port"]), number(rule["qp"]), number(rule["psn"])
+        opcode = names[rule["opcode"]]
+        found = [frame for _, frame in answers_of(port, qp, psn)
+                 if frame.opcode == opcode and ("syndrome" not in rule or frame.syndrome == number(rule["syndrome"]))]
+        if len(found) != number(rule["count"]):
+            what = rule["opcode"] + (f" 0x{number(rule['syndrome']):02x}" if "syndrome" in rule else "")
+            failures.append(f"answers: port {port} QP {qp} PSN 0x{psn:06x} got {len(found)} {what}, "
+                            f"expected {number(rule['count'])}")
+
+    # A repeated atomic answered from the saved word must not reach its chunk
+    for rule in scenario.get("replay_quiet", []):
+        port, qp, psn = number(rule["port"]), number(rule["qp"]), number(rule["psn"])
+        chunk = number(rule["addr"]) - number(rule["addr"]) % CHUNK_BYTES
+        sent = [line for line in prepared.lines if line.kind == "frame" and line.port == port
+                and (frame := good_request(line)) is not None and frame.opcode in ATOMIC_OPCODES
+                and frame.qpn & 0xFF == qp and frame.psn == psn]
+        if len(sent) < 2:
+            failures.append(f"replay: port {port} QP {qp} PSN 0x{psn:06x} is not repeated in the stimulus")
+            continue
+        repeat = sent[-1]
+        replies = [when for when, frame in answers_of(port, qp, psn, repeat.end) if frame.opcode == OP_ATOMIC_ACK]
+        if not replies:
+            failures.append(f"replay: the repeat of PSN 0x{psn:06x} (line {repeat.number}) got no ATOMIC_ACK, "
+                            f"so its memory accesses cannot be judged")
+            continue
+        touched = [when for when, _, address, mask in bursts(bench)
+                   if repeat.time <= when <= replies[0] and address - address % CHUNK_BYTES == chunk]
+        if touched:
+            failures.append(f"replay: chunk 0x{chunk:07x} was accessed at {touched[0]} ns, while the repeat of "
+                            f"PSN 0x{psn:06x} was answered from the saved word")
+        say(f"{prepared.name}: repeat of PSN 0x{psn:06x} answered at {replies[0]} ns, "
+            f"{len(touched)} accesses to chunk 0x{chunk:07x} meanwhile", report)
+
+    # Each atomic writes its word at most once
+    for rule in scenario.get("word_writes", []):
+        word = number(rule["addr"])
+        writes = [when for when, write, address, mask in bursts(bench)
+                  if write and any(mask >> (word + lane - address) & 1 for lane in range(8)
+                                   if 0 <= word + lane - address < 32)]
+        if len(writes) > number(rule["most"]):
+            failures.append(f"word writes: word 0x{word:07x} was written {len(writes)} times, "
+                            f"at most {number(rule['most'])} expected, at {writes}")
+
+    # Every host SDRAM read ends within the bound
+    if scenario.get("host_read_bound"):
+        reads = [item for item in observations if item.kind == "host_read" and item.address < reg.REGISTER_BASE]
+        worst = 0
+        for item in reads:
+            if item.read_start is None:
+                failures.append(f"host read bound: the read of 0x{item.address:07x} at {item.time} ns has no start time")
+                continue
+            length = item.time - number(item.read_start)
+            worst = max(worst, length)
+            if length > HOST_READ_BOUND_NS:
+                failures.append(f"host read bound: the read of 0x{item.address:07x} ending at {item.time} ns took "
+                                f"{length} ns, beyond {HOST_READ_BOUND_NS:.0f} ns")
+        if not reads:
+            failures.append("host read bound: no host SDRAM read was logged")
+        say(f"{prepared.name}: {len(reads)} host SDRAM reads, the longest {worst} ns", report)
+    return failures
+
+
 # Requester rules of the specification
 
 class RemoteQp:
@@ -910,6 +1028,7 @@ class RemoteQp:
         self.credit = 0
         self.remote_qpn = None
         self.reads = []
+        self.atomics = []
 
 
 def requester_checks(prepared, observations):
@@ -920,6 +1039,7 @@ def requester_checks(prepared, observations):
     # Contexts as the host sets them up
     staged = {}
     contexts = {}
+    rewritten = {}
     for line in prepared.lines:
         if line.kind == "write" and line.address >= reg.REGISTER_BASE:
             offset = line.address - reg.REGISTER_BASE
@@ -929,6 +1049,7 @@ def requester_checks(prepared, observations):
                 context = contexts.setdefault((index >> 8, index & 0xFF), RemoteQp())
                 context.credit = (staged.get(reg.QPC_STAGE, 0) >> 4) & 0x7
                 context.remote_qpn = staged.get(reg.QPC_STAGE + 8, 0) & 0xFFFFFF
+                rewritten.setdefault((index >> 8, index & 0xFF), []).append(line.time)
 
     # Responses by port and remote QP, in time order
     answers = {}
@@ -944,7 +1065,7 @@ def requester_checks(prepared, observations):
         for when, frame in answers.get((port, context.remote_qpn), []):
             if when >= before:
                 break
-            if frame.opcode == OP_READ_RESPONSE and frame.psn == psn:
+            if frame.opcode in (OP_READ_RESPONSE, OP_ATOMIC_ACK) and frame.psn == psn:
                 return True
             if frame.opcode == OP_NAK and frame.syndrome != NAK_SEQUENCE:
                 return True
@@ -968,33 +1089,49 @@ def requester_checks(prepared, observations):
                 parts.append(("read", (frame.psn + 1) % (1 << 24), extension.key, extension.address, extension.length))
         elif frame.opcode == OP_READ_REQUEST:
             parts.append(("read", frame.psn, frame.key, frame.address, frame.length))
+        elif frame.opcode in ATOMIC_OPCODES:
+            parts.append(("atomic", frame.psn, frame.key, frame.address, 8))
         for kind, psn, key, address, length in parts:
             if (line.port, qp, psn) in exceptions:
                 continue
             where = f"port {line.port} QP {qp} PSN 0x{psn:06x} (line {line.number})"
             if address % 4096 + length > 4096:
                 failures.append(f"requester rule: {where} crosses a 4 KB page")
-            pending = [read for read in context.reads if not answered(line.port, context, read[0], line.time)]
-            if kind == "write":
-                for read_psn, read_key, read_address, read_length in pending:
+            # A QP_WRITE starts the requester afresh, so older requests no longer count
+            since = max((time for time in rewritten.get((line.port, qp), []) if time < line.time), default=-1)
+            pending = [read for read in context.reads
+                       if read[4] > since and not answered(line.port, context, read[0], line.time)]
+            atomics = [atomic for atomic in context.atomics
+                       if atomic[4] > since and not answered(line.port, context, atomic[0], line.time)]
+            # A retransmitted atomic is the same operation as its outstanding original
+            if kind == "atomic" and any(atomic[0] == psn for atomic in atomics):
+                continue
+            if kind in ("write", "atomic"):
+                for read_psn, read_key, read_address, read_length, _ in pending:
                     if read_key == key and read_address < address + length and address < read_address + read_length:
-                        failures.append(f"requester rule: {where} writes over the unanswered read PSN 0x{read_psn:06x}")
-            else:
-                if len(pending) >= context.credit:
-                    failures.append(f"requester rule: {where} exceeds the read credit of {context.credit}")
-                context.reads.append((psn, key, address, length))
+                        failures.append(f"requester rule: {where} {'writes' if kind == 'write' else 'sends an atomic'} "
+                                        f"over the unanswered read PSN 0x{read_psn:06x}")
+            if kind == "atomic" and atomics:
+                failures.append(f"requester rule: {where} is a second atomic while PSN 0x{atomics[0][0]:06x} "
+                                f"is outstanding")
+            if kind in ("read", "atomic"):
+                if len(pending) + len(atomics) >= context.credit:
+                    failures.append(f"requester rule: {where} exceeds the read credit of {context.credit}, "
+                                    f"which counts reads and atomics")
+                (context.reads if kind == "read" else context.atomics).append((psn, key, address, length, line.time))
     return failures
 
 
 # One scenario end to end
 
-def run_scenario(path, wall_limit=900, report=None):
-    prepared = prepare(path)
-    binary = build_simulator(report)
-    folder = BUILD / "runs" / prepared.name
+def run_scenario(path, wall_limit=900, report=None, image="golden"):
+    prepared = prepare(path, image)
+    binary = build_simulator(report, image)
+    # Each image keeps its own run folders, so both can run side by side
+    folder = BUILD / "runs" / (prepared.name if image == "golden" else f"{prepared.name}.{image}")
     code, timed_out, seconds = simulate(binary, prepared, folder, wall_limit, report)
     failures = judge(prepared, folder, code, timed_out, report)
-    say(f"{prepared.name}: {len(failures)} failures" if failures else f"{prepared.name}: passed", report)
+    say(f"{prepared.name} ({image}): {len(failures)} failures" if failures else f"{prepared.name} ({image}): passed", report)
     return failures
 
 
@@ -1002,11 +1139,13 @@ def main():
     parser = argparse.ArgumentParser(description="build, run and judge top-level scenarios")
     parser.add_argument("scenarios", nargs="+")
     parser.add_argument("--wall-limit", type=int, default=900)
+    parser.add_argument("--image", choices=sorted(IMAGES), default="golden",
+                        help="golden (ATOMICS = 0) or field (ATOMICS = 1)")
     options = parser.parse_args()
     status = 0
     for path in options.scenarios:
         try:
-            failures = run_scenario(path, options.wall_limit, lambda text: print(text, flush=True))
+            failures = run_scenario(path, options.wall_limit, lambda text: print(text, flush=True), options.image)
         except BenchError as error:
             failures = [str(error)]
         for failure in failures[:60]:

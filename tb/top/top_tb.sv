@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module top_tb;
+module top_tb #(
+    parameter bit ATOMICS = 1'b0
+);
     import top_tb_pkg::*;
 
     localparam logic [27:0] REGISTER_BASE    = 28'hC000000;
@@ -73,7 +75,11 @@ module top_tb;
         end
     end
 
+`ifdef TOP_NETLIST
     caragana_top dut (
+`else
+    caragana_top #(.ATOMICS(ATOMICS)) dut (
+`endif
         .clk_osc_25   (clk_osc_25),
         .rgmii_rxc    (rgmii_rxc),
         .rgmii_rx_ctl (rgmii_rx_ctl),
@@ -789,8 +795,8 @@ module top_tb;
             if (!ok)
                 bench_record($sformatf("{\"kind\": \"host\", \"t\": %0d, \"note\": \"read of line %0d cut by HRST_n\"}",
                                        now_ns(), request.line));
-            observe($sformatf("{\"t\": %0d, \"kind\": \"host_read\", \"addr\": %0d, \"data\": %0d}",
-                              now_ns(), request.address, result));
+            observe($sformatf("{\"t\": %0d, \"kind\": \"host_read\", \"addr\": %0d, \"data\": %0d, \"start\": %0d}",
+                              now_ns(), request.address, result, started));
         end else if (!ok) begin
             bench_record($sformatf("{\"kind\": \"host\", \"t\": %0d, \"note\": \"write of line %0d cut by HRST_n\"}",
                                    now_ns(), request.line));

@@ -15,6 +15,7 @@ import top_driver                                   # noqa: E402
 from rnic_ref.scoreboard import Observation          # noqa: E402
 from rnic_ref.stimulus import Line                   # noqa: E402
 from rnic_ref.wire import build_request, OP_ACK, OP_READ_REQUEST, OP_WRITE, OP_READ_RESPONSE, OP_NAK, Frame, encode  # noqa: E402
+from rnic_ref.wire import OP_ATOMIC_ACK, OP_FETCH_ADD, atomic_payload  # noqa: E402
 from rnic_ref import registers as reg                # noqa: E402
 
 MODEL_CHECKS = ["tx_good_frame", "tx_bad_fcs", "tx_short_preamble", "tx_short_gap", "tx_error_asserted",
@@ -161,6 +162,69 @@ def test_requester_credit_rule():
     failures = top_driver.requester_checks(Fake({}, lines), [])
     assert len(failures) == 1 and "read credit" in failures[0]
     assert top_driver.requester_checks(Fake({}, lines), [response(2000, OP_NAK, 0, 3)]) == []
+
+
+def fetch_add_line(number, time, psn, address):
+    return request_line(number, time, 0, OP_FETCH_ADD, psn, address, 8, atomic_payload(OP_FETCH_ADD, 1))
+
+
+def atomic_ack(time, psn):
+    frame = Frame(destination_mac=0x020000000001, opcode=OP_ATOMIC_ACK, qpn=0x101, psn=psn, length=8, payload=bytes(8))
+    return observation("tx_frame", time, port=0, bytes=encode(frame).hex())
+
+
+def test_requester_atomic_over_unanswered_read():
+    print("READ PSN 20 of word X, then FETCH_ADD PSN 21 on X before READ_RESPONSE 20, breaks a requester rule")
+    lines = qp_lines(2) + [request_line(40, 1000, 0, OP_READ_REQUEST, 20, 0x40, 8), fetch_add_line(41, 3000, 21, 0x40)]
+    failures = top_driver.requester_checks(Fake({}, lines), [])
+    print(f"  reported: {failures}")
+    assert len(failures) == 1 and "sends an atomic over the unanswered read PSN 0x000014" in failures[0]
+    print("the same FETCH_ADD after READ_RESPONSE 20 keeps the rules")
+    assert top_driver.requester_checks(Fake({}, lines), [response(2000, OP_READ_RESPONSE, 20)]) == []
+
+
+def test_requester_one_atomic_outstanding():
+    print("a second atomic of a QP before the first one's ATOMIC_ACK is reported, a retransmission is not")
+    lines = qp_lines(2) + [fetch_add_line(40, 1000, 0, 0x40), fetch_add_line(41, 3000, 1, 0x80)]
+    failures = top_driver.requester_checks(Fake({}, lines), [])
+    assert len(failures) == 1 and "second atomic while PSN 0x000000" in failures[0]
+    assert top_driver.requester_checks(Fake({}, lines), [atomic_ack(2000, 0)]) == []
+    repeated = qp_lines(1) + [fetch_add_line(40, 1000, 0, 0x40), fetch_add_line(41, 3000, 0, 0x40)]
+    assert top_driver.requester_checks(Fake({}, repeated), []) == []
+
+
+def test_requester_atomic_uses_read_credit():
+    print("a read beside an outstanding atomic beyond a credit of 1 is reported")
+    lines = qp_lines(1) + [fetch_add_line(40, 1000, 0, 0x40), request_line(41, 3000, 0, OP_READ_REQUEST, 1, 0x100, 8)]
+    failures = top_driver.requester_checks(Fake({}, lines), [])
+    assert len(failures) == 1 and "read credit of 1" in failures[0]
+    assert top_driver.requester_checks(Fake({}, lines), [atomic_ack(2000, 0)]) == []
+
+
+def test_atomic_checks_catch_their_faults():
+    print("an access to a replayed atomic's chunk, a word written twice and a slow host read are reported")
+    lines = qp_lines(1) + [fetch_add_line(40, 1000, 0, 0x40), fetch_add_line(41, 30000, 0, 0x40),
+                           Line(42, 40000, "read", address=0x100040)]
+    scenario = {"replay_quiet": [{"port": 0, "qp": 1, "psn": 0, "addr": "0x100040"}],
+                "word_writes": [{"addr": "0x100040", "most": 1}], "host_read_bound": True,
+                "answers": [{"port": 0, "qp": 1, "psn": 0, "opcode": "ATOMIC_ACK", "count": 2}]}
+    observations = [atomic_ack(3000, 0), atomic_ack(32000, 0),
+                    observation("host_read", 52000, addr=0x100040, data=0, start=40000)]
+    observations[2].read_start = 40000
+    bench = [burst(2000, 2, 0x100040, mask=0xFF), burst(31000, 2, 0x100040, write=False),
+             burst(31500, 2, 0x100040, mask=0xFF)]
+    prepared = Fake(scenario, lines)
+    prepared.name = "synthetic"
+    failures = top_driver.atomic_checks(prepared, bench, observations, print)
+    print(f"  reported: {failures}")
+    assert any("chunk 0x0100040 was accessed at 31000" in failure for failure in failures)
+    assert any("written 2 times" in failure for failure in failures)
+    assert any("took 12000 ns" in failure for failure in failures)
+    assert not any("answers" in failure for failure in failures)
+    print("with the repeat's accesses removed and a quick read, nothing is reported")
+    observations[2] = observation("host_read", 45000, addr=0x100040, data=0, start=40000)
+    observations[2].read_start = 40000
+    assert top_driver.atomic_checks(prepared, bench[:1], observations, print) == []
 
 
 def final_records(ready=101000):
@@ -327,15 +391,16 @@ def test_bench_log_must_parse(tmp_path):
 # Every scenario must make sense to the model and keep the requester rules when answered at once
 
 SCENARIOS = sorted((ROOT / "tests" / "cases").glob("top_*.json"))
+RUNS = [(path, image) for path in SCENARIOS for image in top_driver.scenario_images(path)]
 
 
-@pytest.mark.parametrize("path", SCENARIOS, ids=[path.stem for path in SCENARIOS])
-def test_scenario_is_consistent(path, tmp_path):
+@pytest.mark.parametrize("path, image", RUNS, ids=[f"{image}-{path.stem}" for path, image in RUNS])
+def test_scenario_is_consistent(path, image, tmp_path):
     from rnic_ref.adapter import Adapter
     from rnic_ref.example import ideal_log
 
-    print(f"{path.stem}: judging a log that answers every request 1 us after it arrives")
-    prepared = top_driver.prepare(path)
+    print(f"{path.stem} ({image} image): judging a log that answers every request 1 us after it arrives")
+    prepared = top_driver.prepare(path, image)
     entries = ideal_log(prepared.lines)
 
     # Each port's responses share one wire, so a frame ends no sooner than its length after the one before

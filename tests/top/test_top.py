@@ -13,14 +13,16 @@ sys.path.insert(0, str(ROOT / "tb" / "top"))
 import top_driver  # noqa: E402
 
 SCENARIOS = sorted((ROOT / "tests" / "cases").glob("top_*.json"))
+# Every scenario runs on the images it names, both by default
+RUNS = [(path, image) for path in SCENARIOS for image in top_driver.scenario_images(path)]
 JOBS = int(os.environ.get("TOP_TB_JOBS", max(1, min(8, (os.cpu_count() or 2) // 2))))
 WALL_LIMIT = int(os.environ.get("TOP_TB_WALL_LIMIT", 600))
 
 
-def run_one(path):
+def run_one(path, image):
     notes = []
     try:
-        failures = top_driver.run_scenario(path, WALL_LIMIT, notes.append)
+        failures = top_driver.run_scenario(path, WALL_LIMIT, notes.append, image)
     except top_driver.BenchError as error:
         failures = [str(error)]
     return failures, notes
@@ -29,15 +31,17 @@ def run_one(path):
 @pytest.fixture(scope="module")
 def runs(request):
     # Build once, then start the selected scenarios so that they run side by side
-    selected = {item.callspec.params["scenario"] for item in request.session.items
+    selected = {(item.callspec.params["scenario"], item.callspec.params["image"]) for item in request.session.items
                 if hasattr(item, "callspec") and "scenario" in item.callspec.params}
     try:
-        top_driver.build_simulator(print)
+        for image in sorted({image for _, image in selected}):
+            top_driver.build_simulator(print, image)
     except top_driver.BenchError as error:
         yield {"error": str(error)}
         return
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=JOBS)
-    futures = {path.stem: pool.submit(run_one, path) for path in SCENARIOS if path.stem in selected}
+    futures = {(path.stem, image): pool.submit(run_one, path, image) for path, image in RUNS
+               if (path.stem, image) in selected}
     yield futures
     pool.shutdown(wait=False, cancel_futures=True)
 
@@ -46,11 +50,12 @@ def test_scenarios_exist():
     assert SCENARIOS, "no tests/cases/top_*.json scenario found"
 
 
-@pytest.mark.parametrize("scenario", [path.stem for path in SCENARIOS])
-def test_scenario(runs, scenario):
+@pytest.mark.parametrize("scenario, image", [pytest.param(path.stem, image, id=f"{image}-{path.stem}")
+                                             for path, image in RUNS])
+def test_scenario(runs, scenario, image):
     if "error" in runs:
         pytest.fail(runs["error"])
-    failures, notes = runs[scenario].result()
+    failures, notes = runs[(scenario, image)].result()
     for note in notes:
         print(note)
     assert not failures, f"{len(failures)} failures:\n" + "\n".join(failures[:50])
