@@ -1823,30 +1823,175 @@ Field image
 -----------
 
 The field image adds 64-bit compare-and-swap and fetch-and-add in the
-transport engines and the movers, on the same pins, clocks and floorplan. The
-golden image answers their opcodes with NAK 0x02. Their formats are reserved
-now.
+transport engines and the movers. It is built from the same sources as the
+golden image with the top-level parameter ``ATOMICS`` set to 1, on the same
+constraints, PLL settings and floorplan. The golden image (``ATOMICS`` = 0)
+answers both opcodes with NAK 0x02, exactly as release 1.0 does.
+
+Atomic formats
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 72
+   :widths: 16 8 10 66
 
    * - Opcode
+     - Code
      - Length
      - Payload
    * - CMP_SWAP
+     - 0x07
      - 8
-     - 16 bytes, compare value then swap value
+     - 16 bytes, the compare value (bytes 0 to 7) then the swap value
+       (bytes 8 to 15)
    * - FETCH_ADD
+     - 0x08
      - 8
      - 8 bytes, the addend
    * - ATOMIC_ACK
+     - 0x09
      - 8
-     - 8 bytes, the value found in memory, with the request's PSN
+     - 8 bytes, the word found in memory before the atomic
 
-An atomic's address must be 8-byte aligned, and its region must grant the
-remote atomic right. Operands and results are sent most significant byte
-first, and the 64-bit word in memory is little-endian. The mover executes an
-atomic as a locked read of its chunk and an unlocking write. The use count
-taken by its LOOKUP is held across the whole read-modify-write and released
-after the unlocking write has been served.
+The length field of an atomic is 8, the size of the word. Operands and the
+returned word are carried in memory byte order, so payload byte *i* is the
+byte at address A + *i* and the 64-bit value is little-endian, as a
+READ_RESPONSE of the word would carry it. The requester converts to its own
+order. The operands stream into a staging slot like a write payload and the
+returned word leaves from a read slot like read data, so neither the
+transport nor the mover swaps bytes. An ATOMIC_ACK carries the atomic's PSN
+and the cumulative acknowledgment like every response, and its trailer CRC
+covers its header and payload.
+
+Atomic checks
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Outcome
+   * - length field not 8, payload not 16 bytes (CMP_SWAP) or 8 bytes
+       (FETCH_ADD), READ_EXT set
+     - NAK 0x02, queue pair to ERROR
+   * - address bits 2:0 not zero
+     - NAK 0x02, queue pair to ERROR
+   * - outstanding reads and atomics of the queue pair equal to its read
+       credit, or no free read slot
+     - NAK 0x02, queue pair to ERROR
+   * - region not valid, key tag, protection domain or remote atomic right
+       not matching, word beyond the region end, page not mapped
+     - NAK 0x03, queue pair to ERROR
+   * - SDRAM channel error on the locked read or the unlocking write
+     - NAK 0x04, queue pair to ERROR
+   * - bad trailer CRC
+     - dropped, nothing written
+
+An aligned 8-byte word never crosses a page, so an atomic needs no split.
+
+Execution
+~~~~~~~~~
+
+The transport classifies an atomic like a WRITE. An atomic with the expected
+PSN is committed at the trailer CRC, keeps its operands in its staging slot
+and reserves a read slot, which counts against the queue pair's read credit
+and later carries the ATOMIC_ACK. It takes its LOOKUP in issue order, asking
+for the remote atomic right and 8 bytes, and holds that use count until its
+unlocking write has been answered by the channel.
+
+The mover executes one atomic at a time. It waits until every earlier chunk
+of its port has been answered, issues a locked read of the word's 64-byte
+chunk and computes the new word:
+
+- FETCH_ADD: the old word plus the addend, modulo 2\ :sup:`64`,
+- CMP_SWAP: the swap value if the old word equals the compare value, else
+  the old word.
+
+It then issues the unlocking write with the byte mask of the 8 bytes, or an
+empty mask when the compare fails, and issues nothing else to any channel in
+between. No mover can therefore hold one lock while it waits on another. The
+old word goes into the reserved read slot, and the transport asks the frame
+builder for the ATOMIC_ACK once the unlocking write has been answered. The
+responses of a port, READ_RESPONSE and ATOMIC_ACK, leave in commit order, and
+the acknowledged PSN passes an atomic when its ATOMIC_ACK is built. For the
+ordering rules an atomic counts as both a write and a read of its chunk.
+
+Replay
+~~~~~~
+
+Each queue pair keeps a replay entry: the PSN of its last completed atomic
+and the word that atomic found. The entry is written only after the unlocking
+write has been answered without error. An atomic is in flight from its commit
+until then.
+
+.. list-table:: Duplicate atomics
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Duplicate
+     - Action
+   * - of an atomic still in flight
+     - dropped and counted in RX_DUPLICATES. This takes precedence over the
+       entry.
+   * - with the PSN of the entry
+     - answered with ATOMIC_ACK and the saved word through a reserved read
+       slot, counted against the read credit, with no LOOKUP and no memory
+       access
+   * - any other
+     - dropped and counted in RX_DUPLICATES
+
+An atomic is therefore executed at most once for each PSN, across
+retransmission, port loss and resets, and no ATOMIC_ACK covers an atomic that
+did not complete. The port-loss sweep, the core-reset sweep and QP_WRITE
+clear the entry, and the save of an atomic whose queue pair was swept or
+written after its commit is discarded.
+
+Atomics and resets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Event
+     - Before the locked read
+     - Between read and write
+     - After the write
+   * - port loss
+     - dropped, count released, no response
+     - runs to the unlocking write, count released, no ATOMIC_ACK
+     - count released, no ATOMIC_ACK
+   * - channel reset
+     - the read returns an error, NAK 0x04
+     - the write returns an error, NAK 0x04
+     - completed, ATOMIC_ACK sent
+   * - core reset
+     - as every request (see Core reset), entry cleared by the sweep
+     - as every request, entry cleared by the sweep
+     - as every request, entry cleared by the sweep
+   * - QP_WRITE
+     - executed, entry not saved
+     - executed, entry not saved
+     - entry cleared
+
+After a channel error memory may or may not hold the new word, so the atomic
+gets NAK 0x04 and its queue pair moves to ERROR. An invalidation that covers
+the word of an atomic whose locked read was issued waits on the atomic's use
+count, so the unlocking write lands before the invalidation completes.
+
+Requester rules for atomics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requester rules above apply with these additions, which the testbench
+requester keeps and checks:
+
+- At most one atomic is outstanding per queue pair. An atomic stays
+  outstanding until its own ATOMIC_ACK or NAK arrives. A cumulative
+  acknowledgment carried by a later response does not end it, because the
+  next atomic's completion replaces the replay entry that a retry needs.
+- No atomic is sent over an unanswered read of the same queue pair, because a
+  retried read executed again would return the word after the atomic.
+- The outstanding reads and atomics of a queue pair together stay within its
+  read credit. A queue pair therefore needs a credit of 1 or more to send
+  atomics, and each atomic in flight holds one of the port's 4 read slots.
