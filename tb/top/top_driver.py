@@ -359,6 +359,11 @@ def plusargs(prepared, folder, stimulus, plan):
         arguments.append("+wire_log")
     if settings.get("loss_probe"):
         arguments.append("+loss_probe")
+    waits = prepared.scenario.get("lookup_wait")
+    if settings.get("lookup_probe") or waits:
+        arguments.append("+lookup_probe")
+    if waits and "set" in waits:
+        arguments.append(f"+watch_set={int(number(waits['set']))}")
     if COVERAGE:
         COVERAGE_FOLDER.mkdir(parents=True, exist_ok=True)
         # The scenario's first image keeps the plain name that the coverage flow looks for
@@ -444,7 +449,8 @@ def judge(prepared, folder, code, timed_out, report=None, scenario_checks=True):
     if scenario_checks:
         failures = (cut_read_checks(prepared, bench, observations, report)
                     + statistics_checks(prepared, bench, observations, report)
-                    + atomic_checks(prepared, bench, observations, report) + failures)
+                    + atomic_checks(prepared, bench, observations, report)
+                    + lookup_wait_checks(prepared, bench, report) + failures)
     return failures
 
 
@@ -598,6 +604,70 @@ def latency_checks(prepared, observations):
         if wire_start - ready > bound:
             failures.append(f"latency: port {line.port} PSN 0x{request.psn:06x} (line {line.number}) answered "
                             f"{wire_start - ready} ns after the port could send it, beyond {bound} ns")
+    return failures
+
+
+def lookup_waits(bench, port):
+    """(sent, answered or None) of every LOOKUP of a port, from the directory probe."""
+    waits = []
+    for record in bench:
+        if record.get("port") != port:
+            continue
+        if record.get("kind") == "lookup":
+            waits.append([record["t"], None])
+        elif record.get("kind") == "lookup_answer" and waits and waits[-1][1] is None:
+            waits[-1][1] = record["t"]
+    return waits
+
+
+def held_stretches(bench, ways=4):
+    """Stretches (start, end) in which every way of the watched set held a use count."""
+    stretches = []
+    start = None
+    last = None
+    for record in bench:
+        if record.get("kind") != "set_held":
+            continue
+        last = record["t"]
+        if record["held"] >= ways and start is None:
+            start = record["t"]
+        elif record["held"] < ways and start is not None:
+            stretches.append((start, record["t"]))
+            start = None
+    if start is not None:
+        stretches.append((start, last))
+    return stretches
+
+
+def lookup_wait_checks(prepared, bench, report=None):
+    """Every LOOKUP of the listed ports is answered by the directory within the bound."""
+    failures = []
+    rule = prepared.scenario.get("lookup_wait")
+    if not rule:
+        return failures
+    bound = number(rule["bound_ns"])
+    for port in [number(port) for port in rule["ports"]]:
+        waits = lookup_waits(bench, port)
+        if not waits:
+            failures.append(f"lookup wait: the probe saw no LOOKUP of port {port}, so nothing was measured")
+            continue
+        for sent, answered in waits:
+            if answered is None:
+                failures.append(f"lookup wait: the LOOKUP of port {port} sent at {sent} ns was never answered")
+            elif answered - sent > bound:
+                failures.append(f"lookup wait: the LOOKUP of port {port} sent at {sent} ns was answered "
+                                f"{answered - sent} ns later, beyond {bound} ns")
+        done = [answered - sent for sent, answered in waits if answered is not None]
+        say(f"{prepared.name}: port {port} sent {len(waits)} LOOKUPs, {len(done)} answered, the longest after "
+            f"{max(done, default=0)} ns against {bound} ns", report)
+    if "set" in rule:
+        stretches = held_stretches(bench)
+        if not any(record.get("kind") == "set_held" for record in bench):
+            failures.append(f"lookup wait: the probe logged nothing for set {rule['set']}")
+        longest = max((end - start for start, end in stretches), default=0)
+        say(f"{prepared.name}: every way of set {rule['set']} held a use count for "
+            f"{sum(end - start for start, end in stretches)} ns in {len(stretches)} stretches, the longest "
+            f"{longest} ns", report)
     return failures
 
 

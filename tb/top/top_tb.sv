@@ -161,6 +161,53 @@ module top_tb #(
             probe_open <= dut.port_open;
         end
     end
+
+    // Directory probe, written with +lookup_probe: each LOOKUP that a transport hands to the directory
+    // and its answer. With +watch_set=N it also logs how many ways of set N hold a use count.
+    bit         lookup_probe = 1'b0;
+    int         watch_set    = -1;
+    int         watch_held   = -1;
+    logic [3:0] lookup_open  = '0;
+
+    initial begin
+        lookup_probe = $test$plusargs("lookup_probe");
+        void'($value$plusargs("watch_set=%d", watch_set));
+    end
+
+    always @(posedge dut.clk_core) begin
+        logic [395:0] row;
+        logic [98:0]  way;
+        int           held;
+        if (lookup_probe) begin
+            for (int port = 0; port < 4; port++) begin
+                if (dut.dir_request_valid[port] && dut.dir_request_ready[port]
+                        && dut.dir_request[port].op == rnic_pkg::DIR_LOOKUP) begin
+                    bench_record($sformatf("{\"kind\": \"lookup\", \"port\": %0d, \"t\": %0d, \"region\": %0d, \"offset\": %0d}",
+                                           port, now_ns(), dut.dir_request[port].region, dut.dir_request[port].offset));
+                    lookup_open[port] <= 1'b1;
+                end else if (dut.dir_response_valid[port] && lookup_open[port]) begin
+                    bench_record($sformatf("{\"kind\": \"lookup_answer\", \"port\": %0d, \"t\": %0d, \"status\": %0d}",
+                                           port, now_ns(), dut.dir_response[port].status));
+                    lookup_open[port] <= 1'b0;
+                end
+            end
+        end
+
+        // Count the ways of the watched set that hold a use count
+        if (watch_set >= 0) begin
+            row  = `TOP_DIRECTORY_METADATA[watch_set];
+            held = 0;
+            for (int index = 0; index < 4; index++) begin
+                way = row[99 * index +: 99];
+                if (way[0] && (way[74:68] != 7'd0 || way[81:75] != 7'd0))
+                    held++;
+            end
+            if (held != watch_held)
+                bench_record($sformatf("{\"kind\": \"set_held\", \"set\": %0d, \"t\": %0d, \"held\": %0d}",
+                                       watch_set, now_ns(), held));
+            watch_held = held;
+        end
+    end
 `endif
 
     // SDRAM channels
