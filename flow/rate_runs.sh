@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=${TMPDIR:-/tmp}
 
-runs="rate_read_0 rate_read_50 rate_read_100 rate_host_copy rate_loss_clock rate_loss_status"
+runs="rate_read_0 rate_read_50 rate_read_100 rate_host_copy rate_host_floor_write rate_host_floor_mix rate_loss_clock rate_loss_status rate_loss_kept_fill"
 
 # Fail every run when a tool is missing
 for tool in verilator python3; do
@@ -17,6 +17,6 @@ for tool in verilator python3; do
 done
 
 mkdir -p build/rate
-echo "rate: four mixes and two port losses, three at a time, log in build/rate/rate_runs.log"
+echo "rate: six mixes and three port losses, three at a time, log in build/rate/rate_runs.log"
 python3 tb/rate/rate_runs.py --jobs 3 "$@" 2>&1 | tee build/rate/rate_runs.log
 exit "${PIPESTATUS[0]}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Rate runs at 0%, 50% and 100% reads, and port losses at line rate
+# Rate runs at 0%, 50% and 100% reads, the host beside them, and port losses at line rate
 
 import argparse
 import concurrent.futures
@@ -41,6 +41,8 @@ MIXES = {
     "rate_read_50": {"reads": 50, "unit": FULL_FRAME + EXTENSION, "busier": "rx"},
     "rate_read_100": {"reads": 100, "unit": FULL_FRAME, "busier": "tx"},
     "rate_host_copy": {"reads": 0, "unit": FULL_FRAME, "busier": "rx", "host_copy": True},
+    "rate_host_floor_write": {"reads": 0, "unit": FULL_FRAME, "busier": "rx", "host_floor": True},
+    "rate_host_floor_mix": {"reads": 50, "unit": FULL_FRAME + EXTENSION, "busier": "rx", "host_floor": True},
 }
 
 # Host copy loop. Each round reads one word of the source and then writes six source chunks to the target
@@ -62,15 +64,34 @@ HOST_READ_NS = 660 * 1000.0 / 66.0
 # requester only once it is due. No receive clock may therefore run ahead of the planned frame times, and
 # the slowest may fall at most 0.6 us behind them in 10 ms, well inside the 1 us after which a line is late.
 HOST_COPY_PPM = [0, -20, -40, -60]
+# Host at its floor share: one word written into each chunk in turn, so every write costs the chunk slot
+# of its own merged chunk. Consecutive chunks rotate over the three channels, so a write every 853 ns
+# asks each channel for 390,777 slots/s, just above the floor share of 390,625/s.
+FLOOR_TARGET = 0x0A00000
+FLOOR_SPAN = 0x0200000
+FLOOR_START = 20000
+FLOOR_GAP = 853
 # Port losses on the even mix: the port, how it is lost, and how long its link stays down. The link
 # returns during the failure sweep, so the port reopens as soon as the whole sequence has ended.
 LOSSES = {
     "rate_loss_clock": {"port": 2, "how": "clock", "mix": "rate_read_50", "down_ns": 4000},
     "rate_loss_status": {"port": 1, "how": "status", "mix": "rate_read_50", "down_ns": 4000},
+    "rate_loss_kept_fill": {"port": 2, "how": "clock", "mix": "rate_read_100", "down_ns": 4000, "kept_fill": True},
 }
 LOSS_BOUND_NS = 100000
 # The other ports are also judged over this stretch from the loss on
 LOSS_STRETCH_NS = 150000
+
+# Kept fill at a port loss. Ports 0, 1 and 3 read 1 KB blocks of the four cached groups of set 0xA5 at
+# line rate, and the lost port writes at line rate into its own region until it asks, just before the
+# loss, for a page of a fifth group of that set. Its head then waits on the walk, and on the kept fill
+# whenever the readers hold every way.
+KEPT_SET_REGIONS = [0x0A5, 0x1A5, 0x2A5, 0x3A5]
+KEPT_FIFTH_REGION = 0x4A5
+KEPT_FIRST_FRAME = 20000
+KEPT_SET = 0xA5
+# The read of the fifth group starts this long before the loss, enough for its frame and its walk
+KEPT_LEAD_NS = 4000
 
 # Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
 ROUNDING = 1.0e-6
@@ -83,6 +104,8 @@ def say(text):
 # Scenario
 
 def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+    if name in LOSSES and LOSSES[name].get("kept_fill"):
+        return kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit)
     if name in LOSSES:
         return loss_scenario(name, warm_up_ns, window_ns, tail_ns, credit)
     mix = MIXES[name]
@@ -136,6 +159,10 @@ def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
         # bus for up to 2.5 us. Nothing in this mix posts a completion or an event, and HIRQ_n would
         # still start a drain at once.
         bench.update(phy_ppm=HOST_COPY_PPM, poll_ns=traffic_ns + 1000000)
+    if mix.get("host_floor"):
+        events += floor_events(traffic_ns)
+        # Hold the receive clocks at or below the plan and poll only at the end, as for the copy
+        bench.update(phy_ppm=HOST_COPY_PPM, poll_ns=traffic_ns + 1000000)
     slack = 100000 + traffic_ns // 20
     statistics = {"t": traffic_ns + slack,
                   "ports": [{"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire"}] * 4}
@@ -162,6 +189,18 @@ def copy_events(source, rounds):
             value = int.from_bytes(source[offset:offset + 4], "little")
             events.append({"t": start + COPY_READ + step * COPY_WRITE_GAP, "op": "host_write",
                            "addr": hex(COPY_TARGET + offset), "data": hex(value)})
+    return events
+
+
+def floor_events(traffic_ns):
+    """One host word write into each chunk of the target area in turn, from FLOOR_START to the end of the traffic."""
+    events = []
+    count = (traffic_ns - FLOOR_START) // FLOOR_GAP
+    if count * CHUNK > FLOOR_SPAN:
+        raise top.BenchError(f"{count} host writes need more than the {FLOOR_SPAN // 1024} KB floor-share area")
+    for index in range(count):
+        events.append({"t": FLOOR_START + index * FLOOR_GAP, "op": "host_write",
+                       "addr": hex(FLOOR_TARGET + CHUNK * index + 4 * (index % 16)), "data": hex(0x5A000000 + index)})
     return events
 
 
@@ -194,6 +233,76 @@ def loss_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
     result["statistics"]["ports"] = [lost if index == port else dict(entry)
                                      for index, entry in enumerate(result["statistics"]["ports"])]
     return result
+
+
+def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+    """Readers on the four cached groups of one set, and a port lost while its head misses in that set."""
+    loss = LOSSES[name]
+    lost = loss["port"]
+    period = FULL_FRAME * 8
+    count = math.ceil((warm_up_ns + window_ns + tail_ns) / period)
+    at = loss_time(name, warm_up_ns, window_ns)
+
+    # Four groups of set 0xA5 for the readers and a fifth for the lost port, 16 pages each
+    regions, preload = [], []
+    for index, region in enumerate(KEPT_SET_REGIONS + [KEPT_FIFTH_REGION]):
+        first = KEPT_FIRST_FRAME + 16 * index
+        regions.append({"index": region, "key_tag": hex(0x2D000 + index), "pd": 3, "rights": "rw", "length": 16 * PAGE,
+                        "page_list": hex(0x0F20000 + 0x100 * index), "frames": list(range(first, first + 16))})
+        preload.append({"addr": hex(first * PAGE), "length": 16 * PAGE, "seed": 200 + index})
+
+    # The lost port writes into a region of its own, in another set
+    write_pages = 2 * math.ceil(STRIDE * count / PAGE)
+    regions.append({"index": lost + 1, "key_tag": hex(0x2C000 + lost), "pd": 3, "rights": "rw",
+                    "length": write_pages * PAGE, "page_list": hex(0x0F10000 + lost * 0x1000),
+                    "frames": list(range(FIRST_FRAME, FIRST_FRAME + write_pages))})
+    qps = [{"port": port, "qp": 1, "pd": 3, "credit": credit, "psn": 0} for port in range(4)]
+
+    # Readers, each starting on another group of the set
+    events = []
+    for port in [port for port in range(4) if port != lost]:
+        for index in range(count):
+            group = (index + port) % 4
+            offset = (index // 4 * STRIDE + 1024 * port) % (16 * PAGE - PAYLOAD)
+            offset -= offset % 1024
+            events.append({"t": round(index * period), "op": "read", "port": port, "qp": 1, "psn": index,
+                           "region": KEPT_SET_REGIONS[group], "offset": offset, "length": PAYLOAD})
+
+    # Lost port: writes up to its read of the fifth group, then nothing
+    psn = 0
+    for index in range(count):
+        when = round(index * period)
+        if when + period > at - KEPT_LEAD_NS:
+            break
+        events.append({"t": when, "op": "write", "port": lost, "qp": 1, "psn": psn, "region": lost + 1,
+                       "offset": index * STRIDE, "length": PAYLOAD})
+        psn += 1
+    events.append({"t": at - KEPT_LEAD_NS - period // 2, "op": "read", "port": lost, "qp": 1, "psn": psn,
+                   "region": KEPT_FIFTH_REGION, "offset": 0, "length": PAYLOAD})
+    events += [{"t": at, "op": "link_down", "port": lost, "how": loss["how"]},
+               {"t": at + loss["down_ns"], "op": "link_up", "port": lost}]
+    events.sort(key=lambda event: event["t"])
+
+    traffic_ns = round(count * period)
+    bench = {"phy_ppm": PHY_PPM, "read_credit": credit, "wire_log": True, "loss_probe": True,
+             "lookup_probe": True, "timeout_margin_ns": 2000000 + traffic_ns}
+    slack = 100000 + traffic_ns // 20
+    reader = {"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire"}
+    lost_counters = {"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire", "PORT_LOSSES": 1,
+                     "TX_DISCARDS": list(range(0, 64)), "RX_FRAMES": [0], "RX_BYTES": [0], "RX_CRC_ERRORS": [0, 1]}
+    return {
+        "title": f"Port {lost} loses its receive clock while its head misses in a set that three reading ports hold",
+        "setup_start_ns": 100000,
+        "bench": bench,
+        "regions": regions,
+        "qps": qps,
+        "preload": preload,
+        "events": events,
+        "statistics": {"t": traffic_ns + slack,
+                       "ports": [lost_counters if port == lost else dict(reader) for port in range(4)]},
+        # Watch the set only, the lost port's LOOKUP is judged after the run
+        "lookup_wait": {"ports": [], "bound_ns": LOSS_BOUND_NS, "set": KEPT_SET},
+    }
 
 
 # Measurement
@@ -245,8 +354,8 @@ def acknowledged_rate(tx_frames, writes, start, stop):
     return 1000.0 * 8 * PAYLOAD * covered / (marks[-1][0] - marks[0][0])
 
 
-def host_slots(bench, start, stop):
-    """Chunk writes of the copy on each channel inside the window, a new slot whenever the chunk changes."""
+def host_slots(bench, start, stop, base=COPY_TARGET, span=COPY_SPAN):
+    """Chunk writes of the host on each channel inside the window, a new slot whenever the chunk changes."""
     slots = [0, 0, 0]
     last = [None, None, None]
     for record in bench:
@@ -255,7 +364,7 @@ def host_slots(bench, start, stop):
         channel = record["channel"]
         address = top.global_address(channel, record["local"])
         chunk = address - address % CHUNK
-        if not record["write"] or not COPY_TARGET <= address < COPY_TARGET + COPY_SPAN:
+        if not record["write"] or not base <= address < base + span:
             last[channel] = None
             continue
         if chunk != last[channel] and start <= record["t"] <= stop:
@@ -292,6 +401,22 @@ def measure_host(prepared, bench, observations, start, stop, result):
                    sum(slots) * CHUNK / (stop - start) * 1e3)
 
 
+def measure_floor(prepared, bench, start, stop, target_scale, result):
+    """Host chunk writes per second on each channel inside the window, against the floor share."""
+    planned = sum(1 for line in prepared.lines
+                  if line.kind == "write" and FLOOR_TARGET <= line.address < FLOOR_TARGET + FLOOR_SPAN
+                  and start <= line.time <= stop)
+    slots = host_slots(bench, start, stop, FLOOR_TARGET, FLOOR_SPAN)
+    seconds = (stop - start) * 1e-9
+    rates = [count / seconds for count in slots]
+    for channel, rate in enumerate(rates):
+        if rate < target_scale * FLOOR_SLOTS * (1.0 - ROUNDING):
+            result.failures.append(f"host: channel {channel} wrote {rate / 1e6:.4f} M host chunk slots/s, below the "
+                                   f"floor share of {target_scale * FLOOR_SLOTS / 1e6:.4f} M/s")
+    result.host = (rates, planned / 3 / seconds, 0.0, 0, sum(slots) * CHUNK / (stop - start) * 1e3)
+    result.floor = planned
+
+
 class Result:
     def __init__(self, name):
         self.name = name
@@ -303,6 +428,8 @@ class Result:
         self.tx = 0.0
         self.target = 0.0
         self.loss = None
+        self.floor = None
+        self.kept = None
 
 
 def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_scale, result):
@@ -390,6 +517,11 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
         if starts:
             measure_host(prepared, bench, observations, max(starts) + warm_up_ns, min(starts) + warm_up_ns + window_ns,
                          result)
+    if mix.get("host_floor"):
+        starts = [frames[0]["start"] for (port, side), frames in wire.items() if side == "rx"]
+        if starts:
+            measure_floor(prepared, bench, max(starts) + warm_up_ns, min(starts) + warm_up_ns + window_ns,
+                          target_scale, result)
 
 
 def measure_loss(name, bench, bound_ns, result):
@@ -445,6 +577,31 @@ def measure_loss(name, bench, bound_ns, result):
         result.failures.append(f"loss: port {port} reopened {opened[0] - at} ns after the loss")
 
 
+def measure_kept_fill(name, bench, result):
+    """The lost port's LOOKUP of the fifth group must still wait at the loss, or the run tested nothing."""
+    port = LOSSES[name]["port"]
+    at = next((record["t"] for record in bench if record.get("kind") == "link" and record["port"] == port
+               and record["how"] != "up"), None)
+    sent = [record for record in bench if record.get("kind") == "lookup" and record["port"] == port
+            and record["region"] == KEPT_FIFTH_REGION]
+    if at is None or not sent:
+        result.failures.append(f"kept fill: no LOOKUP of region {KEPT_FIFTH_REGION} by port {port} was seen before the loss")
+        return
+    waits = top.lookup_waits(bench, port)
+    answered = next((done for begin, done in waits if begin == sent[0]["t"]), None)
+    held = [(begin, end) for begin, end in top.held_stretches(bench) if begin <= at <= end]
+    result.kept = {"sent": sent[0]["t"] - at, "answered": None if answered is None else answered - at,
+                   "held": bool(held)}
+    if sent[0]["t"] > at:
+        result.failures.append(f"kept fill: port {port} sent its LOOKUP {sent[0]['t'] - at} ns after the loss")
+    elif answered is not None and answered <= at:
+        result.failures.append(f"kept fill: the LOOKUP of port {port} was answered {at - answered} ns before the loss, "
+                               f"so its head did not wait on the fill when the port was lost")
+    if not held:
+        result.failures.append(f"kept fill: not every way of set 0x{KEPT_SET:02x} held a use count at the loss, so no "
+                               f"fill of the set could be kept then")
+
+
 # One mix end to end
 
 def run_mix(name, options):
@@ -477,6 +634,8 @@ def run_mix(name, options):
         measure(name, prepared, bench, observations, options.warm_up, options.window, options.target_scale, result)
         if name in LOSSES:
             measure_loss(name, bench, options.loss_bound, result)
+        if name in LOSSES and LOSSES[name].get("kept_fill"):
+            measure_kept_fill(name, bench, result)
         result.failures = failures + result.failures
     except (top.BenchError, OSError) as error:
         result.failures.append(str(error))
@@ -495,7 +654,12 @@ def report(result):
             continue
         print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
               f"target {target:.2f} Mb/s on {MIXES[mix]['busier']}{extra}")
-    if result.host is not None:
+    if result.host is not None and result.floor is not None:
+        rates, demand, _, _, written = result.host
+        print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
+              f"{', '.join(f'{rate / 1e6:.4f}' for rate in rates)} M/s on channels 0 to 2 against "
+              f"{demand / 1e6:.4f} M/s asked and a floor share of {FLOOR_SLOTS / 1e6:.4f} M/s, {written:.2f} MB/s")
+    elif result.host is not None:
         rates, demand, longest, reads, copied = result.host
         print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
               f"{', '.join(f'{rate / 1e6:.3f}' for rate in rates)} M/s on channels 0 to 2 against "
@@ -507,6 +671,12 @@ def report(result):
               f"{loss['closed'] / 1000:.2f} us, last error event at {loss['error'] / 1000:.2f} us, last of "
               f"{loss['releases']} releases at {loss['release'] / 1000:.2f} us, reopened at "
               f"{loss['opened'] / 1000:.2f} us after the link returned at {loss['restored'] / 1000:.2f} us")
+    if result.kept:
+        kept = result.kept
+        answer = "never" if kept["answered"] is None else f"at {kept['answered'] / 1000:.2f} us"
+        print(f"{'PASS' if passed else 'FAIL'} {result.name} LOOKUP of the fifth group sent at "
+              f"{kept['sent'] / 1000:.2f} us and answered {answer} from the loss, every way held at the loss: "
+              f"{'yes' if kept['held'] else 'no'}")
     for failure in result.failures[:40]:
         print(f"  {failure}")
     if len(result.failures) > 40:
@@ -520,8 +690,8 @@ def report(result):
 def main():
     parser = argparse.ArgumentParser(description="full-length rate runs of the top-level testbench")
     parser.add_argument("mixes", nargs="*", default=list(MIXES) + list(LOSSES),
-                        help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy, rate_loss_clock, "
-                             "rate_loss_status")
+                        help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy, rate_host_floor_write, "
+                             "rate_host_floor_mix, rate_loss_clock, rate_loss_status, rate_loss_kept_fill")
     parser.add_argument("--warm-up", type=int, default=200000, help="ns from the first frame of a port")
     parser.add_argument("--window", type=int, default=10000000, help="ns measured after the warm-up")
     parser.add_argument("--loss-bound", type=int, default=LOSS_BOUND_NS,
