@@ -299,7 +299,6 @@ module host_core
     logic         beat_accepted;
     logic         header_accepted;
     logic         flush_done;
-    logic         flush_abort;
 
     assign flush_busy = (flush_state != FLUSH_IDLE);
 
@@ -390,7 +389,7 @@ module host_core
                 chunk_idle <= chunk_idle + 6'd1;
             end
 
-            if (flush_done || flush_abort || (flush_go && !channel_ready[chunk_channel]))
+            if (flush_done || (flush_go && !channel_ready[chunk_channel]))
                 chunk_open <= 1'b0;
         end
     end
@@ -400,7 +399,6 @@ module host_core
     assign header_accepted = header_valid && channel_request_ready[send_channel];
     assign flush_done      = (flush_state == FLUSH_SEND) && (header_sent || header_accepted)
                              && (beats_sent + 4'(beat_accepted) == 4'd8);
-    assign flush_abort     = (flush_state == FLUSH_SEND) && !channel_ready[send_channel];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -455,12 +453,13 @@ module host_core
                         end
                     end
 
-                    // Drop the rest on a channel reset, which errors every tag the channel took
-                    if (flush_done || flush_abort) begin
+                    // Keep the header and all eight beats offered through a channel reset. The
+                    // channel may already have registered the valid, and it takes the beats of every
+                    // header it accepts, then answers the write with an error.
+                    if (flush_done) begin
                         flush_state  <= FLUSH_IDLE;
                         header_valid <= 1'b0;
                         beat_valid   <= 1'b0;
-                        error_sdram  <= flush_abort;
                     end
                 end
 
@@ -896,8 +895,9 @@ module host_core
                     read_failed      <= 1'b0;
                     read_cut         <= 1'b0;
                     read_beats       <= '0;
-                    if (!read_header_valid || !channel_ready[read_channel]) begin
-                        read_header_valid <= 1'b0;
+                    // A read offered to its channel waits to be taken even if the channel resets,
+                    // because the channel answers every request it takes
+                    if (!read_header_valid) begin
                         response          <= {1'b0, 32'hFFFF_FFFF};
                         response_valid    <= 1'b1;
                         engine_state      <= ENGINE_RESPOND;
@@ -974,8 +974,7 @@ module host_core
     assign error_now = {error_command, error_event, error_sdram || write_failed
                         || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_failed)
                         || (engine_state == ENGINE_READ_WAIT && read_header_seen && read_cut && read_beats == 4'd8)
-                        || (engine_state == ENGINE_READ_REQUEST
-                            && (!read_header_valid || !channel_ready[read_channel]))};
+                        || (engine_state == ENGINE_READ_REQUEST && !read_header_valid)};
 
     assign error_command = engine_take && current_flags.trigger && !command_room;
 

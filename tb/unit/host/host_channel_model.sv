@@ -39,6 +39,8 @@ module host_channel_model
     int unsigned cut_beat     = 1;
 
     // Counts and a log of write requests, for the merge and fence checks
+    int unsigned withdrawn;
+    int unsigned beats_owed;
     int unsigned writes_accepted;
     int unsigned reads_accepted;
     int unsigned writes_answered;
@@ -69,9 +71,23 @@ module host_channel_model
         return 64'd0;
     endfunction
 
+    // Take every request and beat at once while down, as the channel core accepts and then fails
+    // them. Otherwise take them at random.
     always_ff @(posedge clk) begin
-        request_ready    <= !rst && ($urandom_range(99) < ready_percent);
-        write_data_ready <= !rst && ($urandom_range(99) < ready_percent);
+        request_ready    <= !rst && (down || $urandom_range(99) < ready_percent);
+        write_data_ready <= !rst && (down || $urandom_range(99) < ready_percent);
+    end
+
+    // Count requests withdrawn before they were taken. The channel core registers the valid and
+    // may grant it later, so a valid once raised must stay, with its request, until it is taken.
+    logic          offered;
+    chan_request_t offered_request;
+
+    always @(posedge clk) begin
+        if (!rst && offered && (!request_valid || request !== offered_request))
+            withdrawn++;
+        offered         <= !rst && request_valid && !request_ready;
+        offered_request <= request;
     end
 
     always @(posedge clk) begin
@@ -109,9 +125,14 @@ module host_channel_model
                 end
             end
 
-            // Beats may come ahead of their header, so they wait in their own queue
-            if (write_data_valid && write_data_ready)
-                beat_queue.push_back(write_data);
+            // Beats may come ahead of their header, so they wait in their own queue. Beats still
+            // owed to a write failed by a reset are taken and dropped first.
+            if (write_data_valid && write_data_ready) begin
+                if (beats_owed != 0)
+                    beats_owed--;
+                else
+                    beat_queue.push_back(write_data);
+            end
             for (int index = 0; index < pending.size() && beat_queue.size() != 0; index++)
                 while (pending[index].header.write && pending[index].beats_in < 8 && beat_queue.size() != 0) begin
                     pending[index].beats[pending[index].beats_in] = beat_queue.pop_front();
@@ -119,10 +140,12 @@ module host_channel_model
                 end
 
             // Return every tag as an error while the channel is in reset. Read data is not sent,
-            // as the response adapter drains it, and stray write beats are dropped with their tags.
+            // as the response adapter drains it. A write that still waits for beats owes them.
             if (down) begin
                 foreach (pending[index]) begin
                     chan_response_t header;
+                    if (pending[index].header.write)
+                        beats_owed += 8 - pending[index].beats_in;
                     header.requester = pending[index].header.requester;
                     header.tag       = pending[index].header.tag;
                     header.write     = pending[index].header.write;
@@ -131,7 +154,6 @@ module host_channel_model
                     errors_returned++;
                 end
                 pending.delete();
-                beat_queue.delete();
             end
 
             // Serve one due request, never ahead of an older one to the same chunk

@@ -559,6 +559,14 @@ module host_port_tb;
         endcase
     endfunction
 
+    function automatic int channel_withdrawn();
+        return int'(g_channel[0].model.withdrawn + g_channel[1].model.withdrawn + g_channel[2].model.withdrawn);
+    endfunction
+
+    function automatic int channel_beats_owed();
+        return int'(g_channel[0].model.beats_owed + g_channel[1].model.beats_owed + g_channel[2].model.beats_owed);
+    endfunction
+
     function automatic int channel_writes();
         return int'(g_channel[0].model.writes_accepted + g_channel[1].model.writes_accepted
                     + g_channel[2].model.writes_accepted);

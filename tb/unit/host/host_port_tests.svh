@@ -990,13 +990,15 @@
         end_test("channel_not_ready_write");
     endtask
 
-    // SDRAM read presented to its channel and not yet taken when the channel resets
+    // SDRAM read presented to its channel and not yet taken when the channel resets. The port keeps
+    // offering it, and the channel takes it and answers with an error.
     task automatic test_channel_down_read_waiting();
         logic [27:0] address;
         logic [31:0] value;
         int unsigned periods;
         int          channel;
         int          taken;
+        int          errors_before;
         bit          presented;
         begin_test("channel_down_read_waiting");
         address = 28'h0B0_2108;
@@ -1006,6 +1008,7 @@
         // Keep the request waiting at the channel
         set_channel_service(channel, 0, 1'b0, 1'b0);
         taken = channel_taken(channel);
+        errors_before = channel_errors(channel);
         start_sdram_read(address);
         presented = 1'b0;
         for (int cycle = 0; cycle < 3000 && !presented; cycle++) begin
@@ -1020,7 +1023,9 @@
         finish_sdram_read(value, periods);
         check(value === 32'hFFFF_FFFF, $sformatf("read waiting at a channel reset returned %h", value));
         check(periods <= 660, $sformatf("read waiting at a channel reset took %0d periods", periods));
-        check(channel_taken(channel) == taken, "read taken by a channel in reset");
+        check(channel_taken(channel) == taken + 1 && channel_errors(channel) == errors_before + 1,
+              "read waiting at a channel reset not taken and failed by the channel");
+        check(channel_withdrawn() == 0, $sformatf("%0d requests withdrawn", channel_withdrawn()));
         expect_host_error(32'h0000_0002, "HOST_ERROR after a read waiting at a channel reset");
 
         set_channel_service(channel, 70, 1'b0, 1'b0);
@@ -1148,6 +1153,118 @@
         end_test("channel_cut_read");
     endtask
 
+    // Reset a channel as the fabric does: ready falls first, the core side fails requests a few
+    // cycles later, and ready returns after the initialization
+    task automatic set_model_down(input int channel, input bit down);
+        @(negedge clk_core);
+        case (channel)
+            0:       g_channel[0].model.down = down;
+            1:       g_channel[1].model.down = down;
+            default: g_channel[2].model.down = down;
+        endcase
+    endtask
+
+    task automatic pulse_channel_reset(input int channel, input int delay);
+        repeat (delay) @(posedge clk_core);
+        @(negedge clk_core);
+        channel_ready[channel] = 1'b0;
+        repeat (4) @(posedge clk_core);
+        set_model_down(channel, 1'b1);
+        repeat (30) @(posedge clk_core);
+        set_model_down(channel, 1'b0);
+        repeat (6) @(posedge clk_core);
+        @(negedge clk_core);
+        channel_ready[channel] = 1'b1;
+    endtask
+
+    // Read HOST_ERROR, clear it, and give back whether bit 1 was set
+    task automatic take_sdram_error(output bit failed);
+        logic [31:0] value;
+        host.idle(4);
+        host.register_read(REG_HOST_ERROR, value);
+        check((value & ~32'h2) == 32'd0, $sformatf("HOST_ERROR read %h", value));
+        failed = value[1];
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+    endtask
+
+    // One host write and one host read with a channel reset raised at every offset across them.
+    // Each access is answered once, either served or refused with HOST_ERROR bit 1, and no request
+    // is withdrawn or left without its beats.
+    task automatic test_channel_reset_offsets();
+        logic [27:0] address;
+        logic [31:0] value;
+        logic [31:0] stored;
+        completion_t entry;
+        int          channel;
+        int          errors_before;
+        int          taken_before;
+        int          served_writes;
+        int          refused_writes;
+        int          served_reads;
+        int          refused_reads;
+        bit          failed;
+        begin_test("channel_reset_offsets");
+        address = 28'h0B0_6318;
+        channel = int'(channel_of(address));
+        served_writes = 0;
+        refused_writes = 0;
+        served_reads = 0;
+        refused_reads = 0;
+
+        for (int offset = 0; offset < 72; offset++) begin
+            // Write across the merge timeout and the chunk flush
+            prepare_word(address, 32'h0FF5_0000 + offset);
+            errors_before = channel_errors(channel);
+            taken_before = channel_taken(channel);
+            fork
+                host.sdram_write(address, 32'h5E7_0000 + offset);
+                pulse_channel_reset(channel, offset);
+            join
+            check(host.last_periods == 4, $sformatf("offset %0d: write took %0d periods", offset, host.last_periods));
+            host.idle(60);
+            take_sdram_error(failed);
+            stored = sdram_peek(address);
+            check(stored === (failed ? 32'h0FF5_0000 + offset : 32'h5E7_0000 + offset),
+                  $sformatf("offset %0d: SDRAM holds %h after a write with HOST_ERROR bit 1 %0d", offset, stored, failed));
+            check(channel_errors(channel) - errors_before == int'(failed && channel_taken(channel) != taken_before),
+                  $sformatf("offset %0d: %0d channel errors for one write", offset, channel_errors(channel) - errors_before));
+            if (failed)
+                refused_writes++;
+            else
+                served_writes++;
+
+            // Read with the reset in the same place
+            errors_before = channel_errors(channel);
+            fork
+                host.sdram_read(address, value);
+                pulse_channel_reset(channel, offset);
+            join
+            check(host.last_periods <= 660, $sformatf("offset %0d: read took %0d periods", offset, host.last_periods));
+            take_sdram_error(failed);
+            check(value === (failed ? 32'hFFFF_FFFF : sdram_peek(address)),
+                  $sformatf("offset %0d: read returned %h with HOST_ERROR bit 1 %0d", offset, value, failed));
+            if (failed)
+                refused_reads++;
+            else
+                served_reads++;
+            check(channel_withdrawn() == 0, $sformatf("offset %0d: %0d requests withdrawn", offset, channel_withdrawn()));
+            check(channel_beats_owed() == 0, $sformatf("offset %0d: a failed write still owes %0d beats", offset,
+                                                       channel_beats_owed()));
+        end
+
+        // Every write has been answered, so the fence lets a command through
+        host.command_push({8'h72, 16'd0, COMMAND_NOP}, 32'd0, 32'd0);
+        wait_completion(entry);
+        check(entry.word0 == 32'h0072_0001, $sformatf("NOP completion %h after the offsets", entry.word0));
+        check(served_writes != 0 && refused_writes != 0 && served_reads != 0 && refused_reads != 0,
+              $sformatf("offsets gave %0d served and %0d refused writes, %0d served and %0d refused reads",
+                        served_writes, refused_writes, served_reads, refused_reads));
+        $display("%t   %0d served and %0d refused writes, %0d served and %0d refused reads", $realtime,
+                 served_writes, refused_writes, served_reads, refused_reads);
+        expect_served(address, sdram_peek(address), "read after the offsets");
+        end_test("channel_reset_offsets");
+    endtask
+
     task automatic run_tests(input string only);
         if (only == "" || only == "channel_map")   test_channel_map();
         if (only == "" || only == "reset_values")  test_reset_values();
@@ -1174,6 +1291,7 @@
         if (only == "" || only == "channel_down_read_outstanding") test_channel_down_read_outstanding();
         if (only == "" || only == "channel_down_write") test_channel_down_write();
         if (only == "" || only == "channel_cut_read") test_channel_cut_read();
+        if (only == "" || only == "channel_reset_offsets") test_channel_reset_offsets();
         if (only == "bus")                         run_bus_tests();
     endtask
 

@@ -9,7 +9,7 @@ mkdir -p "$out"
 tests="channel_map reset_values registers statistics sdram write_merging fence qp_commands invalidate completion_full
        event_full interrupt host_reset reset_held_cycle core_reset latency clock_drift_fast clock_drift_slow mdio
        control_order channel_not_ready_read channel_not_ready_write channel_down_read_waiting
-       channel_down_read_outstanding channel_down_write channel_cut_read"
+       channel_down_read_outstanding channel_down_write channel_cut_read channel_reset_offsets"
 
 rtl="rtl/rnic_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/sdp_ram.sv
      rtl/common/async_fifo.sv rtl/host/host_pkg.sv rtl/host/host_queue.sv rtl/host/host_arbiter.sv rtl/host/host_events.sv
