@@ -317,6 +317,21 @@ module net_rx
     assign covered_end   = {1'b0, lengths.last_covered[10:3]};
     assign end_word      = {1'b0, lengths.frame_end[10:3]};
 
+    // Compare the word position as the beat is loaded, so that the advance decision starts from
+    // flip-flops. A beat loaded while word 5 sets the extension flag is word 6, which is below
+    // either header word, so the flag's old value gives the same answers.
+    logic at_start;
+    logic at_header;
+    logic within_header;
+
+    always_ff @(posedge clk) begin
+        if (in_valid && in_ready) begin
+            at_start      <= next_index == 9'd0;
+            at_header     <= next_index == header_index;
+            within_header <= next_index <= header_index;
+        end
+    end
+
     // Decide at the header word, or earlier if the frame ends
     logic       frame_live;
     logic       frame_owed;
@@ -324,8 +339,7 @@ module net_rx
     logic       accept_header;
     logic [3:0] reason;
 
-    assign decide        = advance && beat_index <= header_index
-                        && (beat_index == header_index || beat.last);
+    assign decide        = advance && within_header && (at_header || beat.last);
     assign accept_header = decide && !beat.last && drops == '0;
 
     // Report a drop one cycle later, from the settled checks
@@ -363,8 +377,8 @@ module net_rx
     logic head_full;
     logic second_full;
     assign can_process = !second_full
-                      && !(beat_index == header_index && frame_owed)
-                      && !(beat_index == 9'd0 && header_valid);
+                      && !(at_header && frame_owed)
+                      && !(at_start && header_valid);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -470,10 +484,12 @@ module net_rx
             if (accept_header) begin
                 frame_live <= 1'b1;
                 frame_owed <= 1'b1;
+            // Count a bad trailer only behind a good FCS. The trailer check of a frame that ends in
+            // error (a bad FCS, a symbol error or a cut by a receive reset) means nothing.
             end else if (advance && beat.last && frame_live) begin
                 frame_live   <= 1'b0;
                 verdict_full <= 1'b1;
-                if (beat_trailer_error)
+                if (beat_trailer_error && !beat.error)
                     crc_error_count <= crc_error_count + 1'b1;
             end
 
