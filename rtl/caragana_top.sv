@@ -195,7 +195,7 @@ module caragana_top
     logic [3:0]          mac_rx_valid, mac_rx_ready, mac_tx_valid, mac_tx_ready;
     logic [3:0]          mac_rx_trailer_error;
     beat_t [3:0]         mac_rx_beat, mac_tx_beat;
-    logic [3:0]          link_up, clock_lost, mac_port_down;
+    logic [3:0]          link_up, clock_lost, mac_port_down, mac_receiving;
     logic [3:0]          port_open;
     logic                statistics_request;
     logic [3:0]          statistics_busy;
@@ -277,6 +277,7 @@ module caragana_top
             .rx_trailer_error(mac_rx_trailer_error[port]),
             .tx_valid(mac_tx_valid[port]), .tx_ready(mac_tx_ready[port]), .tx_beat(mac_tx_beat[port]),
             .link_up(link_up[port]), .clock_lost(clock_lost[port]), .port_down(mac_port_down[port]),
+            .receiving(mac_receiving[port]),
             .statistics_request, .statistics_busy(statistics_busy[port]), .statistics(mac_statistics[port]),
             .tx_discards(mac_tx_discards[port]),
             .rx_clk(rgmii_rxc[port]), .rx_rst(rst_rx[port]), .rx_link_rst(rst_rx_link[port]),
@@ -370,6 +371,23 @@ module caragana_top
 
         // Statistics window
         logic [31:0] discards;
+        logic [31:0] overruns;
+        logic [31:0] cut_frames;
+        logic        reset_requested;
+
+        // Count the frame in reception when a loss or a host reset starts, in the core domain so that
+        // the receive reset does not clear it. The flag is sampled as the request rises, before the
+        // reset has reached the MAC and crossed back.
+        always_ff @(posedge clk_core or posedge rst_core_statistics[port]) begin
+            if (rst_core_statistics[port]) begin
+                reset_requested <= 1'b1;
+                cut_frames      <= '0;
+            end else begin
+                reset_requested <= rx_reset_request[port];
+                if (rx_reset_request[port] && !reset_requested && mac_receiving[port])
+                    cut_frames <= cut_frames + 32'd1;
+            end
+        end
 
         // Sum both sources of TX_DISCARDS in a register, so that the window's read path has no adder
         always_ff @(posedge clk_core or posedge rst_core_statistics[port]) begin
@@ -379,11 +397,19 @@ module caragana_top
                 discards <= count_discards[port] + mac_tx_discards[port];
         end
 
+        // Add the cut frames to RX_OVERRUNS the same way
+        always_ff @(posedge clk_core or posedge rst_core_statistics[port]) begin
+            if (rst_core_statistics[port])
+                overruns <= '0;
+            else
+                overruns <= mac_statistics[port].rx_overruns + cut_frames;
+        end
+
         always_comb begin
             statistics[port][0]  = mac_statistics[port].rx_frames;
             statistics[port][1]  = mac_statistics[port].rx_bytes;
             statistics[port][2]  = mac_statistics[port].rx_fcs_errors;
-            statistics[port][3]  = mac_statistics[port].rx_overruns;
+            statistics[port][3]  = overruns;
             statistics[port][4]  = drop_count[port];
             statistics[port][5]  = crc_error_count[port];
             statistics[port][6]  = count_duplicates[port];

@@ -22,6 +22,7 @@ module mac_engine
     output logic        link_up,
     output logic        clock_lost,
     output logic        port_down,
+    output logic        receiving,
 
     input  logic        statistics_request,
     output logic        statistics_busy,
@@ -53,6 +54,7 @@ module mac_engine
     logic                        rx_fifo_read_reset;
     logic                        link_good;
     logic                        clock_toggle;
+    logic                        frame_open;
     logic [RX_COUNTERS-1:0][31:0] rx_counters;
 
     mac_rx #(.DEPTH_LOG2(RX_DEPTH_LOG2)) receiver (
@@ -68,6 +70,7 @@ module mac_engine
         .fifo_reset(rx_fifo_write_reset),
         .link_good(link_good),
         .clock_toggle(clock_toggle),
+        .receiving(frame_open),
         .counters(rx_counters)
     );
 
@@ -312,8 +315,9 @@ module mac_engine
         .clk(clk_core), .rst(core_rst), .in(clock_toggle), .out(toggle_seen)
     );
 
-    sync_bits #(.WIDTH(1)) link_sync (
-        .clk(clk_core), .rst(core_rst), .in(link_good), .out(link_seen)
+    // The frame flag shares the link status synchronizer, since both are plain levels
+    sync_bits #(.WIDTH(2)) link_sync (
+        .clk(clk_core), .rst(core_rst), .in({frame_open, link_good}), .out({receiving, link_seen})
     );
 
     always_ff @(posedge clk_core or posedge core_rst) begin

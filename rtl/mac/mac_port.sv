@@ -22,6 +22,7 @@ module mac_port
     output logic        link_up,
     output logic        clock_lost,
     output logic        port_down,
+    output logic        receiving,
 
     input  logic        statistics_request,
     output logic        statistics_busy,
@@ -75,6 +76,7 @@ module mac_port
         .tx_ready(tx_ready),
         .tx_beat(tx_beat),
         .link_up(link_up),
+        .receiving(receiving),
         .clock_lost(clock_lost),
         .port_down(port_down),
         .statistics_request(statistics_request),

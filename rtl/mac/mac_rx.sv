@@ -20,6 +20,7 @@ module mac_rx
 
     output logic                   link_good,
     output logic                   clock_toggle,
+    output logic                   receiving,
 
     output logic [RX_COUNTERS-1:0][31:0] counters
 );
@@ -181,6 +182,14 @@ module mac_rx
                 default: state <= IDLE;
             endcase
         end
+    end
+
+    // Flag a frame in reception for the core, which counts the frame that a reset cuts
+    always_ff @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst)
+            receiving <= 1'b0;
+        else
+            receiving <= state == FRAME;
     end
 
     // Write word contents, registered with fifo_valid

@@ -225,11 +225,14 @@ def loss_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
                        f"at line rate, 50% reads of 1,024 bytes on four ports")
     result["bench"]["loss_probe"] = True
 
-    # The lost port's receive counters restart with its domain, and what was in flight is discarded. The
-    # frame cut at the loss ends with an error inside the parser when its start had reached the core,
-    # which then counts it as a bad trailer CRC.
+    # The lost port's receive counters restart with its domain, and what was in flight is discarded. A
+    # stopped clock leaves the frame half received, and that cut frame is counted once in RX_OVERRUNS in
+    # the core domain. The PHY ends the frame itself before it reports the link down, so a status loss
+    # cuts nothing, and the ended frame's FCS error goes with the receive reset. No cut frame is a CRC error.
+    cut = 1 if loss["how"] == "clock" else 0
     lost = {"TX_READ_RESPONSES": "wire", "TX_ACKS": "wire", "TX_NAKS": "wire", "PORT_LOSSES": 1,
-            "TX_DISCARDS": list(range(0, 64)), "RX_FRAMES": [0], "RX_BYTES": [0], "RX_CRC_ERRORS": [0, 1]}
+            "TX_DISCARDS": list(range(0, 64)), "RX_FRAMES": [0], "RX_BYTES": [0], "RX_OVERRUNS": cut,
+            "RX_FCS_ERRORS": 0, "RX_CRC_ERRORS": 0}
     result["statistics"]["ports"] = [lost if index == port else dict(entry)
                                      for index, entry in enumerate(result["statistics"]["ports"])]
     return result
