@@ -282,6 +282,45 @@ one HRDY_n period and a write takes effect once. The same holds after the
 global reset, counted from its release. A write that HRST_n cuts off before
 its cycle ends may or may not take effect.
 
+SDRAM accesses and channel resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host port issues an SDRAM read to its channel when the read leaves the
+host request FIFO, and a chunk write when the merge buffer starts its flush.
+If the channel is in reset or not yet initialized at that moment, the access
+is refused without reaching the channel. Otherwise the request is offered to
+the channel and stays offered, unchanged, until the channel takes it, even if
+the channel is reset in the meantime. The eight data beats of a chunk write
+always follow its request. The channel answers every request that it takes
+exactly once, and while it is in reset it takes requests and beats at once
+and answers them with an error.
+
+A host SDRAM access made around a channel reset therefore ends in exactly one
+of the two ways below. Which one depends on the cycle in which the reset
+reaches the channel, and both are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Outcome
+     - Read
+     - Write
+   * - served
+     - The cycle ends with the SDRAM contents on HD and HOST_ERROR is
+       unchanged.
+     - The enabled bytes are written and HOST_ERROR is unchanged.
+   * - refused
+     - The cycle ends with 0xFFFFFFFF on HD and HOST_ERROR bit 1 is set.
+     - HOST_ERROR bit 1 is set. A write that the channel took before the
+       reset may already have been written, so each 32-bit word of the chunk
+       holds either its old or its new value.
+
+In both cases a read's cycle ends with a single HRDY_n period within the
+660-period bound, and a posted write's cycle ends as any posted write does.
+Every chunk write is acknowledged by its channel, with or without an error,
+before a later command starts, so a channel reset never holds a command.
+
 Address map
 -----------
 
@@ -912,5 +951,10 @@ resource. "Free" means that either order can occur and that both are correct.
        used. The requests concerned get NAK 0x04 and their queue pairs move to
        ERROR. Some chunks of such a write may have reached the SDRAM. Host
        accesses set HOST_ERROR bit 1.
+   * - channel reset and a host SDRAM access
+     - The access is answered once, served or refused, as given in *SDRAM
+       accesses and channel resets*. A request that the host port has offered
+       is never withdrawn, so the channel never grants a request that has
+       gone.
    * - two pops of one queue
      - Served in bus order, each read of COMPLETION3 or EVENT1 pops one entry.

@@ -1188,9 +1188,13 @@ arrive, and the request and write readies are registered again at the
 requester's end. A requester therefore sees its request ready a cycle after
 the channel raised it, and its valid reaches the channel a cycle late, so the
 channel leaves a requester out of the two arbitrations after it accepts one of
-its requests. A write beat moves when the requester's valid meets the ready
-that it has registered, and the channel counts it two cycles later from its
-own delayed copy of that ready. A requester never offers more than the 8 beats
+its requests. Because the channel arbitrates from the registered valids, a
+requester must never withdraw a request. Once it raises a request valid it
+holds the valid and the request unchanged until the channel takes it, and
+then offers all 8 beats of a write. A channel in reset still takes requests
+and beats, and answers each request with an error. A write beat moves when the
+requester's valid meets the ready that it has registered, and the channel
+counts it two cycles later from its own delayed copy of that ready. A requester never offers more than the 8 beats
 of an accepted write, so a ready that stays up for two cycles after the last
 beat moves nothing.
 
