@@ -338,7 +338,10 @@ sources, so the reset reaches the domain without a clock edge, and it lets go
 three edges after the last source goes inactive. A receive domain whose RXC
 has stopped therefore stays in reset until the clock returns. Drive each
 source from a flop or a pin, combined by an OR at most, to avoid glitches on
-the asynchronous set.
+the asynchronous set. An inverter is allowed, because it cannot glitch, and
+the PLL lock output counts as a pin. The same rule holds for the asynchronous
+set or reset of every other flop, such as the release flops below, and
+``scripts/check_sync_sources.py`` checks it on every one of them.
 
 Behind the synchronizer, each unit of the domain has its own release flop
 (``reset_copies`` in the top level). It is set by the synchronizer output and
@@ -547,9 +550,15 @@ Every level synchronizer (``sync_bits``) takes its input straight from a
 flip-flop, a pin or a constant, so no decode or gate can glitch into the other
 domain and no gate sits on the crossing for the placer to pull between the two
 units. ``scripts/check_sync_sources.py`` elaborates the top without
-optimization and checks the source of every first-stage bit; the test command
-runs it (tests/checks/sync_sources.sh), first on a case with one synchronizer
-behind a decode, which it must report.
+optimization and checks the source of every first-stage bit. It also follows
+the asynchronous set of every reset synchronizer, and the set or reset of
+every other flop, back through ORs and inverters, and reports any other gate
+on the way (see *Assertion and release*). It first runs on two small cases,
+one with a level synchronizer behind a decode and one with reset
+synchronizers behind a decode and an AND, and fails unless it reports exactly
+those. The test command runs it through tests/checks/sync_sources.sh, which
+checks the design and then shows the check failing on the reset case as a top
+of its own.
 
 Routed crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~
