@@ -814,13 +814,18 @@ is complete 1 µs after the write.
    * - 3
      - RX_OVERRUNS
      - frames dropped because the receive FIFO was full, the core was not
-       ready or the receive path was closed
+       ready or the receive path was closed, and frames cut by a port loss or
+       a port reset (*Specification*, Port loss). The cut frames are counted
+       in the core domain, so the receive reset, which clears the rest of the
+       counter, keeps them.
    * - 4
      - RX_HEADER_DROPS
      - frames dropped by the Ethernet, IPv4, UDP, length or QP number checks
    * - 5
      - RX_CRC_ERRORS
-     - frames with a bad trailer CRC
+     - frames that passed the header checks and have a bad trailer CRC behind
+       a good FCS. A frame that ends with a bad FCS, a receive error or a cut
+       is never counted here.
    * - 6
      - RX_DUPLICATES
      - duplicate requests, each counted once whatever its outcome (an ACK,

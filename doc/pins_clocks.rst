@@ -507,9 +507,9 @@ destination period for an asynchronous source.
      - Gray-pointer FIFO
      - 1
      - 10.67 ns
-   * - link status of port *p*
+   * - link status and frame flag of port *p*
      - ``rx_clk[p]`` → ``clk_core``
-     - two-flop level
+     - two-flop level, two independent bits
      - 4
      - 8.00 ns
    * - clock monitor of port *p*

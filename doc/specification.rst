@@ -1784,6 +1784,21 @@ it before the loss, and then it leaves whole. A response that the builder
 has not yet taken is withdrawn and counted in TX_DISCARDS, because the queue
 pair it answers is failed by the same sequence.
 
+A frame that the MAC is writing into the receive FIFO when the sequence
+starts (its SFD seen, its end not, and not already dropped as an overrun) is
+cut and counted once in RX_OVERRUNS. The count is kept in the core domain and
+taken from a flag that the MAC raises in its receive domain, sampled as the
+receive reset is requested. After a clock loss the flag is frozen, so exactly
+the frame on the wire when RXC stopped is counted. A status loss cuts no
+frame, because it is seen only after 16 inter-frame clocks, when the frame in
+progress has ended on the wire. A frame that the PHY cut short as the link
+went down is received as a bad-FCS frame and counted in RX_FCS_ERRORS, which
+the receive reset then clears. A port reset that you request through CONTROL
+while RXC runs counts the frame that the flag showed 20 to 40 ns before the
+request, so a frame that starts or ends that close to it can be counted
+either way. Frames that were already received whole are discarded with the
+FIFO and not counted again, and no cut frame is counted in RX_CRC_ERRORS.
+
 The receive path stays closed until step 5 even if the clock returns sooner.
 A port that opens for the first time after power-up or a core reset posts no
 port-up event.
