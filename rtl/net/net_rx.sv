@@ -317,18 +317,25 @@ module net_rx
     assign covered_end   = {1'b0, lengths.last_covered[10:3]};
     assign end_word      = {1'b0, lengths.frame_end[10:3]};
 
-    // Compare the word position as the beat is loaded, so that the advance decision starts from
-    // flip-flops. A beat loaded while word 5 sets the extension flag is word 6, which is below
-    // either header word, so the flag's old value gives the same answers.
+    // Compare the word position as the beat is loaded, so that the advance and push decisions
+    // start from flip-flops. A beat loaded while word 5 captures the extension flag and the lengths
+    // is word 6, which lies below the header word and the payload whatever their values, so the
+    // old values give the same answers.
     logic at_start;
     logic at_header;
     logic within_header;
+    logic in_payload;
+    logic at_covered_end;
+    logic at_end_word;
 
     always_ff @(posedge clk) begin
         if (in_valid && in_ready) begin
-            at_start      <= next_index == 9'd0;
-            at_header     <= next_index == header_index;
-            within_header <= next_index <= header_index;
+            at_start       <= next_index == 9'd0;
+            at_header      <= next_index == header_index;
+            within_header  <= next_index <= header_index;
+            in_payload     <= next_index >= payload_start && next_index <= covered_end;
+            at_covered_end <= next_index == covered_end;
+            at_end_word    <= next_index == end_word;
         end
     end
 
@@ -425,10 +432,9 @@ module net_rx
     logic [7:0]  second_keep;
     logic        second_last;
 
-    assign push = advance && frame_live && !fields.malformed && write_op
-               && beat_index >= payload_start && beat_index <= covered_end;
-    assign push_last = beat_index == covered_end || beat.last;
-    assign push_keep = (beat_index == covered_end ? lane_mask(lengths.last_covered[2:0]) : 8'hFF)
+    assign push = advance && frame_live && !fields.malformed && write_op && in_payload;
+    assign push_last = at_covered_end || beat.last;
+    assign push_keep = (at_covered_end ? lane_mask(lengths.last_covered[2:0]) : 8'hFF)
                      & (beat.last ? beat.keep : 8'hFF);
 
     assign pop       = payload_valid && payload_ready;
@@ -466,7 +472,7 @@ module net_rx
     logic verdict_taken;
     logic end_length_error;
 
-    assign end_length_error = beat_index != end_word || beat.keep != lane_mask(lengths.frame_end[2:0]);
+    assign end_length_error = !at_end_word || beat.keep != lane_mask(lengths.frame_end[2:0]);
     assign verdict_taken    = verdict_valid && verdict_ready;
 
     always_ff @(posedge clk or posedge rst) begin
