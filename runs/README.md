@@ -28,3 +28,4 @@ build/ and are not kept.
 | pnr-14.md | release candidate, `make release` from a clean checkout of commit 10e8e0e | seeds 1, 2 and 4 meet every check (clk_core 94.37, 93.81, 94.14 MHz); every other step passes except host_port alone (120.9 MHz against 125) |
 | pnr-15.md | release 1.0, `make release` from a clean checkout of commit 55bc567 | exit 0; seeds 2, 3 and 4 meet every check (clk_core 94.96, 98.02, 98.13 MHz), committed seed 4; every other release step passes |
 | ooc-04.md | release 1.0's transport and mover alone, at commit 55bc567 | 1,720 and 946 LUT4, 6 and 4 block RAMs: the field image's baseline |
+| ooc-05.md | net_rx alone before and after its word-position flags, seeds 1 and 2 | 156.47 and 149.68 MHz before, 173.55 and 159.21 MHz after; the advance is off the worst path, which is now the IPv4 checksum |
