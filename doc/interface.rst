@@ -307,9 +307,10 @@ reaches the channel, and both are correct.
      - Read
      - Write
    * - served
-     - The cycle ends with the SDRAM contents on HD and HOST_ERROR is
-       unchanged.
-     - The enabled bytes are written and HOST_ERROR is unchanged.
+     - The cycle ends with the SDRAM contents on HD, and the access sets no
+       HOST_ERROR bit.
+     - The enabled bytes are written, and the access sets no HOST_ERROR
+       bit.
    * - refused
      - The cycle ends with 0xFFFFFFFF on HD and HOST_ERROR bit 1 is set.
      - HOST_ERROR bit 1 is set. A write that the channel took before the

@@ -1192,11 +1192,11 @@ its requests. Because the channel arbitrates from the registered valids, a
 requester must never withdraw a request. Once it raises a request valid it
 holds the valid and the request unchanged until the channel takes it, and
 then offers all 8 beats of a write. A channel in reset still takes requests
-and beats, and answers each request with an error. A write beat moves when the
-requester's valid meets the ready that it has registered, and the channel
-counts it two cycles later from its own delayed copy of that ready. A requester never offers more than the 8 beats
-of an accepted write, so a ready that stays up for two cycles after the last
-beat moves nothing.
+and beats, and answers each request with an error. A write beat moves when
+the requester's valid meets the ready that it has registered, and the channel
+counts it two cycles later from its own delayed copy of that ready. A
+requester never offers more than the 8 beats of an accepted write, so a ready
+that stays up for two cycles after the last beat moves nothing.
 
 A response adapter for each pair of channel and requester sits at the
 requester's end. The channel pulses its response valid once for each beat. A
