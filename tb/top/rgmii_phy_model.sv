@@ -283,8 +283,8 @@ module rgmii_phy_model
         end
         if (fault != "")
             bench_error(name, fault);
-        // Count READ_RESPONSE and NAK frames, which end a requester's read
-        if (length > 42 && (frame[42] == 8'h04 || frame[42] == 8'h06))
+        // Count READ_RESPONSE, ATOMIC_ACK and NAK frames, which end a requester's read or atomic
+        if (length > 42 && (frame[42] == 8'h04 || frame[42] == 8'h06 || frame[42] == 8'h09))
             read_answers++;
 
         text = "";

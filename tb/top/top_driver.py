@@ -107,12 +107,20 @@ def defines():
 IMAGES = {"golden": 0, "field": 1}
 
 
+def netlist_image():
+    image = os.environ.get("TOP_TB_RTL_IMAGE", "")
+    if image not in IMAGES:
+        raise BenchError(f"TOP_TB_RTL_IMAGE is {image!r}, so set it to golden or field, the image that the netlist in "
+                         f"TOP_TB_RTL was synthesized for")
+    return image
+
+
 def image_setting(image):
     if image not in IMAGES:
         raise BenchError(f"unknown image {image!r}, expected golden or field")
-    # A netlist is synthesized for one image, so its parameter cannot be set here
-    if os.environ.get("TOP_TB_RTL") and image != "golden":
-        raise BenchError("a netlist bench runs the image it was synthesized from, so only golden is accepted")
+    # A netlist keeps no parameter, so the bench and the model must take the image it was synthesized for
+    if os.environ.get("TOP_TB_RTL") and image != netlist_image():
+        raise BenchError(f"the netlist was synthesized for the {netlist_image()} image, so it cannot run as {image}")
     return IMAGES[image]
 
 
@@ -127,8 +135,8 @@ def verilator_command(files, output, image="golden"):
                "--top-module", "top_tb", "-Mdir", str(output), "-o", "top_tb",
                "-j", os.environ.get("TOP_TB_BUILD_JOBS", "8"), "-CFLAGS", "-O2", "-Irtl"]
     command += [f"+define+{entry}" for entry in defines()]
-    if not os.environ.get("TOP_TB_RTL"):
-        command.append(f"-GATOMICS={image_setting(image)}")
+    # On a netlist this sets the bench's own parameter only, because the design is instantiated without it
+    command.append(f"-GATOMICS={image_setting(image)}")
     if COVERAGE:
         command.append("--coverage-line")
     command += [f"-I{folder}" for folder in include_folders()]

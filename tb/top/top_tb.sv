@@ -344,7 +344,7 @@ module top_tb #(
 
     // Requester of the rate runs, switched on by +read_credit=N. Each port sends its frames back to
     // back from the first one's stimulus time on, and a frame that carries a read waits until fewer
-    // than N reads of the port are unanswered. The log gets the time at which each frame starts.
+    // than N reads and atomics of the port are unanswered. The log gets the time at which each frame starts.
     localparam int GAP_BYTES = 12;
 
     function automatic bit carries_read(input string text);
@@ -357,7 +357,8 @@ module top_tb #(
         opcode = field.atohex();
         field  = text.substr(86, 87);
         flags  = field.atohex();
-        return opcode == 3 || ((opcode == 1 || opcode == 2) && flags[1]);
+        // Atomics reserve a read slot, so they take the read credit as well
+        return opcode == 3 || opcode == 7 || opcode == 8 || ((opcode == 1 || opcode == 2) && flags[1]);
     endfunction
 
     task automatic stage_hex(input int port, input string text);
