@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-# Rate runs at 0%, 50% and 100% reads, the host beside them, and port losses at line rate
+# Rate runs at 0%, 50% and 100% reads, the host beside them, port losses and atomics at line rate
 
 import argparse
 import concurrent.futures
 import json
 import math
+import os
 import sys
 import time
 from pathlib import Path
@@ -16,9 +17,11 @@ import top_driver as top                                                  # noqa
 from rnic_ref import parse_observations                                   # noqa: E402
 from rnic_ref import registers as reg                                     # noqa: E402
 from rnic_ref.scenario import pattern                                     # noqa: E402
-from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_NAK, OP_READ_RESPONSE, OP_WRITE,  # noqa: E402
-                           OP_WRITE_NOTIFY, decode)
+from rnic_ref.memory import channel_of                                    # noqa: E402
+from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_ATOMIC_ACK, OP_FETCH_ADD, OP_NAK,  # noqa: E402
+                           OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, decode)
 
+# Each image keeps its scenarios and log in build/rate/<image>
 BUILD = ROOT / "build" / "rate"
 
 # Wire figures in byte times, preamble and gap included
@@ -93,6 +96,24 @@ KEPT_SET = 0xA5
 # The read of the fifth group starts this long before the loss, enough for its frame and its walk
 KEPT_LEAD_NS = 4000
 
+# Atomics beside line rate, field image only. One port sends FETCH_ADDs round robin over four queue pairs
+# of read credit 1, which take the port's 4 read slots, and the requester keeps four in flight. Responses
+# leave in commit order, so a queue pair's atomic has been answered before its next one is sent.
+ATOMIC_RUNS = {
+    "rate_fetch_add": {"port": 0, "mix": "rate_read_50", "queue_pairs": 4},
+}
+ATOMIC_FRAME = 8 + 72 + 8 + 4 + 4 + 12
+ATOMIC_REGION = 0x0A0
+ATOMIC_FIRST_FRAME = 3000
+ATOMIC_PAGES = 1
+# Planned spacing of the atomics. The requester sends faster whenever the adapter answers sooner, so this
+# only sets how many atomics the stimulus holds, and the counter snapshot leaves room for a service time
+# up to ATOMIC_MARGIN times this spacing.
+ATOMIC_PERIOD_NS = 2000
+ATOMIC_MARGIN = 1.5
+# Images each run takes, both unless listed
+FIELD_ONLY = set(ATOMIC_RUNS)
+
 # Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
 ROUNDING = 1.0e-6
 
@@ -103,7 +124,21 @@ def say(text):
 
 # Scenario
 
-def scenario(name, warm_up_ns, window_ns, tail_ns, credit):
+def base_mix(name):
+    if name in LOSSES:
+        return LOSSES[name]["mix"]
+    if name in ATOMIC_RUNS:
+        return ATOMIC_RUNS[name]["mix"]
+    return name
+
+
+def runs_of(image):
+    return [name for name in list(MIXES) + list(LOSSES) + list(ATOMIC_RUNS) if image == "field" or name not in FIELD_ONLY]
+
+
+def scenario(name, warm_up_ns, window_ns, tail_ns, credit, atomic_period=ATOMIC_PERIOD_NS):
+    if name in ATOMIC_RUNS:
+        return atomic_scenario(name, warm_up_ns, window_ns, tail_ns, credit, atomic_period)
     if name in LOSSES and LOSSES[name].get("kept_fill"):
         return kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit)
     if name in LOSSES:
@@ -308,6 +343,63 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
     }
 
 
+def atomic_offsets(base, count):
+    """Offsets of count atomics on chunks of channels 0, 1 and 2 in turn, moving to the next word once every chunk was used."""
+    chunks = [[], [], []]
+    for chunk in range(ATOMIC_PAGES * PAGE // CHUNK):
+        chunks[channel_of(base + CHUNK * chunk)].append(chunk)
+    offsets = []
+    for index in range(count):
+        channel = chunks[index % 3]
+        step = index // 3
+        offsets.append(CHUNK * channel[step % len(channel)] + 8 * (step // len(channel) % 8))
+    return offsets
+
+
+def atomic_scenario(name, warm_up_ns, window_ns, tail_ns, credit, atomic_period):
+    """FETCH_ADDs on one port over all three channels, while the other ports run the even mix."""
+    run = ATOMIC_RUNS[name]
+    port = run["port"]
+    result = scenario(run["mix"], warm_up_ns, window_ns, tail_ns, credit)
+
+    # Take the port's region, queue pair, traffic and preload out of the mix
+    frames = set(next(region["frames"] for region in result["regions"] if region["index"] == port + 1))
+    result["regions"] = [region for region in result["regions"] if region["index"] != port + 1]
+    result["qps"] = [qp for qp in result["qps"] if qp["port"] != port]
+    result["events"] = [event for event in result["events"] if event.get("port") != port]
+    result["preload"] = [entry for entry in result["preload"] if int(entry["addr"], 16) // PAGE not in frames]
+
+    # Give it one page with the atomic right and queue pairs of credit 1
+    base = ATOMIC_FIRST_FRAME * PAGE
+    result["regions"].append({"index": ATOMIC_REGION, "key_tag": hex(0x2E000 + port), "pd": 3, "rights": "rwa",
+                              "length": ATOMIC_PAGES * PAGE, "page_list": hex(0x0F30000),
+                              "frames": list(range(ATOMIC_FIRST_FRAME, ATOMIC_FIRST_FRAME + ATOMIC_PAGES))})
+    result["preload"].append({"addr": hex(base), "length": ATOMIC_PAGES * PAGE, "seed": 300})
+    queue_pairs = run["queue_pairs"]
+    result["qps"] += [{"port": port, "qp": qp, "pd": 3, "credit": 1, "psn": 0} for qp in range(1, queue_pairs + 1)]
+
+    # Plan the atomics round robin over the queue pairs
+    count = math.ceil((warm_up_ns + window_ns + tail_ns) / atomic_period)
+    psns = [0] * queue_pairs
+    for index, offset in enumerate(atomic_offsets(base, count)):
+        qp = index % queue_pairs
+        result["events"].append({"t": round(index * atomic_period), "op": "fetch_add", "port": port, "qp": qp + 1,
+                                 "psn": psns[qp], "region": ATOMIC_REGION, "offset": offset,
+                                 "add": 0x100000001 * (1 + index % 251)})
+        psns[qp] += 1
+    result["events"].sort(key=lambda event: event["t"])
+
+    # Read the counters once the slowest atomics the plan allows have ended
+    planned_ns = round(count * atomic_period)
+    period = MIXES[run["mix"]]["unit"] * 8
+    traffic_ns = round(math.ceil((warm_up_ns + window_ns + tail_ns) / period) * period)
+    latest = max(traffic_ns, round(ATOMIC_MARGIN * planned_ns))
+    result["statistics"]["t"] = latest + 100000 + latest // 20
+    result["title"] = (f"FETCH_ADD on port {port} over three channels beside 50% reads of 1,024 bytes on the "
+                       f"other ports")
+    return result
+
+
 # Measurement
 
 def retime(prepared, bench):
@@ -421,8 +513,10 @@ def measure_floor(prepared, bench, start, stop, target_scale, result):
 
 
 class Result:
-    def __init__(self, name):
+    def __init__(self, name, image="golden"):
         self.name = name
+        self.image = image
+        self.label = f"{image}-{name}"
         self.ports = []
         self.host = None
         self.failures = []
@@ -433,11 +527,13 @@ class Result:
         self.loss = None
         self.floor = None
         self.kept = None
+        self.atomics = None
 
 
 def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_scale, result):
-    mix = MIXES[LOSSES[name]["mix"] if name in LOSSES else name]
+    mix = MIXES[base_mix(name)]
     lost_port = LOSSES[name]["port"] if name in LOSSES else None
+    atomic_port = ATOMIC_RUNS[name]["port"] if name in ATOMIC_RUNS else None
     lost_at = next((record["t"] for record in bench if record.get("kind") == "link" and record["how"] != "up"), None)
     wire = {}
     for record in bench:
@@ -463,6 +559,10 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
             if naks:
                 result.failures.append(f"port {port}: {naks} NAK frames on the transmit pins")
             result.ports.append((port, not naks, rx_rate, tx_rate, None, None))
+            continue
+        # The atomic port is judged by its atomics alone
+        if port == atomic_port:
+            result.ports.append((port, True, rx_rate, tx_rate, None, None))
             continue
         if rx_frames[-1]["end"] < stop:
             result.failures.append(f"port {port}: traffic ended at {rx_frames[-1]['end']:.0f} ns, inside the window "
@@ -605,21 +705,69 @@ def measure_kept_fill(name, bench, result):
                                f"fill of the set could be kept then")
 
 
+def measure_atomics(name, prepared, bench, observations, warm_up_ns, window_ns, result):
+    """Atomics per second of the atomic port inside its window, and one ATOMIC_ACK for every FETCH_ADD."""
+    port = ATOMIC_RUNS[name]["port"]
+    received = [record for record in bench if record.get("kind") == "wire" and record["port"] == port
+                and record["dir"] == "rx"]
+    answers = [record["end"] for record in bench if record.get("kind") == "wire" and record["port"] == port
+               and record["dir"] == "tx" and record["opcode"] == OP_ATOMIC_ACK]
+    requests = [line for line in prepared.lines if line.kind == "frame" and line.port == port]
+    sent = top.sent_frames(observations).get(port, [])
+    naks = sum(1 for _, frame, _ in sent if frame is not None and frame.opcode == OP_NAK)
+    acknowledged = sum(1 for _, frame, _ in sent if frame is not None and frame.opcode == OP_ATOMIC_ACK)
+    fetch_adds = 0
+    for line in requests:
+        frame, _ = decode(line.data)
+        fetch_adds += frame is not None and frame.opcode == OP_FETCH_ADD
+    if naks:
+        result.failures.append(f"atomics: {naks} NAK frames on the transmit pins of port {port}")
+    if acknowledged != fetch_adds:
+        result.failures.append(f"atomics: port {port} sent {acknowledged} ATOMIC_ACK frames for {fetch_adds} FETCH_ADDs")
+    if not received:
+        result.failures.append(f"atomics: no frame was seen on the receive pins of port {port}")
+        return
+
+    # Rate from the end of the first ATOMIC_ACK in the window to the end of the last
+    start = received[0]["start"] + warm_up_ns
+    stop = start + window_ns
+    inside = [end for end in answers if start <= end <= stop]
+    rate = (len(inside) - 1) * 1e9 / (inside[-1] - inside[0]) if len(inside) >= 2 and inside[-1] > inside[0] else 0.0
+    result.atomics = {"port": port, "rate": rate, "window": len(inside), "answers": acknowledged,
+                      "requests": fetch_adds, "naks": naks}
+    hint = f", so set --atomic-period to about {0.9e9 / rate:.0f} ns" if rate else ""
+    if len(inside) < 2:
+        result.failures.append(f"atomics: fewer than two ATOMIC_ACKs of port {port} ended inside the window")
+    elif answers[-1] < stop:
+        result.failures.append(f"atomics: the last ATOMIC_ACK of port {port} ended at {answers[-1]:.0f} ns, inside the "
+                               f"window that ends at {stop:.0f} ns{hint}")
+
+    # A FETCH_ADD started after the counter snapshot means the atomics were slower than the plan allows
+    snapshot = next((line.time for line in prepared.lines
+                     if line.kind == "write" and line.address == reg.REGISTER_BASE + reg.SNAPSHOT), None)
+    last = max((line.time for line in requests), default=0)
+    if snapshot is not None and last >= snapshot:
+        result.failures.append(f"atomics: the last FETCH_ADD started at {last} ns, after the counter snapshot at "
+                               f"{snapshot} ns{hint}")
+
+
 # One mix end to end
 
 def run_mix(name, options):
-    result = Result(name)
+    image = options.image
+    result = Result(name, image)
     start = time.time()
     try:
-        folder = BUILD / name
+        folder = BUILD / image / name
         folder.mkdir(parents=True, exist_ok=True)
         path = folder / f"{name}.json"
-        path.write_text(json.dumps(scenario(name, options.warm_up, options.window, options.tail, options.credit),
-                                   indent=1))
-        say(f"{name}: preparing the stimulus")
-        prepared = top.prepare(path)
-        binary = top.build_simulator(lambda text: print(text, flush=True))
-        run_folder = top.BUILD / "runs" / name
+        path.write_text(json.dumps(scenario(name, options.warm_up, options.window, options.tail, options.credit,
+                                            options.atomic_period), indent=1))
+        say(f"{result.label}: preparing the stimulus")
+        prepared = top.prepare(path, image)
+        binary = top.build_simulator(lambda text: print(text, flush=True), image)
+        # Run folders follow the top-level driver, the field image's with a suffix
+        run_folder = top.BUILD / "runs" / (name if image == "golden" else f"{name}.{image}")
         code, timed_out, _ = top.simulate(binary, prepared, run_folder, options.wall_limit,
                                           lambda text: print(text, flush=True))
 
@@ -629,7 +777,7 @@ def run_mix(name, options):
         frames = sum(1 for line in prepared.lines if line.kind == "frame")
         if moved != frames:
             failures.append(f"the requester started {moved} of {frames} frames")
-        say(f"{name}: judging {frames} frames against the reference model")
+        say(f"{result.label}: judging {frames} frames against the reference model")
         failures += top.judge(prepared, run_folder, code, timed_out, lambda text: print(text, flush=True))
         text = (run_folder / "observations.jsonl").read_text(errors="replace") \
             if (run_folder / "observations.jsonl").exists() else ""
@@ -639,6 +787,8 @@ def run_mix(name, options):
             measure_loss(name, bench, options.loss_bound, result)
         if name in LOSSES and LOSSES[name].get("kept_fill"):
             measure_kept_fill(name, bench, result)
+        if name in ATOMIC_RUNS:
+            measure_atomics(name, prepared, bench, observations, options.warm_up, options.window, result)
         result.failures = failures + result.failures
     except (top.BenchError, OSError) as error:
         result.failures.append(str(error))
@@ -648,43 +798,50 @@ def run_mix(name, options):
 
 def report(result):
     passed = not result.failures
-    mix = LOSSES[result.name]["mix"] if result.name in LOSSES else result.name
+    label = result.label
+    mix = base_mix(result.name)
     for port, ok, rx, tx, target, acknowledged in result.ports:
         extra = f", writes acknowledged at {acknowledged:.2f} Mb/s" if acknowledged is not None else ""
         if target is None:
-            print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
-                  f"lost, judged by its loss sequence")
+            role = "atomics, judged by its ATOMIC_ACKs" if result.name in ATOMIC_RUNS else "lost, judged by its loss sequence"
+            print(f"{'PASS' if ok and passed else 'FAIL'} {label} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, {role}")
             continue
-        print(f"{'PASS' if ok and passed else 'FAIL'} {result.name} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
+        print(f"{'PASS' if ok and passed else 'FAIL'} {label} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
               f"target {target:.2f} Mb/s on {MIXES[mix]['busier']}{extra}")
     if result.host is not None and result.floor is not None:
         rates, demand, _, _, written = result.host
-        print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
+        print(f"{'PASS' if passed else 'FAIL'} {label} host chunk writes "
               f"{', '.join(f'{rate / 1e6:.4f}' for rate in rates)} M/s on channels 0 to 2 against "
               f"{demand / 1e6:.4f} M/s asked and a floor share of {FLOOR_SLOTS / 1e6:.4f} M/s, {written:.2f} MB/s")
     elif result.host is not None:
         rates, demand, longest, reads, copied = result.host
-        print(f"{'PASS' if passed else 'FAIL'} {result.name} host chunk writes "
+        print(f"{'PASS' if passed else 'FAIL'} {label} host chunk writes "
               f"{', '.join(f'{rate / 1e6:.3f}' for rate in rates)} M/s on channels 0 to 2 against "
               f"{demand / 1e6:.3f} M/s asked and a floor share of {FLOOR_SLOTS / 1e6:.3f} M/s, copy at {copied:.2f} MB/s, "
               f"{reads} reads, the longest {longest:.0f} ns against {HOST_READ_NS:.0f} ns")
     if result.loss:
         loss = result.loss
-        print(f"{'PASS' if passed else 'FAIL'} {result.name} loss of port {loss['port']}: closed at "
+        print(f"{'PASS' if passed else 'FAIL'} {label} loss of port {loss['port']}: closed at "
               f"{loss['closed'] / 1000:.2f} us, last error event at {loss['error'] / 1000:.2f} us, last of "
               f"{loss['releases']} releases at {loss['release'] / 1000:.2f} us, reopened at "
               f"{loss['opened'] / 1000:.2f} us after the link returned at {loss['restored'] / 1000:.2f} us")
     if result.kept:
         kept = result.kept
         answer = "never" if kept["answered"] is None else f"at {kept['answered'] / 1000:.2f} us"
-        print(f"{'PASS' if passed else 'FAIL'} {result.name} LOOKUP of the fifth group sent at "
+        print(f"{'PASS' if passed else 'FAIL'} {label} LOOKUP of the fifth group sent at "
               f"{kept['sent'] / 1000:.2f} us and answered {answer} from the loss, every way held at the loss: "
               f"{'yes' if kept['held'] else 'no'}")
+    if result.atomics:
+        atomics = result.atomics
+        each = f" ({1e9 / atomics['rate']:.0f} ns each)" if atomics["rate"] else ""
+        print(f"{'PASS' if passed else 'FAIL'} {label} atomics of port {atomics['port']}: "
+              f"{atomics['rate'] / 1e6:.4f} M/s{each} over {atomics['window']} ATOMIC_ACKs in the window, "
+              f"{atomics['answers']} ATOMIC_ACKs and {atomics['naks']} NAKs for {atomics['requests']} FETCH_ADDs")
     for failure in result.failures[:40]:
         print(f"  {failure}")
     if len(result.failures) > 40:
         print(f"  ... {len(result.failures) - 40} more")
-    print(f"{'PASS' if passed else 'FAIL'} {result.name} four ports rx {result.rx / 1000:.3f} Gb/s tx "
+    print(f"{'PASS' if passed else 'FAIL'} {label} four ports rx {result.rx / 1000:.3f} Gb/s tx "
           f"{result.tx / 1000:.3f} Gb/s, target {result.target / 1000:.3f} Gb/s, {len(result.failures)} failures, "
           f"{result.seconds:.0f} s", flush=True)
     return passed
@@ -692,9 +849,14 @@ def report(result):
 
 def main():
     parser = argparse.ArgumentParser(description="full-length rate runs of the top-level testbench")
-    parser.add_argument("mixes", nargs="*", default=list(MIXES) + list(LOSSES),
+    parser.add_argument("mixes", nargs="*",
                         help="rate_read_0, rate_read_50, rate_read_100, rate_host_copy, rate_host_floor_write, "
-                             "rate_host_floor_mix, rate_loss_clock, rate_loss_status, rate_loss_kept_fill")
+                             "rate_host_floor_mix, rate_loss_clock, rate_loss_status, rate_loss_kept_fill, and "
+                             "rate_fetch_add on the field image; every run of the image by default")
+    parser.add_argument("--image", choices=sorted(top.IMAGES), default=os.environ.get("IMAGE") or "golden",
+                        help="golden (ATOMICS = 0) or field (ATOMICS = 1), IMAGE by default")
+    parser.add_argument("--atomic-period", type=int, default=ATOMIC_PERIOD_NS,
+                        help="ns between planned atomics of rate_fetch_add")
     parser.add_argument("--warm-up", type=int, default=200000, help="ns from the first frame of a port")
     parser.add_argument("--window", type=int, default=10000000, help="ns measured after the warm-up")
     parser.add_argument("--loss-bound", type=int, default=LOSS_BOUND_NS,
@@ -705,18 +867,23 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--wall-limit", type=int, default=7200, help="s a simulation may take")
     options = parser.parse_args()
+    if options.image not in top.IMAGES:
+        parser.error(f"unknown image {options.image}, expected golden or field")
+    options.mixes = options.mixes or runs_of(options.image)
     for name in options.mixes:
-        if name not in MIXES and name not in LOSSES:
+        if name not in MIXES and name not in LOSSES and name not in ATOMIC_RUNS:
             parser.error(f"unknown run {name}")
+        if name not in runs_of(options.image):
+            parser.error(f"{name} runs on the field image only")
 
-    say(f"{len(options.mixes)} mixes, {options.warm_up / 1000:.0f} us of warm-up and a window of "
-        f"{options.window / 1000:.0f} us on every port")
+    say(f"{len(options.mixes)} mixes on the {options.image} image, {options.warm_up / 1000:.0f} us of warm-up and "
+        f"a window of {options.window / 1000:.0f} us on every port")
     # Build once before the runs start side by side
     try:
-        top.build_simulator(lambda text: print(text, flush=True))
+        top.build_simulator(lambda text: print(text, flush=True), options.image)
     except (top.BenchError, OSError) as error:
         for name in options.mixes:
-            print(f"FAIL {name} {error}")
+            print(f"FAIL {options.image}-{name} {error}")
         return 1
 
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, options.jobs)) as pool:
@@ -726,17 +893,18 @@ def main():
             try:
                 results.append(futures[name].result())
             except Exception as error:
-                result = Result(name)
+                result = Result(name, options.image)
                 result.failures.append(f"the run crashed: {error!r}")
                 results.append(result)
 
     passed = [report(result) for result in results]
-    print("rate runs:")
-    print(f"  {'run':<18}{'rx Gb/s':>10}{'tx Gb/s':>10}{'target':>10}{'wall s':>9}  result")
+    print(f"rate runs of the {options.image} image:")
+    print(f"  {'run':<28}{'rx Gb/s':>10}{'tx Gb/s':>10}{'target':>10}{'atomics M/s':>13}{'wall s':>9}  result")
     for result, ok in zip(results, passed):
-        print(f"  {result.name:<18}{result.rx / 1000:>10.3f}{result.tx / 1000:>10.3f}{result.target / 1000:>10.3f}"
-              f"{result.seconds:>9.0f}  {'PASS' if ok else 'FAIL'}")
-    print(f"rate runs: {sum(passed)} of {len(passed)} mixes passed")
+        atomics = f"{result.atomics['rate'] / 1e6:.4f}" if result.atomics else "-"
+        print(f"  {result.label:<28}{result.rx / 1000:>10.3f}{result.tx / 1000:>10.3f}{result.target / 1000:>10.3f}"
+              f"{atomics:>13}{result.seconds:>9.0f}  {'PASS' if ok else 'FAIL'}")
+    print(f"rate runs: {sum(passed)} of {len(passed)} mixes of the {options.image} image passed")
     return 0 if all(passed) else 1
 
 
