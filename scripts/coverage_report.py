@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--target", type=float, default=90.0)
     parser.add_argument("--missed", type=int, default=0, help="list up to this many missed lines a file")
     parser.add_argument("--incomplete", action="append", default=[], help="a reason the counts are not whole")
+    parser.add_argument("--lines", help="an info file whose lines alone are counted, those of one image's top-level build")
+    parser.add_argument("--image", default="", help="the image judged, named in the verdict")
     options = parser.parse_args()
 
     listing = ROOT / options.files
@@ -86,10 +88,25 @@ def main():
     for path in (listing, info):
         if not path.exists():
             print(f"coverage: {path} is missing")
-            print("FAIL coverage (no data)")
+            print(f"FAIL {label} (no data)")
             return 1
     files = design_files(listing)
     counts = read_info(info)
+    label = f"coverage.{options.image}" if options.image else "coverage"
+
+    # Keep the lines that the image elaborates. Verilator instruments no line of a generate branch that
+    # the parameters leave out, so a unit bench built with other parameters must not add its own.
+    if options.lines:
+        if not Path(options.lines).exists():
+            print(f"coverage: {options.lines} is missing")
+            print(f"FAIL {label} (no data)")
+            return 1
+        elaborated = read_info(Path(options.lines))
+        dropped = sum(len(set(counts.get(name, {})) - set(elaborated.get(name, {}))) for name in files)
+        counts = {name: {line: hits for line, hits in lines.items() if line in elaborated.get(name, {})}
+                  for name, lines in counts.items()}
+        print(f"coverage: lines of the {options.image or 'given'} image from {options.lines}, {dropped} lines that only "
+              f"other builds elaborate are left out")
 
     # Every source under rtl/ must be in the list, or its lines would go uncounted
     problems = list(options.incomplete)
@@ -134,6 +151,9 @@ def main():
     width = max(len(row[0]) for row in rows) if rows else 20
     print("coverage: a counted line is one that Verilator's --coverage-line instruments, in always and initial")
     print("coverage: blocks, module functions and every branch of if and case, merged over every bench")
+    if options.image:
+        print(f"coverage: of the {options.image} image, where a generate branch counts only in the image that "
+              f"elaborates it")
     print(f"coverage: {len(rows)} files with counted lines, {hit} of {total} lines hit")
     print(f"  {'file':<{width}}  {'lines':>6}  {'hit':>6}  {'cover':>6}")
     for name, lines, hits, missed in rows:
@@ -157,12 +177,12 @@ def main():
         print(f"coverage: {problem}")
     figure = percent(hit, total) if total else 0.0
     if problems or not total:
-        print(f"FAIL coverage (cannot be counted in full, {len(problems)} problems above)")
+        print(f"FAIL {label} {shown(figure)} (cannot be counted in full, {len(problems)} problems above)")
         return 1
     if figure < options.target:
-        print(f"FAIL coverage {shown(figure)}")
+        print(f"FAIL {label} {shown(figure)}")
         return 1
-    print(f"PASS coverage {shown(figure)}")
+    print(f"PASS {label} {shown(figure)}")
     return 0
 
 
