@@ -102,7 +102,6 @@ KEPT_LEAD_NS = 4000
 ATOMIC_RUNS = {
     "rate_fetch_add": {"port": 0, "mix": "rate_read_50", "queue_pairs": 4},
 }
-ATOMIC_FRAME = 8 + 72 + 8 + 4 + 4 + 12
 ATOMIC_REGION = 0x0A0
 ATOMIC_FIRST_FRAME = 3000
 ATOMIC_PAGES = 1
@@ -111,7 +110,7 @@ ATOMIC_PAGES = 1
 # up to ATOMIC_MARGIN times this spacing.
 ATOMIC_PERIOD_NS = 2000
 ATOMIC_MARGIN = 1.5
-# Images each run takes, both unless listed
+# Runs that the golden image cannot take
 FIELD_ONLY = set(ATOMIC_RUNS)
 
 # Time stamps are kept to 1 ps, so a figure is compared to 1 ppm
@@ -133,7 +132,8 @@ def base_mix(name):
 
 
 def runs_of(image):
-    return [name for name in list(MIXES) + list(LOSSES) + list(ATOMIC_RUNS) if image == "field" or name not in FIELD_ONLY]
+    return [name for name in list(MIXES) + list(LOSSES) + list(ATOMIC_RUNS)
+            if image == "field" or name not in FIELD_ONLY]
 
 
 def scenario(name, warm_up_ns, window_ns, tail_ns, credit, atomic_period=ATOMIC_PERIOD_NS):
@@ -344,7 +344,7 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
 
 
 def atomic_offsets(base, count):
-    """Offsets of count atomics on chunks of channels 0, 1 and 2 in turn, moving to the next word once every chunk was used."""
+    """Offsets of atomics on chunks of channels 0, 1 and 2 in turn, the next word once every chunk was used."""
     chunks = [[], [], []]
     for chunk in range(ATOMIC_PAGES * PAGE // CHUNK):
         chunks[channel_of(base + CHUNK * chunk)].append(chunk)
@@ -803,7 +803,8 @@ def report(result):
     for port, ok, rx, tx, target, acknowledged in result.ports:
         extra = f", writes acknowledged at {acknowledged:.2f} Mb/s" if acknowledged is not None else ""
         if target is None:
-            role = "atomics, judged by its ATOMIC_ACKs" if result.name in ATOMIC_RUNS else "lost, judged by its loss sequence"
+            role = "atomics, judged by its ATOMIC_ACKs" if result.name in ATOMIC_RUNS \
+                else "lost, judged by its loss sequence"
             print(f"{'PASS' if ok and passed else 'FAIL'} {label} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, {role}")
             continue
         print(f"{'PASS' if ok and passed else 'FAIL'} {label} port {port} rx {rx:.2f} Mb/s tx {tx:.2f} Mb/s, "
