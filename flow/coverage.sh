@@ -61,8 +61,9 @@ else
     benches+="top "
 fi
 
-# Collect each bench, which must leave counts behind
+# Collect each bench, which must leave counts behind, and note which images miss some
 missing=0
+declare -A short=([golden]=0 [field]=0)
 for bench in $benches; do
     wait "${pids[$bench]}"
     code=$?
@@ -82,7 +83,7 @@ for bench in $benches; do
                     echo "$file" >>"$folder/top_$image.txt"
                 else
                     echo "coverage: scenario $name left no counts on the $image image"
-                    missing=1
+                    short[$image]=1
                 fi
             done
         done
@@ -111,7 +112,7 @@ find "$folder" -name '*.dat' -not -path "$folder/top/*" -not -path '*/injected/*
 find "$folder" -name '*.field.dat' -not -path "$folder/top/*" -not -path '*/injected/*' | sort >"$folder/units_field.txt"
 echo "coverage: $(find "$folder" -path '*/injected/*' -name '*.dat' | wc -l) runs with an injected fault are left out"
 incomplete=()
-[ "$missing" = 1 ] && incomplete=(--incomplete "a bench or scenario left no counts")
+[ "$missing" = 1 ] && incomplete=(--incomplete "a unit bench left no counts")
 echo "coverage: $(( $(date +%s) - start )) s of runs"
 
 # Merge and judge each image over the lines that its top-level build elaborates
@@ -136,6 +137,7 @@ for image in golden field; do
     # The top-level data alone gives the image's own lines, hit or not
     lines=()
     partial=("${incomplete[@]}")
+    [ "${short[$image]}" = 1 ] && partial+=(--incomplete "a scenario left no counts on the $image image")
     if [ -s "$folder/top_$image.txt" ] \
             && xargs -a "$folder/top_$image.txt" verilator_coverage --write "$folder/$image/top.dat" >>"$log" 2>&1 \
             && verilator_coverage --write-info "$folder/$image/top.info" "$folder/$image/top.dat" >>"$log" 2>&1; then
