@@ -50,6 +50,7 @@ module mover_port
     typedef struct packed {
         logic [21:0] chunk;
         logic        write;
+        logic        lock;
         logic [63:0] byte_mask;
         logic [7:0]  tag;
     } chunk_request_t;
@@ -186,7 +187,7 @@ module mover_port
                     stage[index] <= stage[index-1];
         end
 
-        assign request[channel]       = {head.chunk, head.write, 1'b0, head.byte_mask, 3'(PORT), head.tag};
+        assign request[channel]       = {head.chunk, head.write, head.lock, head.byte_mask, 3'(PORT), head.tag};
         assign request_valid[channel] = full[QUEUE_STAGES-1];
         assign tail_free[channel]     = !full[0];
 
@@ -266,8 +267,34 @@ module mover_port
     mover_command_t held;
     logic           held_valid;
     logic           take;
+    logic           start;
+    logic           start_write;
+    logic [1:0]     start_slot;
+    logic           active_lock;
+    logic           active_replay;
 
-    assign take = held_valid && generator_state == GEN_IDLE;
+    // Atomic control, all constant in the golden image
+    logic           launch_allowed;
+    logic           lock_read;
+    logic           swap_word;
+    logic           atomic_take;
+    logic           compare_read;
+    logic           compare_failed;
+    logic           replay_start;
+    logic           replaying;
+    logic           capture;
+    logic           atomic_finish;
+    logic           hold_done;
+    logic           atomic_done;
+    logic [63:0]    operand;
+    logic [63:0]    replay_word;
+
+    // An atomic runs the generator twice on one held command, first for its locked read and then
+    // for its unlocking write, and gives the credit back only with the second run
+    assign start       = held_valid && generator_state == GEN_IDLE && launch_allowed;
+    assign take        = (start && !lock_read) || atomic_take;
+    assign start_write = held.write && !lock_read;
+    assign start_slot  = lock_read ? held.read_slot : held.buffer_slot;
 
     always_ff @(posedge clk) begin
         if (command_valid)
@@ -338,14 +365,18 @@ module mover_port
         end
     end
 
+    // A CMP_SWAP whose compare failed unlocks with an empty mask
     always_ff @(posedge clk) begin
-        if (mask_building)
+        if (compare_failed)
+            chunk_mask <= '0;
+        else if (mask_building)
             chunk_mask <= {chunk_mask[55:0], mask_byte};
     end
 
     always_comb begin
         request_entry.chunk     = chunk_address;
         request_entry.write     = active_write;
+        request_entry.lock      = active_lock;
         request_entry.byte_mask = chunk_mask;
         request_entry.tag       = {active_write, active_slot, chunk_index};
     end
@@ -363,7 +394,7 @@ module mover_port
         fill_start   = '0;
         if (mask_ready && ((generator_state == GEN_CHUNK && !active_write && tail_free[chunk_channel])
                            || (generator_state == GEN_FILL && fill_step == 4'd8))) begin
-            request_push[chunk_channel] = 1'b1;
+            request_push[chunk_channel] = !active_replay;
             chunk_done = 1'b1;
         end
         if (start_fill)
@@ -382,10 +413,10 @@ module mover_port
     assign start_transfer = generator_state == GEN_SETUP && !finish_chunk;
 
     always_ff @(posedge clk) begin
-        if (take) begin
-            echo_table[{held.write, held.buffer_slot}] <= {held.dir_slot, held.parity, held.qp, held.psn};
-            if (!held.write)
-                placement_table[held.buffer_slot] <= {held.address[5:0], command_last_offset};
+        if (start) begin
+            echo_table[{start_write, start_slot}] <= {held.dir_slot, held.parity, held.qp, held.psn};
+            if (!start_write)
+                placement_table[start_slot] <= {held.address[5:0], command_last_offset};
         end
     end
 
@@ -395,23 +426,26 @@ module mover_port
         end else begin
             case (generator_state)
                 GEN_IDLE:
-                    if (held_valid) begin
-                        active_write    <= held.write;
-                        active_slot     <= held.buffer_slot;
+                    if (start) begin
+                        active_write    <= start_write;
+                        active_slot     <= start_slot;
+                        active_lock     <= ATOMICS && (held.atomic == ATOMIC_CMP_SWAP
+                                                       || held.atomic == ATOMIC_FETCH_ADD);
+                        active_replay   <= ATOMICS && held.atomic == ATOMIC_REPLAY;
                         chunk_address   <= held.address[27:6];
                         first_byte      <= held.address[5:0];
                         last_byte       <= command_end[5:0];
                         chunk_index     <= '0;
                         chunk_last      <= command_end[10:6];
                         // The first staging word read lies one before the chunk's first one
-                        staging_word    <= 7'd127 - {4'd0, held.address[5:3]};
+                        staging_word    <= 7'd127 - {4'd0, held.address[5:3]} + {6'd0, swap_word};
                         segment         <= held.address[27:26];
                         residues[0]     <= add_mod3(add_mod3(held.address[7:6], held.address[9:8]),
                                                     add_mod3(held.address[11:10], held.address[13:12]));
                         residues[1]     <= add_mod3(add_mod3(held.address[15:14], held.address[17:16]),
                                                     add_mod3(held.address[19:18], held.address[21:20]));
                         residues[2]     <= add_mod3(held.address[23:22], held.address[25:24]);
-                        start_id        <= {held.write, held.buffer_slot};
+                        start_id        <= {start_write, start_slot};
                         start_count     <= command_end[10:6] + 5'd1;
                         generator_state <= GEN_SETUP;
                     end
@@ -469,15 +503,19 @@ module mover_port
     logic [63:0] write_previous;
     logic [7:0]  write_lanes;
 
-    assign staging_read_enable  = generator_state == GEN_FILL && (fill_step != 4'd8 || chunk_done);
-    assign staging_read_address = {active_slot, staging_word};
+    logic fill_read;
+
+    // The compare word of a CMP_SWAP is read outside any fill, so it never reaches a chain
+    assign fill_read            = generator_state == GEN_FILL && (fill_step != 4'd8 || chunk_done);
+    assign staging_read_enable  = fill_read || compare_read;
+    assign staging_read_address = compare_read ? {held.buffer_slot, 7'd0} : {active_slot, staging_word};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             fetch_valid <= 1'b0;
             write_valid <= 1'b0;
         end else begin
-            fetch_valid <= staging_read_enable;
+            fetch_valid <= fill_read;
             write_valid <= fetch_valid;
         end
     end
@@ -491,7 +529,16 @@ module mover_port
         write_last    <= fetch_last;
         write_channel <= fetch_channel;
         write_shift   <= fetch_shift;
-        write_source  <= staging_read_data;
+    end
+
+    // Add the operand on the way out of the staging RAM. It holds zero except while a FETCH_ADD
+    // writes, so other words pass unchanged.
+    if (ATOMICS) begin : g_write_add
+        always_ff @(posedge clk)
+            write_source <= staging_read_data + operand;
+    end else begin : g_write_plain
+        always_ff @(posedge clk)
+            write_source <= staging_read_data;
     end
 
     // Lanes from the first byte up come from this word, the rest from the one before.
@@ -565,9 +612,11 @@ module mover_port
 
     assign placement = placement_table[collect_tag[6:5]];
 
+    // A replay plays its word through the collector as a read of one chunk that no channel sent
+    logic beat_valid;
     logic take_half;
-    assign take_half = (collector_state == COLLECT_LOW && read_data_valid[collect_channel])
-                    || collector_state == COLLECT_HIGH;
+    assign beat_valid = read_data_valid[collect_channel] || replaying;
+    assign take_half  = (collector_state == COLLECT_LOW && beat_valid) || collector_state == COLLECT_HIGH;
 
     // The channel holds a beat for only the cycle in which it is seen here, so its high half is
     // kept for the next cycle. The data ready still rises after each beat, for a channel that
@@ -587,7 +636,11 @@ module mover_port
 
             case (collector_state)
                 COLLECT_IDLE:
-                    if (response_take && !offered.write && !offered.error) begin
+                    if (replay_start) begin
+                        collect_tag     <= {1'b0, held.read_slot, 5'd0};
+                        collect_error   <= 1'b0;
+                        collector_state <= COLLECT_SETUP;
+                    end else if (response_take && !offered.write && !offered.error) begin
                         collect_tag     <= offered.tag;
                         collect_error   <= 1'b0;
                         collector_state <= COLLECT_SETUP;
@@ -615,8 +668,8 @@ module mover_port
                 // Beats after a channel reset carry the error flag, and the beats before them are
                 // already in the slot, so the chunk is judged only at its end
                 COLLECT_LOW:
-                    if (read_data_valid[collect_channel]) begin
-                        if (read_data_error[collect_channel])
+                    if (beat_valid) begin
+                        if (read_data_error[collect_channel] && !replaying)
                             collect_error <= 1'b1;
                         collect_half                     <= collect_half + 1'b1;
                         read_data_ready[collect_channel] <= 1'b1;
@@ -668,7 +721,7 @@ module mover_port
     // One-hot choice of a channel's beat
     always_comb begin
         select = '0;
-        select[collect_channel] = 1'b1;
+        select[collect_channel] = !replaying;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -681,9 +734,9 @@ module mover_port
     always_ff @(posedge clk) begin
         if (collector_state == COLLECT_LOW) begin
             read_source <= (read_data[0][31:0] & {32{select[0]}}) | (read_data[1][31:0] & {32{select[1]}})
-                         | (read_data[2][31:0] & {32{select[2]}});
+                         | (read_data[2][31:0] & {32{select[2]}}) | replay_word[31:0];
             held_high   <= (read_data[0][63:32] & {32{select[0]}}) | (read_data[1][63:32] & {32{select[1]}})
-                         | (read_data[2][63:32] & {32{select[2]}});
+                         | (read_data[2][63:32] & {32{select[2]}}) | replay_word[63:32];
         end else begin
             read_source <= held_high;
         end
@@ -760,21 +813,163 @@ module mover_port
             if (finish_chunk) begin
                 if (finish_error)
                     failed[finish_id] <= 1'b1;
+                // An atomic reports with its staging slot, like the write it is
                 if (remaining == 5'd1) begin
                     busy[finish_id]  <= 1'b0;
-                    done_valid       <= 1'b1;
-                    done.write       <= finish_id[2];
-                    done.buffer_slot <= finish_id[1:0];
+                    done_valid       <= !hold_done;
+                    done.write       <= finish_id[2] || atomic_finish;
+                    done.buffer_slot <= atomic_finish ? held.buffer_slot : finish_id[1:0];
                     done.dir_slot    <= finishing.dir_slot;
                     done.parity      <= finishing.parity;
                     done.qp          <= finishing.qp;
                     done.psn         <= finishing.psn;
                     done.error       <= failed[finish_id] | finish_error;
-                    done.atomic      <= 1'b0;
-                    done.word        <= '0;
+                    done.atomic      <= atomic_finish || atomic_done;
                 end
             end
+
+            // Keep the original word from the locked read's beat until the atomic reports
+            if (!ATOMICS)
+                done.word <= '0;
+            else if (capture)
+                done.word <= {held_high, read_source};
         end
+    end
+
+    // ------------------------------------------------------------------
+    // Atomics
+    // ------------------------------------------------------------------
+
+    if (ATOMICS) begin : g_atomic
+        typedef enum logic [2:0] {
+            ATOMIC_IDLE,
+            ATOMIC_READ,
+            ATOMIC_COMPARE,
+            ATOMIC_WRITE,
+            ATOMIC_UNLOCK
+        } atomic_state_t;
+
+        atomic_state_t atomic_state;
+        logic          atomic_held;
+        logic          last_finish;
+        logic          read_failed;
+        logic [1:0]    compare_step;
+        logic          compare_less;
+        logic [65:0]   difference;
+        logic [1:0]    unlock_slot;
+
+        assign atomic_held = held.atomic != ATOMIC_NONE;
+        assign last_finish = finish_chunk && remaining == 5'd1;
+        assign read_failed = failed[finish_id] || finish_error;
+
+        // Start an atomic only once every earlier chunk of the port has been answered, and then
+        // let nothing but its own unlocking write follow the locked read
+        assign launch_allowed = !atomic_held || (atomic_state == ATOMIC_IDLE && busy == '0)
+                             || atomic_state == ATOMIC_WRITE;
+        assign lock_read      = atomic_held && atomic_state == ATOMIC_IDLE;
+        assign swap_word      = atomic_state == ATOMIC_WRITE && held.atomic == ATOMIC_CMP_SWAP;
+        assign compare_read   = atomic_state == ATOMIC_COMPARE && compare_step == 2'd0;
+
+        // Close the read phase
+        assign atomic_finish = atomic_state == ATOMIC_READ;
+        assign hold_done     = atomic_finish && !active_replay && !read_failed;
+        assign atomic_take   = atomic_finish && last_finish && (active_replay || read_failed);
+        assign atomic_done   = atomic_state == ATOMIC_UNLOCK && finish_id == {1'b1, unlock_slot};
+
+        // An aligned word is exactly one beat of its chunk
+        assign capture = atomic_state == ATOMIC_READ && collector_state == COLLECT_HIGH
+                      && collect_beat == held.address[5:3];
+
+        // Compare in two passes on one carry chain, compare below old and then compare not above it
+        assign difference = {1'b0, write_source, 1'b0} - {1'b0, done.word, compare_step == 2'd3};
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                atomic_state   <= ATOMIC_IDLE;
+                compare_step   <= '0;
+                compare_failed <= 1'b0;
+                replay_start   <= 1'b0;
+                replaying      <= 1'b0;
+            end else begin
+                replay_start <= chunk_done && active_replay;
+                if (replay_start)
+                    replaying <= 1'b1;
+
+                case (atomic_state)
+                    ATOMIC_IDLE:
+                        if (start && lock_read)
+                            atomic_state <= ATOMIC_READ;
+
+                    ATOMIC_READ:
+                        if (last_finish) begin
+                            replaying <= 1'b0;
+                            if (active_replay || read_failed)
+                                atomic_state <= ATOMIC_IDLE;
+                            else if (held.atomic == ATOMIC_CMP_SWAP)
+                                atomic_state <= ATOMIC_COMPARE;
+                            else
+                                atomic_state <= ATOMIC_WRITE;
+                            compare_step <= '0;
+                        end
+
+                    ATOMIC_COMPARE: begin
+                        compare_step <= compare_step + 1'b1;
+                        if (compare_step == 2'd2)
+                            compare_less <= difference[65];
+                        if (compare_step == 2'd3) begin
+                            compare_failed <= compare_less || !difference[65];
+                            atomic_state   <= ATOMIC_WRITE;
+                        end
+                    end
+
+                    ATOMIC_WRITE:
+                        if (start) begin
+                            unlock_slot  <= held.buffer_slot;
+                            atomic_state <= ATOMIC_UNLOCK;
+                        end
+
+                    ATOMIC_UNLOCK: begin
+                        if (chunk_done)
+                            compare_failed <= 1'b0;
+                        if (last_finish && atomic_done)
+                            atomic_state <= ATOMIC_IDLE;
+                    end
+
+                    default:
+                        atomic_state <= ATOMIC_IDLE;
+                endcase
+            end
+        end
+
+        // The operand is zero except from a FETCH_ADD's capture to its unlocking write's last word
+        always_ff @(posedge clk) begin
+            if (atomic_state == ATOMIC_IDLE || (fetch_valid && fetch_last))
+                operand <= '0;
+            else if (capture && held.atomic == ATOMIC_FETCH_ADD)
+                operand <= {held_high, read_source};
+        end
+
+        always_ff @(posedge clk) begin
+            if (!replaying && !replay_start)
+                replay_word <= '0;
+            else
+                replay_word <= held.word;
+        end
+    end else begin : g_plain
+        assign launch_allowed = 1'b1;
+        assign lock_read      = 1'b0;
+        assign swap_word      = 1'b0;
+        assign compare_read   = 1'b0;
+        assign compare_failed = 1'b0;
+        assign atomic_finish  = 1'b0;
+        assign hold_done      = 1'b0;
+        assign atomic_take    = 1'b0;
+        assign atomic_done    = 1'b0;
+        assign capture        = 1'b0;
+        assign replay_start   = 1'b0;
+        assign replaying      = 1'b0;
+        assign operand        = '0;
+        assign replay_word    = '0;
     end
 
     // Register idle, counting a command that arrives in this cycle as work

@@ -32,7 +32,7 @@ fi
 
 echo "mover: building with $(verilator --version)"
 rm -rf "$build/obj"
-if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 --Mdir "$build/obj" -o mover_tb \
+if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 3 --Mdir "$build/obj" -o mover_tb \
         --top-module mover_tb "${coverage[@]}" "${sources[@]}" >"$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
     echo "FAIL build"
