@@ -93,8 +93,13 @@ module net_tx
     assign udp_length = 16'd42 + 16'(payload_length);
     assign checksum   = ~checksum_sum[15:0];
 
+    // An ATOMIC_ACK carries its word from a read slot like a READ_RESPONSE
+    logic carries_payload;
+    assign carries_payload = request_held.opcode == OP_READ_RESPONSE
+                          || (ATOMICS && request_held.opcode == OP_ATOMIC_ACK);
+
     always_ff @(posedge clk) begin
-        payload_length <= request_held.opcode == OP_READ_RESPONSE ? request_held.length : 11'd0;
+        payload_length <= carries_payload ? request_held.length : 11'd0;
         covered_end    <= 8'((payload_length + 11'd71) >> 3);
         end_word       <= 8'((payload_length + 11'd75) >> 3);
         trailer_lane   <= payload_length[2:0];
@@ -177,8 +182,7 @@ module net_tx
         end else begin
             fetched_valid  <= issue;
             formed_valid  <= fetched_valid;
-            slot_done_valid <= fetched_valid && fetched_index == covered_end
-                      && request_held.opcode == OP_READ_RESPONSE;
+            slot_done_valid <= fetched_valid && fetched_index == covered_end && carries_payload;
         end
     end
 

@@ -15,6 +15,7 @@ OP_READ_REQUEST = 0x03
 OP_READ_RESPONSE = 0x04
 OP_ACK = 0x05
 OP_NAK = 0x06
+OP_ATOMIC_ACK = 0x09
 FLAG_ACK_REQ = 0x01
 FLAG_READ_EXT = 0x02
 
@@ -598,8 +599,12 @@ def wrapping_address(generator, request, port_ip):
             return ip
 
 
-def expected_tx_frame(request, buffer, identification, port_ip=TX_IP):
-    payload_length = request.length if request.opcode == OP_READ_RESPONSE else 0
+def carries_payload(request, atomics):
+    return request.opcode == OP_READ_RESPONSE or (atomics and request.opcode == OP_ATOMIC_ACK)
+
+
+def expected_tx_frame(request, buffer, identification, port_ip=TX_IP, atomics=False):
+    payload_length = request.length if carries_payload(request, atomics) else 0
     udp_length = 8 + 30 + payload_length + 4
     ip = bytearray(b"\x45\x00" + be(udp_length + 20, 2) + be(identification, 2)
                    + b"\x40\x00\x40\x11\x00\x00" + be(port_ip, 4) + be(request.ip, 4))
@@ -640,7 +645,7 @@ def tx_frames_of(log):
     return frames, beats, problems
 
 
-def run_tx(run, name, requests, buffer, arguments=(), loop_back=False, port_ip=TX_IP):
+def run_tx(run, name, requests, buffer, arguments=(), loop_back=False, port_ip=TX_IP, atomics=False):
     work = run.build / name
     work.mkdir(parents=True, exist_ok=True)
     with (work / "requests.txt").open("w") as handle:
@@ -651,7 +656,7 @@ def run_tx(run, name, requests, buffer, arguments=(), loop_back=False, port_ip=T
     (work / "buffer.hex").write_text("".join(f"{word:016x}\n" for word in buffer))
     print(f"{name}: {len(requests)} requests")
     try:
-        run.simulate("net_tx_tb", [f"+requests={work / 'requests.txt'}",
+        run.simulate("net_tx_atomic_tb" if atomics else "net_tx_tb", [f"+requests={work / 'requests.txt'}",
                                    f"+buffer={work / 'buffer.hex'}", f"+log={work / 'log.txt'}",
                                    f"+port_mac={TX_MAC:x}", f"+port_ip={port_ip:x}",
                                    f"+udp_port={TX_UDP_PORT:x}", *arguments])
@@ -677,7 +682,7 @@ def run_tx(run, name, requests, buffer, arguments=(), loop_back=False, port_ip=T
         if not cut:
             problems += beat_problems
         # The specification sends identification 0 on every frame
-        expected = [expected_tx_frame(request, buffer, 0, port_ip) for request in section_requests]
+        expected = [expected_tx_frame(request, buffer, 0, port_ip, atomics) for request in section_requests]
         if cut:
             if frames != expected[:len(frames)]:
                 problems.append("frames before the reset differ from the expected ones")
@@ -694,7 +699,7 @@ def run_tx(run, name, requests, buffer, arguments=(), loop_back=False, port_ip=T
             checked += 1
         slots = [int(line[1]) for line in section if line[0] == "S"]
         expected_slots = [request.slot for request in section_requests
-                          if request.opcode == OP_READ_RESPONSE]
+                          if carries_payload(request, atomics)]
         if slots != expected_slots:
             problems.append(f"slot_done {slots[:8]}..., expected {expected_slots[:8]}...")
 
@@ -783,6 +788,11 @@ def main():
     for request in tx_carries[::2]:
         request.ip = wrapping_address(generator, request, CARRY_PORT_IP)
 
+    # Atomic acknowledgments among reads and plain responses, each with its 8-byte word
+    tx_atomic = random_requests(generator, 60, (1, 8, 1024))
+    for request in tx_atomic[1::3]:
+        request.opcode, request.syndrome, request.length = OP_ATOMIC_ACK, 0, 8
+
     tests = [
         ("reference_model", reference_self_check),
         ("rx_good_back_to_back", lambda: run_rx(run, "rx_good_back_to_back", good,
@@ -815,6 +825,12 @@ def main():
         # Addresses near all ones make the header sum carry out several times
         ("tx_checksum_carries", lambda: run_tx(run, "tx_checksum_carries", tx_carries, buffer,
                                                port_ip=CARRY_PORT_IP)),
+        ("tx_atomic_ack", lambda: run_tx(run, "tx_atomic_ack", tx_atomic, buffer,
+                                         ("+out_rate=70", "+request_rate=60"), atomics=True)),
+        ("tx_atomic_ack_reset", lambda: run_tx(run, "tx_atomic_ack_reset", tx_atomic[:24], buffer,
+                                               ("+reset_at=700", "+out_rate=70"), atomics=True)),
+        # The golden builder sends the opcode with no payload and keeps the slot, as release 1.0 did
+        ("tx_atomic_ack_golden", lambda: run_tx(run, "tx_atomic_ack_golden", tx_atomic, buffer)),
     ]
 
     failures = 0

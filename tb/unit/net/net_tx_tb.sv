@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module net_tx_tb;
+module net_tx_tb #(
+    parameter bit ATOMICS = 1'b0
+);
 
     import rnic_pkg::*;
 
@@ -29,7 +31,12 @@ module net_tx_tb;
     logic        out_ready;
     beat_t       out_beat;
 
-    net_tx dut (.*);
+    net_tx #(.ATOMICS(ATOMICS)) dut (.*);
+
+    // Responses that take their payload from a read slot
+    function automatic logic from_slot(input logic [7:0] opcode);
+        return opcode == OP_READ_RESPONSE || (ATOMICS && opcode == OP_ATOMIC_ACK);
+    endfunction
 
     // Read the settings, the requests and the buffer contents
     tx_request_t requests [REQUESTS_MAX];
@@ -161,13 +168,13 @@ module net_tx_tb;
             words_read <= 0;
         else if (read_buffer_enable)
             words_read <= words_read + 1;
-        if (slot_done_valid && (current.opcode != OP_READ_RESPONSE || slot_done_slot != current.read_slot
+        if (slot_done_valid && (!from_slot(current.opcode) || slot_done_slot != current.read_slot
                                 || words_read * 8 < current.length || read_buffer_enable))
             $fdisplay(log_file, "E slot %0d released after %0d of its words", slot_done_slot, words_read);
 
         if (read_buffer_enable) begin
             read_buffer_data <= buffer[{read_buffer_slot, read_buffer_word}];
-            if (!current_known || current.opcode != OP_READ_RESPONSE || read_buffer_slot != current.read_slot
+            if (!current_known || !from_slot(current.opcode) || read_buffer_slot != current.read_slot
                 || 11'({read_buffer_word, 3'd0}) >= current.length)
                 $fdisplay(log_file, "E read of slot %0d word %0d outside the payload",
                           read_buffer_slot, read_buffer_word);

@@ -74,6 +74,7 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     verilate net_rx_tb net_rx_tb
     verilate net_rx_fcs_tb net_rx_tb -GFCS_BYTES=4
     verilate net_tx_tb net_tx_tb
+    verilate net_tx_atomic_tb net_tx_tb -GATOMICS=1
 
     # The test script calls vvp, so a stand-in for it on the PATH runs the Verilator build of the same
     # bench, with a data file of its own for each run
@@ -89,6 +90,7 @@ else
     compile net_rx_tb net_rx_tb
     compile net_rx_fcs_tb net_rx_tb -Pnet_rx_tb.FCS_BYTES=4
     compile net_tx_tb net_tx_tb
+    compile net_tx_atomic_tb net_tx_tb -Pnet_tx_tb.ATOMICS=1
 fi
 
 # Run the tests
