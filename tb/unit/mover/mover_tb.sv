@@ -1,6 +1,8 @@
 // DMA mover testbench
 
-module mover_tb;
+module mover_tb #(
+    parameter bit ATOMICS = 1'b0
+);
     import rnic_pkg::*;
 
     localparam int PORT      = 2;
@@ -44,7 +46,7 @@ module mover_tb;
     logic [2:0]           read_data_error = '0;
     logic                 idle;
 
-    mover_port #(.PORT(PORT)) dut (.*);
+    mover_port #(.PORT(PORT), .ATOMICS(ATOMICS)) dut (.*);
 
     // Test settings
     string test_name = "";
@@ -171,7 +173,85 @@ module mover_tb;
         for (int beat = 0; beat < 8; beat++)
             for (int lane = 0; lane < 8; lane++)
                 item.beats[beat][8*lane +: 8] = memory_byte(base + 8*beat + lane);
+        if (inject == "atomic_data" && entry.lock && !entry.write) begin
+            int word;
+            word = int'(issued[atomic_write_id].address[5:3]);
+            item.beats[word][32] = !item.beats[word][32];
+        end
         pending.push_back(item);
+    endtask
+
+    // Atomic in flight, at most one
+    bit          atomic_live = 1'b0;
+    atomic_t     atomic_kind;
+    int          atomic_read_id;
+    int          atomic_write_id;
+    logic [63:0] atomic_compare;
+    logic [63:0] atomic_addend;
+    logic [63:0] atomic_old;
+    logic [63:0] atomic_new;
+    bit          atomic_read_seen;
+    bit          atomic_locked;
+    bit          atomic_unlocked;
+    bit          atomic_read_failed;
+    bit          atomic_fail_read = 1'b0;
+    bit          atomic_cut_read = 1'b0;
+    bit          atomic_fail_write = 1'b0;
+    int          atomics_done = 0;
+    int          atomics_failed_compare = 0;
+
+    function automatic logic [63:0] memory_word(input int unsigned address);
+        logic [63:0] value;
+        for (int lane = 0; lane < 8; lane++)
+            value[8*lane +: 8] = memory_byte(address + lane);
+        return value;
+    endfunction
+
+    // Check the locked read and the unlocking write of the atomic in flight
+    task automatic accept_atomic(input int channel, input chan_request_t entry);
+        int id;
+        logic [63:0] mask;
+        id = int'(entry.tag[7:5]);
+        if (!atomic_live || atomic_kind == ATOMIC_REPLAY) begin
+            fail($sformatf("channel %0d: locked request tag 0x%02x with no atomic in flight", channel, entry.tag));
+            return;
+        end
+        if (!entry.write) begin
+            if (id != atomic_read_id || atomic_read_seen)
+                fail($sformatf("channel %0d: locked read tag 0x%02x, expected one with slot %0d", channel,
+                               entry.tag, atomic_read_id % 4));
+
+            // Every earlier chunk must have been answered
+            for (int other = 0; other < TRANSFERS; other++)
+                if (in_mover[other] && other != atomic_read_id && other != atomic_write_id
+                        && answered[other] != chunk_total[other])
+                    fail($sformatf("locked read issued while transfer %0d has %0d of %0d chunks answered", other,
+                                   answered[other], chunk_total[other]));
+            atomic_read_seen = 1'b1;
+            atomic_locked = 1'b1;
+            atomic_old = memory_word(int'(issued[atomic_write_id].address));
+            if (atomic_kind == ATOMIC_FETCH_ADD)
+                atomic_new = atomic_old + atomic_addend;
+            else
+                atomic_new = atomic_old == atomic_compare ? atomic_addend : atomic_old;
+            atomic_read_failed = atomic_fail_read || atomic_cut_read;
+        end else begin
+            if (id != atomic_write_id || !atomic_locked)
+                fail($sformatf("channel %0d: unlocking write tag 0x%02x without its locked read", channel,
+                               entry.tag));
+            if (atomic_read_failed)
+                fail("unlocking write issued after the locked read failed");
+            mask = (atomic_kind == ATOMIC_CMP_SWAP && atomic_old != atomic_compare) ? 64'd0
+                 : 64'hFF << (8 * int'(issued[atomic_write_id].address[5:3]));
+            if (entry.byte_mask != mask)
+                fail($sformatf("unlocking write: byte mask %016x, expected %016x", entry.byte_mask, mask));
+            for (int lane = 0; lane < 8; lane++)
+                transfer_data[atomic_write_id][lane] = atomic_new[8*lane +: 8];
+            if (mask == 0)
+                atomics_failed_compare++;
+            atomic_locked = 1'b0;
+            atomic_unlocked = 1'b1;
+        end
     endtask
 
     // Check a request
@@ -190,8 +270,17 @@ module mover_tb;
         if (entry.write != issued[id].write || entry.tag[7] != entry.write)
             fail($sformatf("channel %0d: tag 0x%02x write flag %0d, transfer write %0d",
                            channel, entry.tag, entry.write, issued[id].write));
-        if (entry.requester != 3'(PORT) || entry.lock)
-            fail($sformatf("channel %0d: requester %0d lock %0d", channel, entry.requester, entry.lock));
+        if (entry.requester != 3'(PORT))
+            fail($sformatf("channel %0d: requester %0d", channel, entry.requester));
+        if (atomic_live && atomic_kind == ATOMIC_REPLAY && (id == atomic_read_id || id == atomic_write_id))
+            fail($sformatf("channel %0d: replay issued request tag 0x%02x", channel, entry.tag));
+        if (atomic_locked && !(entry.lock && entry.write))
+            fail($sformatf("channel %0d: request tag 0x%02x between a locked read and its unlocking write",
+                           channel, entry.tag));
+        if (entry.lock)
+            accept_atomic(channel, entry);
+        else if (atomic_live && (id == atomic_read_id || id == atomic_write_id))
+            fail($sformatf("channel %0d: atomic's request tag 0x%02x without the lock flag", channel, entry.tag));
         if (chunk >= chunk_total[id] || chunk_seen[id][chunk])
             fail($sformatf("transfer %0d: chunk %0d issued again or beyond its %0d chunks", id, chunk,
                            chunk_total[id]));
@@ -210,22 +299,24 @@ module mover_tb;
         channel_sequence[channel] = sequence_number[id];
         channel_chunk[channel] = chunk;
 
-        // Check the byte mask
+        // Check the byte mask, which an unlocking write sets by its compare
         base = {36'd0, entry.chunk, 6'd0};
         for (int index = 0; index < 64; index++)
             mask[index] = in_transfer(id, base + longint'(index));
-        if (entry.byte_mask != mask)
+        if (!(entry.lock && entry.write) && entry.byte_mask != mask)
             fail($sformatf("transfer %0d chunk %0d: byte mask %016x, expected %016x", id, chunk,
                            entry.byte_mask, mask));
 
         failed = (error_percent > 0) && chance(error_percent) == 1;
+        if (entry.lock)
+            failed = entry.write ? atomic_fail_write : atomic_fail_read;
         if (failed && inject != "hidden_error")
             chunk_failed[id][chunk] = 1'b1;
         if (entry.write) begin
             held_request[channel] = entry;
             held_count[channel] = 0;
             request_phase[channel] = 1;
-        end else if (!failed && cut_percent > 0 && chance(cut_percent) == 1) begin
+        end else if (!failed && ((cut_percent > 0 && chance(cut_percent) == 1) || (entry.lock && atomic_cut_read))) begin
             chunk_failed[id][chunk] = 1'b1;
             cuts_sent++;
             schedule(channel, entry, 1'b0, $urandom_range(7, 1));
@@ -273,6 +364,10 @@ module mover_tb;
         if (!in_mover[id])
             fail($sformatf("channel %0d: response for tag 0x%02x of no transfer", channel, header.tag));
         answered[id]++;
+
+        // A failed locked read ends the atomic without an unlocking write
+        if (atomic_live && id == atomic_read_id && atomic_read_failed)
+            atomic_locked = 1'b0;
     endtask
 
     // Pick a due response
@@ -378,12 +473,57 @@ module mover_tb;
         end
     end
 
+    // Check the completion of the atomic in flight
+    task automatic atomic_completion();
+        bit expect_error;
+        if (!atomic_live) begin
+            fail("atomic completion with no atomic in flight");
+            return;
+        end
+        if (!done.write || int'({done.write, done.buffer_slot}) != atomic_write_id)
+            fail($sformatf("atomic completion names write %0d slot %0d, its staging slot is %0d", done.write,
+                           done.buffer_slot, atomic_write_id % 4));
+        if (done.dir_slot != issued[atomic_write_id].dir_slot || done.parity != issued[atomic_write_id].parity
+                || done.qp != issued[atomic_write_id].qp || done.psn != issued[atomic_write_id].psn)
+            fail("atomic completion does not echo its command");
+        if (atomic_kind != ATOMIC_REPLAY) begin
+            if (!atomic_read_seen || answered[atomic_read_id] != 1)
+                fail("atomic completed before its locked read was answered");
+            if (!atomic_read_failed && (!atomic_unlocked || answered[atomic_write_id] != 1))
+                fail("atomic completed before its unlocking write was answered");
+        end
+        expect_error = atomic_kind != ATOMIC_REPLAY && (atomic_read_failed || atomic_fail_write);
+        if (done.error != expect_error)
+            fail($sformatf("atomic completion error %0d, expected %0d", done.error, expect_error));
+        if (!expect_error && done.word != atomic_old)
+            fail($sformatf("atomic completion word %016x, the word was %016x", done.word, atomic_old));
+
+        // Expect the original word in the read slot and the new one in memory
+        chunk_failed[atomic_read_id] = expect_error ? 32'd1 : 32'd0;
+        for (int lane = 0; lane < 8; lane++)
+            transfer_data[atomic_read_id][lane] = atomic_old[8*lane +: 8];
+        chunk_failed[atomic_write_id] = (atomic_kind == ATOMIC_REPLAY || expect_error) ? 32'd1 : 32'd0;
+        in_mover[atomic_read_id] = 1'b0;
+        in_mover[atomic_write_id] = 1'b0;
+        verify_queue.push_back(atomic_read_id);
+        verify_queue.push_back(atomic_write_id);
+        atomic_live = 1'b0;
+        live_count--;
+        completed++;
+        atomics_done++;
+        last_progress = cycle;
+    endtask
+
     // Completions
     always @(posedge clk) begin
-        if (!rst && done_valid) begin
+        if (!rst && done_valid && done.atomic) begin
+            atomic_completion();
+        end else if (!rst && done_valid) begin
             int id;
             id = int'({done.write, done.buffer_slot});
-            if (!in_mover[id]) begin
+            if (atomic_live && (id == atomic_read_id || id == atomic_write_id)) begin
+                fail($sformatf("plain completion for transfer %0d of the atomic in flight", id));
+            end else if (!in_mover[id]) begin
                 fail($sformatf("completion for transfer %0d, which is not in flight", id));
             end else begin
                 if (answered[id] != chunk_total[id])
@@ -617,6 +757,106 @@ module mover_tb;
         #1;
         command_valid = 1'b0;
     endtask
+
+    // Send an atomic: operands in staging words 0 and 1, the original word back through a read slot
+    task automatic atomic_transfer(input atomic_t kind, input logic [27:0] address, input logic [63:0] first,
+                                   input logic [63:0] second);
+        int write_id;
+        int read_id;
+        logic [7:0] operands [1024];
+        mover_command_t entry;
+
+        // Wait for the previous atomic, a staging slot and a read slot
+        write_id = -1;
+        read_id = -1;
+        while (write_id < 0 || read_id < 0) begin
+            write_id = -1;
+            read_id = -1;
+            if (!atomic_live && live_count < in_flight_limit)
+                for (int slot = 0; slot < 4; slot++) begin
+                    if (!owned[4 + slot] && write_id < 0)
+                        write_id = 4 + slot;
+                    if (!owned[slot] && read_id < 0)
+                        read_id = slot;
+                end
+            if (write_id < 0 || read_id < 0)
+                @(posedge clk);
+        end
+        owned[write_id] = 1'b1;
+        owned[read_id] = 1'b1;
+
+        for (int lane = 0; lane < 8; lane++) begin
+            operands[lane] = kind == ATOMIC_CMP_SWAP ? first[8*lane +: 8] : second[8*lane +: 8];
+            operands[8 + lane] = kind == ATOMIC_CMP_SWAP ? second[8*lane +: 8] : 8'($urandom);
+        end
+        entry = '{write: 1'b1, buffer_slot: 2'(write_id % 4), address: address, length: 11'd8,
+                  dir_slot: 10'($urandom), parity: 1'($urandom), qp: 8'($urandom), psn: 24'($urandom),
+                  atomic: kind, read_slot: 2'(read_id), word: kind == ATOMIC_REPLAY ? first : 64'd0};
+        issued[write_id] = entry;
+        issued[read_id] = entry;
+        issued[read_id].write = 1'b0;
+        issued[read_id].buffer_slot = 2'(read_id);
+        for (int id = 0; id < TRANSFERS; id++)
+            if (id == write_id || id == read_id) begin
+                chunk_total[id] = 1;
+                next_chunk[id] = 0;
+                answered[id] = 0;
+                chunk_failed[id] = '0;
+                chunk_seen[id] = '0;
+            end
+        if (kind == ATOMIC_CMP_SWAP) begin
+            atomic_compare = first;
+            atomic_addend = second;
+        end else begin
+            atomic_addend = second;
+        end
+        atomic_kind = kind;
+        atomic_read_id = read_id;
+        atomic_write_id = write_id;
+        atomic_read_seen = 1'b0;
+        atomic_locked = 1'b0;
+        atomic_unlocked = 1'b0;
+        atomic_read_failed = 1'b0;
+        if (kind == ATOMIC_REPLAY)
+            atomic_old = first;
+        write_staging(write_id % 4, 16, operands);
+
+        // Send the command on the credit
+        @(posedge clk);
+        #1;
+        while (credits == 0) begin
+            @(posedge clk);
+            #1;
+        end
+        credits--;
+        atomic_live = 1'b1;
+        command_valid = 1'b1;
+        command = entry;
+        @(posedge clk);
+        in_mover[write_id] = 1'b1;
+        in_mover[read_id] = 1'b1;
+        accepted_cycle[write_id] = cycle;
+        accepted_cycle[read_id] = cycle;
+        if (live_count == 0)
+            last_progress = cycle;
+        sequence_number[read_id] = next_sequence++;
+        sequence_number[write_id] = next_sequence++;
+        live_count++;
+        if (live_count > most_in_flight)
+            most_in_flight = live_count;
+        #1;
+        command_valid = 1'b0;
+    endtask
+
+    // An aligned word whose chunk is free, on a given channel
+    function automatic logic [27:0] atomic_address(input int channel, input int word);
+        logic [27:0] address;
+        do begin
+            address = place(64, 0);
+            address[5:0] = 6'(8 * word);
+        end while (expected_channel(address) != channel || overlaps_live(address, 8));
+        return address;
+    endfunction
 
     // Place a transfer inside one page
     function automatic logic [27:0] place(input int length, input int chunk_offset);
@@ -964,6 +1204,137 @@ module mover_tb;
         end
     endtask
 
+    // Atomics on every channel and at every word of the chunk, between plain transfers
+    task automatic test_atomic_cmp_swap();
+        logic [27:0] address;
+        logic [63:0] old;
+        logic [63:0] compare;
+        in_flight_limit = 4;
+        for (int round = 0; round < 3; round++)
+            for (int channel = 0; channel < 3; channel++)
+                for (int word = 0; word < 8; word++) begin
+                    address = atomic_address(channel, word);
+                    drain("before the compare");
+                    old = memory_word(int'(address));
+
+                    // Match, then miss in the high word, then miss in the low word
+                    case (round)
+                        0: compare = old;
+                        1: compare = old ^ (64'd1 << $urandom_range(63, 32));
+                        default: compare = old ^ (64'd1 << $urandom_range(31, 0));
+                    endcase
+                    atomic_transfer(ATOMIC_CMP_SWAP, address, compare, {$urandom, $urandom});
+                    random_transfer(1'($urandom), $urandom_range(200, 1), $urandom_range(63, 0));
+                end
+        drain("compare and swap");
+        $display("mover: %0d CMP_SWAP, %0d with a failed compare", atomics_done, atomics_failed_compare);
+        if (atomics_failed_compare != 48)
+            fail($sformatf("%0d compares failed, 48 expected", atomics_failed_compare));
+    endtask
+
+    task automatic test_atomic_fetch_add();
+        logic [27:0] address;
+        logic [63:0] addend;
+        in_flight_limit = 4;
+        for (int round = 0; round < 4; round++)
+            for (int channel = 0; channel < 3; channel++)
+                for (int word = 0; word < 8; word++) begin
+                    address = atomic_address(channel, word);
+                    drain("before the add");
+
+                    // Carry across the halves, wrap at 64 bits, and plain sums
+                    case (round)
+                        0: begin
+                            for (int lane = 0; lane < 4; lane++)
+                                memory[int'(address) + lane] = 8'hFF;
+                            addend = 64'd1 + {32'($urandom), 32'd0};
+                        end
+                        1: begin
+                            for (int lane = 0; lane < 8; lane++)
+                                memory[int'(address) + lane] = 8'hFF;
+                            addend = 64'(word + 1);
+                        end
+                        default: addend = {$urandom, $urandom};
+                    endcase
+                    expected_memory = memory;
+                    atomic_transfer(ATOMIC_FETCH_ADD, address, 64'd0, addend);
+                    random_transfer(1'($urandom), $urandom_range(200, 1), $urandom_range(63, 0));
+                end
+    endtask
+
+    task automatic test_atomic_replay();
+        in_flight_limit = 4;
+        for (int index = 0; index < 40; index++) begin
+            random_transfer(1'b0, $urandom_range(64, 1), $urandom_range(63, 0));
+            atomic_transfer(ATOMIC_REPLAY, atomic_address($urandom_range(2, 0), $urandom_range(7, 0)),
+                            {$urandom, $urandom}, 64'd0);
+            random_transfer(1'b1, $urandom_range(64, 1), $urandom_range(63, 0));
+        end
+    endtask
+
+    // Channel errors on the locked read, cut reads and errors on the unlocking write
+    task automatic test_atomic_errors();
+        in_flight_limit = 3;
+        for (int index = 0; index < 60; index++) begin
+            drain("before the error");
+            atomic_fail_read = index % 3 == 0;
+            atomic_cut_read = index % 3 == 1;
+            atomic_fail_write = index % 3 == 2;
+            atomic_transfer(index % 2 == 0 ? ATOMIC_FETCH_ADD : ATOMIC_CMP_SWAP,
+                            atomic_address(index % 3, $urandom_range(7, 0)), 64'd0, {$urandom, $urandom});
+            drain("atomic error");
+            atomic_fail_read = 1'b0;
+            atomic_cut_read = 1'b0;
+            atomic_fail_write = 1'b0;
+            random_transfer(1'($urandom), $urandom_range(300, 1), $urandom_range(63, 0));
+        end
+    endtask
+
+    // An atomic behind transfers whose responses are held must wait for all of them
+    task automatic test_atomic_wait();
+        in_flight_limit = 7;
+        for (int round = 0; round < 12; round++) begin
+            hold_responses = 1'b1;
+            for (int index = 0; index < 4; index++)
+                random_transfer(1'(index % 2), $urandom_range(1024, 1), $urandom_range(63, 0));
+            atomic_transfer(round % 2 == 0 ? ATOMIC_FETCH_ADD : ATOMIC_CMP_SWAP,
+                            atomic_address($urandom_range(2, 0), $urandom_range(7, 0)),
+                            {$urandom, $urandom}, {$urandom, $urandom});
+            repeat (300) @(posedge clk);
+            if (atomic_read_seen)
+                fail("the locked read was issued while earlier responses were held");
+            reorder = 1'b1;
+            hold_responses = 1'b0;
+            for (int index = 0; index < 2; index++)
+                random_transfer(1'($urandom), $urandom_range(1024, 1), $urandom_range(63, 0));
+            drain("atomic wait");
+        end
+    endtask
+
+    // Atomics among random traffic with slow channels
+    task automatic test_atomic_mix();
+        request_ready_percent = 40;
+        data_ready_percent = 40;
+        data_valid_percent = 50;
+        latency_max = 120;
+        reorder = 1'b1;
+        staging_garbage = 1'b1;
+        for (int index = 0; index < 300; index++) begin
+            int choice;
+            choice = $urandom_range(9, 0);
+            if (choice < 6) begin
+                random_transfer(1'($urandom), $urandom_range(1024, 1), $urandom_range(63, 0));
+            end else begin
+                logic [27:0] address;
+                address = atomic_address($urandom_range(2, 0), $urandom_range(7, 0));
+                atomic_transfer(choice == 6 ? ATOMIC_CMP_SWAP : (choice == 7 ? ATOMIC_REPLAY : ATOMIC_FETCH_ADD),
+                                address, choice == 6 && $urandom_range(1, 0) == 1 ? memory_word(int'(address))
+                                                                               : {$urandom, $urandom},
+                                {$urandom, $urandom});
+            end
+        end
+    endtask
+
     // Run one test
     initial begin
         int seed;
@@ -998,13 +1369,19 @@ module mover_tb;
             "read_port":        test_read_port();
             "reset":            test_reset();
             "line_rate":        test_line_rate();
+            "atomic_cmp_swap":  test_atomic_cmp_swap();
+            "atomic_fetch_add": test_atomic_fetch_add();
+            "atomic_replay":    test_atomic_replay();
+            "atomic_errors":    test_atomic_errors();
+            "atomic_wait":      test_atomic_wait();
+            "atomic_mix":       test_atomic_mix();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         drain("end of test");
         final_checks();
 
-        $display("mover: %0d transfers completed, at most %0d in flight, %0d cycles", completed, most_in_flight,
-                 cycle);
+        $display("mover: %0d transfers completed, %0d of them atomics, at most %0d in flight, %0d cycles", completed,
+                 atomics_done, most_in_flight, cycle);
         if (errors == 0)
             $display("result: pass");
         else

@@ -30,24 +30,32 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     mkdir -p "$root/build/coverage/mover/injected"
 fi
 
-echo "mover: building with $(verilator --version)"
-rm -rf "$build/obj"
-if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 3 --Mdir "$build/obj" -o mover_tb \
-        --top-module mover_tb "${coverage[@]}" "${sources[@]}" >"$build/build.log" 2>&1; then
-    tail -n 30 "$build/build.log"
-    echo "FAIL build"
-    exit 1
-fi
+# Build the golden image and the field image of the mover
+build_image() {
+    local image=$1
+    shift
+    echo "mover: building the $image image with $(verilator --version)"
+    rm -rf "$build/$image"
+    if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 3 --Mdir "$build/$image" -o mover_tb \
+            --top-module mover_tb "$@" "${coverage[@]}" "${sources[@]}" >"$build/build_$image.log" 2>&1; then
+        tail -n 30 "$build/build_$image.log"
+        echo "FAIL build_$image"
+        exit 1
+    fi
+}
+
+build_image golden
+build_image field -GATOMICS=1
 
 status=0
 
 # Run one test, which passes only on its own pass line
 run_test() {
-    local name=$1
+    local test=$1 image=${2:-golden} name=${3:-$1}
     local counts=()
     [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/$name.dat")
-    echo "mover: running $name (seed $seed)"
-    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" "${counts[@]}" >"$build/$name.log" 2>&1
+    echo "mover: running $test on the $image image (seed $seed)"
+    timeout 120 "$build/$image/mover_tb" +test="$test" +seed="$seed" "${counts[@]}" >"$build/$name.log" 2>&1
     if grep -q "^result: pass" "$build/$name.log"; then
         echo "PASS $name"
     else
@@ -62,17 +70,27 @@ for name in corner_writes corner_reads every_length alignment_sweep random_traff
     run_test "$name"
 done
 
+# Atomics in the field image, and plain traffic through the same image
+for name in atomic_cmp_swap atomic_fetch_add atomic_replay atomic_errors atomic_wait atomic_mix; do
+    run_test "$name" field
+done
+for name in random_traffic read_cuts reset line_rate; do
+    run_test "$name" field "${name}_field"
+done
+
 # Each injected fault must make its test fail
 echo "mover: checking that the checks fire on injected faults"
 fired=1
-for pair in channel:interleave credit:corner_writes read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate; do
+for pair in channel:interleave credit:corner_writes read_data:corner_reads write_data:corner_writes hidden_error:write_errors cut_flag:read_cuts slow_channel:line_rate atomic_data:atomic_fetch_add atomic_data:atomic_cmp_swap; do
     fault=${pair%%:*}
     name=${pair#*:}
+    image=golden
+    [ "${name#atomic_}" != "$name" ] && image=field
     counts=()
     [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/injected/$fault.dat")
-    timeout 120 "$build/obj/mover_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
-        >"$build/inject_$fault.log" 2>&1
-    if grep -q "^result: fail" "$build/inject_$fault.log"; then
+    timeout 120 "$build/$image/mover_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
+        >"$build/inject_${fault}_$name.log" 2>&1
+    if grep -q "^result: fail" "$build/inject_${fault}_$name.log"; then
         echo "mover: injected $fault caught by $name"
     else
         echo "mover: injected $fault NOT caught by $name"
