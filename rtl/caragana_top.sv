@@ -632,7 +632,7 @@ module caragana_top
             );
         end
 
-        sdram_channel channel_unit (
+        sdram_channel #(.ATOMICS(ATOMICS)) channel_unit (
             .clk_core, .rst_core(rst_global_core_channel[channel]), .clk_sdram, .rst_sdram(rst_sdram[channel]),
             .rst_power(rst_sdram_power_channel[channel]),
             .request_valid, .request_ready, .request, .write_valid, .write_ready, .write_data,

@@ -6,7 +6,8 @@ module chan_core
 #(
     parameter int TAGS_LOG2          = 4,
     parameter int HOST_SHARE         = 16,
-    parameter int REQUEST_DEPTH_LOG2 = 8
+    parameter int REQUEST_DEPTH_LOG2 = 8,
+    parameter bit ATOMICS            = 1'b0
 ) (
     input  logic                          clk,
     input  logic                          rst,
@@ -112,6 +113,11 @@ module chan_core
     logic [TAGS_LOG2-1:0]  pending_tag;
 
     logic [REQUESTERS-1:0] lock_valid;
+    logic [REQUESTERS-1:0] lock_broken;
+    logic [REQUESTERS-1:0] unlocking;
+    logic                  orphan;
+    logic                  pending_orphan;
+    logic [TAGS-1:0]       orphan_tag;
     logic [19:0]           lock_chunk [REQUESTERS];
     logic [REQUESTERS-1:0] unchecked;
     logic [2:0]            holder;
@@ -155,6 +161,8 @@ module chan_core
 
     assign eligible = request_seen & ~blocked & ~settling_first & ~settling_second;
 
+    assign unlocking = eligible & lock_valid;
+
     always_comb begin
         winner       = 3'(REQUESTER_HOST);
         winner_valid = |eligible;
@@ -170,6 +178,13 @@ module chan_core
                     winner = {1'b0, mover};
             end
         end
+
+        // A lock holder issues nothing but its unlocking write, so any request it shows is that
+        // write, and it takes the next grant to keep the lock short
+        if (ATOMICS && unlocking != '0)
+            for (int index = REQUESTERS - 1; index >= 0; index--)
+                if (unlocking[index])
+                    winner = 3'(index);
     end
 
     // Check the pending request against one lock a cycle, visiting only the requesters that
@@ -184,6 +199,10 @@ module chan_core
 
     assign holder_match = lock_chunk[holder] == pending.chunk[19:0];
     assign releases     = pending.lock && pending.write && own_lock;
+
+    // An unlocking write whose lock a channel reset cleared is answered with an error and not
+    // written, because another requester may have written the word since
+    assign orphan       = ATOMICS && pending.lock && pending.write && lock_broken[grant];
 
     assign grant_onehot = REQUESTERS'(1) << grant;
 
@@ -265,8 +284,9 @@ module chan_core
                         if (winner < 3'(MOVERS))
                             mover_turn <= winner[1:0] + 1'b1;
                     end
+                // Plain reads pass a lock in the field image and see the word from before the atomic
                 GRANT_LOAD: begin
-                    unchecked   <= lock_valid;
+                    unchecked   <= (!ATOMICS || selected_request.write || selected_request.lock) ? lock_valid : '0;
                     conflict    <= 1'b0;
                     own_lock    <= 1'b0;
                     grant_state <= GRANT_DECIDE;
@@ -284,7 +304,7 @@ module chan_core
                         blocked[grant] <= 1'b1;
                         grant_state    <= GRANT_ARBITRATE;
                     end else if (!data_active) begin
-                        pending_doomed <= channel_down || lost;
+                        pending_doomed <= channel_down || lost || orphan;
                         pending_tag    <= free_tag;
                         grant_state    <= GRANT_ACCEPT;
                         if (pending.lock && !pending.write)
@@ -424,8 +444,8 @@ module chan_core
     logic                  from_fifo;
     logic                  from_sweep;
 
-    // A sweep over the tags finds the lost ones, one tag a cycle
-    assign sweep_hit    = lost && tag_valid[sweep];
+    // A sweep over the tags finds the lost ones and the orphaned unlocking writes, one tag a cycle
+    assign sweep_hit    = (lost || orphan_tag[sweep]) && tag_valid[sweep];
     assign arriving     = response_beat_t'(fifo_response_entry);
     assign arriving_tag = arriving.tag[TAGS_LOG2-1:0];
     assign owner_tag    = sweep_hit ? sweep : arriving_tag;
@@ -584,6 +604,32 @@ module chan_core
     always_ff @(posedge clk) begin
         if (grant_state == GRANT_ACCEPT)
             tag_owner[pending_tag] <= {grant, pending.tag, pending.write};
+    end
+
+    // A channel reset breaks the locks it clears, so the holders' unlocking writes will fail.
+    // A new locked read or the unlocking write itself ends the mark.
+    if (ATOMICS) begin : g_orphan
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                lock_broken    <= '0;
+                pending_orphan <= 1'b0;
+                orphan_tag     <= '0;
+            end else begin
+                if (grant_state == GRANT_DECIDE && accept_next) begin
+                    pending_orphan <= orphan;
+                    if (pending.lock)
+                        lock_broken[grant] <= 1'b0;
+                end
+                if (channel_down)
+                    lock_broken <= lock_broken | lock_valid;
+                if (grant_state == GRANT_ACCEPT)
+                    orphan_tag[pending_tag] <= pending_orphan;
+            end
+        end
+    end else begin : g_no_orphan
+        assign lock_broken    = '0;
+        assign pending_orphan = 1'b0;
+        assign orphan_tag     = '0;
     end
 
     // Mark the tags lost in a channel reset. A grant in its decide or accept cycle can be doomed

@@ -7,7 +7,8 @@ module sdram_channel
     parameter int  TAGS_LOG2           = 4,
     parameter int  FIFO_DEPTH_LOG2     = 8,
     parameter int  READ_CAPTURE_CYCLES = 4,
-    parameter bit  CLOCK_INVERTED      = 1'b1
+    parameter bit  CLOCK_INVERTED      = 1'b1,
+    parameter bit  ATOMICS             = 1'b0
 ) (
     input  logic                           clk_core,
     input  logic                           rst_core,
@@ -71,7 +72,8 @@ module sdram_channel
     /* verilator lint_off PINCONNECTEMPTY */
     chan_core #(
         .TAGS_LOG2(TAGS_LOG2),
-        .REQUEST_DEPTH_LOG2(FIFO_DEPTH_LOG2)
+        .REQUEST_DEPTH_LOG2(FIFO_DEPTH_LOG2),
+        .ATOMICS(ATOMICS)
     ) core_side (
         .clk(clk_core),
         .rst(rst_core),

@@ -33,7 +33,7 @@ rtl_sources=(
     "$rtl/top/chan_response_adapter.sv"
     "$models/ecp5_sdram_io.sv"
 )
-verilator_flags=(--binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps)
+verilator_flags=(--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps)
 
 # Count lines of the channel and the adapter when asked to, with one data file a run
 coverage=()
@@ -76,14 +76,19 @@ if ! timeout 300 verilator "${verilator_flags[@]}" --top-module sdram_model_tb -
     exit 1
 fi
 
-echo "sdram: compiling the channel testbench with Verilator"
-if ! timeout 600 verilator "${verilator_flags[@]}" "${coverage[@]}" --top-module sdram_tb -Mdir "$build/channel" \
-        "${rtl_sources[@]}" "$models/sdram_model.sv" "$here/sdram_tb.sv" -o sdram_tb \
-        >"$build/channel.compile.log" 2>&1; then
-    grep -E "%Error|error:" "$build/channel.compile.log" | head -20
-    echo "FAIL compile_channel"
-    exit 1
-fi
+# The field image's channel lets plain reads pass a lock, so the lock tests run on both builds
+for image in channel channel_field; do
+    echo "sdram: compiling the $image testbench with Verilator"
+    image_flags=()
+    [ "$image" = channel_field ] && image_flags=(-GATOMICS=1)
+    if ! timeout 600 verilator "${verilator_flags[@]}" "${coverage[@]}" "${image_flags[@]}" --top-module sdram_tb \
+            -Mdir "$build/$image" "${rtl_sources[@]}" "$models/sdram_model.sv" "$here/sdram_tb.sv" -o sdram_tb \
+            >"$build/$image.compile.log" 2>&1; then
+        grep -E "%Error|error:" "$build/$image.compile.log" | head -20
+        echo "FAIL compile_$image"
+        exit 1
+    fi
+done
 
 # The model must flag every planted violation
 echo "sdram: model check, Icarus"
@@ -96,10 +101,11 @@ report model_verilator "$build/model_verilator.log"
 
 # Channel tests, with read data at the late end of the capture window unless named
 run_test() {
-    local name=$1 test=$2
+    local name=$1 test=$2 image=channel
     shift 2
+    [ "${name%_field}" != "$name" ] && image=channel_field
     echo "sdram: running $name"
-    timeout 300 "$build/channel/sdram_tb" +test="$test" "$@" $(counts "$name") >"$build/$name.log" 2>&1
+    timeout 300 "$build/$image/sdram_tb" +test="$test" "$@" $(counts "$name") >"$build/$name.log" 2>&1
     report "$name" "$build/$name.log"
 }
 
@@ -109,6 +115,11 @@ run_test random_early_data random +return_delay=4.08
 run_test order order
 run_test backpressure backpressure
 run_test lock lock
+run_test lock_field lock
+run_test lock_grant_field lock_grant
+run_test lock_host_field lock_host
+run_test lock_reset_field lock_reset
+run_test random_field random
 run_test channel_reset reset
 run_test channel_reset_held reset_held
 run_test channel_reset_rounds reset_rounds
@@ -183,7 +194,7 @@ netlist() {
 }
 
 check_boundary() {
-    local name=$1 top=$2 json=$build/boundary_$2.json
+    local name=$1 top=$2 json=${JSON:-$build/boundary_$2.json}
     shift 2
     if python3 "$here/check_boundary.py" "$json" "$top" "$@"; then
         echo "PASS $name"
@@ -213,7 +224,11 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
             "$rtl/common/sdp_ram.sv" "$rtl/directory/walker.sv" \
         && netlist host_core "$build/boundary_host_core.json" "${host_rtl[@]}" \
         && netlist chan_response_adapter "$build/boundary_chan_response_adapter.json" "$rtl/rnic_pkg.sv" \
-            "$rtl/top/chan_response_adapter.sv"; then
+            "$rtl/top/chan_response_adapter.sv" \
+        && netlist chan_core "$build/boundary_chan_core_field.json" -G ATOMICS=1 "$rtl/rnic_pkg.sv" \
+            "$rtl/sdram/sdram_pkg.sv" "$rtl/sdram/chan_core.sv" \
+        && netlist mover_port "$build/boundary_mover_port_field.json" -G ATOMICS=1 "$rtl/rnic_pkg.sv" \
+            "$rtl/common/sdp_ram_be.sv" "$rtl/mover/mover_port.sv"; then
 
     # The check itself must flag a gate on an output and on an input
     if python3 "$here/check_boundary.py" "$build/boundary_boundary_bad.json" boundary_bad --register q \
@@ -239,6 +254,11 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         --register in_take,header_valid,header,data_valid,data_error
     check_boundary boundary_mover mover_port \
         --register response_ready,read_data_ready,request_valid,request,write_data --registered-cone write_data_valid
+    JSON=$build/boundary_chan_core_field.json check_boundary boundary_channel_field chan_core \
+        --register response,response_data,response_last,response_valid,request_ready,write_ready \
+        --input-register request_valid,write_valid,response_ready
+    JSON=$build/boundary_mover_port_field.json check_boundary boundary_mover_field mover_port \
+        --register response_ready,read_data_ready,request_valid,request,write_data --registered-cone write_data_valid
     check_boundary boundary_walker walker --register response_ready,read_data_ready \
         --registered-cone request_valid,request
     check_boundary boundary_host host_core \
@@ -246,7 +266,8 @@ if netlist boundary_bad "$build/boundary_boundary_bad.json" "$build/boundary_bad
         --registered-cone channel_request_valid,channel_write_data_valid
 else
     grep -h -E "ERROR|error" "$build"/boundary_*.log | head -n 20
-    for name in boundary_check_fires boundary_channel boundary_adapter boundary_mover boundary_walker boundary_host; do
+    for name in boundary_check_fires boundary_channel boundary_adapter boundary_mover boundary_walker boundary_host \
+            boundary_channel_field boundary_mover_field; do
         echo "FAIL $name"
     done
     failed=1

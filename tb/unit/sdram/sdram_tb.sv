@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module sdram_tb;
+module sdram_tb #(
+    parameter bit ATOMICS = 1'b0
+);
 
     import rnic_pkg::*;
 
@@ -52,7 +54,7 @@ module sdram_tb;
     wire  [3:0]  sdram_dqm;
     wire  [31:0] sdram_dq;
 
-    sdram_channel dut (
+    sdram_channel #(.ATOMICS(ATOMICS)) dut (
         .clk_core, .rst_core, .clk_sdram, .rst_sdram, .rst_power,
         .request_valid, .request_ready, .request,
         .write_valid, .write_ready, .write_data,
@@ -144,11 +146,45 @@ module sdram_tb;
     int           total_accepted = 0;
     int           total_answered = 0;
 
-    // Lock test bookkeeping
-    int           lock_chunk_local = -1;
-    bit           lock_held        = 1'b0;
+    // Locks as accepted by the channel, by requester, with -1 for none
+    int           lock_of [REQUESTERS] = '{default: -1};
     int           lock_violations  = 0;
+    int           reads_past_lock  = 0;
     int           accepted_during_lock = 0;
+    int           lock_accepted_at [REQUESTERS];
+    int           unlock_offered_at [REQUESTERS];
+    int           grants_before_unlock = 0;
+    int           unlocks_timed = 0;
+
+    // Count at the channel the grants to others while requester 0's unlocking write is in view
+    int channel_grants = 0;
+    int most_channel_grants = 0;
+
+    always @(posedge clk_core) begin
+        if (dut.core_side.grant_state == 2'd3) begin
+            if (dut.core_side.grant == 3'd0 && dut.core_side.pending.lock && dut.core_side.pending.write) begin
+                if (channel_grants > most_channel_grants)
+                    most_channel_grants = channel_grants;
+                channel_grants = 0;
+            end else if (dut.core_side.request_seen[0] && request[0].lock && request[0].write) begin
+                channel_grants++;
+            end
+        end
+    end
+
+    function automatic int lock_holder(input int local_chunk);
+        for (int requester = 0; requester < REQUESTERS; requester++)
+            if (lock_of[requester] == local_chunk)
+                return requester;
+        return -1;
+    endfunction
+
+    function automatic bit any_lock();
+        for (int requester = 0; requester < REQUESTERS; requester++)
+            if (lock_of[requester] >= 0)
+                return 1'b1;
+        return 1'b0;
+    endfunction
 
     function automatic int local_of(input logic [21:0] chunk);
         return int'(chunk[19:0]);
@@ -290,17 +326,29 @@ module sdram_tb;
         accepted[requester]++;
         total_accepted++;
 
-        // The lock hold: nobody else reaches a locked chunk
-        if (lock_held) begin
-            if (local_chunk == lock_chunk_local && requester != 0)
+        // Writes and locked reads of others wait for a lock, and plain reads pass it in the field image
+        if (any_lock())
+            accepted_during_lock++;
+        if (lock_holder(local_chunk) >= 0 && lock_holder(local_chunk) != requester) begin
+            if (head.write || head.lock || !ATOMICS) begin
                 lock_violations++;
-            if (requester == 3)
-                accepted_during_lock++;
+                fail($sformatf("requester %0d %s of chunk %05x accepted while requester %0d holds its lock",
+                               requester, head.write ? "write" : (head.lock ? "locked read" : "read"), local_chunk,
+                               lock_holder(local_chunk)));
+            end else begin
+                reads_past_lock++;
+            end
         end
-        if (requester == 0 && head.lock && !head.write && local_chunk == lock_chunk_local)
-            lock_held = 1'b1;
-        if (requester == 0 && head.lock && head.write && local_chunk == lock_chunk_local)
-            lock_held = 1'b0;
+        if (head.lock && !head.write) begin
+            lock_of[requester] = local_chunk;
+            lock_accepted_at[requester] = total_accepted;
+        end
+        if (head.lock && head.write && lock_of[requester] == local_chunk) begin
+            lock_of[requester] = -1;
+            if (total_accepted - 1 - unlock_offered_at[requester] > grants_before_unlock)
+                grants_before_unlock = total_accepted - 1 - unlock_offered_at[requester];
+            unlocks_timed++;
+        end
     endtask
 
     for (genvar requester = 0; requester < REQUESTERS; requester++) begin : requesters
@@ -353,6 +401,8 @@ module sdram_tb;
         if (!script_empty(requester)) begin
             step = script[requester][script_head[requester] % SCRIPT_DEPTH];
             script_head[requester]++;
+            if (step.lock && step.write)
+                unlock_offered_at[requester] = total_accepted;
             head.chunk     = step.chunk;
             head.write     = step.write;
             head.lock      = step.lock;
@@ -593,37 +643,185 @@ module sdram_tb;
         check_memory();
     endtask
 
-    task automatic test_lock();
-        int held_since;
-        power_up();
-        lock_chunk_local = 12345;
+    // Take a lock for a requester and wait until the channel has accepted it
+    task automatic take_lock(input int requester, input int local_chunk);
+        push_step(requester, local_chunk, 1'b0, 1'b1, '1, '0);
+        wait (lock_of[requester] == local_chunk);
+    endtask
 
-        // Requester 0 takes the lock, then 1 and 2 collide with it
-        push_step(0, lock_chunk_local, 1'b0, 1'b1, '1, '0);
-        wait (lock_held);
-        held_since = total_accepted;
-        push_step(1, lock_chunk_local, 1'b1, 1'b0, 64'h00ff_00ff_00ff_00ff, random_line());
-        push_step(2, lock_chunk_local, 1'b0, 1'b0, '1, '0);
-        push_step(2, lock_chunk_local, 1'b1, 1'b1, 64'hffff_0000_ffff_0000, random_line());
+    task automatic test_lock();
+        int chunk;
+        int waiting_since;
+        power_up();
+        chunk = 12345;
+
+        // Requester 0 takes the lock, 1 writes and 2 locks the same chunk, 4 reads it plainly
+        take_lock(0, chunk);
+        waiting_since = total_accepted;
+        push_step(1, chunk, 1'b1, 1'b0, 64'h00ff_00ff_00ff_00ff, random_line());
+        push_step(2, chunk, 1'b0, 1'b1, '1, '0);
+        push_step(4, chunk, 1'b0, 1'b0, '1, '0);
         active[3] = 1'b1;
         wait_core(3000);
-        if (total_accepted - held_since - accepted_during_lock != 0)
-            fail("a request to the locked chunk was accepted during the lock");
-        if (accepted_during_lock == 0)
+        if (accepted[1] != 0 || accepted[2] != 0)
+            fail("a write or a locked read of the locked chunk was accepted during the lock");
+        if (reads_past_lock != int'(ATOMICS))
+            fail($sformatf("%0d plain reads passed the lock, %0d expected", reads_past_lock, int'(ATOMICS)));
+        if (accepted[3] == 0)
             fail("other traffic stopped during the lock");
+        $display("sdram: %0d requests of requester 3 and %0d plain read during the lock, requesters 1 and 2 held",
+                 accepted[3], reads_past_lock);
 
-        // The unlocking write lets them through, after it
-        push_step(0, lock_chunk_local, 1'b1, 1'b1, '1, random_line());
-        wait_core(3000);
+        // The unlocking write lets the write and the second lock through, after it
+        push_step(0, chunk, 1'b1, 1'b1, 64'h0000_0000_ffff_ff00, random_line());
+        wait (lock_of[2] == chunk);
+        push_step(2, chunk, 1'b1, 1'b1, 64'hffff_0000_ffff_0000, random_line());
+        wait_core(2000);
         active = '0;
         settle(20000);
-        if (lock_held)
-            fail("the unlocking write did not release the lock");
-        if (lock_violations != 0)
-            fail($sformatf("%0d requests reached the locked chunk", lock_violations));
-        $display("sdram: %0d requests from requester 3 during the lock, requesters 1 and 2 held",
-                 accepted_during_lock);
+        if (any_lock())
+            fail("a lock is still held after its unlocking write");
+        if (accepted[1] != 1 || errors_seen[1] != 0)
+            fail("the waiting write did not complete after the unlock");
         check_memory();
+    endtask
+
+    // The holder's unlocking write takes the channel's next grant while every other requester
+    // competes. One grant may already be under way when the channel first sees it.
+    task automatic test_lock_grant();
+        power_up();
+        active = 6'b111110;
+        outstanding_limit = 6;
+        for (int round = 0; round < 40; round++) begin
+            int chunk;
+            chunk = 50000 + 131 * round;
+            take_lock(0, chunk);
+            wait_core(20 + int'($urandom_range(300)));
+            push_step(0, chunk, 1'b1, 1'b1, 64'hff << (8 * (round % 8)), random_line());
+            wait (lock_of[0] == -1);
+        end
+        $display("sdram: %0d unlocking writes, at most %0d other grants at the channel before one (%0d counted here)",
+                 unlocks_timed, most_channel_grants, grants_before_unlock);
+        if (unlocks_timed != 40)
+            fail($sformatf("%0d unlocking writes accepted, 40 expected", unlocks_timed));
+        if (most_channel_grants > 1)
+            fail($sformatf("an unlocking write waited for %0d other grants", most_channel_grants));
+        active = '0;
+        settle(20000);
+        check_memory();
+    endtask
+
+    // A host write waits for a mover's lock, and a host read passes a lock with the old word
+    task automatic test_lock_host();
+        int chunk;
+        int offered;
+        logic [511:0] host_line;
+        logic [511:0] mover_line;
+        power_up();
+        active[1] = 1'b1;
+        active[4] = 1'b1;
+        chunk = 3210;
+        host_line = random_line();
+        mover_line = random_line();
+
+        // Write and read under a lock: the write waits, the read then follows it
+        take_lock(0, chunk);
+        push_step(REQUESTER_HOST, chunk, 1'b1, 1'b0, '1, host_line);
+        push_step(REQUESTER_HOST, chunk, 1'b0, 1'b0, '1, '0);
+        wait_core(1500);
+        if (accepted[REQUESTER_HOST] != 0)
+            fail("the host write was accepted while a mover held the lock");
+        push_step(0, chunk, 1'b1, 1'b1, '0, '0);
+        wait (accepted[REQUESTER_HOST] == 2);
+
+        // A second lock, then a host read that must pass it and see the host's own line
+        take_lock(2, chunk);
+        offered = total_accepted;
+        push_step(REQUESTER_HOST, chunk, 1'b0, 1'b0, '1, '0);
+        wait_core(200);
+        if (accepted[REQUESTER_HOST] != 3)
+            fail("the host read waited for the lock");
+        if (lock_of[2] != chunk)
+            fail("the lock ended before the host read was accepted");
+        push_step(2, chunk, 1'b1, 1'b1, 64'h0000_00ff_0000_0000, mover_line);
+        wait (lock_of[2] == -1);
+
+        // A read after the unlock sees the new byte
+        push_step(REQUESTER_HOST, chunk, 1'b0, 1'b0, '1, '0);
+        active = '0;
+        settle(20000);
+        if (answered[REQUESTER_HOST] != 4 || errors_seen[REQUESTER_HOST] != 0)
+            fail($sformatf("host: %0d of 4 answered, %0d errors", answered[REQUESTER_HOST],
+                           errors_seen[REQUESTER_HOST]));
+        $display("sdram: host write held by a lock, host reads passed a lock %0d time(s)", reads_past_lock);
+        check_memory();
+    endtask
+
+    // Reset the channel for a few of its cycles
+    task automatic pulse_channel_reset();
+        @(posedge clk_sdram);
+        rst_sdram = 1'b1;
+        wait_sdram(8);
+        rst_sdram = 1'b0;
+        for (int requester = 0; requester < REQUESTERS; requester++)
+            lock_of[requester] = -1;
+    endtask
+
+    // A channel reset clears every lock and fails the locked read or unlocking write in flight
+    task automatic test_lock_reset();
+        int chunk;
+        logic [511:0] line;
+        power_up();
+        chunk = 2222;
+
+        // Locked read outstanding, its header held at the requester
+        ready_hold[0] = 1'b1;
+        take_lock(0, chunk);
+        pulse_channel_reset();
+        ready_hold[0] = 1'b0;
+        wait_core(300);
+        if (errors_seen[0] != 1)
+            fail("the locked read in flight at the reset was not answered with an error");
+        push_step(1, chunk, 1'b1, 1'b0, '1, random_line());
+        wait_core(300);
+        if (answered[1] != 1 || errors_seen[1] != 0)
+            fail("a write to the chunk did not pass after the reset cleared the lock");
+
+        // Unlocking write in the queue at the reset
+        take_lock(0, chunk);
+        wait (answered[0] == 2);
+        push_step(0, chunk, 1'b1, 1'b1, 64'hff, random_line());
+        wait (accepted[0] == 3);
+        pulse_channel_reset();
+        wait_core(300);
+        if (errors_seen[0] != 2)
+            fail("the unlocking write in flight at the reset was not answered with an error");
+
+        // Unlocking write offered after the reset, once another requester has written the chunk
+        take_lock(0, chunk);
+        wait (answered[0] == 4);
+        pulse_channel_reset();
+        wait_core(100);
+        line = random_line();
+        push_step(1, chunk, 1'b1, 1'b0, '1, line);
+        wait (answered[1] == 2);
+        push_step(0, chunk, 1'b1, 1'b1, '1, random_line());
+        wait (answered[0] == 5);
+        if (errors_seen[0] != 3)
+            fail("an unlocking write whose lock the reset cleared was not answered with an error");
+        for (int word = 0; word < 16; word++)
+            if (memory.read_word(26'(chunk * 64 + word * 4)) != line[32*word +: 32]) begin
+                fail($sformatf("word %0d of the chunk was overwritten by an unlocking write after the reset", word));
+                break;
+            end
+
+        // A new lock works as before
+        take_lock(0, chunk);
+        push_step(0, chunk, 1'b1, 1'b1, 64'hff00, random_line());
+        settle(20000);
+        if (errors_seen[0] != 3 || any_lock())
+            fail("the lock after the resets failed");
+        $display("sdram: locked read, queued unlocking write and late unlocking write failed by resets");
     endtask
 
     function automatic int all_errors();
@@ -832,6 +1030,9 @@ module sdram_tb;
             "order":        test_order();
             "backpressure": test_backpressure();
             "lock":         test_lock();
+            "lock_grant":   test_lock_grant();
+            "lock_host":    test_lock_host();
+            "lock_reset":   test_lock_reset();
             "reset":        test_reset();
             "reset_held":   test_reset_held();
             "reset_rounds": test_reset_rounds();
