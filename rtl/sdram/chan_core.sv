@@ -320,8 +320,9 @@ module chan_core
                     grant_state <= GRANT_ARBITRATE;
             endcase
 
-            // A channel reset clears every lock
-            if (channel_down) begin
+            // A channel reset clears every lock. So does the drain before a core reset in the field
+            // image, because the reset takes the movers' unlocking writes with it.
+            if (channel_down || (ATOMICS && drain)) begin
                 lock_valid <= '0;
                 blocked    <= '0;
             end

@@ -757,6 +757,35 @@ module sdram_tb #(
         check_memory();
     endtask
 
+    // The drain before a core reset clears a lock whose unlocking write the reset will take away.
+    // The channel's own core side stays up, as it does in the adapter.
+    task automatic test_lock_drain();
+        int chunk;
+        power_up();
+        chunk = 4321;
+        take_lock(0, chunk);
+        wait (answered[0] == 1);
+        @(posedge clk_core);
+        drain = 1'b1;
+        wait (queue_empty === 1'b1);
+        wait_core(8);
+        @(posedge clk_core);
+        drain = 1'b0;
+        lock_of[0] = -1;
+        push_step(1, chunk, 1'b1, 1'b0, '1, random_line());
+        push_step(2, chunk, 1'b0, 1'b1, '1, '0);
+        wait_core(400);
+        if (answered[1] != 1 || errors_seen[1] != 0)
+            fail("a write to a chunk locked before the drain still waits after it");
+        if (lock_of[2] != chunk)
+            fail("a locked read of the chunk still waits after the drain");
+        push_step(2, chunk, 1'b1, 1'b1, 64'hff, random_line());
+        wait (lock_of[2] == -1);
+        settle(20000);
+        $display("sdram: lock taken before a drain released by it");
+        check_memory();
+    endtask
+
     // Reset the channel for a few of its cycles
     task automatic pulse_channel_reset();
         @(posedge clk_sdram);
@@ -1033,6 +1062,7 @@ module sdram_tb #(
             "lock_grant":   test_lock_grant();
             "lock_host":    test_lock_host();
             "lock_reset":   test_lock_reset();
+            "lock_drain":   test_lock_drain();
             "reset":        test_reset();
             "reset_held":   test_reset_held();
             "reset_rounds": test_reset_rounds();
