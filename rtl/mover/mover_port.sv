@@ -394,11 +394,15 @@ module mover_port
         fill_start   = '0;
         if (mask_ready && ((generator_state == GEN_CHUNK && !active_write && tail_free[chunk_channel])
                            || (generator_state == GEN_FILL && fill_step == 4'd8))) begin
-            request_push[chunk_channel] = !active_replay;
+            request_push[chunk_channel] = 1'b1;
             chunk_done = 1'b1;
         end
         if (start_fill)
             fill_start[chunk_channel] = 1'b1;
+
+        // A replay's read is never issued
+        if (active_replay)
+            request_push = '0;
     end
 
     logic        start_transfer;
