@@ -87,7 +87,7 @@ for pair in channel:interleave credit:corner_writes read_data:corner_reads write
     image=golden
     [ "${name#atomic_}" != "$name" ] && image=field
     counts=()
-    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/injected/$fault.dat")
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/mover/injected/${fault}_$name.dat")
     timeout 120 "$build/$image/mover_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
         >"$build/inject_${fault}_$name.log" 2>&1
     if grep -q "^result: fail" "$build/inject_${fault}_$name.log"; then
