@@ -844,15 +844,15 @@ module mover_port
     // Atomics
     // ------------------------------------------------------------------
 
-    if (ATOMICS) begin : g_atomic
-        typedef enum logic [2:0] {
-            ATOMIC_IDLE,
-            ATOMIC_READ,
-            ATOMIC_COMPARE,
-            ATOMIC_WRITE,
-            ATOMIC_UNLOCK
-        } atomic_state_t;
+    typedef enum logic [2:0] {
+        ATOMIC_IDLE,
+        ATOMIC_READ,
+        ATOMIC_COMPARE,
+        ATOMIC_WRITE,
+        ATOMIC_UNLOCK
+    } atomic_state_t;
 
+    if (ATOMICS) begin : g_atomic
         atomic_state_t atomic_state;
         logic          atomic_held;
         logic          last_finish;
