@@ -307,7 +307,8 @@ module chan_core
                         pending_doomed <= channel_down || lost || orphan;
                         pending_tag    <= free_tag;
                         grant_state    <= GRANT_ACCEPT;
-                        if (pending.lock && !pending.write)
+                        // A locked read failed by a reset gets no unlocking write, so it takes no lock
+                        if (pending.lock && !pending.write && !(ATOMICS && (channel_down || lost)))
                             lock_valid[grant] <= 1'b1;
                         if (releases)
                             lock_valid[grant] <= 1'b0;

@@ -853,6 +853,60 @@ module sdram_tb #(
         $display("sdram: locked read, queued unlocking write and late unlocking write failed by resets");
     endtask
 
+    // A locked read taken while a channel reset's lost tags are still failed is failed too, and
+    // must leave no lock behind. The read is offered at every core cycle across the reset's end.
+    task automatic test_lock_doomed();
+        int chunk;
+        int answers;
+        int errors;
+        int doomed;
+        power_up();
+        for (int offset = 0; offset < 24; offset++) begin
+            chunk = 7000 + offset;
+
+            // Hold three reads' answers, so the reset's failures last past its end
+            ready_hold[2] = 1'b1;
+            for (int read = 0; read < 3; read++)
+                push_step(2, 100 + 3 * offset + read, 1'b0, 1'b0, '1, '0);
+            wait (accepted[2] == 3 * offset + 3);
+            answers = answered[0];
+            errors = errors_seen[0];
+            fork
+                pulse_channel_reset();
+                begin
+                    wait_core(offset);
+                    push_step(0, chunk, 1'b0, 1'b1, '1, '0);
+                end
+            join
+            wait_core(30);
+            ready_hold[2] = 1'b0;
+            wait (answered[0] == answers + 1);
+
+            // Unlock a lock that was taken, then another requester must reach the chunk
+            if (errors_seen[0] != errors) begin
+                lock_of[0] = -1;
+                doomed++;
+            end else begin
+                push_step(0, chunk, 1'b1, 1'b1, 64'hff, random_line());
+                wait (lock_of[0] == -1);
+            end
+            answers = answered[1];
+            push_step(1, chunk, 1'b1, 1'b0, '1, random_line());
+            wait_core(400);
+            if (answered[1] != answers + 1) begin
+                if (errors_seen[0] != errors)
+                    fail($sformatf("offset %0d: a write waits on the lock of a failed locked read", offset));
+                else
+                    fail($sformatf("offset %0d: a write waits on a lock after its unlocking write", offset));
+                break;
+            end
+        end
+        settle(20000);
+        $display("sdram: locked reads across the end of a reset, %0d failed, none left a lock", doomed);
+        if (doomed == 0)
+            fail("no locked read was failed by the reset, so the case was not reached");
+    endtask
+
     function automatic int all_errors();
         int sum = 0;
         for (int requester = 0; requester < REQUESTERS; requester++)
@@ -1063,6 +1117,7 @@ module sdram_tb #(
             "lock_host":    test_lock_host();
             "lock_reset":   test_lock_reset();
             "lock_drain":   test_lock_drain();
+            "lock_doomed":  test_lock_doomed();
             "reset":        test_reset();
             "reset_held":   test_reset_held();
             "reset_rounds": test_reset_rounds();
