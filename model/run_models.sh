@@ -26,6 +26,7 @@ refetch="TRANSPORTS=2 DEPTH=1 ALLOW_ECC=true HOST_OPS=1 VERSIONS=2 CHECK_LIVENES
 generations="TRANSPORTS=2 DEPTH=1 GROUPS=1 ALLOW_ECC=true HOST_OPS=2 VERSIONS=3 CHECK_LIVENESS=false"
 order="TRANSPORTS=1 DEPTH=2 ALLOW_PAIRS=true ALLOW_ECC=true HOST_OPS=1 VERSIONS=2 CHECK_LIVENESS=false"
 region="TRANSPORTS=2 DEPTH=1 ALLOW_REMAP=false ALLOW_REVOKE=true ALLOW_SHRINK=true ALLOW_ECC=false HOST_OPS=1 VERSIONS=2 CHECK_LIVENESS=false"
+busy_set="TRANSPORTS=3 WAYS=1 GROUPS=2 CHECK_LIVENESS=true"
 
 # name | model | constants | expected outcome
 runs=(
@@ -50,6 +51,9 @@ runs=(
   "sequencer_overlap|sequencer|SERIAL=false|read-modify-write missed an earlier write"
   "sequencer_no_r1|sequencer|FIX_R1=false|invariant \"use counts match their holders\" failed"
   "sequencer_no_wake|sequencer|FIX_WAKE=false|a woken lookup finds its group evicted"
+  "sequencer_busy_set|sequencer|$busy_set|pass"
+  "sequencer_no_reserve|sequencer|FIX_RESERVE=false|a kept fill waits on counts taken after it was kept"
+  "sequencer_busy_set_no_reserve|sequencer|$busy_set FIX_RESERVE=false|a kept fill waits on counts taken after it was kept"
 )
 
 # Copy a model and set its constants, failing on any name that does not match once

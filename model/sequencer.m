@@ -5,6 +5,7 @@ const
   SERIAL: true;
   FIX_R1: true;
   FIX_WAKE: true;
+  FIX_RESERVE: true;
 
 -- Configuration
 const
@@ -93,6 +94,10 @@ var
   walk: array[walk_index] of walk_t;
   kept: 0..WALKS;
   kept_retry: boolean;
+
+  -- way reserved for the kept fill, and the holders it found when first kept
+  reserved: 0..WAYS;
+  waited: array[transport] of boolean;
 
   -- invalidation command
   command_state: command_stage;
@@ -203,6 +208,15 @@ begin
   return false;
 end;
 
+function holds_count(t: transport): boolean;
+begin
+  if mover[t].busy | release[t].busy then return true; end;
+  for s: stage_t do
+    if pipe[s].kind = O_RELEASE & pipe[s].requester = t then return true; end;
+  end;
+  return false;
+end;
+
 function on_tag(w: way_t; g: group_t): boolean;
 begin
   return slot[w].valid & slot[w].tag = g;
@@ -291,7 +305,10 @@ begin
     error "a woken lookup finds its group evicted";
   end;
   woken[t] := false;
-  if w != WAYS & s[w].bit then
+  if w != WAYS & s[w].bit & reserved = w then
+    -- A hit on the reserved way takes no count and asks again
+    request[t] := g;
+  elsif w != WAYS & s[w].bit then
     assert s[w].count[s[w].generation] < MAXCOUNT "use count overflow";
     s[w].count[s[w].generation] := s[w].count[s[w].generation] + 1;
     mover[t].busy := true;
@@ -329,6 +346,9 @@ begin
   assert s[w].count[p] > 0 "use count underflow";
   s[w].count[p] := s[w].count[p] - 1;
   slot := s;
+  if kept != WALKS then
+    waited[o.requester] := false;
+  end;
   retry_kept();
 
   -- The release that drains the closed generation completes the invalidation
@@ -338,12 +358,19 @@ begin
   end;
 end;
 
+procedure end_reservation();
+begin
+  reserved := WAYS;
+  for t: transport do waited[t] := false; end;
+end;
+
 procedure write_fill(var o: op_t);
-var s: slot_set; w: 0..WAYS; k: walk_index; g: group_t;
+var s: slot_set; w: 0..WAYS; k: walk_index; g: group_t; again: boolean; blocked: boolean;
 begin
   s := o.snapshot;
   k := o.walk;
   g := walk[k].group;
+  again := kept = k;
   if kept = k then
     kept := WALKS;
     kept_retry := false;
@@ -351,6 +378,7 @@ begin
 
   if walk[k].stale then
     -- Drop the stale fill whole and walk again for anyone still waiting
+    if again then end_reservation(); end;
     walk[k].stale := false;
     undefine walk[k].frame;
     walk[k].stage := W_REQUESTED;
@@ -358,25 +386,45 @@ begin
       clear_walk(walk[k]);
     end;
   else
+    -- Only the kept fill may use the reserved way, even when another fill holds its tag
     w := find_way(s, g);
+    blocked := w != WAYS & w = reserved & !again;
     if w = WAYS then
       for v: way_t do
-        if w = WAYS & !s[v].valid then w := v; end;
+        if w = WAYS & !s[v].valid & (v != reserved | again) then w := v; end;
       end;
       for v: way_t do
-        if w = WAYS & (!FIX_R1
+        if w = WAYS & (v != reserved | again) & (!FIX_R1
            | (s[v].count[0] = 0 & s[v].count[1] = 0 & !s[v].pending)) then
           w := v;
         end;
       end;
     end;
+    if blocked then w := WAYS; end;
 
-    if w = WAYS then
-      if kept != WALKS then error "kept-fill register already full"; end;
+    if w = WAYS & kept != WALKS then
+      -- The model keeps one fill, so a second one that finds no way is dropped and its waiters ask again
+      for t: transport do
+        if waiting[t] = g then
+          waiting[t] := GROUPS;
+          request[t] := g;
+        end;
+      end;
+      clear_walk(walk[k]);
+    elsif w = WAYS then
+      if again & !exists t: transport do waited[t] endexists then
+        error "a kept fill waits on counts taken after it was kept";
+      end;
+      -- Reserve way 0 when first kept, and note who holds counts now
+      if !again then
+        for t: transport do waited[t] := holds_count(t); end;
+        if FIX_RESERVE then reserved := 0; end;
+      end;
       kept := k;
       kept_retry := false;
       walk[k].stage := W_KEPT;
     else
+      if again then end_reservation(); end;
       if frames[g][walk[k].frame] = F_CLEARED | frames[g][walk[k].frame] = F_FREED then
         error "fill sets a bit that an invalidation cleared";
       end;
@@ -509,6 +557,8 @@ begin
   for k: walk_index do clear_walk(walk[k]); end;
   kept := WALKS;
   kept_retry := false;
+  reserved := WAYS;
+  for t: transport do waited[t] := false; end;
   command_state := C_IDLE;
   undefine command_group;
   undefine command_frame;
@@ -559,8 +609,9 @@ ruleset t: transport do
     o.way := release[t].way;
     o.parity := release[t].parity;
     o.group := release[t].group;
-    clear_release(release[t]);
+    -- Clear the release after the write stage, which sees it as still held
     advance();
+    clear_release(release[t]);
     pipe[0] := o;
   end;
 end;
@@ -708,6 +759,19 @@ invariant "one operation in the loop at a time"
   !SERIAL | forall s: stage_t do forall r: stage_t do
     s = r | pipe[s].kind = O_NONE | pipe[r].kind = O_NONE
   endforall endforall;
+
+invariant "only counts held at the keep stay on the reserved way"
+  reserved = WAYS | forall t: transport do
+    (!mover[t].busy | mover[t].way != reserved | waited[t])
+    & (!release[t].busy | release[t].way != reserved | waited[t])
+  endforall & forall s: stage_t do
+    pipe[s].kind != O_RELEASE | pipe[s].way != reserved | waited[pipe[s].requester]
+  endforall;
+
+cover "a lookup hits the reserved way"
+  reserved != WAYS & exists t: transport do
+    request[t] != GROUPS & on_tag(reserved, request[t])
+  endexists;
 
 cover "four lookups wait for the arbiter"
   forall t: transport do request[t] != GROUPS endforall;
