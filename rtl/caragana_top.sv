@@ -447,6 +447,7 @@ module caragana_top
         .release_valid(dir_release_valid), .release_ready(dir_release_ready), .release_entry(dir_release),
         .invalidate_valid, .invalidate_ready, .invalidate_region, .invalidate_first_page,
         .invalidate_page_count, .invalidate_done,
+        .port_lost(mac_port_down | host_port_down | {4{core_closing}}),
         .walk_request_valid(requester_request_valid[REQUESTER_WALKER]),
         .walk_request_ready(requester_request_ready[REQUESTER_WALKER]),
         .walk_request(requester_request[REQUESTER_WALKER]),

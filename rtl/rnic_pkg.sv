@@ -127,7 +127,8 @@ package rnic_pkg;
     DIR_DENY_BOUNDS = 3'd3,
     DIR_DENY_MAP    = 3'd4,
     DIR_ERROR       = 3'd5,
-    DIR_MISS        = 3'd6
+    DIR_MISS        = 3'd6,
+    DIR_LOST        = 3'd7
   } dir_status_t;
 
   // Translation request from a transport (PREFETCH or LOOKUP)

@@ -52,6 +52,12 @@ module dir_sequencer
     output logic                 stale_whole,
     output logic                 set_event,
     output logic [7:0]           set_event_set,
+    input  logic [7:0]           walk_eldest,
+    input  logic [7:0]           walk_ended,
+    output logic [3:0]           waiter_drop,
+
+    // Port loss, one level a port
+    input  logic [3:0]           port_lost,
 
     output logic                 event_valid,
     input  logic                 event_ready,
@@ -162,6 +168,8 @@ module dir_sequencer
     logic [3:0]          held_retry;
     logic [3:0]          outcome_seen;
     walk_outcome_t [3:0] outcome_kept;
+    logic [3:0]          lost_hold;
+    logic [3:0]          cancel;
 
     for (genvar port = 0; port < 4; port++) begin : g_held
         assign request_ready[port] = ready && held_state[port] == HELD_IDLE;
@@ -426,16 +434,38 @@ module dir_sequencer
         end
     end
 
+    // Ways reserved for kept fills, one for each walk entry and at most one in a set
+    logic [7:0]      reserve_valid;
+    logic [7:0][7:0] reserve_set;
+    logic [7:0][1:0] reserve_way;
+    logic [3:0]      reserved_now;
+    logic [3:0]      owned_now;
+
+    always_comb begin
+        reserved_now = '0;
+        owned_now = '0;
+        for (int entry = 0; entry < 8; entry++)
+            if (reserve_valid[entry] && reserve_set[entry] == op_set) begin
+                reserved_now[reserve_way[entry]] = 1'b1;
+                if (op_is[SEQ_FILL] && fill.walk == 3'(entry))
+                    owned_now[reserve_way[entry]] = 1'b1;
+            end
+    end
+
     // Hold the set, the nibble matches of its tags and its replaceable ways in the read stage, since block
     // RAM output is slow
     set_t            meta;
     logic [15:0]     tag_nibble_match;
     logic [3:0]      way_replaceable;
     logic [3:0]      way_hit;
+    logic [3:0]      way_reserved;
+    logic [3:0]      way_owned;
 
     always_ff @(posedge clk) begin
         if (stage == STAGE_READ) begin
             meta <= meta_read_data;
+            way_reserved <= reserved_now;
+            way_owned <= owned_now;
             for (int way = 0; way < 4; way++) begin
                 way_t        entry;
                 logic [15:0] tag;
@@ -463,6 +493,9 @@ module dir_sequencer
     logic [1:0]       free_way;
     logic [3:0]       replaceable_from_pointer;
     logic [1:0]       replace_step;
+    logic [3:0]       way_usable;
+    logic [3:0]       free_usable;
+    logic [3:0]       replaceable_usable;
     way_t             hit_entry;
     way_t             scrub_entry;
     logic [15:0]      scrub_bitmap;
@@ -495,19 +528,23 @@ module dir_sequencer
         hit = |way_hit;
         hit_way = {way_hit[2] || way_hit[3], way_hit[1] || way_hit[3]};
 
-        // Victim: the way with the tag, a free way, then the first replaceable way from the shared pointer
+        // Victim: the way with the tag, a free way, then the first replaceable way from the shared pointer. A
+        // reserved way serves only its own kept fill, even when it holds the fill's tag.
+        way_usable = ~way_reserved | way_owned;
+        free_usable = way_free & way_usable;
+        replaceable_usable = way_replaceable & way_usable;
         free_way = 2'd0;
         for (int way = 3; way >= 0; way--)
-            if (way_free[way])
+            if (free_usable[way])
                 free_way = 2'(way);
         for (int step = 0; step < 4; step++)
-            replaceable_from_pointer[step] = way_replaceable[2'(victim_pointer + 2'(step))];
+            replaceable_from_pointer[step] = replaceable_usable[2'(victim_pointer + 2'(step))];
         replace_step = 2'd0;
         for (int step = 3; step >= 0; step--)
             if (replaceable_from_pointer[step])
                 replace_step = 2'(step);
-        victim_found = hit || |way_free || |way_replaceable;
-        victim_way = hit ? hit_way : (|way_free) ? free_way : victim_pointer + replace_step;
+        victim_found = hit ? way_usable[hit_way] : (|free_usable || |replaceable_usable);
+        victim_way = hit ? hit_way : (|free_usable) ? free_way : victim_pointer + replace_step;
     end
 
     assign hit_entry = meta[hit_way];
@@ -532,6 +569,11 @@ module dir_sequencer
     logic [3:0][15:0] covered_mask;
     logic             scrub_bit_set;
     logic             fill_stale;
+    logic             fill_owner;
+    logic             fill_eldest;
+    logic             fill_has_waiters;
+    logic             set_reserved;
+    logic             hit_reserved;
     logic [3:0]       fill_waiting;
     logic [2:0]       fill_waiting_count;
     logic [3:0]       waiting_lookup;
@@ -544,6 +586,11 @@ module dir_sequencer
     always_ff @(posedge clk) begin
         if (stage == STAGE_COMPARE) begin
             fill_stale <= walk_stale[fill.walk];
+            fill_owner <= reserve_valid[fill.walk];
+            fill_eldest <= walk_eldest[fill.walk];
+            fill_has_waiters <= fill.waiters != '0;
+            set_reserved <= |way_reserved;
+            hit_reserved <= hit && way_reserved[hit_way];
             fill_waiting <= fill.waiters & waiting_lookup;
             fill_waiting_count <= 3'(fill.waiters[0] && waiting_lookup[0]) + 3'(fill.waiters[1] && waiting_lookup[1])
                                   + 3'(fill.waiters[2] && waiting_lookup[2]) + 3'(fill.waiters[3] && waiting_lookup[3]);
@@ -554,7 +601,7 @@ module dir_sequencer
             target_parity <= hit_entry.generation[0];
             meta_victim_found <= victim_found;
             meta_victim <= victim_way;
-            meta_victim_replaced <= !hit && !(|way_free) && victim_found;
+            meta_victim_replaced <= !hit && !(|free_usable) && victim_found;
             covered <= inv_covered;
             covered_first <= inv_at_first;
             covered_last <= inv_at_last;
@@ -566,6 +613,7 @@ module dir_sequencer
     dir_response_t answer;
     logic          answer_now;
     logic          lookup_counted;
+    logic          lookup_blocked;
     logic          want_walk;
     logic          walk_waits;
     logic          frame_store_write;
@@ -581,6 +629,7 @@ module dir_sequencer
         answer.parity = target_parity;
         answer_now = 1'b0;
         lookup_counted = 1'b0;
+        lookup_blocked = 1'b0;
         want_walk = 1'b0;
         walk_waits = 1'b0;
         frame_store_write = 1'b0;
@@ -602,7 +651,10 @@ module dir_sequencer
                 end else if (!access_allowed) begin
                     answer_now = 1'b1;
                     answer.status = DIR_DENY_KEY;
-                end else
+                end else if (hit_reserved)
+                    // A hit on a way reserved for a kept fill takes no count and asks again
+                    lookup_blocked = 1'b1;
+                else
                     lookup_counted = 1'b1;
             end
 
@@ -867,6 +919,32 @@ module dir_sequencer
 
     assign granting = frame_check && frame_from_lookup && !frame_uncorrectable;
 
+    // Answer a lost port's waiting LOOKUP at once without a count. A FILL between its read and modify stages
+    // may already have counted the waiter, so the answer waits for that FILL to grant it instead.
+    dir_response_t lost_answer;
+    logic          fill_busy;
+
+    assign lost_answer = {DIR_LOST, 27'd0};
+    assign fill_busy = op_is[SEQ_FILL] && (stage == STAGE_READ || stage == STAGE_COMPARE || stage == STAGE_MODIFY);
+
+    always_comb
+        for (int port = 0; port < 4; port++)
+            cancel[port] = lost_hold[port] && held_state[port] == HELD_WAITING && !held_done[port]
+                           && !fill_granted[port] && !fill_busy
+                           && !(outcome_seen[port] && outcome_kept[port] != WALK_DONE);
+
+    // Hold a loss until the port's request has been answered, since the loss can be shorter than a walk
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lost_hold <= '0;
+            waiter_drop <= '0;
+        end else begin
+            waiter_drop <= cancel;
+            for (int port = 0; port < 4; port++)
+                lost_hold[port] <= port_lost[port] || (lost_hold[port] && held_state[port] != HELD_IDLE);
+        end
+    end
+
     // Answer every LOOKUP that a placed fill has counted, with the frame that the walker picked for it
     dir_response_t [3:0] fill_answer;
     logic [3:0][15:0]    waiter_frames;
@@ -904,6 +982,8 @@ module dir_sequencer
                 port_answer[port] = fill_answer[port];
             else if (outcome_seen[port] && held_state[port] == HELD_WAITING && outcome_kept[port] != WALK_DONE)
                 port_answer[port] = denial(walk_outcome_t'(outcome_kept[port]));
+            else if (cancel[port])
+                port_answer[port] = lost_answer;
             else begin
                 port_answer[port] = answer_held;
                 port_answer_valid[port] = answering && answer_port == 2'(port);
@@ -942,6 +1022,7 @@ module dir_sequencer
             event_push <= 1'b0;
             pending_change <= '0;
             drain_change <= '0;
+            reserve_valid <= '0;
         end else begin
             meta_write_enable <= '0;
             frame_write_enable <= '0;
@@ -1009,10 +1090,21 @@ module dir_sequencer
                                 fill_granted <= fill_waiting;
                             if (!fill_stale && meta_victim_replaced)
                                 victim_pointer <= meta_victim + 2'd1;
-                        end else
+                            reserve_valid[fill.walk] <= 1'b0;
+                        end else begin
                             fill_kept <= 1'b1;
+                            // The oldest kept fill of a set reserves a way, whose counts then only fall
+                            if (!fill_owner && fill_eldest && fill_has_waiters && !set_reserved) begin
+                                reserve_valid[fill.walk] <= 1'b1;
+                                reserve_set[fill.walk] <= op_set;
+                                reserve_way[fill.walk] <= victim_pointer;
+                            end
+                        end
                         frame_write_enable <= {4{frame_store_write}};
                     end
+
+                    if (lookup_blocked)
+                        held_requeue[op_port[1:0]] <= 1'b1;
 
                     if (op_is[SEQ_FIXUP]) begin
                         fixup_wanted <= 1'b0;
@@ -1042,6 +1134,11 @@ module dir_sequencer
                 default: stage <= STAGE_SELECT;
             endcase
 
+            // Drop the reservation of every walk that has ended
+            for (int entry = 0; entry < 8; entry++)
+                if (walk_ended[entry])
+                    reserve_valid[entry] <= 1'b0;
+
             // A request that missed waits for its walk, or asks again if no walk entry was free
             if (walk_answer_valid && walk_answer_waiter != 3'd4) begin
                 if (walk_accepted)
@@ -1064,9 +1161,12 @@ module dir_sequencer
     // Walk outcomes send parked requests back into the sequencer or answer them
     always_comb begin
         held_retry = held_requeue;
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < 4; port++) begin
             if (outcome_seen[port] && held_state[port] == HELD_WAITING && outcome_kept[port] == WALK_DONE)
                 held_retry[port] = 1'b1;
+            if (cancel[port])
+                held_retry[port] = 1'b0;
+        end
     end
 
     // Keep a walk outcome until its request has parked, since a walk can end before the park lands

@@ -25,6 +25,8 @@ module dir_top
     input  logic [16:0]           invalidate_page_count,
     output logic                  invalidate_done,
 
+    input  logic [3:0]            port_lost,
+
     output logic [2:0]            walk_request_valid,
     input  logic [2:0]            walk_request_ready,
     output chan_request_t [2:0]   walk_request,
@@ -70,6 +72,9 @@ module dir_top
     logic                 stale_whole;
     logic                 set_event;
     logic [7:0]           set_event_set;
+    logic [7:0]           walk_eldest;
+    logic [7:0]           walk_ended;
+    logic [3:0]           waiter_drop;
 
     assign ready = sequencer_ready && walker_ready;
 
@@ -94,7 +99,7 @@ module dir_top
         .held_request, .outcome_valid, .outcome,
         .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept, .fill_granted,
         .stale_mark, .stale_region, .stale_first_group, .stale_last_group, .stale_whole,
-        .set_event, .set_event_set,
+        .set_event, .set_event_set, .walk_eldest, .walk_ended, .waiter_drop, .port_lost,
         .event_valid, .event_ready, .event_entry,
         .uses_outstanding
     );
@@ -105,7 +110,7 @@ module dir_top
         .held_request, .outcome_valid, .outcome,
         .fill_valid, .fill_taken, .fill, .walk_stale, .fill_placed, .fill_kept, .fill_granted,
         .stale_mark, .stale_region, .stale_first_group, .stale_last_group, .stale_whole,
-        .set_event, .set_event_set,
+        .set_event, .set_event_set, .walk_eldest, .walk_ended, .waiter_drop,
         .request_valid(walk_request_valid), .request_ready(walk_request_ready), .request(walk_request),
         .response_valid(walk_response_valid), .response_ready(walk_response_ready), .response(walk_response),
         .read_data_valid(walk_data_valid), .read_data_ready(walk_data_ready), .read_data(walk_data),

@@ -34,6 +34,9 @@ module walker
     input  logic                  stale_whole,
     input  logic                  set_event,
     input  logic [7:0]            set_event_set,
+    output logic [7:0]            walk_eldest,
+    output logic [7:0]            walk_ended,
+    input  logic [3:0]            waiter_drop,
 
     output logic [2:0]            request_valid,
     input  logic [2:0]            request_ready,
@@ -125,6 +128,10 @@ module walker
     logic [7:0]  entry_error;
     logic [7:0]  entry_fetched;
     logic [3:0]  free_count;
+    logic [7:0]  entry_queued;
+    logic [7:0]  entry_rerun;
+    logic [63:0] entry_older;
+    logic [63:0] same_set;
 
     assign walk_stale = entry_stale;
 
@@ -915,6 +922,7 @@ module walker
     logic [7:0] kept;
     logic [7:0] reoffered;
     logic [7:0] answered;
+    logic [7:0] queued_ended;
     logic [7:0] invalidated;
     logic [7:0] covered;
 
@@ -926,13 +934,20 @@ module walker
             evaluated[index] = evaluate_state == EVALUATE_APPLY && evaluate_entry == 3'(index);
             placed[index] = offer_state == OFFER_RESULT && fill_placed && offer_entry == 3'(index);
             kept[index] = offer_state == OFFER_RESULT && fill_kept && offer_entry == 3'(index);
-            reoffered[index] = set_event && entry_set[index] == set_event_set;
             answered[index] = answer_valid && answer_entry == 3'(index);
             invalidated[index] = stale_mark && !entry_free[index] && entry_region[index] == stale_region;
             covered[index] = stale_whole
                              || (entry_group[index] >= stale_first_group && entry_group[index] <= stale_last_group);
         end
     end
+
+    // A kept fill is offered again when a way of its set frees, and when an older kept fill of the set ends
+    assign queued_ended = answered & entry_queued;
+
+    always_comb
+        for (int index = 0; index < 8; index++)
+            reoffered[index] = (set_event && entry_set[index] == set_event_set)
+                               || |(queued_ended & same_set[8*index +: 8]);
 
     // Walk states
     always_ff @(posedge clk or posedge rst) begin
@@ -991,17 +1006,20 @@ module walker
                         if (offer_vector[index])
                             entry_state[index] <= WALK_OFFERED;
 
-                    // Drop a fill that finds no way and has no waiter, so that it frees its entry
+                    // Drop a fill that finds no way and has no waiter, so that it frees its entry. A fill that
+                    // missed a new offer while it was out is offered again at once.
                     WALK_OFFERED:
                         if (placed[index] || (kept[index] && entry_waiters[index] == '0))
                             entry_state[index] <= WALK_ANSWER;
                         else if (kept[index])
-                            entry_state[index] <= WALK_KEPT;
+                            entry_state[index] <= walk_state_t'((entry_rerun[index] || reoffered[index])
+                                                                ? WALK_OFFER : WALK_KEPT);
 
-                    // Offer a kept fill again once a way of its set can be replaced. An invalidation that makes it
-                    // stale ends it at once, and its waiters walk again.
+                    // Offer a kept fill again once a way of its set can be replaced or its reservation is free. An
+                    // invalidation that makes it stale ends it at once, and its waiters walk again, as does the
+                    // loss of its last waiter's port.
                     WALK_KEPT:
-                        if (entry_stale[index])
+                        if (entry_stale[index] || entry_waiters[index] == '0)
                             entry_state[index] <= WALK_ANSWER;
                         else if (reoffered[index])
                             entry_state[index] <= WALK_OFFER;
@@ -1054,23 +1072,67 @@ module walker
         end
     end
 
-    // Walk contents
+    // Walk contents. A lost port's waiter leaves every walk.
     always_ff @(posedge clk) begin
         for (int index = 0; index < 8; index++) begin
+            logic [3:0] waiters;
+            waiters = entry_waiters[index];
             if (allocate_vector[index]) begin
                 entry_region[index] <= offer_region;
                 entry_group[index] <= offer_group;
                 entry_set[index] <= set_of(offer_region, offer_group);
-                entry_waiters[index] <= offer_bit;
+                waiters = offer_bit;
             end else if (join_vector[index]) begin
-                entry_waiters[index] <= entry_waiters[index] | offer_bit;
+                waiters = waiters | offer_bit;
             end else if (evaluated[index] && !entry_stale[index]) begin
-                entry_waiters[index] <= entry_waiters[index] & evaluate_pass;
+                waiters = waiters & evaluate_pass;
             end else if (placed[index]) begin
-                entry_waiters[index] <= entry_waiters[index] & ~fill_granted;
+                waiters = waiters & ~fill_granted;
             end
-
+            entry_waiters[index] <= waiters & ~waiter_drop;
         end
+    end
+
+    // Age of the kept fills. An entry is queued from its first keep until it ends, and the oldest queued entry of
+    // a set may reserve a way there. Both matrices keep row i in bits 8i + 7 to 8i.
+    always_comb
+        for (int index = 0; index < 8; index++)
+            for (int other = 0; other < 8; other++)
+                same_set[8*index + other] = other != index && entry_set[other] == entry_set[index];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            entry_queued <= '0;
+            entry_rerun <= '0;
+            walk_eldest <= '0;
+            walk_ended <= '0;
+        end else begin
+            walk_ended <= answered;
+            for (int index = 0; index < 8; index++) begin
+                if (allocate_vector[index] || answered[index])
+                    entry_queued[index] <= 1'b0;
+                else if (kept[index])
+                    entry_queued[index] <= 1'b1;
+
+                if (entry_state[index] == WALK_OFFER || entry_state[index] == WALK_OFFERED)
+                    entry_rerun[index] <= (entry_rerun[index] || reoffered[index]) && !kept[index];
+                else
+                    entry_rerun[index] <= 1'b0;
+
+                walk_eldest[index] <= !(|(same_set[8*index +: 8] & entry_queued
+                                          & (entry_older[8*index +: 8] | {8{!entry_queued[index]}})));
+            end
+        end
+    end
+
+    // Row i holds the entries first kept before entry i
+    always_ff @(posedge clk) begin
+        for (int index = 0; index < 8; index++)
+            if (kept[index] && !entry_queued[index])
+                for (int other = 0; other < 8; other++) begin
+                    entry_older[8*index + other] <= entry_queued[other];
+                    entry_older[8*other + index] <= 1'b0;
+                end
     end
 
 endmodule

@@ -41,6 +41,7 @@ module dir_tb;
     logic [15:0]           invalidate_first_page = '0;
     logic [16:0]           invalidate_page_count = '0;
     logic                  invalidate_done;
+    logic [3:0]            port_lost = '0;
     logic [2:0]            walk_request_valid;
     logic [2:0]            walk_request_ready = '0;
     chan_request_t [2:0]   walk_request;
@@ -61,7 +62,7 @@ module dir_tb;
         .request_valid, .request_ready, .request, .response_valid, .response,
         .release_valid, .release_ready, .release_entry,
         .invalidate_valid, .invalidate_ready, .invalidate_region, .invalidate_first_page,
-        .invalidate_page_count, .invalidate_done,
+        .invalidate_page_count, .invalidate_done, .port_lost,
         .walk_request_valid, .walk_request_ready, .walk_request,
         .walk_response_valid, .walk_response_ready, .walk_response,
         .walk_data_valid, .walk_data_ready, .walk_data, .walk_data_error,
@@ -149,6 +150,7 @@ module dir_tb;
         logic       parity;
         int         region;
         int         page;
+        longint     granted;
         longint     due;
     } count_t;
 
@@ -159,6 +161,11 @@ module dir_tb;
     int     release_delay_min [4] = '{0, 0, 0, 0};
     int     release_delay_max [4] = '{200, 200, 200, 200};
     int     release_presented [4] = '{-1, -1, -1, -1};
+    longint hold_longest = 0;
+
+    // Answers of a lost port
+    bit lost_allowed [4] = '{0, 0, 0, 0};
+    int lost_answers = 0;
 
     // Port drivers. Queues are kept in associative arrays, because Verilator 5.046 miscounts the
     // elements of queues held in a fixed-size array.
@@ -512,6 +519,11 @@ module dir_tb;
                         error($sformatf("port %0d %s answered DIR_ERROR without a channel error",
                                         port, describe(access)));
                 end
+                DIR_LOST: begin
+                    lost_answers++;
+                    if (access.op != DIR_LOOKUP || !lost_allowed[port])
+                        error($sformatf("port %0d %s answered DIR_LOST without a port loss", port, describe(access)));
+                end
                 DIR_MISS: begin
                     misses++;
                     if (access.op == DIR_LOOKUP)
@@ -814,6 +826,7 @@ module dir_tb;
                     count.parity = result.response.parity;
                     count.region = result.access.region;
                     count.page = result.access.offset >> 12;
+                    count.granted = cycle;
                     count.due = hold_releases[port]
                                 ? NEVER
                                 : cycle + longint'(bench::random_range(release_delay_min[port],
@@ -859,6 +872,8 @@ module dir_tb;
                 bench::error($sformatf("port %0d release accepted while the directory is not ready", port));
             for (int index = 0; index < counts.size(); index++)
                 if (counts[index].id == release_presented[port]) begin
+                    if (cycle - counts[index].granted > hold_longest)
+                        hold_longest = cycle - counts[index].granted;
                     counts.delete(index);
                     break;
                 end

@@ -27,6 +27,14 @@
                 traffic[port] = 1'b0;
         endtask
 
+        static function bit reserved_in(logic [7:0] set, int way);
+            for (int entry = 0; entry < 8; entry++)
+                if (dut.sequencer.reserve_valid[entry] && dut.sequencer.reserve_set[entry] == set
+                        && int'(dut.sequencer.reserve_way[entry]) == way)
+                    return 1'b1;
+            return 1'b0;
+        endfunction
+
         static task expect_unanswered(int port, string what);
             if (results[port].size() != 0)
                 error($sformatf("port %0d: %s was answered (%s)", port, what,
@@ -1612,6 +1620,8 @@
         static task test_kept_fill_reoffer();
             int      groups [5];
             int      offers;
+            int      repeated;
+            set_t    contents;
             result_t result;
             groups = '{12'h09d, 12'h19d, 12'h29d, 12'h39d, 12'h49d};
             power_up();
@@ -1629,11 +1639,23 @@
             cycles(500);
             expect_unanswered(1, "lookup whose fill had no way");
 
-            note("port 3 looks the first group up and releases it again and again");
+            // Take a group outside the way that the kept fill has reserved, since a hit there takes no count
+            note("port 3 looks a group of an unreserved way up and releases it again and again");
+            repeated = -1;
+            contents = dut.sequencer.metadata.memory[8'h9d];
+            for (int index = 3; index >= 0; index--)
+                for (int way = 0; way < 4; way++)
+                    if (contents[way].valid && contents[way].tag == tag_of(12'(groups[index]), 12'd0)
+                            && !reserved_in(8'h9d, way))
+                        repeated = index;
+            if (repeated < 0) begin
+                error("no group of set 0x9d lies outside the reserved way");
+                repeated = 0;
+            end
             release_delay_min[3] = 0;
             release_delay_max[3] = 10;
             traffic_repeat[3] = 1'b1;
-            traffic_fixed[3] = make_access(DIR_LOOKUP, groups[0], 4096, 64);
+            traffic_fixed[3] = make_access(DIR_LOOKUP, groups[repeated], 4096, 64);
             traffic_gap = 4;
             traffic[3] = 1'b1;
             offers = 0;
@@ -1650,10 +1672,198 @@
 
             note("a way frees and the fill goes in");
             cycles(100);
-            release_now(0, groups[1]);
+            release_now(0, groups[repeated == 1 ? 2 : 1]);
             receive(1, result, 3000);
             if (!granted_frame(result, frame_of(groups[4], 2)))
                 error($sformatf("kept lookup answered %s", result.response.status.name()));
+            drain();
+        endtask
+
+        // V1: ports 0 to 2 keep counts on all four ways of a set with overlapping holds, and port 3's LOOKUP misses
+        // in that set. Its kept fill reserves a way, whose counts then only fall, so the LOOKUP is answered within
+        // the bound however long the traffic lasts.
+        static task test_kept_fill_busy_set();
+            int      cached [4];
+            int      wanted;
+            longint  issued;
+            longint  offered;
+            longint  kept;
+            longint  waited;
+            longint  stated;
+            longint  measured;
+            set_t    contents;
+            result_t result;
+            cached = '{12'h0a5, 12'h1a5, 12'h2a5, 12'h3a5};
+            wanted = 12'h4a5;
+            power_up();
+            foreach (cached[index]) begin
+                setup_region(cached[index], 16);
+                publish(cached[index]);
+            end
+            setup_region(wanted, 16);
+            publish(wanted);
+
+            note("cache the four groups of set 0xa5");
+            foreach (cached[index])
+                expect_hit(0, make_access(DIR_LOOKUP, cached[index], 0, 64), frame_of(cached[index], 0));
+            cycles(300);
+
+            note("ports 0 to 2 look the four groups up and hold each count for 300 to 400 cycles");
+            traffic_regions.delete();
+            foreach (cached[index])
+                traffic_regions.push_back(cached[index]);
+            traffic_prefetch_percent = 0;
+            traffic_bad_percent = 0;
+            traffic_beyond_percent = 0;
+            traffic_gap = 8;
+            for (int port = 0; port < 3; port++) begin
+                release_delay_min[port] = 300;
+                release_delay_max[port] = 400;
+                traffic[port] = 1'b1;
+            end
+            cycles(2000);
+            contents = dut.sequencer.metadata.memory[8'ha5];
+            for (int way = 0; way < 4; way++)
+                if (contents[way].count0 == '0 && contents[way].count1 == '0)
+                    error($sformatf("way %0d of set 0xa5 holds no count under the traffic", way));
+
+            note("port 3 looks a fifth group of the set up");
+            send(3, make_access(DIR_LOOKUP, wanted, 3 * 4096, 64));
+            issued = cycle;
+            offered = -1;
+            kept = -1;
+            while (results[3].size() == 0 && cycle - issued < 20000) begin
+                if (offered < 0 && dut.fill_valid)
+                    offered = cycle;
+                if (kept < 0 && dut.fill_kept)
+                    kept = cycle;
+                cycles(1);
+            end
+            if (results[3].size() == 0) begin
+                error("port 3 lookup unanswered after 20,000 cycles of traffic in its set");
+            end else begin
+                result = results[3].pop_front();
+                waited = result.answered - result.issued;
+                if (offered < 0)
+                    offered = issued;
+                // Stated bound: the walk to its first offer, the longest hold of a count and 430 cycles
+                stated = (offered - result.issued) + 4590 + 430;
+                // The same with the longest hold this bench made, four RELEASE operations of its port included
+                measured = (offered - result.issued) + hold_longest + 4 * 38 + 430;
+                note($sformatf("port 3 answered after %0d cycles, first offer at %0d, kept at %0d, longest hold %0d",
+                               waited, offered - result.issued, kept < 0 ? -1 : kept - result.issued, hold_longest));
+                note($sformatf("bound with the stated hold %0d cycles, with the bench's longest hold %0d cycles",
+                               stated, measured));
+                if (!granted_frame(result, frame_of(wanted, 3)))
+                    error($sformatf("port 3 lookup answered %s frame 0x%04h, expected frame 0x%04h",
+                                    result.response.status.name(), result.response.frame, frame_of(wanted, 3)));
+                if (kept < 0)
+                    error("the fifth group's fill was never kept, so the set did not stay busy");
+                if (waited > stated)
+                    error($sformatf("port 3 waited %0d cycles, beyond the stated bound of %0d", waited, stated));
+                if (waited > measured)
+                    error($sformatf("port 3 waited %0d cycles, beyond %0d with the bench's holds", waited, measured));
+            end
+
+            note("the traffic goes on, and every port is still answered");
+            cycles(3000);
+            drain();
+        endtask
+
+        // V5: a port lost while its LOOKUP waits on a walk gets DIR_LOST at once and takes no count. A fill for
+        // another port that waits on the same walk still answers that port.
+        static task test_port_loss_waiter();
+            int      held [4];
+            int      wanted;
+            int      other;
+            int      list;
+            longint  lost_at;
+            result_t result;
+            held = '{12'h0b6, 12'h1b6, 12'h2b6, 12'h3b6};
+            wanted = 12'h4b6;
+            other = 12'h0c7;
+            power_up();
+            foreach (held[index]) begin
+                setup_region(held[index], 16);
+                publish(held[index]);
+            end
+            setup_region(wanted, 16);
+            publish(wanted);
+            setup_region(other, 32);
+            publish(other);
+            hold_releases[0] = 1'b1;
+            hold_releases[2] = 1'b1;
+
+            note("set 0xb6 full of counted groups");
+            foreach (held[index])
+                expect_hit(0, make_access(DIR_LOOKUP, held[index], 0, 64), frame_of(held[index], 0));
+
+            note("ports 1 and 2 wait on one walk of a fifth group, whose fill is kept");
+            list = list_chunk(wanted, 0);
+            hold_chunk[list] = 1'b1;
+            send(1, make_access(DIR_LOOKUP, wanted, 2 * 4096, 64));
+            send(2, make_access(DIR_LOOKUP, wanted, 5 * 4096, 64));
+            cycles(100);
+            hold_chunk.delete();
+            wait_reads(list, 1);
+            cycles(500);
+            expect_unanswered(1, "lookup whose fill had no way");
+            expect_unanswered(2, "lookup whose fill had no way");
+            if (reads_seen(list) != 1)
+                error($sformatf("page list read %0d times, expected one walk for both ports", reads_seen(list)));
+            if (uses_outstanding != 7'd4)
+                error($sformatf("uses_outstanding %0d before the loss, expected 4", uses_outstanding));
+
+            note("port 1 is lost for 16 cycles");
+            lost_allowed[1] = 1'b1;
+            port_lost[1] = 1'b1;
+            lost_at = cycle;
+            cycles(16);
+            port_lost[1] = 1'b0;
+            receive(1, result, 50);
+            if (result.response.status != DIR_LOST)
+                error($sformatf("lost port's lookup answered %s, expected DIR_LOST", result.response.status.name()));
+            else if (result.answered - lost_at > 8)
+                error($sformatf("lost port's lookup answered %0d cycles after the loss", result.answered - lost_at));
+            else
+                note($sformatf("lost port's lookup answered DIR_LOST %0d cycles after the loss", result.answered - lost_at));
+            expect_unanswered(2, "other port's lookup on the kept fill");
+            cycles(60);
+            if (uses_outstanding != 7'd4)
+                error($sformatf("uses_outstanding %0d after the loss, expected 4", uses_outstanding));
+
+            note("a way frees and the fill answers port 2 alone");
+            release_now(0, held[0]);
+            receive(2, result, 3000);
+            if (!granted_frame(result, frame_of(wanted, 5)))
+                error($sformatf("port 2 lookup answered %s, expected frame 0x%04h", result.response.status.name(),
+                                frame_of(wanted, 5)));
+            cycles(100);
+            expect_unanswered(1, "lost port after the fill");
+            expect_uses(4);
+
+            note("port 1 is lost between its miss and its park, and the loss is held until it parks");
+            list = list_chunk(other, 1);
+            hold_chunk[list] = 1'b1;
+            send(1, make_access(DIR_LOOKUP, other, 16 * 4096 + 4096, 64));
+            while (!port_waiting[1])
+                cycles(1);
+            port_lost[1] = 1'b1;
+            lost_at = cycle;
+            cycles(2);
+            port_lost[1] = 1'b0;
+            receive(1, result, 200);
+            if (result.response.status != DIR_LOST)
+                error($sformatf("lost port's lookup answered %s, expected DIR_LOST", result.response.status.name()));
+            else
+                note($sformatf("lost port's lookup answered DIR_LOST %0d cycles after the loss", result.answered - lost_at));
+            hold_chunk.delete();
+            cycles(300);
+            lost_allowed[1] = 1'b0;
+
+            note("port 1 looks both groups up again after the loss");
+            expect_hit(1, make_access(DIR_LOOKUP, other, 16 * 4096 + 4096, 64), frame_of(other, 17));
+            expect_hit(1, make_access(DIR_LOOKUP, wanted, 2 * 4096, 64), frame_of(wanted, 2));
             drain();
         endtask
 
@@ -1688,6 +1898,8 @@
             else if (name == "stale_kept_fill_dropped") test_stale_kept_fill_dropped();
             else if (name == "fill_stale_at_fill") test_fill_stale_at_fill();
             else if (name == "kept_fill_reoffer") test_kept_fill_reoffer();
+            else if (name == "kept_fill_busy_set") test_kept_fill_busy_set();
+            else if (name == "port_loss_waiter") test_port_loss_waiter();
             else error($sformatf("no test named %s", name));
         endtask
 
