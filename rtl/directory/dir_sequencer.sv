@@ -651,10 +651,14 @@ module dir_sequencer
                 end else if (!access_allowed) begin
                     answer_now = 1'b1;
                     answer.status = DIR_DENY_KEY;
-                end else if (hit_reserved)
-                    // A hit on a way reserved for a kept fill takes no count and asks again
-                    lookup_blocked = 1'b1;
-                else
+                end else if (hit_reserved) begin
+                    // A hit on a way reserved for a kept fill takes no count and asks again, unless its port is lost
+                    if (lost_hold[op_port[1:0]]) begin
+                        answer_now = 1'b1;
+                        answer.status = DIR_LOST;
+                    end else
+                        lookup_blocked = 1'b1;
+                end else
                     lookup_counted = 1'b1;
             end
 

@@ -80,6 +80,21 @@ module walker
         return result;
     endfunction
 
+    // Pick the first requesting entry after the given one, one-hot
+    function automatic logic [7:0] first_after(input logic [7:0] wants, input logic [2:0] last);
+        logic [7:0] result;
+        logic       found;
+        logic [2:0] index;
+        result = '0;
+        found = 1'b0;
+        for (int step = 1; step <= 8; step++) begin
+            index = last + 3'(step);
+            result[index] = wants[index] && !found;
+            found = found || wants[index];
+        end
+        return result;
+    endfunction
+
     function automatic logic [2:0] index_of(input logic [7:0] onehot);
         logic [2:0] result;
         result = '0;
@@ -150,6 +165,7 @@ module walker
     logic [7:0] read_pick;
     logic [7:0] evaluate_pick;
     logic [7:0] offer_pick;
+    logic [2:0] offer_previous;
     logic [7:0] answer_pick;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -163,7 +179,7 @@ module walker
             cache_pick <= first_of(wants_cache);
             read_pick <= first_of(wants_read);
             evaluate_pick <= first_of(wants_evaluate);
-            offer_pick <= first_of(wants_offer);
+            offer_pick <= first_after(wants_offer, offer_previous);
             answer_pick <= first_of(wants_answer);
         end
     end
@@ -741,7 +757,8 @@ module walker
         end
     end
 
-    // Offer fills, one at a time
+    // Offer fills one at a time, taking the entries in turn so that a fill offered again often cannot hold
+    // back the others
     typedef enum logic [1:0] {
         OFFER_IDLE,
         OFFER_LOAD,
@@ -784,12 +801,15 @@ module walker
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             offer_state <= OFFER_IDLE;
+            offer_previous <= '0;
             fill_valid <= 1'b0;
         end else begin
             case (offer_state)
                 OFFER_IDLE:
-                    if (|offer_vector)
+                    if (|offer_vector) begin
+                        offer_previous <= index_of(offer_pick);
                         offer_state <= OFFER_LOAD;
+                    end
 
                 OFFER_LOAD:
                     if (offer_step == 4'd8) begin

@@ -1776,11 +1776,15 @@
             int      held [4];
             int      wanted;
             int      other;
+            int      sixth;
+            int      blocked;
             int      list;
             longint  lost_at;
+            set_t    contents;
             result_t result;
             held = '{12'h0b6, 12'h1b6, 12'h2b6, 12'h3b6};
             wanted = 12'h4b6;
+            sixth = 12'h5b6;
             other = 12'h0c7;
             power_up();
             foreach (held[index]) begin
@@ -1791,6 +1795,8 @@
             publish(wanted);
             setup_region(other, 32);
             publish(other);
+            setup_region(sixth, 16);
+            publish(sixth);
             hold_releases[0] = 1'b1;
             hold_releases[2] = 1'b1;
 
@@ -1855,6 +1861,8 @@
             receive(1, result, 200);
             if (result.response.status != DIR_LOST)
                 error($sformatf("lost port's lookup answered %s, expected DIR_LOST", result.response.status.name()));
+            else if (result.answered - lost_at > 48)
+                error($sformatf("lost port's lookup answered %0d cycles after the loss", result.answered - lost_at));
             else
                 note($sformatf("lost port's lookup answered DIR_LOST %0d cycles after the loss", result.answered - lost_at));
             hold_chunk.delete();
@@ -1864,6 +1872,49 @@
             note("port 1 looks both groups up again after the loss");
             expect_hit(1, make_access(DIR_LOOKUP, other, 16 * 4096 + 4096, 64), frame_of(other, 17));
             expect_hit(1, make_access(DIR_LOOKUP, wanted, 2 * 4096, 64), frame_of(wanted, 2));
+
+            note("port 3's fill of a sixth group is kept and reserves a way, and port 1 asks for that way's group");
+            send(3, make_access(DIR_LOOKUP, sixth, 4096, 64));
+            wait_reads(list_chunk(sixth, 0), 1);
+            cycles(500);
+            expect_unanswered(3, "lookup whose fill had no way");
+            blocked = -1;
+            contents = dut.sequencer.metadata.memory[8'hb6];
+            for (int way = 0; way < 4; way++)
+                if (reserved_in(8'hb6, way))
+                    for (int index = 0; index < 4; index++)
+                        if (contents[way].tag == tag_of(12'(held[index]), 12'd0))
+                            blocked = held[index];
+            if (contents[0].tag == tag_of(12'(wanted), 12'd0) && reserved_in(8'hb6, 0)
+                    || contents[1].tag == tag_of(12'(wanted), 12'd0) && reserved_in(8'hb6, 1)
+                    || contents[2].tag == tag_of(12'(wanted), 12'd0) && reserved_in(8'hb6, 2)
+                    || contents[3].tag == tag_of(12'(wanted), 12'd0) && reserved_in(8'hb6, 3))
+                blocked = wanted;
+            if (blocked < 0) begin
+                error("no way of set 0xb6 is reserved for the kept fill");
+            end else begin
+                send(1, make_access(DIR_LOOKUP, blocked, 7 * 4096, 64));
+                cycles(300);
+                expect_unanswered(1, "lookup that hits the reserved way");
+
+                note("port 1 is lost while its lookup keeps asking for the reserved way");
+                lost_allowed[1] = 1'b1;
+                port_lost[1] = 1'b1;
+                lost_at = cycle;
+                cycles(16);
+                port_lost[1] = 1'b0;
+                receive(1, result, 100);
+                if (result.response.status != DIR_LOST)
+                    error($sformatf("lost port's lookup answered %s, expected DIR_LOST",
+                                    result.response.status.name()));
+                else if (result.answered - lost_at > 48)
+                    error($sformatf("lost port's lookup answered %0d cycles after the loss",
+                                    result.answered - lost_at));
+                else
+                    note($sformatf("lost port's lookup answered DIR_LOST %0d cycles after the loss",
+                                   result.answered - lost_at));
+                lost_allowed[1] = 1'b0;
+            end
             drain();
         endtask
 
