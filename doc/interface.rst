@@ -922,6 +922,20 @@ resource. "Free" means that either order can occur and that both are correct.
      - Serialized by the directory sequencer. A lookup before the
        invalidation holds a use count that the invalidation waits for. A
        lookup after it misses, and its walk reads the updated table.
+   * - requests of three ports that keep every way of a set counted, and a
+       request of a fourth port that misses in that set
+     - The fourth request's lookup waits on its walk's fill, which is kept
+       because no way can be replaced. The oldest kept fill of the set
+       reserves a way, and lookups that hit it wait without a use count
+       until the fill has replaced its group, so the way drains. The fourth
+       lookup is then answered with a hit and the request executes as usual,
+       within 6,222 core cycles (66.4 µs) of its lookup's miss at full load,
+       or *T*\ :sub:`walk` + *H* + 430 cycles with the walk time and the
+       longest hold of a count (*Specification*, Wait of a LOOKUP). The
+       fourth port issues nothing meanwhile and can drop frames it receives
+       (RX_OVERRUNS). Requests of the other ports to the reserved way's
+       group wait as long and then walk, and requests to the set's other
+       ways are served as usual.
    * - a fill and an invalidation
      - A walk in flight when the invalidation starts is marked stale and its
        fill is dropped whole, even when kept. A walk that starts later reads
@@ -947,6 +961,11 @@ resource. "Free" means that either order can occur and that both are correct.
        either. This holds for a queue pair that the failure sweep has not
        reached yet, and for a LOOKUP that hits after the loss, whose use
        count is released without a transfer.
+   * - port loss and a request whose lookup waits on a walk
+     - The directory answers the lookup *lost* (DIR_LOST) within 48 core
+       cycles of the loss, with no use count, and the transport drops the
+       request with no NAK or response. The walk still answers the requests
+       of other ports that wait on it.
    * - port loss and a response offered to the frame builder
      - A response that the builder took before the loss leaves whole. One
        that it has not taken is withdrawn and counted in TX_DISCARDS, and a

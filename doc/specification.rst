@@ -822,7 +822,8 @@ WRITE carrying a read, a port receives 664,894 pairs/s, and four ports need
        the count of the current generation and returns the corrected frame,
        the slot and the generation parity. A failing check returns a denial. A miss
        or a clear bit starts a walk, or joins one, and takes no count. The
-       request then waits for the walk's answer.
+       request then waits for the walk's answer. A hit on a way reserved for
+       a kept fill takes no count, and the request runs again.
    * - RELEASE
      - mover, transport
      - Decrements the count of the given slot and generation parity. When a
@@ -835,7 +836,8 @@ WRITE carrying a read, a port receives 664,894 pairs/s, and four ports need
        victim way, increments the count of the way's current generation once
        for each LOOKUP waiting on the walk, and answers each of them with its
        frame, the slot and the generation parity. A stale walk's fill is
-       dropped whole and takes no count.
+       dropped whole and takes no count. A fill that finds no way is kept, and
+       the oldest kept fill of the set reserves a way.
    * - INVALIDATE
      - host port
      - The first operation marks walks stale and drops the region's cached
@@ -906,7 +908,9 @@ The victim of a fill is chosen in this order:
    way at or after a 2-bit pointer shared by all sets. The pointer moves past
    the chosen way on each such fill.
 
-A way that is not valid always has both counts zero and no invalidation
+A way reserved for a kept fill (see Wait of a LOOKUP) is left out for every
+other fill, even one whose tag it holds, and such a fill is then kept. A way
+that is not valid always has both counts zero and no invalidation
 pending, so rule 2 needs no count check. Only the sweep after a reset
 clears the valid bit, and it clears the whole way. An invalidation clears
 bits and advances the generation but leaves the way valid.
@@ -920,12 +924,15 @@ still waits on it. A fill without a waiter (from a PREFETCH, a refetch, or a
 walk whose waiters were all denied) is dropped instead, and its entry is
 freed. A kept fill is offered again each time a RELEASE takes the last count
 of a way in its set, which includes the RELEASE that drains a pending
-invalidation. Other RELEASEs cannot make a way replaceable, so they cost no
-FILL operation. An invalidation that marks a kept fill stale ends its walk at
-once, and the waiters are answered *done* and walk again. The waiting LOOKUP
-holds meanwhile and takes its count only when the fill is placed. Every kept
-fill has a waiter, and a port waits on one walk at most, so at most 4 fills
-are kept at any time.
+invalidation, and each time an older kept fill of the set ends. Other
+RELEASEs cannot make a way replaceable, so they cost no FILL operation. A
+kept fill whose offer is out when such an event comes is offered again as
+soon as its FILL keeps it. An invalidation that marks a kept fill stale ends
+its walk at once, and the waiters are answered *done* and walk again. A kept
+fill whose last waiter's port is lost is dropped. The waiting LOOKUP holds
+meanwhile and takes its count only when the fill is placed. Every kept fill
+has a waiter, and a port waits on one walk at most, so at most 4 fills are
+kept at any time.
 
 Wait of a LOOKUP
 ~~~~~~~~~~~~~~~~
@@ -944,35 +951,118 @@ FILL's answer the woken LOOKUP would have to be chosen again, up to 38 cycles
 in which another fill could evict the group, and two ports on one set could
 repeat this without a bound.
 
-The walker offers one fill at a time, in walk-table order, so
-*T*\ :sub:`walk` contains the offers made ahead of this one. Each of them
-delays the offer by at most 48 cycles (9 to load its frames, 33 to be chosen,
-5 for the FILL and 1 to pick the next fill). With *q* offers ahead this adds
-up to 48\ *q* cycles to the walk's own reads. *q* is at most 7 when no kept
-fill is offered again meanwhile, and each new offer of a kept fill in a lower
-entry adds one.
+The walker offers one fill at a time and takes the walk entries in turn,
+starting after the one it offered last, so *T*\ :sub:`walk` contains the
+offers made ahead of this one. Each of them delays the offer by at most 48
+cycles (9 to load its frames, 33 to be chosen, 5 for the FILL and 1 to pick
+the next fill). With *q* offers ahead this adds up to 48\ *q* cycles to the
+walk's own reads. Every other entry is offered at most once ahead of this
+one, however often its own fill is offered again, so *q* is at most 7.
 
 The way that was replaceable when the walk offered its fill can be taken
 before the FILL runs, by a LOOKUP hit on it, by another FILL of the set or by
 an invalidation that leaves it pending. The fill is then kept, and the LOOKUP
 waits until a way of the set is freed.
 
-Open limit. The wait of a kept fill has no bound. LOOKUP hits keep taking
-counts on the ways of a busy set, and when overlapping transfers use every
-way of the set, no way ever drains. The head of the issue order that waits
-on the fill then waits as long as that traffic lasts, and its port stalls
-behind it. When a way does drain, the kept fills of the set are offered again
-in walk-table order, so a kept fill can lose the way to another kept fill of
-the same set. A fix would reserve a victim way for the oldest kept fill of
-the set, so that hits on the reserved way stop and its counts only fall.
-That changes what a LOOKUP hit may match and has not been made.
+Without more, a kept fill could wait as long as LOOKUP hits keep a count on
+every way of its set, which overlapping transfers of three ports can do
+without end. The oldest kept fill of a set therefore reserves a way of the
+set in the FILL operation that first keeps it, unless the set has a reserved
+way already. Kept fills are aged from their first keep, and the reserved way
+is the one at the shared victim pointer. While the reservation stands:
 
-A port loss does not reach the directory. A LOOKUP that waits on a kept
-fill when its port is lost stays until the FILL answers it. The transport
-then issues no transfer and returns the count at once through its retire
-queue, so no write lands after the loss. The port's drain waits for this
-answer, so the 100 µs bound of the port-loss sequence holds only while the
-kept fill is placed in time, which the open limit above does not ensure.
+- A LOOKUP that hits the reserved way and passes every check takes no count.
+  Its request runs again in the sequencer until the reservation ends, and
+  then misses and walks once the kept fill has replaced the group. A LOOKUP
+  that fails a check is denied, and one that misses walks, as before.
+- No other fill may use the reserved way, as stated for the victim order.
+- The kept fill takes the reserved way or any other way that qualifies.
+
+The reservation ends in the FILL operation that places or drops the kept
+fill, or when its walk ends otherwise (it turns stale, or its last waiter's
+port is lost). The other kept fills of the set are then offered again, and
+the oldest of them reserves a way in its turn.
+
+The counts of the reserved way therefore only fall. Each of them was taken
+before the reservation, so the way is replaceable once each has been held
+for at most *H*, the longest time that a transfer holds a count. An
+invalidation of the way's group leaves it pending only while the closed
+generation has counts, which are among these. The RELEASE that takes the
+last count offers the kept fills of the set again, and the fill is placed
+within 8 offers (7 ahead of it and its own) of 48 cycles.
+
+*H* runs from the LOOKUP operation that takes the count to the RELEASE
+operation that returns it. The transport releases in retire order, so a
+count also waits for the responses ahead of its request.
+
+.. list-table:: Longest hold of a use count under full load
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Step
+     - Core cycles
+     - Basis
+   * - answer to the mover's credit
+     - 282
+     - the generator issues the transfer ahead, up to 3 µs
+   * - chunk issue of the 1 KB transfer
+     - 282
+     - up to 3 µs
+   * - last chunk in its channel
+     - 255
+     - 16 chunks of 160 ns ahead of it, and its own
+   * - response to the mover
+     - 20
+     - header and 8 data beats of a read
+   * - retire order
+     - 3,672
+     - 4 response frames (8.99 µs each) and 4 ACK frames (0.8 µs) ahead
+   * - RELEASE operation
+     - 38
+     - 33 to be chosen and 5 to run
+   * - total, read or write
+     - 4,549
+     - 48.5 µs
+
+In the field image an atomic holds its count across a locked read and an
+unlocking write. After the credit (282) it waits for every earlier chunk of
+its port to be answered (275), issues the locked read (282), holds the lock
+until the unlocking write is served (319, the 3.4 µs of the lock under full
+load) and gets the write's response (4), and then retires and releases as
+above (3,710). That is 4,872 cycles (52.0 µs), and *H* = 4,872 cycles covers
+both images.
+
+A LOOKUP that waits on the oldest kept fill of its set is answered within
+
+   *T*\ :sub:`walk` + *H* + 430 core cycles
+
+of its miss: 39 to the FILL that keeps the fill and reserves the way, *H* to
+the last RELEASE on the way, 3 for the offer engine to see it and 8 × 48 to
+the answer. Each older kept fill of the same set adds *H* + 430, and at most
+3 are older, one for each other port. A walk reads its descriptor and its
+page list (2.9 µs each) and may have 7 offers ahead, so *T*\ :sub:`walk` is
+at most 920 cycles, and the oldest kept fill's LOOKUP is answered within
+6,222 cycles (66.4 µs) of its miss at full load in either image. A LOOKUP
+that hits the reserved way waits for the same drain and then walks. The
+answer is a hit with a count, as for any FILL.
+
+Note that a wait this long exceeds the 60 µs of writes that the receive
+FIFO and the staging slots hold behind the head of the issue order, so the
+port can drop frames (RX_OVERRUNS) while it waits, and the requester
+retransmits them.
+
+A lost port's waiting LOOKUP does not wait for its fill. The directory has a
+port-loss input (``port_lost``, one bit a port) driven by the signal that
+starts the transport's loss sequence, and it holds each bit until the port's
+request has been answered. A LOOKUP of a lost port that waits on a walk is
+answered *lost* (DIR_LOST) within 8 cycles, takes no count, and leaves every
+walk, whose fill still answers the other ports waiting on it. A LOOKUP that
+hits the reserved way while its port is lost is answered *lost* in its next
+operation instead of running again. Any other LOOKUP of the port runs as
+usual, and one that misses is answered *lost* when it parks. Every LOOKUP of
+a lost port is answered within 48 cycles of the loss, and only a hit or a
+FILL that counted it before the loss gives it a count, which the transport
+returns through its retire queue without a transfer.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -1015,10 +1105,14 @@ Use-count rules
 4. The region end within the last page is kept in the slot and checked by
    every LOOKUP, so a cached group cannot grant bytes past the region end.
 5. A kept fill is offered again when a RELEASE takes the last count of a way
-   in its set, including the RELEASE that drains a pending invalidation. A
-   fill that finds no way and has no waiter is dropped, and a kept fill that
-   turns stale is dropped at once.
-6. A port holds at most 4 outstanding reads, shared among its queue pairs by
+   in its set, including the RELEASE that drains a pending invalidation, and
+   when an older kept fill of the set ends. A fill that finds no way and has
+   no waiter is dropped, and a kept fill that turns stale or loses its last
+   waiter is dropped at once.
+6. No count is taken on a way reserved for a kept fill, so its counts only
+   fall and the kept fill waits at most for the counts that stood when it
+   reserved the way.
+7. A port holds at most 4 outstanding reads, shared among its queue pairs by
    their read credits. The write staging and the receive FIFO are sized for
    the writes that arrive behind those reads (see Buffers and queues).
 
@@ -1031,8 +1125,8 @@ pair failed while it waited is issued and released like one that hit, and a
 duplicate is found at reception, before its LOOKUP. A port loss releases the
 counts of issued transfers as their chunks return, and a request answered
 after its port was lost gets no transfer and returns its count through the
-retire queue. A core reset sweeps the directory only after every channel has
-emptied. A request that fails its CRC has taken no count, because a count is
+retire queue. A LOOKUP answered *lost* holds no count. A core reset sweeps
+the directory only after every channel has emptied. A request that fails its CRC has taken no count, because a count is
 taken only after commit and a request waits on a walk only at the head of
 the issue order. A waiter that fails its key, domain, rights, bounds or page
 check is denied by the walk and never counted, so no denial follows a FILL's
@@ -1065,6 +1159,11 @@ rules, and the RTL follows them:
   Without this a woken LOOKUP can find its group evicted by another fill of
   the set before it runs again, and two ports on one set can repeat this
   without a bound.
+- The oldest kept fill of a set reserves a way, on which no count is taken
+  and which no other fill may use. Without this a kept fill that is offered
+  again after the counts it found have been released can find every way
+  held by counts taken since, and the wait repeats for as long as the
+  traffic lasts.
 
 Memory system
 -------------
@@ -1779,7 +1878,13 @@ The issue stage checks the port state as well as the queue pair's state, so
 a request that reaches it after the loss sends no LOOKUP, even when the
 sweep has not yet failed its queue pair. A LOOKUP sent before the loss that hits afterwards
 gets no transfer, and its use count is released in order behind the
-transfers already issued. A response leaves only if the frame builder took
+transfers already issued. The same signal that starts the sequence drives
+the directory's ``port_lost`` bit of the port, so a LOOKUP that waits on a
+walk, or keeps asking for a way reserved for a kept fill, is answered *lost*
+(DIR_LOST) without a count within 48 core cycles of the loss (see
+Translation directory, Wait of a LOOKUP). The issue stage drops it like any
+answer other than a hit after the loss, with no NAK, so the sequence never
+waits on a fill. A response leaves only if the frame builder took
 it before the loss, and then it leaves whole. A response that the builder
 has not yet taken is withdrawn and counted in TX_DISCARDS, because the queue
 pair it answers is failed by the same sequence.

@@ -85,3 +85,67 @@ tried:
 |---|---|---|---|---|
 | without the fix | 1 to 9 | fails, 13 to 24 errors | 691 to 1,362 cycles | 10 (seed 1) |
 | with the fix | 1 to 9 | passes | 16 to 23 cycles (bound 39) | 1 |
+
+## Reserved way for the oldest kept fill
+
+A kept fill had no bound on its wait while LOOKUP hits kept a count on every
+way of its set. The cycle model now lets the fill reserve a way the first
+time it is kept (FIX_RESERVE). A LOOKUP that hits the reserved way takes no
+count and asks again, and no other fill may use the way, even one that holds
+its tag. When the fill is first kept, the model notes which ports hold a
+count, and a RELEASE clears its port's note. The new check "a kept fill
+waits on counts taken after it was kept" fails when the kept fill runs
+again, finds no way, and no noted count is left. The invariant "only counts
+held at the keep stay on the reserved way" and the cover "a lookup hits the
+reserved way" go with it. The run `sequencer_busy_set` is a small
+configuration of 3 ports and 1 way, with the liveness check on, in which two
+ports can keep the one way counted without end while the third waits.
+
+The runs were made on commit 4c1d242 with three verifier threads each
+(`MODEL_THREADS=3`), because the machine was shared, and `sequencer` with
+the time limit raised to 1,700 s (`MODEL_TIME_LIMIT`). The runs of
+translation.m were not repeated, since that model did not change.
+
+| Run | Configuration | Outcome | States | Time |
+|---|---|---|---|---|
+| sequencer | 4 ports, 2 ways, 3 groups, 2 walk entries | pass | 20,510,008 | 425 s |
+| sequencer_busy_set | 3 ports, 1 way, 2 groups, liveness on | pass | 172,536 | 7 s |
+| sequencer_no_reserve | as sequencer, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 3,081,179 | 51 s |
+| sequencer_busy_set_no_reserve | as sequencer_busy_set, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 30,515 | 0 s |
+| sequencer_overlap | SERIAL off | read-modify-write missed an earlier write | 4,133 | 0 s |
+| sequencer_no_r1 | FIX_R1 off | use counts match their holders | 488,242 | 7 s |
+| sequencer_no_wake | FIX_WAKE off | a woken lookup finds its group evicted | 164,663 | 2 s |
+
+The sequencer run grew from 16,927,384 states, and with three threads it
+passed the 300 s limit of `make model`. The release runs used the
+verifier's default thread count, with which the sequencer run took 81 to
+96 s before this change. It was not timed that way after it. The use-count
+invariants, the tag check and the deadlock detection hold in every passing
+run, and the liveness check holds in `sequencer_busy_set`. The
+counterexample of the two failing runs is written out in
+`tests/cases/model_kept_fill_busy_set.txt`.
+
+What these runs leave out, beyond the list in the design review:
+
+- The model keeps one fill at a time. A second fill that finds no way while
+  one is kept is dropped and its waiters ask again, whereas the RTL keeps it
+  in its walk entry. The age order among several kept fills of one set, and
+  the hand-over of the reservation from one to the next, are therefore not
+  modelled. The RTL's order is checked only by the unit bench.
+- The reserved way is always way 0, while the RTL takes the way at the
+  shared victim pointer.
+- The bound is checked against the counts that stood at the keep, not in
+  cycles, since the model has no timing of the movers. The cycle bound is
+  derived in the specification (Translation directory, Wait of a LOOKUP) and
+  measured by `dir kept_fill_busy_set`.
+- Port loss is not modelled, so the removal of a lost port's waiters is
+  covered only by `dir port_loss_waiter`.
+
+The directed test `dir kept_fill_busy_set` drives the same traffic in the
+RTL: ports 0 to 2 keep counts of 300 to 400 cycles on all four ways of set
+0xa5, and port 3 looks up a fifth group of the set.
+
+| Design | Seeds | Outcome | Port 3's wait |
+|---|---|---|---|
+| without the reservation | 1 | fails, unanswered after 20,000 cycles of traffic | 23,317 cycles, until the traffic stopped |
+| with the reservation | 1 to 5 | passes | 495 to 536 cycles (bound with the bench's holds about 1,100) |
