@@ -82,17 +82,9 @@ module walker
 
     // Pick the first requesting entry after the given one, one-hot
     function automatic logic [7:0] first_after(input logic [7:0] wants, input logic [2:0] last);
-        logic [7:0] result;
-        logic       found;
-        logic [2:0] index;
-        result = '0;
-        found = 1'b0;
-        for (int step = 1; step <= 8; step++) begin
-            index = last + 3'(step);
-            result[index] = wants[index] && !found;
-            found = found || wants[index];
-        end
-        return result;
+        logic [7:0] later;
+        later = wants & ~((8'd2 << last) - 8'd1);
+        return (|later) ? first_of(later) : first_of(wants);
     endfunction
 
     function automatic logic [2:0] index_of(input logic [7:0] onehot);
