@@ -1038,8 +1038,9 @@ A LOOKUP that waits on the oldest kept fill of its set is answered within
 
 of its miss: 39 to the FILL that keeps the fill and reserves the way, *H* to
 the last RELEASE on the way, 3 for the offer engine to see it and 8 × 48 to
-the answer. Each older kept fill of the same set adds *H* + 430, and at most
-3 are older, one for each other port. A walk reads its descriptor and its
+the answer. Each older kept fill of the same set adds *H* + 780, its own
+drain and up to 8 offers before this fill reserves the way after it, and at
+most 3 are older, one for each other port. A walk reads its descriptor and its
 page list (2.9 µs each) and may have 7 offers ahead, so *T*\ :sub:`walk` is
 at most 920 cycles, and the oldest kept fill's LOOKUP is answered within
 6,222 cycles (66.4 µs) of its miss at full load in either image. A LOOKUP
@@ -1059,10 +1060,11 @@ answered *lost* (DIR_LOST) within 8 cycles, takes no count, and leaves every
 walk, whose fill still answers the other ports waiting on it. A LOOKUP that
 hits the reserved way while its port is lost is answered *lost* in its next
 operation instead of running again. Any other LOOKUP of the port runs as
-usual, and one that misses is answered *lost* when it parks. Every LOOKUP of
-a lost port is answered within 48 cycles of the loss, and only a hit or a
-FILL that counted it before the loss gives it a count, which the transport
-returns through its retire queue without a transfer.
+usual, and one that misses is answered *lost* when it parks, even when no
+walk entry was free. Every LOOKUP of a lost port is answered within 48
+cycles of the loss. It gets a count only from a hit, or from a FILL that was
+already counting it when the loss arrived, and the transport returns that
+count through its retire queue without a transfer.
 
 Invalidation
 ~~~~~~~~~~~~

@@ -1143,9 +1143,10 @@ module dir_sequencer
                 if (walk_ended[entry])
                     reserve_valid[entry] <= 1'b0;
 
-            // A request that missed waits for its walk, or asks again if no walk entry was free
+            // A request that missed waits for its walk, or asks again if no walk entry was free. A lost port's
+            // request parks either way, to be answered DIR_LOST.
             if (walk_answer_valid && walk_answer_waiter != 3'd4) begin
-                if (walk_accepted)
+                if (walk_accepted || lost_hold[walk_answer_waiter[1:0]])
                     held_park[walk_answer_waiter[1:0]] <= 1'b1;
                 else
                     held_requeue[walk_answer_waiter[1:0]] <= 1'b1;

@@ -1918,6 +1918,52 @@
             drain();
         endtask
 
+        // Random port losses while six groups of one set, two of them invalidated now and then, keep fills kept
+        // and ways reserved. Every count must come back and no answer may go to a port without a request.
+        static task test_port_loss_random();
+            int regions [6];
+            int losses;
+            regions = '{12'h0d4, 12'h1d4, 12'h2d4, 12'h3d4, 12'h4d4, 12'h5d4};
+            power_up();
+            foreach (regions[index]) begin
+                setup_region(regions[index], 16);
+                publish(regions[index]);
+            end
+            traffic_regions = '{regions[0], regions[1], regions[2], regions[3], regions[4], regions[5]};
+            traffic_prefetch_percent = 10;
+            traffic_bad_percent = 2;
+            traffic_beyond_percent = 0;
+            traffic_gap = 4;
+            latency_min = 2;
+            latency_max = 60;
+            for (int port = 0; port < 4; port++) begin
+                release_delay_min[port] = 20;
+                release_delay_max[port] = 400;
+                lost_allowed[port] = 1'b1;
+            end
+            losses = 0;
+
+            note("six groups of set 0xd4 from four ports, with a port lost every 150 to 600 cycles");
+            for (int port = 0; port < 4; port++)
+                traffic[port] = 1'b1;
+            for (int round = 0; round < 80; round++) begin
+                int port;
+                cycles(random_range(150, 600));
+                port = random_range(0, 3);
+                port_lost[port] = 1'b1;
+                cycles(random_range(1, 40));
+                port_lost[port] = 1'b0;
+                losses++;
+                if (round % 20 == 10)
+                    invalidate(regions[random_range(0, 5)], random_range(0, 15), random_range(1, 4));
+            end
+            note($sformatf("%0d losses, %0d lookups answered DIR_LOST, longest lookup %0d cycles", losses,
+                           lost_answers, longest_lookup));
+            if (lost_answers == 0)
+                error("no lookup was waiting at any of the losses");
+            drain();
+        endtask
+
         static task run_test(string name);
             if (name == "hit_miss") test_hit_miss();
             else if (name == "denials") test_denials();
@@ -1951,6 +1997,7 @@
             else if (name == "kept_fill_reoffer") test_kept_fill_reoffer();
             else if (name == "kept_fill_busy_set") test_kept_fill_busy_set();
             else if (name == "port_loss_waiter") test_port_loss_waiter();
+            else if (name == "port_loss_random") test_port_loss_random();
             else error($sformatf("no test named %s", name));
         endtask
 

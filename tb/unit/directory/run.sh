@@ -14,7 +14,8 @@ tests="hit_miss denials prefetch_no_count prefetch_walk_limit release_balance in
        kept_fill_pending neighbour_nocache channel_error channel_cut scrub_traffic reset_mid_traffic throughput
        wake_before_park kept_fill_marked_stale second_invalidation_waits back_to_back_same_set
        woken_lookup_keeps_way late_lookups kept_fill_no_waiter stale_kept_fill_dropped fill_stale_at_fill
-       kept_fill_reoffer kept_fill_busy_set port_loss_waiter"
+       kept_fill_reoffer kept_fill_busy_set port_loss_waiter
+       port_loss_random"
 
 for tool in verilator iverilog timeout make; do
     if ! command -v "$tool" >/dev/null; then
