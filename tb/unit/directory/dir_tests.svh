@@ -1964,6 +1964,94 @@
             drain();
         endtask
 
+        // Two kept fills in the busy set: ports 0 and 1 keep every way counted, port 2 misses first and port 3
+        // later. The older fill reserves a way first, and the younger one takes the reservation after it.
+        static task test_kept_fills_busy_set();
+            int      cached [4];
+            int      wanted [2];
+            longint  issued [2];
+            longint  offered;
+            int      keeps;
+            int      most_reserved;
+            longint  waited;
+            longint  measured;
+            result_t result;
+            cached = '{12'h0e3, 12'h1e3, 12'h2e3, 12'h3e3};
+            wanted = '{12'h4e3, 12'h5e3};
+            power_up();
+            foreach (cached[index]) begin
+                setup_region(cached[index], 16);
+                publish(cached[index]);
+            end
+            foreach (wanted[index]) begin
+                setup_region(wanted[index], 16);
+                publish(wanted[index]);
+            end
+
+            note("cache the four groups of set 0xe3");
+            foreach (cached[index])
+                expect_hit(0, make_access(DIR_LOOKUP, cached[index], 0, 64), frame_of(cached[index], 0));
+            cycles(300);
+
+            note("ports 0 and 1 look the four groups up and hold each count for 300 to 400 cycles");
+            traffic_regions.delete();
+            foreach (cached[index])
+                traffic_regions.push_back(cached[index]);
+            traffic_prefetch_percent = 0;
+            traffic_bad_percent = 0;
+            traffic_beyond_percent = 0;
+            traffic_gap = 4;
+            for (int port = 0; port < 2; port++) begin
+                release_delay_min[port] = 300;
+                release_delay_max[port] = 400;
+                traffic[port] = 1'b1;
+            end
+            cycles(2000);
+
+            note("port 2 looks a fifth group of the set up, and port 3 a sixth 100 cycles later");
+            send(2, make_access(DIR_LOOKUP, wanted[0], 4 * 4096, 64));
+            issued[0] = cycle;
+            offered = -1;
+            cycles(100);
+            send(3, make_access(DIR_LOOKUP, wanted[1], 6 * 4096, 64));
+            issued[1] = cycle;
+            keeps = 0;
+            most_reserved = 0;
+            while ((results[2].size() == 0 || results[3].size() == 0) && cycle - issued[0] < 20000) begin
+                if (offered < 0 && dut.fill_valid)
+                    offered = cycle;
+                if (dut.fill_kept)
+                    keeps++;
+                if ($countones(dut.sequencer.reserve_valid) > most_reserved)
+                    most_reserved = $countones(dut.sequencer.reserve_valid);
+                cycles(1);
+            end
+            note($sformatf("%0d FILL operations kept a fill, at most %0d reservations at once", keeps, most_reserved));
+            if (keeps < 2)
+                error("the two fills were not both kept, so the set did not stay busy");
+            if (most_reserved > 1)
+                error("two ways of one set were reserved at once");
+            if (offered < 0)
+                offered = issued[0];
+            for (int index = 0; index < 2; index++) begin
+                if (results[2 + index].size() == 0) begin
+                    error($sformatf("port %0d lookup unanswered after 20,000 cycles of traffic", 2 + index));
+                    continue;
+                end
+                result = results[2 + index].pop_front();
+                waited = result.answered - issued[0];
+                // The older fill waits one drain, the younger one drain more and its hand-over
+                measured = (offered - issued[0]) + (index + 1) * (hold_longest + 4 * 38) + 430 + index * 780;
+                note($sformatf("port %0d answered %0d cycles after port 2's request, bound with the bench's holds %0d",
+                               2 + index, waited, measured));
+                if (!granted_frame(result, frame_of(wanted[index], index == 0 ? 4 : 6)))
+                    error($sformatf("port %0d lookup answered %s", 2 + index, result.response.status.name()));
+                if (waited > measured)
+                    error($sformatf("port %0d waited %0d cycles, beyond %0d", 2 + index, waited, measured));
+            end
+            drain();
+        endtask
+
         static task run_test(string name);
             if (name == "hit_miss") test_hit_miss();
             else if (name == "denials") test_denials();
@@ -1998,6 +2086,7 @@
             else if (name == "kept_fill_busy_set") test_kept_fill_busy_set();
             else if (name == "port_loss_waiter") test_port_loss_waiter();
             else if (name == "port_loss_random") test_port_loss_random();
+            else if (name == "kept_fills_busy_set") test_kept_fills_busy_set();
             else error($sformatf("no test named %s", name));
         endtask
 

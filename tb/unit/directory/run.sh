@@ -15,7 +15,7 @@ tests="hit_miss denials prefetch_no_count prefetch_walk_limit release_balance in
        wake_before_park kept_fill_marked_stale second_invalidation_waits back_to_back_same_set
        woken_lookup_keeps_way late_lookups kept_fill_no_waiter stale_kept_fill_dropped fill_stale_at_fill
        kept_fill_reoffer kept_fill_busy_set port_loss_waiter
-       port_loss_random"
+       port_loss_random kept_fills_busy_set"
 
 for tool in verilator iverilog timeout make; do
     if ! command -v "$tool" >/dev/null; then
