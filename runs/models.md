@@ -101,20 +101,22 @@ reserved way" go with it. The run `sequencer_busy_set` is a small
 configuration of 3 ports and 1 way, with the liveness check on, in which two
 ports can keep the one way counted without end while the third waits.
 
-The runs were made on commit 4c1d242 with three verifier threads each
-(`MODEL_THREADS=3`), because the machine was shared, and `sequencer` with
-the time limit raised to 1,700 s (`MODEL_TIME_LIMIT`). The runs of
-translation.m were not repeated, since that model did not change.
+The whole set of 24 runs was made as one call of model/run_models.sh on
+commit 143687c (the models as in e13bab5) with three verifier threads each
+(`MODEL_THREADS=3`), because the machine was shared, and with the time limit
+raised to 1,700 s (`MODEL_TIME_LIMIT`). Every run gave its expected outcome.
+The runs of translation.m did not change and took at most 263 s (region).
+The failing runs' state counts differ from run to run with the threads.
 
 | Run | Configuration | Outcome | States | Time |
 |---|---|---|---|---|
-| sequencer | 4 ports, 2 ways, 3 groups, 2 walk entries | pass | 20,510,008 | 425 s |
+| sequencer | 4 ports, 2 ways, 3 groups, 2 walk entries | pass | 20,510,008 | 395 s |
 | sequencer_busy_set | 3 ports, 1 way, 2 groups, liveness on | pass | 172,536 | 7 s |
-| sequencer_no_reserve | as sequencer, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 3,081,179 | 51 s |
-| sequencer_busy_set_no_reserve | as sequencer_busy_set, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 30,515 | 0 s |
-| sequencer_overlap | SERIAL off | read-modify-write missed an earlier write | 4,133 | 0 s |
-| sequencer_no_r1 | FIX_R1 off | use counts match their holders | 488,242 | 7 s |
-| sequencer_no_wake | FIX_WAKE off | a woken lookup finds its group evicted | 164,663 | 2 s |
+| sequencer_no_reserve | as sequencer, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 3,050,247 | 54 s |
+| sequencer_busy_set_no_reserve | as sequencer_busy_set, FIX_RESERVE off | a kept fill waits on counts taken after it was kept | 15,268 | 1 s |
+| sequencer_overlap | SERIAL off | read-modify-write missed an earlier write | 3,377 | 0 s |
+| sequencer_no_r1 | FIX_R1 off | use counts match their holders | 230,389 | 4 s |
+| sequencer_no_wake | FIX_WAKE off | a woken lookup finds its group evicted | 653,113 | 9 s |
 
 The sequencer run grew from 16,927,384 states, and with three threads it
 passed the 300 s limit of `make model`. The release runs used the
@@ -149,3 +151,8 @@ RTL: ports 0 to 2 keep counts of 300 to 400 cycles on all four ways of set
 |---|---|---|---|
 | without the reservation | 1 | fails, unanswered after 20,000 cycles of traffic | 23,317 cycles, until the traffic stopped |
 | with the reservation | 1 to 5 | passes | 495 to 536 cycles (bound with the bench's holds about 1,100) |
+
+`dir kept_fills_busy_set` keeps two fills in one busy set and checks that
+the reservation passes from the older to the younger, and `dir
+port_loss_waiter` and `dir port_loss_random` cover the port-loss input,
+which the model leaves out.
