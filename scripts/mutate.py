@@ -131,7 +131,7 @@ def apply(row, tree):
     return index + 1
 
 
-def draw(count, seed, files):
+def draw(count, seed, files, lines=None):
     rows = read_table()
     generator = random.Random(seed)
     taken = {(row["file"], row["anchor"]) for row in rows}
@@ -141,6 +141,8 @@ def draw(count, seed, files):
         if kind is None:
             continue
         for number, line in enumerate((ROOT / name).read_text().splitlines(), start=1):
+            if lines and not lines[0] <= number <= lines[1]:
+                continue
             code = code_part(line, kind)
             for operator, (operator_kind, pattern, _) in OPERATORS.items():
                 if operator_kind != kind:
@@ -209,6 +211,7 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("count", type=int)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--lines", help="draw only from lines START-END of the files")
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=6)
@@ -218,7 +221,13 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.action == "draw":
-        draw(arguments.count, arguments.seed, arguments.files)
+        lines = None
+        if arguments.lines:
+            match = re.fullmatch(r"(\d+)-(\d+)", arguments.lines)
+            if not match:
+                raise SystemExit("--lines takes START-END")
+            lines = (int(match.group(1)), int(match.group(2)))
+        draw(arguments.count, arguments.seed, arguments.files, lines)
         return 0
 
     rows = read_table()
