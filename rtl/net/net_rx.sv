@@ -97,8 +97,13 @@ module net_rx
         return opcode == OP_WRITE || opcode == OP_WRITE_NOTIFY;
     endfunction
 
+    // Atomics are requests only in the field image
+    function automatic logic is_atomic(input logic [7:0] opcode);
+        return ATOMICS && (opcode == OP_CMP_SWAP || opcode == OP_FETCH_ADD);
+    endfunction
+
     function automatic logic is_request(input logic [7:0] opcode);
-        return is_write(opcode) || opcode == OP_READ_REQUEST;
+        return is_write(opcode) || opcode == OP_READ_REQUEST || is_atomic(opcode);
     endfunction
 
     // Copy the reset into one flip-flop for the handshakes, so that the long reset net
@@ -163,8 +168,10 @@ module net_rx
 
     logic request_op;
     logic write_op;
+    logic atomic_op;
     assign request_op = is_request(fields.opcode);
     assign write_op   = is_write(fields.opcode);
+    assign atomic_op  = is_atomic(fields.opcode);
 
     always_comb begin
         fields_next       = fields;
@@ -259,6 +266,14 @@ module net_rx
                 faults_next.payload = write_op ? lengths.payload_length != 11'({b[6], b[7]})
                                                  || {b[6], b[7]} > 16'(MAX_PAYLOAD)
                                                : lengths.payload_length != 11'd0;
+
+                // Hold an atomic to one aligned word: length 8, and a payload of two operands or one
+                if (atomic_op) begin
+                    faults_next.address = faults_next.address || b[5][2:0] != 3'd0;
+                    faults_next.length  = {b[6], b[7]} != 16'd8;
+                    faults_next.payload = lengths.payload_length
+                                          != (fields.opcode == OP_CMP_SWAP ? 11'd16 : 11'd8);
+                end
             end
 
             // Capture the immediate
@@ -432,7 +447,7 @@ module net_rx
     logic [7:0]  second_keep;
     logic        second_last;
 
-    assign push = advance && frame_live && !fields.malformed && write_op && in_payload;
+    assign push = advance && frame_live && !fields.malformed && (write_op || atomic_op) && in_payload;
     assign push_last = at_covered_end || beat.last;
     assign push_keep = (at_covered_end ? lane_mask(lengths.last_covered[2:0]) : 8'hFF)
                      & (beat.last ? beat.keep : 8'hFF);

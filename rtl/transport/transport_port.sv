@@ -91,8 +91,21 @@ module transport_port
         KIND_READ    = 3'd1,
         KIND_DUP_ACK = 3'd2,
         KIND_NAK     = 3'd3,
-        KIND_RELEASE = 3'd4
+        KIND_RELEASE = 3'd4,
+        KIND_CMP_SWAP  = 3'd5,
+        KIND_FETCH_ADD = 3'd6,
+        KIND_REPLAY    = 3'd7
     } kind_t;
+
+    // The low bits of an atomic kind are its atomic_t code
+    function automatic logic atomic_kind(input kind_t kind);
+        return ATOMICS && kind[2] && kind[1:0] != 2'd0;
+    endfunction
+
+    // Writes and atomics hold a staging slot
+    function automatic logic staged_kind(input kind_t kind);
+        return kind == KIND_WRITE || atomic_kind(kind);
+    endfunction
 
     typedef struct packed {
         kind_t       kind;
@@ -185,6 +198,22 @@ module transport_port
         return entry;
     endfunction
 
+    // Slots held by a request: the staging or read slot in slot, and for an atomic the read slot in
+    // the low bits of immediate
+    function automatic logic [3:0] staging_mask(input kind_t kind, input logic [1:0] slot);
+        return staged_kind(kind) ? (4'b0001 << slot) : 4'b0000;
+    endfunction
+
+    function automatic logic [3:0] read_mask(input kind_t kind, input logic [1:0] slot,
+                                             input logic [31:0] immediate);
+        if (kind == KIND_READ)
+            return 4'b0001 << slot;
+        else if (atomic_kind(kind))
+            return 4'b0001 << immediate[1:0];
+        else
+            return 4'b0000;
+    endfunction
+
     // Copy the reset into one flip-flop for the handshakes and queues, so that the long reset net
     // drives only clears here. The copy releases a cycle after the reset, and it starts set because
     // the flip-flop powers up at its set value.
@@ -238,24 +267,72 @@ module transport_port
     logic [119:0] remote_bits;
     remote_t     remote_read_data;
 
-    sdp_ram #(.WIDTH(120), .DEPTH_LOG2(8)) remote_ram (
-        .write_clk(clk), .write_enable(remote_write), .write_address(remote_write_index),
-        .write_data(remote_write_data),
-        .read_clk(clk), .read_enable(1'b1), .read_address(remote_read_index), .read_data(remote_bits)
-    );
-    assign remote_read_data = remote_t'(remote_bits);
-
     logic        acked_write;
     logic [7:0]  acked_write_index;
     logic [23:0] acked_write_data;
     logic [7:0]  acked_read_index;
     logic [23:0] acked_read_data;
 
-    sdp_ram #(.WIDTH(24), .DEPTH_LOG2(8)) acked_ram (
-        .write_clk(clk), .write_enable(acked_write), .write_address(acked_write_index),
-        .write_data(acked_write_data),
-        .read_clk(clk), .read_enable(1'b1), .read_address(acked_read_index), .read_data(acked_read_data)
-    );
+    // Replay entries of the field image
+    logic        remote_clear;
+    logic        entry_write;
+    logic        entry_save;
+    logic        entry_read;
+    logic        entry_valid;
+    logic [23:0] entry_psn;
+    logic [63:0] entry_word;
+
+    assign entry_write = ATOMICS && mover_done_valid && mover_done.atomic && !mover_done.error;
+
+    if (ATOMICS) begin : replay_entries
+        // Keep each queue pair's replay entry in the spare upper halves of two context RAMs. The saved
+        // word goes into the remote RAM at the mover's done, starting in the 24 columns beyond the remote
+        // address so that only 40 columns need a second source. The PSN goes into the acknowledged PSN
+        // RAM when the atomic retires, beside a valid bit that only a save sets.
+        logic [143:0] remote_write_bits;
+        logic [143:0] remote_read_bits;
+        logic [24:0]  acked_read_bits;
+
+        assign remote_write_bits = {mover_done.word[23:0], remote_write_data[119:40],
+                                    entry_write ? mover_done.word[63:24] : remote_write_data[39:0]};
+
+        sdp_ram #(.WIDTH(144), .DEPTH_LOG2(9)) remote_ram (
+            .write_clk(clk), .write_enable(entry_write || remote_write),
+            .write_address(entry_write ? {1'b1, mover_done.qp} : {1'b0, remote_write_index}),
+            .write_data(remote_write_bits),
+            .read_clk(clk), .read_enable(1'b1), .read_address({entry_read, remote_read_index}),
+            .read_data(remote_read_bits)
+        );
+        assign remote_bits = remote_read_bits[119:0];
+        assign entry_word  = {remote_read_bits[39:0], remote_read_bits[143:120]};
+
+        sdp_ram #(.WIDTH(25), .DEPTH_LOG2(9)) acked_ram (
+            .write_clk(clk), .write_enable(acked_write || entry_save || remote_clear),
+            .write_address({entry_save || (remote_clear && !acked_write), acked_write_index}),
+            .write_data({entry_save, acked_write_data}),
+            .read_clk(clk), .read_enable(1'b1), .read_address({entry_read, acked_read_index}),
+            .read_data(acked_read_bits)
+        );
+        assign acked_read_data = acked_read_bits[23:0];
+        assign entry_valid     = acked_read_bits[24];
+        assign entry_psn       = acked_read_bits[23:0];
+    end else begin : no_replay_entries
+        sdp_ram #(.WIDTH(120), .DEPTH_LOG2(8)) remote_ram (
+            .write_clk(clk), .write_enable(remote_write), .write_address(remote_write_index),
+            .write_data(remote_write_data),
+            .read_clk(clk), .read_enable(1'b1), .read_address(remote_read_index), .read_data(remote_bits)
+        );
+
+        sdp_ram #(.WIDTH(24), .DEPTH_LOG2(8)) acked_ram (
+            .write_clk(clk), .write_enable(acked_write), .write_address(acked_write_index),
+            .write_data(acked_write_data),
+            .read_clk(clk), .read_enable(1'b1), .read_address(acked_read_index), .read_data(acked_read_data)
+        );
+        assign entry_valid = 1'b0;
+        assign entry_psn   = '0;
+        assign entry_word  = '0;
+    end
+    assign remote_read_data = remote_t'(remote_bits);
 
     // QP state in LUT RAM, one write port and a copy for each read port
     logic [1:0] qp_state [QPS_PER_PORT];
@@ -517,6 +594,13 @@ module transport_port
     logic        is_write;
     logic        is_read;
     logic        is_notify;
+    logic        is_atomic;
+    logic        atomic_op;
+    logic        cmp_swap_op;
+    logic        atomic_held;
+    logic [3:0]  read_slot_atomic;
+    logic        atomic_ahead;
+    logic        host_blocked;
     logic        frame_bad;
     logic [2:0]  reads_now;
     logic [23:0] psn_behind;
@@ -541,6 +625,7 @@ module transport_port
     assign write_free = first_free(write_slot_busy);
     assign read_free = first_free(read_slot_busy | read_slot_take);
     assign read_fits = (reads_now + 3'd1 <= context_now.credit) && read_free[2];
+    assign is_atomic = ATOMICS && atomic_op;
 
     // Decide what the frame will do if its CRC holds
     action_t decided;
@@ -551,7 +636,7 @@ module transport_port
         else if (psn_current) begin
             if (frame_bad)
                 decided = ACTION_INVALID_NAK;
-            else if (is_read && !read_fits)
+            else if ((is_read || is_atomic) && !read_fits)
                 decided = ACTION_INVALID_NAK;
             else if (is_notify && !notify_space)
                 // Drop as if lost on the wire, so the requester's retry finds a completion entry
@@ -559,8 +644,11 @@ module transport_port
             else
                 decided = ACTION_EXECUTE;
         end else if (psn_duplicate) begin
-            // Only a duplicate READ is checked, so a faulty duplicate WRITE is acknowledged again
-            if (is_read && (frame_bad || !read_fits))
+            // Only a duplicate READ or atomic is checked, so a faulty duplicate WRITE is acknowledged
+            // again. A duplicate atomic is dropped while an atomic of its QP holds a read slot.
+            if (is_atomic && atomic_held)
+                decided = ACTION_DROP;
+            else if ((is_read || is_atomic) && (frame_bad || !read_fits))
                 decided = ACTION_INVALID_NAK;
             else
                 decided = ACTION_DUPLICATE;
@@ -583,9 +671,14 @@ module transport_port
     logic need_staging;
     logic need_read_slot;
     logic [1:0] read_slot;
-    assign need_staging = (decided == ACTION_EXECUTE) && is_write;
+
+    // Carry an atomic's read slot in the low bits of the immediate, which an atomic has no use for
+    logic [31:0] atomic_immediate;
+    assign atomic_immediate = {current.immediate[31:2], is_atomic ? read_slot : current.immediate[1:0]};
+    assign need_staging = ((decided == ACTION_EXECUTE) && (is_write || is_atomic))
+                          || (decided == ACTION_DUPLICATE && is_atomic);
     assign need_read_slot = (decided == ACTION_EXECUTE || decided == ACTION_DUPLICATE)
-                            && (is_read || (is_write && current.extension && !extension_fails));
+                            && (is_read || is_atomic || (is_write && current.extension && !extension_fails));
 
     // Start a held header once no host access waits and the previous commit has written its context
     logic header_start;
@@ -694,7 +787,7 @@ module transport_port
         prefetch_data.region  = current.key[31:20];
         prefetch_data.key_tag = current.key[19:0];
         prefetch_data.pd      = context_now.pd;
-        prefetch_data.rights  = is_read ? 3'b001 : 3'b010;
+        prefetch_data.rights  = is_read ? 3'b001 : (is_atomic ? 3'b100 : 3'b010);
         prefetch_data.offset  = current.address;
         prefetch_data.length  = current.length;
     end
@@ -744,8 +837,11 @@ module transport_port
 
             case (rx_state)
                 RX_IDLE: begin
-                    // Load no QP until the reset sweep has cleared every state
-                    if (qp_write_valid && !state_request_rx && !rx_context_write
+                    // Load no QP until the reset sweep has cleared every state. In the field image a load
+                    // also waits for every atomic of the port to return its read slot, so that no replay
+                    // entry is saved after the load has cleared it and no saved word meets the load's
+                    // remote write.
+                    if (qp_write_valid && !state_request_rx && !rx_context_write && !host_blocked
                             && port_state != PORT_SWEEP_RESET) begin
                         host_index <= qp_write_index;
                         host_config <= qp_write_config;
@@ -766,6 +862,8 @@ module transport_port
                     is_write <= (current.opcode == OP_WRITE) || (current.opcode == OP_WRITE_NOTIFY);
                     is_read <= (current.opcode == OP_READ_REQUEST);
                     is_notify <= (current.opcode == OP_WRITE_NOTIFY);
+                    atomic_op <= (current.opcode == OP_CMP_SWAP) || (current.opcode == OP_FETCH_ADD);
+                    cmp_swap_op <= (current.opcode == OP_CMP_SWAP);
                     frame_bad <= current.malformed || crosses_page;
                     extension_page_crossed <= extension_crosses_page;
                     staging_word <= '0;
@@ -822,17 +920,20 @@ module transport_port
                     case (action)
                         ACTION_EXECUTE: begin
                             rx_context_write_data <= make_context(context_now.pd, context_now.credit, context_now.expected + 24'd1 + 24'(is_write && current.extension && !extension_failed), 1'b0);
-                            issue_push_data <= make_issue(kind_t'(is_read ? KIND_READ : KIND_WRITE), current.qp,
-                                current.psn, current.key, context_now.pd, current.address, current.length,
-                                is_read ? read_slot : staging_slot, current.immediate,
+                            issue_push_data <= make_issue(kind_t'(is_read ? KIND_READ
+                                    : is_atomic ? (cmp_swap_op ? KIND_CMP_SWAP : KIND_FETCH_ADD) : KIND_WRITE),
+                                current.qp, current.psn, current.key, context_now.pd, current.address, current.length,
+                                is_read ? read_slot : staging_slot, atomic_immediate,
                                 current.opcode == OP_WRITE_NOTIFY,
                                 current.flags[FLAG_ACK_REQ], 1'b0, SYN_ACK);
                         end
                         ACTION_DUPLICATE: begin
                             rx_context_write_data <= make_context(context_now.pd, context_now.credit, context_now.expected + 24'd1, 1'b0);
-                            issue_push_data <= make_issue(kind_t'(is_read ? KIND_READ : KIND_DUP_ACK),
+                            issue_push_data <= make_issue(kind_t'(is_read ? KIND_READ
+                                    : is_atomic ? KIND_REPLAY : KIND_DUP_ACK),
                                 current.qp, current.psn, current.key, context_now.pd, current.address,
-                                current.length, read_slot, current.immediate, 1'b0, 1'b1, 1'b1, SYN_ACK);
+                                current.length, is_atomic ? staging_slot : read_slot, atomic_immediate,
+                                1'b0, 1'b1, 1'b1, SYN_ACK);
                         end
                         ACTION_SEQUENCE_NAK: begin
                             rx_context_write_data <= make_context(context_now.pd, context_now.credit, context_now.expected, 1'b1);
@@ -934,17 +1035,24 @@ module transport_port
         end
     end
 
-    // Acknowledged PSN of a loaded QP starts one behind the expected PSN
+    // Acknowledged PSN of a loaded QP starts one behind the expected PSN. In the field image a second
+    // write then clears the QP's replay entry. Both wait for the retire stage's writes.
+    logic retire_writing;
+    assign retire_writing = retire_acked_write || (ATOMICS && entry_save);
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             host_acked_pending <= 1'b0;
-        else if (rx_state == RX_HOST) begin
-            host_acked_pending <= 1'b1;
-            host_acked_index <= host_index;
-            host_acked_value <= host_config.expected_psn - 24'd1;
-        end else if (host_acked_pending && !retire_acked_write) begin
-            host_acked_pending <= 1'b0;
+            remote_clear <= 1'b0;
+        end else begin
+            remote_clear <= ATOMICS && ((host_acked_pending && !retire_writing) || (remote_clear && retire_writing));
+            if (rx_state == RX_HOST) begin
+                host_acked_pending <= 1'b1;
+                host_acked_index <= host_index;
+                host_acked_value <= host_config.expected_psn - 24'd1;
+            end else if (host_acked_pending && !retire_writing) begin
+                host_acked_pending <= 1'b0;
+            end
         end
     end
 
@@ -955,11 +1063,17 @@ module transport_port
         ISSUE_WAIT,
         ISSUE_COMMAND,
         ISSUE_DENY,
-        ISSUE_PASS
+        ISSUE_PASS,
+        ISSUE_MATCH
     } issue_state_t;
 
     issue_state_t   issue_state;
     issue_entry_t   issuing;
+    logic [63:0]    replay_word;
+    logic           entry_match;
+    logic           replaying;
+    logic           replay_push;
+    logic           replay_compared;
     dir_response_t  translation;
     logic           issue_discard;
     logic           mover_credit;
@@ -970,16 +1084,17 @@ module transport_port
         lookup_data.region  = issuing.key[31:20];
         lookup_data.key_tag = issuing.key[19:0];
         lookup_data.pd      = issuing.pd;
-        lookup_data.rights  = (issuing.kind == KIND_READ) ? 3'b001 : 3'b010;
+        lookup_data.rights  = (issuing.kind == KIND_READ) ? 3'b001 : (atomic_kind(issuing.kind) ? 3'b100 : 3'b010);
         lookup_data.offset  = issuing.address;
         lookup_data.length  = issuing.length;
     end
-    assign lookup_request = (issue_state == ISSUE_LOOKUP) && qp_state_issue == QP_READY && port_open;
+    assign lookup_request = (issue_state == ISSUE_LOOKUP) && qp_state_issue == QP_READY && port_open
+                            && !replaying;
 
     assign issue_pop = (issue_state == ISSUE_IDLE) && issue_head_valid && !rst_copy;
 
     always_comb begin
-        mover_command.write       = (issuing.kind == KIND_WRITE);
+        mover_command.write       = staged_kind(issuing.kind);
         mover_command.buffer_slot = issuing.slot;
         mover_command.address     = {translation.frame[15:0], issuing.address[11:0]};
         mover_command.length      = issuing.length;
@@ -987,14 +1102,19 @@ module transport_port
         mover_command.parity      = translation.parity;
         mover_command.qp          = issuing.qp;
         mover_command.psn         = issuing.psn;
-        mover_command.atomic      = ATOMIC_NONE;
-        mover_command.read_slot   = '0;
-        mover_command.word        = '0;
+        mover_command.atomic      = atomic_kind(issuing.kind) ? atomic_t'(issuing.kind[1:0]) : ATOMIC_NONE;
+        mover_command.read_slot   = ATOMICS ? issuing.immediate[1:0] : 2'd0;
+        mover_command.word        = replay_word;
     end
+    // A replay's retire entry is already queued, and its command goes out even after a port loss
+    // because it holds no use count and touches no memory
+    assign replaying   = ATOMICS && issuing.kind == KIND_REPLAY;
+    assign replay_push = replaying && retire_space && !retire_push;
+
     // Send a command only with the credit in hand. The valid is registered and the command words
     // hold through its cycle, because the issue registers load again only at its end.
-    assign command_send = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push && port_open
-                          && mover_credit;
+    assign command_send = (issue_state == ISSUE_COMMAND) && retire_space && !retire_push
+                          && (port_open || replaying) && mover_credit;
 
     function automatic retire_entry_t to_retire(input issue_entry_t entry, input logic [1:0] slot,
                                                 input dir_response_t response, input kind_t kind,
@@ -1046,7 +1166,8 @@ module transport_port
                 ISSUE_IDLE: begin
                     if (issue_pop) begin
                         issuing <= issue_head;
-                        if (issue_head.kind == KIND_WRITE || issue_head.kind == KIND_READ)
+                        if (issue_head.kind == KIND_WRITE || issue_head.kind == KIND_READ
+                                || atomic_kind(issue_head.kind))
                             issue_state <= ISSUE_LOOKUP;
                         else
                             issue_state <= ISSUE_PASS;
@@ -1057,14 +1178,21 @@ module transport_port
                     // Drop requests of a failed QP or a lost port, freeing the staging slot. The port
                     // state is checked too, because the failure sweep reaches the QP only later.
                     if (qp_state_issue != QP_READY || !port_open) begin
-                        if (issuing.kind == KIND_WRITE)
+                        if (staged_kind(issuing.kind))
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        if (atomic_kind(issuing.kind))
+                            read_slot_free_issue[issuing.immediate[1:0]] <= 1'b1;
                         issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (lookup_sent) begin
                         issue_state <= ISSUE_WAIT;
+                    end else if (replay_push) begin
+                        // Hand a replay to the retire stage ahead of its command, which reads the saved entry
+                        retire_push_data <= to_retire(issuing, issuing.slot, translation, issuing.kind, SYN_ACK);
+                        retire_push <= 1'b1;
+                        issue_state <= ISSUE_MATCH;
                     end
                 end
 
@@ -1079,20 +1207,28 @@ module transport_port
                     // Load the retire entry in every cycle, so that only the push waits for the handshake
                     retire_push_data <= to_retire(issuing, issuing.slot, translation, issuing.kind, SYN_ACK);
                     if (command_send) begin
-                        retire_push <= 1'b1;
+                        retire_push <= !replaying;
                         issue_state <= ISSUE_IDLE;
-                    end else if (!port_open && retire_space && !retire_push) begin
+                    end else if (!port_open && retire_space && !retire_push && !replaying) begin
                         // Discard a request that hit after the loss, and return its use count through
                         // the retire queue, behind the transfers issued before it
                         retire_push_data <= to_retire(issuing, issuing.slot, translation, KIND_RELEASE, SYN_ACK);
-                        if (issuing.kind == KIND_WRITE)
+                        if (staged_kind(issuing.kind))
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        if (atomic_kind(issuing.kind))
+                            read_slot_free_issue[issuing.immediate[1:0]] <= 1'b1;
                         issue_discard <= 1'b1;
                         retire_push <= 1'b1;
                         issue_state <= ISSUE_IDLE;
                     end
+                end
+
+                ISSUE_MATCH: begin
+                    // Wait for the retire stage to compare the entry, which frees the slots of a mismatch
+                    if (replay_compared)
+                        issue_state <= entry_match ? ISSUE_COMMAND : ISSUE_IDLE;
                 end
 
                 ISSUE_DENY: begin
@@ -1101,10 +1237,12 @@ module transport_port
                     retire_push_data <= to_retire(issuing, 2'd0, translation, KIND_NAK,
                         (translation.status == DIR_ERROR) ? SYN_NAK_OPERATE : SYN_NAK_ACCESS);
                     if (qp_state_issue != QP_READY || !port_open) begin
-                        if (issuing.kind == KIND_WRITE)
+                        if (staged_kind(issuing.kind))
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        if (atomic_kind(issuing.kind))
+                            read_slot_free_issue[issuing.immediate[1:0]] <= 1'b1;
                         issue_discard <= !port_open;
                         issue_state <= ISSUE_IDLE;
                     end else if (retire_space && !event_request_issue) begin
@@ -1114,10 +1252,12 @@ module transport_port
                         event_request_issue <= 1'b1;
                         event_data_issue <= qp_error_event(issuing.qp,
                             (translation.status == DIR_ERROR) ? SYN_NAK_OPERATE : SYN_NAK_ACCESS);
-                        if (issuing.kind == KIND_WRITE)
+                        if (staged_kind(issuing.kind))
                             write_slot_free_issue[issuing.slot] <= 1'b1;
                         else
                             read_slot_free_issue[issuing.slot] <= 1'b1;
+                        if (atomic_kind(issuing.kind))
+                            read_slot_free_issue[issuing.immediate[1:0]] <= 1'b1;
                         retire_push <= 1'b1;
                         issue_state <= ISSUE_IDLE;
                     end
@@ -1182,7 +1322,9 @@ module transport_port
         RETIRE_HOST_READ,
         RETIRE_HOST_DONE,
         RETIRE_COMPLETION,
-        RETIRE_FAIL
+        RETIRE_FAIL,
+        RETIRE_ENTRY,
+        RETIRE_MATCH
     } retire_state_t;
 
     retire_state_t retire_state;
@@ -1273,6 +1415,27 @@ module transport_port
     always_ff @(posedge clk)
         reads_now <= reads_ahead;
 
+    // Mark the read slots taken by atomics. An atomic counts as in flight while its slot is held, from
+    // its decision until the builder has copied its ATOMIC_ACK, which covers its commit to its save.
+
+    always_ff @(posedge clk) begin
+        for (int slot = 0; slot < 4; slot++)
+            if (read_slot_take[slot])
+                read_slot_atomic[slot] <= is_atomic;
+    end
+
+    always_comb begin
+        atomic_ahead = 1'b0;
+        for (int slot = 0; slot < 4; slot++)
+            if (read_slot_busy_next[slot] && read_slot_atomic[slot] && read_slot_qp[slot] == current.qp)
+                atomic_ahead = 1'b1;
+    end
+
+    always_ff @(posedge clk)
+        atomic_held <= ATOMICS && atomic_ahead;
+
+    assign host_blocked = ATOMICS && ((|(read_slot_atomic & read_slot_held)) || host_acked_pending || remote_clear);
+
     // Take the QP of a coalesced acknowledgment when none is pending, and compare it with the slots
     // a cycle ahead from the values that both will hold
     assign pending_qp_next = (retire_state == RETIRE_READ && retiring.kind == KIND_WRITE && !pending_valid)
@@ -1313,12 +1476,26 @@ module transport_port
     end
 
     logic [2:0] retire_id;
-    assign retire_id = {retiring.kind == KIND_WRITE, retiring.slot};
+    assign retire_id = {staged_kind(retiring.kind), retiring.slot};
     logic pending_flush_due;
     assign retire_pop = (retire_state == RETIRE_IDLE) && retire_head_valid && !pending_flush_due
                         && port_state != PORT_SWEEP_RESET && !rst_copy;
     // A pending acknowledgment waits while a read of its QP is outstanding, whose response will carry it
     assign pending_flush_due = pending_valid && (pending_urgent || pending_late) && !pending_reads;
+
+    assign entry_read      = ATOMICS && retire_state == RETIRE_ENTRY;
+    assign replay_compared = retire_state == RETIRE_WAIT;
+
+    // Compare a replay's entry into a flip-flop, so that the block RAM's slow output drives no state, and
+    // hold its word for the command. The word clears once the mover has taken the command.
+    always_ff @(posedge clk) begin
+        if (retire_state == RETIRE_MATCH)
+            entry_match <= ATOMICS && entry_valid && entry_psn == retiring.psn;
+        if (!ATOMICS || issue_state == ISSUE_IDLE)
+            replay_word <= '0;
+        else if (retire_state == RETIRE_MATCH)
+            replay_word <= entry_word;
+    end
 
     assign remote_read_index = (retire_state == RETIRE_HOST_READ) ? host_index
                                : (retire_state == RETIRE_FLUSH_READ || retire_state == RETIRE_FLUSH_SEND
@@ -1328,11 +1505,14 @@ module transport_port
 
     always_comb begin
         acked_write = retire_acked_write || host_acked_pending;
-        acked_write_index = retire_acked_write ? retiring.qp : host_acked_index;
-        acked_write_data = retire_acked_write ? retiring.psn : host_acked_value;
+        acked_write_index = retire_writing ? retiring.qp : host_acked_index;
+        acked_write_data = retire_writing ? retiring.psn : host_acked_value;
     end
 
-    assign dir_release_valid = (retire_state == RETIRE_RELEASE);
+    // A replay took no use count, so it passes the release step without one
+    logic retiring_replay;
+    assign retiring_replay = ATOMICS && retiring.kind == KIND_REPLAY;
+    assign dir_release_valid = (retire_state == RETIRE_RELEASE) && !retiring_replay;
     assign dir_release.slot = retiring.dir_slot;
     assign dir_release.parity = retiring.parity;
 
@@ -1347,7 +1527,7 @@ module transport_port
         tx_request.syndrome             = send_syndrome;
         tx_request.acknowledged_psn     = send_from_ram ? acked_read_data : send_acked;
         tx_request.length               = send_length;
-        tx_request.read_slot            = retiring.slot;
+        tx_request.read_slot            = atomic_kind(retiring.kind) ? retiring.immediate[1:0] : retiring.slot;
     end
     // Withdraw a response not yet taken by the frame builder when the port is lost. The builder
     // latches a request only at the handshake, so the withdrawal leaves it idle.
@@ -1365,6 +1545,7 @@ module transport_port
         if (rst) begin
             retire_state <= RETIRE_IDLE;
             retire_acked_write <= 1'b0;
+            entry_save <= 1'b0;
             transfer_clear <= '0;
             write_slot_free_retire <= '0;
             read_slot_free_retire <= '0;
@@ -1379,6 +1560,7 @@ module transport_port
             count_naks <= '0;
         end else begin
             retire_acked_write <= 1'b0;
+            entry_save <= 1'b0;
             retire_discards <= '0;
             transfer_clear <= '0;
             write_slot_free_retire <= '0;
@@ -1406,9 +1588,12 @@ module transport_port
                         retiring_lost <= 1'b0;
                         if (retire_head.kind == KIND_RELEASE)
                             retire_state <= RETIRE_RELEASE;
+                        else if (ATOMICS && retire_head.kind == KIND_REPLAY)
+                            retire_state <= RETIRE_ENTRY;
                         else
                             retire_state <= retire_state_t'((retire_head.kind == KIND_WRITE
-                                            || retire_head.kind == KIND_READ) ? RETIRE_WAIT : RETIRE_READ);
+                                            || retire_head.kind == KIND_READ || atomic_kind(retire_head.kind))
+                                            ? RETIRE_WAIT : RETIRE_READ);
                     end else if (pending_valid && !port_open) begin
                         // Take the acknowledgment of a lost port to the flush, which drops it. This waits for
                         // the queue to empty to keep the port state off the queue's read enable.
@@ -1416,8 +1601,22 @@ module transport_port
                     end
                 end
 
+                RETIRE_ENTRY: begin
+                    retire_state <= RETIRE_MATCH;
+                end
+
+                RETIRE_MATCH: begin
+                    retire_state <= RETIRE_WAIT;
+                end
+
                 RETIRE_WAIT: begin
-                    if (transfer_done[retire_id]) begin
+                    if (retiring_replay && !entry_match) begin
+                        // Drop a duplicate atomic that is not the saved one
+                        write_slot_free_retire <= staging_mask(retiring.kind, retiring.slot);
+                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                        retire_discards <= 23'(!port_open);
+                        retire_state <= RETIRE_IDLE;
+                    end else if (transfer_done[retire_id]) begin
                         transfer_clear[retire_id] <= 1'b1;
                         retiring_error <= transfer_error[retire_id];
                         retiring_live <= (qp_state_retire == QP_READY) && port_open;
@@ -1427,20 +1626,17 @@ module transport_port
                 end
 
                 RETIRE_RELEASE: begin
-                    if (dir_release_ready) begin
-                        if (retiring.kind == KIND_WRITE)
-                            write_slot_free_retire[retiring.slot] <= 1'b1;
+                    if (dir_release_ready || retiring_replay) begin
+                        write_slot_free_retire <= staging_mask(retiring.kind, retiring.slot);
                         if (!retiring_live)
                             retire_discards <= 23'(retiring_lost);
                         if (retiring_error) begin
-                            if (retiring.kind == KIND_READ)
-                                read_slot_free_retire[retiring.slot] <= 1'b1;
+                            read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
                             retire_state <= retire_state_t'(retiring_live ? RETIRE_FAIL : RETIRE_IDLE);
                         end else if (!retiring_live) begin
                             // A write in memory before its QP failed is acknowledged by the NAK that follows it
                             retire_acked_write <= !retiring.duplicate && retiring.kind == KIND_WRITE;
-                            if (retiring.kind == KIND_READ)
-                                read_slot_free_retire[retiring.slot] <= 1'b1;
+                            read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
                             retire_state <= RETIRE_IDLE;
                         end else begin
                             retire_acked_write <= !retiring.duplicate;
@@ -1501,12 +1697,19 @@ module transport_port
                             send_from_ram <= 1'b1;
                         end
                     endcase
+                    // Save the replay entry of a completed atomic as its ATOMIC_ACK is prepared
+                    if (atomic_kind(retiring.kind)) begin
+                        entry_save <= !retiring.duplicate;
+                        send_opcode <= OP_ATOMIC_ACK;
+                        send_syndrome <= SYN_ACK;
+                        send_length <= retiring.length;
+                        send_from_ram <= retiring.duplicate;
+                    end
 
                     if (!port_open) begin
                         // Discard every response of a lost port, NAKs too, and return a read's slot here
                         // because the frame builder will never copy it
-                        if (retiring.kind == KIND_READ)
-                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
                         retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end else if (retiring.kind == KIND_WRITE) begin
@@ -1541,8 +1744,7 @@ module transport_port
                         retire_state <= RETIRE_IDLE;
                     end else if (!port_open) begin
                         // Discard a response that the builder has not taken, as in RETIRE_READ
-                        if (retiring.kind == KIND_READ)
-                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
                         retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end
