@@ -1483,12 +1483,12 @@ module transport_port
     // A pending acknowledgment waits while a read of its QP is outstanding, whose response will carry it
     assign pending_flush_due = pending_valid && (pending_urgent || pending_late) && !pending_reads;
 
-    assign entry_read      = ATOMICS && retire_state == RETIRE_ENTRY;
-    assign replay_compared = retire_state == RETIRE_WAIT;
+    assign entry_read = ATOMICS && retire_state == RETIRE_ENTRY;
 
     // Compare a replay's entry into a flip-flop, so that the block RAM's slow output drives no state, and
     // hold its word for the command. The word clears once the mover has taken the command.
     always_ff @(posedge clk) begin
+        replay_compared <= ATOMICS && retire_state == RETIRE_MATCH;
         if (retire_state == RETIRE_MATCH)
             entry_match <= ATOMICS && entry_valid && entry_psn == retiring.psn;
         if (!ATOMICS || issue_state == ISSUE_IDLE)

@@ -31,14 +31,18 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     mkdir -p "$root/build/coverage/transport/injected"
 fi
 
-echo "transport: building with $(verilator --version)"
-rm -rf "$build/obj"
-if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 4 --Mdir "$build/obj" -o transport_tb \
-        --top-module transport_tb "${coverage[@]}" "${sources[@]}" >"$build/build.log" 2>&1; then
-    tail -n 30 "$build/build.log"
-    echo "FAIL build"
-    exit 1
-fi
+# Build the golden image (ATOMICS 0) and the field image (ATOMICS 1)
+for image in golden field; do
+    echo "transport: building the $image image with $(verilator --version)"
+    rm -rf "$build/obj_$image"
+    if ! timeout 300 verilator --binary --timing --timescale 1ns/1ps -j 3 --Mdir "$build/obj_$image" -o transport_tb \
+            --top-module transport_tb -GATOMICS=$([ "$image" = field ] && echo 1 || echo 0) \
+            "${coverage[@]}" "${sources[@]}" >"$build/build_$image.log" 2>&1; then
+        tail -n 30 "$build/build_$image.log"
+        echo "FAIL build ($image)"
+        exit 1
+    fi
+done
 
 status=0
 
@@ -49,22 +53,26 @@ python3 "$root/tb/unit/net/registered_ports.py" --top transport_port \
     "$root/rtl/rnic_pkg.sv" "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/sync_fifo.sv" \
     "$root/rtl/transport/transport_port.sv" || status=1
 
-# Run one test, which passes only on its own pass line
+# Run one test on one image, which passes only on its own pass line
 run_test() {
-    local name=$1
+    local image=$1
+    local name=$2
+    local label=$name
+    [ "$image" = field ] && label="field.$name"
     local counts=()
-    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/transport/$name.dat")
-    echo "transport: running $name (seed $seed)"
-    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" "${counts[@]}" >"$build/$name.log" 2>&1
-    if grep -q "^result: pass" "$build/$name.log"; then
-        echo "PASS $name"
+    [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/transport/$label.dat")
+    echo "transport: running $name on the $image image (seed $seed)"
+    timeout 120 "$build/obj_$image/transport_tb" +test="$name" +seed="$seed" "${counts[@]}" >"$build/$label.log" 2>&1
+    if grep -q "^result: pass" "$build/$label.log"; then
+        echo "PASS $label"
     else
-        grep -E "^(ERROR|result)" "$build/$name.log" | head -n 12
-        echo "FAIL $name"
+        grep -E "^(ERROR|result)" "$build/$label.log" | head -n 12
+        echo "FAIL $label"
         status=1
     fi
 }
 
+# Run release 1.0's tests on both images
 for name in qp_load qp_read qp_reload write_in_order read_in_order random_traffic ack_request ack_batch ack_timer \
         ack_held_by_read duplicate_write duplicate_read duplicate_read_credit duplicate_write_malformed \
         duplicate_extension invalid_request sequence_nak psn_wrap read_credit_overflow read_credit_release \
@@ -72,20 +80,32 @@ for name in qp_load qp_read qp_reload write_in_order read_in_order random_traffi
         port_loss port_loss_short port_events port_loss_naks port_loss_pending_ack port_loss_nak_sweep \
         port_loss_issue_hit port_loss_offered_read port_loss_offered_ack \
         count_balance reset statistics_receive statistics_transmit statistics_port_loss statistics_state_drops; do
-    run_test "$name"
+    run_test golden "$name"
+    run_test field "$name"
 done
+
+# Run the atomics on the field image, and the golden image's answer to them
+for name in atomic_in_order atomic_malformed atomic_no_credit atomic_rights atomic_crc atomic_duplicate_in_flight \
+        atomic_replay atomic_duplicate_old atomic_channel_error atomic_port_loss_before atomic_port_loss_after \
+        atomic_qp_write atomic_random_traffic; do
+    run_test field "$name"
+done
+run_test golden atomic_golden
 
 # Each injected fault must make its test fail
 echo "transport: checking that the checks fire on injected faults"
 fired=1
 for pair in acked:write_in_order credit:write_in_order release:count_balance staging:write_in_order duplicates:statistics_receive \
         notify_drops:statistics_receive read_responses:statistics_transmit acks:statistics_transmit \
-        discards:statistics_port_loss port_losses:statistics_port_loss state_drops:statistics_state_drops; do
+        discards:statistics_port_loss port_losses:statistics_port_loss state_drops:statistics_state_drops \
+        atomic_word:atomic_replay; do
     fault=${pair%%:*}
     name=${pair#*:}
+    image=golden
+    [ "${name#atomic_}" != "$name" ] && image=field
     counts=()
     [ "${COVERAGE:-0}" = 1 ] && counts=("+verilator+coverage+file+$root/build/coverage/transport/injected/$fault.dat")
-    timeout 120 "$build/obj/transport_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
+    timeout 120 "$build/obj_$image/transport_tb" +test="$name" +seed="$seed" +inject="$fault" "${counts[@]}" \
         >"$build/inject_$fault.log" 2>&1
     if grep -q "^result: fail" "$build/inject_$fault.log"; then
         echo "transport: injected $fault caught by $name"

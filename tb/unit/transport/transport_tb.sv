@@ -1,6 +1,8 @@
 // Transport engine testbench
 
-module transport_tb;
+module transport_tb #(
+    parameter bit ATOMICS = 1'b0
+);
     import rnic_pkg::*;
 
     localparam int PORT = 1;
@@ -83,7 +85,7 @@ module transport_tb;
     logic [31:0]     count_discards;
     logic [31:0]     count_port_losses;
 
-    transport_port #(.PORT(PORT)) dut (.*);
+    transport_port #(.PORT(PORT), .ATOMICS(ATOMICS)) dut (.*);
 
     // Test settings
     string test_name = "";
@@ -158,6 +160,20 @@ module transport_tb;
         logic [31:0] mixed;
         mixed = ({8'd0, psn} * 32'd2654435761) ^ ({24'd0, qp} * 32'd40503) ^ (32'(index) * 32'd2246822519);
         return mixed[31:24] ^ mixed[7:0];
+    endfunction
+
+    // Atomic requests of the field image
+    function automatic bit is_atomic(input logic [7:0] opcode);
+        return ATOMICS && (opcode == OP_CMP_SWAP || opcode == OP_FETCH_ADD);
+    endfunction
+
+    function automatic int operand_bytes(input logic [7:0] opcode);
+        return opcode == OP_CMP_SWAP ? 16 : 8;
+    endfunction
+
+    // Word that an atomic finds in memory
+    function automatic logic [63:0] word_of(input logic [7:0] qp, input logic [23:0] psn);
+        return {8'hA5, qp, psn, 24'h5A0000 ^ psn};
     endfunction
 
     // Queue-pair settings
@@ -328,6 +344,9 @@ module transport_tb;
     int          model_duplicates = 0;
     int          model_notify_drops = 0;
     int          model_state_drops = 0;
+    int          atomics_held [256];
+    bit          entry_valid [256];
+    logic [23:0] entry_psn [256];
 
     // Staging RAM and read slots
     logic [63:0] staging [4][128];
@@ -341,6 +360,9 @@ module transport_tb;
 
     slot_state_t read_slot_state [4] = '{SLOT_FREE, SLOT_FREE, SLOT_FREE, SLOT_FREE};
     int          read_slot_owner [4];
+    bit          read_slot_atomic [4] = '{0, 0, 0, 0};
+    logic [63:0] read_slot_word [4];
+    int          replays_seen = 0;
 
     // Mover model
     typedef struct packed {
@@ -377,10 +399,41 @@ module transport_tb;
         end
     end
 
+    // Hold an atomic's staging slot and its reserved read slot
+    task automatic take_atomic_slots(input mover_command_t entry, input int key);
+        if (write_in_flight[entry.buffer_slot] >= 0)
+            fail($sformatf("staging slot %0d handed to the mover twice", entry.buffer_slot));
+        write_in_flight[entry.buffer_slot] = key;
+        if (read_slot_state[entry.read_slot] != SLOT_FREE)
+            fail($sformatf("atomic for PSN 0x%06x reserved read slot %0d, which is busy", entry.psn, entry.read_slot));
+        read_slot_state[entry.read_slot] = SLOT_MOVING;
+        read_slot_owner[entry.read_slot] = key;
+        read_slot_atomic[entry.read_slot] = 1'b1;
+    endtask
+
     task automatic check_command(input mover_command_t entry);
         int key;
         frame_t request;
         key = key_of(entry.qp, entry.psn);
+
+        // Check a replay, which takes no lookup and carries the saved word
+        if (entry.atomic == ATOMIC_REPLAY) begin
+            replays_seen++;
+            if (!ATOMICS)
+                fail("replay command from the golden image");
+            if (answered_hit)
+                fail($sformatf("replay for QP %0d PSN 0x%06x while a granted lookup waits", entry.qp, entry.psn));
+            if (!entry.write || entry.word != word_of(entry.qp, entry.psn))
+                fail($sformatf("replay for QP %0d PSN 0x%06x carries word 0x%016x write %0d", entry.qp, entry.psn,
+                               entry.word, entry.write));
+            if (!entry_valid[entry.qp] || entry_psn[entry.qp] != entry.psn)
+                fail($sformatf("replay for QP %0d PSN 0x%06x, which is not the saved atomic", entry.qp, entry.psn));
+            take_atomic_slots(entry, key);
+            return;
+        end
+        if (entry.word != '0)
+            fail($sformatf("command for QP %0d PSN 0x%06x carries word 0x%016x", entry.qp, entry.psn, entry.word));
+
         if (!answered_hit) begin
             fail($sformatf("mover command for QP %0d PSN 0x%06x without a granted lookup", entry.qp, entry.psn));
             return;
@@ -393,8 +446,8 @@ module transport_tb;
             fail($sformatf("mover command address 0x%07x length %0d slot %0d/%0d does not follow its lookup (frame 0x%04x, offset 0x%07x, length %0d)",
                            entry.address, entry.length, entry.dir_slot, entry.parity, hit_response.frame,
                            hit_request.offset, hit_request.length));
-        if (entry.write != (hit_request.rights == 3'b010))
-            fail("mover command direction differs from the rights its lookup asked for");
+        if (hit_request.rights != (entry.atomic != ATOMIC_NONE ? 3'b100 : entry.write ? 3'b010 : 3'b001))
+            fail("mover command differs from the rights its lookup asked for");
 
         // Compare with the sent request
         if (!request_of.exists(key)) begin
@@ -412,6 +465,25 @@ module transport_tb;
             fail($sformatf("mover command for QP %0d PSN 0x%06x has the wrong direction", entry.qp, entry.psn));
         if (request.opcode == OP_READ_REQUEST && hit_request.rights != 3'b001)
             fail("a read looked up without the read right");
+        if (entry.atomic != (request.opcode == OP_CMP_SWAP ? ATOMIC_CMP_SWAP
+                             : request.opcode == OP_FETCH_ADD ? ATOMIC_FETCH_ADD : ATOMIC_NONE))
+            fail($sformatf("mover command for QP %0d PSN 0x%06x has atomic kind %0d", entry.qp, entry.psn,
+                           entry.atomic));
+        if (entry.atomic != ATOMIC_NONE) begin
+            if (!ATOMICS)
+                fail("atomic command from the golden image");
+            if (entry.length != 11'd8 || entry.address[2:0] != 3'd0)
+                fail($sformatf("atomic for QP %0d PSN 0x%06x has length %0d address 0x%07x", entry.qp, entry.psn,
+                               entry.length, entry.address));
+            for (int index = 0; index < operand_bytes(request.opcode); index++)
+                if (staging[entry.buffer_slot][index / 8][8*(index % 8) +: 8] != payload_byte(entry.qp, entry.psn, index)) begin
+                    fail($sformatf("operand byte %0d of QP %0d PSN 0x%06x differs in staging slot %0d", index,
+                                   entry.qp, entry.psn, entry.buffer_slot));
+                    break;
+                end
+            take_atomic_slots(entry, key);
+            return;
+        end
 
         // Check the staged payload
         if (entry.write) begin
@@ -436,6 +508,7 @@ module transport_tb;
                 fail($sformatf("read slot %0d reused while busy", entry.buffer_slot));
             read_slot_state[entry.buffer_slot] = SLOT_MOVING;
             read_slot_owner[entry.buffer_slot] = key;
+            read_slot_atomic[entry.buffer_slot] = 1'b0;
         end
     endtask
 
@@ -449,6 +522,7 @@ module transport_tb;
             for (int slot = 0; slot < 4; slot++) begin
                 write_in_flight[slot] = -1;
                 read_slot_state[slot] = SLOT_FREE;
+                read_slot_atomic[slot] = 1'b0;
             end
         end else begin
             mover_done_valid <= 1'b0;
@@ -502,7 +576,15 @@ module transport_tb;
                     entry.parity = job.command.parity;
                     entry.qp = job.command.qp;
                     entry.psn = job.command.psn;
-                    entry.error = job.error;
+                    entry.error = job.error && job.command.atomic != ATOMIC_REPLAY;
+                    entry.atomic = job.command.atomic != ATOMIC_NONE;
+                    entry.word = '0;
+                    if (job.command.atomic != ATOMIC_NONE) begin
+                        entry.word = job.command.atomic == ATOMIC_REPLAY ? job.command.word
+                                                                        : word_of(entry.qp, entry.psn);
+                        read_slot_state[job.command.read_slot] = SLOT_LANDED;
+                        read_slot_word[job.command.read_slot] = entry.word;
+                    end
                     mover_done_valid <= 1'b1;
                     mover_done <= entry;
                     record.cycle = 64'(cycle);
@@ -510,7 +592,7 @@ module transport_tb;
                     dones.push_back(record);
                     if (entry.write) begin
                         write_in_flight[entry.buffer_slot] = -1;
-                        if (!entry.error)
+                        if (!entry.error && job.command.atomic != ATOMIC_REPLAY)
                             completed[key_of(entry.qp, entry.psn)] = 1'b1;
                     end else begin
                         read_slot_state[entry.buffer_slot] = SLOT_LANDED;
@@ -630,6 +712,32 @@ module transport_tb;
                 else
                     void'(read_order.pop_front());
             end
+            OP_ATOMIC_ACK: begin
+                key = key_of(8'(qp), entry.psn);
+                if (!ATOMICS || !request_of.exists(key) || !is_atomic(request_of[key].opcode) || entry.length != 11'd8
+                        || entry.syndrome != SYN_ACK)
+                    fail($sformatf("%s: no atomic of that PSN, or length %0d", what, entry.length));
+                if (read_slot_state[entry.read_slot] != SLOT_LANDED || read_slot_owner[entry.read_slot] != key
+                        || !read_slot_atomic[entry.read_slot])
+                    fail($sformatf("%s: read slot %0d does not hold this atomic's word", what, entry.read_slot));
+                else if (read_slot_word[entry.read_slot] != (word_of(8'(qp), entry.psn) ^ 64'(inject == "atomic_word")))
+                    fail($sformatf("%s: read slot %0d holds 0x%016x, the atomic found 0x%016x", what, entry.read_slot,
+                                   read_slot_word[entry.read_slot], word_of(8'(qp), entry.psn)));
+                read_slot_state[entry.read_slot] = SLOT_SENDING;
+                slot_done_pending[entry.read_slot] = 1'b1;
+                slot_done_due[entry.read_slot] = 64'(cycle + longint'($urandom_range(builder_delay_max,
+                                                                                    builder_delay_min)));
+                entry_valid[qp] = 1'b1;
+                entry_psn[qp] = entry.psn;
+
+                // Check the commit order, shared with reads
+                while (read_order.size() > 0 && read_order[0] != key)
+                    void'(read_order.pop_front());
+                if (read_order.size() == 0)
+                    fail($sformatf("%s: ATOMIC_ACK out of commit order", what));
+                else
+                    void'(read_order.pop_front());
+            end
             default: fail($sformatf("%s: not a response opcode", what));
         endcase
         check_acknowledged(qp, entry.acknowledged_psn, what);
@@ -677,6 +785,8 @@ module transport_tb;
                         open_reads[read_slot_owner[slot] >> 24]--;
                         open_reads_port--;
                     end
+                    if (read_slot_atomic[slot] && atomics_held[read_slot_owner[slot] >> 24] > 0)
+                        atomics_held[read_slot_owner[slot] >> 24]--;
                     break;
                 end
         end
@@ -873,6 +983,8 @@ module transport_tb;
 
         // Send the payload beats
         words = (frame.opcode == OP_WRITE || frame.opcode == OP_WRITE_NOTIFY) ? (int'(frame.length) + 7) / 8 : 0;
+        if (is_atomic(frame.opcode))
+            words = frame.malformed ? 0 : operand_bytes(frame.opcode) / 8;
         for (int word = 0; word < words; word++) begin
             logic [63:0] data;
             logic [7:0] keep;
@@ -884,7 +996,7 @@ module transport_tb;
             data = '0;
             keep = '0;
             for (int lane = 0; lane < 8; lane++)
-                if (8*word + lane < int'(frame.length)) begin
+                if (8*word + lane < (is_atomic(frame.opcode) ? operand_bytes(frame.opcode) : int'(frame.length))) begin
                     data[8*lane +: 8] = payload_byte(frame.qp, frame.psn, 8*word + lane);
                     keep[lane] = 1'b1;
                 end
@@ -932,6 +1044,8 @@ module transport_tb;
         frame.key = key_for(qp);
         frame.length = 11'(length);
         frame.address = place(length);
+        if (is_atomic(opcode))
+            frame.address[2:0] = 3'd0;
         frame.immediate = opcode == OP_WRITE_NOTIFY ? {$urandom} : 32'd0;
         frame.verdict = good_verdict();
         return frame;
@@ -988,6 +1102,8 @@ module transport_tb;
         end
         if (distance >= 24'h800000) begin
             model_duplicates++;
+            if (is_atomic(frame.opcode) && atomics_held[qp] > 0)
+                return CLASS_DROP;
             if (is_read && (frame.malformed || crosses || open_reads[qp] >= int'(qp_setting[qp].read_credit)
                             || open_reads_port >= 4))
                 return CLASS_INVALID_NAK;
@@ -1005,13 +1121,18 @@ module transport_tb;
         bit is_read;
         qp = int'(frame.qp);
         key = key_of(frame.qp, frame.psn);
-        is_read = frame.opcode == OP_READ_REQUEST;
+        is_read = frame.opcode == OP_READ_REQUEST || is_atomic(frame.opcode);
+        if (is_atomic(frame.opcode) && decision == CLASS_DUPLICATE
+                && !(entry_valid[qp] && entry_psn[qp] == frame.psn))
+            return;
+        if (is_atomic(frame.opcode) && (decision == CLASS_EXECUTE || decision == CLASS_DUPLICATE))
+            atomics_held[qp]++;
         case (decision)
             CLASS_EXECUTE: begin
                 model_expected[qp] = psn_add(frame.psn, 1);
                 model_nak_sent[qp] = 1'b0;
                 request_of[key] = frame;
-                committed_kind[key] = is_read ? 2 : 1;
+                committed_kind[key] = is_atomic(frame.opcode) ? 3 : is_read ? 2 : 1;
                 if (frame.opcode == OP_WRITE_NOTIFY)
                     notify_done[key] = 0;
                 if (is_read) begin
@@ -1039,7 +1160,7 @@ module transport_tb;
         class_t decision;
         if (!frame.verdict.good)
             return;
-        decision = classify_one(frame, frame.opcode == OP_READ_REQUEST);
+        decision = classify_one(frame, frame.opcode == OP_READ_REQUEST || is_atomic(frame.opcode));
         commit_one(frame, decision);
         if (frame.extension && (decision == CLASS_EXECUTE || decision == CLASS_DUPLICATE)) begin
             frame_t read;
@@ -1143,6 +1264,7 @@ module transport_tb;
         model_expected[qp] = setting.expected_psn;
         model_nak_sent[qp] = 1'b0;
         acked_floor[qp] = psn_add(setting.expected_psn, -1);
+        entry_valid[qp] = 1'b0;
         return setting;
     endfunction
 
@@ -1175,10 +1297,14 @@ module transport_tb;
         open_reads_port = 0;
         for (int qp = 0; qp < 256; qp++)
             open_reads[qp] = 0;
+        for (int qp = 0; qp < 256; qp++)
+            atomics_held[qp] = 0;
         for (int slot = 0; slot < 4; slot++)
             if (read_slot_state[slot] != SLOT_FREE) begin
                 open_reads[read_slot_owner[slot] >> 24]++;
                 open_reads_port++;
+                if (read_slot_atomic[slot])
+                    atomics_held[read_slot_owner[slot] >> 24]++;
             end
         read_order.delete();
     endfunction
@@ -3152,6 +3278,425 @@ module transport_tb;
         expect_count(int'(count_dropped) - dropped, 0, "RX_STATE_DROPS for a frame cut by a port loss");
     endtask
 
+    // Atomics of the field image
+    function automatic int atomic_acks_of(input int qp, input int from, output response_t found [$]);
+        response_t all [$];
+        void'(responses_of(qp, from, all));
+        found.delete();
+        foreach (all[index])
+            if (all[index].opcode != OP_ACK)
+                found.push_back(all[index]);
+        return found.size();
+    endfunction
+
+    function automatic int lookup_rights_of(input int qp, input int from, input logic [2:0] rights);
+        int total;
+        total = 0;
+        for (int index = from; index < lookups.size(); index++)
+            if (lookups[index].request.region == region_of(qp) && lookups[index].request.rights == rights)
+                total++;
+        return total;
+    endfunction
+
+    task automatic test_atomic_in_order();
+        response_t found [$];
+        int mark;
+
+        // Send one of each
+        load_qp(60, QP_READY, 4, 24'h000100);
+        post(OP_CMP_SWAP, 60, 24'h000100, 8, 1'b1);
+        post(OP_FETCH_ADD, 60, 24'h000101, 8, 1'b1);
+        wait_quiet();
+        expect_count(commands_of(60, 0), 2, "atomic commands");
+        expect_count(lookup_rights_of(60, 0, 3'b100), 2, "lookups with the atomic right");
+        expect_count(atomic_acks_of(60, 0, found), 2, "ATOMIC_ACK frames");
+        if (found.size() == 2) begin
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h000100, SYN_ACK, 24'h000100, "CMP_SWAP answer");
+            expect_response(found[1], OP_ATOMIC_ACK, 24'h000101, SYN_ACK, 24'h000101, "FETCH_ADD answer");
+        end
+
+        // Follow a write with an atomic and reads that take the whole credit
+        mark = responses.size();
+        builder_delay_min = 200;
+        builder_delay_max = 300;
+        post(OP_WRITE, 60, 24'h000102, 64);
+        post(OP_FETCH_ADD, 60, 24'h000103, 8);
+        for (int index = 4; index < 7; index++)
+            post(OP_READ_REQUEST, 60, psn_add(24'h000100, index), 64);
+        wait_quiet();
+        expect_count(atomic_acks_of(60, mark, found), 4, "answers to an atomic and three reads");
+        if (found.size() == 4) begin
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h000103, SYN_ACK, 24'h000103, "FETCH_ADD after a write");
+            for (int index = 1; index < 4; index++)
+                expect_response(found[index], OP_READ_RESPONSE, psn_add(24'h000103, index), SYN_ACK,
+                                psn_add(24'h000103, index), "read behind an atomic");
+        end
+        expect_count(events_of(60, 0), 0, "QP error events");
+    endtask
+
+    task automatic test_atomic_malformed();
+        response_t found [$];
+
+        // The parser flags a misaligned atomic, a wrong length or a read extension as malformed
+        load_qp(61, QP_READY, 2, 24'h000010);
+        post(OP_CMP_SWAP, 61, 24'h000010, 8, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        wait_quiet();
+        expect_count(responses_of(61, 0, found), 1, "responses to a malformed atomic");
+        if (found.size() == 1)
+            expect_response(found[0], OP_NAK, 24'h000010, SYN_NAK_INVALID, 24'h00000F, "malformed atomic");
+        expect_qp_error(61, 0, SYN_NAK_INVALID, "malformed atomic");
+        expect_count(lookups_of(61, 0), 0, "lookups for a malformed atomic");
+        expect_count(commands.size(), 0, "mover commands");
+    endtask
+
+    task automatic test_atomic_no_credit();
+        response_t found [$];
+
+        // Refuse an atomic to a QP without read credit
+        load_qp(62, QP_READY, 0, 24'h000020);
+        post(OP_FETCH_ADD, 62, 24'h000020, 8);
+        wait_quiet();
+        expect_count(responses_of(62, 0, found), 1, "responses without credit");
+        if (found.size() == 1)
+            expect_response(found[0], OP_NAK, 24'h000020, SYN_NAK_INVALID, 24'h00001F, "atomic without credit");
+        expect_qp_error(62, 0, SYN_NAK_INVALID, "atomic without credit");
+
+        // Refuse one behind a read that holds the only credit
+        load_qp(63, QP_READY, 1, 24'h000030);
+        region_delay[int'(region_of(63))] = 400;
+        post(OP_READ_REQUEST, 63, 24'h000030, 64);
+        post(OP_CMP_SWAP, 63, 24'h000031, 8);
+        wait_quiet();
+        // The NAK fails the QP as it passes the issue stage, so the read's response is dropped
+        expect_count(responses_of(63, 0, found), 1, "responses to a read and an atomic beyond the credit");
+        if (found.size() == 1)
+            expect_response(found[0], OP_NAK, 24'h000031, SYN_NAK_INVALID, 24'h00002F, "atomic beyond the credit");
+        expect_qp_error(63, 0, SYN_NAK_INVALID, "atomic beyond the credit");
+        expect_count(commands_of(62, 0) + commands_of(63, 0), 1, "mover commands");
+    endtask
+
+    task automatic test_atomic_rights();
+        response_t found [$];
+
+        load_qp(64, QP_READY, 2, 24'h000040);
+        region_outcome[int'(region_of(64))] = int'(DIR_DENY_RIGHTS);
+        post(OP_FETCH_ADD, 64, 24'h000040, 8);
+        wait_quiet();
+        expect_count(lookup_rights_of(64, 0, 3'b100), 1, "lookups with the atomic right");
+        expect_count(responses_of(64, 0, found), 1, "responses to a denied atomic");
+        if (found.size() == 1)
+            expect_response(found[0], OP_NAK, 24'h000040, SYN_NAK_ACCESS, 24'h00003F, "denied atomic");
+        expect_qp_error(64, 0, SYN_NAK_ACCESS, "denied atomic");
+        expect_count(commands.size(), 0, "mover commands");
+        expect_balance("after a denied atomic");
+    endtask
+
+    task automatic test_atomic_crc();
+        response_t found [$];
+        rx_verdict_t bad;
+
+        // Drop atomics with a bad trailer, taking nothing
+        bad = '0;
+        bad.crc_error = 1'b1;
+        load_qp(65, QP_READY, 4, 24'h000050);
+        for (int index = 0; index < 4; index++)
+            post(index % 2 == 0 ? OP_CMP_SWAP : OP_FETCH_ADD, 65, 24'h000050, 8, 1'b1, 0, bad);
+        wait_quiet();
+        expect_count(lookups.size(), 0, "lookups for atomics with a bad CRC");
+        expect_count(responses.size() + events.size(), 0, "responses and events for atomics with a bad CRC");
+        if (dut.write_slot_busy != '0 || dut.read_slot_busy != '0)
+            fail($sformatf("slots held after bad atomics: staging %b, read %b", dut.write_slot_busy,
+                           dut.read_slot_busy));
+
+        // Fill every read slot with atomics afterwards
+        mover_delay_min = 300;
+        mover_delay_max = 300;
+        for (int index = 0; index < 4; index++)
+            post(OP_FETCH_ADD, 65, psn_add(24'h000050, index), 8);
+        repeat (200) @(posedge clk);
+        expect_count(commands.size(), 4, "atomics in the mover at once after bad frames");
+        wait_quiet();
+        expect_count(atomic_acks_of(65, 0, found), 4, "ATOMIC_ACK frames after bad frames");
+    endtask
+
+    task automatic test_atomic_duplicate_in_flight();
+        response_t found [$];
+        int duplicates;
+
+        load_qp(66, QP_READY, 2, 24'h000060);
+        mover_delay_for[key_of(66, 24'h000060)] = 1000;
+        post(OP_FETCH_ADD, 66, 24'h000060, 8);
+        while (commands.size() == 0)
+            @(posedge clk);
+        duplicates = int'(count_duplicates);
+        resend(66, 24'h000060);
+        repeat (50) @(posedge clk);
+        expect_count(int'(count_duplicates) - duplicates, 1, "duplicates counted while the atomic is in flight");
+        wait_quiet();
+        expect_count(commands.size(), 1, "mover commands for an atomic and its duplicate in flight");
+        expect_count(atomic_acks_of(66, 0, found), 1, "ATOMIC_ACK frames");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h000060, SYN_ACK, 24'h000060, "atomic in flight");
+        expect_count(replays_seen, 0, "replays");
+    endtask
+
+    task automatic test_atomic_replay();
+        response_t found [$];
+        int mark;
+        int lookup_mark;
+
+        load_qp(67, QP_READY, 2, 24'h000070);
+        post(OP_CMP_SWAP, 67, 24'h000070, 8, 1'b1);
+        wait_quiet();
+
+        // Repeat the atomic once it has been answered
+        mark = responses.size();
+        lookup_mark = lookups.size();
+        resend(67, 24'h000070);
+        wait_quiet();
+        expect_count(lookups.size() - lookup_mark, 0, "lookups for a replay");
+        expect_count(replays_seen, 1, "replay commands");
+        expect_count(atomic_acks_of(67, mark, found), 1, "answers to a replay");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h000070, SYN_ACK, 24'h000070, "replay");
+
+        // Repeat it again behind younger writes
+        post(OP_WRITE, 67, 24'h000071, 64);
+        post(OP_WRITE, 67, 24'h000072, 64, 1'b1);
+        wait_quiet();
+        mark = responses.size();
+        resend(67, 24'h000070);
+        wait_quiet();
+        expect_count(replays_seen, 2, "replay commands");
+        expect_count(atomic_acks_of(67, mark, found), 1, "answers to a late replay");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h000070, SYN_ACK, 24'h000072, "late replay");
+        expect_count(commands_of(67, 0), 5, "mover commands");
+    endtask
+
+    task automatic test_atomic_duplicate_old();
+        response_t found [$];
+        int mark;
+        int duplicates;
+
+        load_qp(68, QP_READY, 2, 24'h000080);
+        post(OP_FETCH_ADD, 68, 24'h000080, 8);
+        post(OP_CMP_SWAP, 68, 24'h000081, 8, 1'b1);
+        wait_quiet();
+
+        // Drop a duplicate of the older atomic
+        mark = responses.size();
+        duplicates = int'(count_duplicates);
+        resend(68, 24'h000080);
+        wait_quiet();
+        expect_count(responses.size() - mark, 0, "responses to an older duplicate atomic");
+        expect_count(replays_seen, 0, "replays of an older atomic");
+        expect_count(int'(count_duplicates) - duplicates, 1, "duplicates counted");
+        if (dut.write_slot_busy != '0 || dut.read_slot_busy != '0)
+            fail($sformatf("slots held after a dropped duplicate: staging %b, read %b", dut.write_slot_busy,
+                           dut.read_slot_busy));
+
+        // Answer the saved one
+        resend(68, 24'h000081);
+        wait_quiet();
+        expect_count(replays_seen, 1, "replays of the saved atomic");
+        expect_count(atomic_acks_of(68, mark, found), 1, "answers to the saved atomic");
+    endtask
+
+    task automatic test_atomic_channel_error();
+        response_t found [$];
+        int mark;
+
+        load_qp(69, QP_READY, 2, 24'h000090);
+        error_for[key_of(69, 24'h000090)] = 1'b1;
+        post(OP_FETCH_ADD, 69, 24'h000090, 8, 1'b1);
+        wait_quiet();
+        expect_count(responses_of(69, 0, found), 1, "responses to a failed atomic");
+        if (found.size() == 1)
+            expect_response(found[0], OP_NAK, 24'h000090, SYN_NAK_OPERATE, 24'h00008F, "failed atomic");
+        expect_qp_error(69, 0, SYN_NAK_OPERATE, "failed atomic");
+        expect_balance("after a failed atomic");
+
+        // Nothing was saved, so the repeat after a reload is dropped
+        load_qp(69, QP_READY, 2, 24'h000091);
+        mark = responses.size();
+        resend(69, 24'h000090);
+        wait_quiet();
+        expect_count(responses.size() - mark, 0, "responses to a repeat of a failed atomic");
+        expect_count(replays_seen, 0, "replays of a failed atomic");
+    endtask
+
+    task automatic test_atomic_port_loss(input bit issued);
+        response_t found [$];
+        int discards;
+        int event_mark;
+        int key;
+
+        event_ready_percent = 100;
+        load_qp(70, QP_READY, 2, 24'h0000A0);
+        key = key_of(70, 24'h0000A0);
+        if (issued)
+            mover_delay_for[key] = 1500;
+        else
+            region_delay[int'(region_of(70))] = 400;
+        post(OP_CMP_SWAP, 70, 24'h0000A0, 8, 1'b1);
+        if (issued) begin
+            while (commands.size() == 0)
+                @(posedge clk);
+        end else begin
+            while (!(directory_busy && directory_request.op == DIR_LOOKUP))
+                @(posedge clk);
+        end
+        discards = int'(count_discards);
+        event_mark = events.size();
+
+        // Lose the port
+        #1;
+        port_down = 1'b1;
+        model_port_open = 1'b0;
+        repeat (300) @(posedge clk);
+        #1;
+        port_down = 1'b0;
+        wait_quiet(600, 200000);
+        model_port_open = 1'b1;
+        expect_count(commands.size(), issued ? 1 : 0, "mover commands");
+        expect_count(responses.size(), 0, "responses after the port loss");
+        expect_count(int'(count_discards) - discards, 1, "TX_DISCARDS for the atomic");
+        expect_qp_error(70, event_mark, SYN_NAK_OPERATE, "failure sweep");
+        expect_balance("after the port loss");
+        if (issued && jobs.size() != 0)
+            fail("the atomic has not completed");
+
+        // The atomic was never answered, so a repeat after a reload is dropped
+        load_qp(70, QP_READY, 2, 24'h0000A1);
+        resend(70, 24'h0000A0);
+        wait_quiet();
+        expect_count(responses.size(), 0, "responses to a repeat after the port loss");
+        expect_count(replays_seen, 0, "replays after the port loss");
+    endtask
+
+    task automatic test_atomic_qp_write();
+        response_t found [$];
+        int mark;
+        longint answered;
+        longint loaded;
+
+        // Clear the entry with a load
+        load_qp(71, QP_READY, 2, 24'h0000B0);
+        post(OP_FETCH_ADD, 71, 24'h0000B0, 8);
+        wait_quiet();
+        load_qp(71, QP_READY, 2, 24'h0000B1);
+        mark = responses.size();
+        resend(71, 24'h0000B0);
+        wait_quiet();
+        expect_count(responses.size() - mark, 0, "responses to a repeat after a load");
+        expect_count(replays_seen, 0, "replays after a load");
+
+        // Hold a load until the atomic in flight has been answered
+        mover_delay_for[key_of(71, 24'h0000B1)] = 800;
+        post(OP_CMP_SWAP, 71, 24'h0000B1, 8);
+        while (commands_of(71, 0) < 2)
+            @(posedge clk);
+        load_qp(71, QP_READY, 2, 24'h0000B2);
+        loaded = cycle;
+        answered = -1;
+        void'(atomic_acks_of(71, 0, found));
+        foreach (found[index])
+            if (found[index].psn == 24'h0000B1)
+                answered = longint'(found[index].cycle);
+        if (answered < 0 || answered > loaded)
+            fail($sformatf("load at cycle %0d before the ATOMIC_ACK of the atomic in flight (cycle %0d)", loaded,
+                           answered));
+        mark = responses.size();
+        resend(71, 24'h0000B1);
+        wait_quiet();
+        expect_count(responses.size() - mark, 0, "responses to a repeat after a held load");
+        expect_count(replays_seen, 0, "replays after a held load");
+    endtask
+
+    task automatic test_atomic_random_traffic();
+        int qps [4] = '{24, 25, 26, 27};
+        logic [23:0] next_psn [4];
+        int duplicates;
+
+        payload_gap_percent = 25;
+        miss_percent = 15;
+        dir_ready_percent = 60;
+        release_ready_percent = 60;
+        mover_credit_percent = 60;
+        builder_ready_percent = 60;
+        foreach (qps[index]) begin
+            next_psn[index] = 24'($urandom);
+            load_qp(qps[index], QP_READY, 2, next_psn[index]);
+        end
+        duplicates = 0;
+        for (int step = 0; step < 400; step++) begin
+            int pick;
+            int qp;
+            int kind;
+            pick = $urandom_range(3, 0);
+            qp = qps[pick];
+            kind = $urandom_range(9, 0);
+
+            // Retransmit an older request, a read or an atomic only while the QP has no read open
+            if (kind == 0 && psn_distance(qp_setting[qp].expected_psn, next_psn[pick]) > 4) begin
+                logic [23:0] psn;
+                int key;
+                psn = psn_add(next_psn[pick], -int'($urandom_range(4, 1)));
+                key = key_of(8'(qp), psn);
+                if (request_of.exists(key) && ((request_of[key].opcode == OP_WRITE
+                                                || request_of[key].opcode == OP_WRITE_NOTIFY) || open_reads[qp] == 0)) begin
+                    resend(qp, psn, 1'b1);
+                    duplicates++;
+                end
+                continue;
+            end
+            if (kind <= 2 && open_reads[qp] == 0) begin
+                post(kind == 1 ? OP_CMP_SWAP : OP_FETCH_ADD, qp, next_psn[pick], 8, 1'(chance(20)));
+                next_psn[pick] = psn_add(next_psn[pick], 1);
+            end else if (kind <= 4 && open_reads[qp] == 0) begin
+                post(OP_READ_REQUEST, qp, next_psn[pick], $urandom_range(1024, 1), 1'(chance(20)));
+                next_psn[pick] = psn_add(next_psn[pick], 1);
+            end else begin
+                post(kind == 5 ? OP_WRITE_NOTIFY : OP_WRITE, qp, next_psn[pick], $urandom_range(1024, 1),
+                     1'(chance(20)));
+                next_psn[pick] = psn_add(next_psn[pick], 1);
+            end
+        end
+        wait_quiet();
+        $display("transport: %0d frames with %0d duplicates, %0d responses, %0d replays", 400, duplicates,
+                 responses.size(), replays_seen);
+
+        // Check the final state
+        foreach (qps[index])
+            if (acked_floor[qps[index]] != psn_add(next_psn[index], -1))
+                fail($sformatf("QP %0d acknowledged up to 0x%06x, last PSN 0x%06x", qps[index],
+                               acked_floor[qps[index]], psn_add(next_psn[index], -1)));
+        foreach (responses[index])
+            if (responses[index].opcode == OP_NAK)
+                fail($sformatf("NAK 0x%02x for QP %0d PSN 0x%06x", responses[index].syndrome, responses[index].qp,
+                               responses[index].psn));
+        expect_count(events.size(), 0, "events");
+    endtask
+
+    task automatic test_atomic_golden();
+        response_t found [$];
+
+        // The golden image answers both atomics as malformed requests
+        load_qp(72, QP_READY, 2, 24'h0000C0);
+        load_qp(73, QP_READY, 2, 24'h0000C0);
+        post(OP_CMP_SWAP, 72, 24'h0000C0, 8, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        post(OP_FETCH_ADD, 73, 24'h0000C0, 8, 1'b0, 0, GOOD, 1'b0, 1'b1);
+        wait_quiet();
+        for (int qp = 72; qp < 74; qp++) begin
+            expect_count(responses_of(qp, 0, found), 1, "responses to an atomic in the golden image");
+            if (found.size() == 1)
+                expect_response(found[0], OP_NAK, 24'h0000C0, SYN_NAK_INVALID, 24'h0000BF, "golden image atomic");
+            expect_qp_error(qp, 0, SYN_NAK_INVALID, "golden image atomic");
+        end
+        expect_count(lookups.size() + commands.size(), 0, "lookups and commands");
+    endtask
+
     // Run one test
     initial begin
         int seed;
@@ -3166,8 +3711,13 @@ module transport_tb;
         void'($urandom(seed));
         $display("transport: test %s, seed %0d%s", test_name, seed, inject != "" ? {", injected fault ", inject} : "");
 
+        // Run atomics on the field image and the golden check on the golden image
+        if (test_name == "atomic_golden" ? ATOMICS : (test_name.substr(0, 6) == "atomic_" && !ATOMICS))
+            fail($sformatf("test %s does not run on this image", test_name));
         for (int qp = 0; qp < 256; qp++) begin
             model_state[qp] = QP_RESET;
+            atomics_held[qp] = 0;
+            entry_valid[qp] = 1'b0;
             open_reads[qp] = 0;
             acked_floor[qp] = '0;
             qp_setting[qp] = '0;
@@ -3223,6 +3773,20 @@ module transport_tb;
             "statistics_transmit":   test_statistics_transmit();
             "statistics_port_loss":  test_statistics_port_loss();
             "statistics_state_drops": test_statistics_state_drops();
+            "atomic_in_order":       test_atomic_in_order();
+            "atomic_malformed":      test_atomic_malformed();
+            "atomic_no_credit":      test_atomic_no_credit();
+            "atomic_rights":         test_atomic_rights();
+            "atomic_crc":            test_atomic_crc();
+            "atomic_duplicate_in_flight": test_atomic_duplicate_in_flight();
+            "atomic_replay":         test_atomic_replay();
+            "atomic_duplicate_old":  test_atomic_duplicate_old();
+            "atomic_channel_error":  test_atomic_channel_error();
+            "atomic_port_loss_before": test_atomic_port_loss(1'b0);
+            "atomic_port_loss_after": test_atomic_port_loss(1'b1);
+            "atomic_qp_write":       test_atomic_qp_write();
+            "atomic_random_traffic": test_atomic_random_traffic();
+            "atomic_golden":         test_atomic_golden();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_quiet();
