@@ -8,6 +8,7 @@ module net_rx_tb;
 
     parameter logic [1:0] PORT      = 2'd1;
     parameter int         FCS_BYTES = 0;
+    parameter bit         ATOMICS   = 1'b0;
     localparam int        BEATS_MAX = 65536;
 
     logic clk = 1'b0;
@@ -38,7 +39,7 @@ module net_rx_tb;
     logic [31:0] drop_count;
     logic [31:0] crc_error_count;
 
-    net_rx #(.PORT(PORT), .FCS_BYTES(FCS_BYTES)) dut (.*);
+    net_rx #(.PORT(PORT), .FCS_BYTES(FCS_BYTES), .ATOMICS(ATOMICS)) dut (.*);
 
     // Read the settings and the input beats
     logic [79:0] beats [BEATS_MAX];

@@ -15,6 +15,9 @@ OP_READ_REQUEST = 0x03
 OP_READ_RESPONSE = 0x04
 OP_ACK = 0x05
 OP_NAK = 0x06
+OP_CMP_SWAP = 0x07
+OP_FETCH_ADD = 0x08
+ATOMICS = (OP_CMP_SWAP, OP_FETCH_ADD)
 OP_ATOMIC_ACK = 0x09
 FLAG_ACK_REQ = 0x01
 FLAG_READ_EXT = 0x02
@@ -102,6 +105,8 @@ class Frame:
     extra: bytes = b""
     truncate: int = None
     mac_error: bool = False
+    # Sent to a parser built with ATOMICS = 1
+    field: bool = False
 
     # Expected outcome: None, a drop reason, or "malformed"
     outcome: object = None
@@ -185,7 +190,8 @@ def expected_rx(frame, fcs_bytes):
 
     # Payload words up to the end of the payload or of a cut frame
     start = 72 + (24 if extended else 0)
-    if not malformed and frame.opcode in (OP_WRITE, OP_WRITE_NOTIFY):
+    carries = (OP_WRITE, OP_WRITE_NOTIFY) + (ATOMICS if frame.field else ())
+    if not malformed and frame.opcode in carries:
         available = max(0, min(payload_length, len(data) - start))
         for offset in range(0, available, 8):
             chunk = data[start + offset:start + min(offset + 8, available)]
@@ -224,6 +230,10 @@ def random_frame(generator, opcode, length=None, extended=False):
         frame.length = length
     elif opcode == OP_READ_REQUEST:
         frame.length = length
+    elif opcode in ATOMICS:
+        frame.payload = generator.randbytes(16 if opcode == OP_CMP_SWAP else 8)
+        frame.length = 8
+        frame.address &= ~7
     else:
         frame.length = 0
         frame.address = 0
@@ -336,6 +346,31 @@ def malformed_frames(generator):
         extension_case(ext_address=1 << 40),
         extension_case(ext_address=1 << 28),
     ]
+
+
+def atomic_frames(generator, field):
+    """Atomics, well formed for the field image, and each way the field image finds one malformed."""
+    def case(opcode, malformed, **changes):
+        frame = changed(random_frame(generator, opcode), field=field, **changes)
+        return changed(frame, outcome="malformed" if malformed or not field else None)
+
+    frames = []
+    for opcode in ATOMICS:
+        frames.append(case(opcode, False))
+        frames.append(case(opcode, False, flags=FLAG_ACK_REQ))
+        frames.append(case(opcode, True, length=16))
+        frames.append(case(opcode, True, length=0))
+        frames.append(case(opcode, True, address=(generator.getrandbits(28) & ~7) | generator.randint(1, 7)))
+        frames.append(case(opcode, True, address=4))
+        frames.append(case(opcode, True, flags=FLAG_READ_EXT, ext_length=8))
+        frames.append(case(opcode, True, address=1 << 28))
+    frames.append(case(OP_CMP_SWAP, True, payload=generator.randbytes(8)))
+    frames.append(case(OP_CMP_SWAP, True, payload=generator.randbytes(24)))
+    frames.append(case(OP_FETCH_ADD, True, payload=generator.randbytes(16)))
+    frames.append(case(OP_FETCH_ADD, True, payload=b""))
+    frames.append(changed(case(OP_FETCH_ADD, False), trailer_flip=1))
+    frames.append(changed(case(OP_CMP_SWAP, False), truncate=72 + 12))
+    return frames
 
 
 def integrity_frames(generator):
@@ -780,6 +815,16 @@ def main():
     fcs_frames += [random_frame(generator, OP_WRITE, 12),
                    changed(random_frame(generator, OP_READ_REQUEST), extra=generator.randbytes(4))]
     buffer = [generator.getrandbits(64) for _ in range(512)]
+    def field_interleave(cases):
+        mixed = []
+        for frame in cases:
+            mixed.append(frame)
+            mixed.append(changed(random_frame(generator, generator.choice((OP_WRITE, OP_READ_REQUEST) + ATOMICS),
+                                              generator.randint(1, 40)), field=True))
+        return mixed
+
+    atomics_field = field_interleave(atomic_frames(generator, True))
+    atomics_golden = interleave(atomic_frames(generator, False))
     tx_plain = random_requests(generator, 40, list(range(1, 18)) + [63, 64, 65, 1023, 1024])
     tx_busy = random_requests(generator, 60)
     tx_reset = random_requests(generator, 20)
@@ -812,6 +857,9 @@ def main():
                                                "+verdict_rate=10"))),
         ("rx_reset", lambda: run_rx(run, "rx_reset", good[:30], ("+reset_at=700",
                                                                   "+payload_rate=80"))),
+        ("rx_atomics_field", lambda: run_rx(run, "rx_atomics_field", atomics_field, ("+payload_rate=70",),
+                                             bench="net_rx_field_tb")),
+        ("rx_atomics_golden", lambda: run_rx(run, "rx_atomics_golden", atomics_golden, ("+payload_rate=70",))),
         ("rx_fcs_in_stream", lambda: run_rx(run, "rx_fcs_in_stream", fcs_frames,
                                              ("+payload_rate=70",), fcs_bytes=4,
                                              bench="net_rx_fcs_tb")),

@@ -36,6 +36,17 @@ for top in net_rx net_tx; do
     fi
 done
 
+# Lint the parser of the field image
+echo "net: linting net_rx with ATOMICS=1"
+if verilator --lint-only -Wall "$root/tb/unit/net/lint.vlt" "${sources[@]}" --top-module net_rx -GATOMICS=1 \
+        >"$build/lint_net_rx_field.log" 2>&1; then
+    echo "PASS lint_net_rx_field"
+else
+    grep -E "^%" "$build/lint_net_rx_field.log" | head -10
+    echo "FAIL lint_net_rx_field"
+    exit 1
+fi
+
 # Check that every signal to the transport starts at a flip-flop
 echo "net: checking the transport handshakes of net_rx"
 python3 "$root/tb/unit/net/registered_ports.py" --top net_rx \
@@ -73,6 +84,7 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     mkdir -p "$build/coverage" "$root/build/coverage/net"
     verilate net_rx_tb net_rx_tb
     verilate net_rx_fcs_tb net_rx_tb -GFCS_BYTES=4
+    verilate net_rx_field_tb net_rx_tb -GATOMICS=1
     verilate net_tx_tb net_tx_tb
     verilate net_tx_atomic_tb net_tx_tb -GATOMICS=1
 
@@ -89,6 +101,7 @@ SCRIPT
 else
     compile net_rx_tb net_rx_tb
     compile net_rx_fcs_tb net_rx_tb -Pnet_rx_tb.FCS_BYTES=4
+    compile net_rx_field_tb net_rx_tb -Pnet_rx_tb.ATOMICS=1
     compile net_tx_tb net_tx_tb
     compile net_tx_atomic_tb net_tx_tb -Pnet_tx_tb.ATOMICS=1
 fi
