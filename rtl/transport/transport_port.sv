@@ -1102,7 +1102,7 @@ module transport_port
         mover_command.parity      = translation.parity;
         mover_command.qp          = issuing.qp;
         mover_command.psn         = issuing.psn;
-        mover_command.atomic      = atomic_kind(issuing.kind) ? atomic_t'(issuing.kind[1:0]) : ATOMIC_NONE;
+        mover_command.atomic      = atomic_t'(atomic_kind(issuing.kind) ? issuing.kind[1:0] : 2'd0);
         mover_command.read_slot   = ATOMICS ? issuing.immediate[1:0] : 2'd0;
         mover_command.word        = replay_word;
     end
@@ -1228,7 +1228,7 @@ module transport_port
                 ISSUE_MATCH: begin
                     // Wait for the retire stage to compare the entry, which frees the slots of a mismatch
                     if (replay_compared)
-                        issue_state <= entry_match ? ISSUE_COMMAND : ISSUE_IDLE;
+                        issue_state <= issue_state_t'(entry_match ? ISSUE_COMMAND : ISSUE_IDLE);
                 end
 
                 ISSUE_DENY: begin
