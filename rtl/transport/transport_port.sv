@@ -198,22 +198,6 @@ module transport_port
         return entry;
     endfunction
 
-    // Slots held by a request: the staging or read slot in slot, and for an atomic the read slot in
-    // the low bits of immediate
-    function automatic logic [3:0] staging_mask(input kind_t kind, input logic [1:0] slot);
-        return staged_kind(kind) ? (4'b0001 << slot) : 4'b0000;
-    endfunction
-
-    function automatic logic [3:0] read_mask(input kind_t kind, input logic [1:0] slot,
-                                             input logic [31:0] immediate);
-        if (kind == KIND_READ)
-            return 4'b0001 << slot;
-        else if (atomic_kind(kind))
-            return 4'b0001 << immediate[1:0];
-        else
-            return 4'b0000;
-    endfunction
-
     // Copy the reset into one flip-flop for the handshakes and queues, so that the long reset net
     // drives only clears here. The copy releases a cycle after the reset, and it starts set because
     // the flip-flop powers up at its set value.
@@ -1485,17 +1469,24 @@ module transport_port
 
     assign entry_read = ATOMICS && retire_state == RETIRE_ENTRY;
 
-    // Compare a replay's entry into a flip-flop, so that the block RAM's slow output drives no state, and
-    // hold its word for the command. The word clears once the mover has taken the command.
+    // Register a replay's entry before the compare, because the block RAM's output is slow, and hold
+    // its word for the command. The word clears once the mover has taken the command.
+    logic        entry_valid_held;
+    logic [23:0] entry_psn_held;
+
     always_ff @(posedge clk) begin
         replay_compared <= ATOMICS && retire_state == RETIRE_MATCH;
-        if (retire_state == RETIRE_MATCH)
-            entry_match <= ATOMICS && entry_valid && entry_psn == retiring.psn;
+        if (retire_state == RETIRE_MATCH) begin
+            entry_valid_held <= entry_valid;
+            entry_psn_held <= entry_psn;
+        end
         if (!ATOMICS || issue_state == ISSUE_IDLE)
             replay_word <= '0;
         else if (retire_state == RETIRE_MATCH)
             replay_word <= entry_word;
     end
+
+    assign entry_match = ATOMICS && entry_valid_held && entry_psn_held == retiring.psn;
 
     assign remote_read_index = (retire_state == RETIRE_HOST_READ) ? host_index
                                : (retire_state == RETIRE_FLUSH_READ || retire_state == RETIRE_FLUSH_SEND
@@ -1612,8 +1603,12 @@ module transport_port
                 RETIRE_WAIT: begin
                     if (retiring_replay && !entry_match) begin
                         // Drop a duplicate atomic that is not the saved one
-                        write_slot_free_retire <= staging_mask(retiring.kind, retiring.slot);
-                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                        if (staged_kind(retiring.kind))
+                            write_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (atomic_kind(retiring.kind))
+                            read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                         retire_discards <= 23'(!port_open);
                         retire_state <= RETIRE_IDLE;
                     end else if (transfer_done[retire_id]) begin
@@ -1627,16 +1622,23 @@ module transport_port
 
                 RETIRE_RELEASE: begin
                     if (dir_release_ready || retiring_replay) begin
-                        write_slot_free_retire <= staging_mask(retiring.kind, retiring.slot);
+                        if (staged_kind(retiring.kind))
+                            write_slot_free_retire[retiring.slot] <= 1'b1;
                         if (!retiring_live)
                             retire_discards <= 23'(retiring_lost);
                         if (retiring_error) begin
-                            read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                            if (retiring.kind == KIND_READ)
+                                read_slot_free_retire[retiring.slot] <= 1'b1;
+                            if (atomic_kind(retiring.kind))
+                                read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                             retire_state <= retire_state_t'(retiring_live ? RETIRE_FAIL : RETIRE_IDLE);
                         end else if (!retiring_live) begin
                             // A write in memory before its QP failed is acknowledged by the NAK that follows it
                             retire_acked_write <= !retiring.duplicate && retiring.kind == KIND_WRITE;
-                            read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                            if (retiring.kind == KIND_READ)
+                                read_slot_free_retire[retiring.slot] <= 1'b1;
+                            if (atomic_kind(retiring.kind))
+                                read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                             retire_state <= RETIRE_IDLE;
                         end else begin
                             retire_acked_write <= !retiring.duplicate;
@@ -1709,7 +1711,10 @@ module transport_port
                     if (!port_open) begin
                         // Discard every response of a lost port, NAKs too, and return a read's slot here
                         // because the frame builder will never copy it
-                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (atomic_kind(retiring.kind))
+                            read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                         retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end else if (retiring.kind == KIND_WRITE) begin
@@ -1744,7 +1749,10 @@ module transport_port
                         retire_state <= RETIRE_IDLE;
                     end else if (!port_open) begin
                         // Discard a response that the builder has not taken, as in RETIRE_READ
-                        read_slot_free_retire <= read_mask(retiring.kind, retiring.slot, retiring.immediate);
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (atomic_kind(retiring.kind))
+                            read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                         retire_discards <= 23'd1;
                         retire_state <= RETIRE_IDLE;
                     end
