@@ -258,7 +258,7 @@ module transport_port
     logic [23:0] acked_read_data;
 
     // Replay entries of the field image
-    logic        remote_clear;
+    logic        entry_clear;
     logic        entry_write;
     logic        entry_save;
     logic        entry_read;
@@ -291,8 +291,8 @@ module transport_port
         assign entry_word  = {remote_read_bits[39:0], remote_read_bits[143:120]};
 
         sdp_ram #(.WIDTH(25), .DEPTH_LOG2(9)) acked_ram (
-            .write_clk(clk), .write_enable(acked_write || entry_save || remote_clear),
-            .write_address({entry_save || (remote_clear && !acked_write), acked_write_index}),
+            .write_clk(clk), .write_enable(acked_write || entry_save || entry_clear),
+            .write_address({entry_save || (entry_clear && !acked_write), acked_write_index}),
             .write_data({entry_save, acked_write_data}),
             .read_clk(clk), .read_enable(1'b1), .read_address({entry_read, acked_read_index}),
             .read_data(acked_read_bits)
@@ -1027,9 +1027,9 @@ module transport_port
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             host_acked_pending <= 1'b0;
-            remote_clear <= 1'b0;
+            entry_clear <= 1'b0;
         end else begin
-            remote_clear <= ATOMICS && ((host_acked_pending && !retire_writing) || (remote_clear && retire_writing));
+            entry_clear <= ATOMICS && ((host_acked_pending && !retire_writing) || (entry_clear && retire_writing));
             if (rx_state == RX_HOST) begin
                 host_acked_pending <= 1'b1;
                 host_acked_index <= host_index;
@@ -1418,7 +1418,7 @@ module transport_port
     always_ff @(posedge clk)
         atomic_held <= ATOMICS && atomic_ahead;
 
-    assign host_blocked = ATOMICS && ((|(read_slot_atomic & read_slot_held)) || host_acked_pending || remote_clear);
+    assign host_blocked = ATOMICS && ((|(read_slot_atomic & read_slot_held)) || host_acked_pending || entry_clear);
 
     // Take the QP of a coalesced acknowledgment when none is pending, and compare it with the slots
     // a cycle ahead from the values that both will hold
@@ -1603,12 +1603,8 @@ module transport_port
                 RETIRE_WAIT: begin
                     if (retiring_replay && !entry_match) begin
                         // Drop a duplicate atomic that is not the saved one
-                        if (staged_kind(retiring.kind))
-                            write_slot_free_retire[retiring.slot] <= 1'b1;
-                        if (retiring.kind == KIND_READ)
-                            read_slot_free_retire[retiring.slot] <= 1'b1;
-                        if (atomic_kind(retiring.kind))
-                            read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
+                        write_slot_free_retire[retiring.slot] <= 1'b1;
+                        read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                         retire_discards <= 23'(!port_open);
                         retire_state <= RETIRE_IDLE;
                     end else if (transfer_done[retire_id]) begin
