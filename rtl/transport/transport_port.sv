@@ -629,8 +629,9 @@ module transport_port
                 decided = ACTION_EXECUTE;
         end else if (psn_duplicate) begin
             // Only a duplicate READ or atomic is checked, so a faulty duplicate WRITE is acknowledged
-            // again. A duplicate atomic is dropped while an atomic of its QP holds a read slot.
-            if (is_atomic && atomic_held)
+            // again. A duplicate atomic is dropped while an atomic of its QP holds a read slot, and when
+            // no read slot fits, because only the retire stage can tell a replay from an older one.
+            if (is_atomic && (atomic_held || !read_fits))
                 decided = ACTION_DROP;
             else if ((is_read || is_atomic) && (frame_bad || !read_fits))
                 decided = ACTION_INVALID_NAK;

@@ -86,7 +86,7 @@ done
 
 # Run the atomics on the field image, and the golden image's answer to them
 for name in atomic_in_order atomic_malformed atomic_no_credit atomic_rights atomic_crc atomic_duplicate_in_flight \
-        atomic_replay atomic_duplicate_old atomic_channel_error atomic_port_loss_before atomic_port_loss_after \
+        atomic_replay atomic_duplicate_old atomic_duplicate_credit atomic_channel_error atomic_port_loss_before atomic_port_loss_after \
         atomic_qp_write atomic_random_traffic; do
     run_test field "$name"
 done

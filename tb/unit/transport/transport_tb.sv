@@ -603,6 +603,20 @@ module transport_tb #(
         end
     end
 
+    // Return the slots of a duplicate atomic that the transport found to be no replay
+    always @(posedge clk) begin
+        if (ATOMICS && !rst && dut.replay_compared && !dut.entry_match) begin
+            int qp;
+            qp = int'(dut.retiring.qp);
+            if (open_reads[qp] > 0) begin
+                open_reads[qp]--;
+                open_reads_port--;
+            end
+            if (atomics_held[qp] > 0)
+                atomics_held[qp]--;
+        end
+    end
+
     // Frame builder model
     typedef struct packed {
         logic [63:0] cycle;
@@ -1102,7 +1116,8 @@ module transport_tb #(
         end
         if (distance >= 24'h800000) begin
             model_duplicates++;
-            if (is_atomic(frame.opcode) && atomics_held[qp] > 0)
+            if (is_atomic(frame.opcode) && (atomics_held[qp] > 0 || (!frame.malformed
+                    && (open_reads[qp] >= int'(qp_setting[qp].read_credit) || open_reads_port >= 4))))
                 return CLASS_DROP;
             if (is_read && (frame.malformed || crosses || open_reads[qp] >= int'(qp_setting[qp].read_credit)
                             || open_reads_port >= 4))
@@ -1122,11 +1137,16 @@ module transport_tb #(
         qp = int'(frame.qp);
         key = key_of(frame.qp, frame.psn);
         is_read = frame.opcode == OP_READ_REQUEST || is_atomic(frame.opcode);
-        if (is_atomic(frame.opcode) && decision == CLASS_DUPLICATE
-                && !(entry_valid[qp] && entry_psn[qp] == frame.psn))
-            return;
         if (is_atomic(frame.opcode) && (decision == CLASS_EXECUTE || decision == CLASS_DUPLICATE))
             atomics_held[qp]++;
+
+        // Hold a slot for a duplicate atomic until the transport compares it with the saved entry
+        if (is_atomic(frame.opcode) && decision == CLASS_DUPLICATE
+                && !(entry_valid[qp] && entry_psn[qp] == frame.psn)) begin
+            open_reads[qp]++;
+            open_reads_port++;
+            return;
+        end
         case (decision)
             CLASS_EXECUTE: begin
                 model_expected[qp] = psn_add(frame.psn, 1);
@@ -3503,6 +3523,38 @@ module transport_tb #(
         expect_count(atomic_acks_of(68, mark, found), 1, "answers to the saved atomic");
     endtask
 
+    task automatic test_atomic_duplicate_credit();
+        response_t found [$];
+        int mark;
+        int duplicates;
+
+        // Drop a repeat of the saved atomic while a read holds the only credit
+        load_qp(74, QP_READY, 1, 24'h0000D0);
+        post(OP_FETCH_ADD, 74, 24'h0000D0, 8);
+        wait_quiet();
+        region_delay[int'(region_of(74))] = 400;
+        mark = responses.size();
+        duplicates = int'(count_duplicates);
+        post(OP_READ_REQUEST, 74, 24'h0000D1, 64);
+        resend(74, 24'h0000D0);
+        wait_quiet();
+        expect_count(int'(count_duplicates) - duplicates, 1, "duplicates counted");
+        expect_count(replays_seen, 0, "replays without credit");
+        expect_count(responses_of(74, mark, found), 1, "responses");
+        if (found.size() == 1)
+            expect_response(found[0], OP_READ_RESPONSE, 24'h0000D1, SYN_ACK, 24'h0000D1, "read holding the credit");
+        expect_count(events_of(74, 0), 0, "QP error events");
+
+        // Answer it once the credit is back
+        mark = responses.size();
+        resend(74, 24'h0000D0);
+        wait_quiet();
+        expect_count(replays_seen, 1, "replays with the credit back");
+        expect_count(atomic_acks_of(74, mark, found), 1, "answers to the repeat");
+        if (found.size() == 1)
+            expect_response(found[0], OP_ATOMIC_ACK, 24'h0000D0, SYN_ACK, 24'h0000D1, "replay");
+    endtask
+
     task automatic test_atomic_channel_error();
         response_t found [$];
         int mark;
@@ -3781,6 +3833,7 @@ module transport_tb #(
             "atomic_duplicate_in_flight": test_atomic_duplicate_in_flight();
             "atomic_replay":         test_atomic_replay();
             "atomic_duplicate_old":  test_atomic_duplicate_old();
+            "atomic_duplicate_credit": test_atomic_duplicate_credit();
             "atomic_channel_error":  test_atomic_channel_error();
             "atomic_port_loss_before": test_atomic_port_loss(1'b0);
             "atomic_port_loss_after": test_atomic_port_loss(1'b1);
