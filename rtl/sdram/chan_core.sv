@@ -115,6 +115,7 @@ module chan_core
     logic [REQUESTERS-1:0] lock_valid;
     logic [REQUESTERS-1:0] lock_broken;
     logic [REQUESTERS-1:0] unlocking;
+    logic [REQUESTERS-1:0] waited;
     logic                  orphan;
     logic                  pending_orphan;
     logic [TAGS-1:0]       orphan_tag;
@@ -178,6 +179,13 @@ module chan_core
                     winner = {1'b0, mover};
             end
         end
+
+        // A requester that waited on a lock goes first once the lock is gone, the host ahead of
+        // the others, so a stream of locked reads of one chunk cannot keep passing it
+        if (ATOMICS && (eligible & waited) != '0)
+            for (int index = 0; index < REQUESTERS; index++)
+                if (eligible[index] && waited[index])
+                    winner = 3'(index);
 
         // A lock holder issues nothing but its unlocking write, so any request it shows is that
         // write, and it takes the next grant to keep the lock short
@@ -263,6 +271,7 @@ module chan_core
             host_passed    <= '0;
             fifo_room      <= 1'b0;
             lock_valid     <= '0;
+            waited         <= '0;
             unchecked      <= '0;
             conflict       <= 1'b0;
             own_lock       <= 1'b0;
@@ -302,8 +311,10 @@ module chan_core
                             conflict <= 1'b1;
                     end else if (conflict) begin
                         blocked[grant] <= 1'b1;
+                        waited[grant]  <= ATOMICS;
                         grant_state    <= GRANT_ARBITRATE;
                     end else if (!data_active) begin
+                        waited[grant]  <= 1'b0;
                         pending_doomed <= channel_down || lost || orphan;
                         pending_tag    <= free_tag;
                         grant_state    <= GRANT_ACCEPT;
@@ -326,6 +337,7 @@ module chan_core
             if (channel_down || (ATOMICS && drain)) begin
                 lock_valid <= '0;
                 blocked    <= '0;
+                waited     <= '0;
             end
         end
     end

@@ -121,6 +121,7 @@ run_test lock_host_field lock_host
 run_test lock_reset_field lock_reset
 run_test lock_drain_field lock_drain
 run_test lock_doomed_field lock_doomed
+run_test lock_fair_field lock_fair
 run_test random_field random
 run_test channel_reset reset
 run_test channel_reset_held reset_held

@@ -853,6 +853,45 @@ module sdram_tb #(
         $display("sdram: locked read, queued unlocking write and late unlocking write failed by resets");
     endtask
 
+    // A host write held by a lock goes before the locked reads that queued behind it, so movers
+    // that keep locking one chunk cannot pass it
+    task automatic test_lock_fair();
+        int chunk;
+        bit passed;
+        power_up();
+        for (int round = 0; round < 8; round++) begin
+            chunk = 6000 + round;
+            take_lock(0, chunk);
+            push_step(REQUESTER_HOST, chunk, 1'b1, 1'b0, '1, random_line());
+            push_step(1, chunk, 1'b0, 1'b1, '1, '0);
+            push_step(2, chunk, 1'b0, 1'b1, '1, '0);
+            wait_core(600);
+            if (accepted[REQUESTER_HOST] != round)
+                fail("the host write was accepted while the lock was held");
+            push_step(0, chunk, 1'b1, 1'b1, 64'hff, random_line());
+            wait (accepted[REQUESTER_HOST] == round + 1);
+            passed = lock_of[1] == chunk || lock_of[2] == chunk;
+            if (passed)
+                fail($sformatf("round %0d: a locked read queued behind the host write took the lock first", round));
+
+            // Let the two locks run out one after the other
+            wait (lock_of[1] == chunk || lock_of[2] == chunk);
+            if (lock_of[1] == chunk) begin
+                push_step(1, chunk, 1'b1, 1'b1, 64'hff00, random_line());
+                wait (lock_of[2] == chunk);
+                push_step(2, chunk, 1'b1, 1'b1, 64'hff0000, random_line());
+            end else begin
+                push_step(2, chunk, 1'b1, 1'b1, 64'hff0000, random_line());
+                wait (lock_of[1] == chunk);
+                push_step(1, chunk, 1'b1, 1'b1, 64'hff00, random_line());
+            end
+            wait (lock_of[1] == -1 && lock_of[2] == -1);
+        end
+        settle(20000);
+        $display("sdram: a held host write went first after the unlock in 8 rounds");
+        check_memory();
+    endtask
+
     // A locked read taken while a channel reset's lost tags are still failed is failed too, and
     // must leave no lock behind. The read is offered at every core cycle across the reset's end.
     task automatic test_lock_doomed();
@@ -1118,6 +1157,7 @@ module sdram_tb #(
             "lock_reset":   test_lock_reset();
             "lock_drain":   test_lock_drain();
             "lock_doomed":  test_lock_doomed();
+            "lock_fair":    test_lock_fair();
             "reset":        test_reset();
             "reset_held":   test_reset_held();
             "reset_rounds": test_reset_rounds();
