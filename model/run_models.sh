@@ -56,6 +56,25 @@ runs=(
   "sequencer_busy_set_no_reserve|sequencer|$busy_set FIX_RESERVE=false|a kept fill waits on counts taken after it was kept"
 )
 
+# Atomics: one count across two channel accesses, and the replay rule
+atomic="TRANSPORTS=1 DEPTH=1 ALLOW_ECC=false HOST_OPS=1 VERSIONS=2 CHECK_LIVENESS=true ALLOW_ATOMICS=true ALLOW_PORT_LOSS=true ALLOW_CHANNEL_RESET=true"
+runs+=(
+  "atomic|translation|$atomic|pass"
+  "atomic_order|translation|$atomic DEPTH=2 ALLOW_PAIRS=true|pass"
+  "atomic_generations|translation|$atomic HOST_OPS=2 VERSIONS=3|pass"
+  "atomic_release_after_read|translation|$atomic FIX_ATOMIC_HOLD=false|access to a frame after its invalidation completed"
+  "atomic_loss_abandons|translation|$atomic FIX_ATOMIC_LOSS=false|access to a frame after its invalidation completed"
+  "replay|replay||pass"
+  "replay_cmp_swap|replay|ALLOW_CMP_SWAP=true WORDS=2|pass"
+  "replay_deep|replay|WIRE=3 QUEUE=3|pass"
+  "replay_save_at_read|replay|FIX_SAVE_AFTER_WRITE=false|ATOMIC_ACK for an atomic that did not complete"
+  "replay_entry_first|replay|FIX_IN_FLIGHT_FIRST=false|ATOMIC_ACK for an atomic that did not complete"
+  "replay_write_keeps_entry|replay|FIX_WRITE_CLEARS=false|ATOMIC_ACK for an atomic that did not complete"
+  "replay_write_keeps_save|replay|FIX_WRITE_DISCARD=false|ATOMIC_ACK for an atomic that did not complete"
+  "replay_write_answers|replay|FIX_WRITE_SILENCES=false|unexpected NAK 0x04"
+  "replay_sweep_keeps_save|replay|FIX_SWEEP_DISCARD=false|pass"
+)
+
 # Copy a model and set its constants, failing on any name that does not match once
 make_variant() {
   local source=$1 target=$2 constants=$3 pair name value hits

@@ -13,6 +13,8 @@ const
   FIX_SECOND_INVALIDATION: true;
   FIX_KEPT_STALE: true;
   FIX_WAKE: true;
+  FIX_ATOMIC_HOLD: true;
+  FIX_ATOMIC_LOSS: true;
 
 -- Configuration, set per run by model/run_models.sh
 const
@@ -26,6 +28,9 @@ const
   HOST_OPS: 1;
   CHECK_LIVENESS: true;
   CHECK_PROGRESS: false;
+  ALLOW_ATOMICS: false;
+  ALLOW_PORT_LOSS: false;
+  ALLOW_CHANNEL_RESET: false;
 
   WAYS: 1;
   GROUPS: 2;
@@ -52,6 +57,7 @@ type
   entry_stage: enum { E_IDLE, E_HEADER, E_QUEUED, E_LOOKUP, E_WAITING };
   command_stage: enum { C_IDLE, C_SENT, C_PENDING };
   reply_kind: enum { R_HIT, R_MISS, R_DENY };
+  atomic_phase: enum { A_WAIT, A_READ, A_WRITE };
 
   slot_t: record
     valid: boolean;
@@ -84,6 +90,7 @@ type
     page: page_t;
     key: key_t;
     paired: boolean;
+    atomic: boolean;
     held: boolean;
     woken: boolean;
     way: way_t;
@@ -93,7 +100,11 @@ type
 
   mover_t: record
     busy: boolean;
+    held: boolean;
     accessed: boolean;
+    atomic: boolean;
+    phase: atomic_phase;
+    abandoned: boolean;
     page: page_t;
     key: key_t;
     way: way_t;
@@ -145,6 +156,9 @@ var
   -- lookup request channel
   lookup: array[transport] of 0..DEPTH;
 
+  -- receive path closed after a port loss
+  lost: array[transport] of boolean;
+
   draining: boolean;
 
 -- Helpers
@@ -193,7 +207,7 @@ begin
     for i: position_t do
       if holds(entry[t][i], w, p) then n := n + 1; end;
     end;
-    if mover[t].busy & mover[t].way = w & mover[t].parity = p then
+    if mover[t].busy & mover[t].held & mover[t].way = w & mover[t].parity = p then
       n := n + 1;
     end;
   end;
@@ -211,7 +225,7 @@ begin
     for i: position_t do
       if entry[t][i].stage != E_IDLE then return false; end;
     end;
-    if mover[t].busy | lookup[t] != DEPTH then
+    if mover[t].busy | lookup[t] != DEPTH | lost[t] then
       return false;
     end;
   end;
@@ -238,6 +252,7 @@ begin
   undefine e.page;
   undefine e.key;
   undefine e.paired;
+  undefine e.atomic;
   undefine e.held;
   undefine e.woken;
   undefine e.way;
@@ -248,7 +263,11 @@ end;
 procedure clear_mover(var m: mover_t);
 begin
   m.busy := false;
+  undefine m.held;
   undefine m.accessed;
+  undefine m.atomic;
+  undefine m.phase;
+  undefine m.abandoned;
   undefine m.page;
   undefine m.key;
   undefine m.way;
@@ -365,7 +384,13 @@ end;
 procedure issue(t: transport);
 begin
   mover[t].busy := true;
+  mover[t].held := true;
   mover[t].accessed := false;
+  mover[t].atomic := entry[t][0].atomic;
+  if entry[t][0].atomic then
+    mover[t].phase := A_WAIT;
+    mover[t].abandoned := false;
+  end;
   mover[t].page := entry[t][0].page;
   mover[t].key := entry[t][0].key;
   mover[t].way := entry[t][0].way;
@@ -377,6 +402,18 @@ end;
 -- Lookup result back to the asking entry
 procedure deliver(t: transport; i: position_t; r: reply_t);
 begin
+  -- A lookup sent before a port loss gets no transfer and gives its count back
+  if lost[t] then
+    if r.kind = R_HIT then
+      release_count(r.way, r.parity);
+    end;
+    clear_entry(entry[t][i]);
+    if i = 0 then
+      pop_head(t);
+    end;
+    return;
+  end;
+
   switch r.kind
   case R_HIT:
     entry[t][i].stage := E_QUEUED;
@@ -473,6 +510,7 @@ begin
     end;
     clear_mover(mover[t]);
     lookup[t] := DEPTH;
+    lost[t] := false;
   end;
 
   draining := false;
@@ -495,9 +533,10 @@ end;
 
 -- Transport header stage
 
-ruleset t: transport; p: page_t; k: key_t do
+ruleset t: transport; p: page_t; k: key_t; a: boolean do
   rule "request arrives"
-    !draining & free_position(t) < DEPTH & (ALLOW_REVOKE | k = 0)
+    !draining & !lost[t] & free_position(t) < DEPTH & (ALLOW_REVOKE | k = 0)
+    & (ALLOW_ATOMICS | !a)
   ==>
   var i: position_t; r: reply_t;
   begin
@@ -506,6 +545,7 @@ ruleset t: transport; p: page_t; k: key_t do
     entry[t][i].page := p;
     entry[t][i].key := k;
     entry[t][i].paired := false;
+    entry[t][i].atomic := a;
     entry[t][i].held := false;
     entry[t][i].woken := false;
 
@@ -527,7 +567,7 @@ end;
 
 ruleset t: transport; p: page_t; q: page_t do
   rule "write with read extension arrives"
-    ALLOW_PAIRS & !draining & entry[t][0].stage = E_IDLE
+    ALLOW_PAIRS & !draining & !lost[t] & entry[t][0].stage = E_IDLE
   ==>
   var r: reply_t;
   begin
@@ -535,12 +575,14 @@ ruleset t: transport; p: page_t; q: page_t do
     entry[t][0].page := p;
     entry[t][0].key := 0;
     entry[t][0].paired := true;
+    entry[t][0].atomic := false;
     entry[t][0].held := false;
     entry[t][0].woken := false;
     entry[t][DEPTH - 1].stage := E_QUEUED;
     entry[t][DEPTH - 1].page := q;
     entry[t][DEPTH - 1].key := 0;
     entry[t][DEPTH - 1].paired := false;
+    entry[t][DEPTH - 1].atomic := false;
     entry[t][DEPTH - 1].held := false;
     entry[t][DEPTH - 1].woken := false;
     if FIX_CASE1 then
@@ -596,6 +638,7 @@ end;
 ruleset t: transport do
   rule "head looks up"
     entry[t][0].stage = E_QUEUED & !entry[t][0].held & !asking(t) & !mover[t].busy
+    & !lost[t]
   ==>
   begin
     entry[t][0].stage := E_LOOKUP;
@@ -622,30 +665,144 @@ end;
 
 -- Mover
 
+procedure touch(t: transport);
+var p: page_t;
+begin
+  p := mover[t].page;
+  if descriptor_retired
+     & (mover[t].key != descriptor_key | group_of(p) >= descriptor_groups) then
+    error "access by a request that fails its key or bounds check";
+  end;
+  if frames[p][mover[t].version] = F_FREED then
+    error "access to a frame after its invalidation completed";
+  end;
+end;
+
+procedure give_back(t: transport);
+begin
+  if mover[t].held then
+    release_count(mover[t].way, mover[t].parity);
+    mover[t].held := false;
+  end;
+end;
+
 ruleset t: transport do
   rule "mover touches frame"
-    mover[t].busy & !mover[t].accessed
+    mover[t].busy & !mover[t].atomic & !mover[t].accessed
   ==>
-  var p: page_t;
   begin
-    p := mover[t].page;
-    if descriptor_retired
-       & (mover[t].key != descriptor_key | group_of(p) >= descriptor_groups) then
-      error "access by a request that fails its key or bounds check";
-    end;
-    if frames[p][mover[t].version] = F_FREED then
-      error "access to a frame after its invalidation completed";
-    end;
+    touch(t);
     mover[t].accessed := true;
   end;
 
   -- A release in flight holds its count like the mover, so it is folded in here
   rule "mover completes and releases"
-    mover[t].busy & mover[t].accessed
+    mover[t].busy & !mover[t].atomic & mover[t].accessed
   ==>
   begin
-    release_count(mover[t].way, mover[t].parity);
+    give_back(t);
     clear_mover(mover[t]);
+  end;
+
+  -- Atomic: one count across the locked read and the unlocking write
+  rule "mover issues locked read"
+    mover[t].busy & mover[t].atomic & mover[t].phase = A_WAIT
+  ==>
+  begin
+    mover[t].phase := A_READ;
+  end;
+
+  rule "locked read answered"
+    mover[t].busy & mover[t].atomic & mover[t].phase = A_READ
+  ==>
+  begin
+    touch(t);
+    if mover[t].abandoned then
+      clear_mover(mover[t]);
+    else
+      mover[t].phase := A_WRITE;
+      if !FIX_ATOMIC_HOLD then
+        give_back(t);
+      end;
+    end;
+  end;
+
+  rule "unlocking write answered"
+    mover[t].busy & mover[t].atomic & mover[t].phase = A_WRITE
+  ==>
+  begin
+    touch(t);
+    give_back(t);
+    clear_mover(mover[t]);
+  end;
+end;
+
+-- Channel reset answers the outstanding access with an error
+ruleset t: transport; landed: boolean do
+  rule "channel reset"
+    ALLOW_CHANNEL_RESET & mover[t].busy
+    & (mover[t].atomic -> mover[t].phase != A_WAIT)
+    & (!mover[t].atomic -> !mover[t].accessed)
+    & (landed -> mover[t].atomic & mover[t].phase = A_WRITE)
+  ==>
+  begin
+    -- The unlocking write may have been served before the error answer
+    if landed then
+      touch(t);
+    end;
+    give_back(t);
+    clear_mover(mover[t]);
+  end;
+end;
+
+-- Port loss
+
+ruleset t: transport do
+  rule "port lost"
+    ALLOW_PORT_LOSS & !lost[t]
+  ==>
+  var kept: array[position_t] of entry_t; n: 0..DEPTH; asked: 0..DEPTH;
+  begin
+    lost[t] := true;
+
+    -- Discard requests not yet issued, except a lookup already sent
+    n := 0;
+    asked := DEPTH;
+    for i: position_t do
+      kept[i] := entry[t][i];
+      clear_entry(entry[t][i]);
+    end;
+    for i: position_t do
+      if kept[i].stage = E_LOOKUP then
+        entry[t][n] := kept[i];
+        asked := n;
+        n := n + 1;
+      elsif kept[i].stage != E_IDLE & kept[i].held then
+        release_count(kept[i].way, kept[i].parity);
+      end;
+    end;
+    if lookup[t] != DEPTH then
+      lookup[t] := asked;
+    end;
+
+    -- An atomic whose locked read is out runs to its unlocking write
+    if mover[t].busy & mover[t].atomic then
+      if mover[t].phase = A_WAIT then
+        give_back(t);
+        clear_mover(mover[t]);
+      elsif !FIX_ATOMIC_LOSS then
+        give_back(t);
+        mover[t].abandoned := true;
+      end;
+    end;
+  end;
+
+  rule "port reopens"
+    lost[t] & !mover[t].busy & lookup[t] = DEPTH
+    & forall i: position_t do entry[t][i].stage = E_IDLE endforall
+  ==>
+  begin
+    lost[t] := false;
   end;
 end;
 
@@ -994,7 +1151,7 @@ invariant "use counts match their holders"
 
 invariant "every count is held on its own tag"
   forall t: transport do
-    (!mover[t].busy | on_tag(mover[t].way, mover[t].page))
+    (!mover[t].busy | !mover[t].held | on_tag(mover[t].way, mover[t].page))
     & forall i: position_t do
         entry[t][i].stage = E_IDLE | !entry[t][i].held
         | on_tag(entry[t][i].way, entry[t][i].page)
@@ -1037,6 +1194,19 @@ cover "a waiting lookup behind a held count"
       exists i: position_t do entry[u][i].stage = E_WAITING endexists
     endexists
   endexists;
+
+cover "an invalidation waits for an atomic's count"
+  !ALLOW_ATOMICS
+  | exists t: transport do
+      mover[t].busy & mover[t].atomic & mover[t].phase = A_WRITE & mover[t].held
+      & slot[mover[t].way].pending & slot[mover[t].way].closed = mover[t].parity
+    endexists;
+
+cover "an atomic runs on after its port is lost"
+  !ALLOW_ATOMICS | !ALLOW_PORT_LOSS
+  | exists t: transport do
+      lost[t] & mover[t].busy & mover[t].atomic & mover[t].phase = A_WRITE
+    endexists;
 
 liveness "quiescence is reachable"
   !CHECK_LIVENESS | quiescent();
