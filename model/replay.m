@@ -51,7 +51,8 @@ type
     replay: boolean;
   end;
 
-  -- silent: no response, unsaved: no replay entry, stale: committed before the last QP_WRITE
+  -- A silent command sends no response and an unsaved one writes no entry.
+  -- stale is for the checks only and marks a command from before the last QP_WRITE.
   command_t: record
     kind: kind_t;
     psn: psn_t;
@@ -393,7 +394,7 @@ begin
     if r.kind = K_WRITE then
       send_response(R_ACK, r.psn, 0, false);
     else
-      -- Commit: the atomic is in flight until its mover done
+      -- Commit and mark the atomic in flight
       in_flight := true;
       queue[queue_length].kind := r.kind;
       queue[queue_length].psn := r.psn;
@@ -552,7 +553,7 @@ ruleset psn: psn_t do
   end;
 end;
 
--- Properties
+-- Reachability of the cases the checks are about
 
 cover "a duplicate is answered from the entry"
   exists i: wire_index do

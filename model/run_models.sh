@@ -56,7 +56,7 @@ runs=(
   "sequencer_busy_set_no_reserve|sequencer|$busy_set FIX_RESERVE=false|a kept fill waits on counts taken after it was kept"
 )
 
-# Atomics: one count across two channel accesses, and the replay rule
+# Atomic runs of the translation and replay models
 atomic="TRANSPORTS=1 DEPTH=1 ALLOW_ECC=false HOST_OPS=1 VERSIONS=2 CHECK_LIVENESS=true ALLOW_ATOMICS=true ALLOW_PORT_LOSS=true ALLOW_CHANNEL_RESET=true"
 runs+=(
   "atomic|translation|$atomic|pass"
