@@ -61,7 +61,7 @@ atomic="TRANSPORTS=1 DEPTH=1 ALLOW_ECC=false HOST_OPS=1 VERSIONS=2 CHECK_LIVENES
 runs+=(
   "atomic|translation|$atomic|pass"
   "atomic_order|translation|$atomic DEPTH=2 ALLOW_PAIRS=true|pass"
-  "atomic_generations|translation|$atomic HOST_OPS=2 VERSIONS=3|pass"
+  "atomic_generations|translation|$atomic GROUPS=1 HOST_OPS=2 VERSIONS=3|pass"
   "atomic_release_after_read|translation|$atomic FIX_ATOMIC_HOLD=false|access to a frame after its invalidation completed"
   "atomic_loss_abandons|translation|$atomic FIX_ATOMIC_LOSS=false|access to a frame after its invalidation completed"
   "replay|replay||pass"

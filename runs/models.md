@@ -156,3 +156,157 @@ RTL: ports 0 to 2 keep counts of 300 to 400 cycles on all four ways of set
 the reservation passes from the older to the younger, and `dir
 port_loss_waiter` and `dir port_loss_random` cover the port-loss input,
 which the model leaves out.
+
+## Atomics
+
+The field image's CMP_SWAP and FETCH_ADD are checked by two models before
+their RTL. translation.m gained an atomic access, and replay.m is a new
+message model of the replay entry. Both were run by model/run_models.sh, in
+a separate block of runs after the sequencer's.
+
+### Count held across two channel accesses
+
+In translation.m (`ALLOW_ATOMICS`) a request may be an atomic. It takes its
+count through its LOOKUP or the FILL like any request. The mover then issues
+the locked read and, once that is answered, the unlocking write. Both touch
+the frame and are checked against the frame-access and key checks. The count
+is released when the unlocking write has been answered.
+
+`ALLOW_PORT_LOSS` adds a port loss at any time. It discards the port's
+requests not yet issued and releases their counts, a LOOKUP already sent
+gives its count back when it is answered, and an atomic whose locked read
+has not been issued is dropped and its count released. An atomic whose locked
+read is out runs to its unlocking write. The port takes new requests again
+once nothing of it is left. `ALLOW_CHANNEL_RESET` lets a channel reset answer
+the outstanding access of any transfer with an error, after which the count
+is released. For an unlocking write the model chooses whether the write was
+served before the error answer.
+
+The model checks, as before, that no access touches a frame after the
+invalidation covering it completed, that every count matches its holders and
+is zero at quiescence, that quiescence stays reachable, and that nothing
+deadlocks. Two new covers show that an invalidation waits on an atomic's
+count and that an atomic runs on after its port was lost.
+
+These runs use one port. With two ports, atomics, port loss and channel reset
+the safety search took 30 M states and its liveness check had not ended
+after 25 minutes, and with only one of the two it passed 19 M states in 20
+minutes without ending. Contention between ports is therefore left to the
+runs without atomics. ECC refetch,
+revoke and shrink are off, the chunk lock is not modelled (so neither are
+other requesters waiting on it), and the ATOMIC_ACK is left to replay.m.
+
+### Replay entry
+
+replay.m holds one queue pair and a requester that keeps one request
+outstanding and may retransmit it at any time. A request is a FETCH_ADD or a
+WRITE, and a CMP_SWAP in one run. Both wires are FIFOs of two frames that can
+lose their oldest frame. The PSN runs modulo 4 with the upper half as the
+duplicate window, so the requester keeps fewer than half the PSN space
+unacknowledged as the specification requires. The memory word has 3 values
+(2 with CMP_SWAP) and FETCH_ADD adds 1.
+
+The transport classifies each request. An in-order atomic is committed,
+marks the queue pair in flight (one bit) and joins an issue order of up to
+two atomics. A duplicate atomic is dropped while the mark is set, is answered
+with ATOMIC_ACK from the entry when its PSN is the saved PSN, and is dropped
+otherwise. A WRITE only advances the PSN and is acknowledged, again when it
+is a duplicate. The mover issues the locked read and then the unlocking write
+of the head atomic. Its done clears the mark and, without an error, writes
+the entry and sends ATOMIC_ACK. With an error it sends NAK 0x04 and the queue
+pair moves to ERROR.
+
+A port loss moves the queue pair to ERROR, clears the entry, drops atomics
+whose locked read is not issued and lets the issued one run to its unlocking
+write with no response and no save. The port stays closed until no atomic is
+left. QP_WRITE moves the queue pair to READY with any expected PSN, clears
+the entry, and makes every atomic committed before it end without a
+response, a save or a state change. The requester reconnects at the new PSN
+at the same moment, and both wires are empty then.
+
+The checks are these:
+
+- The memory word is written at most once for each PSN of a connection.
+- Every ATOMIC_ACK answers a PSN that carried an atomic, that atomic has
+  completed (its unlocking write was answered without error), and the word is
+  the one that execution found.
+- The requester treats as an error any message it cannot expect: an ACK or
+  ATOMIC_ACK that is neither for its outstanding request nor for an older PSN,
+  a NAK 0x04 that is not for its outstanding atomic, and any sequence NAK.
+- Nothing deadlocks.
+
+The model leaves out the read credit and read slots (a replay always finds a
+slot), other queue pairs and ports, the order of responses between queue
+pairs, the cumulative acknowledgment, a requester window of more than one
+request, reordering on the wire, the data of a WRITE, and the core reset.
+
+### Runs
+
+The runs below were made with three verifier threads each
+(`MODEL_THREADS=3`) on a machine that other jobs loaded. The whole of
+`bash model/run_models.sh` was run once at commit bd3e3b0 with
+`MODEL_TIME_LIMIT=1500`, and all 35 runs gave their expected outcome. The
+longest of the older runs took 330 s (sequencer) and 290 s (refetch) there.
+`atomic_generations` then had two groups and took 9,085,124 states and 357 s,
+so it was cut to one group as in the `generations` run, and the 14 atomic
+runs were made again.
+
+| Run | Configuration | States | Time |
+|---|---|---|---|
+| atomic | 1 port, 1 way, 2 groups of 2 pages, 1 host command, port loss, channel reset, liveness on | 433,596 | 15 s |
+| atomic_order | as atomic, issue order of 2 with read extensions | 3,766,764 | 154 s |
+| atomic_generations | as atomic, 1 group, 2 host commands that may overlap | 93,132 | 2 s |
+| replay | FETCH_ADD and WRITE, word of 3 values, wires of 2 frames, issue order of 2 | 278,652 | 2 s |
+| replay_cmp_swap | as replay with CMP_SWAP, word of 2 values | 5,118,200 | 27 s |
+| replay_deep | as replay, wires of 3 frames, issue order of 3 | 1,698,456 | 12 s |
+| replay_sweep_keeps_save | as replay, without the sweep's discard | 281,748 | 2 s |
+
+Each fix was removed in its own variant, which fails its check. The
+counterexamples are written up as tests/cases/model_atomic_*.txt and
+tests/cases/model_replay_*.txt.
+
+| Variant | Fix removed | Check that fails | States |
+|---|---|---|---|
+| atomic_release_after_read | count held to the unlocking write | access to a frame after its invalidation completed | 119,073 |
+| atomic_loss_abandons | atomic runs on after a port loss | access to a frame after its invalidation completed | 126,180 |
+| replay_save_at_read | entry written after the unlocking write | ATOMIC_ACK for an atomic that did not complete | 733 |
+| replay_entry_first | in-flight mark before the entry | ATOMIC_ACK for an atomic that did not complete | 103,265 |
+| replay_write_keeps_entry | QP_WRITE clears the entry | ATOMIC_ACK for an atomic that did not complete | 64,140 |
+| replay_write_keeps_save | QP_WRITE discards a later save | ATOMIC_ACK for an atomic that did not complete | 7,361 |
+| replay_write_answers | QP_WRITE silences the older atomic | unexpected NAK 0x04 | 239 |
+
+### What the models showed
+
+The count of an atomic must be held until its unlocking write has been
+answered. Released after the locked read, the invalidation completes while
+the write is still in the channel and the write lands in a freed frame. A
+port loss must not abandon an atomic whose locked read is out, because that
+read is still served after the count has gone.
+
+Writing the entry when the locked read returns fails within a few hundred
+states (the F2 case of the design review). The duplicate is answered from
+the entry although the atomic has not completed.
+
+The in-flight mark must be checked before the entry. The failing trace needs
+the saved PSN to equal the PSN of the atomic in flight, which with one atomic
+outstanding happens only after the PSN wraps between two atomics (2^24
+requests in the design, 4 in the model).
+
+QP_WRITE with a new expected PSN needs three things when an atomic is still
+in flight. It must clear the entry, the save of the older atomic must be
+discarded, and the older atomic must end without a response and without
+moving the queue pair to ERROR. The in-flight mark is one bit and is cleared
+by the done of the older atomic, so it no longer shields the new one, and
+only an empty entry keeps the duplicate from being answered. An ATOMIC_ACK
+or NAK of the older atomic would be taken as the answer to the new
+connection's request with the same PSN.
+
+The separate discard of a swept atomic's save is not needed in the model.
+`replay_sweep_keeps_save` passes, because the port stays closed until the
+swept atomic is done and the queue pair returns to READY only through
+QP_WRITE. QP_WRITE either clears the entry that the save wrote or, when it
+comes first, marks the save for discard itself. The run is kept with the
+outcome pass to record this.
+
+Nothing of the lock's fairness, the read credit of a replay or the core
+reset was checked by these models.
