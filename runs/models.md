@@ -246,7 +246,8 @@ The runs below were made with three verifier threads each
 (`MODEL_THREADS=3`) on a machine that other jobs loaded. The whole of
 `bash model/run_models.sh` was run once at commit bd3e3b0 with
 `MODEL_TIME_LIMIT=1500`, and all 35 runs gave their expected outcome. The
-longest of the older runs took 330 s (sequencer) and 290 s (refetch) there.
+older runs kept their state counts, and the longest of them took 330 s
+(sequencer), 303 s (region) and 290 s (refetch) there.
 `atomic_generations` then had two groups and took 9,085,124 states and 357 s,
 so it was cut to one group as in the `generations` run, and the 14 atomic
 runs were made again.
