@@ -676,6 +676,37 @@ def lookup_wait_checks(prepared, bench, report=None):
         say(f"{prepared.name}: every way of set {rule['set']} held a use count for "
             f"{sum(end - start for start, end in stretches)} ns in {len(stretches)} stretches, the longest "
             f"{longest} ns", report)
+        failures += held_region_checks(prepared, bench, rule, stretches, report)
+    return failures
+
+
+def held_region_checks(prepared, bench, rule, stretches, report=None):
+    """The first LOOKUP of each listed region must find every way of the watched set held, or the case was not reached."""
+    failures = []
+    regions = [number(region) for region in rule.get("held_regions", [])]
+    for port in [number(port) for port in rule["ports"]]:
+        answers = dict(lookup_waits(bench, port))
+        sent = []
+        for region in regions:
+            first = next((record["t"] for record in bench if record.get("kind") == "lookup"
+                          and record["port"] == port and record["region"] == region), None)
+            if first is None:
+                failures.append(f"lookup wait: port {port} sent no LOOKUP of region {region}, so the busy set "
+                                f"was never met")
+            else:
+                sent.append(first)
+        for when in sent:
+            stretch = next(((start, end) for start, end in stretches if start <= when <= end), None)
+            if stretch is None:
+                failures.append(f"lookup wait: the LOOKUP of port {port} sent at {when} ns found a way of set "
+                                f"{rule['set']} without a use count, so it did not meet a busy set")
+                continue
+            answered = answers.get(when)
+            # Report how much of the wait the set stayed whole
+            covered = "its whole wait" if answered is not None and answered <= stretch[1] else \
+                f"{stretch[1] - when} ns of its wait"
+            say(f"{prepared.name}: port {port}'s LOOKUP at {when} ns met set {rule['set']} held whole from "
+                f"{stretch[0]} to {stretch[1]} ns, which covers {covered}", report)
     return failures
 
 
@@ -1202,13 +1233,35 @@ def requester_checks(prepared, observations):
 
 # One scenario end to end
 
+def retime(prepared, bench):
+    """Move every frame line to the time at which the requester started it on the wire."""
+    starts = {record["line"]: record["t"] for record in bench if record.get("kind") == "sent"}
+    # A link change waits for every frame before it, so it is moved to when the testbench made it
+    changes = {record["line"]: record["t"] for record in bench if record.get("kind") == "link"}
+    for line in prepared.lines:
+        if line.kind == "frame" and line.number in starts:
+            line.time = starts[line.number]
+        elif line.kind == "link" and line.number in changes:
+            line.time = changes[line.number]
+    prepared.lines.sort(key=lambda line: (line.time, line.number))
+    return len(starts)
+
+
 def run_scenario(path, wall_limit=900, report=None, image="golden"):
     prepared = prepare(path, image)
     binary = build_simulator(report, image)
     # Each image keeps its own run folders, so both can run side by side
     folder = BUILD / "runs" / (prepared.name if image == "golden" else f"{prepared.name}.{image}")
     code, timed_out, seconds = simulate(binary, prepared, folder, wall_limit, report)
-    failures = judge(prepared, folder, code, timed_out, report)
+
+    # Judge a requester-mode run at the times its frames left
+    failures = []
+    if prepared.settings.get("read_credit") and (folder / "bench.jsonl").exists():
+        moved = retime(prepared, read_bench_log(folder / "bench.jsonl", failures))
+        frames = sum(1 for line in prepared.lines if line.kind == "frame")
+        if moved != frames:
+            failures.append(f"the requester started {moved} of {frames} frames")
+    failures += judge(prepared, folder, code, timed_out, report)
     say(f"{prepared.name} ({image}): {len(failures)} failures" if failures else f"{prepared.name} ({image}): passed", report)
     return failures
 

@@ -295,6 +295,28 @@ def test_port_loss_bound():
     assert len(top_driver.port_loss_checks(Fake({}, lines), [])) == 1
 
 
+def lookup_run(answered, held, bound=66368):
+    rule = {"ports": [3], "bound_ns": bound, "set": 9, "held_regions": [1033]}
+    bench = [{"kind": "set_held", "set": 9, "t": 1000, "held": held},
+             {"kind": "lookup", "port": 3, "t": 20000, "region": 1033, "offset": 0}]
+    if answered is not None:
+        bench.append({"kind": "lookup_answer", "port": 3, "t": answered, "status": 0})
+    bench.append({"kind": "set_held", "set": 9, "t": 400000, "held": 0})
+    return top_driver.lookup_wait_checks(Fake({"lookup_wait": rule}, []), bench)
+
+
+def test_lookup_wait_bound():
+    print("a LOOKUP answered beyond the bound or never fails, and one that met a set not held whole fails")
+    assert lookup_run(60000, 4) == []
+    late = lookup_run(100000, 4)
+    assert len(late) == 1 and "answered 80000 ns later, beyond 66368 ns" in late[0]
+    never = lookup_run(None, 4)
+    assert len(never) == 1 and "never answered" in never[0]
+    idle = lookup_run(30000, 3)
+    assert len(idle) == 1 and "did not meet a busy set" in idle[0]
+    assert len(top_driver.lookup_wait_checks(Fake({"lookup_wait": {"ports": [3], "bound_ns": 1}}, []), [])) == 1
+
+
 def test_repeat_unrolls_events():
     print("a repeated event becomes count events, each a step further in every listed field")
     events = top_driver.expand_repeats([
