@@ -18,6 +18,7 @@ from rnic_ref import parse_observations                                   # noqa
 from rnic_ref import registers as reg                                     # noqa: E402
 from rnic_ref.scenario import pattern                                     # noqa: E402
 from rnic_ref.memory import channel_of                                    # noqa: E402
+from rnic_ref.stimulus import Line                                        # noqa: E402
 from rnic_ref.wire import (FLAG_READ_EXT, NAK_OPERATIONAL, OP_ACK, OP_ATOMIC_ACK, OP_FETCH_ADD, OP_NAK,  # noqa: E402
                            OP_READ_RESPONSE, OP_WRITE, OP_WRITE_NOTIFY, decode)
 
@@ -75,26 +76,45 @@ FLOOR_SPAN = 0x0200000
 FLOOR_START = 20000
 FLOOR_GAP = 853
 # Port losses on the even mix: the port, how it is lost, and how long its link stays down. The link
-# returns during the failure sweep, so the port reopens as soon as the whole sequence has ended.
+# returns during the failure sweep, so the port reopens as soon as the whole sequence has ended. The loss
+# of the kept fill run waits for the readers, which run a few microseconds behind their plan, and so can the
+# return, so its link stays down longer to keep the clock stopped past the 2.7 us that detect it.
 LOSSES = {
     "rate_loss_clock": {"port": 2, "how": "clock", "mix": "rate_read_50", "down_ns": 4000},
     "rate_loss_status": {"port": 1, "how": "status", "mix": "rate_read_50", "down_ns": 4000},
-    "rate_loss_kept_fill": {"port": 2, "how": "clock", "mix": "rate_read_100", "down_ns": 4000, "kept_fill": True},
+    "rate_loss_kept_fill": {"port": 2, "how": "clock", "mix": "rate_read_100", "down_ns": 20000, "kept_fill": True},
 }
 LOSS_BOUND_NS = 100000
 # The other ports are also judged over this stretch from the loss on
 LOSS_STRETCH_NS = 150000
 
 # Kept fill at a port loss. Ports 0, 1 and 3 read 1 KB blocks of the four cached groups of set 0xA5 at
-# line rate, and the lost port writes at line rate into its own region until it asks, just before the
-# loss, for a page of a fifth group of that set. Its head then waits on the walk, and on the kept fill
-# whenever the readers hold every way.
+# line rate, and the lost port writes at line rate into its own region until it asks, shortly before the
+# loss, for a page of a fifth group of that set. Its head then waits on the walk and the kept fill.
 KEPT_SET_REGIONS = [0x0A5, 0x1A5, 0x2A5, 0x3A5]
 KEPT_FIFTH_REGION = 0x4A5
 KEPT_FIRST_FRAME = 20000
+KEPT_PAGE_LIST = 0x0F20000
 KEPT_SET = 0xA5
-# The read of the fifth group starts this long before the loss, enough for its frame and its walk
-KEPT_LEAD_NS = 4000
+# Reads alone release each count once the block is in its read slot, long before the response leaves, so
+# the set drains every few microseconds. Each reader therefore also writes 8-byte words into the four
+# groups on a second queue pair with the acknowledge request. Each write then has its own ACK frame,
+# which keeps the transmit FIFO full, so the retire queue waits on the frame builder and the writes
+# behind it hold their counts.
+KEPT_WRITES = 6
+KEPT_WRITE_LENGTH = 8
+ACK_FRAME = 8 + 72 + 4 + 4 + 12
+# Byte times of the transmit wire for one read and its writes, the line rate of the readers
+KEPT_UNIT = FULL_FRAME + KEPT_WRITES * ACK_FRAME
+# Reads and writes of a reader keep to separate halves of each region, because they use two queue pairs
+KEPT_WRITE_BASE = 8 * PAGE
+KEPT_WRITE_FRAME = 8 + 72 + KEPT_WRITE_LENGTH + 4 + 4 + 12
+KEPT_CREDIT_LEAD = 3
+# A read waits behind four cycles of the transmit wire, 55 us, which is beyond the default settle time
+KEPT_SETTLE_NS = 100000
+# The read of the fifth group starts this long before the loss, enough for its frame and its walk, and
+# short of the time that the reserved way of the fixed design takes to drain
+KEPT_LEAD_NS = 9000
 
 # Atomics beside line rate, field image only. One port sends FETCH_ADDs round robin over four queue pairs
 # of read credit 1, which take the port's 4 read slots, and the requester keeps four in flight. Responses
@@ -286,7 +306,7 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
     for index, region in enumerate(KEPT_SET_REGIONS + [KEPT_FIFTH_REGION]):
         first = KEPT_FIRST_FRAME + 16 * index
         regions.append({"index": region, "key_tag": hex(0x2D000 + index), "pd": 3, "rights": "rw", "length": 16 * PAGE,
-                        "page_list": hex(0x0F20000 + 0x100 * index), "frames": list(range(first, first + 16))})
+                        "page_list": hex(KEPT_PAGE_LIST + 0x100 * index), "frames": list(range(first, first + 16))})
         preload.append({"addr": hex(first * PAGE), "length": 16 * PAGE, "seed": 200 + index})
 
     # The lost port writes into a region of its own, in another set
@@ -294,19 +314,35 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
     regions.append({"index": lost + 1, "key_tag": hex(0x2C000 + lost), "pd": 3, "rights": "rw",
                     "length": write_pages * PAGE, "page_list": hex(0x0F10000 + lost * 0x1000),
                     "frames": list(range(FIRST_FRAME, FIRST_FRAME + write_pages))})
+    readers = [port for port in range(4) if port != lost]
     qps = [{"port": port, "qp": 1, "pd": 3, "credit": credit, "psn": 0} for port in range(4)]
+    qps += [{"port": port, "qp": 2, "pd": 3, "credit": 0, "psn": 0} for port in readers]
 
-    # Readers, each starting on another group of the set
+    # Readers, each starting on another group of the set and a third of a cycle after the one before. A read
+    # waits for the response four reads back, so its plan is set three cycles early, and 1 ns a cycle more,
+    # to keep the readers behind it. Ahead of it, they would run out of frames at the loss and stop.
     events = []
-    for port in [port for port in range(4) if port != lost]:
-        for index in range(count):
+    cycle = KEPT_UNIT * 8
+    cycles = math.ceil((warm_up_ns + window_ns + tail_ns) / cycle)
+    burst = (FRAME_OVERHEAD + 20 + KEPT_WRITES * KEPT_WRITE_FRAME) * 8
+    for position, port in enumerate(readers):
+        start = round(position * cycle / 3)
+        for index in range(cycles):
             group = (index + port) % 4
-            offset = (index // 4 * STRIDE + 1024 * port) % (16 * PAGE - PAYLOAD)
+            offset = (index // 4 * STRIDE + 1024 * port) % KEPT_WRITE_BASE
             offset -= offset % 1024
-            events.append({"t": round(index * period), "op": "read", "port": port, "qp": 1, "psn": index,
+            when = start + max(index * burst, (index - KEPT_CREDIT_LEAD) * cycle - index)
+            events.append({"t": when, "op": "read", "port": port, "qp": 1, "psn": index,
                            "region": KEPT_SET_REGIONS[group], "offset": offset, "length": PAYLOAD})
+            for word in range(KEPT_WRITES):
+                events.append({"t": when + (word + 1) * KEPT_WRITE_FRAME * 8, "op": "write",
+                               "port": port, "qp": 2, "psn": index * KEPT_WRITES + word, "ack": True,
+                               "region": KEPT_SET_REGIONS[(word + port + 1) % 4],
+                               "offset": KEPT_WRITE_BASE + 4096 * position + 512 * word + 8 * (index % 64),
+                               "length": KEPT_WRITE_LENGTH})
 
-    # Lost port: writes up to its read of the fifth group, then nothing
+    # Lost port: writes up to its read of the fifth group, then nothing. The requester sends the read right
+    # behind the last write, so the loss is timed from the read.
     psn = 0
     for index in range(count):
         when = round(index * period)
@@ -315,13 +351,15 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
         events.append({"t": when, "op": "write", "port": lost, "qp": 1, "psn": psn, "region": lost + 1,
                        "offset": index * STRIDE, "length": PAYLOAD})
         psn += 1
-    events.append({"t": at - KEPT_LEAD_NS - period // 2, "op": "read", "port": lost, "qp": 1, "psn": psn,
+    read = round(psn * period)
+    events.append({"t": read, "op": "read", "port": lost, "qp": 1, "psn": psn,
                    "region": KEPT_FIFTH_REGION, "offset": 0, "length": PAYLOAD})
+    at = read + KEPT_LEAD_NS
     events += [{"t": at, "op": "link_down", "port": lost, "how": loss["how"]},
                {"t": at + loss["down_ns"], "op": "link_up", "port": lost}]
     events.sort(key=lambda event: event["t"])
 
-    traffic_ns = round(count * period)
+    traffic_ns = round(cycles * cycle)
     bench = {"phy_ppm": PHY_PPM, "read_credit": credit, "wire_log": True, "loss_probe": True,
              "lookup_probe": True, "timeout_margin_ns": 2000000 + traffic_ns}
     slack = 100000 + traffic_ns // 20
@@ -331,6 +369,8 @@ def kept_fill_scenario(name, warm_up_ns, window_ns, tail_ns, credit):
     return {
         "title": f"Port {lost} loses its receive clock while its head misses in a set that three reading ports hold",
         "setup_start_ns": 100000,
+        "parameters": {"settle_ns": KEPT_SETTLE_NS},
+        "sync_ns": read,
         "bench": bench,
         "regions": regions,
         "qps": qps,
@@ -400,21 +440,20 @@ def atomic_scenario(name, warm_up_ns, window_ns, tail_ns, credit, atomic_period)
     return result
 
 
-# Measurement
-
-def retime(prepared, bench):
-    """Move every frame line to the time at which the requester started it on the wire."""
-    starts = {record["line"]: record["t"] for record in bench if record.get("kind") == "sent"}
-    # A link change waits for every frame before it, so it is moved to when the testbench made it
-    changes = {record["line"]: record["t"] for record in bench if record.get("kind") == "link"}
-    for line in prepared.lines:
-        if line.kind == "frame" and line.number in starts:
-            line.time = starts[line.number]
-        elif line.kind == "link" and line.number in changes:
-            line.time = changes[line.number]
+def hold_lost_read(prepared):
+    """Hold the lost port's read until the readers have started every frame planned before it."""
+    # The testbench holds any line other than a frame until the frames before it have started, and a parameter
+    # line that restates settle_ns does nothing else. The read and the loss then both follow the readers'
+    # progress, so the read leads the loss by KEPT_LEAD_NS however far the readers run behind their plan.
+    at = prepared.base + prepared.scenario["sync_ns"] - 1
+    settle = prepared.scenario["parameters"]["settle_ns"]
+    prepared.lines.append(Line(0, at, "param", name="settle_ns", value=settle))
     prepared.lines.sort(key=lambda line: (line.time, line.number))
-    return len(starts)
+    for position, line in enumerate(prepared.lines, start=2):
+        line.number = position
 
+
+# Measurement
 
 def payload_bytes(record):
     if record["opcode"] not in (OP_WRITE, OP_WRITE_NOTIFY, OP_READ_RESPONSE):
@@ -572,7 +611,10 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
         # requester's credit, and over a finite window its figure moves with the response latency.
         busier = mix["busier"]
         frames = rx_frames if busier == "rx" else tx_frames
-        target = target_scale * 1000.0 * 8 * PAYLOAD / (mix["unit"] * byte_time(frames))
+        # The readers of the kept fill run share their transmit wire with an ACK frame for each write
+        kept = name in LOSSES and LOSSES[name].get("kept_fill")
+        unit = KEPT_UNIT if kept else mix["unit"]
+        target = target_scale * 1000.0 * 8 * PAYLOAD / (unit * byte_time(frames))
         measured = rx_rate if busier == "rx" else tx_rate
         ok = True
         if (rx_count if busier == "rx" else tx_count) < 2:
@@ -608,8 +650,9 @@ def measure(name, prepared, bench, observations, warm_up_ns, window_ns, target_s
                 frame, _ = decode(line.data)
                 if frame is not None and frame.opcode in (OP_WRITE, OP_WRITE_NOTIFY):
                     writes.add(frame.psn)
+        # The kept fill run writes on its own queue pair, whose PSNs the responses do not acknowledge
         acknowledged = acknowledged_rate([(when, frame) for when, frame, _ in sent.get(port, [])], writes, start, stop) \
-            if writes else None
+            if writes and not kept else None
         result.ports.append((port, ok, rx_rate, tx_rate, target, acknowledged))
         result.rx += rx_rate
         result.tx += tx_rate
@@ -659,7 +702,8 @@ def measure_loss(name, bench, bound_ns, result):
                                f"with code 0x04 for QP 1")
     if len(downs) != 1:
         result.failures.append(f"loss: {len(downs)} port-down events posted for port {port}, expected one")
-    if not releases:
+    # A LOOKUP answered DIR_LOST takes no count, so the kept fill run may release nothing
+    if not releases and not LOSSES[name].get("kept_fill"):
         result.failures.append(f"loss: port {port} released no use count after the loss, so nothing was in flight")
     if not closed or not opened:
         result.failures.append(f"loss: port {port} was {'never closed' if not closed else 'never opened again'}")
@@ -693,8 +737,16 @@ def measure_kept_fill(name, bench, result):
     waits = top.lookup_waits(bench, port)
     answered = next((done for begin, done in waits if begin == sent[0]["t"]), None)
     held = [(begin, end) for begin, end in top.held_stretches(bench) if begin <= at <= end]
+
+    # Find the walk's page-list read, after which its fill is offered and, with every way held, kept
+    page_list = KEPT_PAGE_LIST + 0x100 * len(KEPT_SET_REGIONS)
+    walked = [when for when, write, address, _ in top.bursts(bench)
+              if not write and page_list <= address < page_list + CHUNK and sent[0]["t"] <= when <= at]
     result.kept = {"sent": sent[0]["t"] - at, "answered": None if answered is None else answered - at,
-                   "held": bool(held)}
+                   "held": bool(held), "walked": walked[-1] - at if walked else None}
+    if not walked:
+        result.failures.append(f"kept fill: the walk of region {KEPT_FIFTH_REGION} had not read its page list at the "
+                               f"loss, so its fill was not yet kept")
     if sent[0]["t"] > at:
         result.failures.append(f"kept fill: port {port} sent its LOOKUP {sent[0]['t'] - at} ns after the loss")
     elif answered is not None and answered <= at:
@@ -765,6 +817,8 @@ def run_mix(name, options):
                                             options.atomic_period), indent=1))
         say(f"{result.label}: preparing the stimulus")
         prepared = top.prepare(path, image)
+        if name in LOSSES and LOSSES[name].get("kept_fill"):
+            hold_lost_read(prepared)
         binary = top.build_simulator(lambda text: print(text, flush=True), image)
         # Run folders follow the top-level driver, the field image's with a suffix
         run_folder = top.BUILD / "runs" / (name if image == "golden" else f"{name}.{image}")
@@ -773,7 +827,7 @@ def run_mix(name, options):
 
         failures = []
         bench = top.read_bench_log(run_folder / "bench.jsonl", failures)
-        moved = retime(prepared, bench)
+        moved = top.retime(prepared, bench)
         frames = sum(1 for line in prepared.lines if line.kind == "frame")
         if moved != frames:
             failures.append(f"the requester started {moved} of {frames} frames")
@@ -829,9 +883,10 @@ def report(result):
     if result.kept:
         kept = result.kept
         answer = "never" if kept["answered"] is None else f"at {kept['answered'] / 1000:.2f} us"
+        walked = "not before the loss" if kept["walked"] is None else f"at {kept['walked'] / 1000:.2f} us"
         print(f"{'PASS' if passed else 'FAIL'} {label} LOOKUP of the fifth group sent at "
-              f"{kept['sent'] / 1000:.2f} us and answered {answer} from the loss, every way held at the loss: "
-              f"{'yes' if kept['held'] else 'no'}")
+              f"{kept['sent'] / 1000:.2f} us, its page list read {walked} and the LOOKUP answered {answer} from the "
+              f"loss, every way held at the loss: {'yes' if kept['held'] else 'no'}")
     if result.atomics:
         atomics = result.atomics
         each = f" ({1e9 / atomics['rate']:.0f} ns each)" if atomics["rate"] else ""
