@@ -847,7 +847,8 @@ is complete 1 µs after the write.
      - bytes of those frames, destination MAC to FCS
    * - 11
      - TX_READ_RESPONSES
-     - READ_RESPONSE frames queued
+     - READ_RESPONSE frames queued. An ATOMIC_ACK of the field image is
+       counted in no counter of its own, neither here nor in TX_ACKS.
    * - 12
      - TX_ACKS
      - ACK frames queued
@@ -983,3 +984,32 @@ resource. "Free" means that either order can occur and that both are correct.
        gone.
    * - two pops of one queue
      - Served in bus order, each read of COMPLETION3 or EVENT1 pops one entry.
+   * - two or four ports' atomics on one word (field image)
+     - Serialized by the channel lock in an order that is free. Each atomic
+       reads the word that the one before it wrote, so FETCH_ADDs leave the
+       exact sum and their ATOMIC_ACK words are distinct and consistent with
+       one order.
+   * - an atomic and a host write to its chunk (field image)
+     - The host write waits while the lock is held and is granted before the
+       next atomic's locked read, so it lands between two atomics, whole per
+       chunk. Bytes it writes outside the atomic's word are kept, because
+       the unlocking write enables only the word's 8 bytes.
+   * - an atomic and a host or remote read of its word (field image)
+     - A plain read passes the lock and returns the word from before the
+       atomic or after it, never a mix, because the unlocking write is one
+       chunk write.
+   * - an atomic and a remote write to its word (field image)
+     - Serialized by the lock in a free order, as for a host write. Within one
+       queue pair the PSN order holds.
+   * - an atomic and the walker (field image)
+     - The walker's reads of region tables pass a lock like any plain read,
+       and its chunks never share a chunk with an atomic word unless the
+       host maps a page over its own table.
+   * - an atomic and an invalidation of its page (field image)
+     - An atomic that has taken its count before the invalidation holds it
+       until its unlocking write is answered, so the write lands before the
+       invalidation completes. An atomic that looks up after it misses and
+       walks the updated table, as any request.
+   * - a duplicate atomic and its original (field image)
+     - Dropped while the original is in flight. Answered from the replay
+       entry, with no memory access, once the original has completed.

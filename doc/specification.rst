@@ -1722,7 +1722,8 @@ made before then is refused or held, never half served.
      - core side: full, the FIFO is emptied and a frame on the wire is cut
    * - transmit FIFO
      - core
-     - MAC: empty, the line idles
+     - MAC: the FIFO is emptied, a frame on the wire is cut with TX_ER, and
+       the line then idles
    * - channel FIFOs
      - channel
      - core side: every request refused at once with an error
@@ -2001,7 +2002,7 @@ Atomic checks
    * - length field not 8, payload not 16 bytes (CMP_SWAP) or 8 bytes
        (FETCH_ADD), READ_EXT set
      - NAK 0x02, queue pair to ERROR
-   * - address bits 2:0 not zero
+   * - address bits 2:0 not zero (checked by the parser with the formats)
      - NAK 0x02, queue pair to ERROR
    * - outstanding reads and atomics of the queue pair equal to its read
        credit, or no free read slot
@@ -2043,6 +2044,42 @@ responses of a port, READ_RESPONSE and ATOMIC_ACK, leave in commit order, and
 the acknowledged PSN passes an atomic when its ATOMIC_ACK is built. For the
 ordering rules an atomic counts as both a write and a read of its chunk.
 
+The locked read is a read of the 8 bytes into the reserved read slot, with
+the lock flag set, and the word is captured from its beat. FETCH_ADD adds the
+addend on the carry chain at the input of the write-source register, which
+adds zero for every other write. CMP_SWAP compares the staged compare value
+with the old word on a second carry chain and, when they differ, clears the
+byte mask. The unlocking write carries the new word under the mask of its 8
+bytes, or an empty mask, and the other seven beats carry no enabled byte. A
+failed locked read ends the atomic at once with its error, and no unlocking
+write follows. A duplicate answered from the entry is played through the read
+path into its read slot with no channel access.
+
+Channel lock
+~~~~~~~~~~~~
+
+Each channel of the field image keeps one lock for each requester, on the
+chunk of its accepted locked read. While it is held, writes and locked reads
+of other requesters to that chunk wait, and plain reads pass and return the
+word from before the atomic, because a bank serves its chunks in arrival
+order. The holder's unlocking write takes the channel's next grant and
+releases the lock when it is accepted. A requester that waited on the lock is
+granted next, the host ahead of the others, so a stream of atomics on one
+chunk cannot pass a waiting host write. A channel reset clears every lock and
+answers the outstanding locked read or unlocking write with an error. It also
+marks each holder whose lock it cleared, and that holder's later unlocking
+write is answered with an error and not written, because another requester
+may have written the word since. A locked read failed by a reset takes no
+lock. The drain before a core reset clears every lock too, because the core
+reset takes the movers' unlocking writes with it. The golden image's channel
+is that of release 1.0.
+
+The lock is held from the locked read's acceptance to the unlocking write's
+acceptance, about 3.4 µs under full load. A host write to a locked chunk
+therefore waits for at most one hold, and a host read behind it ends within
+13.4 µs (885 HCLK periods) in the field image, against 10 µs (660 periods)
+in the golden image.
+
 Replay
 ~~~~~~
 
@@ -2067,11 +2104,21 @@ until then.
    * - any other
      - dropped and counted in RX_DUPLICATES
 
-An atomic is therefore executed at most once for each PSN, across
-retransmission, port loss and resets, and no ATOMIC_ACK covers an atomic that
-did not complete. The port-loss sweep, the core-reset sweep and QP_WRITE
-clear the entry, and the save of an atomic whose queue pair was swept or
-written after its commit is discarded.
+A duplicate atomic takes a staging slot and a read slot like any atomic, and
+is compared with the entry in the retire stage. One that finds no free read
+slot or no credit is dropped and counted, not failed, because until that
+compare it cannot be told apart from an older duplicate. An atomic or a
+replay is marked in flight on the read slot it holds, from its receive
+decision until the slot returns.
+
+The PSN and a valid bit lie in row 256 + *qp* of the acknowledged-PSN RAM and
+the word in row 256 + *qp* of the remote RAM, spare rows of block RAMs that
+the transport already has. QP_WRITE clears the valid bit, and it waits while
+an atomic of the port holds a read slot, so no save can follow the clear. A
+port-loss or core-reset sweep leaves the entry, because the queue pair is
+then in ERROR or RESET and only QP_WRITE makes it READY again. An atomic is
+therefore executed at most once for each PSN, across retransmission, port
+loss and resets, and no ATOMIC_ACK covers an atomic that did not complete.
 
 Atomics and resets
 ~~~~~~~~~~~~~~~~~~
@@ -2093,12 +2140,12 @@ Atomics and resets
      - the write returns an error, NAK 0x04
      - completed, ATOMIC_ACK sent
    * - core reset
-     - as every request (see Core reset), entry cleared by the sweep
-     - as every request, entry cleared by the sweep
-     - as every request, entry cleared by the sweep
+     - as every request (see Core reset)
+     - as every request, the lock cleared by the drain
+     - as every request
    * - QP_WRITE
-     - executed, entry not saved
-     - executed, entry not saved
+     - waits until the atomic has ended
+     - waits until the atomic has ended
      - entry cleared
 
 After a channel error memory may or may not hold the new word, so the atomic

@@ -835,8 +835,11 @@ module top_tb #(
         started = now_ns();
         if (!request.gated && real'(started - request.due) > LATE_NS)
             log_late(request.line, started);
-        if (request.write && request.address == CONTROL && request.value[0] && request.enables == 4'hF)
+        // A core reset empties the transmit FIFOs, which cuts a frame on the wire
+        if (request.write && request.address == CONTROL && request.value[0] && request.enables == 4'hF) begin
             core_reset_at = $realtime;
+            phy_cut_window($realtime, $realtime + CORE_RESET_QUIET);
+        end
         bus_cycle(request.write, request.address, request.value, request.enables, result, ok);
         requests_run++;
         if (!request.write) begin
