@@ -32,13 +32,15 @@ ooc:
 	bash flow/ooc_units.sh
 
 rate:
-	bash flow/rate_runs.sh
+	IMAGE=golden bash flow/rate_runs.sh
+	IMAGE=field bash flow/rate_runs.sh
 
 coverage:
 	bash flow/coverage.sh
 
 smoke:
-	bash flow/netlist_smoke.sh
+	NETLIST_SMOKE_BUILD=build/netlist/golden bash flow/netlist_smoke.sh build/synth/golden/caragana.json
+	NETLIST_SMOKE_BUILD=build/netlist/field bash flow/netlist_smoke.sh build/synth/field/caragana.json
 
 release:
 	bash flow/release.sh
