@@ -34,10 +34,14 @@ python3 tests/run_all.py --jobs 6 || status=1
 echo "release: protocol models"
 bash model/run_models.sh || status=1
 
-for image in golden field; do
-    echo "release: rate runs of the $image image"
-    IMAGE=$image bash flow/rate_runs.sh || status=1
-done
+echo "release: rate runs of both images side by side"
+IMAGE=golden bash flow/rate_runs.sh > build/release/rate_golden.txt 2>&1 &
+rate_golden=$!
+IMAGE=field bash flow/rate_runs.sh > build/release/rate_field.txt 2>&1 &
+rate_field=$!
+wait $rate_golden || status=1
+wait $rate_field || status=1
+grep -hE "^(PASS|FAIL)" build/release/rate_golden.txt build/release/rate_field.txt
 
 echo "release: line coverage of the RTL"
 bash flow/coverage.sh || status=1
