@@ -1297,6 +1297,40 @@ on seed 1 of runs/pnr-13.md). Give it the place-and-route folder (for example
 ``build/pnr/seed1``) and the PNG to write. Cells whose names are not trusted
 are drawn as *other*.
 
+Flash image
+-----------
+
+Both images of a release come from one commit, share this pinout, bank plan,
+clock plan and floorplan, and each passes every release check before the
+flash image is made. ``make flash`` (``flow/flash.sh``) combines the two
+committed bitstreams with ecpmulti into ``build/flash/caragana_flash.bin`` for
+a 128 Mb SPI flash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Address
+     - Image
+     - Use
+   * - 0x000000
+     - golden (``ATOMICS`` = 0)
+     - loaded at power-up. Its bitstream carries the address of the next
+       image, which ecpmulti writes.
+   * - 0x800000
+     - field (``ATOMICS`` = 1)
+     - loaded when PROGRAMN is pulsed after the golden image is running
+
+The golden image therefore boots first, and the field image runs only after
+the board asks for it, so a field image that fails to load leaves the device
+with the golden image at the next power-up. Each image takes about 2.2 MB of
+the 8 MB half it sits in. ``scripts/check_flash.py`` checks that each address
+holds an LFE5U-85F bitstream and that erased flash separates them. ecpmulti
+aborts when given a single input, and its golden option reported an
+address-order error in a trial, so both bitstreams are passed as plain
+inputs. What the board does with PROGRAMN, and the device's fallback on a
+failed load, were not exercised here, because no board was used.
+
 Checking the pin plan
 ---------------------
 

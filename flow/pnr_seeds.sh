@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
 source flow/seed.sh
+
+# Stop a seed whose placer has not finished within 75 minutes. One seed of the field
+# image stays in the static placer's strict legalisation without end (runs/pnr-16.md),
+# and a seed that stops counts as failing its checks.
+export PNR_TIMEOUT=${PNR_TIMEOUT:-4500}
 committed=$COMMITTED_SEED
 seeds=${PNR_SEEDS:-1 2 3 4}
 status=0

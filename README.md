@@ -61,15 +61,16 @@ Placement, routing, the routed timing checks and ecppack are release runs
 | Target | What it does |
 |---|---|
 | make lint | Verilator -Wall, slang and Icarus elaboration of the whole design |
-| make synth | synth_ecp5 of the whole design into build/synth/ |
-| make pnr | synthesis, then nextpnr-ecp5 with the floorplan (flow/floorplan.py) on seeds 1 to 4 side by side into build/pnr/seed*/, the routed clock, hold and crossing checks of each, ecppack of the committed seed (4, named in flow/seed.sh) and its placement picture; it passes when the committed seed and at least one other meet every check |
-| make pack | ecppack of the routed committed seed (flow/seed.sh) |
-| make model | the Murphi models, every fix and every fix-removed variant (21 runs, about 6 minutes) |
-| make ooc | every unit placed and routed alone, side by side, each judged against a third above its clock (one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
-| make rate | the rate runs at 0%, 50% and 100% reads, with the host copying, and with a port losing its clock or its link (about 12 minutes on three cores) |
-| make coverage | line coverage of rtl/ over every unit bench and the top scenarios (about 5 minutes) |
-| make smoke | the top_basic scenario on the synthesized netlist (about 27 minutes, most of it the Verilator build) |
-| make release | from a clean checkout: synthesis, then the four seeds and the netlist smoke test in the background while the tests, the models, the rate runs, coverage and the units alone run; it passes when every step passes and the committed seed and at least one other meet every routed check (about 45 minutes on 15 cores) |
+| make synth | synth_ecp5 of both images into build/synth/golden/ and build/synth/field/ (`IMAGE=golden` or `field` with flow/synth.sh for one) |
+| make pnr | synthesis of both images, then nextpnr-ecp5 with the floorplan (flow/floorplan.py) on seeds 1 to 4 of each image side by side into build/pnr/<image>/seed*/, the routed clock, hold and crossing checks of each, ecppack of each image's committed seed (flow/seed.sh) with its placement picture, and the flash image (flow/flash.sh); it passes when, for each image, the committed seed and at least one other meet every check |
+| make pack | ecppack of each image's routed committed seed |
+| make flash | the flash image: the golden bitstream at 0x000000 and the field bitstream at 0x800000, combined by ecpmulti and checked by scripts/check_flash.py |
+| make model | the Murphi models, every fix and every fix-removed variant (38 runs) |
+| make ooc | every unit placed and routed alone, side by side, each judged against a third above its clock, and the field image's transport and mover judged against the growth bar (scripts/check_budget.py; one unit: `bash flow/ooc.sh NAME TOP MHZ FILES...`) |
+| make rate | the rate runs of both images: 0%, 50% and 100% reads, the host copying and at its floor share, a port losing its clock, its link or its head's kept fill, and on the field image back-to-back FETCH_ADDs beside line-rate traffic |
+| make coverage | line coverage of each image's RTL over every unit bench and the top scenarios |
+| make smoke | top_basic on each image's synthesized netlist, and top_atomic_basic on the field image's |
+| make release | from a clean checkout: synthesis of both images, then each image's four seeds and netlist smoke test in the background while the tests, the models, both images' rate runs, coverage and the units alone run, then the flash image; it passes when every step passes and, for each image, the committed seed and at least one other meet every routed check |
 
 build/ holds every output and is never committed. It may be a link to a folder
 elsewhere.
