@@ -6,10 +6,10 @@ export TMPDIR=/tmp
 
 source flow/seed.sh
 
-# Stop a seed whose placer has not finished within 75 minutes. One seed of the field
-# image stays in the static placer's strict legalisation without end (runs/pnr-16.md),
-# and a seed that stops counts as failing its checks.
-export PNR_TIMEOUT=${PNR_TIMEOUT:-4500}
+# Stop a seed that runs past 110 minutes, which counts as failing its checks. Seed 1 of
+# the field image stayed in the static placer's strict legalisation for 55 minutes, while
+# the other field seeds take about 80 minutes in all on a loaded machine (runs/pnr-16.md).
+export PNR_TIMEOUT=${PNR_TIMEOUT:-6600}
 committed=$COMMITTED_SEED
 seeds=${PNR_SEEDS:-1 2 3 4}
 status=0

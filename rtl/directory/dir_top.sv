@@ -83,13 +83,38 @@ module dir_top
     logic [3:0] sequencer_release_ready;
     logic       sequencer_invalidate_ready;
 
-    assign request_ready = ready ? sequencer_request_ready : 4'd0;
+    // Stage each port's request in a register at this end, so the transport's valid, which
+    // crosses the device, meets one gate before a flip-flop and the sequencer starts from
+    // flip-flops. A transport keeps one request outstanding, so one stage per port never fills.
+    logic [3:0]         staged_valid;
+    dir_request_t [3:0] staged_request;
+
+    assign request_ready = ready ? ~staged_valid : 4'd0;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            staged_valid <= '0;
+        end else begin
+            for (int port = 0; port < 4; port++)
+                if (request_valid[port] && request_ready[port])
+                    staged_valid[port] <= 1'b1;
+                else if (ready && sequencer_request_ready[port])
+                    staged_valid[port] <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk)
+        for (int port = 0; port < 4; port++)
+            if (request_valid[port] && request_ready[port])
+                staged_request[port] <= request[port];
+
     assign release_ready = ready ? sequencer_release_ready : 4'd0;
     assign invalidate_ready = ready && sequencer_invalidate_ready;
 
     dir_sequencer sequencer (
         .clk, .rst, .ready(sequencer_ready),
-        .request_valid(ready ? request_valid : 4'd0), .request_ready(sequencer_request_ready), .request,
+        .request_valid(ready ? staged_valid : 4'd0), .request_ready(sequencer_request_ready),
+        .request(staged_request),
         .response_valid, .response,
         .release_valid(ready ? release_valid : 4'd0), .release_ready(sequencer_release_ready), .release_entry,
         .invalidate_valid(invalidate_valid && ready), .invalidate_ready(sequencer_invalidate_ready),
