@@ -6,8 +6,12 @@ severity, the fix or the reason for none, and the test or run that covers it.
 Rows R1 to R14 come from the review of the architecture, rows C1 to C6 from
 the second review of the translation directory, rows M1 to M5 from the
 Murphi models of the translation protocol, rows A1 onwards from changes
-to the architecture made during the work, and rows V1 to V7 from the review
-of the change that lets a FILL take the counts of its waiting lookups (M2). A row stays open until its
+to the architecture made during the work, rows V1 to V7 from the review
+of the change that lets a FILL take the counts of its waiting lookups (M2),
+and rows S1 and S2 from faults found in the RTL by runs and directed tests.
+Rows F1 to F6 come from the review of the field image's atomics in the plan,
+and rows Q1 to Q7 from a second review of that change, given the
+requirements, the plan's atomics section and the specification. A row stays open until its
 covering test exists and has passed. When you change the architecture, the
 change is reviewed the same way and its findings are added here as new rows.
 Rows are never removed.
@@ -15,13 +19,16 @@ Rows are never removed.
 The status column gives what exists and what passed. *Model passes* means
 that ``make model`` gives the expected outcome for the row: the model with
 every fix passes, and the run with that fix removed fails with the named
-check. *Passes* means that the named tests passed in ``make test``. Every
-status below holds for the release run of commit 55bc567 (runs/pnr-15.md), in
+check. *Passes* means that the named tests passed in ``make test``. Rows R1 to
+V7 and S1 held for the release run of commit 55bc567 (runs/pnr-15.md), in
 which ``make test``, ``make model``, ``make rate`` and the routed checks ran
-from a clean checkout and passed. Directory unit tests are named ``dir``
-with the task name, and top-level scenarios by their file in ``tests/cases``.
-Each model counterexample is written out step by step in
-``tests/cases/model_*.txt`` for the testbench.
+from a clean checkout and passed. Every status below holds for ``make test``
+at commit 974a140, ``make model`` at commit ce3d791 and ``make rate`` at
+commit 07fd593 (the same RTL as 974a140). No release run of both images
+exists yet. Directory unit tests are named ``dir`` with the task name, and
+top-level scenarios by their file in ``tests/cases``. Each model
+counterexample is written out step by step in ``tests/cases/model_*.txt`` for
+the testbench.
 
 Findings
 --------
@@ -289,13 +296,17 @@ Findings
        fills of the set are offered in walk-table order, so one of them can
        lose every freed way to fills in lower entries.
      - high
-     - None yet. Reserving a victim way for the oldest kept fill of the set,
-       so that hits on it stop and its counts only fall, would bound the
-       wait by the longest time a transfer holds a count. It changes what a
-       LOOKUP hit may match, which R1 and R5 rely on, and was not made. The
-       specification states the case as an open limit.
-     - none
-     - open
+     - The oldest kept fill of a set reserves a way. A LOOKUP that hits the
+       reserved way takes no count and asks again, so the way's counts only
+       fall, and the fill is placed once the counts it found are released.
+       The walker offers its fills in turn. The wait is bounded by the walk,
+       the longest hold of a count and the FILL, 6,222 cycles in either
+       image (*Specification*, Wait of a LOOKUP).
+     - runs ``sequencer_no_reserve``, ``sequencer_busy_set_no_reserve``,
+       ``model_kept_fill_busy_set.txt``, ``dir kept_fill_busy_set`` (no
+       answer in 20,000 cycles on the design before), ``dir
+       kept_fills_busy_set``, ``top_v1_kept_fill``
+     - model passes, tests pass, and ``dir kept_fill_busy_set`` and ``top_v1_kept_fill`` fail on the design before (port 3 unanswered after 20,000 cycles, and 252.9 µs against 66.4 µs)
    * - V2
      - A LOOKUP with a wrong key misses on group G while G's fill is kept,
        joins that walk after its page-list check and is granted a count by
@@ -338,16 +349,17 @@ Findings
      - test passes, and fails on the design before
    * - V5
      - A port is lost while its head waits on a kept fill. The FILL
-       answers much later.
+       answers much later, and the port's drain waits for the answer, so the
+       100 µs bound holds only while the kept fill is placed in time.
      - medium
-     - The RTL issues no transfer after the loss and returns the count
-       through the retire queue, so no write lands late. The port's drain
-       waits for the answer, so the 100 µs bound holds only while the kept
-       fill is placed in time (V1). Removing a lost port's waiters needs a
-       port-loss input to the directory, which was not added. The
-       specification states the case.
-     - none
-     - open
+     - The directory has a port-loss input, one bit per port from the signal
+       that starts the transport's loss sequence. A lost port's waiting
+       LOOKUP is answered DIR_LOST within 8 cycles and takes no count, and the
+       port is removed from every walk. A kept fill left without a waiter is
+       dropped.
+     - ``dir port_loss_waiter``, ``dir port_loss_random``, rate run
+       ``rate_loss_kept_fill``
+     - tests pass, and ``rate_loss_kept_fill`` passes (2.69 µs) and failed on the design before (6.7 ms)
    * - V6
      - The bound of a LOOKUP's wait assumed its fill is the walker's only
        one and the way stays replaceable until the FILL. Besides, a kept
@@ -359,8 +371,8 @@ Findings
        and each walker offer ahead adds at most 48 cycles. A kept fill is
        offered again only when a RELEASE takes the last count of a way in
        its set, so releases that free nothing no longer cost FILL
-       operations or offers. The offers are still served in walk-table
-       order.
+       operations or offers. The walker now serves its offers in turn
+       rather than in walk-table order (V1).
      - ``dir kept_fill_reoffer``, which fails without the fix (135 FILL
        operations in 4,000 cycles of releases that free no way)
      - test passes, and fails on the design before
@@ -393,6 +405,157 @@ Findings
      - check ``sync_sources`` (``scripts/check_sync_sources.py``), which
        reports the twelve levels on the design before
      - check passes, and fails on the design before
+   * - S2
+     - A channel reset arrives while the host port offers a request to the
+       channel. The host port dropped the valid when the channel's ready
+       fell, but the channel core had registered the valid and granted it a
+       cycle later. A withdrawn chunk write left the channel waiting for its
+       beats, so every later access to the channel hung, and a withdrawn read
+       was answered although the host no longer waited for it.
+     - high
+     - The host port holds an offered request and its eight beats until the
+       channel takes them, and decides only at issue whether the channel is
+       ready. A channel in reset takes requests and fails them, so every host
+       access is served or refused exactly once (*Interface*, SDRAM accesses
+       and channel resets).
+     - ``host channel_reset_offsets``, ``host_race write_reset_sweep`` and
+       ``host_race read_reset_sweep`` (real host port and channels, a reset
+       at 16 offsets across a write and a read), which failed at offsets 0
+       to 12 and 0 to 3 on the design before
+     - tests pass, and fail on the design before
+   * - F1
+     - A queue pair sends READ 20 of word X and then FETCH_ADD 21 on X.
+       READ_RESPONSE 20 is lost, ATOMIC_ACK 21 arrives, and the retried READ
+       20 executes again and returns X plus the addend.
+     - medium
+     - The requester rule against a write over an unanswered read of the
+       queue pair covers atomics, and the testbench requester checks it.
+     - ``test_requester_atomic_over_unanswered_read`` (fails on F1's
+       stimulus)
+     - check passes on the bench and fails on F1's stimulus
+   * - F2
+     - FETCH_ADD 40 saves its word W when the locked read returns. A
+       retransmitted FETCH_ADD 40 gets ATOMIC_ACK(W), then a channel reset
+       fails the unlocking write and the atomic gets NAK 0x04, so the
+       requester used W for an add that never happened.
+     - medium
+     - The replay entry is written only when the unlocking write has been
+       answered without error. An atomic in flight is marked, and the mark
+       takes precedence over the entry. A save of a swept queue pair is
+       discarded, and QP_WRITE clears the entry.
+     - replay model runs, ``top_atomic_replay_reset``, ``transport``
+       atomic tests
+     - model passes (``replay_save_at_read`` fails without the fix), tests pass
+   * - F3
+     - A FETCH_ADD commits and four READs behind it take all four read
+       slots. The ATOMIC_ACK word has no slot, the port stops with the
+       atomic's count held, and an invalidation of the page never completes.
+     - medium
+     - An atomic reserves a read slot at commit, counted against the read
+       credit, and so does a duplicate answered from the saved word.
+     - ``top_atomic_credit``
+     - test passes
+   * - F4
+     - A 64-bit adder, a 64-bit compare and a second write source take
+       about 160 LUTs before control, against a tenth of the mover. The
+       88-bit replay entry does not fit the receive context's spare bits.
+     - medium
+     - The mover adds on the staging register's carry chain and compares on
+       a second chain. The entry lies in spare rows of the context RAMs, and
+       both units are measured out of context against release 1.0.
+     - ``make ooc`` with ``scripts/check_budget.py`` (runs/ooc-04.md)
+     - open: the mover meets the bar in LUT4 and the transport in logic cells, but the transport grows by more than a tenth in LUT4 and the mover in logic cells (see the known issues in the README)
+   * - F5
+     - Two ports FETCH_ADD a counter while the host writes and reads it. The
+       host waits out two locks and a channel queue, 10.6 µs, past the host
+       read bound of 660 periods.
+     - medium
+     - Plain reads pass a lock and see the word from before the atomic,
+       only writes and locked reads wait, and the holder's unlocking write
+       takes the channel's next grant.
+     - ``sdram lock_field``, ``sdram lock_grant_field``, ``sdram
+       lock_host_field``, ``top_atomic_hammer``
+     - tests pass
+   * - F6
+     - Rebuilding the golden image from sources that the change touched
+       makes a fallback that has been through none of the release checks.
+     - low
+     - Both images come from one commit, and each passes every release
+       check, closure included, before the flash image is made.
+     - ``make release`` (both images)
+     - open: the field image does not yet close, so no release run of both images exists
+   * - Q1
+     - A channel reset falls between a mover's locked read and its
+       unlocking write. The reset clears the lock with nothing outstanding,
+       the unlocking write arrives later as a plain write, and another
+       mover's locked read reads the same old word, so two FETCH_ADDs of one
+       word return the same value.
+     - high
+     - The channel marks each holder whose lock a reset cleared, and that
+       holder's unlocking write is answered with an error and not written,
+       so the atomic gets NAK 0x04.
+     - ``sdram lock_reset_field``, ``top_atomic_channel_reset``
+     - tests pass
+   * - Q2
+     - A locked read is granted in the last cycles of a channel reset and
+       decided while the reset's lost tags are still being failed. It is
+       answered with an error but leaves its lock set, and since no unlocking
+       write follows a failed locked read, every write to the chunk waits
+       for good.
+     - high
+     - A locked read failed by a reset takes no lock.
+     - ``sdram lock_doomed_field`` (a locked read at 24 offsets across the
+       end of a reset), which failed at offset 7 on the design before
+     - test passes, and failed on the design before
+   * - Q3
+     - The channel lock as built let no plain read pass, gave the unlocking
+       write no priority, and the hold ran to the unlocking write's
+       acceptance. A host read behind a posted write to a locked chunk can
+       wait out the hold on top of its own bound.
+     - medium
+     - The field image's channel lets plain reads pass and gives the
+       holder's unlocking write the next grant. A posted host write to a
+       locked chunk still waits for the hold, which the host read bound of
+       the field image must cover (*Interface*, Requests that meet).
+     - ``sdram lock_grant_field``, ``sdram lock_host_field``,
+       ``top_atomic_hammer``
+     - open in part: tests pass, and the field image's host read bound is 885 HCLK periods against 660
+   * - Q4
+     - The bar of a tenth was read from the LUT4 line of the synthesis
+       report, which leaves out the carry cells, so a 64-bit carry chain
+       costs 64 LUTs that the bar never sees.
+     - high
+     - ``scripts/check_budget.py`` judges LUT4 and the logic cells that
+       nextpnr packs, carry and LUT RAM included, and block RAMs.
+     - ``make ooc`` (runs/ooc-04.md)
+     - check in ``make ooc``, seen to fail on synthetic reports; the field image's mover fails it in logic cells
+   * - Q5
+     - A saved PSN and a valid bit beside the receive context make it 61
+       bits wide, a second block RAM for each transport.
+     - medium
+     - The entry lies in spare rows of the context RAMs, and atomics in
+       flight are marked on the read slots they hold.
+     - ``make ooc`` (transport block RAMs)
+     - transport has 6 block RAMs in both images
+   * - Q6
+     - A queue pair with read credit 1 has a READ outstanding and sends a
+       FETCH_ADD. The requester keeps every stated rule, but the responder
+       counts both against the credit and fails the queue pair.
+     - medium
+     - The requester rule counts reads and atomics together against the
+       credit, and an atomic needs a credit of 1 or more.
+     - ``test_requester_atomic_uses_read_credit``, ``top_atomic_checks``
+       (credit 0)
+     - check passes on the bench and fails on a stimulus that breaks the rule
+   * - Q7
+     - An ATOMIC_ACK is lost and a later response acknowledges past it. A
+       requester that counts the atomic as done sends the next atomic, whose
+       completion replaces the entry, and the retry of the first is dropped
+       every time.
+     - low
+     - An atomic stays outstanding until its own ATOMIC_ACK or NAK arrives.
+     - ``test_requester_one_atomic_outstanding``
+     - check passes on the bench and fails on a stimulus that breaks the rule
 
 Model runs
 ----------
@@ -427,8 +590,33 @@ the sequencer is ``model/sequencer.m``. Each run sets the model's constants.
      - 2 ports, revoke or shrink of the region with the descriptor cache
      - 16,274,756
    * - ``sequencer``
-     - 4 ports, 2 ways, 3 groups of 1 page, 2 walk entries, 1 host command
-     - 16,927,384
+     - 4 ports, 2 ways, 3 groups of 1 page, 2 walk entries, 1 host command,
+       the reserved way of V1
+     - 20,510,008
+   * - ``sequencer_busy_set``
+     - 3 ports, 1 way, 2 groups, liveness checked (V1)
+     - 172,536
+   * - ``atomic``
+     - 1 port, an access that holds one count across a locked read and an
+       unlocking write, with port loss and channel resets, liveness checked
+     - 433,596
+   * - ``atomic_order``
+     - as ``atomic`` with an issue order of 2 and read extensions
+     - 3,766,764
+   * - ``atomic_generations``
+     - as ``atomic`` with 1 group and 2 host commands
+     - 93,132
+   * - ``replay``
+     - the replay entry of one queue pair, FETCH_ADD and WRITE, PSN modulo 4,
+       a word of 3 values, a lossy response path, channel resets, port loss
+       and QP_WRITE
+     - 278,652
+   * - ``replay_cmp_swap``
+     - as ``replay`` with CMP_SWAP and a word of 2 values
+     - 5,118,200
+   * - ``replay_deep``
+     - as ``replay`` with wires of 3 frames and an issue order of 3
+     - 1,698,456
 
 Every run with all fixes checks four properties: the use counts equal their
 holders and are held on their own tag, no fill sets a bit for a frame whose
@@ -451,7 +639,12 @@ What the models leave out
   wake-up arrive in order (M1). An earlier form of the message model with a
   separate channel for each found M1.
 * Port loss, resets, SDRAM channel errors and NAK paths beyond the key and
-  bounds check are not modelled.
+  bounds check are not modelled, except in the atomic and replay runs, which
+  model port loss and channel resets but not core resets.
+* The atomic runs have one port, because two ports ran past 30 M states. The
+  channel lock and its fairness, read credit and read slots for atomics, the
+  cumulative acknowledgment and reordering on the wire are not modelled
+  (runs/models.md).
 * Pages are abstract. Bytes, the region end inside a page (C4), rights and
   the protection domain are not modelled.
 * The liveness check (from every state the quiescent state can be reached)

@@ -5,8 +5,12 @@ network memory node. Remote nodes write and read host-pinned regions of 192 MB o
 SDRAM on three 32-bit SDR channels through a translation directory. The device is
 an LFE5U-85F, speed grade 8, in CABGA756. The design is built with Yosys
 (read_slang), nextpnr-ecp5 and ecppack, and simulated with Verilator and Icarus.
-This tree holds the golden image, release 1.0, built from commit 55bc567
-(runs/pnr-15.md).
+One source tree gives two images: the golden image (top-level parameter
+`ATOMICS` = 0) and the field image (`ATOMICS` = 1), which adds 64-bit
+CMP_SWAP and FETCH_ADD on the same pins, clocks and floorplan. The released
+golden image is release 1.0, built from commit 55bc567 (runs/pnr-15.md).
+Release 1.1, with both images, is not made yet: the field image does not yet
+close clk_core (see Status).
 
 ## Documents
 
@@ -77,93 +81,119 @@ elsewhere.
 
 ## Status
 
-Figures name the run that made them; the runs are recorded in runs/. The
-release figures come from `make release` on a clean checkout of commit
-55bc567 (runs/pnr-15.md), which exited 0, and CI figures from `.ci/run` on
-a clean checkout of the commit named.
+Figures name the run that made them; the runs are recorded in runs/. Release
+1.0's figures come from `make release` on a clean checkout of commit 55bc567
+(runs/pnr-15.md), which exited 0. The figures of the current tree come from
+the runs named, on the commits named, and CI figures from `.ci/run`
+on a clean checkout of the commit named.
 
 ### Met
 
 - Four ports, three channels, 1,024 directory slots of 16 pages, 256 queue pairs a
   port and 64-bit core paths are built at full size and integrated in one top,
-  which Yosys (read_slang), Verilator and Icarus -g2012 all accept.
-- CI (`.ci/run`, the test command) lints, runs every unit bench, 23 top-level
-  scenarios judged by the reference model, the planted faults, the four-state
-  reset run, the port-loss runs in short form, the synchronizer source check,
-  and synthesis packed for the device and checked against its cell counts.
-  `.ci/run` on a clean checkout of commit 61f2c67 with an empty HOME ran 500
-  tests, all passing, in 309 s on this machine's 15 cores; the device check
-  (synthesis and packing, 305 s) is its longest step. The release run of
-  commit 55bc567 ran the same 500 tests, all passing.
-- Every unit has a self-checking testbench, and the top-level testbench runs 23
-  scenarios on the real top through its pins, including the design review's
-  R1, R2, R4, R5, R6, R11 to R14 and C1, a reset of every domain alone in
-  mid-traffic with an access in its first cycle after the reset, a read cut by
-  a channel reset and the whole statistics window.
-- The translation protocol passes its Murphi models, and each fix of R1 to R5,
-  of cases 1, 2 and 5 and of the model findings M1 to M5 is shown necessary by a
-  model run that fails without it (runs/models.md; all 21 runs in the release run of commit 55bc567, the longest 96 s).
-- Every port carries line rate on its busier wire with 1 KB payloads: 3.644 Gb/s
-  over the four ports for all writes and for all reads and 3.568 Gb/s each way
-  for an even mix, with no drop and no NAK; the ports hold it while the host
-  copies through SDRAM, and the three other ports hold it while one port loses
-  its receive clock or its link, whose queue pairs are failed, counts released
-  and errors posted within 5.3 µs of the loss against 100 µs (`make rate`, commit 55bc567, tb/rate/README.rst).
+  which Yosys (read_slang), Verilator and Icarus -g2012 all accept for both
+  images.
+- CI (`.ci/run`, the test command) lints, runs every unit bench (the transport,
+  mover, parser, builder and channel benches on both images), 34 top-level
+  scenarios on both images judged by the reference model (11 of them the field
+  image's atomics), the planted faults (5 rows), the four-state reset run, the
+  port-loss runs in short form, the synchronizer source check, and synthesis
+  of both images packed for the device and checked against its cell counts.
+  The test command ran 708 tests, all passing, at commit 974a140 on this
+  machine while it also placed and routed.
+- Every unit has a self-checking testbench, and the top-level testbench runs
+  the design review's R1, R2, R4, R5, R6, R11 to R14, C1, V1 (top_v1_kept_fill)
+  and the field image's F2, F3 and F5 cases, a reset of every domain alone in
+  mid-traffic with an access in its first cycle after the reset, and a reset
+  of the port, the word's channel and the core at three steps of an atomic.
+- The field image executes CMP_SWAP and FETCH_ADD on every channel with the
+  checks, NAKs, replay entry and channel lock of *Specification*, Field image;
+  the golden image answers both with NAK 0x02 (top_atomic_golden). Sixteen
+  queue pairs on four ports FETCH_ADD one word 80 times while the host writes
+  and reads its chunk, and the word ends at the exact sum with every
+  ATOMIC_ACK value distinct (top_atomic_hammer).
+- The Murphi models pass, and each fix of R1 to R5, cases 1, 2 and 5, M1 to
+  M5, V1 (the reserved way) and of the atomics' use count, port loss and replay
+  entry (F2, QP_WRITE) is shown necessary by a run that fails without it: 38
+  runs, the longest 131 s (`make model`, commit ce3d791, runs/models.md).
+- Rate: on both images every port carries line rate on its busier wire with 1
+  KB payloads, 3.644 Gb/s over the four ports for all writes and for all reads
+  and 3.568 Gb/s each way for an even mix, with no drop and no NAK; the ports
+  hold it while the host copies and while it takes its floor share, and the
+  three other ports hold it while one port loses its receive clock, its link
+  or its head's kept fill, whose loss sequence ends within 5.4 µs against 100
+  µs. On the field image one port sends back-to-back FETCH_ADDs over the three
+  channels, 0.2185 M atomics/s, beside the even mix at line rate on the other
+  three (`make rate`, commit 07fd593, 19 runs, tb/rate/README.rst).
+- The host holds its floor share of 0.39 M chunk slots/s a channel on all
+  three channels while the four ports run at line rate, with all writes and
+  with the even mix (rate_host_floor_write and rate_host_floor_mix, commit
+  07fd593).
+- Each host SDRAM access across a channel reset is served or refused exactly
+  once at every cycle offset (host_race, with the real host port and
+  channels), and a frame cut by a port loss counts exactly once, in
+  RX_OVERRUNS.
+- A LOOKUP waiting on a kept fill in a busy set is answered within 6,222
+  cycles (66.4 µs) in either image (17.9 µs in top_v1_kept_fill, against 252.9
+  µs before the reserved way), and a lost port's waiter is answered DIR_LOST,
+  so the loss sequence no longer waits on a fill (rate_loss_kept_fill).
 - The SDRAM controller reaches about 94% data-bus efficiency for the 64-byte chunk
   mix, against the 80% target (tb/unit/sdram efficiency test).
-- The testbenches cover 98.3% of the RTL's counted lines (`make coverage`, commit 55bc567; the lines it cannot count are listed in its report).
-- No control output is unknown after reset in a four-state Icarus run of the
-  whole top (tb/fourstate/README.rst).
-- The top_basic scenario passes on the synthesized netlist with the same judge
-  (`make smoke`, commit 55bc567, 2,131 s, most of it the Verilator build).
 - The LPF places and types all 289 pins on their planned banks (scripts/check_lpf.py),
   every LOCATE is honoured by nextpnr (runs/pnr-01.md), and MDIO is a BB with
-  its output and enable registers in its I/O cell.
-- Place and route with the floorplan: on the committed seed (4) and on seeds 2
-  and 3 of commit 55bc567 every clock meets its target after routing with no
-  allow-fail or allow-unconstrained option: clk_core 98.13, 94.96 and 98.02 MHz
-  against 93.75 MHz, clk_tx 156.8 MHz or more, clk_sdram 150.9 or more,
-  host_clk 100.9 or more and the four receive clocks 159.2 MHz or more, against
-  125 MHz (66 MHz for host_clk) (runs/pnr-15.md). The design uses 57% of the
-  logic cells and 117 of the 208 block RAMs, and the bitstream packs.
-- Floorplan: flow/floorplan.py holds the four MACs, the three SDRAM
-  controllers and the host bus interface in regions by their banks, drawn
-  where the placer's own solve puts them, and `make pnr` applies it
-  (doc/pins_clocks.rst, Floorplan; runs/pnr-12.md, pnr-13.md and pnr-15.md).
-- Hold: no seed has a hold violation in nextpnr's analysis, which covers every
-  register input of the fabric, block RAM and the fabric side of the I/O
-  registers. What it does not cover (skew within a global clock, the pad side
-  of I/O registers) is bounded in doc/pins_clocks.rst, and the least hold
-  margin is checked against an assumed 0.30 ns of global clock skew.
-- Resets and crossings: every unit of a domain leaves reset from its own
-  flip-flop one edge after the synchronizer, nextpnr times each release as a
-  setup path, and the routed check finds every release inside its period on
-  every seed. Every clock and reset crossing is listed with its synchronizer
-  and bound in doc/pins_clocks.rst, each stays inside its bound on every seed,
-  and every level synchronizer takes its input straight from a flip-flop, a
-  pin or a constant (scripts/check_sync_sources.py, in the test command).
-- Out of context, every unit reaches a third above its clock (`make ooc` at commit 55bc567; the least margins are the transport's 127.2 MHz and host_port's 137.9 MHz on clk_core against 125 MHz).
+  its output and enable registers in its I/O cell. Both images use the same LPF,
+  PLL settings and floorplan script.
+- Golden image, full device: on all four seeds of commit 974a140 every clock
+  meets its target after routing with no allow-fail or allow-unconstrained
+  option, clk_core 100.28, 95.68, 97.23 and 94.60 MHz against 93.75 MHz, with
+  no hold violation, every crossing and reset release inside its bound, 58% of
+  the logic cells and 117 block RAMs; the committed seed is 1 (runs/pnr-17.md).
+- Flash: `make flash` combines the two committed bitstreams with ecpmulti, the
+  golden image at 0x000000 (boots first) and the field image at 0x800000, and
+  scripts/check_flash.py checks the layout (doc/pins_clocks.rst, Flash image);
+  the flow was run end to end on one seed of each image.
+- Hold, resets and crossings: on every seed that routed, no hold violation,
+  every reset release inside its period, every crossing inside its bound, and
+  every level and reset synchronizer takes its input straight from a
+  flip-flop or a pin, ORed at most (scripts/check_sync_sources.py, now also
+  following the asynchronous sets and resets).
+- Out of context the parser's advance is off its worst path (173.55 and 159.21
+  MHz on seeds 1 and 2, runs/ooc-05.md), and the field image's mover meets its
+  LUT4 bar with no added block RAM (runs/ooc-06.md).
 
 ### Open
 
-clk_core misses on seed 1 of commit 55bc567 by 0.55 MHz (93.20 MHz), limited
-by a parser's advance; the committed seed and the two others meet it. The
-field image's atomics are not built. See the known issues.
+The field image does not yet meet clk_core on the full device: at commit
+974a140 seeds 1 to 3 reach 92.17, 93.73 and 89.17 MHz against 93.75 MHz,
+limited by routing across the device (a directory release ready to a
+transport's retire stage and builder), and seed 4 did not leave placement
+(runs/pnr-17.md; pnr-16.md for the first attempt).
+Release 1.1 (both images from one commit through `make release`) is
+therefore not made. The field image's transport misses its LUT4 bar by 4 and
+its mover its logic-cell bar, and line coverage and the netlist smoke test
+were not run at this commit. See the known issues.
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| clk_core on seed 1 | the committed seed (4) and seeds 2 and 3 of commit 55bc567 meet 93.75 MHz, but seed 1 reaches 93.20 MHz (runs/pnr-15.md). Its limit is port 3's parser advance, which leaves the parser for a cell about 20 columns away and returns through the drop count (10.73 ns); the same path limits the seed that misses in runs/pnr-11.md, pnr-13.md and pnr-14.md. Earlier attempts and their causes are in runs/pnr-05.md to pnr-14.md |
-| Only the pin-facing units are held | the floorplan holds the MACs, the SDRAM controllers and the host bus interface. Regions for the ports, the directory and the host core as the plan draws them cost 37% to 40% more wire, because nextpnr's static placer applies regions only when it legalizes (runs/pnr-06.md, pnr-12.md); regions for all 32 units drawn from the placer's own solve met every clock on seeds 3 and 4 but not on the committed seed (runs/pnr-13.md). The transports, movers and directory therefore go where the placer puts them, which the field image's larger transports and movers may change |
-| Synchronizer source check covers level synchronizers only | scripts/check_sync_sources.py checks the input of every sync_bits first stage (84 of them, which include the Gray-pointer and toggle crossings); the sources of the asynchronous sets of the reset synchronizers follow the rule in doc/pins_clocks.rst (a flop or a pin, combined by an OR at most) but no script checks them |
+| Field image clk_core on the full device | two attempts missed: the netlist of commit ce3d791 reached 88.83 to 92.42 MHz on seeds 2 to 4, limited by a transport's directory request across the device into the sequencer (runs/pnr-16.md), and with the directory's input stage (commit 974a140) seeds 1 to 3 reach 92.17, 93.73 and 89.17 MHz, limited by the directory's release ready crossing 60 to 65 columns into a transport's retire stage and builder, and by a transport's own reset-request path, all with 8.7 to 9.6 ns of routing at 61% of the logic cells (runs/pnr-17.md). The next fix is a registered release handshake at the transport's side; field committed seed 2 is the closest, not a passing seed |
+| Placer legalisation that does not end | in each full-device run one field seed stayed in nextpnr's strict legalisation at full CPU, seed 1 at commit ce3d791 for 55 minutes and seed 4 at commit 974a140 for 40 minutes, and was stopped; no cause was found. flow/pnr_seeds.sh stops any seed after 110 minutes, and the seed then fails its checks |
+| No release run of both images | `make release` of both images from a clean checkout, with line coverage of the field image's RTL, the netlist smoke test of both images and the out-of-context run of every unit, was not run at this commit, because the field image does not close; the last release run is release 1.0's. Coverage of the top-level scenarios alone was 94.0% (golden) and 94.2% (field) of lines on an earlier commit of this work (tb/top/README.rst) |
+| Transport growth in the field image | out of context the field image's transport has 1,896 LUT4 against 1,720 for release 1.0, +176 against a bar of +172 (a tenth), while its logic cells (+176 against +324) and block RAMs (6 against 6) stay inside (runs/ooc-06.md). Three arrangements of the replay entry and its compare (whole entry in the remote RAM's spare rows with the compare in the issue stage; word and PSN split between the remote and acknowledged-PSN RAMs; the same with the compare moved to the retire stage) came to 1,922, 1,913 and 1,896 to 1,908 LUT4. The 64-bit saved word must enter a block RAM whose write port already carries the host's remote fields (about 50 LUT4 of muxing), and Yosys's mapping moves the count by about 15 LUT4 between equivalent sources |
+| Mover logic cells in the field image | out of context the field image's mover has 1,014 LUT4 against 946 for release 1.0 (+68, inside the bar of +94), but its logic cells, carry chains included, grow from 1,188 to 1,402 (+214 against +118), because the addend chain and the compare chain take 134 cells (67 CCU2C); a 64-bit add alone takes 64 of the 118. Three arrangements (add chain on the staging RAM output, after the staging register, compare on a second chain) were tried; a compare in LUTs costs 43 LUT4 and would still leave the logic cells over |
+| Field image's host read bound | a posted host write to a chunk that an atomic holds locked waits for the lock, at most one hold of about 3.4 µs, so a host SDRAM read ends within 13.4 µs (885 HCLK periods) in the field image against 10 µs (660 periods) in the golden image (review row Q3). top_atomic_hammer's host reads end within 2.5 µs, and no scenario holds a lock at the worst point of a host read |
+| Kept-fill wait against the receive buffering | the wait of a LOOKUP on a kept fill is bounded at 6,222 cycles (66.4 µs), because a transfer can hold a count for up to 52 µs under full load; the receive FIFO and staging slots cover a hold of about 60 µs, so in the V1 case a port can overflow its receive FIFO (RX_OVERRUNS) and its requester retransmits. No rate run reaches that case |
+| V1 and V5 traffic | reads alone never keep a set held whole, because a read returns its count when its data is in the read slot; top_v1_kept_fill and rate_loss_kept_fill keep the counts with small acknowledged writes between the reads, so their readers carry 594 Mb/s of read payload on a full transmit wire, not 911 Mb/s |
+| Read slot of a read whose queue pair fails at retire | reading the transport shows that a READ (or an atomic) whose queue pair fails between RETIRE_WAIT and RETIRE_READ is discarded without freeing its read slot, which would leave the port one read slot short until a core reset. No test reaches the window, and it is present in release 1.0 |
+| Replay entry with a wrapped PSN | the in-flight mark takes precedence over the replay entry only when an atomic's PSN repeats the saved PSN, which needs 2^24 requests between them; the replay model covers it with PSN modulo 4, the RTL has no test of it |
+| Atomic translation model with one port | the atomic runs of model/translation.m have one port, because two ports ran past 30 M states without ending; the lock, its fairness, read credit for atomics and core reset are not in the models (runs/models.md) |
+| Committed seed chosen after routing | the golden image's committed seed (1) is the one with the most clk_core margin among the four seeds of runs/pnr-17.md, and the field image's (2) the one closest to it; any change of the RTL places the device anew |
+| Only the pin-facing units are held | the floorplan holds the MACs, the SDRAM controllers and the host bus interface. Regions for the ports, the directory and the host core as the plan draws them cost 37% to 40% more wire, because nextpnr's static placer applies regions only when it legalizes (runs/pnr-06.md, pnr-12.md); regions for all 32 units drawn from the placer's own solve met every clock on seeds 3 and 4 but not on the committed seed (runs/pnr-13.md). The transports, movers and directory go where the placer puts them, in both images |
 | Hold analysis limits | nextpnr-ecp5 checks hold on every fabric register input, block RAM and the fabric side of the I/O registers, but gives every sink of a global clock zero delay, so skew within a clock is not analysed; the check holds the least hold margin against an assumed 0.30 ns of global clock skew, a figure not taken from a data sheet. It also applies the delay of a fabric-routed clock with the wrong sign, which the design avoids by having no fabric clock (doc/pins_clocks.rst, Hold inside the device) |
-| Kept fill without a bound (review rows V1, V5) | a fill that finds every way of a busy set counted can wait as long as hits keep taking counts on all four ways, so the waiting LOOKUP, and a port's loss sequence that waits for it, has no fixed bound; reserving a victim way would change what a hit may match and was not made. The wait of a woken LOOKUP is bounded whenever a way is replaceable (M2) |
-| Host request withdrawn at a channel reset | the host port withdraws a request when the channel's ready drops, while the channel core has already registered the valid and can grant it a cycle later; an accepted write then waits for its data until the drain that the channel reset starts. No test covers this window |
-| Cut frame counted as a CRC error | a frame cut by a port loss is counted in RX_CRC_ERRORS of the lost port, which doc/interface.rst does not define; the port-loss rate runs allow 0 or 1 |
 | Request at the issue head during the port-loss sweep | fixed and covered by the transport bench (port_loss_issue_hit); no top-level scenario hits the window, because the header-time prefetch finishes the walk before the frame ends |
 | Transmit reset with every port waiting | one transmit reset cannot reliably find all four builders holding a frame, because the transmit FIFO absorbs a port's read credit; top_tx_reset resets the domain once for each port instead, with 1 to 3 ports waiting each time |
-| Host floor share not reached | rate_host_copy asks for a sixth of the host's floor share of 0.39 M chunk slots/s a channel, so it shows that the host progresses at full port load, not that it reaches its floor share |
-| Event queue rewrite checked by simulation only | the room flags of the event queue are now chosen from compares on the registered count (commit 55bc567). The host bench's event_full test walks both the reserve and the full boundary and passes with all 500 tests, but no formal equivalence with the former form was completed: a bounded check of 30 cycles on a 4-source, 8-deep miter did not finish within 20 minutes |
-| Committed seed chosen after routing | seed 1 misses clk_core on the release netlist, so flow/seed.sh commits seed 4, the seed with the most clk_core margin, with seeds 2 and 3 also meeting every check; any change of the RTL places the device anew, and the committed seed must be chosen again from the four seeds |
-| Field image | atomics are reserved in the formats and the lock flag is carried, nothing more |
+| Host floor share against requesters that never pause | rate_host_floor_write and rate_host_floor_mix reach the floor share of 0.39 M chunk slots/s a channel at full port load, but the busiest channel still has idle slots at those loads, so they do not show the arbiter's one grant in 16 against requesters that never pause |
+| Event queue rewrite checked by simulation only | the room flags of the event queue are chosen from compares on the registered count (release 1.0). The host bench's event_full test walks both boundaries, but no formal equivalence with the former form was completed |
+| Core reset cuts a frame on the wire | a core reset empties the transmit FIFOs, so a frame on the wire leaves cut with TX_ER and the far end drops it, as in release 1.0; the specification now states it |
+| Flash image not tried on a board | the flash layout is checked for a bitstream at each address, but PROGRAMN and the device's fallback on a failed load were not exercised, because no board was used |
