@@ -95,8 +95,8 @@ on a clean checkout of the commit named.
   images.
 - CI (`.ci/run`, the test command) lints, runs every unit bench (the transport,
   mover, parser, builder and channel benches on both images), 34 top-level
-  scenarios on both images judged by the reference model (11 of them the field
-  image's atomics), the planted faults (5 rows), the four-state reset run, the
+  scenarios on both images judged by the reference model (10 of them atomics,
+  9 run on the field image), the planted faults (5 rows), the four-state reset run, the
   port-loss runs in short form, the synchronizer source check, and synthesis
   of both images packed for the device and checked against its cell counts.
   The test command ran 708 tests, all passing, at commit 974a140 on this
@@ -151,7 +151,9 @@ on a clean checkout of the commit named.
 - Flash: `make flash` combines the two committed bitstreams with ecpmulti, the
   golden image at 0x000000 (boots first) and the field image at 0x800000, and
   scripts/check_flash.py checks the layout (doc/pins_clocks.rst, Flash image);
-  the flow was run end to end on one seed of each image.
+  the flow of commit 3993bf3 ran end to end on one seed of each image, on the
+  netlists of commit 51f2909, before the atomics were built. It was
+  not run at commit 974a140, where no field seed meets its checks.
 - Hold, resets and crossings: on every seed that routed, no hold violation,
   every reset release inside its period, every crossing inside its bound, and
   every level and reset synchronizer takes its input straight from a
