@@ -25,9 +25,19 @@ for tool in verilator timeout; do
     fi
 done
 
+# Count lines when asked to
+coverage=()
+counts=()
+if [ "${COVERAGE:-0}" = 1 ]; then
+    coverage=(--coverage-line)
+    mkdir -p build/coverage/host_race
+    counts=("+verilator+coverage+file+$(pwd)/build/coverage/host_race/sweeps.dat")
+fi
+
 echo "host_race: build the testbench with verilator"
 if ! timeout 600 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
-        --top-module host_race_tb -Mdir "$out/obj" -o host_race_tb $rtl $models $bench > "$out/build.log" 2>&1; then
+        --top-module host_race_tb -Mdir "$out/obj" -o host_race_tb "${coverage[@]}" $rtl $models $bench \
+        > "$out/build.log" 2>&1; then
     grep -E '%Error' "$out/build.log" | head -20
     for name in $tests; do
         echo "FAIL $name (build failed, log in $out/build.log)"
@@ -36,7 +46,7 @@ if ! timeout 600 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-styl
 fi
 
 echo "host_race: run the two sweeps, log in $out/run.log"
-timeout 600 "$out/obj/host_race_tb" > "$out/run.log" 2>&1
+timeout 600 "$out/obj/host_race_tb" "${counts[@]}" > "$out/run.log" 2>&1
 code=$?
 grep -E 'running|error:|note:|^PASS|^FAIL' "$out/run.log"
 

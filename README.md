@@ -99,8 +99,10 @@ on a clean checkout of the commit named.
   9 run on the field image), the planted faults (5 rows), the four-state reset run, the
   port-loss runs in short form, the synchronizer source check, and synthesis
   of both images packed for the device and checked against its cell counts.
-  The test command ran 708 tests, all passing, at commit 974a140 on this
-  machine while it also placed and routed.
+  `.ci/run` on a clean checkout of commit 156c8d3 with an empty HOME ran 708
+  tests, all passing, in 436 s on this machine's 15 cores, with a coverage run
+  beside it; the device check (both images synthesized and packed, 425 s) is
+  its longest step.
 - Every unit has a self-checking testbench, and the top-level testbench runs
   the design review's R1, R2, R4, R5, R6, R11 to R14, C1, V1 (top_v1_kept_fill)
   and the field image's F2, F3 and F5 cases, a reset of every domain alone in
