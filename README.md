@@ -143,6 +143,10 @@ on a clean checkout of the commit named.
   5,011 for the golden image and 4,991 of 5,076 for the field image (`make
   coverage`, commit cf55666; the lines it
   cannot count are listed in its report).
+- The netlist smoke test passes on both images' synthesized netlists of
+  commit 974a140: top_basic on the golden image (1,258 s) and top_basic and
+  top_atomic_basic on the field image (1,392 s), most of it the Verilator build
+  (`make smoke`).
 - The SDRAM controller reaches about 94% data-bus efficiency for the 64-byte chunk
   mix, against the 80% target (tb/unit/sdram efficiency test).
 - The LPF places and types all 289 pins on their planned banks (scripts/check_lpf.py),
@@ -178,8 +182,7 @@ transport's retire stage and builder), and seed 4 did not leave placement
 (runs/pnr-17.md; pnr-16.md for the first attempt).
 Release 1.1 (both images from one commit through `make release`) is
 therefore not made. The field image's transport misses its LUT4 bar by 4 and
-its mover its logic-cell bar, and the netlist smoke test was not run at this
-commit. See the known issues.
+its mover its logic-cell bar. See the known issues.
 
 ## Known issues
 
@@ -187,7 +190,7 @@ commit. See the known issues.
 |---|---|
 | Field image clk_core on the full device | two attempts missed: the netlist of commit ce3d791 reached 88.83 to 92.42 MHz on seeds 2 to 4, limited by a transport's directory request across the device into the sequencer (runs/pnr-16.md), and with the directory's input stage (commit 974a140) seeds 1 to 3 reach 92.17, 93.73 and 89.17 MHz, limited by the directory's release ready crossing 60 to 65 columns into a transport's retire stage and builder, and by a transport's own reset-request path, all with 8.7 to 9.6 ns of routing at 61% of the logic cells (runs/pnr-17.md). The next fix is a registered release handshake at the transport's side; field committed seed 2 is the closest, not a passing seed |
 | Placer legalisation that does not end | in each full-device run one field seed stayed in nextpnr's strict legalisation at full CPU, seed 1 at commit ce3d791 for 55 minutes and seed 4 at commit 974a140 for 40 minutes, and was stopped; no cause was found. flow/pnr_seeds.sh stops any seed after 110 minutes, and the seed then fails its checks |
-| No release run of both images | `make release` of both images from a clean checkout, with the netlist smoke test of both images and the out-of-context run of every unit, was not run, because the field image does not close; the last release run is release 1.0's. The tests, models, rate runs, coverage and full-device runs above were run separately on the commits named |
+| No release run of both images | `make release` of both images from a clean checkout was not run, because the field image does not close; the last release run is release 1.0's. The tests, models, rate runs, coverage, netlist smoke tests and full-device runs above were run separately on the commits named, and the out-of-context run of every unit was not made at these commits |
 | Transport growth in the field image | out of context the field image's transport has 1,896 LUT4 against 1,720 for release 1.0, +176 against a bar of +172 (a tenth), while its logic cells (+176 against +324) and block RAMs (6 against 6) stay inside (runs/ooc-06.md). Three arrangements of the replay entry and its compare (whole entry in the remote RAM's spare rows with the compare in the issue stage; word and PSN split between the remote and acknowledged-PSN RAMs; the same with the compare moved to the retire stage) came to 1,922, 1,913 and 1,896 to 1,908 LUT4. The 64-bit saved word must enter a block RAM whose write port already carries the host's remote fields (about 50 LUT4 of muxing), and Yosys's mapping moves the count by about 15 LUT4 between equivalent sources |
 | Mover logic cells in the field image | out of context the field image's mover has 1,014 LUT4 against 946 for release 1.0 (+68, inside the bar of +94), but its logic cells, carry chains included, grow from 1,188 to 1,402 (+214 against +118), because the addend chain and the compare chain take 134 cells (67 CCU2C); a 64-bit add alone takes 64 of the 118. Three arrangements (add chain on the staging RAM output, after the staging register, compare on a second chain) were tried; a compare in LUTs costs 43 LUT4 and would still leave the logic cells over |
 | Field image's host read bound | a posted host write to a chunk that an atomic holds locked waits for the lock, at most one hold of about 3.4 µs, so a host SDRAM read ends within 13.4 µs (885 HCLK periods) in the field image against 10 µs (660 periods) in the golden image (review row Q3). top_atomic_hammer's host reads end within 2.5 µs, and no scenario holds a lock at the worst point of a host read |
