@@ -373,8 +373,12 @@ sinks, so the path from a copy to the clears of its unit stays short.
      - 3
      - the power-up sequence of each channel
    * - ``host_sync``
-     - 10
-     - the host port and the host side of the nine request crossings
+     - 1
+     - the host port
+   * - ``host_global_sync``
+     - 9
+     - the host side of the nine request crossings, which HRST_n leaves
+       alone because a cleared toggle would reach the core as a request
    * - ``rx_sync``, ``rx_link_sync``, ``sdram_sync``
      - none
      - one unit each (the receive MAC of the port, the channel), which
@@ -702,7 +706,7 @@ delay to the synchronizer must meet the same bound as a clock crossing.
    * - global reset (PLL lock low)
      - PLL → every domain
      - ``reset_sync`` of each domain
-     - 16
+     - 17
      - none, PLL output
    * - HRST_n
      - pin → ``host_clk``

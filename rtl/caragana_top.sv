@@ -50,6 +50,7 @@ module caragana_top
     logic [2:0] rst_sdram;
     logic       rst_sdram_power;
     logic       rst_host;
+    logic       rst_host_global;
     logic       core_reset_hold;
     logic [3:0] rx_reset_request;
     logic [2:0] channel_reset_request;
@@ -61,7 +62,7 @@ module caragana_top
         .clk_osc_25, .rx_clk(rgmii_rxc), .host_clk, .host_rst_n,
         .clk_core, .clk_tx, .clk_sdram, .pll_locked,
         .core_reset_hold, .rx_reset_request, .channel_reset_request, .tx_reset_request,
-        .rst_global_core, .rst_core, .rst_tx, .rst_rx, .rst_sdram, .rst_sdram_power, .rst_host, .rst_rx_link
+        .rst_global_core, .rst_core, .rst_tx, .rst_rx, .rst_sdram, .rst_sdram_power, .rst_host, .rst_host_global, .rst_rx_link
     );
 
     // Per-unit reset copies
@@ -98,8 +99,11 @@ module caragana_top
     reset_copies #(.COPIES(3)) sdram_power_copies (
         .clk(clk_sdram), .rst_in(rst_sdram_power), .rst_out(rst_sdram_power_channel)
     );
-    reset_copies #(.COPIES(10)) host_copies (
-        .clk(host_clk), .rst_in(rst_host), .rst_out({rst_host_crossing, rst_host_port})
+    reset_copies #(.COPIES(1)) host_copies (
+        .clk(host_clk), .rst_in(rst_host), .rst_out(rst_host_port)
+    );
+    reset_copies #(.COPIES(9)) host_global_copies (
+        .clk(host_clk), .rst_in(rst_host_global), .rst_out(rst_host_crossing)
     );
 
     // Host requests, carried into the core domain

@@ -24,7 +24,8 @@ module clock_reset (
     output logic [3:0] rst_rx_link,
     output logic [2:0] rst_sdram,
     output logic       rst_sdram_power,
-    output logic       rst_host
+    output logic       rst_host,
+    output logic       rst_host_global
 );
 
     logic lock;
@@ -94,6 +95,10 @@ module clock_reset (
     reset_sync core_sync (.clk(clk_core), .rst_in(global_reset | core_reset_hold), .rst_out(rst_core));
     reset_sync tx_sync (.clk(clk_tx), .rst_in(global_reset | tx_reset_request), .rst_out(rst_tx));
     reset_sync host_sync (.clk(host_clk), .rst_in(global_reset | !host_rst_n), .rst_out(rst_host));
+
+    // Reset the host side of the request crossings with the whole device only. A toggle cleared by
+    // HRST_n alone would look like one more request to the core side.
+    reset_sync host_global_sync (.clk(host_clk), .rst_in(global_reset), .rst_out(rst_host_global));
 
     for (genvar port = 0; port < 4; port++) begin : g_rx
         reset_sync rx_sync (
