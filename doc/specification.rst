@@ -1839,7 +1839,9 @@ Core reset
 
 A core reset first closes every interface into the core, then waits until
 every channel's outstanding-tag table is empty, discarding the responses. A
-channel in reset counts as empty. Only then is the core reset asserted (16
+channel in reset counts as empty. A chunk write that a channel has accepted
+still takes all eight beats, so it is written whole. Only then is the core
+reset asserted (16
 cycles), followed by the sweep. The drain takes at most 2.56 µs, so the whole
 reset ends within about 8.2 µs (768 cycles). Every queue pair is then in
 RESET, the directory is empty, the queues are empty and the core registers

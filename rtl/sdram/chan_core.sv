@@ -131,7 +131,6 @@ module chan_core
     logic [2:0]            data_requester;
     logic [2:0]            data_count;
     logic                  data_doomed;
-    logic                  data_fill;
     logic                  data_fire;
     logic [63:0]           data_mask;
 
@@ -249,7 +248,7 @@ module chan_core
             write_ready_later <= '0;
         end else begin
             request_ready     <= accept_next ? grant_onehot : '0;
-            write_ready       <= (data_active && !data_fill && !drain) ? data_onehot : '0;
+            write_ready       <= data_active ? data_onehot : '0;
             write_seen        <= write_valid;
             write_ready_late  <= write_ready;
             write_ready_later <= write_ready_late;
@@ -260,7 +259,7 @@ module chan_core
         write_beat <= selected_data;
 
     assign beat_arrived = write_seen[data_requester] && write_ready_later[data_requester];
-    assign data_fire    = data_active && (data_fill || (beat_arrived && !drain));
+    assign data_fire    = data_active && beat_arrived;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -371,18 +370,17 @@ module chan_core
     end
 
     always_comb begin
-        beat_entry.byte_mask = (data_active && !data_fill) ? data_mask[7:0] : 8'h00;
+        beat_entry.byte_mask = data_active ? data_mask[7:0] : 8'h00;
         beat_entry.data      = write_beat;
     end
 
-    // During a drain the missing beats go out with no byte enabled, so the chunk still completes
+    // Take every beat of an accepted write, also through a drain, so that each chunk is written whole
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             data_active        <= 1'b0;
             data_requester     <= '0;
             data_count         <= '0;
             data_doomed        <= 1'b0;
-            data_fill          <= 1'b0;
             fifo_request_valid <= 1'b0;
         end else begin
             fifo_request_valid <= 1'b0;
@@ -393,13 +391,10 @@ module chan_core
                     data_requester <= grant;
                     data_count     <= '0;
                     data_doomed    <= pending_doomed;
-                    data_fill      <= 1'b0;
                 end
             end else if (data_active) begin
                 if (channel_down)
                     data_doomed <= 1'b1;
-                if (drain)
-                    data_fill <= 1'b1;
                 if (data_fire) begin
                     fifo_request_valid <= !(data_doomed || channel_down);
                     data_count         <= data_count + 1'b1;
