@@ -375,6 +375,10 @@ module host_bus
 
     assign request_valid = push || (link_state == LINK_SEND && !bus_reset);
 
+    // Void a write pushed while the reset is asserted. The data flops in the I/O cells clear at once,
+    // while the bus machine takes the reset two edges later, so the write may carry cleared data.
+    // The reset itself masks the lanes, a full HCLK period ahead of the first cleared data, and only
+    // the request's data feeds on it. Core and SDRAM writes without lanes change nothing.
     always_comb begin
         if (link_state == LINK_SEND) begin
             request.kind    = KIND_MARKER;
@@ -384,7 +388,7 @@ module host_bus
         end else begin
             request.kind    = writing ? KIND_WRITE : KIND_READ;
             request.address = address;
-            request.lanes   = ~lanes_n;
+            request.lanes   = rst ? 4'b0000 : ~lanes_n;
             request.data    = data_in;
         end
     end

@@ -112,14 +112,14 @@ module host_core
         other  = (kind != KIND_WRITE) && (kind != KIND_MARKER);
 
         flags.marker         = (kind == KIND_MARKER);
-        flags.trigger        = write && !sdram && offset == REG_COMMAND + 12'h00C;
+        flags.trigger        = write && !sdram && lanes != 4'd0 && offset == REG_COMMAND + 12'h00C;
         flags.sdram_read     = other && sdram;
         flags.posted         = write && sdram && lanes != 4'd0;
         flags.empty_write    = write && sdram && lanes == 4'd0;
         flags.immediate      = !sdram && !flags.trigger && (write || other);
         ordered              = flags.marker || flags.trigger || flags.sdram_read;
         flags.after_flush    = ordered || (write && sdram);
-        flags.register_write = write && !sdram;
+        flags.register_write = write && !sdram && lanes != 4'd0;
         flags.register_read  = (kind == KIND_READ) && !sdram;
         flags.completion_pop = flags.register_read && offset == REG_COMPLETION + 12'h00C;
         flags.event_pop      = flags.register_read && offset == REG_EVENT + 12'h004;
