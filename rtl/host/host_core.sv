@@ -7,7 +7,7 @@ module host_core
     parameter int COMMAND_DEPTH    = 128,
     parameter int COMPLETION_DEPTH = 512,
     parameter int EVENT_DEPTH      = 1088,
-    parameter int EVENT_RESERVE    = 64,
+    parameter int EVENT_OTHERS     = 64,
     parameter int MERGE_TIMEOUT    = 32
 ) (
     input  logic                   clk,
@@ -1060,7 +1060,7 @@ module host_core
         .count(completion_count)
     );
 
-    host_events #(.SOURCES(8), .DEPTH(EVENT_DEPTH), .RESERVE(EVENT_RESERVE)) event_queue (
+    host_events #(.SOURCES(8), .DEPTH(EVENT_DEPTH), .OTHERS(EVENT_OTHERS)) event_queue (
         .clk(clk),
         .rst(rst),
         .event_valid(event_valid),

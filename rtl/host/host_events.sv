@@ -5,7 +5,7 @@ module host_events
 #(
     parameter int SOURCES = 8,
     parameter int DEPTH   = 1088,
-    parameter int RESERVE = 64
+    parameter int OTHERS  = 64
 ) (
     input  logic                       clk,
     input  logic                       rst,
@@ -45,7 +45,7 @@ module host_events
             incoming = incoming | (events[source] & {64{grant[source]}});
     end
 
-    // Queue-pair errors always find room. Other events keep the last RESERVE entries free.
+    // Queue-pair errors always find room. Other events are held to OTHERS entries at a time.
     logic [SOURCES-1:0] fatal;
     logic               fatal_room;
 
@@ -56,24 +56,28 @@ module host_events
     // Judge a granted event by its kind and the room registered in the cycle before. A grant
     // goes only to a source that was valid and not served then, so its event is unchanged.
     logic [SOURCES-1:0] fatal_held;
-    logic               below_reserve;
+    logic               others_room;
 
     assign incoming_fatal = ((grant & fatal_held) != '0);
-    assign push           = (transfer != '0) && (incoming_fatal || below_reserve);
+    assign push           = (transfer != '0) && (incoming_fatal || others_room);
 
     // Register the room flags from the next count and grant. The next count is the count
     // plus one, the count, or the count minus one (a pop needs a head, so the count is at
     // least one then). Each compare is made on the registered count for all three and the
     // push and the pop only choose among them, which keeps the push out of a carry chain.
-    localparam int BELOW = DEPTH - RESERVE;
-    localparam int LAST  = DEPTH - 1;
+    localparam int LAST        = DEPTH - 1;
+    localparam int OTHERS_BITS = $clog2(OTHERS + 1);
 
-    logic taken;
-    logic up;
-    logic down;
-    logic below_next;
-    logic last_below_next;
-    logic last_equal_next;
+    logic                   taken;
+    logic                   up;
+    logic                   down;
+    logic                   last_below_next;
+    logic                   last_equal_next;
+    logic [OTHERS_BITS-1:0] others;
+    logic                   head_other;
+    logic                   others_up;
+    logic                   others_down;
+    logic                   others_room_next;
 
     assign taken = pop && head_valid;
     assign up    = push && !taken;
@@ -81,18 +85,29 @@ module host_events
 
     always_comb begin
         if (up) begin
-            below_next      = count < COUNT_BITS'(BELOW - 1);
             last_below_next = count < COUNT_BITS'(LAST - 1);
             last_equal_next = count == COUNT_BITS'(LAST - 1);
         end else if (down) begin
-            below_next      = count < COUNT_BITS'(BELOW + 1);
             last_below_next = count < COUNT_BITS'(LAST + 1);
             last_equal_next = count == COUNT_BITS'(LAST + 1);
         end else begin
-            below_next      = count < COUNT_BITS'(BELOW);
             last_below_next = count < COUNT_BITS'(LAST);
             last_equal_next = count == COUNT_BITS'(LAST);
         end
+    end
+
+    // Count the other events in the queue, in the same way
+    assign head_other  = head_data[7:0] != EVENT_QP_ERROR;
+    assign others_up   = push && !incoming_fatal && !(taken && head_other);
+    assign others_down = !(push && !incoming_fatal) && taken && head_other;
+
+    always_comb begin
+        if (others_up)
+            others_room_next = others < OTHERS_BITS'(OTHERS - 1);
+        else if (others_down)
+            others_room_next = others < OTHERS_BITS'(OTHERS + 1);
+        else
+            others_room_next = others < OTHERS_BITS'(OTHERS);
     end
 
     // Pick the next source round robin, skipping the one served now
@@ -109,12 +124,17 @@ module host_events
             dropped       <= 1'b0;
             fatal_room    <= 1'b1;
             fatal_held    <= '0;
-            below_reserve <= 1'b1;
+            others_room   <= 1'b1;
+            others        <= '0;
         end else begin
             grant         <= grant_next;
             dropped       <= (transfer != '0) && !push;
             fatal_held    <= fatal;
-            below_reserve <= below_next;
+            others_room   <= others_room_next;
+            if (others_up)
+                others <= others + 1'b1;
+            else if (others_down)
+                others <= others - 1'b1;
             fatal_room    <= last_below_next || (last_equal_next && grant_next == '0);
         end
     end
