@@ -502,16 +502,14 @@ module caragana_top
     logic        mdio_tristate;
     logic        mdio_in;
     logic [2:0]  channel_initialized;
-    // One QP read runs at a time, so the port that answers is the one to pass on
-    always_comb begin
-        qp_read_config_any = '0;
-        qp_read_acknowledged_any = '0;
-        qp_read_outstanding_any = '0;
+    // One QP read runs at a time, so the port that answers is the one to pass on. Hold its context,
+    // because the host port loads QPC_STAGE in the cycle after the answer.
+    always_ff @(posedge clk_core) begin
         for (int port = 0; port < 4; port++)
             if (qp_read_done[port]) begin
-                qp_read_config_any = qp_read_config[port];
-                qp_read_acknowledged_any = qp_read_acknowledged_psn[port];
-                qp_read_outstanding_any = qp_read_outstanding[port];
+                qp_read_config_any <= qp_read_config[port];
+                qp_read_acknowledged_any <= qp_read_acknowledged_psn[port];
+                qp_read_outstanding_any <= qp_read_outstanding[port];
             end
     end
     logic [2:0]  channel_initialized_core;
