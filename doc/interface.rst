@@ -362,7 +362,7 @@ its first byte in bits 31:24.
      - ID
      - RO
      - host
-     - 0xCA7A0100
+     - 0xCA7A0100 (golden), 0xCA7A0200 (field)
      - bits 31:16 0xCA7A, bits 15:8 image (0x01 golden, 0x02 field),
        bits 7:0 revision
    * - 0x004

@@ -531,7 +531,7 @@ module caragana_top
             tx_ready_status <= 1'b1;
     end
 
-    host_port host (
+    host_port #(.ATOMICS(ATOMICS)) host (
         .host_clk, .host_rst(rst_host_port),
         .host_d_in, .host_d_out, .host_d_tristate, .host_a, .host_be_n, .host_cs_n, .host_we_n,
         .host_rdy_n, .host_irq_n,

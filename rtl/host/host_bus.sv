@@ -4,7 +4,8 @@ module host_bus
     import host_pkg::*;
 #(
     parameter bit IO_REGISTERS = 1'b1,
-    parameter bit IO_CELLS     = 1'b1
+    parameter bit IO_CELLS     = 1'b1,
+    parameter bit ATOMICS      = 1'b0
 ) (
     input  logic           clk,
     input  logic           rst,
@@ -219,7 +220,7 @@ module host_bus
 
     always_comb begin
         case (offset)
-            REG_ID:         host_value = DEVICE_ID;
+            REG_ID:         host_value = device_id(ATOMICS);
             REG_CONTROL:    host_value = {7'd0, phy_reset, 24'd0};
             REG_STATUS:     host_value = {7'd0, command_not_full_sync, 3'd0, tx_ready_sync, 1'b0, channel_ready_sync,
                                           4'd0, port_open_sync, port_link_up_sync, 3'd0, core_ready_sync};

@@ -88,7 +88,9 @@ package host_pkg;
                        residue_add(nibble[4], address[27:26]));
   endfunction
 
-  // ID register of the golden image, revision 0
-  localparam logic [31:0] DEVICE_ID = 32'hCA7A0100;
+  // ID register, image 0x01 golden or 0x02 field, revision 0
+  function automatic logic [31:0] device_id(input logic atomics);
+    return {16'hCA7A, atomics ? 8'h02 : 8'h01, 8'h00};
+  endfunction
 
 endpackage

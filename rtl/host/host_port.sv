@@ -5,7 +5,8 @@ module host_port
     import host_pkg::*;
 #(
     parameter bit IO_REGISTERS = 1'b1,
-    parameter bit IO_CELLS     = 1'b1
+    parameter bit IO_CELLS     = 1'b1,
+    parameter bit ATOMICS      = 1'b0
 ) (
     // Both resets are also sampled as data, by the FIFO reset handshake and the bus reset pipeline
     /* verilator lint_off SYNCASYNCNET */
@@ -139,7 +140,7 @@ module host_port
         command_dropped_launch <= command_dropped;
     end
 
-    host_bus #(.IO_REGISTERS(IO_REGISTERS), .IO_CELLS(IO_CELLS)) bus (
+    host_bus #(.IO_REGISTERS(IO_REGISTERS), .IO_CELLS(IO_CELLS), .ATOMICS(ATOMICS)) bus (
         .clk(host_clk),
         .rst(host_rst),
         .host_d_in(host_d_in),
