@@ -398,6 +398,9 @@ module net_rx
     // the captured fields, so the next frame also waits until it has been taken.
     logic head_full;
     logic second_full;
+    logic end_drop;
+    logic end_length_drop;
+    logic end_length_error;
     assign can_process = !second_full
                       && !(at_header && frame_owed)
                       && !(at_start && header_valid);
@@ -405,6 +408,7 @@ module net_rx
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             drop_pending   <= 1'b0;
+            end_drop       <= 1'b0;
             drop_mac_error <= 1'b0;
             drop           <= 1'b0;
             drop_reason    <= '0;
@@ -413,10 +417,11 @@ module net_rx
             drop_pending   <= decide && !accept_header;
             drop_mac_error <= beat.last && beat.error;
             drop           <= drop_pending;
-            if (drop_pending) begin
+            end_drop       <= end_length_drop;
+            if (drop_pending)
                 drop_reason <= reason;
-                drop_count  <= drop_count + 1'b1;
-            end
+            if (drop_pending || end_drop)
+                drop_count <= drop_count + 1'b1;
         end
     end
 
@@ -485,9 +490,11 @@ module net_rx
     // Give the verdict at the frame end, with the trailer check made by the MAC
     logic verdict_full;
     logic verdict_taken;
-    logic end_length_error;
 
+    // A frame that passed the header checks and whose end falls where the IPv4 total length does not
+    // put it fails the length check there, and is counted as a header drop unless its FCS is bad
     assign end_length_error = !at_end_word || beat.keep != lane_mask(lengths.frame_end[2:0]);
+    assign end_length_drop  = advance && beat.last && frame_live && !beat.error && end_length_error;
     assign verdict_taken    = verdict_valid && verdict_ready;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -505,12 +512,12 @@ module net_rx
             if (accept_header) begin
                 frame_live <= 1'b1;
                 frame_owed <= 1'b1;
-            // Count a bad trailer only behind a good FCS. The trailer check of a frame that ends in
-            // error (a bad FCS, a symbol error or a cut by a receive reset) means nothing.
+            // Count a bad trailer only behind a good FCS and a good length. The trailer check of a frame
+            // that ends in error (a bad FCS, a symbol error or a cut by a receive reset) means nothing.
             end else if (advance && beat.last && frame_live) begin
                 frame_live   <= 1'b0;
                 verdict_full <= 1'b1;
-                if (beat_trailer_error && !beat.error)
+                if (beat_trailer_error && !beat.error && !end_length_error)
                     crc_error_count <= crc_error_count + 1'b1;
             end
 
