@@ -46,6 +46,9 @@ package rnic_pkg;
   localparam logic [1:0] QP_RESET = 2'd0;
   localparam logic [1:0] QP_READY = 2'd1;
   localparam logic [1:0] QP_ERROR = 2'd2;
+  // Failed by a NAK still in the retire order. The requests committed ahead of it retire as in READY,
+  // and everything else sees ERROR.
+  localparam logic [1:0] QP_FAILING = 2'd3;
 
   // Channel requesters
   localparam int REQUESTER_WALKER = 4;

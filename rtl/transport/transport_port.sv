@@ -102,6 +102,11 @@ module transport_port
         return ATOMICS && kind[2] && kind[1:0] != 2'd0;
     endfunction
 
+    // Requests of a READY or FAILING QP retire with their responses
+    function automatic logic qp_live(input logic [1:0] state);
+        return state == QP_READY || state == QP_FAILING;
+    endfunction
+
     // Writes and atomics hold a staging slot
     function automatic logic staged_kind(input kind_t kind);
         return kind == KIND_WRITE || atomic_kind(kind);
@@ -1233,7 +1238,7 @@ module transport_port
                     end else if (retire_space && !event_request_issue) begin
                         state_request_issue <= 1'b1;
                         state_index_issue <= issuing.qp;
-                        state_value_issue <= QP_ERROR;
+                        state_value_issue <= QP_FAILING;
                         event_request_issue <= 1'b1;
                         event_data_issue <= qp_error_event(issuing.qp,
                             (translation.status == DIR_ERROR) ? SYN_NAK_OPERATE : SYN_NAK_ACCESS);
@@ -1253,7 +1258,7 @@ module transport_port
                     retire_push_data <= to_retire(issuing, 2'd0, translation, issuing.kind, issuing.syndrome);
                     if (!event_request_issue) begin
                         state_index_issue <= issuing.qp;
-                        state_value_issue <= QP_ERROR;
+                        state_value_issue <= QP_FAILING;
                         event_data_issue <= qp_error_event(issuing.qp, issuing.syndrome);
                     end
 
@@ -1335,6 +1340,7 @@ module transport_port
     logic          pending_urgent;
     logic          retiring_live;
     logic          retiring_lost;
+    logic          failing_nak;
     logic [22:0]   retire_discards;
     logic          retiring_flush_return;
 
@@ -1462,6 +1468,8 @@ module transport_port
 
     logic [2:0] retire_id;
     assign retire_id = {staged_kind(retiring.kind), retiring.slot};
+    assign failing_nak = retiring.kind == KIND_NAK && retiring.syndrome != SYN_NAK_SEQUENCE
+                         && qp_state_retire == QP_FAILING;
     logic pending_flush_due;
     assign retire_pop = (retire_state == RETIRE_IDLE) && retire_head_valid && !pending_flush_due
                         && port_state != PORT_SWEEP_RESET && !rst_copy;
@@ -1557,7 +1565,8 @@ module transport_port
             transfer_clear <= '0;
             write_slot_free_retire <= '0;
             read_slot_free_retire <= '0;
-            state_request_retire <= 1'b0;
+            if (state_grant_retire)
+                state_request_retire <= 1'b0;
             qp_read_done <= 1'b0;
             if (rx_state != RX_HOST_READ)
                 host_read_served <= 1'b0;
@@ -1611,7 +1620,7 @@ module transport_port
                     end else if (transfer_done[retire_id]) begin
                         transfer_clear[retire_id] <= 1'b1;
                         retiring_error <= transfer_error[retire_id];
-                        retiring_live <= (qp_state_retire == QP_READY) && port_open;
+                        retiring_live <= qp_live(qp_state_retire) && port_open;
                         retiring_lost <= !port_open;
                         retire_state <= RETIRE_RELEASE;
                     end
@@ -1655,12 +1664,13 @@ module transport_port
                 end
 
                 RETIRE_FAIL: begin
-                    // Channel error: fail the QP and answer with an operational NAK
-                    if (!event_request_retire) begin
+                    // Channel error: fail the QP and answer with an operational NAK. A QP that a NAK
+                    // behind this request has failed already posted its event.
+                    if (!event_request_retire && !state_request_retire) begin
                         state_request_retire <= 1'b1;
                         state_index_retire <= retiring.qp;
                         state_value_retire <= QP_ERROR;
-                        event_request_retire <= 1'b1;
+                        event_request_retire <= qp_state_retire == QP_READY;
                         event_data_retire <= qp_error_event(retiring.qp, SYN_NAK_OPERATE);
                         retiring.kind <= KIND_NAK;
                         retiring.syndrome <= SYN_NAK_OPERATE;
@@ -1726,10 +1736,23 @@ module transport_port
                                               || ((pending_valid ? pending_count : 23'd0) + 23'd1 >= 23'(ACK_BATCH));
                             retire_state <= RETIRE_IDLE;
                         end
-                    end else if (qp_state_retire != QP_READY && retiring.kind != KIND_NAK) begin
+                    end else if (!qp_live(qp_state_retire) && retiring.kind != KIND_NAK) begin
+                        // A QP_WRITE took the QP out of READY since the release, so return the read slot here
+                        if (retiring.kind == KIND_READ)
+                            read_slot_free_retire[retiring.slot] <= 1'b1;
+                        if (atomic_kind(retiring.kind))
+                            read_slot_free_retire[retiring.immediate[1:0]] <= 1'b1;
                         retire_discards <= 23'(!port_open);
                         retire_state <= RETIRE_IDLE;
+                    end else if (failing_nak && state_request_retire) begin
+                        retire_state <= RETIRE_READ;
                     end else begin
+                        // The NAK that failed its QP ends the requests ahead of it
+                        if (failing_nak) begin
+                            state_request_retire <= 1'b1;
+                            state_index_retire <= retiring.qp;
+                            state_value_retire <= QP_ERROR;
+                        end
                         retire_state <= RETIRE_SEND;
                     end
                 end
@@ -1781,7 +1804,7 @@ module transport_port
 
                 RETIRE_HOST_DONE: begin
                     qp_read_done <= 1'b1;
-                    qp_read_config.state <= qp_state_receive;
+                    qp_read_config.state <= (qp_state_receive == QP_FAILING) ? QP_ERROR : qp_state_receive;
                     qp_read_config.read_credit <= context_now.credit;
                     qp_read_config.pd <= context_now.pd;
                     qp_read_config.expected_psn <= context_now.expected;
@@ -1912,6 +1935,8 @@ module transport_port
                                 state_request_sweep <= 1'b1;
                                 event_request_sweep <= 1'b1;
                             end
+                            if (qp_state_sweep == QP_FAILING)
+                                state_request_sweep <= 1'b1;
                             sweep_index <= sweep_index + 9'd1;
                         end
                     end
