@@ -416,10 +416,12 @@ module net_rx
         end else begin
             drop_pending   <= decide && !accept_header;
             drop_mac_error <= beat.last && beat.error;
-            drop           <= drop_pending;
             end_drop       <= end_length_drop;
+            drop           <= drop_pending || end_drop;
             if (drop_pending)
                 drop_reason <= reason;
+            else if (end_drop)
+                drop_reason <= DROP_LENGTH;
             if (drop_pending || end_drop)
                 drop_count <= drop_count + 1'b1;
         end
@@ -531,7 +533,7 @@ module net_rx
     always_ff @(posedge clk) begin
         if (advance && beat.last && frame_live) begin
             verdict.fcs_error    <= beat.error;
-            verdict.crc_error    <= beat_trailer_error;
+            verdict.crc_error    <= beat_trailer_error && !end_length_error;
             verdict.length_error <= end_length_error;
             verdict.overrun      <= 1'b0;
             verdict.good         <= !beat.error && !end_length_error && !beat_trailer_error;

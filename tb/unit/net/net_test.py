@@ -198,12 +198,13 @@ def expected_rx(frame, fcs_bytes):
             events.append(("P", int.from_bytes(chunk.ljust(8, b"\0"), "little"),
                            (1 << len(chunk)) - 1, int(offset + 8 >= available)))
 
-    # Verdict, with the trailer flag taken from the MAC
+    # Verdict, with the trailer flag taken from the MAC. A frame of good FCS whose end is not where
+    # its IPv4 total length puts it fails the length check there, and is counted as a length drop.
     length_error = len(data) != 34 + udp_length + fcs_bytes
-    crc_error = int(trailer_flag(data, fcs_bytes))
+    crc_error = int(trailer_flag(data, fcs_bytes) and not length_error)
     good = not (frame.mac_error or length_error or crc_error)
     events.append(("V", int(good), int(frame.mac_error), crc_error, int(length_error), 0))
-    return events, None
+    return events, (DROP_LENGTH if length_error and not frame.mac_error else None)
 
 
 # Case builders
