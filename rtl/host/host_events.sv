@@ -45,7 +45,8 @@ module host_events
             incoming = incoming | (events[source] & {64{grant[source]}});
     end
 
-    // Queue-pair errors always find room. Other events are held to OTHERS entries at a time.
+    // Queue-pair errors always find room. Other events are held to OTHERS entries at a time, and
+    // are dropped as well when the queue is full, which only a host that breaks the pop rule sees.
     logic [SOURCES-1:0] fatal;
     logic               fatal_room;
 
@@ -59,7 +60,7 @@ module host_events
     logic               others_room;
 
     assign incoming_fatal = ((grant & fatal_held) != '0);
-    assign push           = (transfer != '0) && (incoming_fatal || others_room);
+    assign push           = (transfer != '0) && (incoming_fatal || (others_room && fatal_room));
 
     // Register the room flags from the next count and grant. The next count is the count
     // plus one, the count, or the count minus one (a pop needs a head, so the count is at

@@ -506,7 +506,7 @@
                     received[source]++;
                 end
             end
-            // With 64 entries free a channel error is still dropped, with 65 it is kept
+            // Once there is room, a channel error is kept however many QP errors are queued
             if (index == 64 || index == 65) begin
                 event_t item;
                 item.word0 = {16'd0, 8'h01, EVENT_CHANNEL_ERROR};
@@ -514,14 +514,16 @@
                 event_queue[5].push_back(item);
                 host.idle(30);
                 host.register_read(REG_EVENT_COUNT, count);
-                check(count == 1024, $sformatf("event count %0d after pop %0d", count, index));
+                check(count == 1025, $sformatf("event count %0d after pop %0d", count, index));
             end
         end
         host.register_read(REG_EVENT_COUNT, count);
-        check(count == 1, $sformatf("%0d events left, expected the kept channel error", count));
-        host.event_pop(entry, present);
-        check(present && entry.word0[7:0] == EVENT_CHANNEL_ERROR && entry.word1 == 32'd65,
-              "channel error kept with 65 entries free");
+        check(count == 2, $sformatf("%0d events left, expected the two kept channel errors", count));
+        for (int index = 64; index < 66; index++) begin
+            host.event_pop(entry, present);
+            check(present && entry.word0[7:0] == EVENT_CHANNEL_ERROR && entry.word1 == 32'(index),
+                  $sformatf("channel error %0d kept beside 1,024 QP errors", index));
+        end
         host.register_read(REG_EVENT_COUNT, count);
         check(count == 0, "event queue not empty at the end");
         end_test("event_full");
