@@ -268,7 +268,7 @@ class Adapter:
 
     def register_value(self, offset):
         if offset == reg.ID:
-            return reg.ID_VALUE
+            return reg.id_value(self.atomics)
         if offset in REGISTER_MASKS and offset not in self.unknown_registers:
             return self.registers.get(offset, 0) & REGISTER_MASKS[offset]
         return None

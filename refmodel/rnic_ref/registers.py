@@ -27,6 +27,11 @@ SNAPSHOT = 0x4FC
 
 ID_VALUE = 0xCA7A0100
 
+
+def id_value(atomics):
+    """ID of one image: bits 15:8 are 0x01 in the golden image and 0x02 in the field image."""
+    return (ID_VALUE & ~0xFF00) | ((0x02 if atomics else 0x01) << 8)
+
 CONTROL_CORE_RESET = 1 << 0
 CONTROL_PORT_RESET_SHIFT = 8
 CONTROL_CHANNEL_RESET_SHIFT = 16
