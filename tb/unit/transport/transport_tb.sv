@@ -3387,10 +3387,12 @@ module transport_tb #(
         post(OP_READ_REQUEST, 63, 24'h000030, 64);
         post(OP_CMP_SWAP, 63, 24'h000031, 8);
         wait_quiet();
-        // The NAK fails the QP as it passes the issue stage, so the read's response is dropped
-        expect_count(responses_of(63, 0, found), 1, "responses to a read and an atomic beyond the credit");
-        if (found.size() == 1)
-            expect_response(found[0], OP_NAK, 24'h000031, SYN_NAK_INVALID, 24'h00002F, "atomic beyond the credit");
+        // The read was committed ahead of the NAK, so it is answered first
+        expect_count(responses_of(63, 0, found), 2, "responses to a read and an atomic beyond the credit");
+        if (found.size() == 2) begin
+            expect_response(found[0], OP_READ_RESPONSE, 24'h000030, SYN_ACK, 24'h000030, "read ahead of the atomic");
+            expect_response(found[1], OP_NAK, 24'h000031, SYN_NAK_INVALID, 24'h000030, "atomic beyond the credit");
+        end
         expect_qp_error(63, 0, SYN_NAK_INVALID, "atomic beyond the credit");
         expect_count(commands_of(62, 0) + commands_of(63, 0), 1, "mover commands");
     endtask
