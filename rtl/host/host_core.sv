@@ -967,7 +967,7 @@ module host_core
             command_push <= command_accept;
     end
 
-    // Stretch the error flags to four cycles for the host synchronizer
+    // Stretch the error flags to three cycles for the host synchronizer
     logic [2:0] error_now;
     logic [1:0] stretch [3];
 
