@@ -519,7 +519,7 @@ Findings
        the field image must cover (*Interface*, Requests that meet).
      - ``sdram lock_grant_field``, ``sdram lock_host_field``,
        ``top_atomic_hammer``
-     - open in part: tests pass, and the field image's host read bound is 885 HCLK periods against 660
+     - open in part: tests pass, and the field image's host read bound is 1,340 HCLK periods against 835 in the golden image
    * - Q4
      - The bar of a tenth was read from the LUT4 line of the synthesis
        report, which leaves out the carry cells, so a 64-bit carry chain

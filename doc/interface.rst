@@ -108,7 +108,8 @@ SDRAM channels
 Channel *c* (0 to 2) drives one 512 Mb by 32 SDR SDRAM. It uses bit *c* of
 the single-bit signals, ``sdram_ba[2c+1:2c]``, ``sdram_a[13c+12:13c]``,
 ``sdram_dqm[4c+3:4c]`` and ``sdram_dq[32c+31:32c]``. CS# is tied low on the
-board.
+board. Byte lane *k* of a channel (DQ bits 8\ *k* + 7 to 8\ *k*, with DQM
+bit *k*) holds byte address 4\ *w* + *k* of word *w*, as on the host bus.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +239,11 @@ there, so back-to-back accesses take five periods each (13.2 M accesses/s).
      - within *S* + 24 when no posted write waits ahead of it in the host
        request FIFO
    * - read of SDRAM
-     - within 660 periods (10 µs) at full port load
+     - within 835 periods (12.6 µs) at full port load when the posted
+       writes ahead of it in the host request FIFO fall in one chunk, and
+       220 periods (3.3 µs) later for each further chunk they write. In the
+       field image, within 1,340 periods (20.3 µs), and 670 periods (10.1 µs)
+       later for each further chunk
    * - any access while the core is not ready
      - *S* + 4, refused as described below
 
@@ -247,7 +252,7 @@ the write is queued, and the writes take effect in the order in which they
 were issued. A read of a core register or of SDRAM waits until every earlier
 posted write has left the host request FIFO. A posted write to another chunk
 leaves it only after the merge buffer has been written to its channel, which
-takes up to 16 grants (2.56 µs) at full port load, and a register read behind
+takes up to 16 grants (3.2 µs) at full port load, and a register read behind
 it waits as long. A write of CONTROL ends only
 after every earlier posted write has been issued to its channel or register.
 
@@ -271,7 +276,8 @@ chunk read.
 
 While HRST_n is low, HRDY_n and HIRQ_n are high and HD is released. After
 HRST_n rises, a cycle that starts is held by HRDY_n until every request
-issued before the reset has been answered. Those answers are discarded, and
+issued before the reset has been answered, and then ends within its own
+bound, counted from the last of those answers. Those answers are discarded, and
 posted writes issued before the reset still take effect.
 
 A cycle that you hold across the end of a host-domain reset, including one
@@ -317,8 +323,8 @@ reaches the channel, and both are correct.
        reset may already have been written, so each 32-bit word of the chunk
        holds either its old or its new value.
 
-In both cases a read's cycle ends with a single HRDY_n period within the
-660-period bound, and a posted write's cycle ends as any posted write does.
+In both cases a read's cycle ends with a single HRDY_n period within its
+bound, and a posted write's cycle ends as any posted write does.
 Every chunk write is acknowledged by its channel, with or without an error,
 before a later command starts, so a channel reset never holds a command.
 
@@ -712,7 +718,9 @@ Completion entry
 ~~~~~~~~~~~~~~~~
 
 COMPLETION0 to 3 show the head entry. Type 0 means that the queue is empty,
-and a read of COMPLETION3 then pops nothing. The queue holds 512 entries.
+and a read of COMPLETION3 then pops nothing. The queue holds 512 entries. A
+port posts its WRITE_NOTIFY completions in commit order. Completions of
+different ports and of commands interleave in any order.
 
 .. list-table::
    :header-rows: 1
@@ -793,27 +801,35 @@ Statistics
 ~~~~~~~~~~
 
 Every counter is 32 bits, wraps, and is cleared only by a reset of its clock
-domain. Writing 1 to 0x4FC copies all 64 counters into the snapshot, which
-is complete 1 µs after the write.
+domain, which the table gives. A core reset also resets every port's receive
+domain, so it clears every counter but TX_FRAMES and TX_BYTES, and a transmit
+reset clears TX_FRAMES and TX_BYTES. Writing 1 to 0x4FC copies all 64
+counters into the snapshot, which is complete 1 µs after the write.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 70
+   :widths: 6 20 10 64
 
    * - *k*
      - Counter
+     - Domain
      - Counts
    * - 0
      - RX_FRAMES
-     - frames received with a good FCS
+     - receive
+     - frames of at most 1,128 bytes received with a good FCS
    * - 1
      - RX_BYTES
+     - receive
      - bytes of those frames, destination MAC to FCS
    * - 2
      - RX_FCS_ERRORS
-     - frames with a bad FCS or a receive error
+     - receive
+     - frames with a bad FCS or a receive error, and frames longer than
+       1,128 bytes, which are cut there and also counted in RX_HEADER_DROPS
    * - 3
      - RX_OVERRUNS
+     - receive, core
      - frames dropped because the receive FIFO was full, the core was not
        ready or the receive path was closed, and frames cut by a port loss or
        a port reset (*Specification*, Port loss). The cut frames are counted
@@ -821,42 +837,54 @@ is complete 1 µs after the write.
        counter, keeps them.
    * - 4
      - RX_HEADER_DROPS
-     - frames dropped by the Ethernet, IPv4, UDP, length or QP number checks
+     - core
+     - frames dropped by the Ethernet, IPv4, UDP, length or QP number checks.
+       A frame with a bad FCS or a receive error may also be counted here.
    * - 5
      - RX_CRC_ERRORS
+     - core
      - frames that passed the header checks and have a bad trailer CRC behind
        a good FCS. A frame that ends with a bad FCS, a receive error or a cut
        is never counted here.
    * - 6
      - RX_DUPLICATES
+     - core
      - duplicate requests, each counted once whatever its outcome (an ACK,
        a READ_RESPONSE, NAK 0x02 or a drop). A frame whose write and
        extension read are both duplicates counts twice.
    * - 7
      - RX_STATE_DROPS
+     - core
      - requests dropped in RESET or ERROR, or ahead of the expected PSN
        after a sequence NAK
    * - 8
      - RX_NOTIFY_DROPS
+     - core
      - WRITE_NOTIFY frames dropped because no completion entry was free
    * - 9
      - TX_FRAMES
+     - transmit
      - frames sent
    * - 10
      - TX_BYTES
+     - transmit
      - bytes of those frames, destination MAC to FCS
    * - 11
      - TX_READ_RESPONSES
+     - core
      - READ_RESPONSE frames queued. An ATOMIC_ACK of the field image is
        counted in no counter of its own, neither here nor in TX_ACKS.
    * - 12
      - TX_ACKS
+     - core
      - ACK frames queued
    * - 13
      - TX_NAKS
+     - core
      - NAK frames queued
    * - 14
      - TX_DISCARDS
+     - core
      - responses discarded by a port-loss sequence or a transmit reset.
        A port loss counts every request, duplicate and NAK of the port that
        it drops unanswered, a write whose acknowledgment would have been
@@ -867,6 +895,7 @@ is complete 1 µs after the write.
        a transmit reset does not clear it.
    * - 15
      - PORT_LOSSES
+     - core
      - port-loss sequences
 
 Interrupt
@@ -887,8 +916,9 @@ HIRQ_n is low while any enabled condition holds.
    * - 2
      - HOST_ERROR is not 0
 
-The queue counts are synchronized into the host domain, so HIRQ_n can stay
-low for up to four HCLK periods after the cycle that pops the last entry.
+The queue-pending levels are synchronized into the host domain, so HIRQ_n
+can stay low for up to four HCLK periods after the cycle that pops the last
+entry.
 Read COMPLETION_COUNT or EVENT_COUNT before you leave the handler.
 
 Requests that meet
@@ -904,8 +934,9 @@ resource. "Free" means that either order can occur and that both are correct.
    * - Requests
      - Outcome
    * - two ports write one address
-     - Order free. Every 64-byte chunk write is applied whole, and a later
-       one overwrites the bytes it enables. Two overlapping transfers can
+     - Order free. Every 64-byte chunk write is applied whole, unless a
+       channel reset cuts it, and a later one overwrites the bytes it
+       enables. Two overlapping transfers can
        therefore leave some chunks from each.
    * - a remote write and a host write to one address
      - Order free, with the same rule per chunk. Merged host writes to one
@@ -955,7 +986,10 @@ resource. "Free" means that either order can occur and that both are correct.
        walks of one page group are shared.
    * - a QP_WRITE and traffic of that queue pair
      - Requests accepted before the QP_WRITE complete. Their responses are
-       built from the context in place when each frame is built.
+       built from the context in place when each frame is built. When the
+       QP_WRITE moves the queue pair out of READY, requests not yet issued
+       are discarded, and issued ones complete in memory. Neither gets a
+       response.
    * - port loss and chunks in flight
      - Chunks already issued complete in memory and release their use counts.
        Requests not yet issued are discarded, and no response is sent for
@@ -975,8 +1009,9 @@ resource. "Free" means that either order can occur and that both are correct.
      - Every outstanding tag of the channel returns as a channel error. This
        includes a read cut off after its first beat, and none of its data is
        used. The requests concerned get NAK 0x04 and their queue pairs move to
-       ERROR. Some chunks of such a write may have reached the SDRAM. Host
-       accesses set HOST_ERROR bit 1.
+       ERROR. Some chunks of such a write may have reached the SDRAM, and
+       each 32-bit word of a chunk being written holds its old or its new
+       value. Host accesses set HOST_ERROR bit 1.
    * - channel reset and a host SDRAM access
      - The access is answered once, served or refused, as given in *SDRAM
        accesses and channel resets*. A request that the host port has offered

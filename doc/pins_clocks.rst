@@ -531,16 +531,21 @@ destination period for an asynchronous source.
      - two-flop toggle each way, counters held while read
      - 5
      - 8.00 ns
-   * - STATUS bits
-     - ``clk_tx``, ``clk_sdram``, ``clk_core`` → ``host_clk``
+   * - STATUS bits, with the completion-pending and event-pending levels
+     - ``clk_core`` (15 bits), ``clk_tx`` (1 bit) → ``host_clk``
      - two-flop level, each level launched from a flip-flop of its own clock
-     - 14
-     - 8.00 ns, 10.67 ns from ``clk_core``
-   * - completion and event queue counts
+     - 16
+     - 10.67 ns, 8.00 ns from ``clk_tx``
+   * - HOST_ERROR flags (SDRAM error, event dropped, command dropped)
      - ``clk_core`` → ``host_clk``
-     - Gray-coded count, two flops per bit
-     - 2
+     - two-flop level, each flag a pulse stretched to three ``clk_core``
+       cycles (32.0 ns)
+     - 3
      - 10.67 ns
+
+A HOST_ERROR flag is a pulse, which the synchronizer catches because it is
+wider than an HCLK period (15.15 ns) plus the synchronizer's setup and hold
+window.
 
 The snapshot counters are multi-bit values that are held still from the
 acknowledge until the core has read them, so they need no synchronizer of

@@ -359,8 +359,9 @@ has completed in memory (a write) or has been answered (a read).
      - PSN ahead of the expected PSN
    * - 0x02
      - invalid request
-     - unknown or response opcode, READ_EXT on a READ_REQUEST, extension
-       opcode not 0x03, length 0 or above 1,024, payload length not equal to
+     - unknown or response opcode, READ_EXT on a READ_REQUEST that carries
+       the 24 extension bytes (without them the frame fails the length check
+       and is dropped), extension opcode not 0x03, length 0 or above 1,024, payload length not equal to
        the length field, address bits 63:28 set, request crossing a 4 KB
        page, read beyond the read credit
    * - 0x03
@@ -471,7 +472,8 @@ this order:
 
 With a read extension the write is judged first. If the write fails, the
 whole frame fails. If only the read fails, the write is committed and the NAK
-carries the read's PSN.
+carries the read's PSN. A fault in the extension's own fields (opcode not
+0x03, address bits 63:28 set, length 0 or above 1,024) is the read's.
 
 A committed request that reaches the head of its port's issue order while
 its queue pair is not READY is discarded without memory access or response.
@@ -1369,9 +1371,49 @@ holds. Each channel then gives the host at least 6.25 M / 16 = 0.39 M chunk
 slots/s under full load.
 
 A host SDRAM read first writes out the merge buffer and then issues its own
-chunk. Each waits at most 16 grants (2.56 µs) for the floor share, and the
-read then waits at most 2.56 µs in the channel, so with the crossings a host
-read ends within 10 µs (660 HCLK periods) at full port load.
+chunk, and each waits at most 16 grants for the floor share. A granted chunk
+waits behind at most 27 others in the channel: up to 7 in the request FIFO
+while the controller's queue of 8 is full, 12 that its bank scheduler may
+serve first before the chunk turns urgent, and the 7 other urgent slots of
+the queue after that. The bound therefore counts the slowest chunk slot, not
+the 160 ns of the efficiency budget. That is 23 cycles (184 ns), a chunk to
+another row of the bank just written (16 burst cycles, tWR, tRP and tRCD),
+and a refresh adds 11 cycles (88 ns) in every 960.
+
+.. list-table:: Host SDRAM read at full port load
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Step
+     - Slots
+     - Time
+   * - merge buffer flush, 16 grants and the tag release behind the last
+     - 16
+     - 3.19 µs
+   * - the read's own chunk, the same
+     - 16
+     - 3.19 µs
+   * - in the channel, 27 chunks and its own
+     - 28
+     - 5.15 µs
+   * - two refreshes
+     - 
+     - 0.18 µs
+   * - bus, crossings, host port and the read's own data, as an unloaded
+       read takes
+     - 
+     - 0.88 µs
+   * - total
+     - 60
+     - 12.6 µs
+
+A grant waits 0.25 µs after the slot that frees its tag, for that chunk's
+response. The unloaded read is the longest of the top-level scenarios of the
+test command (833 to 879 ns at commit 629d2f2). A host read therefore ends
+within 12.6 µs (835 HCLK periods) when
+the posted writes ahead of it fall in one chunk. Each further chunk that
+they write costs one more flush of 16 grants, 3.3 µs (220 periods) with its
+share of refresh.
 
 The host bus can ask for 13.2 M word writes/s, 8.4 times the 1.58 M slots left.
 The host port merges posted writes that fall in one chunk, so a sequential
@@ -1516,7 +1558,7 @@ Buffers and queues
 
 Each depth below follows from the latency it covers. A chunk slot on a
 channel at 80% efficiency takes 160 ns, and a channel holds at most 16
-chunks, so a request waits at most 2.56 µs for its turn. A full frame takes
+chunks, so a request waits about 2.56 µs for its turn. A full frame takes
 8.99 µs of wire.
 
 .. list-table::
@@ -1911,7 +1953,8 @@ FIFO and not counted again, and no cut frame is counted in RX_CRC_ERRORS.
 
 The receive path stays closed until step 5 even if the clock returns sooner.
 A port that opens for the first time after power-up or a core reset posts no
-port-up event.
+port-up event. A port whose receive clock has not run since then is not lost
+and posts no event.
 The other ports share only the directory, the channels and the event queue
 with the failing port, and none of them is held.
 
@@ -2077,10 +2120,15 @@ reset takes the movers' unlocking writes with it. The golden image's channel
 is that of release 1.0.
 
 The lock is held from the locked read's acceptance to the unlocking write's
-acceptance, about 3.4 µs under full load. A host write to a locked chunk
-therefore waits for at most one hold, and a host read behind it ends within
-13.4 µs (885 HCLK periods) in the field image, against 10 µs (660 periods)
-in the golden image.
+acceptance, about 3.4 µs under full load and at most 6.1 µs with the slowest
+chunk slots (28 slots in the channel, 0.5 µs for the data and the mover, and
+the next grant). A host write to a locked chunk therefore waits for at most
+one hold. An unlocking write also goes ahead of a host request at its floor
+share, at most one for each of the four movers in every wait of 16 grants,
+0.74 µs. A host read thus ends within 20.3 µs (1,340 HCLK periods) in the
+field image when the posted writes ahead of it fall in one chunk, against
+12.6 µs (835 periods) in the golden image, and each further chunk adds
+10.1 µs (670 periods).
 
 Replay
 ~~~~~~

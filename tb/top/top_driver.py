@@ -1051,8 +1051,9 @@ def statistics_checks(prepared, bench, observations, report=None):
 
 # Atomic scenarios: answers, replays without memory access, single writes and the host read bound
 
-# The host SDRAM read bound of 660 periods of the 66 MHz HCLK
-HOST_READ_BOUND_NS = 660 * 1000 / 66
+# The host SDRAM read bound of each image in periods of the 66 MHz HCLK, with the posted writes
+# ahead of the read in one chunk
+HOST_READ_BOUND_NS = {"golden": 835 * 1000 / 66, "field": 1340 * 1000 / 66}
 
 
 def atomic_checks(prepared, bench, observations, report=None):
@@ -1123,9 +1124,10 @@ def atomic_checks(prepared, bench, observations, report=None):
                 continue
             length = item.time - number(item.read_start)
             worst = max(worst, length)
-            if length > HOST_READ_BOUND_NS:
+            bound = HOST_READ_BOUND_NS[prepared.image]
+            if length > bound:
                 failures.append(f"host read bound: the read of 0x{item.address:07x} ending at {item.time} ns took "
-                                f"{length} ns, beyond {HOST_READ_BOUND_NS:.0f} ns")
+                                f"{length} ns, beyond {bound:.0f} ns")
         if not reads:
             failures.append("host read bound: no host SDRAM read was logged")
         say(f"{prepared.name}: {len(reads)} host SDRAM reads, the longest {worst} ns", report)

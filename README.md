@@ -193,7 +193,7 @@ its mover its logic-cell bar. See the known issues.
 | No release run of both images | `make release` of both images from a clean checkout was not run, because the field image does not close; the last release run is release 1.0's. The tests, models, rate runs, coverage, netlist smoke tests and full-device runs above were run separately on the commits named, and the out-of-context run of every unit was not made at these commits |
 | Transport growth in the field image | out of context the field image's transport has 1,896 LUT4 against 1,720 for release 1.0, +176 against a bar of +172 (a tenth), while its logic cells (+176 against +324) and block RAMs (6 against 6) stay inside (runs/ooc-06.md). Three arrangements of the replay entry and its compare (whole entry in the remote RAM's spare rows with the compare in the issue stage; word and PSN split between the remote and acknowledged-PSN RAMs; the same with the compare moved to the retire stage) came to 1,922, 1,913 and 1,896 to 1,908 LUT4. The 64-bit saved word must enter a block RAM whose write port already carries the host's remote fields (about 50 LUT4 of muxing), and Yosys's mapping moves the count by about 15 LUT4 between equivalent sources |
 | Mover logic cells in the field image | out of context the field image's mover has 1,014 LUT4 against 946 for release 1.0 (+68, inside the bar of +94), but its logic cells, carry chains included, grow from 1,188 to 1,402 (+214 against +118), because the addend chain and the compare chain take 134 cells (67 CCU2C); a 64-bit add alone takes 64 of the 118. Three arrangements (add chain on the staging RAM output, after the staging register, compare on a second chain) were tried; a compare in LUTs costs 43 LUT4 and would still leave the logic cells over |
-| Field image's host read bound | a posted host write to a chunk that an atomic holds locked waits for the lock, at most one hold of about 3.4 µs, so a host SDRAM read ends within 13.4 µs (885 HCLK periods) in the field image against 10 µs (660 periods) in the golden image (review row Q3). top_atomic_hammer's host reads end within 2.5 µs, and no scenario holds a lock at the worst point of a host read |
+| Field image's host read bound | a posted host write to a chunk that an atomic holds locked waits for the lock, at most one hold of 6.1 µs, and unlocking writes go ahead of the host's floor share, so a host SDRAM read ends within 20.3 µs (1,340 HCLK periods) in the field image against 12.6 µs (835 periods) in the golden image (review row Q3). top_atomic_hammer's host reads end within 2.5 µs, and no scenario holds a lock at the worst point of a host read |
 | Kept-fill wait against the receive buffering | the wait of a LOOKUP on a kept fill is bounded at 6,222 cycles (66.4 µs), because a transfer can hold a count for up to 52 µs under full load; the receive FIFO and staging slots cover a hold of about 60 µs, so in the V1 case a port can overflow its receive FIFO (RX_OVERRUNS) and its requester retransmits. No rate run reaches that case |
 | V1 and V5 traffic | reads alone never keep a set held whole, because a read returns its count when its data is in the read slot; top_v1_kept_fill and rate_loss_kept_fill keep the counts with small acknowledged writes between the reads, so their readers carry 594 Mb/s of read payload on a full transmit wire, not 911 Mb/s |
 | Read slot of a read whose queue pair fails at retire | reading the transport shows that a READ (or an atomic) whose queue pair fails between RETIRE_WAIT and RETIRE_READ is discarded without freeing its read slot, which would leave the port one read slot short until a core reset. No test reaches the window, and it is present in release 1.0 |
