@@ -67,6 +67,7 @@ class Fake:
         self.plan = list(plan)
         self.base = base
         self.settings = settings or {}
+        self.image = "golden"
 
 
 def observation(kind, time, **fields):
@@ -209,7 +210,7 @@ def test_atomic_checks_catch_their_faults():
                 "word_writes": [{"addr": "0x100040", "most": 1}], "host_read_bound": True,
                 "answers": [{"port": 0, "qp": 1, "psn": 0, "opcode": "ATOMIC_ACK", "count": 2}]}
     observations = [atomic_ack(3000, 0), atomic_ack(32000, 0),
-                    observation("host_read", 52000, addr=0x100040, data=0, start=40000)]
+                    observation("host_read", 53000, addr=0x100040, data=0, start=40000)]
     observations[2].read_start = 40000
     bench = [burst(2000, 2, 0x100040, mask=0xFF), burst(31000, 2, 0x100040, write=False),
              burst(31500, 2, 0x100040, mask=0xFF)]
@@ -219,7 +220,7 @@ def test_atomic_checks_catch_their_faults():
     print(f"  reported: {failures}")
     assert any("chunk 0x0100040 was accessed at 31000" in failure for failure in failures)
     assert any("written 2 times" in failure for failure in failures)
-    assert any("took 12000 ns" in failure for failure in failures)
+    assert any("took 13000 ns" in failure for failure in failures)
     assert not any("answers" in failure for failure in failures)
     print("with the repeat's accesses removed and a quick read, nothing is reported")
     observations[2] = observation("host_read", 45000, addr=0x100040, data=0, start=40000)
