@@ -127,6 +127,8 @@ run_test channel_reset reset
 run_test channel_reset_held reset_held
 run_test channel_reset_rounds reset_rounds
 run_test core_drain drain
+run_test drain_whole_chunks drain_whole
+run_test drain_whole_chunks_field drain_whole
 run_test efficiency efficiency
 
 # Response adapter between the channel and each requester

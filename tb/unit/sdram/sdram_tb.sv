@@ -1054,17 +1054,8 @@ module sdram_tb #(
                 end
     endtask
 
-    task automatic test_drain();
-        power_up();
-        active = '1;
-        beat_gap_percent = 20;
-        wait_core(5000);
-
-        // Close the core side, wait for the tags, then reset the core alone
-        @(posedge clk_core);
-        drain = 1'b1;
-        taint_outstanding_writes();
-        wait (queue_empty === 1'b1);
+    // Reset the core side after a drain, with the requesters, which sit in the core domain
+    task automatic reset_core_side();
         @(posedge clk_core);
         rst_core = 1'b1;
         active = '0;
@@ -1082,6 +1073,20 @@ module sdram_tb #(
         total_answered = total_accepted;
         drain    = 1'b0;
         rst_core = 1'b0;
+    endtask
+
+    task automatic test_drain();
+        power_up();
+        active = '1;
+        beat_gap_percent = 20;
+        wait_core(5000);
+
+        // Close the core side, wait for the tags, then reset the core alone
+        @(posedge clk_core);
+        drain = 1'b1;
+        taint_outstanding_writes();
+        wait (queue_empty === 1'b1);
+        reset_core_side();
 
         // An access in the first cycle after the reset
         push_step(1, 777, 1'b0, 1'b0, '1, '0);
@@ -1092,6 +1097,92 @@ module sdram_tb #(
         wait_core(5000);
         settle(20000);
         $display("sdram: core reset after a drain, traffic resumed");
+    endtask
+
+    // A chunk write that the channel has taken keeps all eight beats through the drain before a
+    // core reset, because its requester is not in reset then and offers them all. The drain starts
+    // at every cycle from the write's acceptance to past its last beat, with beats offered back to
+    // back and then with gaps, and every chunk must hold all its old or all its new words.
+    int drain_beats_reached [9];
+
+    task automatic drain_round(input int round, input int delay, output int whole);
+        int           chunk;
+        int           taken;
+        int           beats;
+        int           new_words;
+        int           old_words;
+        int           first_old;
+        logic [511:0] old_line;
+        logic [511:0] new_line;
+        logic [31:0]  word_value;
+        chunk    = 9000 + 7 * round;
+        old_line = random_line();
+        new_line = ~old_line;
+        for (int word = 0; word < 16; word++)
+            memory.write_word(26'(chunk * 64 + word * 4), old_line[32*word +: 32], 4'hF);
+
+        // Offer the write and raise the drain between two edges, a chosen number of cycles later
+        taken = accepted[0];
+        push_step(0, chunk, 1'b1, 1'b0, '1, new_line);
+        wait (accepted[0] == taken + 1);
+        repeat (delay) @(posedge clk_core);
+        #1;
+        beats = beat_out[0];
+        drain_beats_reached[beats]++;
+        drain = 1'b1;
+        wait_core(4);
+        wait (queue_empty === 1'b1);
+        reset_core_side();
+
+        // Check the chunk through the backdoor
+        new_words = 0;
+        old_words = 0;
+        first_old = -1;
+        for (int word = 0; word < 16; word++) begin
+            word_value = memory.read_word(26'(chunk * 64 + word * 4));
+            if (word_value == new_line[32*word +: 32])
+                new_words++;
+            else if (word_value == old_line[32*word +: 32]) begin
+                old_words++;
+                if (first_old < 0)
+                    first_old = word;
+            end
+        end
+        whole = (new_words == 16 || old_words == 16) ? 1 : 0;
+        if (!whole)
+            fail($sformatf("drain %0d cycles after a write was taken, %0d of its 8 beats offered: chunk %05x holds %0d new, %0d old and %0d other words, first old word %0d, so part of a write with every byte enabled was masked",
+                           delay, beats, chunk, new_words, old_words, 16 - new_words - old_words, first_old));
+    endtask
+
+    task automatic test_drain_whole();
+        int whole;
+        int torn;
+        power_up();
+        torn = 0;
+        foreach (drain_beats_reached[beats])
+            drain_beats_reached[beats] = 0;
+
+        // Beats back to back, then with gaps
+        for (int round = 0; round < 48; round++) begin
+            beat_gap_percent = (round < 16) ? 0 : 30;
+            drain_round(round, round % 16 + ((round < 16) ? 0 : 4 * ((round - 16) / 16)), whole);
+            if (!whole)
+                torn++;
+        end
+        beat_gap_percent = 0;
+        $display("sdram: 48 drains across a chunk write, %0d chunks torn, drains after 0 to 8 beats: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                 torn, drain_beats_reached[0], drain_beats_reached[1], drain_beats_reached[2],
+                 drain_beats_reached[3], drain_beats_reached[4], drain_beats_reached[5],
+                 drain_beats_reached[6], drain_beats_reached[7], drain_beats_reached[8]);
+        foreach (drain_beats_reached[beats])
+            if (drain_beats_reached[beats] == 0)
+                fail($sformatf("no drain started with %0d beats offered, so that case was not reached", beats));
+
+        // The channel still serves after the last reset
+        push_step(1, 777, 1'b0, 1'b0, '1, '0);
+        wait_core(2000);
+        if (answered[1] == 0)
+            fail("the access after the last core reset was not answered");
     endtask
 
     // Data-bus efficiency over a window
@@ -1162,6 +1253,7 @@ module sdram_tb #(
             "reset_held":   test_reset_held();
             "reset_rounds": test_reset_rounds();
             "drain":        test_drain();
+            "drain_whole":  test_drain_whole();
             "efficiency":   test_efficiency();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
