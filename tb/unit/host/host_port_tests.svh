@@ -529,6 +529,155 @@
         end_test("event_full");
     endtask
 
+    // Post channel errors spread over the three channel sources
+    task automatic post_channel_errors(input int total, input int first);
+        for (int index = first; index < first + total; index++) begin
+            event_t item;
+            item.word0 = {16'd0, 8'h01, EVENT_CHANNEL_ERROR};
+            item.word1 = 32'(index % 3);
+            event_queue[4 + index % 3].push_back(item);
+        end
+    endtask
+
+    function automatic int events_waiting(input int first_source, input int last_source);
+        int total = 0;
+        for (int source = first_source; source <= last_source; source++)
+            total += event_queue[source].size();
+        return total;
+    endfunction
+
+    // Pop until the queue reads empty, and count the entries of each type
+    task automatic pop_all_events(output int qp_errors, output int channel_events, output int others,
+                                  output bit [1023:0] qp_seen, output int qp_repeated);
+        logic [31:0] count;
+        event_t      entry;
+        logic        present;
+        qp_errors      = 0;
+        channel_events = 0;
+        others         = 0;
+        qp_seen        = '0;
+        qp_repeated    = 0;
+        host.register_read(REG_EVENT_COUNT, count);
+        while (count != 0) begin
+            for (int index = 0; index < int'(count); index++) begin
+                host.event_pop(entry, present);
+                if (!present)
+                    break;
+                if (entry.word0[7:0] == EVENT_QP_ERROR) begin
+                    qp_errors++;
+                    if (qp_seen[entry.word1[9:0]])
+                        qp_repeated++;
+                    qp_seen[entry.word1[9:0]] = 1'b1;
+                end else if (entry.word0[7:0] == EVENT_CHANNEL_ERROR) begin
+                    channel_events++;
+                end else begin
+                    others++;
+                end
+            end
+            host.idle(10);
+            host.register_read(REG_EVENT_COUNT, count);
+        end
+    endtask
+
+    // At most 64 events other than queue-pair errors are queued, and a further one is dropped and
+    // flagged in HOST_ERROR bit 3
+    task automatic test_event_other_cap();
+        logic [31:0] count;
+        logic [31:0] value;
+        int          qp_errors;
+        int          channel_events;
+        int          others;
+        bit [1023:0] qp_seen;
+        int          qp_repeated;
+        event_t      entry;
+        logic        present;
+        begin_test("event_other_cap");
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+        expect_register(REG_EVENT_COUNT, 32'd0, "EVENT_COUNT before the channel errors");
+
+        // 66 channel errors with none popped
+        post_channel_errors(66, 0);
+        host.idle(300);
+        check(events_waiting(4, 6) == 0, $sformatf("%0d channel errors neither queued nor dropped",
+                                                   events_waiting(4, 6)));
+        host.register_read(REG_EVENT_COUNT, count);
+        check(count == 64, $sformatf("EVENT_COUNT %0d after 66 channel errors with none popped, expected 64", count));
+        host.register_read(REG_HOST_ERROR, value);
+        check(value[ERROR_EVENT_DROPPED], $sformatf("HOST_ERROR %h after 66 channel errors, bit 3 not set", value));
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+
+        // Room for one more after a pop, and only one
+        host.event_pop(entry, present);
+        check(present && entry.word0[7:0] == EVENT_CHANNEL_ERROR, "head entry is not a channel error");
+        post_channel_errors(2, 66);
+        host.idle(60);
+        host.register_read(REG_EVENT_COUNT, count);
+        check(count == 64, $sformatf("EVENT_COUNT %0d after a pop and two more channel errors, expected 64", count));
+        host.register_read(REG_HOST_ERROR, value);
+        check(value[ERROR_EVENT_DROPPED], $sformatf("HOST_ERROR %h after a channel error found 64 queued", value));
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+
+        pop_all_events(qp_errors, channel_events, others, qp_seen, qp_repeated);
+        check(channel_events == 64 && qp_errors == 0 && others == 0,
+              $sformatf("popped %0d channel errors after the first, expected 64, and %0d other entries",
+                        channel_events, qp_errors + others));
+        end_test("event_other_cap");
+    endtask
+
+    // Other events cannot take the entries of queue-pair errors. With 70 channel errors posted
+    // and none popped, all 1,024 queue-pair errors of a loss of every port enter the queue without
+    // waiting for the host.
+    task automatic test_event_qp_room();
+        logic [31:0] count;
+        logic [31:0] value;
+        int          qp_errors;
+        int          channel_events;
+        int          others;
+        bit [1023:0] qp_seen;
+        int          qp_repeated;
+        int          waited;
+        logic [31:0] queued;
+        begin_test("event_qp_room");
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+        expect_register(REG_EVENT_COUNT, 32'd0, "EVENT_COUNT before the channel errors");
+        post_channel_errors(70, 0);
+        host.idle(300);
+        host.register_read(REG_EVENT_COUNT, queued);
+        $display("%t   %0d entries queued after 70 channel errors", $realtime, queued);
+
+        // One error for every queue pair of the four ports
+        for (int qp = 0; qp < 256; qp++)
+            for (int port = 0; port < 4; port++) begin
+                event_t item;
+                item.word0 = {16'd0, SYN_NAK_ACCESS, EVENT_QP_ERROR};
+                item.word1 = 32'(port * 256 + qp);
+                event_queue[port].push_back(item);
+            end
+
+        // Wait for the queue-pair errors, without popping, up to the 100 us of a loss sequence
+        waited = 0;
+        while (events_waiting(0, 3) != 0 && waited < 6600) begin
+            host.idle(100);
+            waited += 100;
+        end
+        check(events_waiting(0, 3) == 0,
+              $sformatf("%0d of 1,024 queue-pair errors still wait to enter the queue %0d periods later, behind %0d other events and with none popped",
+                        events_waiting(0, 3), waited, queued));
+        host.register_read(REG_EVENT_COUNT, count);
+        check(count == 1088, $sformatf("EVENT_COUNT %0d with 1,024 queue-pair errors posted, expected 1,088", count));
+        host.register_read(REG_HOST_ERROR, value);
+        check(value[ERROR_EVENT_DROPPED], $sformatf("HOST_ERROR %h after 70 channel errors, bit 3 not set", value));
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+
+        // Every queue pair once, and 64 channel errors
+        pop_all_events(qp_errors, channel_events, others, qp_seen, qp_repeated);
+        check(qp_errors == 1024 && qp_seen == '1 && qp_repeated == 0,
+              $sformatf("popped %0d queue-pair errors for %0d queue pairs", qp_errors, $countones(qp_seen)));
+        check(channel_events == 64 && others == 0,
+              $sformatf("popped %0d channel errors, expected 64, and %0d other entries", channel_events, others));
+        end_test("event_qp_room");
+    endtask
+
     // Interrupt follows the enabled conditions
     task automatic test_interrupt();
         logic seen;
@@ -1279,6 +1428,8 @@
         if (only == "" || only == "invalidate")    test_invalidate();
         if (only == "" || only == "completion_full") test_completion_full();
         if (only == "" || only == "event_full")    test_event_full();
+        if (only == "" || only == "event_other_cap") test_event_other_cap();
+        if (only == "" || only == "event_qp_room") test_event_qp_room();
         if (only == "" || only == "interrupt")     test_interrupt();
         if (only == "" || only == "host_reset")    test_host_reset();
         if (only == "" || only == "reset_held_cycle") test_reset_held_cycle();
