@@ -794,6 +794,71 @@
         end_test("host_reset");
     endtask
 
+    // A posted SDRAM write cut by HRST_n at each point of the periods after its first edge. The
+    // write may or may not take effect, so the word must hold its old value or the written one.
+    task automatic test_host_reset_cut_write();
+        logic [27:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        real         period;
+        real         offset;
+        int          steps;
+        int          written;
+        int          kept;
+        logic [31:0] stored;
+        int          zero_bytes;
+        begin_test("host_reset_cut_write");
+        written = 0;
+        kept    = 0;
+        steps   = 22;
+        for (int step = 0; step < steps; step++) begin
+            period = 2.0 * host_half;
+
+            // Ten points in the period after the first edge, then four in each of the next three
+            offset = (step < 10) ? period * (step + 0.5) / 10.0 : period * (1.0 + (step - 10 + 0.5) / 4.0);
+            address   = 28'h300_0008 + 28'(64 * step);
+            old_value = 32'h4545_4545 + 32'(step * 32'h0101_0101);
+            new_value = 32'hA1B2_C3D4 ^ {4{8'(step)}};
+            prepare_word(address, old_value);
+
+            // Take HRST_n low at the offset from the edge that samples the cycle, for three periods
+            fork
+                host.sdram_write(address, new_value);
+                begin
+                    wait (host_cs_n === 1'b0);
+                    @(posedge host_clk);
+                    #(offset);
+                    host_rst_n = 1'b0;
+                    fork
+                        host.bus_reset();
+                        #(3.0 * period);
+                    join
+                    host_rst_n = 1'b1;
+                end
+            join
+            @(negedge host_rst);
+
+            // Read the word back through the bus once the port is ready again
+            host.sdram_read(address, value);
+            stored = sdram_peek(address);
+            zero_bytes = 0;
+            for (int lane = 0; lane < 4; lane++)
+                if (stored[8*lane +: 8] == 8'd0)
+                    zero_bytes++;
+            check((value === old_value || value === new_value) && stored === value,
+                  $sformatf("HRST_n low %0.1f ns after the first edge of a posted write: %h reads %h and holds %h with %0d zero bytes, written %h over %h",
+                            offset, address, value, stored, zero_bytes, new_value, old_value));
+            if (value === new_value)
+                written++;
+            else if (value === old_value)
+                kept++;
+        end
+        $display("%t   %0d cut writes took effect and %0d did not", $realtime, written, kept);
+        host.register_write(REG_HOST_ERROR, 32'h1F);
+        end_test("host_reset_cut_write");
+    endtask
+
     // Cycles begun during a reset and held past its end
     int unsigned host_edges = 0;
 
@@ -1432,6 +1497,7 @@
         if (only == "" || only == "event_qp_room") test_event_qp_room();
         if (only == "" || only == "interrupt")     test_interrupt();
         if (only == "" || only == "host_reset")    test_host_reset();
+        if (only == "" || only == "host_reset_cut_write") test_host_reset_cut_write();
         if (only == "" || only == "reset_held_cycle") test_reset_held_cycle();
         if (only == "" || only == "core_reset")    test_core_reset();
         if (only == "" || only == "latency")       test_latency();

@@ -7,7 +7,7 @@ out=build/unit/host
 mkdir -p "$out"
 
 tests="channel_map reset_values registers statistics sdram write_merging fence qp_commands invalidate completion_full
-       event_full event_other_cap event_qp_room interrupt host_reset reset_held_cycle core_reset latency clock_drift_fast clock_drift_slow mdio
+       event_full event_other_cap event_qp_room interrupt host_reset host_reset_cut_write reset_held_cycle core_reset latency clock_drift_fast clock_drift_slow mdio
        control_order channel_not_ready_read channel_not_ready_write channel_down_read_waiting
        channel_down_read_outstanding channel_down_write channel_cut_read channel_reset_offsets"
 
