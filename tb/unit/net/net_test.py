@@ -374,6 +374,23 @@ def atomic_frames(generator, field):
     return frames
 
 
+def length_mismatch_frames(generator):
+    """144-byte WRITEs whose IPv4 total length is off the frame, each between two good frames."""
+    frames = [random_frame(generator, OP_WRITE, generator.randint(1, 40))]
+    for delta in (1, -1, 8, 100, -40):
+        for udp_follows in (True, False):
+            frame = random_frame(generator, OP_WRITE, 64)
+            frame.ip_total = 20 + 8 + 30 + 64 + 4 + delta
+            if udp_follows:
+                frame.udp_length = frame.ip_total - 20
+            frames.append(changed(frame, outcome="length_mismatch"))
+            frames.append(random_frame(generator, generator.choice((OP_WRITE, OP_READ_REQUEST)),
+                                       generator.randint(1, 40)))
+    for index, frame in enumerate(frames):
+        frame.psn = 0x100000 + index
+    return frames
+
+
 def integrity_frames(generator):
     frames = []
     for length in (1, 2, 3, 4, 5, 6, 7, 8, 9, 500, 1024):
@@ -572,6 +589,77 @@ def run_rx(run, name, frames, arguments=(), fcs_bytes=0, bench="net_rx_tb", chec
         extra_problems, detail = check(log, beat_list, frames)
         problems += extra_problems
     return report(name, problems, detail)
+
+
+def run_rx_counted(run, name, frames, arguments=()):
+    """Every frame whose IPv4 total length does not match the frame must be dropped and counted
+    once, with the header passed on or not, and every good frame must pass."""
+    work = run.build / name
+    work.mkdir(parents=True, exist_ok=True)
+    beat_list = [beat + (False,) for frame in frames for beat in beats_of(frame.wire())]
+    write_rx_input(work / "in.hex", beat_list)
+    print(f"{name}: {len(frames)} frames, {len(beat_list)} beats")
+    try:
+        run.simulate("net_rx_tb", [f"+in={work / 'in.hex'}", f"+log={work / 'log.txt'}",
+                                   f"+beats={len(beat_list)}", f"+port_mac={RX_MAC:x}",
+                                   f"+port_ip={RX_IP:x}", f"+udp_port={UDP_PORT:x}", *arguments])
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        return report(name, [str(error)])
+    log = read_log(work / "log.txt")
+    problems = [" ".join(line) for line in log if line[0] == "E"]
+    if not any(line[0] == "C" for line in log):
+        problems.append("simulation did not finish")
+
+    # Give each frame its header, verdict and drop pulses. A good frame always passes its header,
+    # so the lines up to the next good header belong to the frame in between.
+    by_psn = {frame.psn: index for index, frame in enumerate(frames)}
+    seen = [{"header": False, "verdicts": [], "drops": []} for _ in frames]
+    current = None
+    counts = []
+    for line in log:
+        if line[0] == "H":
+            current = by_psn.get(int(line[4], 16))
+            if current is None:
+                problems.append(f"header with unknown PSN {line[4]}")
+                continue
+            seen[current]["header"] = True
+        elif line[0] == "V" and current is not None:
+            seen[current]["verdicts"].append((int(line[1], 16), int(line[4], 16)))
+        elif line[0] == "D":
+            counts.append(int(line[2]))
+            following = current + 1 if current is not None else 0
+            if following < len(frames) and frames[following].outcome == "length_mismatch":
+                seen[following]["drops"].append(int(line[1]))
+            elif current is not None and frames[current].outcome == "length_mismatch":
+                seen[current]["drops"].append(int(line[1]))
+            else:
+                problems.append(f"drop (reason {line[1]}) after frame {current}, which is a good frame")
+
+    counted = 0
+    for index, frame in enumerate(frames):
+        record = seen[index]
+        verdicts = record["verdicts"]
+        if frame.outcome != "length_mismatch":
+            if not record["header"] or verdicts[:1] != [(1, 0)]:
+                problems.append(f"good frame {index} not passed with a good verdict")
+            continue
+        held = len(frame.wire()) - 14
+        udp = frame.udp_size()
+        passed = "header passed" if record["header"] else "header not passed"
+        verdict = (f", verdict good {verdicts[0][0]} length_error {verdicts[0][1]}" if verdicts else "")
+        if len(record["drops"]) == 1:
+            counted += 1
+        else:
+            problems.append(f"IPv4 total length {frame.ip_total} with UDP length {udp} on a frame holding "
+                            f"{held} IPv4 bytes: counted {len(record['drops'])} times, {passed}{verdict}")
+        if any(good for good, _ in verdicts):
+            problems.append(f"IPv4 total length {frame.ip_total} on a frame holding {held} IPv4 bytes "
+                            f"given a good verdict")
+    if counts != list(range(1, len(counts) + 1)):
+        problems.append(f"drop counts {counts}")
+    mismatched = sum(1 for frame in frames if frame.outcome == "length_mismatch")
+    print(f"{name}: {counted} of {mismatched} frames with a wrong total length counted in drop_count")
+    return report(name, problems)
 
 
 def worst_case_frames(generator):
@@ -807,6 +895,7 @@ def main():
     drop_mix = interleave(drops)
     malformed_mix = interleave(malformed)
     integrity_mix = interleave(integrity)
+    mismatch = length_mismatch_frames(random.Random(7))
     everything = good + drop_mix + malformed_mix + integrity_mix
     generator.shuffle(everything)
     short = [random_frame(generator, OP_READ_REQUEST) for _ in range(60)]
@@ -850,6 +939,7 @@ def main():
         ("rx_drops", lambda: run_rx(run, "rx_drops", drop_mix)),
         ("rx_malformed", lambda: run_rx(run, "rx_malformed", malformed_mix)),
         ("rx_integrity", lambda: run_rx(run, "rx_integrity", integrity_mix)),
+        ("rx_length_mismatch", lambda: run_rx_counted(run, "rx_length_mismatch", mismatch)),
         ("rx_backpressure", lambda: run_rx(run, "rx_backpressure", everything,
                                             ("+in_rate=60", "+header_rate=50", "+payload_rate=60",
                                              "+verdict_rate=40", "+hold_every=300"))),
