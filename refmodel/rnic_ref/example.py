@@ -157,6 +157,8 @@ def ideal_log(lines, choices=None, delay=1000, command_delay=2000):
             time = command_done[item.sequence]
         else:
             time = item.time + delay
+        # HIRQ_n falls as the entry is posted
+        entries.append({"t": time - 1, "kind": "irq"})
         entries.append({"t": time, "kind": "completion", "words": item.words})
     for item in model.events:
         if item.effective == MUST:

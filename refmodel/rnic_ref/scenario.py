@@ -272,7 +272,7 @@ class Writer:
             # Requests from before the reset may hold the bus, and IRQ_ENABLE is cleared
             start = max(time, self.host_free)
             length = number(event.get("length", 1000))
-            self.add(Line(0, start, "host_reset", value=length))
+            self.add(Line(0, start, "host_reset", value=length, name="idle" if event.get("idle") else ""))
             self.host_free = start + length + SDRAM_READ_NS
             self.register(self.host_free, reg.IRQ_ENABLE, 0x3)
         else:

@@ -11,7 +11,7 @@ from . import registers as reg
 from .wire import (NAK_SEQUENCE, OP_ATOMIC_ACK, OP_NAK, OP_READ_RESPONSE, OPCODE_NAMES, parse_response,
                    word_value)
 
-KINDS = ("tx_frame", "completion", "event", "host_read", "sdram", "late", "first_cycle", "end")
+KINDS = ("tx_frame", "completion", "event", "host_read", "sdram", "late", "first_cycle", "irq", "end")
 REPORT_LIMIT = 8
 
 

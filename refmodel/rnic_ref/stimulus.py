@@ -71,6 +71,11 @@ def parse_line(number, text):
               "end": 0}
     if kind not in counts:
         raise StimulusError(f"line {number}: unknown kind {kind!r}")
+    # HRST_n may be asked to wait for an idle bus
+    if kind == "host_reset" and rest[1:] == ["idle"]:
+        rest, idle = rest[:1], True
+    else:
+        idle = False
     if len(rest) != counts[kind]:
         raise StimulusError(f"line {number}: {kind} takes {counts[kind]} fields, got {len(rest)}")
 
@@ -104,6 +109,7 @@ def parse_line(number, text):
             line.value = int(rest[0])
         except ValueError:
             raise StimulusError(f"line {number}: bad reset length {rest[0]!r}") from None
+        line.name = "idle" if idle else ""
     elif kind == "first":
         # The transmit domain takes a mask of the ports whose builders must offer a frame
         units = [str(unit) for unit in range(1, 16)] if rest[0] == "tx" else ["0", "1", "2", "3"]
@@ -161,7 +167,7 @@ def format_line(line):
     elif line.kind == "link":
         fields = [str(line.port), line.name]
     elif line.kind == "host_reset":
-        fields = [str(line.value)]
+        fields = [str(line.value)] + ([line.name] if line.name else [])
     elif line.kind == "first":
         fields = [line.name, str(line.value)]
     else:

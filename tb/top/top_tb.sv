@@ -248,6 +248,11 @@ module top_tb #(
         end
     end
 
+    // Log every fall of HIRQ_n at the pin
+    always @(host_irq_n)
+        if (host_irq_n === 1'b0 && host_rst_n === 1'b1)
+            observe($sformatf("{\"t\": %0d, \"kind\": \"irq\"}", now_ns()));
+
     host_bus_model host (
         .host_clk   (host_clk),
         .host_d     (host_d),
@@ -552,6 +557,7 @@ module top_tb #(
     int     host_resets = 0;
     real    released_at = -1.0e9;
     bit     host_busy   = 1'b0;
+    bit     host_hold   = 1'b0;
     longint cut_cycles  = 0;
     bit     unknown_told = 1'b0;
 
@@ -1009,6 +1015,8 @@ module top_tb #(
                 wait (host_rst_n === 1'b1);
                 released_at = $realtime;
                 drain_word  = 0;
+            end else if (host_hold) begin
+                @(posedge host_clk);
             end else if (host_requests.size() != 0 && next_gated()) begin
                 // Drive the held access onto the pins in the first ready cycle
                 wait (host_gate_open);
@@ -1152,14 +1160,25 @@ module top_tb #(
                 bench_record($sformatf("{\"kind\": \"link\", \"port\": %0d, \"how\": \"%s\", \"line\": %0d, \"t\": %0d}",
                                        port, how, number, now_ns()));
             end else if (kind == "host_reset") begin
-                void'($sscanf(line, "%d %s %d", due, kind, length));
-                progress($sformatf("HRST_n low for %0d ns", length));
+                how = "";
+                void'($sscanf(line, "%d %s %d %s", due, kind, length, how));
+
+                // Let the bus cycle in progress end and start no other, so HRST_n meets an idle bus
+                if (how == "idle") begin
+                    host_hold = 1'b1;
+                    while (host_busy)
+                        @(posedge host_clk);
+                    if (real'(now_ns() - due) > LATE_NS)
+                        log_late(number, now_ns());
+                end
+                progress($sformatf("HRST_n low for %0d ns%s", length, how == "idle" ? " on an idle bus" : ""));
                 fork
                     begin
                         host_rst_n = 1'b0;
                         host_resets++;
                         #(real'(length));
                         host_rst_n = 1'b1;
+                        host_hold  = 1'b0;
                     end
                     host.bus_reset();
                 join_none

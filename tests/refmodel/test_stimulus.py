@@ -19,6 +19,7 @@ GOOD = """# title
 5000 link 2 clock
 6000 link 2 up
 7000 host_reset 500
+8000 host_reset 152 idle
 9000 end
 """
 
@@ -32,7 +33,8 @@ def test_round_trip(say):
     say("every stimulus line kind parses and prints back unchanged")
     text = GOOD.format(frame=frame_hex())
     lines = parse(text)
-    assert [line.kind for line in lines] == ["param", "load", "write", "read", "frame", "link", "link", "host_reset", "end"]
+    assert [line.kind for line in lines] == ["param", "load", "write", "read", "frame", "link", "link", "host_reset",
+                                             "host_reset", "end"]
     assert dump(lines, "title") == text
     say("a built scenario survives a write and a read of its file")
     built = build(case("naks"))
@@ -52,7 +54,9 @@ def test_round_trip(say):
     ("100 frame 4 00", "bad port"),
     ("100 link 1 down", "clock, status or up"),
     ("100 param settle_ns many", "bad parameter value"),
-], ids=["kind", "fields", "alignment", "hex", "odd_hex", "negative_time", "bad_time", "port", "link", "param"])
+    ("100 host_reset 500 busy", "takes 1 fields"),
+], ids=["kind", "fields", "alignment", "hex", "odd_hex", "negative_time", "bad_time", "port", "link", "param",
+        "host_reset"])
 def test_bad_lines_fail(say, bad, message):
     say(f"{bad!r} is refused with '{message}'")
     with pytest.raises(StimulusError, match=message):
