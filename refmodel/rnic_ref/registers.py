@@ -25,12 +25,9 @@ EVENT_COUNT = 0x310
 STATISTICS = 0x400
 SNAPSHOT = 0x4FC
 
-ID_VALUE = 0xCA7A0100
-
-
-def id_value(atomics):
-    """ID of one image: bits 15:8 are 0x01 in the golden image and 0x02 in the field image."""
-    return (ID_VALUE & ~0xFF00) | ((0x02 if atomics else 0x01) << 8)
+ID_DEVICE = 0xCA7A0000
+ID_IMAGE_GOLDEN = 0x01
+ID_IMAGE_FIELD = 0x02
 
 CONTROL_CORE_RESET = 1 << 0
 CONTROL_PORT_RESET_SHIFT = 8
@@ -89,6 +86,10 @@ def stage_words(state, credit, pd, expected_psn, remote_qpn, remote_ip, remote_m
 
 def qp_write_command(tag, index):
     return [COMMAND_QP_WRITE | ((index & 0x3FF) << 8) | ((tag & 0xFF) << 24), 0, 0, 0]
+
+
+def id_value(atomics):
+    return ID_DEVICE | ((ID_IMAGE_FIELD if atomics else ID_IMAGE_GOLDEN) << 8)
 
 
 def invalidate_command(tag, region, first_page, pages):

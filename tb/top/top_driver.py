@@ -296,8 +296,10 @@ def prepare(path, image="golden"):
         start = number(event["start_ns"]) if "start_ns" in event else base + number(event.get("t", 0))
         stop = start + number(event["length_ns"])
         address = register_address(event["register"]) if "register" in event else number(event["addr"])
-        # "ID" stands for the ID of the image under test
-        allowed = [reg.id_value(image == "field") if value == "ID" else value for value in event.get("allowed", [])]
+        # A register that tells the images apart lists its values by image
+        allowed = event.get("allowed", [])
+        if isinstance(allowed, dict):
+            allowed = allowed[image]
         plan.append(("hammer", start, stop, address, allowed))
 
     settings = dict(scenario.get("bench", {}))

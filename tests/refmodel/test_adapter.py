@@ -358,3 +358,12 @@ def test_port_reset_by_host(say):
     assert [(event.words[1], event.codes) for event in model.events if event.key[0] == "qp"] == [(1, {NAK_OPERATIONAL})]
     say("a write long before the reset stays required")
     assert epoch_of(model, 0, 1).records[0].status == MUST
+
+
+def test_image_id(say):
+    from rnic_ref.stimulus import parse
+    text = "# image\n{}100 read c000000\n900 end\n"
+    say("ID reads 0xCA7A0100 on the golden image and 0xCA7A0200 on the field image")
+    assert Adapter(parse(text.format(""))).host_reads[0].value == 0xCA7A0100
+    assert Adapter(parse(text.format("0 param atomics 1\n"))).host_reads[0].value == 0xCA7A0200
+

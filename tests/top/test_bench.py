@@ -439,7 +439,8 @@ def test_scenario_is_consistent(path, image, tmp_path):
     entries.sort(key=lambda entry: (entry.get("t", float("inf")), entry["kind"] == "end"))
     (tmp_path / "observations.jsonl").write_text("".join(json.dumps(entry) + "\n" for entry in entries))
 
-    bench = final_records(ready=min(line.time for line in prepared.lines if line.kind == "frame") - 2000)
+    first = min((line.time for line in prepared.lines if line.kind == "frame"), default=102000)
+    bench = final_records(ready=first - 2000)
     for kind, start, stop, address, allowed in prepared.plan:
         bench.append({"kind": kind, "t": start + 100, "addr": address, "data": top_driver.number(allowed[0]), "ok": 1})
     (tmp_path / "bench.jsonl").write_text("".join(json.dumps(record) + "\n" for record in bench))
