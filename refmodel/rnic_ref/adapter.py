@@ -389,9 +389,7 @@ class Adapter:
             subject = (words[0] >> 8) & 0x3FF
             stage = self.registers.get(reg.QPC_STAGE, 0)
             if command.opcode == reg.COMMAND_QP_READ:
-                for word in range(8):
-                    self.registers.pop(reg.QPC_STAGE + 4 * word, None)
-                    self.unknown_registers.add(reg.QPC_STAGE + 4 * word)
+                self._qp_read(line, subject)
             elif stage & 0x3 == 3 or (stage >> 4) & 0x7 > 4:
                 status = reg.STATUS_BAD_ARGUMENT
             else:
@@ -437,6 +435,55 @@ class Adapter:
                 raise ModelError(f"line {line.number}: QPs {other.qp} and {qp} of port {port} share a remote QP, so responses cannot be told apart")
         if credits > 4:
             raise ModelError(f"line {line.number}: read credits of port {port} add up to {credits}, above the 4 read slots")
+
+    def _qp_read(self, line, index):
+        """Copy the context into QPC_STAGE, leaving unknown every word that timing may still change."""
+        words = self.context_words(index, line.time)
+        for word, value in enumerate(words):
+            offset = reg.QPC_STAGE + 4 * word
+            if value is None:
+                self.registers.pop(offset, None)
+                self.unknown_registers.add(offset)
+            else:
+                self.registers[offset] = value
+                self.unknown_registers.discard(offset)
+
+    def context_words(self, index, time):
+        """The eight QP_READ words of a context at time, None where the run does not fix one."""
+        port, qp = index >> 8, index & 0xFF
+        words = [None] * 8
+        context = self.contexts.get((port, qp))
+        epoch = context.epoch if context is not None else None
+        if epoch is None or any(epoch.start <= reset <= time + self.settle for reset in self.core_resets):
+            return words
+
+        # Host fields from the QP_WRITE
+        words[2] = context.remote_qpn
+        words[3] = context.remote_ip
+        words[4] = context.remote_mac & 0xFFFFFFFF
+        words[5] = (context.remote_mac >> 32) | (context.remote_port << 16)
+
+        # Engine fields once the queue pair is quiet
+        window = (time - self.settle, time + self.settle)
+        quiet = (not any(window[0] <= arrival <= window[1] for arrival in context.arrivals)
+                 and not self._is_closed(port, *window) and not epoch.degraded and not epoch.forks)
+        if not quiet:
+            return words
+        words[0] = context.state | (context.credit << 4) | (context.pd << 8)
+        words[1] = context.expected
+        if not epoch.failed:
+            words[6] = psn_add(context.expected, -1)
+
+        # Outstanding reads, which a QP_WRITE keeps
+        since = max([reset for reset in self.core_resets if reset <= time], default=float("-inf"))
+        reads = [read for other in self.epochs if (other.port, other.qp) == (port, qp) and other.start > since
+                 for read in other.reads]
+        troubled = any(reset - self.settle <= read.end <= reset + self.parameters["tx_reset_ns"]
+                       for read in reads for reset in self.tx_resets)
+        if not troubled and not self._is_closed(port, since, time) and all(
+                read.status == MUST and read.nak is None and read.end < window[0] for read in reads):
+            words[7] = 0
+        return words
 
     def _close_epoch(self, context, time):
         epoch = context.epoch
@@ -512,6 +559,8 @@ class Adapter:
             self.dropped.append((line.number, "QP number"))
             return
         context = self.contexts.get((port, frame.qpn & 0xFF))
+        if context is not None:
+            context.arrivals.append(line.end)
         if context is None or context.state != reg.QP_READY:
             self.dropped.append((line.number, "QP not ready"))
             return

@@ -39,6 +39,8 @@ class Context:
         self.remote_mac = 0
         self.remote_port = 0
         self.epoch = None
+        # End times of the frames addressed to it
+        self.arrivals = []
 
     @property
     def index(self):

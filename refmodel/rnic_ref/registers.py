@@ -88,6 +88,10 @@ def qp_write_command(tag, index):
     return [COMMAND_QP_WRITE | ((index & 0x3FF) << 8) | ((tag & 0xFF) << 24), 0, 0, 0]
 
 
+def qp_read_command(tag, index):
+    return [COMMAND_QP_READ | ((index & 0x3FF) << 8) | ((tag & 0xFF) << 24), 0, 0, 0]
+
+
 def id_value(atomics):
     return ID_DEVICE | ((ID_IMAGE_FIELD if atomics else ID_IMAGE_GOLDEN) << 8)
 

@@ -249,6 +249,9 @@ class Writer:
             self.command(time, words)
         elif kind == "nop":
             self.command(time, reg.nop_command(number(event.get("tag", self.next_tag()))))
+        elif kind == "qp_read":
+            index = reg.qp_index(number(event["port"]), number(event["qp"]))
+            self.command(time, reg.qp_read_command(number(event.get("tag", self.next_tag())), index))
         elif kind == "link_down":
             self.add(Line(0, time, "link", port=number(event["port"]), name=event.get("how", "clock"), up=False))
         elif kind == "link_up":

@@ -367,3 +367,32 @@ def test_image_id(say):
     assert Adapter(parse(text.format(""))).host_reads[0].value == 0xCA7A0100
     assert Adapter(parse(text.format("0 param atomics 1\n"))).host_reads[0].value == 0xCA7A0200
 
+
+def qp_read_body(read_at, write_at=0):
+    qps = [{"port": 2, "qp": 17, "pd": "0x5a", "credit": 3, "psn": "0x345678", "remote_qpn": "0x00abcd",
+            "remote_ip": "192.168.7.21", "remote_mac": "06:15:2a:3f:40:51", "remote_udp": 49500}]
+    regions = [{"index": 1, "key_tag": 5, "pd": "0x5a", "rights": "rw", "length": 4096, "page_list": "0x0F10000",
+                "frames": [256]}]
+    return scenario([
+        {"t": write_at, "op": "write", "port": 2, "qp": 17, "psn": "0x345678", "region": 1, "offset": 0, "length": 64,
+         "ack": True},
+        {"t": read_at, "op": "qp_read", "port": 2, "qp": 17, "tag": "0x51"},
+        {"t": read_at + 5000, "op": "host_read", "register": "0x060"},
+    ] + [{"t": read_at + 5000, "op": "host_read", "register": hex(0x60 + 4 * word)} for word in range(1, 8)]
+        + [{"t": read_at + 10000, "op": "qp_read", "port": 1, "qp": 3},
+           {"t": read_at + 15000, "op": "host_read", "register": "0x064"}], regions=regions, qps=qps)
+
+
+def test_qp_read(say):
+    _, model = run(qp_read_body(60000))
+    say("QP_READ of a quiet queue pair copies its host fields, state, PSNs and an empty read count")
+    assert [read.value for read in model.host_reads[:8]] == [
+        0x00005A31, 0x00345679, 0x0000ABCD, 0xC0A80715, 0x2A3F4051, 0xC15C0615, 0x00345678, 0]
+    say("its completion names the QP index")
+    assert model.completions[-2].words == reg.command_completion(0x51, reg.STATUS_OK, 2 * 256 + 17)
+    say("a context that no QP_WRITE set is not checked")
+    assert not model.host_reads[8].checked
+
+    _, model = run(qp_read_body(30000))
+    say("within settle_ns of a request only the host's remote fields are checked")
+    assert [read.checked for read in model.host_reads[:8]] == [False, False, True, True, True, True, False, False]
