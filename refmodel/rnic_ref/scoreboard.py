@@ -249,6 +249,7 @@ class Checker:
             self._check_epoch(epoch, frames.get(epoch.key, []))
         self._check_queue("completion", self.model.completions, self._completion_key)
         self._check_queue("event", self.model.events, self._event_key)
+        self._check_notify_order(frames)
         self._check_sdram()
         self._check_host_reads()
         self._check_atomics()
@@ -422,12 +423,60 @@ class Checker:
                 if skipped.effective == MUST:
                     self.report(f"missing {kind} {skipped.label}, the next one was seen instead")
             positions[key] = found + 1
+            candidates[found].seen_at = item.time
             if item.time < candidates[found].time:
                 self.report(f"{where}: seen before its cause at {candidates[found].time} ns")
         for key, candidates in streams.items():
             for entry in candidates[positions[key]:]:
                 if entry.effective == MUST:
                     self.report(f"missing {kind} {entry.label} [{' '.join(f'{word:08x}' for word in entry.words)}]")
+
+    def _irq_enable(self, start, stop):
+        """IRQ_ENABLE if it held one value from start to stop, else None. HRST_n returns it to 0."""
+        value, changed = 0, False
+        for line in self.lines:
+            if line.kind == "write" and line.address == reg.REGISTER_BASE + reg.IRQ_ENABLE and line.enables == 0xF:
+                new = line.value & 0x7
+            elif line.kind == "host_reset":
+                new = 0
+            else:
+                continue
+            if line.time <= start:
+                value = new
+            elif line.time <= stop:
+                changed = True
+        return None if changed else value
+
+    def _check_notify_order(self, frames):
+        """A WRITE_NOTIFY's completion is posted before any frame that acknowledges it.
+
+        With IRQ_ENABLE at 1, HIRQ_n falls a few HCLK periods after an entry enters the empty
+        completion queue, far sooner than a frame takes on the wire, so that fall bounds the post.
+        """
+        falls = [item.time for item in self.observations if item.kind == "irq"]
+        pops = [item.time for item in self.observations if item.kind == "completion"]
+        for epoch in self.model.epochs:
+            for record in epoch.records:
+                entry = record.completion
+                if entry is None or getattr(entry, "seen_at", None) is None:
+                    continue
+                if self._irq_enable(record.end, entry.seen_at) != 1:
+                    continue
+                covering = next(((time, frame) for time, frame, _ in frames.get(epoch.key, []) if time > record.end
+                                 and linear(frame.acknowledged_psn, epoch.first_psn) >= record.index), None)
+                if covering is None:
+                    continue
+                previous = max((pop for pop in pops if pop < entry.seen_at), default=float("-inf"))
+                fall = next((time for time in falls if previous < time <= entry.seen_at), None)
+                if fall is None:
+                    self.report(f"completion {entry.label} was queued behind another entry, so HIRQ_n cannot show "
+                                f"when it was posted")
+                elif fall >= covering[0]:
+                    frame = covering[1]
+                    what = OPCODE_NAMES[frame.opcode] + (f" 0x{frame.syndrome:02x}" if frame.opcode == OP_NAK else "")
+                    self.report(f"completion {entry.label} made HIRQ_n fall at {fall} ns, after {what} "
+                                f"PSN 0x{frame.psn:06x} with acknowledged PSN 0x{frame.acknowledged_psn:06x}, "
+                                f"which covers it, had left port {epoch.port} at {covering[0]} ns")
 
     def _atomic_answer(self, record, value, time, where):
         original = record.replay_of

@@ -183,6 +183,44 @@ def test_completions_and_events(say):
     judge("naks", entries, say, "event [00000102 00000000]")
 
 
+def notify_then_nak():
+    return build(scenario([
+        {"t": 0, "op": "host_write", "register": "IRQ_ENABLE", "data": 1},
+        {"t": 5000, "op": "write_notify", "port": 0, "qp": 1, "psn": 0, "region": 1, "offset": 0, "length": 200,
+         "immediate": "0x5100"},
+        {"t": 5000, "op": "write", "port": 0, "qp": 1, "psn": 1, "region": 1, "offset": 512, "length": 0},
+    ]))
+
+
+def test_completion_before_acknowledging_nak(say):
+    lines = notify_then_nak()
+    # Without ACK_REQ the WRITE_NOTIFY needs no ACK of its own, so the NAK is the first frame to cover it
+    entries = [entry for entry in log_of(lines) if entry["kind"] != "tx_frame"
+               or decode(bytes.fromhex(entry["bytes"]))[0].opcode != OP_ACK]
+    nak = [entry for entry in entries if entry["kind"] == "tx_frame"
+           and decode(bytes.fromhex(entry["bytes"]))[0].opcode == OP_NAK][0]
+    completion = [entry for entry in entries if entry["kind"] == "completion" and entry["words"][0] & 0xFF == 2][0]
+    fall = [entry for entry in entries if entry["kind"] == "irq" and entry["t"] == completion["t"] - 1][0]
+    say("a WRITE_NOTIFY completion whose HIRQ_n fall comes before the NAK acknowledging it passes")
+    assert check(lines, to_text(entries)) == []
+
+    say("one that HIRQ_n shows posted after the NAK left is reported")
+    fall["t"] = nak["t"] + 500
+    completion["t"] = nak["t"] + 1500
+    mismatches = check(lines, to_text(sorted(entries, key=lambda entry: entry.get("t", float("inf")))))
+    say(f"  reported: {mismatches}")
+    assert len(mismatches) == 1 and "made HIRQ_n fall at" in mismatches[0] and "NAK 0x02" in mismatches[0]
+
+    say("one without its own HIRQ_n fall cannot be ordered, which is reported")
+    entries.remove(fall)
+    mismatches = check(lines, to_text(entries))
+    assert len(mismatches) == 1 and "queued behind another entry" in mismatches[0]
+
+    say("with IRQ_ENABLE at 3 the events share HIRQ_n, so the order is not judged")
+    lines = [line for line in lines if not (line.kind == "write" and line.address == 0xC00000C and line.value == 1)]
+    assert check(lines, to_text(entries)) == []
+
+
 def test_strict_frame_fields(say):
     say("an ACK with a nonzero key is reported")
     entries = log_of(lines_of("basic"))
