@@ -1408,12 +1408,11 @@ and a refresh adds 11 cycles (88 ns) in every 960.
      - 12.6 µs
 
 A grant waits 0.25 µs after the slot that frees its tag, for that chunk's
-response. The unloaded read is the longest of the top-level scenarios of the
-test command (833 to 879 ns at commit 629d2f2). A host read therefore ends
-within 12.6 µs (835 HCLK periods) when
-the posted writes ahead of it fall in one chunk. Each further chunk that
-they write costs one more flush of 16 grants, 3.3 µs (220 periods) with its
-share of refresh.
+response. A host SDRAM read that meets no load takes 0.83 to 0.88 µs in the
+top-level scenarios of the test command (commit af7cecb). A host read
+therefore ends within 12.6 µs (835 HCLK periods) when the posted writes ahead
+of it fall in one chunk. Each further chunk that they write costs one more
+flush of 16 grants, 3.3 µs (220 periods) with its share of refresh.
 
 The host bus can ask for 13.2 M word writes/s, 8.4 times the 1.58 M slots left.
 The host port merges posted writes that fall in one chunk, so a sequential
