@@ -97,10 +97,14 @@ module host_events
         end
     end
 
-    // Count the other events in the queue, in the same way
+    // Count the other events in the queue. A pop is counted a cycle late, because the head's kind
+    // comes from the block RAM's slow output, and no other event is granted in the cycle of a pop,
+    // so the room flag that lags it is never used.
+    logic popped_other;
+
     assign head_other  = head_data[7:0] != EVENT_QP_ERROR;
-    assign others_up   = push && !incoming_fatal && !(taken && head_other);
-    assign others_down = !(push && !incoming_fatal) && taken && head_other;
+    assign others_up   = push && !incoming_fatal && !popped_other;
+    assign others_down = !(push && !incoming_fatal) && popped_other;
 
     always_comb begin
         if (others_up)
@@ -115,7 +119,7 @@ module host_events
     logic [SOURCES-1:0] eligible;
     logic [SOURCES-1:0] grant_next;
 
-    assign eligible = event_valid & ~transfer & (~fatal | {SOURCES{fatal_room}});
+    assign eligible = event_valid & ~transfer & ((fatal & {SOURCES{fatal_room}}) | (~fatal & {SOURCES{!taken}}));
 
     host_arbiter #(.SOURCES(SOURCES)) arbiter (.clk(clk), .rst(rst), .eligible(eligible), .pick(grant_next));
 
@@ -127,11 +131,13 @@ module host_events
             fatal_held    <= '0;
             others_room   <= 1'b1;
             others        <= '0;
+            popped_other  <= 1'b0;
         end else begin
             grant         <= grant_next;
             dropped       <= (transfer != '0) && !push;
             fatal_held    <= fatal;
             others_room   <= others_room_next;
+            popped_other  <= taken && head_other;
             if (others_up)
                 others <= others + 1'b1;
             else if (others_down)
