@@ -118,17 +118,17 @@ def main():
     # Draw the legend
     left = WIDTH * SCALE + 10
     row = 18
-    parts.append(f'<text x="{left}" y="{row}" font-family="sans-serif" font-size="11">'
+    parts.append(f'<text x="{left}" y="{row}" font-family="DejaVu Sans" font-size="11">'
                  'mac, net, transport, mover</text>')
     for port, shades in PORT_SHADES.items():
         row += 18
         for index, shade in enumerate(shades):
             parts.append(f'<rect x="{left + 14 * index}" y="{row - 10}" width="12" height="12" fill="{shade}"/>')
-        parts.append(f'<text x="{left + 62}" y="{row}" font-family="sans-serif" font-size="11">port {port}</text>')
+        parts.append(f'<text x="{left + 62}" y="{row}" font-family="DejaVu Sans" font-size="11">port {port}</text>')
     for unit in ("directory", "walker", "channel 0", "channel 1", "channel 2", "host", "other"):
         row += 18
         parts.append(f'<rect x="{left}" y="{row - 10}" width="12" height="12" fill="{COLOURS[unit]}"/>')
-        parts.append(f'<text x="{left + 18}" y="{row}" font-family="sans-serif" font-size="11">{unit}</text>')
+        parts.append(f'<text x="{left + 18}" y="{row}" font-family="DejaVu Sans" font-size="11">{unit}</text>')
     parts.append("</svg>")
 
     # Render through ImageMagick
