@@ -38,8 +38,9 @@ for unit in directory walker transport transport_field mover mover_field mac net
 done > build/ooc_units_verdicts.txt
 
 # Field image growth against release 1.0
-python3 scripts/check_budget.py transport build/ooc/transport_field >> build/ooc_units_verdicts.txt
-python3 scripts/check_budget.py mover build/ooc/mover_field >> build/ooc_units_verdicts.txt
+# Their misses are judged with the others below, so their exit codes are not
+python3 scripts/check_budget.py transport build/ooc/transport_field >> build/ooc_units_verdicts.txt || true
+python3 scripts/check_budget.py mover build/ooc/mover_field >> build/ooc_units_verdicts.txt || true
 cat build/ooc_units_verdicts.txt
 
 # Fail on every miss that tests/known_issues.txt does not list with its reason

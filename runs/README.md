@@ -33,3 +33,4 @@ build/ and are not kept.
 | ooc-06.md | the field image's transport and mover alone against the growth bar | transport +176 LUT4 against +172, mover +214 logic cells against +118, both inside in block RAM; field transport 124.83 MHz on seed 1 |
 | pnr-17.md | both images with the directory's input stage, commit 974a140 | golden meets every check on all four seeds (94.60 to 100.28 MHz); field misses clk_core on seeds 1 to 3 (89.17 to 93.73 MHz) on routing across the device, seed 4 stuck in legalisation |
 | pnr-18.md | `make release` of commit 2de9285 after the defect fixes, stopped after the golden seeds | golden seeds 2 to 4 meet clk_core (94.81 to 102.72 MHz), seed 1 92.38 MHz on the new count of other events from the event queue's block RAM; fixed in 25c3482 |
+| pnr-19.md | `make release` of commit 25c3482, both images | golden meets every check on all four seeds (98.05 to 105.54 MHz); field misses clk_core on seeds 2 and 4 (93.08, 91.79 MHz) on the host core's merge decision, seeds 1 and 3 stuck in legalisation; every other step passes |
