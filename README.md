@@ -102,9 +102,10 @@ named.
   field image only and one on the golden image only), the planted faults (5
   rows), the four-state reset run, the port-loss runs in short form, the
   synchronizer source check, and synthesis of both images packed for the
-  device and checked against its cell counts. The test step of the release
-  run of commit 25c3482 ran 750 tests, all passing; the device check (both
-  images synthesized and packed, about 450 s) is its longest step.
+  device and checked against its cell counts. `.ci/run` on a clean checkout
+  of commit 8a04bca with an empty HOME ran 750 tests, all passing, in 298 s
+  on this machine's 15 cores; the device check (both images synthesized and
+  packed, 286 s) is its longest step.
 - HRST_n alone starts no reset of another domain, every chunk write accepted
   before a core reset is written whole, a host write cut by HRST_n leaves each
   word old or new, the requests committed ahead of a failing NAK are answered
